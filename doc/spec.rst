@@ -1,0 +1,496 @@
+.. ===========================================================================
+.. spec.rst : Noyon-VSU specification
+.. ===========================================================================
+
+==========================
+Noyon-VSU specification
+==========================
+
+1 Design
+========
+
+Noyon-VSU is the vector register file and slide ring of one vector core. It
+holds 32 vector registers of 8,192 bits (1,024 bytes), serves operands to
+eight arithmetic partitions, takes their results, and moves data between
+lanes for slides. It is built in ASAP7 on one core clock ``clk`` of 1.067 GHz
+(period 0.937 ns) and a 400 MHz AHB-Lite fabric clock ``hclk`` (2.5 ns) for
+its control registers. The two clocks are asynchronous.
+
+The design has two levels. The lane ``vsu_lane`` is hardened once and placed
+eight times as ``u_lane0`` to ``u_lane7``. The top ``noyon_vsu`` holds the
+spine logic, the eight lanes and the wiring between them. Lane numbers follow
+the ring, so lane i always sends to lane (i + 1) mod 8.
+
+The main parameters are listed below.
+
+======================== ========== =============================================
+Parameter                Value      Meaning
+======================== ========== =============================================
+``WCB_DEPTH``            8          write-combining buffer entries in each lane
+``SLIDE_RESERVE``        4          WCB entries that one slide reserves per lane
+``OPND_CREDITS``         4          operand credits of each lane after reset
+``WRITER_SLOTS``         4          writing micro-ops open at once
+``READER_SLOTS``         4          reading micro-ops open at once
+``ISSUE_QUEUE``          4          micro-ops queued behind ``issue_ready``
+``LANE_SCAN_CHAINS``     4          scan chains of one lane
+======================== ========== =============================================
+
+2 Register layout
+=================
+
+Each register is cut into 64 chunks of 16 bytes. Byte i of a register lies in
+chunk c = i div 16 at byte b = i mod 16. Chunk c sits in lane c mod 8, in row
+c div 8 of that register, so a register takes 8 rows of 128 bits in every
+lane.
+
+Registers are banked by parity. Bank 0 holds the even registers and bank 1
+the odd ones. Register v, row m, uses bank row (v div 2) x 8 + m of bank
+(v mod 2). Each bank is two ``fakeregfile_128x64`` macros side by side (bytes
+0 to 7 and 8 to 15 of the row) with a common address and a byte mask expanded
+to a bit mask. Each macro has one read and one write port, so a lane can read
+one row and write one row in each bank in every cycle. SRAM contents are not
+reset.
+
+3 Operation
+===========
+
+3.1 Micro-ops
+-------------
+
+The core's issue stage sends one 96-bit micro-op at a time on
+``issue_valid``/``issue_ready``. Its fields are given below.
+
+========= =========== =======================================================
+Bits      Field       Meaning
+========= =========== =======================================================
+1:0       ``kind``    0 vector op, 1 slide up, 2 slide down, 3 illegal
+2         ``rd1``     vector op: read ``vs1`` to the operand ports
+3         ``rd2``     vector op: read ``vs2`` to the operand ports
+4         ``wr``      vector op: results will be written into ``vd``
+9:5       ``vd``      destination register
+14:10     ``vs1``     first source register, and the source of a slide
+19:15     ``vs2``     second source register
+29:20     ``amount``  slide amount in bytes, 0 to 1023
+40:30     ``vl``      vector op: bytes valid in each operand, 0 to 1024
+47:41     ``tag``     micro-op tag, returned with its credits
+95:48     reserved    must be zero
+========= =========== =======================================================
+
+A micro-op is rejected when ``kind`` is 3, a reserved bit is set, ``vl`` is
+over 1024, a vector op has none of ``rd1``, ``rd2`` and ``wr``, or a slide
+has ``vs1`` equal to ``vd``. A rejected micro-op is consumed, does nothing,
+returns no credit and sets its error bit in ``STATUS`` (section 7). Slides in
+place are rejected because a long slide up would overwrite source rows before
+they are read.
+
+3.2 Vector ops
+--------------
+
+A vector op with ``rd1`` sends, from every lane, the 8 rows of ``vs1`` in
+row order, and then with ``rd2`` the 8 rows of ``vs2``. Each operand word
+holds 128 data bits and 16 byte-valid bits. Byte b of row m in lane L is
+valid when 128 m + 16 L + b is less than ``vl``.
+
+A vector op with ``wr`` opens ``vd`` for results. The arithmetic partition of
+each lane then returns one result word for each of the 8 rows of ``vd`` in
+that lane, in any order. Each row of ``vd`` earns one chaining credit when all
+eight lanes have written it.
+
+3.3 Slides
+----------
+
+A slide of s bytes moves register ``vs1`` into ``vd``. A slide up sets byte
+i of ``vd`` to byte i - s of ``vs1`` for i of s or more, and leaves bytes
+below s unchanged. A slide down sets byte i of ``vd`` to byte i + s of
+``vs1`` where i + s is below 1024, and to zero elsewhere.
+
+The spine splits s into q = s div 16 chunks and a byte rotation r = s mod 16,
+with d = q mod 8. Source chunk c gives part A and, when r is not 0, part B.
+
+========= ===================== =================== =====================
+Slide     Part A goes to chunk  Part B goes to chunk  Lane distances A, B
+========= ===================== =================== =====================
+up        c + q, bytes r..15    c + q + 1, bytes     d, (d + 1) mod 8
+                                0..r-1
+down      c - q, bytes 0..15-r  c - q - 1, bytes     (8 - d) mod 8,
+                                16-r..15             (7 - d) mod 8
+========= ===================== =================== =====================
+
+A part exists only when its destination chunk is from 0 to 63. The hop count
+h of a slide is the larger distance of its existing parts, from 0 to 7. The
+source lane rotates the row so that every byte already sits at its
+destination byte position: by r bytes towards higher positions for a slide up
+(word byte p holds source byte (p - r) mod 16) and by r bytes towards lower
+positions for a slide down (word byte p holds source byte (p + r) mod 16).
+
+Each lane reads, in increasing row order, only the rows of ``vs1`` that have a
+part, starting with the row of its first such chunk. Its k-th row (k from 0)
+is read in slide cycle T(k):
+
+* T(k) = k when h is 2 or less,
+* T(k) = (k div 2) x h + (k mod 2) when h is 3 or more.
+
+Every lane uses the same schedule, with no term for the lane. A ring register
+then holds at most two words in any cycle, so the ring needs no arbitration
+and no back pressure. A part at distance 0 stays in its lane and goes straight
+into the lane's own write-combining buffer (WCB). A word that has at least one
+part at a nonzero distance is injected into the ring, travels one hop a cycle
+and is ended at distance h. The lane at each part's distance takes that part
+as the word passes.
+
+Each lane has 8 destination rows in every slide, and each is handled exactly
+once:
+
+* A row with bytes from a source chunk is assembled in the WCB and written
+  once, with its byte mask, as soon as all its expected bytes are in. For a
+  slide down the bytes past the source's end are written as zero in the same
+  write.
+* A row of a slide down that gets no source byte is written with zeros.
+* A row of a slide up that lies wholly below byte s is reported as written
+  without a write, since it keeps its contents.
+
+Every slide therefore returns 8 chaining credits, like a vector op with
+``wr``.
+
+3.4 Hazards and dispatch
+------------------------
+
+Micro-ops are dispatched in order, one a cycle at most. The sequencer holds
+the micro-op at the head of its queue until all of the following hold:
+
+* No open writer has as destination a register that the micro-op reads
+  (read after write).
+* No open writer has the micro-op's destination (write after write).
+* No open reader (a vector op with ``rd1`` or ``rd2``, or a slide) reads the
+  micro-op's destination (write after read). A reader stays open until every
+  lane has reported its reads done.
+* A writer slot is free, if the micro-op writes.
+* A reader slot is free, if the micro-op reads.
+* For a slide, the ring schedule has room (section 3.5) and every lane has
+  ``SLIDE_RESERVE`` WCB entries free.
+
+A writer stays open until all 8 credits of its destination have been sent.
+Slide reads take the bank before operand reads, and operand reads can wait on
+their credits for any time, so the write-after-read rule is what keeps a slide
+from overwriting a register before an earlier vector op has read it.
+
+3.5 Ring occupancy and WCB admission
+------------------------------------
+
+A word injected in slide cycle t sits in the ring registers of h lanes, in
+cycles t to t + h - 1, and is taken at its far destination in cycle t + h.
+The occupancy of every ring register in slide cycle t is therefore at most
+the number of read cycles in (t - h, t], which is at most 2. The spine keeps
+this occupancy, and the cycles in which the lanes read a row for a slide, for
+the next 32 cycles. A slide starts only when its own occupancy added to the
+booked one is 2 or less in every cycle, and none of its read cycles is booked
+already, because each lane has one rotator and one source read a cycle for
+slides.
+
+A slide reserves ``SLIDE_RESERVE`` (4) entries in every lane. With this
+schedule a slide holds at most 4 entries open in a lane (a slide up of 113
+bytes reaches 4). A lane returns the reservation when the slide is complete in
+that lane. With ``WCB_DEPTH`` of 8, two slides can hold WCB entries at once.
+
+3.6 Results and chaining credits
+--------------------------------
+
+A result word holds 128 data bits, 16 byte enables, the register, the row and
+an 8-bit tag, whose bit 7 is 0 and whose bits 6:0 are the tag of the
+micro-op that opened the register. Results are accepted whenever the lane's
+skid buffer has room. The writer slot reserved at dispatch covers every
+result row, so acceptance never depends on credit room.
+
+The lane writes a result into its bank at once, unless a slide writes that
+bank in the same cycle. A result for a register with no open vector-op writer,
+or with another tag, is still written but is not counted, and sets
+``RESULT_ERR``. A second result for a row that a lane has already written is
+written and not counted again.
+
+A row is complete when all eight lanes have written it. Any number of rows
+can complete in one cycle. Each complete row keeps a flag until it is sent,
+and ``credit_return`` sends one flagged row a cycle. The order of credits of
+rows that complete together is free.
+
+3.7 Latency
+-----------
+
+Cycle 0 is the clock edge at which ``issue_valid`` and ``issue_ready`` are
+both high. With no contention, a slide follows the budget below.
+
+====== ============================================ ===============
+Edge   Stage                                        Place
+====== ============================================ ===============
+0      micro-op captured                            north band
+1      decode, hop decomposition, scoreboard        north band
+2      dispatch register                            north band
+3      fan-out register                             spine center
+4      lane control register (slide cycle 0)        lane
+5      source row read issued                       lane
+6      read data registered                         lane
+7      rotated word in the lane's ring register     lane
+7 + h  word taken at its destination into the WCB   destination lane
+8 + h  row written into the destination bank        destination lane
+====== ============================================ ===============
+
+The first destination write is therefore at edge 8 + h, against the
+specification's h + 10. The last destination write follows it within 8
+edges for h of 2 or less and within 3h + 1 edges for larger h.
+
+4 Interfaces
+============
+
+The top-level ports are given below. Every lane port is registered inside
+the lane, and every top-level output is driven by a register.
+
+======================== ===== ======== ====== ==================================
+Port                     Dir   Width    Clock  Meaning
+======================== ===== ======== ====== ==================================
+``clk``                  in    1               core clock
+``rst_n``                in    1               core reset, active low
+``hclk``                 in    1               fabric clock
+``hresetn``              in    1               fabric reset, active low
+``issue_valid``          in    1        clk    micro-op valid
+``issue_ready``          out   1        clk    micro-op accepted
+``issue_uop``            in    96       clk    micro-op (section 3.1)
+``credit_return``        out   16       clk    chaining credit
+``ahb_hsel`` ...         --    --       hclk   AHB-Lite slave (section 7)
+``laneN_opnd_valid``     out   1        clk    operand word valid
+``laneN_opnd_data``      out   144      clk    bits 127:0 data, 143:128 byte valid
+``laneN_opnd_credit``    in    1        clk    one operand credit returned
+``laneN_rslt_valid``     in    1        clk    result word valid
+``laneN_rslt_ready``     out   1        clk    result word accepted
+``laneN_rslt_data``      in    160      clk    result word
+``scan_en``              in    1        both   scan shift enable
+``scan_mode``            in    1        both   test mode
+``scan_in``              in    33       both   chain inputs
+``scan_out``             out   33       both   chain outputs
+======================== ===== ======== ====== ==================================
+
+The result word's fields are listed below.
+
+========= ============================
+Bits      Field
+========= ============================
+127:0     data
+143:128   byte enables
+148:144   register
+151:149   row
+159:152   tag
+========= ============================
+
+The credit word's fields are listed below.
+
+========= ============================
+Bits      Field
+========= ============================
+0         valid
+5:1       register
+8:6       row
+15:9      micro-op tag
+========= ============================
+
+Each lane's operand port is credited. A lane holds ``OPND_CREDITS`` credits
+after reset, spends one for each word it sends and regains one for each cycle
+in which ``laneN_opnd_credit`` is high.
+
+5 Partition interface
+=====================
+
+5.1 Lane ports
+--------------
+
+The lane's ports are listed below. The outer edge faces the arithmetic
+partition and the inner edge the spine.
+
+========================= ===== ======= ==================================================
+Port                      Dir   Width   Meaning
+========================= ===== ======= ==================================================
+``clk``                   in    1       core clock
+``rst_n``                 in    1       synchronous reset from the spine's reset pipeline
+``lane_id``               in    3       lane number, tied at the top
+``opnd_valid``            out   1       as ``laneN_opnd_valid``
+``opnd_data``             out   144     as ``laneN_opnd_data``
+``opnd_credit``           in    1       as ``laneN_opnd_credit``
+``rslt_valid``            in    1       as ``laneN_rslt_valid``
+``rslt_ready``            out   1       as ``laneN_rslt_ready``
+``rslt_data``             in    160     as ``laneN_rslt_data``
+``ring_in_valid``         in    2       slot valid
+``ring_in_data``          in    256     slot i in bits 128 i + 127 .. 128 i
+``ring_in_be``            in    32      slot i in bits 16 i + 15 .. 16 i
+``ring_in_tag``           in    16      slot i in bits 8 i + 7 .. 8 i
+``ring_out_valid``        out   2       as ``ring_in_valid``
+``ring_out_data``         out   256
+``ring_out_be``           out   32
+``ring_out_tag``          out   16
+``ctl_slide_valid``       in    1       a slide starts
+``ctl_slide_down``        in    1       1 for a slide down
+``ctl_slide_sid``         in    2       slide slot, 0 to 3
+``ctl_slide_amount``      in    10      s
+``ctl_slide_h``           in    3       hop count
+``ctl_slide_vs``          in    5       source register
+``ctl_slide_vd``          in    5       destination register
+``ctl_read_valid``        in    1       a vector op's operand reads start
+``ctl_read_rd1``          in    1       read ``vs1``
+``ctl_read_rd2``          in    1       read ``vs2``
+``ctl_read_vs1``          in    5
+``ctl_read_vs2``          in    5
+``ctl_read_vl``           in    11      bytes valid
+``sts_wr_valid``          out   2       bank b reports a destination row (bit b)
+``sts_wr_reg``            out   10      bank b in bits 5 b + 4 .. 5 b
+``sts_wr_row``            out   6       bank b in bits 3 b + 2 .. 3 b
+``sts_wr_tag``            out   16      bank b in bits 8 b + 7 .. 8 b; result tag, 0 for slides
+``sts_wr_slide``          out   2       the report belongs to a slide
+``sts_read_done``         out   1       the oldest vector op's operand reads are done
+``sts_slide_done``        out   1       a slide is complete in this lane
+``sts_slide_done_sid``    out   2       its slot
+``scan_en``               in    1       scan shift enable
+``scan_in``               in    4       chain inputs
+``scan_out``              out   4       chain outputs
+========================= ===== ======= ==================================================
+
+All ``ctl_*`` inputs are captured in the lane control register. All ``sts_*``
+and ``ring_out_*`` outputs come straight from registers. ``ring_in_*`` goes
+through the take and pass logic into the lane's ring register and its WCB in
+the same cycle, so a hop is one cycle.
+
+5.2 Ring word
+-------------
+
+Each slot carries a word of 128 data bits, 16 byte enables and an 8-bit tag.
+The byte enables mark the bytes that still have a destination on the ring.
+The tag is listed below.
+
+====== ==================================
+Bits   Field
+====== ==================================
+7:6    slide slot ``sid``
+5:3    source lane
+2:0    source row
+====== ==================================
+
+A lane that receives a word computes its distance from the source lane
+((``lane_id`` - source lane) mod 8) and takes part A or part B when that
+distance equals the part's distance. The destination chunk follows from the
+source chunk (8 x source row + source lane) and the slide's q. The word keeps
+its slot index from hop to hop and is dropped from the ring at distance h. A
+lane injects into a slot that is free after passing, and a word is never
+injected into an occupied slot or dropped before distance h.
+
+5.3 Lane pipeline
+-----------------
+
+Slide cycle 0 is the edge at which ``ctl_slide_valid`` is captured. The lane
+issues its k-th source read at edge T(k) + 1, registers the data at T(k) + 2,
+and loads the rotated word into its ring register, and its own parts into its
+WCB, at T(k) + 3. Complete WCB rows are written at the next edge, oldest slide
+first and then lowest row. Rows without source bytes (zero rows and unchanged
+rows) are handled in increasing row order from edge h + 4 in cycles in which
+the destination bank has no WCB write.
+
+``sts_wr_*`` reports each destination row of a slide, and each result write,
+on the bank's report channel. The report register is loaded at the edge at
+which the bank writes the row. A lane pulses
+``sts_slide_done`` when its reads are done and all 8 destination rows of the
+slide have been reported, and returns the slide's 4 WCB entries with it.
+
+Operand reads are queued in the lane (up to ``READER_SLOTS``). Each read needs
+the bank's read port, which a slide read takes first, and a free credit. A
+read issued at edge e gives an operand word on ``opnd_data`` from edge e + 2.
+``sts_read_done`` pulses one edge after the last read of a vector op was
+issued.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Core reset
+--------------
+
+``rst_n`` enters a reset synchronizer on ``clk``, asserted asynchronously and
+released on the second clock edge. Its output passes three register stages:
+one in the north band, one at the spine center and one inside each lane (the
+spine keeps a matching third stage). All logic of the core domain uses the
+output of the third stage, ``core_rst_n``, as a synchronous reset, so all
+lanes and the spine enter and leave reset on the same edges.
+
+Let E1 be the first ``clk`` edge after ``rst_n`` falls. ``core_rst_n`` falls
+at E3, and the logic takes its reset values at E4. Each handshake output
+(``issue_ready``, ``laneN_rslt_ready``, ``laneN_opnd_valid`` and the credit
+valid bit) is gated by ``core_rst_n`` after its port register, so it is 0
+from E3 on and no transfer is accepted or sent at E4 or later, until release.
+``credit_return`` is all zero while gated. Let R2 be the second ``clk`` edge
+after ``rst_n`` rises. ``core_rst_n`` rises at R2 + 3 = R5, and the first
+transfer can be accepted at R6.
+
+6.2 Fabric reset
+----------------
+
+``hresetn`` enters a reset synchronizer on ``hclk``, asserted asynchronously
+and released on the second edge. While its output is low the AHB slave is
+idle, with ``ahb_hreadyout`` high and ``ahb_hresp`` low. A fabric reset alone
+leaves the core domain running.
+
+6.3 Register crossing
+---------------------
+
+Each AHB access to the control registers crosses into the core domain by a
+request toggle and an acknowledge toggle, each through a two-flop
+synchronizer. The fabric side loads the held address, write flag and write
+data before it toggles the request and changes them only while no request is
+open. The core side performs the access when its synchronized request differs
+from its acknowledge, and then toggles the acknowledge. Read data is held in
+the core domain until the fabric side sees the acknowledge.
+
+* A core reset clears the acknowledge and the core side's synchronizer, and
+  reaches the fabric side through a reset synchronizer on ``hclk``, which
+  clears the request toggle. Both levels are then 0. The fabric side ends an
+  open access with ERROR, and answers every access with ERROR while the core
+  domain is in reset.
+* A fabric reset alone clears neither toggle nor the held address and data.
+  After it, the fabric side opens no request until its synchronized
+  acknowledge equals its request. A write that was open at the fabric reset
+  therefore takes effect exactly once, and a read's data is dropped.
+
+Held address and data are never cleared, so a fabric reset can never change
+them while the core side loads them.
+
+6.4 Modes
+---------
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop
+apart from the reset synchronizers, which use ``DFFASRHQNx1`` and are the only
+flops outside the chains. ``scan_mode`` bypasses each reset synchronizer with
+its raw reset. Clock gates are ICG cells whose test enable is ``scan_en``.
+Chains never mix clock domains and never end on a synchronizer's first stage.
+
+Each lane has 4 chains on its scan pins. The top has 33 chains: chain j (0 to
+31) runs through a spine segment of core-domain flops and then chain j mod 4
+of lane j div 4, and chain 32 holds the fabric-domain flops.
+
+7 Control and status registers
+==============================
+
+The registers sit in the core domain behind a 32-bit AHB-Lite slave.
+Accesses must be words (``ahb_hsize`` of 2) at word addresses. The slave
+decodes ``ahb_haddr[7:0]``. An access to an unlisted address, of another
+size, or while the core domain is in reset, ends with a two-cycle ERROR
+response. Every other access ends with OKAY after wait states.
+
+The registers are listed below.
+
+======= ================ ====== ============ ==============================================
+Offset  Name             Access Reset        Meaning
+======= ================ ====== ============ ==============================================
+0x00    ``ID``           RO     0x5653_5501  design identifier
+0x04    ``CTRL``         RW     0x0000_0001  bit 0 ``ISSUE_EN``: when 0, ``issue_ready`` is 0
+0x08    ``STATUS``       RW1C   0x0000_0000  bit 0 ``ILLEGAL``, bit 1 ``OVERLAP``,
+                                             bit 2 ``RESULT_ERR`` (write 1 to clear);
+                                             bit 8 ``BUSY`` (read only)
+0x0C    ``UOP_COUNT``    RO     0            micro-ops accepted, wraps
+0x10    ``CREDIT_COUNT`` RO     0            credits sent, wraps
+0x14    ``SCRATCH``      RW     0            no effect
+======= ================ ====== ============ ==============================================
+
+``BUSY`` is 1 while any micro-op is queued or any reader or writer is open.
+An error bit that is set in the same cycle as a write of 1 stays set.
