@@ -1,0 +1,58 @@
+# ===========================================================================
+# abstract.tcl : lane LEF and timing view, one corner
+# ===========================================================================
+source flow/lane/settings.tcl
+set_thread_count $threads
+
+set corner   $::env(LANE_CORNER)
+set source   $::env(LANE_ABSTRACT_FROM)
+set abstract $build/abstract
+file mkdir $abstract
+
+# ---------------------------------------------------------------------------
+# Read layout at one corner
+# ---------------------------------------------------------------------------
+# One corner a session: with several loaded, every view would take the slow
+# corner's clock-to-output.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_libs [string toupper $corner]] {
+  read_liberty $lib
+}
+read_db $build/$source.odb
+
+# The timing view would count the clock port's driving cell into every arc,
+# so the view is written from a copy of the constraints without drivers.
+set in  [open $func_sdc]
+set sdc $abstract/vsu_lane_$corner.sdc
+set out [open $sdc w]
+foreach line [split [read $in] \n] {
+  if {![string match set_driving_cell* $line]} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+read_sdc $sdc
+
+# Wires are estimated once every cell has a place; a floorplan is timed without.
+source $platform/setRC.tcl
+set unplaced 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced == 0} {
+  estimate_parasitics -placement
+}
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+write_timing_model -library_name vsu_lane_$corner $abstract/vsu_lane_$corner.lib
+if {$corner eq "ss"} {
+  write_abstract_lef $abstract/vsu_lane.lef
+}

@@ -1,0 +1,141 @@
+# ===========================================================================
+# floorplan.tcl : lane outline, macros, pins and taps
+# ===========================================================================
+source flow/lane/settings.tcl
+set_thread_count $threads
+
+# ---------------------------------------------------------------------------
+# Read design
+# ---------------------------------------------------------------------------
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [corner_libs SS] {
+  read_liberty $lib
+}
+read_verilog $build/1_synth.v
+link_design $design
+read_sdc $func_sdc
+
+# ---------------------------------------------------------------------------
+# Outline from the netlist's area
+# ---------------------------------------------------------------------------
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set cell_area  0.0
+set macro_area 0.0
+set macros     {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq $macro_master} {
+      lappend macros [$inst getName]
+    }
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+if {[llength $macros] != 4} {
+  error "floorplan: expected 4 $macro_master instances, found [llength $macros]"
+}
+
+# Die of width 2h and height h, with the core inside a margin m:
+# (2h - 2m)(h - 2m) = core area, solved for h and rounded up to four rows, which keeps the width on the
+# site, M1, M3 and M5 grids.
+set core_need [expr {($cell_area + $macro_area) / $utilization}]
+set m $core_margin
+set height [expr {(6.0 * $m + sqrt(36.0 * $m * $m - 8.0 * (4.0 * $m * $m - $core_need))) / 4.0}]
+set step   [expr {4 * $row_height}]
+set height [expr {ceil($height / $step - 1e-9) * $step}]
+set width  [expr {$aspect * $height}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $width $height] \
+  -core_area [list $m $m [expr {$width - $m}] [expr {$height - $m}]] \
+  -site $site
+source $platform/openRoad/make_tracks.tcl
+
+set core       [$block getCoreArea]
+set core_lx    [expr {double([$core xMin]) / $dbu}]
+set core_ly    [expr {double([$core yMin]) / $dbu}]
+set core_ux    [expr {double([$core xMax]) / $dbu}]
+set core_uy    [expr {double([$core yMax]) / $dbu}]
+set core_total [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / $core_total}]]
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+# One row on the south edge, centred: two back-to-back pairs, one per bank,
+# pins facing out of each pair, the channel between the pairs.
+set master       [[$block findInst [lindex $macros 0]] getMaster]
+set macro_width  [expr {double([$master getWidth]) / $dbu}]
+set site_width   [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set row_width    [expr {4 * $macro_width + $macro_channel}]
+set x_start      [expr {($core_lx + $core_ux - $row_width) / 2.0}]
+set x_start      [expr {$core_lx + round(($x_start - $core_lx) / $site_width) * $site_width}]
+
+set slots [list \
+  [list 0.0                                       R0] \
+  [list $macro_width                              MY] \
+  [list [expr {2 * $macro_width + $macro_channel}] R0] \
+  [list [expr {3 * $macro_width + $macro_channel}] MY]]
+foreach name [lsort -dictionary $macros] slot $slots {
+  lassign $slot offset orientation
+  place_macro -macro_name $name -location [list [expr {$x_start + $offset}] $core_ly] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+  puts "floorplan: $name at [format %.3f [expr {$x_start + $offset}]] $orientation"
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+# Ring words run outward from the middle of the east edge in the same bit
+# order on both halves, so a hop to the neighbouring lane does not cross.
+proc bus_bits {pattern} {
+  lsort -dictionary [lmap term [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$term getName]]} continue
+    $term getName
+  }]
+}
+set ring_fields {valid tag be data}
+set ring_in  {}
+set ring_out {}
+foreach field $ring_fields {
+  lappend ring_in  {*}[bus_bits ring_in_${field}*]
+  lappend ring_out {*}[bus_bits ring_out_${field}*]
+}
+set middle [expr {$height * $pin_edge_split}]
+
+set_io_pin_constraint -pin_names [concat [bus_bits opnd_*] [bus_bits rslt_*]] -region left:*
+set_io_pin_constraint -pin_names $ring_in -region right:[format %.3f $middle]-$height -group -order
+set_io_pin_constraint -pin_names [lreverse $ring_out] -region right:0-[format %.3f $middle] -group -order
+set_io_pin_constraint -pin_names [concat [bus_bits ctl_*] [bus_bits lane_id*] rst_n scan_en [bus_bits scan_in*]] \
+  -region right:[format %.3f $middle]-$height
+set_io_pin_constraint -pin_names [concat [bus_bits sts_*] [bus_bits scan_out*]] \
+  -region right:0-[format %.3f $middle]
+set_io_pin_constraint -pin_names clk \
+  -region right:[format %.3f [expr {$middle - 1.0}]]-[format %.3f [expr {$middle + 1.0}]]
+
+place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance $pin_spacing -min_distance_in_tracks
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+tapcell \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -distance       $tap_distance \
+  -halo_width_x   $macro_halo \
+  -halo_width_y   $macro_halo
+
+# ---------------------------------------------------------------------------
+# Save
+# ---------------------------------------------------------------------------
+write_db  $build/2_floorplan.odb
+write_def $build/2_floorplan.def

@@ -1,0 +1,94 @@
+# ===========================================================================
+# settings.tcl : lane layout settings by stage
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Design and files
+# ---------------------------------------------------------------------------
+set design        vsu_lane
+set platform      $::env(PLATFORM_DIR)
+set build         $::env(LANE_BUILD)
+set func_sdc      constraints/vsu_lane.func.sdc
+set threads       [expr {[info exists ::env(LANE_THREADS)] ? $::env(LANE_THREADS) : 8}]
+
+set tech_lef      $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs     [list \
+                    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs    [list $platform/lef/fakeregfile_128x64.lef]
+
+proc corner_libs {corner} {
+  set dir $::platform/lib/NLDM
+  set libs {}
+  foreach vt {LVT SLVT} {
+    lappend libs {*}[glob $dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_2*.lib.gz]
+    lappend libs $dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  lappend libs $dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+  lappend libs $dir/fakeregfile_128x64.lib
+  return $libs
+}
+
+# Cells kept out of every repair and resize
+set dont_use_cells {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
+  *_ASAP7_75t_R
+}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+set utilization    0.52
+set aspect         2.0
+set core_margin    1.08
+set site           asap7sc7p5t
+set row_height     0.270
+set macro_master   fakeregfile_128x64
+set macro_channel  12.0
+set macro_halo     2.0
+set pin_layers     {M4 M6}
+set pin_edge_split 0.5
+set pin_spacing    1
+
+# ---------------------------------------------------------------------------
+# Taps
+# ---------------------------------------------------------------------------
+set tap_master     TAPCELL_ASAP7_75t_L
+set tap_distance   25
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set rail_width         0.018
+set rail_pitch         0.540
+set strap_m5_width     0.120
+set strap_m6_width     0.288
+set strap_spacing      0.096
+set strap_pitch        5.400
+set strap_m5_offset    0.300
+set strap_m6_offset    0.513
+set macro_strap_pitch  2.700
+set macro_strap_offset 0.800
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains 4
+
+# Plain flop to scan flop of the same drive
+set scan_map {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set routing_layers   M2-M6
+set clock_layers     M4-M6
+set place_density    0.62
+set setup_margin     0
+set port_buffer      BUFx4_ASAP7_75t_L

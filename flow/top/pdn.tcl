@@ -1,0 +1,48 @@
+# ===========================================================================
+# pdn.tcl : top power grid over the spine rows and the lanes
+# ===========================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+read_stage 2_floorplan
+
+# ---------------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------------
+# Core grid
+# ---------------------------------------------------------------------------
+# Rails on M1 and M2 in the spine rows, M7 straps over rows and lanes, an M8 and M9 mesh to the bumps.
+# M7 stops at the monitor keep-out, whose routing blockages the grid respects; M8 and M9 cross it.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid top -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+add_pdn_stripe -grid top -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m8_pitch / 4}]
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset [expr {$m9_pitch / 4}]
+
+# The default cut arrays of V6 and V8 stand closer than the rules allow, so they get pitches of their own.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
+
+# ---------------------------------------------------------------------------
+# Lanes
+# ---------------------------------------------------------------------------
+# The M7 straps drop onto the lanes' supply stripes on M6.
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -halo 0
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+
+pdngen
+
+# ---------------------------------------------------------------------------
+# Save
+# ---------------------------------------------------------------------------
+write_db  $build_dir/3_pdn.odb
+write_def $build_dir/3_pdn.def

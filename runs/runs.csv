@@ -1,0 +1,11 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+lane_place_01,vsu_lane,place,-0.188,-209.3,0.010,0.0999,,3645.7,16958,first synthesis; synthesis credited inputs with the clock tree's depth
+lane_place_02,vsu_lane,place,-0.207,-226.3,0.017,0.0987,,3738.0,18387,synthesis without tree credit on ports; ring input paths miss by 0.21 ns
+top_place_01,noyon_vsu,place,0.0398,0.0,0.0077,,,,12412,first top placement on a provisional lane abstract; the scan swap emptied the spine unit regions
+top_place_02,noyon_vsu,place,0.0764,0.0,0.0077,,,,11774,scan swap keeps each flop in its region
+top_place_03,noyon_vsu,place,-0.0071,-0.0435,0.0077,,,,11916,scan ports constrained in func at 0.42 ns; scan_out of lanes 3 and 4 missed
+top_place_04,noyon_vsu,place,0.0970,0.0,0.0077,,,1537.9,11617,scan ports at 0.25 ns in func; spine gates in the edge channels overfill global routes there
+top_place_05,noyon_vsu,place,0.1337,0.0,-0.0008,,,2048.4,16608,one spine region and an edge region for the lane port buffers; lane abstract from the lane's scan stage
+top_place_06,noyon_vsu,place,0.0899,0.0,-0.0041,0.0993,,1829.8,14769,routing layers M2 to M7 set at the floorplan; global route without overflow
+top_place_07,noyon_vsu,place,0.0650,0.0,-0.0054,0.1015,,1839.4,14876,no scan segment ends on a synchronizer's first stage; V6 cut pitch in the stacked grid vias; a newer lane abstract
+top_place_08,noyon_vsu,place,0.0845,0.0,-0.0054,0.1015,,1854.8,14735,scan_en freed from case analysis for the electrical repair: 183 buffers under 1955 enable pins
