@@ -1,0 +1,88 @@
+# ===========================================================================
+# lane.mk : lane synthesis, layout and abstract
+# ===========================================================================
+
+GATESYN      ?= gatesyn
+LAYPNR       ?= laypnr
+OPENROAD     ?= openroad
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+LANE_BUILD         := $(BUILD)/lane
+LANE_THREADS       ?= 8
+LANE_ABSTRACT_FROM ?= 5_place
+LANE_RTL           := $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/common/*.sv))
+LANE_SDC           := constraints/vsu_lane.func.sdc
+LANE_SETTINGS      := flow/lane/settings.tcl
+
+export PLATFORM_DIR LANE_BUILD LANE_THREADS
+
+# Runs a stage and keeps its log; on failure the log's end is shown.
+define lane_run
+	@mkdir -p $(LANE_BUILD)/logs
+	@echo "lane: $(1)"
+	@$(2) > $(LANE_BUILD)/logs/$(1).log 2>&1 || { tail -40 $(LANE_BUILD)/logs/$(1).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+.PHONY: lane-synth
+lane-synth: $(LANE_BUILD)/1_synth.v
+
+$(LANE_BUILD)/1_synth.v: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl
+	$(call lane_run,1_synth,$(GATESYN) tools/synth.tcl -top vsu_lane -sdc $(LANE_SDC) \
+	  -netlist $@ -reports $(LANE_BUILD)/reports -threads $(LANE_THREADS) $(LANE_RTL))
+	@grep -E "FLOW-040|PROOF-001" $(LANE_BUILD)/logs/1_synth.log
+
+# ---------------------------------------------------------------------------
+# Floorplan, power grid and scan
+# ---------------------------------------------------------------------------
+.PHONY: lane-floorplan lane-pdn lane-scan
+lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
+lane-pdn:       $(LANE_BUILD)/3_pdn.odb
+lane-scan:      $(LANE_BUILD)/4_scan.odb
+
+$(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/1_synth.v flow/lane/floorplan.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	$(call lane_run,2_floorplan,$(LAYPNR) -exit flow/lane/floorplan.tcl)
+	@grep "^floorplan:" $(LANE_BUILD)/logs/2_floorplan.log
+
+$(LANE_BUILD)/3_pdn.odb: $(LANE_BUILD)/2_floorplan.odb flow/lane/pdn.tcl $(LANE_SETTINGS)
+	$(call lane_run,3_pdn,$(LAYPNR) -exit flow/lane/pdn.tcl)
+
+$(LANE_BUILD)/4_scan.odb: $(LANE_BUILD)/3_pdn.odb flow/lane/scan.tcl $(LANE_SETTINGS)
+	$(call lane_run,4_scan,$(LAYPNR) -exit flow/lane/scan.tcl)
+	@grep "^scan:" $(LANE_BUILD)/logs/4_scan.log
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+.PHONY: lane-place
+lane-place: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/lane_placed.png
+
+$(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/4_scan.odb flow/lane/place.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	$(call lane_run,5_place,$(LAYPNR) -exit flow/lane/place.tcl)
+	@grep "^place:" $(LANE_BUILD)/logs/5_place.log
+
+$(LANE_BUILD)/lane_placed.png: $(LANE_BUILD)/5_place.odb flow/lane/image.tcl
+	$(call lane_run,lane_placed,QT_QPA_PLATFORM=offscreen LANE_IMAGE_DEF=$(LANE_BUILD)/5_place.def \
+	  LANE_IMAGE=$@ $(OPENROAD) -no_init -exit flow/lane/image.tcl)
+
+# ---------------------------------------------------------------------------
+# Abstract for the top: LEF and a timing view for each corner
+# ---------------------------------------------------------------------------
+LANE_ABSTRACT := $(LANE_BUILD)/abstract
+
+.PHONY: lane-abstract
+lane-abstract: $(LANE_ABSTRACT)/vsu_lane_ss.lib $(LANE_ABSTRACT)/vsu_lane_ff.lib $(LANE_ABSTRACT)/vsu_lane_tt.lib
+
+$(LANE_ABSTRACT)/vsu_lane_ss.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl
+	$(call lane_run,abstract_ss,LANE_CORNER=ss LANE_ABSTRACT_FROM=$(LANE_ABSTRACT_FROM) \
+	  $(LAYPNR) -exit flow/lane/abstract.tcl)
+
+$(LANE_ABSTRACT)/vsu_lane_ff.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl
+	$(call lane_run,abstract_ff,LANE_CORNER=ff LANE_ABSTRACT_FROM=$(LANE_ABSTRACT_FROM) \
+	  $(LAYPNR) -exit flow/lane/abstract.tcl)
+
+$(LANE_ABSTRACT)/vsu_lane_tt.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl
+	$(call lane_run,abstract_tt,LANE_CORNER=tt LANE_ABSTRACT_FROM=$(LANE_ABSTRACT_FROM) \
+	  $(LAYPNR) -exit flow/lane/abstract.tcl)
