@@ -26,7 +26,7 @@ The main parameters are listed below.
 ======================== ========== =============================================
 Parameter                Value      Meaning
 ======================== ========== =============================================
-``WCB_DEPTH``            8          write-combining buffer entries in each lane
+``WCB_DEPTH``            12         write-combining buffer entries in each lane
 ``SLIDE_RESERVE``        4          WCB entries that one slide reserves per lane
 ``OPND_CREDITS``         4          operand credits of each lane after reset
 ``WRITER_SLOTS``         4          writing micro-ops open at once
@@ -190,7 +190,11 @@ slides.
 A slide reserves ``SLIDE_RESERVE`` (4) entries in every lane. With this
 schedule a slide holds at most 4 entries open in a lane (a slide up of 113
 bytes reaches 4). A lane returns the reservation when the slide is complete in
-that lane. With ``WCB_DEPTH`` of 8, two slides can hold WCB entries at once.
+that lane. With ``WCB_DEPTH`` of 12, three slides can hold WCB entries at
+once. Each slide takes a group of 4 entries in every lane, and destination
+row m uses entry m mod 4 of the group. The rows of one slide that are open at
+the same time never share m mod 4 under this schedule, which was checked for
+every amount in both directions and is also asserted in the lane.
 
 3.6 Results and chaining credits
 --------------------------------
@@ -229,13 +233,17 @@ Edge   Stage                                        Place
 5      source row read issued                       lane
 6      read data registered                         lane
 7      rotated word in the lane's ring register     lane
-7 + h  word taken at its destination into the WCB   destination lane
-8 + h  row written into the destination bank        destination lane
+7 + h  part taken into the destination's landing    destination lane
+       register
+8 + h  part merged into the WCB                     destination lane
+9 + h  row written into the destination bank        destination lane
 ====== ============================================ ===============
 
-The first destination write is therefore at edge 8 + h, against the
-specification's h + 10. The last destination write follows it within 8
-edges for h of 2 or less and within 3h + 1 edges for larger h.
+The first destination write is therefore at edge 9 + h at the latest,
+against the required h + 10. It comes earlier when the lowest destination
+chunk gets its only part from a nearer lane. The last destination write
+follows the first within 8 edges for h of 2 or less and within 3h + 2 edges
+for larger h, against the required 4h.
 
 4 Interfaces
 ============
@@ -318,11 +326,11 @@ Port                      Dir   Width   Meaning
 ``ring_in_valid``         in    2       slot valid
 ``ring_in_data``          in    256     slot i in bits 128 i + 127 .. 128 i
 ``ring_in_be``            in    32      slot i in bits 16 i + 15 .. 16 i
-``ring_in_tag``           in    16      slot i in bits 8 i + 7 .. 8 i
+``ring_in_tag``           in    22      slot i in bits 11 i + 10 .. 11 i
 ``ring_out_valid``        out   2       as ``ring_in_valid``
 ``ring_out_data``         out   256
 ``ring_out_be``           out   32
-``ring_out_tag``          out   16
+``ring_out_tag``          out   22
 ``ctl_slide_valid``       in    1       a slide starts
 ``ctl_slide_down``        in    1       1 for a slide down
 ``ctl_slide_sid``         in    2       slide slot, 0 to 3
@@ -350,32 +358,38 @@ Port                      Dir   Width   Meaning
 ========================= ===== ======= ==================================================
 
 All ``ctl_*`` inputs are captured in the lane control register. All ``sts_*``
-and ``ring_out_*`` outputs come straight from registers. ``ring_in_*`` goes
-through the take and pass logic into the lane's ring register and its WCB in
-the same cycle, so a hop is one cycle.
+and ``ring_out_*`` outputs come straight from registers. ``ring_in_*`` feeds
+the pass multiplexer in front of the lane's ring register and, through an
+enable only, the landing register in front of the WCB, so a hop is one cycle
+and every ring input meets a register after a few gates.
 
 5.2 Ring word
 -------------
 
-Each slot carries a word of 128 data bits, 16 byte enables and an 8-bit tag.
-The byte enables mark the bytes that still have a destination on the ring.
-The tag is listed below.
+Each slot carries a word of 128 data bits, 16 byte enables and an 11-bit
+tag. The byte enables mark the bytes of the word that have a destination on
+the ring, and they stay unchanged from hop to hop. The tag is listed below.
 
 ====== ==================================
 Bits   Field
 ====== ==================================
+10     the receiving lane ends the word
+9      the receiving lane takes part B
+8      the receiving lane takes part A
 7:6    slide slot ``sid``
 5:3    source lane
 2:0    source row
 ====== ==================================
 
-A lane that receives a word computes its distance from the source lane
-((``lane_id`` - source lane) mod 8) and takes part A or part B when that
-distance equals the part's distance. The destination chunk follows from the
-source chunk (8 x source row + source lane) and the slide's q. The word keeps
-its slot index from hop to hop and is dropped from the ring at distance h. A
-lane injects into a slot that is free after passing, and a word is never
-injected into an occupied slot or dropped before distance h.
+The sending lane sets bits 10:8 for the lane that receives the word, from the
+word's distance to that lane ((``lane_id`` + 1 - source lane) mod 8) and the
+slide's part distances and h. The receiving lane passes a valid word whose
+end bit is clear and lands the word when a take bit is set, without decoding
+anything on its input. It masks the landed bytes with the part's byte range,
+and drops a landed part that has no bytes (part B of the last source chunk).
+The word keeps its slot index from hop to hop. A lane injects into a slot
+that is free after passing, and a word is never injected into an occupied
+slot or dropped before distance h.
 
 5.3 Lane pipeline
 -----------------
@@ -383,10 +397,12 @@ injected into an occupied slot or dropped before distance h.
 Slide cycle 0 is the edge at which ``ctl_slide_valid`` is captured. The lane
 issues its k-th source read at edge T(k) + 1, registers the data at T(k) + 2,
 and loads the rotated word into its ring register, and its own parts into its
-WCB, at T(k) + 3. Complete WCB rows are written at the next edge, oldest slide
-first and then lowest row. Rows without source bytes (zero rows and unchanged
-rows) are handled in increasing row order from edge h + 4 in cycles in which
-the destination bank has no WCB write.
+landing register, at T(k) + 3. A part at distance d lands at T(k) + 3 + d.
+Landed parts merge into the WCB at the next edge, and complete rows are
+written at the edge after that, oldest slide first and then lowest row. Rows
+without source bytes (zero rows and unchanged rows) are handled in increasing
+row order from edge h + 4 in cycles in which the destination bank has no WCB
+write.
 
 ``sts_wr_*`` reports each destination row of a slide, and each result write,
 on the bank's report channel. The report register is loaded at the edge at
