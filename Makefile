@@ -2,15 +2,69 @@
 # Makefile : Noyon-VSU build, simulation, layout and sign-off
 # ===========================================================================
 
-BUILD   ?= build
-THREADS ?= 4
+BUILD    ?= build
+THREADS  ?= 8
+SIGNOFF  ?= signoff
+OPENROAD ?= openroad
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
 
 .PHONY: all
-all: help
+all: lane-place top-place
 
 .PHONY: help
 help:
-	@echo "targets: sim lint model lane-synth lane-place top-synth top-place signoff ci"
+	@echo "simulation:  sim sim-poppy reset-x lane-scan-sim"
+	@echo "layout:      lane-synth lane-place lane-route top-synth top-place top-route"
+	@echo "checks:      lane-check-floorplan top-check-floorplan lane-eqcheck"
+	@echo "sign-off:    signoff-bench signoff-early signoff model"
+	@echo "landing:     ci"
 
 -include tools/*.mk
 -include model/model.mk
+
+# ---------------------------------------------------------------------------
+# Floorplan checks
+# ---------------------------------------------------------------------------
+.PHONY: lane-check-floorplan top-check-floorplan
+lane-check-floorplan: $(BUILD)/lane/5_place.odb
+	CHECK_LEVEL=lane CHECK_FLOORPLAN_DEF=$(BUILD)/lane/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/lane/5_place.def \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/lane/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/lane/logs/check_floorplan.log; exit $$status
+
+top-check-floorplan: $(BUILD)/top/5_place.odb
+	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/top/5_place.def \
+	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_floorplan.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-bench signoff-early signoff
+signoff-bench:
+	$(SIGNOFF) run signoff/vsu_lane.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/bench_vsu_lane
+	$(SIGNOFF) run signoff/noyon_vsu.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/bench_noyon_vsu
+
+signoff-early: $(BUILD)/lane/5_place.odb $(BUILD)/top/1_synth.v
+	$(SIGNOFF) run signoff/vsu_lane.toml --early $(BUILD)/lane/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early_vsu_lane
+	$(SIGNOFF) run signoff/noyon_vsu.toml --early $(BUILD)/top/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/early_noyon_vsu
+
+signoff:
+	$(SIGNOFF) run signoff/vsu_lane.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/noyon_vsu.toml -j $(THREADS)
+
+# ---------------------------------------------------------------------------
+# Landing checks
+# ---------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	$(MAKE) signoff-bench
+	$(MAKE) lane-place
+	$(MAKE) lane-check-floorplan
+	$(MAKE) lane-eqcheck
+	$(MAKE) signoff-early
+	@echo "ci: all steps passed"

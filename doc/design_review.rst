@@ -1,0 +1,72 @@
+.. ===========================================================================
+.. design_review.rst : review findings and their coverage
+.. ===========================================================================
+
+=====================
+Design review record
+=====================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work by
+reviewers who had no part in it. Each finding below comes with a failing case
+that was worked by hand. A second review of the plan added the cases D1 to D6.
+The fixes are part of the specification (Noyon-VSU specification), and each
+row names the test or run that covers it. The bench runs are named by their
+plusargs (``test=latency`` and so on).
+
+2 Findings
+==========
+
+The findings of the first review are listed below.
+
+==== ======== ================================================ ================================================ ==============================================
+Id   Severity Failing case                                     Fix                                              Covered by
+==== ======== ================================================ ================================================ ==============================================
+R1   serious  A lane term in the injection rule put three      Every lane reads in slide cycles whose index     Assertion in ``ring_stop`` (inject only into a
+              words into lane 1's two-slot ring register in    mod h is 0 or 1, with no lane term (spec 3.3).   free slot, no word dropped); ``test=latency``
+              a slide up of 33 bytes (h = 3).                                                                   with slide up 33 and slides down 1 and 17.
+R2   serious  The first element of slides down came too late  Same schedule, and each lane starts with the     ``test=latency``: slides down of 17, 32 and
+              (slide down 17, h = 7, at edge 18 against 17).   row of its first contributing chunk.             896 bytes, FIGURE slide_first_hN against
+                                                                                                                h + 10.
+R3   serious  The WCB held a one-part row until the slide      The WCB writes a row as soon as its expected     ``test=latency`` (slides up 1, 17, 31, 113)
+              ended (slide up 1 byte at edge 15 against 11).   bytes are in; expected masks per row.            and the occupancy assertion in ``wcb``.
+R4   serious  A slide overwrote a register that an earlier     Readers stay open until every lane reports its   ``test=hazard``; sequencer model.
+              vector op had not yet read.                      reads done; writers wait for them (spec 3.4).
+R5   serious  Two rows a cycle can complete, while             Per-row complete flags with one credit sent a    ``test=credit_pair``; credit model.
+              ``credit_return`` carries one.                   cycle (spec 3.6).
+R6   serious  The AHB toggles repeated or dropped an access    A core reset clears both toggles; a fabric       ``test=reset_core``, ``test=reset_fabric``.
+              around a reset of one domain.                    reset alone clears neither (spec 6.3).
+R7   serious  The spine column and monitor row were plain      Both are spine placement regions; broadcast is   Floorplan check in CI; global-route congestion
+              channels wider than 12 um.                       one bus per column.                              map of the top.
+R8   moderate Ports still handshook for a cycle after their    Handshake outputs gated by the local reset       ``test=reset_core``.
+              logic entered reset.                             register (spec 6.1).
+R9   moderate A WCB depth chosen for size must still admit a   Admission counts entries, 4 per slide; every     ``test=back_to_back`` and the ``wcb``
+              slide.                                           depth from 4 to 12 admits one.                   assertion.
+R10  minor    The second distance of a slide up could be 8.    Distance (d + 1) mod 8.                          ``test=latency`` with slide up 113.
+R11  minor    Synchronizers with asynchronous reset cannot be  ``sync_2ff`` uses unreset flops; only reset      Scan shift simulation through every chain.
+              scan flops in ASAP7.                             synchronizers stay out of the chains.
+R12  minor    The kit's model of the SRAM does not match the   Own two-port masked model with the LEF's pins;   Bench on RTL and netlists; sign-off's macro
+              macro.                                           SRAM figures marked as estimates.                check.
+==== ======== ================================================ ================================================ ==============================================
+
+The cases of the second review are listed below.
+
+==== ======== ================================================ ================================================ ==============================================
+Id   Severity Failing case                                     Fix                                              Covered by
+==== ======== ================================================ ================================================ ==============================================
+D1   serious  Four writers each reserving 8 rows of a credit   Result acceptance depends only on the skid       ``test=operands`` (more than four writers in
+              FIFO of 32 dropped ``laneN_rslt_ready`` for      buffer; the writer slot reserved at dispatch     flight); credit model.
+              good, and the block hung.                        covers every result row (spec 3.6).
+D2   serious  Two slides admitted one cycle apart both needed  The spine books the lanes' slide read cycles     ``test=back_to_back``.
+              one bank read port and rotator.                  as well as ring occupancy (spec 3.5).
+D3   serious  Three rows completed in one cycle when lanes     Per-row complete flags, any number set in one    ``test=credit_pair``; credit model.
+              finished at different times.                     cycle (spec 3.6).
+D4   serious  A slide up of 368 bytes from v2 into v2 read     Slides with equal source and destination are     ``test=ahb`` (``OVERLAP``).
+              rows after they had been overwritten.            rejected (spec 3.1).
+D5   serious  A fabric reset cleared held data while the core  Held address and data are never reset; a fabric  ``test=reset_fabric``.
+              loaded it, so a register took a mixed value.     reset alone leaves the crossing as it is.
+D6   serious  Rows with no source word were neither zeroed     Each lane handles all 8 destination rows:        ``test=latency`` (slide down 512, slide up 16)
+              nor credited.                                    zero rows, unchanged rows reported (spec 3.3).   and its credit checks.
+==== ======== ================================================ ================================================ ==============================================
