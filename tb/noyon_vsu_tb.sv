@@ -1,0 +1,2073 @@
+// ===========================================================================
+// noyon_vsu_tb.sv : self-checking top-level testbench of noyon_vsu
+// ===========================================================================
+`timescale 1ns/1ps
+
+module noyon_vsu_tb;
+
+  import vsu_ref_pkg::*;
+
+  // =========================================================================
+  // Clocks and resets
+  // =========================================================================
+  real  period_ns   = 0.937;
+  real  clk_high_ns = 0.469;
+  real  clk_low_ns  = 0.468;
+  logic clk         = 1'b0;
+  logic hclk        = 1'b0;
+  logic rst_n       = 1'b0;
+  logic hresetn     = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns < 0.1)
+        period_ns = 0.937;
+    end
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns  = $floor(period_ns * 1000.0 + 0.5) / 1000.0 - clk_high_ns;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // Fabric clock starts out of phase with the core clock
+  initial begin
+    #0.311;
+    forever begin
+      #1.25;
+      hclk = ~hclk;
+    end
+  end
+
+  // =========================================================================
+  // Device under test
+  // =========================================================================
+  logic               issue_valid = 1'b0;
+  logic               issue_ready;
+  logic [95:0]        issue_uop   = '0;
+  logic [15:0]        credit_return;
+
+  logic               ahb_hsel;
+  logic [31:0]        ahb_haddr;
+  logic [1:0]         ahb_htrans;
+  logic               ahb_hwrite;
+  logic [2:0]         ahb_hsize;
+  logic [2:0]         ahb_hburst;
+  logic [3:0]         ahb_hprot;
+  logic               ahb_hmastlock;
+  logic [31:0]        ahb_hwdata;
+  logic               ahb_hreadyout;
+  logic [31:0]        ahb_hrdata;
+  logic               ahb_hresp;
+
+  logic [LANES-1:0]   opnd_valid;
+  logic [143:0]       opnd_data [LANES];
+  logic [LANES-1:0]   opnd_credit = '0;
+  logic [LANES-1:0]   rslt_valid  = '0;
+  logic [LANES-1:0]   rslt_ready;
+  logic [159:0]       rslt_data [LANES];
+
+  logic               scan_en     = 1'b0;
+  logic               scan_mode   = 1'b0;
+  logic [32:0]        scan_in     = '0;
+  logic [32:0]        scan_out;
+
+  initial begin
+    for (int l = 0; l < LANES; l++)
+      rslt_data[l] = '0;
+  end
+
+  noyon_vsu dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .hclk              (hclk),
+    .hresetn           (hresetn),
+    .issue_valid       (issue_valid),
+    .issue_ready       (issue_ready),
+    .issue_uop         (issue_uop),
+    .credit_return     (credit_return),
+    .ahb_hsel          (ahb_hsel),
+    .ahb_haddr         (ahb_haddr),
+    .ahb_htrans        (ahb_htrans),
+    .ahb_hwrite        (ahb_hwrite),
+    .ahb_hsize         (ahb_hsize),
+    .ahb_hburst        (ahb_hburst),
+    .ahb_hprot         (ahb_hprot),
+    .ahb_hmastlock     (ahb_hmastlock),
+    .ahb_hwdata        (ahb_hwdata),
+    .ahb_hready        (ahb_hreadyout),
+    .ahb_hreadyout     (ahb_hreadyout),
+    .ahb_hrdata        (ahb_hrdata),
+    .ahb_hresp         (ahb_hresp),
+    .lane0_opnd_valid  (opnd_valid[0]),
+    .lane0_opnd_data   (opnd_data[0]),
+    .lane0_opnd_credit (opnd_credit[0]),
+    .lane0_rslt_valid  (rslt_valid[0]),
+    .lane0_rslt_ready  (rslt_ready[0]),
+    .lane0_rslt_data   (rslt_data[0]),
+    .lane1_opnd_valid  (opnd_valid[1]),
+    .lane1_opnd_data   (opnd_data[1]),
+    .lane1_opnd_credit (opnd_credit[1]),
+    .lane1_rslt_valid  (rslt_valid[1]),
+    .lane1_rslt_ready  (rslt_ready[1]),
+    .lane1_rslt_data   (rslt_data[1]),
+    .lane2_opnd_valid  (opnd_valid[2]),
+    .lane2_opnd_data   (opnd_data[2]),
+    .lane2_opnd_credit (opnd_credit[2]),
+    .lane2_rslt_valid  (rslt_valid[2]),
+    .lane2_rslt_ready  (rslt_ready[2]),
+    .lane2_rslt_data   (rslt_data[2]),
+    .lane3_opnd_valid  (opnd_valid[3]),
+    .lane3_opnd_data   (opnd_data[3]),
+    .lane3_opnd_credit (opnd_credit[3]),
+    .lane3_rslt_valid  (rslt_valid[3]),
+    .lane3_rslt_ready  (rslt_ready[3]),
+    .lane3_rslt_data   (rslt_data[3]),
+    .lane4_opnd_valid  (opnd_valid[4]),
+    .lane4_opnd_data   (opnd_data[4]),
+    .lane4_opnd_credit (opnd_credit[4]),
+    .lane4_rslt_valid  (rslt_valid[4]),
+    .lane4_rslt_ready  (rslt_ready[4]),
+    .lane4_rslt_data   (rslt_data[4]),
+    .lane5_opnd_valid  (opnd_valid[5]),
+    .lane5_opnd_data   (opnd_data[5]),
+    .lane5_opnd_credit (opnd_credit[5]),
+    .lane5_rslt_valid  (rslt_valid[5]),
+    .lane5_rslt_ready  (rslt_ready[5]),
+    .lane5_rslt_data   (rslt_data[5]),
+    .lane6_opnd_valid  (opnd_valid[6]),
+    .lane6_opnd_data   (opnd_data[6]),
+    .lane6_opnd_credit (opnd_credit[6]),
+    .lane6_rslt_valid  (rslt_valid[6]),
+    .lane6_rslt_ready  (rslt_ready[6]),
+    .lane6_rslt_data   (rslt_data[6]),
+    .lane7_opnd_valid  (opnd_valid[7]),
+    .lane7_opnd_data   (opnd_data[7]),
+    .lane7_opnd_credit (opnd_credit[7]),
+    .lane7_rslt_valid  (rslt_valid[7]),
+    .lane7_rslt_ready  (rslt_ready[7]),
+    .lane7_rslt_data   (rslt_data[7]),
+    .scan_en           (scan_en),
+    .scan_mode         (scan_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  vsu_ahb_master u_ahb (
+    .hclk      (hclk),
+    .hresetn   (hresetn),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hburst    (ahb_hburst),
+    .hprot     (ahb_hprot),
+    .hmastlock (ahb_hmastlock),
+    .hwdata    (ahb_hwdata),
+    .hreadyout (ahb_hreadyout),
+    .hrdata    (ahb_hrdata),
+    .hresp     (ahb_hresp)
+  );
+
+  localparam int RESP_OKAY    = 0;
+  localparam int RESP_ERROR   = 1;
+  localparam int RESP_ABORTED = 2;
+
+  // =========================================================================
+  // Bench state
+  // =========================================================================
+  typedef struct {
+    int           op;
+    int           row;
+    logic [159:0] word;
+    int           stray;
+  } result_t;
+
+  typedef struct {
+    int           op;
+    logic [127:0] data;
+    logic [15:0]  data_known;
+    logic [15:0]  valid;
+  } operand_t;
+
+  typedef struct {
+    int lane;
+    int register_index;
+    int row;
+  } stray_write_t;
+
+  localparam int STRAY_NONE      = 0;
+  localparam int STRAY_TO_WRITER = 1;
+  localparam int STRAY_NO_WRITER = 2;
+
+  // Results of a write-only vector op go out this many cycles after the
+  // bench sees that the op can be dispatched, because dispatch is not visible
+  localparam int DISPATCH_MARGIN = 12;
+
+  string        test_name = "random";
+  int unsigned  seed      = 1;
+  int           error_count = 0;
+  int           edge_count  = 0;
+  int           watchdog_edges = 30000;
+
+  vsu_op        ops [$];
+  int           active [$];
+  int           pending_writer [REGISTERS][$];
+  operand_t     operand_queue [LANES][$];
+  result_t      result_pool [LANES][$];
+  result_t      result_direct [LANES][$];
+  result_t      result_current [LANES];
+  stray_write_t stray_writes [$];
+  logic [95:0]  issue_queue [$];
+  bit           issue_hold_queue [$];
+
+  // Registers as written into the SRAMs, rebuilt from the write trace
+  byte unsigned mirror       [REGISTERS][REG_BYTES];
+  bit           mirror_known [REGISTERS][REG_BYTES];
+
+  bit           monitor_on      = 1'b0;
+  bit           issue_fire      = 1'b0;
+  bit [LANES-1:0] rslt_fire     = '0;
+  int           issue_rate      = 100;
+  int           result_rate [LANES];
+  int           credit_rate [LANES];
+  bit [LANES-1:0] credit_hold   = '0;
+  int           opnd_owed [LANES];
+  int           opnd_owed_max [LANES];
+  int           full_enable_percent = 90;
+  int           next_tag        = 0;
+  bit           hold_new_results = 1'b0;
+  bit           expect_issue_blocked = 1'b0;
+
+  // Counters for the control registers
+  int           accepted_count  = 0;
+  int           credit_count    = 0;
+  int           status_expect   = 0;
+
+  // Coverage of interesting conditions
+  int           backpressure_cycles = 0;
+  int           ready_wait [LANES];
+  int           ready_wait_limit = 0;
+
+  // Slide figures
+  bit           measure_slides  = 1'b0;
+  bit           check_stream    = 1'b0;
+  int           worst_first  [8];
+  int           worst_stream [8];
+  int           slides_per_hop [8];
+  int           loaded_stream [8];
+
+  // Core reset window
+  bit           reset_window    = 1'b0;
+  int           reset_e1        = 0;
+  int           reset_r1        = 0;
+  int           reset_flush_edge = -1;
+  bit           reset_released  = 1'b0;
+  int           first_accept_after_reset = -1;
+  int           release_check_edge = -1;
+
+  // Trace bookkeeping
+  int           trace_index     = 0;
+  bit           trace_on        = 1'b0;
+  realtime      edge_time [64];
+
+  initial begin
+    for (int l = 0; l < LANES; l++) begin
+      result_rate[l]   = 100;
+      credit_rate[l]   = 100;
+      opnd_owed[l]     = 0;
+      opnd_owed_max[l] = 0;
+      ready_wait[l]    = 0;
+      result_current[l].op    = -1;
+      result_current[l].row   = 0;
+      result_current[l].word  = '0;
+      result_current[l].stray = 0;
+    end
+    for (int h = 0; h < 8; h++) begin
+      worst_first[h]    = -1;
+      worst_stream[h]   = -1;
+      slides_per_hop[h] = 0;
+      loaded_stream[h]  = -1;
+    end
+    for (int v = 0; v < REGISTERS; v++)
+      for (int i = 0; i < REG_BYTES; i++) begin
+        mirror[v][i]       = 8'h00;
+        mirror_known[v][i] = 1'b0;
+      end
+    for (int e = 0; e < 64; e++)
+      edge_time[e] = 0;
+  end
+
+  // =========================================================================
+  // Reporting
+  // =========================================================================
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 60)
+      $display("ERROR %0t edge %0d: %s", $time, edge_count, message);
+  endfunction
+
+  function automatic string uop_text(vsu_op op);
+    if (op.slide)
+      return $sformatf("op %0d slide %s %0d v%0d<-v%0d tag %0d (h %0d)", op.id, op.down ? "down" : "up",
+                       op.amount, op.vd, op.vs1, op.tag, op.hops);
+    return $sformatf("op %0d vector rd1 %0d rd2 %0d wr %0d vd v%0d vs1 v%0d vs2 v%0d vl %0d tag %0d",
+                     op.id, op.uop.rd1, op.uop.rd2, op.uop.wr, op.vd, op.vs1, op.vs2, op.uop.vl, op.tag);
+  endfunction
+
+  // =========================================================================
+  // Acceptance of a micro-op
+  // =========================================================================
+  function automatic void accept_uop(logic [95:0] bits, bit hold);
+    uop_t    u;
+    vsu_op   op;
+    operand_t word;
+    result_t result;
+    logic [127:0] data;
+    logic [15:0]  enables;
+    u  = uop_t'(bits);
+    op = new(ops.size(), u, edge_count);
+    op.hold_results = hold;
+    ops.push_back(op);
+    accepted_count++;
+    if (op.error != 0) begin
+      status_expect |= op.error;
+      return;
+    end
+    active.push_back(op.id);
+
+    // operand words in row order, vs1 before vs2
+    if (!op.slide) begin
+      if (u.rd1)
+        for (int l = 0; l < LANES; l++)
+          for (int m = 0; m < ROWS; m++) begin
+            word.op = op.id;
+            operand_word(op.vs1, l, m, int'(u.vl), word.data, word.data_known, word.valid);
+            operand_queue[l].push_back(word);
+          end
+      if (u.rd2)
+        for (int l = 0; l < LANES; l++)
+          for (int m = 0; m < ROWS; m++) begin
+            word.op = op.id;
+            operand_word(op.vs2, l, m, int'(u.vl), word.data, word.data_known, word.valid);
+            operand_queue[l].push_back(word);
+          end
+    end
+
+    if (op.writes)
+      pending_writer[op.vd].push_back(op.id);
+
+    // destination contents after this micro-op
+    if (op.slide) begin
+      apply_slide(op.down, op.amount, op.vs1, op.vd);
+      for (int l = 0; l < LANES; l++)
+        for (int m = 0; m < ROWS; m++)
+          op.writes_expected[l][m] = slide_row_unchanged(op.down, op.amount, l, m) ? 0 : 1;
+    end else if (u.wr) begin
+      for (int l = 0; l < LANES; l++)
+        for (int m = 0; m < ROWS; m++) begin
+          data    = random_data();
+          enables = 16'hFFFF;
+          if (!random_chance(full_enable_percent)) begin
+            enables = 16'(random_word());
+            if (enables == 16'h0)
+              enables = 16'h0001;
+          end
+          write_result(op.vd, l, m, data, enables);
+          result.op    = op.id;
+          result.row   = m;
+          result.word  = {1'b0, 7'(op.tag), 3'(m), 5'(op.vd), enables, data};
+          result.stray = STRAY_NONE;
+          result_pool[l].push_back(result);
+          op.writes_expected[l][m] = 1;
+          op.results_pending++;
+        end
+    end
+    if (op.writes)
+      op.snapshot_destination();
+  endfunction
+
+  // =========================================================================
+  // Dispatch estimate for write-only vector ops
+  // =========================================================================
+  function automatic void update_dispatch_estimates();
+    bit          prior_dispatched;
+    int          open_writers;
+    bit [31:0]   writer_registers;
+    bit [31:0]   reader_registers;
+    vsu_op       op;
+    prior_dispatched = 1'b1;
+    open_writers     = 0;
+    writer_registers = '0;
+    reader_registers = '0;
+    foreach (active[i]) begin
+      op = ops[active[i]];
+      if (op.write_only && !op.eligible) begin
+        if (prior_dispatched && open_writers < WRITER_SLOTS && !writer_registers[op.vd] && !reader_registers[op.vd])
+          op.eligible_count++;
+        else
+          op.eligible_count = 0;
+        if (op.eligible_count >= DISPATCH_MARGIN) begin
+          op.eligible   = 1'b1;
+          op.dispatched = 1'b1;
+        end
+      end
+      if (!op.dispatched)
+        prior_dispatched = 1'b0;
+      if (op.writes && !op.closed) begin
+        open_writers++;
+        writer_registers[op.vd] = 1'b1;
+      end
+      if (op.reads && !op.reads_done()) begin
+        for (int v = 0; v < REGISTERS; v++)
+          if (op.reads_register(v))
+            reader_registers[v] = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic bit op_finished(vsu_op op);
+    return op.closed && op.reads_done() && op.results_pending == 0;
+  endfunction
+
+  function automatic void prune_active();
+    int keep [$];
+    foreach (active[i])
+      if (!op_finished(ops[active[i]]))
+        keep.push_back(active[i]);
+    active = keep;
+  endfunction
+
+  // =========================================================================
+  // Register comparison
+  // =========================================================================
+  function automatic int compare_register(int v, string where);
+    int mismatches;
+    mismatches = 0;
+    for (int i = 0; i < REG_BYTES; i++)
+      if (known[v][i]) begin
+        if (!mirror_known[v][i] || mirror[v][i] != regfile[v][i]) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("%s: v%0d byte %0d (lane %0d row %0d) is %s, expected %02h", where, v, i,
+                           (i / CHUNK_BYTES) % LANES, i / (CHUNK_BYTES * LANES),
+                           mirror_known[v][i] ? $sformatf("%02h", mirror[v][i]) : "never written", regfile[v][i]));
+        end
+      end
+    return mismatches;
+  endfunction
+
+  function automatic void compare_destination(vsu_op op);
+    int mismatches;
+    mismatches = 0;
+    for (int i = 0; i < REG_BYTES; i++)
+      if (op.expect_known[i]) begin
+        if (!mirror_known[op.vd][i] || mirror[op.vd][i] != op.expect_bytes[i]) begin
+          mismatches++;
+          if (mismatches <= 3)
+            fail($sformatf("%s: v%0d byte %0d (lane %0d row %0d) is %s, expected %02h", uop_text(op), op.vd, i,
+                           (i / CHUNK_BYTES) % LANES, i / (CHUNK_BYTES * LANES),
+                           mirror_known[op.vd][i] ? $sformatf("%02h", mirror[op.vd][i]) : "never written",
+                           op.expect_bytes[i]));
+        end
+      end
+    if (mismatches > 3)
+      fail($sformatf("%s: %0d bytes of v%0d wrong in all", uop_text(op), mismatches, op.vd));
+  endfunction
+
+  // =========================================================================
+  // Writer completion
+  // =========================================================================
+  function automatic void close_writer(vsu_op op);
+    int first;
+    int stream;
+    int limit;
+    op.closed     = 1'b1;
+    op.close_edge = edge_count;
+    void'(pending_writer[op.vd].pop_front());
+    compare_destination(op);
+
+    // every destination row handled exactly once
+    for (int l = 0; l < LANES; l++)
+      for (int m = 0; m < ROWS; m++)
+        if (op.row_writes[l][m] != op.writes_expected[l][m])
+          fail($sformatf("%s: lane %0d row %0d written %0d times, expected %0d", uop_text(op), l, m,
+                         op.row_writes[l][m], op.writes_expected[l][m]));
+
+    if (!op.slide)
+      return;
+    if (op.first_chunk_edge < 0) begin
+      fail($sformatf("%s: lowest destination chunk never written", uop_text(op)));
+      return;
+    end
+    first  = op.first_chunk_edge - op.accept_edge;
+    stream = op.last_write_edge - op.first_chunk_edge;
+    limit  = (op.hops <= 2) ? 8 : 4 * op.hops;
+    if (measure_slides) begin
+      $display("slide %s %0d (h %0d): first write %0d, stream %0d", op.down ? "down" : "up", op.amount, op.hops,
+               first, stream);
+      slides_per_hop[op.hops]++;
+      if (first > worst_first[op.hops])
+        worst_first[op.hops] = first;
+      if (stream > worst_stream[op.hops])
+        worst_stream[op.hops] = stream;
+      if (first > op.hops + 10)
+        fail($sformatf("%s: first element written %0d edges after acceptance, goal %0d", uop_text(op), first,
+                       op.hops + 10));
+      // the latency budget puts the first write at edge 9 + h at the latest
+      if (first > op.hops + 9)
+        fail($sformatf("%s: first element written at edge %0d, budget edge %0d", uop_text(op), first,
+                       op.hops + 9));
+    end
+    if (check_stream) begin
+      if (stream > limit)
+        fail($sformatf("%s: stream took %0d edges, goal %0d", uop_text(op), stream, limit));
+      if (stream > loaded_stream[op.hops])
+        loaded_stream[op.hops] = stream;
+    end
+  endfunction
+
+  // =========================================================================
+  // Port sampling at the rising edge
+  // =========================================================================
+  function automatic void sample_credit();
+    int    register_index;
+    int    row;
+    int    tag;
+    vsu_op op;
+    if (credit_return[0] !== 1'b1)
+      return;
+    credit_count++;
+    register_index = int'(credit_return[5:1]);
+    row      = int'(credit_return[8:6]);
+    tag      = int'(credit_return[15:9]);
+    if (pending_writer[register_index].size() == 0) begin
+      fail($sformatf("credit for v%0d row %0d tag %0d with no open writer", register_index, row, tag));
+      return;
+    end
+    op = ops[pending_writer[register_index][0]];
+    op.dispatched = 1'b1;
+    if (tag != op.tag)
+      fail($sformatf("%s: credit for row %0d carries tag %0d", uop_text(op), row, tag));
+    if (op.credited[row]) begin
+      fail($sformatf("%s: row %0d credited twice", uop_text(op), row));
+      return;
+    end
+    for (int l = 0; l < LANES; l++)
+      if (op.row_writes[l][row] == 0 && op.writes_expected[l][row] != 0)
+        fail($sformatf("%s: row %0d credited before lane %0d wrote it", uop_text(op), row, l));
+    op.credited[row] = 1'b1;
+    op.credits++;
+    if (op.credits == ROWS)
+      close_writer(op);
+  endfunction
+
+  function automatic void sample_operand(int l);
+    operand_t expected;
+    vsu_op    op;
+    logic [127:0] data;
+    logic [15:0]  valid;
+    if (opnd_valid[l] !== 1'b1)
+      return;
+    data  = opnd_data[l][127:0];
+    valid = opnd_data[l][143:128];
+    opnd_owed[l]++;
+    if (opnd_owed[l] > opnd_owed_max[l])
+      opnd_owed_max[l] = opnd_owed[l];
+    if (opnd_owed[l] > OPND_CREDITS)
+      fail($sformatf("lane %0d sent an operand word with no credit left", l));
+    if (operand_queue[l].size() == 0) begin
+      fail($sformatf("lane %0d sent an unexpected operand word", l));
+      return;
+    end
+    expected = operand_queue[l].pop_front();
+    op = ops[expected.op];
+    op.dispatched = 1'b1;
+    if (valid !== expected.valid)
+      fail($sformatf("%s: lane %0d operand word %0d byte valid %04h, expected %04h", uop_text(op), l,
+                     op.opnd_seen[l], valid, expected.valid));
+    for (int b = 0; b < CHUNK_BYTES; b++)
+      if (expected.valid[b] && expected.data_known[b] && data[8 * b +: 8] !== expected.data[8 * b +: 8]) begin
+        fail($sformatf("%s: lane %0d operand word %0d byte %0d is %02h, expected %02h", uop_text(op), l,
+                       op.opnd_seen[l], b, data[8 * b +: 8], expected.data[8 * b +: 8]));
+        break;
+      end
+    op.opnd_seen[l]++;
+  endfunction
+
+  function automatic void result_accepted(int l);
+    result_t result;
+    stray_write_t stray;
+    result = result_current[l];
+    if (result.stray == STRAY_NO_WRITER) begin
+      write_result(int'(result.word[148:144]), l, int'(result.word[151:149]), result.word[127:0],
+                   result.word[143:128]);
+      stray.lane     = l;
+      stray.register_index = int'(result.word[148:144]);
+      stray.row      = int'(result.word[151:149]);
+      stray_writes.push_back(stray);
+    end else if (result.op >= 0) begin
+      ops[result.op].results_pending--;
+    end
+    result_current[l].op = -1;
+  endfunction
+
+  function automatic void sample_ports();
+    if (!monitor_on)
+      return;
+    if ($isunknown({issue_ready, credit_return, opnd_valid, rslt_ready}))
+      fail($sformatf("handshake output unknown: issue_ready %b credit %h opnd_valid %b rslt_ready %b",
+                     issue_ready, credit_return, opnd_valid, rslt_ready));
+
+    if (expect_issue_blocked && issue_ready === 1'b1)
+      fail("issue_ready is high while ISSUE_EN is 0");
+
+    if (issue_valid && issue_ready === 1'b1) begin
+      accept_uop(issue_queue.pop_front(), issue_hold_queue.pop_front());
+      issue_fire = 1'b1;
+      if (reset_released && first_accept_after_reset < 0)
+        first_accept_after_reset = edge_count;
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      sample_operand(l);
+      if (rslt_valid[l]) begin
+        if (rslt_ready[l] === 1'b1) begin
+          result_accepted(l);
+          rslt_fire[l]  = 1'b1;
+          ready_wait[l] = 0;
+        end else begin
+          backpressure_cycles++;
+          ready_wait[l]++;
+          if (ready_wait_limit > 0 && ready_wait[l] == ready_wait_limit)
+            fail($sformatf("lane %0d held a result for %0d cycles with rslt_ready low", l, ready_wait_limit));
+        end
+      end
+    end
+
+    sample_credit();
+    update_dispatch_estimates();
+    prune_active();
+  endfunction
+
+  // Handshake outputs are gated from E3 until R5 of a core reset
+  function automatic void check_reset_window();
+    int first_gated;
+    int last_gated;
+
+    // every port can take a transfer at R6
+    if (edge_count == release_check_edge) begin
+      if (issue_ready !== 1'b1)
+        fail($sformatf("issue_ready is %b at R6 of a core reset", issue_ready));
+      if (rslt_ready !== '1)
+        fail($sformatf("rslt_ready is %b at R6 of a core reset", rslt_ready));
+    end
+    if (!reset_window)
+      return;
+    first_gated = reset_e1 + 3;
+    last_gated  = (reset_r1 > 0) ? reset_r1 + 4 : 32'h7FFF_FFFF;
+    if (edge_count >= first_gated && edge_count <= last_gated) begin
+      if (issue_ready !== 1'b0)
+        fail($sformatf("issue_ready is %b at core reset edge E%0d", issue_ready, edge_count - reset_e1 + 1));
+      if (credit_return !== 16'h0)
+        fail($sformatf("credit_return is %h during core reset", credit_return));
+      if (opnd_valid !== '0)
+        fail($sformatf("opnd_valid is %b during core reset", opnd_valid));
+      if (rslt_ready !== '0)
+        fail($sformatf("rslt_ready is %b during core reset", rslt_ready));
+    end
+    if (edge_count == first_gated - 1)
+      reset_flush_edge = edge_count + 1;
+    if (edge_count == first_gated)
+      monitor_on = 1'b0;
+    if (reset_r1 > 0 && edge_count == last_gated) begin
+      release_check_edge = edge_count + 1;
+      monitor_on     = 1'b1;
+      reset_window   = 1'b0;
+      reset_released = 1'b1;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    edge_count++;
+    edge_time[edge_count % 64] = $realtime;
+    check_reset_window();
+    sample_ports();
+    if (edge_count > watchdog_edges) begin
+      fail($sformatf("watchdog: run passed %0d core clock edges", watchdog_edges));
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    end
+  end
+
+  // =========================================================================
+  // SRAM write trace
+  // =========================================================================
+  function automatic int edge_of_time(realtime t);
+    int best;
+    realtime best_distance;
+    realtime distance;
+    best          = edge_count;
+    best_distance = 1.0e9;
+    for (int k = 0; k < 64 && k < edge_count; k++) begin
+      distance = edge_time[(edge_count - k) % 64] - t;
+      if (distance < 0)
+        distance = -distance;
+      if (distance < best_distance) begin
+        best_distance = distance;
+        best          = edge_count - k;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void bank_write(int lane, int bank, int address, logic [15:0] byte_mask, logic [127:0] data,
+                                     int write_edge);
+    int    register_index;
+    int    row;
+    int    chunk;
+    int    index;
+    vsu_op op;
+    logic [15:0] expected_mask;
+    stray_write_t stray;
+    bit    matched;
+    if (byte_mask == 16'h0)
+      return;
+    if (address >= REGISTERS / 2 * ROWS) begin
+      fail($sformatf("lane %0d bank %0d write to address %0d", lane, bank, address));
+      return;
+    end
+    register_index = (address / ROWS) * 2 + bank;
+    row      = address % ROWS;
+    for (int b = 0; b < CHUNK_BYTES; b++)
+      if (byte_mask[b]) begin
+        index = byte_index(lane, row, b);
+        mirror[register_index][index]       = data[8 * b +: 8];
+        mirror_known[register_index][index] = !$isunknown(data[8 * b +: 8]);
+      end
+
+    if (pending_writer[register_index].size() > 0) begin
+      op = ops[pending_writer[register_index][0]];
+      op.dispatched = 1'b1;
+      op.row_writes[lane][row]++;
+      op.row_write_edge[lane][row] = write_edge;
+      if (op.first_write_edge < 0)
+        op.first_write_edge = write_edge;
+      op.last_write_edge = write_edge;
+      if (op.slide) begin
+        chunk = slide_first_chunk(op.down, op.amount);
+        if (lane == chunk % LANES && row == chunk / LANES && op.first_chunk_edge < 0)
+          op.first_chunk_edge = write_edge;
+        for (int b = 0; b < CHUNK_BYTES; b++)
+          expected_mask[b] = op.down || byte_index(lane, row, b) >= op.amount;
+        if (byte_mask != expected_mask)
+          fail($sformatf("%s: lane %0d row %0d written with mask %04h, expected %04h", uop_text(op), lane, row,
+                         byte_mask, expected_mask));
+        for (int b = 0; b < CHUNK_BYTES; b++) begin
+          index = byte_index(lane, row, b);
+          if (byte_mask[b] && op.expect_known[index] && data[8 * b +: 8] !== op.expect_bytes[index]) begin
+            fail($sformatf("%s: lane %0d row %0d byte %0d written %02h, expected %02h", uop_text(op), lane, row, b,
+                           data[8 * b +: 8], op.expect_bytes[index]));
+            break;
+          end
+        end
+      end
+      return;
+    end
+
+    matched = 1'b0;
+    for (int i = 0; i < stray_writes.size(); i++)
+      if (stray_writes[i].lane == lane && stray_writes[i].register_index == register_index && stray_writes[i].row == row) begin
+        stray_writes.delete(i);
+        matched = 1'b1;
+        break;
+      end
+    if (!matched)
+      fail($sformatf("lane %0d wrote v%0d row %0d with no open writer", lane, register_index, row));
+  endfunction
+
+  // Both halves of a bank take one write, so the records of one edge merge
+  function automatic void poll_trace();
+    logic [127:0] data [LANES][2];
+    logic [15:0]  mask [LANES][2];
+    int           address [LANES][2];
+    bit           seen [LANES][2];
+    int           write_edge [LANES][2];
+    int           lane;
+    int           bank;
+    int           half;
+    for (int l = 0; l < LANES; l++)
+      for (int b = 0; b < 2; b++) begin
+        data[l][b]       = '0;
+        mask[l][b]       = '0;
+        address[l][b]    = -1;
+        seen[l][b]       = 1'b0;
+        write_edge[l][b] = edge_count;
+      end
+    while (trace_index < sram_trace_pkg::writes.size()) begin
+      lane = sram_trace_pkg::writes[trace_index].lane;
+      bank = sram_trace_pkg::writes[trace_index].bank;
+      half = sram_trace_pkg::writes[trace_index].half;
+      // writes before the first reset has acted come from the random start state
+      if (!trace_on) begin
+        trace_index++;
+        continue;
+      end
+      if (lane < 0 || lane >= LANES || bank < 0 || bank > 1 || half < 0 || half > 1) begin
+        fail($sformatf("write trace record %0d has lane %0d bank %0d half %0d", trace_index, lane, bank, half));
+      end else begin
+        if (seen[lane][bank] && address[lane][bank] != int'(sram_trace_pkg::writes[trace_index].addr))
+          fail($sformatf("lane %0d bank %0d halves written at addresses %0d and %0d", lane, bank,
+                         address[lane][bank], sram_trace_pkg::writes[trace_index].addr));
+        seen[lane][bank]       = 1'b1;
+        address[lane][bank]    = int'(sram_trace_pkg::writes[trace_index].addr);
+        write_edge[lane][bank] = edge_of_time(real'(sram_trace_pkg::writes[trace_index].time_ps) / 1000.0);
+        for (int b = 0; b < 8; b++) begin
+          logic [7:0] bits;
+          bits = sram_trace_pkg::writes[trace_index].mask[8 * b +: 8];
+          if (bits != 8'h00 && bits != 8'hFF)
+            fail($sformatf("lane %0d bank %0d half %0d bit mask %016h splits a byte", lane, bank, half,
+                           sram_trace_pkg::writes[trace_index].mask));
+          mask[lane][bank][8 * half + b] = bits != 8'h00;
+          data[lane][bank][64 * half + 8 * b +: 8] = sram_trace_pkg::writes[trace_index].data[8 * b +: 8];
+        end
+      end
+      trace_index++;
+    end
+    for (int l = 0; l < LANES; l++)
+      for (int b = 0; b < 2; b++)
+        if (seen[l][b])
+          bank_write(l, b, address[l][b], mask[l][b], data[l][b], write_edge[l][b]);
+  endfunction
+
+  // =========================================================================
+  // Core reset flush
+  // =========================================================================
+  // In-flight micro-ops are lost, so their destinations become unknown
+  function automatic void flush_core_state();
+    vsu_op op;
+    foreach (active[i]) begin
+      op = ops[active[i]];
+      op.lost = 1'b1;
+      if (op.writes && !op.closed) begin
+        forget_register(op.vd);
+        op.closed = 1'b1;
+      end
+      for (int l = 0; l < LANES; l++)
+        op.opnd_seen[l] = op.opnd_per_lane;
+      op.results_pending = 0;
+    end
+    active.delete();
+    for (int v = 0; v < REGISTERS; v++)
+      pending_writer[v].delete();
+    for (int l = 0; l < LANES; l++) begin
+      operand_queue[l].delete();
+      result_pool[l].delete();
+      result_direct[l].delete();
+      result_current[l].op = -1;
+      opnd_owed[l]  = 0;
+      ready_wait[l] = 0;
+    end
+    stray_writes.delete();
+    accepted_count = 0;
+    credit_count   = 0;
+    status_expect  = 0;
+  endfunction
+
+  // =========================================================================
+  // Input drivers at the falling edge
+  // =========================================================================
+  function automatic bit result_eligible(int l, result_t result);
+    vsu_op op;
+    op = ops[result.op];
+    if (op.hold_results)
+      return 1'b0;
+    if (op.write_only)
+      return op.eligible;
+    return op.opnd_seen[l] >= op.opnd_per_lane;
+  endfunction
+
+  function automatic void drive_results();
+    int candidates [$];
+    int pick;
+    // results held through a core reset were lost, so they end before release
+    if (reset_window && reset_r1 > 0 && edge_count >= reset_r1 + 2)
+      rslt_valid = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (rslt_fire[l]) begin
+        rslt_fire[l]  = 1'b0;
+        rslt_valid[l] = 1'b0;
+      end
+      if (!rslt_valid[l] && (monitor_on || !reset_window)) begin
+        if (result_direct[l].size() > 0) begin
+          result_current[l] = result_direct[l].pop_front();
+          rslt_data[l]      = result_current[l].word;
+          rslt_valid[l]     = 1'b1;
+        end else if (result_pool[l].size() > 0 && random_chance(result_rate[l])) begin
+          candidates.delete();
+          for (int i = 0; i < result_pool[l].size(); i++)
+            if (result_eligible(l, result_pool[l][i]))
+              candidates.push_back(i);
+          if (candidates.size() > 0) begin
+            pick              = candidates[random_below(candidates.size())];
+            result_current[l] = result_pool[l][pick];
+            result_pool[l].delete(pick);
+            rslt_data[l]      = result_current[l].word;
+            rslt_valid[l]     = 1'b1;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_credits();
+    for (int l = 0; l < LANES; l++) begin
+      opnd_credit[l] = 1'b0;
+      if (monitor_on && opnd_owed[l] > 0 && !credit_hold[l] && random_chance(credit_rate[l])) begin
+        opnd_credit[l] = 1'b1;
+        opnd_owed[l]--;
+      end
+    end
+  endfunction
+
+  function automatic void drive_issue();
+    if (issue_fire) begin
+      issue_fire  = 1'b0;
+      issue_valid = 1'b0;
+    end
+    if (!issue_valid && issue_queue.size() > 0 && (monitor_on || !reset_window) &&
+        random_chance(issue_rate)) begin
+      issue_valid = 1'b1;
+      issue_uop   = issue_queue[0];
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    poll_trace();
+    if (reset_flush_edge > 0 && edge_count >= reset_flush_edge) begin
+      reset_flush_edge = -1;
+      flush_core_state();
+    end
+    drive_issue();
+    drive_results();
+    drive_credits();
+  end
+
+  // =========================================================================
+  // Test helpers
+  // =========================================================================
+  function automatic int take_tag();
+    int tag;
+    tag      = next_tag;
+    next_tag = (next_tag + 1) % 128;
+    return tag;
+  endfunction
+
+  function automatic void issue(uop_t u);
+    issue_queue.push_back(96'(u));
+    issue_hold_queue.push_back(hold_new_results);
+  endfunction
+
+  function automatic void issue_vector(bit rd1, bit rd2, bit wr, int vd, int vs1, int vs2, int vl);
+    issue(vector_uop(rd1, rd2, wr, vd, vs1, vs2, vl, take_tag()));
+  endfunction
+
+  function automatic void issue_slide(bit down, int amount, int vd, int vs1);
+    issue(slide_uop(down, amount, vd, vs1, take_tag()));
+  endfunction
+
+  function automatic void issue_read_back(int v);
+    issue_vector(1'b1, 1'b0, 1'b0, 0, v, 0, REG_BYTES);
+  endfunction
+
+  function automatic bit bench_idle();
+    if (issue_queue.size() != 0 || issue_valid || active.size() != 0)
+      return 1'b0;
+    for (int l = 0; l < LANES; l++)
+      if (operand_queue[l].size() != 0 || result_pool[l].size() != 0 || result_direct[l].size() != 0 ||
+          rslt_valid[l])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic void dump_state();
+    vsu_op op;
+    $display("state: %0d queued, issue_valid %b, %0d active", issue_queue.size(), issue_valid, active.size());
+    foreach (active[i]) begin
+      op = ops[active[i]];
+      $display("  %s: dispatched %0d eligible %0d credits %0d closed %0d results pending %0d opnd seen %0d/%0d",
+               uop_text(op), op.dispatched, op.eligible, op.credits, op.closed, op.results_pending,
+               op.opnd_seen[0], op.opnd_per_lane);
+      if (i >= 12)
+        break;
+    end
+    for (int l = 0; l < LANES; l++)
+      $display("  lane %0d: %0d operands expected, %0d owed, %0d results pooled, rslt_valid %b ready %b", l,
+               operand_queue[l].size(), opnd_owed[l], result_pool[l].size(), rslt_valid[l], rslt_ready[l]);
+  endfunction
+
+  // A stuck sequence ends the run here, so that its caller stays small
+  bit    abort_request = 1'b0;
+  string abort_reason  = "";
+
+  task automatic abort_run(string reason);
+    abort_reason  = reason;
+    abort_request = 1'b1;
+    forever @(posedge clk);
+  endtask
+
+  always @(negedge clk) begin
+    if (abort_request) begin
+      fail(abort_reason);
+      dump_state();
+      $display("BENCH FAIL %s: %s", test_name, abort_reason);
+      $finish;
+    end
+  end
+
+  task automatic wait_idle(int limit = 8000);
+    int waited;
+    waited = 0;
+    while (!bench_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit)
+        abort_run($sformatf("traffic did not drain within %0d cycles", limit));
+    end
+    cycles(4);
+  endtask
+
+  // One process drives the bus; callers queue behind a lock
+  bit          ahb_lock          = 1'b0;
+  bit          ahb_request       = 1'b0;
+  bit          ahb_request_write = 1'b0;
+  logic [31:0] ahb_request_address = '0;
+  logic [2:0]  ahb_request_size  = 3'd2;
+  logic [31:0] ahb_request_data  = '0;
+  logic [31:0] ahb_reply_data    = '0;
+  int          ahb_reply         = 0;
+
+  initial begin
+    forever begin
+      wait (ahb_request);
+      u_ahb.transfer(ahb_request_write, ahb_request_address, ahb_request_size, ahb_request_data, ahb_reply_data,
+                     ahb_reply);
+      ahb_request = 1'b0;
+    end
+  end
+
+  task automatic ahb_access(bit write, logic [31:0] address, logic [2:0] size, logic [31:0] write_data,
+                            output logic [31:0] read_data, output int response);
+    while (ahb_lock)
+      @(posedge hclk);
+    ahb_lock            = 1'b1;
+    ahb_request_write   = write;
+    ahb_request_address = address;
+    ahb_request_size    = size;
+    ahb_request_data    = write_data;
+    ahb_request         = 1'b1;
+    while (ahb_request)
+      @(negedge hclk);
+    read_data = ahb_reply_data;
+    response  = ahb_reply;
+    ahb_lock  = 1'b0;
+  endtask
+
+  task automatic ahb_read(logic [31:0] address, output logic [31:0] data, output int response);
+    ahb_access(1'b0, address, 3'd2, 32'h0, data, response);
+  endtask
+
+  task automatic ahb_write(logic [31:0] address, logic [31:0] data, output int response);
+    logic [31:0] unused;
+    ahb_access(1'b1, address, 3'd2, data, unused, response);
+  endtask
+
+  task automatic expect_read(logic [31:0] address, logic [31:0] expected, logic [31:0] care, string what);
+    logic [31:0] data;
+    int          response;
+    ahb_read(address, data, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("%s: read of %02h ended with response %0d", what, address, response));
+    else if ((data & care) !== (expected & care))
+      fail($sformatf("%s: read of %02h gave %08h, expected %08h", what, address, data, expected & care));
+  endtask
+
+  task automatic expect_write(logic [31:0] address, logic [31:0] data, string what);
+    int response;
+    ahb_write(address, data, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("%s: write of %02h ended with response %0d", what, address, response));
+  endtask
+
+  task automatic expect_error(bit write, logic [31:0] address, logic [2:0] size, string what);
+    logic [31:0] data;
+    int          response;
+    ahb_access(write, address, size, 32'hDEAD_BEEF, data, response);
+    if (response != RESP_ERROR)
+      fail($sformatf("%s: access to %08h size %0d ended with response %0d, expected ERROR", what, address, size,
+                     response));
+  endtask
+
+  // Counters and status against the bench's own count
+  task automatic check_control_registers(string what);
+    expect_read(ADDR_STATUS, status_expect, 32'h0000_0107, what);
+    expect_read(ADDR_UOP_COUNT, accepted_count, 32'hFFFF_FFFF, what);
+    expect_read(ADDR_CREDIT_COUNT, credit_count, 32'hFFFF_FFFF, what);
+  endtask
+
+  // =========================================================================
+  // Reset sequences
+  // =========================================================================
+  task automatic initial_reset();
+    rst_n         = 1'b0;
+    hresetn       = 1'b0;
+    reset_window  = 1'b1;
+    // a random start state may hold the synchronizer until the first edge
+    reset_e1      = 3;
+    reset_r1      = 0;
+    monitor_on    = 1'b0;
+    cycles(12);
+    @(negedge clk);
+    #0.2;
+    hresetn  = 1'b1;
+    rst_n    = 1'b1;
+    reset_r1 = edge_count + 1;
+    // the gated window ends at R5; monitoring starts at R6
+    wait (reset_window == 1'b0);
+    trace_on = 1'b1;
+    cycles(2);
+  endtask
+
+  // =========================================================================
+  // Register initialization
+  // =========================================================================
+  // Each register is read to the operand port and rewritten by results,
+  // so that the write needs no dispatch estimate
+  task automatic init_registers();
+    for (int v = 0; v < REGISTERS; v++)
+      issue_vector(1'b1, 1'b0, 1'b1, v, v, 0, REG_BYTES);
+    wait_idle();
+  endtask
+
+  task automatic read_back_all();
+    for (int v = 0; v < REGISTERS; v++)
+      issue_read_back(v);
+    wait_idle();
+  endtask
+
+  // =========================================================================
+  // Run end
+  // =========================================================================
+  task automatic finish_run();
+    int bad;
+    if (bench_idle()) begin
+      check_control_registers("end of run");
+      expect_read(ADDR_STATUS, 32'h0, STATUS_BUSY, "BUSY at end of run");
+    end
+    bad = 0;
+    for (int v = 0; v < REGISTERS; v++)
+      bad += compare_register(v, "end of run");
+    if (stray_writes.size() != 0)
+      fail($sformatf("%0d stray results were never written", stray_writes.size()));
+    if (u_ahb.protocol_errors != 0)
+      fail($sformatf("%0d AHB protocol errors", u_ahb.protocol_errors));
+    $display("run %s: %0d micro-ops, %0d credits, %0d cycles with rslt_valid and rslt_ready low, %0d errors",
+             test_name, ops.size(), credit_count, backpressure_cycles, error_count);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors", test_name, error_count);
+    $finish;
+  endtask
+
+  task automatic print_slide_figures();
+    int limit;
+    for (int h = 0; h < 8; h++) begin
+      limit = (h <= 2) ? 8 : 4 * h;
+      if (slides_per_hop[h] == 0) begin
+        fail($sformatf("no slide with h %0d was measured", h));
+        continue;
+      end
+      $display("FIGURE slide_first_h%0d %0d", h, worst_first[h]);
+      $display("FIGURE slide_stream_h%0d %0d", h, worst_stream[h]);
+      if (worst_first[h] > h + 10)
+        fail($sformatf("slide_first_h%0d is %0d, goal %0d", h, worst_first[h], h + 10));
+      if (worst_stream[h] > limit)
+        fail($sformatf("slide_stream_h%0d is %0d, goal %0d", h, worst_stream[h], limit));
+    end
+  endtask
+
+  // =========================================================================
+  // Tests
+  // =========================================================================
+  // -------------------------------------------------------------------------
+  // Shared traffic
+  // -------------------------------------------------------------------------
+  function automatic int random_register();
+    return random_below(REGISTERS);
+  endfunction
+
+  function automatic int random_vl();
+    case (random_below(6))
+      0:       return 0;
+      1:       return REG_BYTES;
+      2:       return 128 * random_range(1, 7) + random_range(-1, 1);
+      default: return random_range(0, REG_BYTES);
+    endcase
+  endfunction
+
+  function automatic void issue_random_vector();
+    bit rd1;
+    bit rd2;
+    bit wr;
+    int choice;
+    choice = random_range(1, 7);
+    rd1    = choice[0];
+    rd2    = choice[1];
+    wr     = choice[2];
+    issue_vector(rd1, rd2, wr, random_register(), random_register(), random_register(), random_vl());
+  endfunction
+
+  function automatic void issue_random_slide();
+    int vd;
+    int vs;
+    vd = random_register();
+    vs = random_register();
+    if (vs == vd)
+      vs = (vd + 1 + random_below(REGISTERS - 1)) % REGISTERS;
+    issue_slide(random_chance(50), random_below(REG_BYTES), vd, vs);
+  endfunction
+
+  function automatic void issue_random_illegal();
+    uop_t u;
+    u = vector_uop(1'b1, 1'b0, 1'b1, random_register(), random_register(), random_register(), 64, take_tag());
+    case (random_below(5))
+      0: u.kind = 2'(KIND_ILLEGAL);
+      1: u.reserved[random_below(48)] = 1'b1;
+      2: u.vl = 11'(random_range(1025, 2047));
+      3: begin
+        u.rd1 = 1'b0;
+        u.wr  = 1'b0;
+      end
+      default: begin
+        u.kind = random_chance(50) ? 2'(KIND_SLIDE_UP) : 2'(KIND_SLIDE_DOWN);
+        u.vs1  = u.vd;
+        u.amount = 10'(random_below(REG_BYTES));
+      end
+    endcase
+    issue(u);
+  endfunction
+
+  task automatic credit_stalls(int stretches, int low, int high);
+    repeat (stretches) begin
+      cycles(random_range(40, 160));
+      credit_hold = random_chance(50) ? '1 : LANES'(random_word());
+      cycles(random_range(low, high));
+      credit_hold = '0;
+    end
+  endtask
+
+  function automatic vsu_op last_op();
+    return ops[ops.size() - 1];
+  endfunction
+
+  task automatic wait_accepted(int count);
+    int waited;
+    waited = 0;
+    while (ops.size() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000)
+        abort_run("micro-op never accepted");
+    end
+  endtask
+
+  task automatic wait_eligible(vsu_op op);
+    int waited;
+    waited = 0;
+    while (!op.eligible) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 5000)
+        abort_run($sformatf("%s never became dispatchable", uop_text(op)));
+    end
+  endtask
+
+  function automatic void release_results();
+    foreach (ops[i])
+      ops[i].hold_results = 1'b0;
+  endfunction
+
+  // Takes an op's pooled result of one lane and row out of the pool
+  function automatic result_t take_result(int lane, int op_id, int row);
+    result_t result;
+    result.op = -1;
+    for (int i = 0; i < result_pool[lane].size(); i++)
+      if (result_pool[lane][i].op == op_id && result_pool[lane][i].row == row) begin
+        result = result_pool[lane][i];
+        result_pool[lane].delete(i);
+        break;
+      end
+    if (result.op < 0)
+      fail($sformatf("bench: no pooled result for op %0d lane %0d row %0d", op_id, lane, row));
+    return result;
+  endfunction
+
+  // -------------------------------------------------------------------------
+  // latency
+  // -------------------------------------------------------------------------
+  task automatic test_latency();
+    int up_amounts [$];
+    int down_amounts [$];
+    int k;
+    int vd;
+    int vs;
+    up_amounts   = '{0, 1, 16, 17, 31, 32, 33, 48, 64, 65, 80, 96, 97, 112, 113, 128, 500, 520, 1023};
+    down_amounts = '{0, 1, 16, 17, 32, 48, 64, 80, 96, 97, 112, 113, 128, 150, 200, 512, 896, 1023};
+    init_registers();
+    measure_slides = 1'b1;
+    check_stream   = 1'b1;
+    k = 0;
+    foreach (up_amounts[i]) begin
+      vd = (3 * k + 2) % REGISTERS;
+      vs = (5 * k + 7) % REGISTERS;
+      if (vs == vd)
+        vs = (vs + 1) % REGISTERS;
+      issue_slide(1'b0, up_amounts[i], vd, vs);
+      wait_idle();
+      issue_read_back(vd);
+      wait_idle();
+      k++;
+    end
+    foreach (down_amounts[i]) begin
+      vd = (3 * k + 2) % REGISTERS;
+      vs = (5 * k + 7) % REGISTERS;
+      if (vs == vd)
+        vs = (vs + 1) % REGISTERS;
+      issue_slide(1'b1, down_amounts[i], vd, vs);
+      wait_idle();
+      issue_read_back(vd);
+      wait_idle();
+      k++;
+    end
+    measure_slides = 1'b0;
+    print_slide_figures();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // operands
+  // -------------------------------------------------------------------------
+  task automatic test_operands();
+    init_registers();
+    full_enable_percent = 70;
+    for (int l = 0; l < LANES; l++) begin
+      result_rate[l] = 100;
+      credit_rate[l] = 60;
+    end
+
+    // results into bank 0 while slides write bank 0
+    issue_vector(1'b0, 1'b0, 1'b1, 22, 0, 0, REG_BYTES);
+    issue_vector(1'b1, 1'b0, 1'b1, 30, 9, 0, REG_BYTES);
+    issue_slide(1'b0, 16, 20, 1);
+    issue_slide(1'b1, 100, 24, 3);
+    issue_slide(1'b0, 8, 26, 5);
+    issue_slide(1'b1, 20, 28, 7);
+    wait_idle();
+    if (backpressure_cycles == 0)
+      fail("results never met rslt_ready low beside slides");
+
+    fork
+      credit_stalls(6, 150, 300);
+    join_none
+    for (int l = 0; l < LANES; l++)
+      result_rate[l] = random_range(30, 100);
+    for (int i = 0; i < 70; i++) begin
+      if (i % 7 == 3)
+        issue_random_slide();
+      else
+        issue_random_vector();
+      if (i % 10 == 9)
+        cycles(random_range(20, 200));
+    end
+    wait_idle(15000);
+    for (int l = 0; l < LANES; l++)
+      if (opnd_owed_max[l] != OPND_CREDITS)
+        fail($sformatf("lane %0d held at most %0d operand words unreturned, expected %0d with credits withheld", l,
+                       opnd_owed_max[l], OPND_CREDITS));
+    read_back_all();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // hazard
+  // -------------------------------------------------------------------------
+  task automatic test_hazard();
+    init_registers();
+
+    // write after read: slide into a register that an earlier op still reads
+    credit_hold = '1;
+    issue_vector(1'b1, 1'b1, 1'b0, 0, 2, 8, REG_BYTES);
+    issue_slide(1'b0, 16, 2, 4);
+    cycles(300);
+    credit_hold = '0;
+    wait_idle();
+    issue_read_back(2);
+    wait_idle();
+
+    // the same with a slide down and only the second operand
+    credit_hold = '1;
+    issue_vector(1'b0, 1'b1, 1'b0, 0, 0, 6, 900);
+    issue_slide(1'b1, 48, 6, 9);
+    cycles(250);
+    credit_hold = '0;
+    wait_idle();
+    issue_read_back(6);
+    wait_idle();
+
+    // a writer of a slide's source waits for the slide's reads
+    issue_slide(1'b0, 113, 10, 12);
+    issue_vector(0, 0, 1, 12, 0, 0, REG_BYTES);
+    issue_vector(1, 0, 1, 12, 13, 0, REG_BYTES);
+    wait_idle();
+    issue_read_back(10);
+    issue_read_back(12);
+    wait_idle();
+
+    // read after write: a slide reads a register whose results are late
+    hold_new_results = 1'b1;
+    issue_vector(0, 0, 1, 14, 0, 0, REG_BYTES);
+    hold_new_results = 1'b0;
+    issue_slide(1'b1, 5, 16, 14);
+    issue_vector(1, 1, 0, 0, 14, 16, REG_BYTES);
+    cycles(200);
+    release_results();
+    wait_idle();
+
+    // read after write on a slide's destination, credits withheld
+    credit_hold = '1;
+    issue_slide(1'b0, 200, 18, 19);
+    issue_vector(1, 0, 1, 19, 18, 0, 513);
+    cycles(200);
+    credit_hold = '0;
+    wait_idle();
+    issue_read_back(19);
+    wait_idle();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // credit_pair
+  // -------------------------------------------------------------------------
+  task automatic test_credit_pair();
+    vsu_op   op;
+    vsu_op   second;
+    result_t held [LANES];
+    result_t held_second [LANES];
+    int      base;
+    int      together;
+    int      complete_edge [ROWS];
+    init_registers();
+
+    // four or more writing vector ops in flight, results always accepted
+    ready_wait_limit = 4;
+    for (int i = 0; i < 6; i++)
+      issue_vector(0, 0, 1, 20 + i, 0, 0, REG_BYTES);
+    issue_vector(1, 0, 1, 26, 1, 0, REG_BYTES);
+    issue_vector(1, 1, 1, 27, 3, 5, REG_BYTES);
+    wait_idle();
+    ready_wait_limit = 0;
+
+    // slide into v2 beside a result stream into v3
+    for (int i = 0; i < 8; i++) begin
+      issue_slide(1'(i % 2), 40 + 16 * i, 2, 10 + 2 * (i % 3));
+      issue_vector(1, 0, 1, 3, 11 + 2 * (i % 3), 0, REG_BYTES);
+    end
+    wait_idle();
+    issue_read_back(2);
+    issue_read_back(3);
+    wait_idle();
+
+    // lanes finish at different times
+    for (int l = 0; l < LANES; l++)
+      result_rate[l] = (l < 4) ? 100 : 15;
+    for (int i = 0; i < 4; i++)
+      issue_vector(1, 0, 1, 4 + i, 12 + i, 0, REG_BYTES);
+    wait_idle();
+    for (int l = 0; l < LANES; l++)
+      result_rate[l] = 100;
+
+    // eight rows of v5 and eight of v6 complete in the same cycle
+    hold_new_results = 1'b1;
+    base = ops.size();
+    issue_vector(0, 0, 1, 5, 0, 0, REG_BYTES);
+    issue_vector(0, 0, 1, 6, 0, 0, REG_BYTES);
+    hold_new_results = 1'b0;
+    wait_accepted(base + 2);
+    op     = ops[base];
+    second = ops[base + 1];
+    wait_eligible(op);
+    wait_eligible(second);
+    for (int l = 0; l < LANES; l++) begin
+      held[l]        = take_result(l, op.id, l);
+      held_second[l] = take_result(l, second.id, (l + 3) % ROWS);
+    end
+    release_results();
+    while (op.results_pending > LANES || second.results_pending > LANES)
+      @(posedge clk);
+    cycles(30);
+    if (op.credits != 0 || second.credits != 0)
+      fail("credits returned for rows that some lane has not written");
+    @(posedge clk);
+    for (int l = 0; l < LANES; l++) begin
+      result_direct[l].push_back(held[l]);
+      result_direct[l].push_back(held_second[l]);
+    end
+    wait_idle();
+    together = 0;
+    for (int m = 0; m < ROWS; m++) begin
+      complete_edge[m] = -1;
+      for (int l = 0; l < LANES; l++)
+        if (op.row_write_edge[l][m] > complete_edge[m])
+          complete_edge[m] = op.row_write_edge[l][m];
+    end
+    for (int m = 0; m < ROWS; m++)
+      if (complete_edge[m] == complete_edge[0])
+        together++;
+    $display("credit_pair: %0d rows of v5 completed at edge %0d", together, complete_edge[0]);
+    if (together < 2)
+      fail("no two rows of v5 completed in the same cycle");
+    issue_read_back(5);
+    issue_read_back(6);
+    wait_idle();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // ahb
+  // -------------------------------------------------------------------------
+  task automatic expect_status(int expected, string what);
+    cycles(30);
+    expect_read(ADDR_STATUS, expected, 32'h0000_0107, what);
+  endtask
+
+  task automatic test_ahb();
+    vsu_op   op;
+    result_t result;
+    int      base;
+
+    // reset values
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID reset value");
+    expect_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL reset value");
+    expect_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset value");
+    expect_read(ADDR_UOP_COUNT, 32'h0, 32'hFFFF_FFFF, "UOP_COUNT reset value");
+    expect_read(ADDR_CREDIT_COUNT, 32'h0, 32'hFFFF_FFFF, "CREDIT_COUNT reset value");
+    expect_read(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH reset value");
+
+    // read and write
+    expect_write(ADDR_SCRATCH, 32'hA5A5_5A5A, "SCRATCH");
+    expect_read(ADDR_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "SCRATCH");
+    expect_read(32'h0000_0100 | ADDR_SCRATCH, 32'hA5A5_5A5A, 32'hFFFF_FFFF, "decode of haddr[7:0]");
+    expect_write(32'h1234_5600 | ADDR_SCRATCH, 32'h0F1E_2D3C, "decode of haddr[7:0]");
+    expect_read(ADDR_SCRATCH, 32'h0F1E_2D3C, 32'hFFFF_FFFF, "decode of haddr[7:0]");
+    expect_write(ADDR_ID, 32'h0, "write to ID");
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+    expect_write(ADDR_UOP_COUNT, 32'h55, "write to UOP_COUNT");
+    expect_read(ADDR_UOP_COUNT, 32'h0, 32'hFFFF_FFFF, "UOP_COUNT after write");
+
+    // errors
+    expect_error(1'b0, 32'h18, 3'd2, "unmapped address");
+    expect_error(1'b1, 32'h18, 3'd2, "unmapped address");
+    expect_error(1'b0, 32'hFC, 3'd2, "unmapped address");
+    expect_error(1'b1, 32'h40, 3'd2, "unmapped address");
+    expect_error(1'b0, 32'h16, 3'd2, "unaligned word");
+    expect_error(1'b1, 32'h15, 3'd2, "unaligned word");
+    expect_error(1'b0, ADDR_ID, 3'd0, "byte read");
+    expect_error(1'b1, ADDR_SCRATCH, 3'd1, "halfword write");
+    expect_error(1'b1, ADDR_SCRATCH, 3'd0, "byte write");
+    expect_error(1'b0, ADDR_SCRATCH, 3'd3, "doubleword read");
+    expect_read(ADDR_SCRATCH, 32'h0F1E_2D3C, 32'hFFFF_FFFF, "SCRATCH after failed writes");
+    expect_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after errors");
+
+    init_registers();
+
+    // ISSUE_EN
+    expect_write(ADDR_CTRL, 32'h0, "ISSUE_EN off");
+    expect_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "ISSUE_EN off");
+    expect_issue_blocked = 1'b1;
+    base = ops.size();
+    issue_read_back(3);
+    cycles(150);
+    if (ops.size() != base)
+      fail("micro-op accepted while ISSUE_EN is 0");
+    expect_issue_blocked = 1'b0;
+    expect_write(ADDR_CTRL, 32'h1, "ISSUE_EN on");
+    wait_idle();
+
+    // illegal micro-ops, one at a time, each cleared
+    begin
+      uop_t u;
+      u = vector_uop(1, 0, 1, 3, 4, 5, 64, take_tag());
+      u.kind = 2'(KIND_ILLEGAL);
+      issue(u);
+      expect_status(STATUS_ILLEGAL, "kind 3");
+      expect_write(ADDR_STATUS, STATUS_ILLEGAL, "clear ILLEGAL");
+      expect_status(0, "ILLEGAL cleared");
+      status_expect = 0;
+
+      u = vector_uop(1, 0, 1, 3, 4, 5, 64, take_tag());
+      u.reserved[47] = 1'b1;
+      issue(u);
+      expect_status(STATUS_ILLEGAL, "reserved bit 95");
+      expect_write(ADDR_STATUS, STATUS_ILLEGAL, "clear ILLEGAL");
+      status_expect = 0;
+
+      u = slide_uop(1'b0, 16, 3, 4, take_tag());
+      u.reserved[0] = 1'b1;
+      issue(u);
+      expect_status(STATUS_ILLEGAL, "slide with reserved bit 48");
+      expect_write(ADDR_STATUS, STATUS_ILLEGAL, "clear ILLEGAL");
+      status_expect = 0;
+
+      issue_vector(1, 0, 1, 3, 4, 5, 1025);
+      expect_status(STATUS_ILLEGAL, "vl 1025");
+      expect_write(ADDR_STATUS, STATUS_ILLEGAL, "clear ILLEGAL");
+      status_expect = 0;
+
+      issue_vector(0, 0, 0, 3, 4, 5, 64);
+      expect_status(STATUS_ILLEGAL, "vector op with no read or write");
+      expect_write(ADDR_STATUS, STATUS_ILLEGAL, "clear ILLEGAL");
+      status_expect = 0;
+
+      issue_slide(1'b0, 16, 7, 7);
+      expect_status(STATUS_OVERLAP, "slide up in place");
+      expect_write(ADDR_STATUS, STATUS_OVERLAP, "clear OVERLAP");
+      status_expect = 0;
+
+      issue_slide(1'b1, 300, 8, 8);
+      expect_status(STATUS_OVERLAP, "slide down in place");
+      expect_write(ADDR_STATUS, STATUS_OVERLAP, "clear OVERLAP");
+      expect_status(0, "OVERLAP cleared");
+      status_expect = 0;
+      issue_read_back(7);
+      issue_read_back(8);
+      issue_read_back(3);
+      wait_idle();
+    end
+
+    // result with a wrong tag, then the right one
+    hold_new_results = 1'b1;
+    base = ops.size();
+    issue_vector(0, 0, 1, 9, 0, 0, REG_BYTES);
+    hold_new_results = 1'b0;
+    wait_accepted(base + 1);
+    op = ops[base];
+    wait_eligible(op);
+    result = take_result(0, op.id, 0);
+    result_direct[0].push_back(result);
+    result_direct[0][0].word[159:152] = {1'b0, 7'((op.tag + 1) % 128)};
+    result_direct[0][0].word[127:0]   = ~result.word[127:0];
+    result_direct[0][0].stray         = STRAY_TO_WRITER;
+    result_direct[0].push_back(result);
+    op.writes_expected[0][0]++;
+    op.results_pending++;
+
+    // a second result for a row already written
+    result = take_result(2, op.id, 1);
+    result_direct[2].push_back(result);
+    result_direct[2][0].word[127:0] = result.word[127:0] ^ 128'h5555;
+    result_direct[2][0].stray       = STRAY_TO_WRITER;
+    result_direct[2].push_back(result);
+    op.writes_expected[2][1]++;
+    op.results_pending++;
+    status_expect |= STATUS_RESULT_ERR;
+    while (result_direct[0].size() != 0 || result_direct[2].size() != 0)
+      @(posedge clk);
+    cycles(20);
+    release_results();
+    wait_idle();
+    expect_status(STATUS_RESULT_ERR, "result with a wrong tag");
+
+    // result for a register with no open writer
+    expect_write(ADDR_STATUS, STATUS_RESULT_ERR, "clear RESULT_ERR");
+    status_expect = 0;
+    expect_status(0, "RESULT_ERR cleared");
+    result.op    = -1;
+    result.row   = 5;
+    result.word  = {8'h00, 3'd5, 5'd20, 16'hF0F0, random_data()};
+    result.stray = STRAY_NO_WRITER;
+    result_direct[3].push_back(result);
+    status_expect |= STATUS_RESULT_ERR;
+    wait_idle();
+    expect_status(STATUS_RESULT_ERR, "result with no open writer");
+    issue_read_back(9);
+    issue_read_back(20);
+    wait_idle();
+
+    // write one to clear, bit by bit
+    issue_vector(0, 0, 0, 1, 2, 3, 0);
+    issue_slide(1'b0, 5, 11, 11);
+    expect_status(STATUS_ILLEGAL | STATUS_OVERLAP | STATUS_RESULT_ERR, "three error bits");
+    expect_write(ADDR_STATUS, STATUS_OVERLAP, "clear OVERLAP alone");
+    status_expect = STATUS_ILLEGAL | STATUS_RESULT_ERR;
+    expect_status(status_expect, "OVERLAP cleared alone");
+    expect_write(ADDR_STATUS, 32'h0, "write of zero");
+    expect_status(status_expect, "write of zero leaves STATUS");
+    expect_write(ADDR_STATUS, 32'hFFFF_FFFF & ~STATUS_RESULT_ERR, "clear ILLEGAL and BUSY write");
+    status_expect = STATUS_RESULT_ERR;
+    expect_status(status_expect, "ILLEGAL cleared");
+    expect_write(ADDR_STATUS, STATUS_RESULT_ERR, "clear RESULT_ERR");
+    status_expect = 0;
+    expect_status(0, "STATUS clear");
+
+    // BUSY while a writer waits for results
+    hold_new_results = 1'b1;
+    issue_vector(0, 0, 1, 13, 0, 0, REG_BYTES);
+    hold_new_results = 1'b0;
+    cycles(40);
+    expect_read(ADDR_STATUS, STATUS_BUSY, 32'h0000_0107, "BUSY with an open writer");
+    release_results();
+    wait_idle();
+    expect_read(ADDR_STATUS, 32'h0, 32'h0000_0107, "BUSY after drain");
+    issue_read_back(13);
+    wait_idle();
+    check_control_registers("counters");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // reset_core
+  // -------------------------------------------------------------------------
+  int mid_response = -1;
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    int          response;
+    int          base;
+    int          release_edge;
+    int          waited;
+    int          open_slides;
+    init_registers();
+    expect_write(ADDR_SCRATCH, 32'h7777_0001, "SCRATCH before reset");
+
+    // traffic in flight: slides on the ring, results held beside slides, reads
+    base = ops.size();
+    issue_vector(0, 0, 1, 22, 0, 0, REG_BYTES);
+    issue_slide(1'b0, 16, 20, 1);
+    issue_slide(1'b1, 100, 24, 3);
+    issue_slide(1'b0, 113, 2, 5);
+    issue_slide(1'b0, 8, 26, 7);
+    issue_slide(1'b1, 32, 28, 9);
+    issue_vector(1, 1, 0, 0, 9, 11, 700);
+    issue_vector(1, 0, 1, 10, 13, 0, REG_BYTES);
+    for (int i = 0; i < 6; i++)
+      issue_vector(1, 0, 1, 12 + 2 * i, 15 + 2 * i, 0, REG_BYTES);
+    waited = 0;
+    while ((rslt_valid & ~rslt_ready) == '0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 600)
+        abort_run("no result was held back beside the slides");
+    end
+
+    // AHB write open when the core reset falls
+    mid_response = -1;
+    fork
+      begin
+        ahb_write(ADDR_SCRATCH, 32'h1111_2222, mid_response);
+      end
+    join_none
+    repeat (2) @(posedge hclk);
+    open_slides = 0;
+    foreach (active[i])
+      if (ops[active[i]].slide && !ops[active[i]].closed)
+        open_slides++;
+    $display("core reset with %0d slides open, results held in lanes %b, %0d micro-ops queued", open_slides,
+             rslt_valid & ~rslt_ready, issue_queue.size());
+    core_reset_fall();
+    cycles(14);
+    expect_error(1'b0, ADDR_ID, 3'd2, "read during core reset");
+    expect_error(1'b1, ADDR_SCRATCH, 3'd2, "write during core reset");
+    if (mid_response != RESP_ERROR)
+      fail($sformatf("AHB write open at the core reset ended with response %0d, expected ERROR", mid_response));
+    core_reset_rise();
+    release_edge = reset_r1 + 4;
+    while (edge_count < release_edge)
+      @(posedge clk);
+
+    // first AHB access after the core reset ends
+    ahb_read(ADDR_CTRL, data, response);
+    if (response != RESP_OKAY || data !== 32'h1)
+      fail($sformatf("first AHB access after core reset: response %0d data %08h, expected OKAY 00000001",
+                     response, data));
+    while (first_accept_after_reset < 0 && edge_count < release_edge + 50)
+      @(posedge clk);
+    if (first_accept_after_reset != reset_r1 + 5)
+      fail($sformatf("first micro-op after core reset accepted at R%0d, expected R6",
+                     first_accept_after_reset - reset_r1 + 1));
+    expect_read(ADDR_SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH after core reset");
+    wait_idle();
+    read_back_all();
+
+    // traffic after the reset
+    for (int i = 0; i < 30; i++)
+      if (i % 4 == 0)
+        issue_random_slide();
+      else
+        issue_random_vector();
+    wait_idle();
+    read_back_all();
+  endtask
+
+  task automatic core_reset_fall();
+    @(negedge clk);
+    #0.17;
+    rst_n          = 1'b0;
+    reset_e1       = edge_count + 1;
+    reset_r1       = 0;
+    reset_released = 1'b0;
+    first_accept_after_reset = -1;
+    reset_window   = 1'b1;
+    $display("core reset falls before edge %0d (E1)", reset_e1);
+  endtask
+
+  task automatic core_reset_rise();
+    @(negedge clk);
+    #0.23;
+    rst_n    = 1'b1;
+    reset_r1 = edge_count + 1;
+    $display("core reset rises before edge %0d (R1)", reset_r1);
+  endtask
+
+  // -------------------------------------------------------------------------
+  // reset_fabric
+  // -------------------------------------------------------------------------
+  bit fabric_check  = 1'b0;
+  int fabric_edges  = 0;
+
+  // Slave idle while its synchronized reset is low, from the second edge on
+  always @(posedge hclk) begin
+    if (fabric_check) begin
+      fabric_edges++;
+      if (fabric_edges >= 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+        fail($sformatf("AHB slave not idle in fabric reset: hreadyout %b hresp %b", ahb_hreadyout, ahb_hresp));
+    end
+  end
+
+  task automatic fabric_reset();
+    @(negedge hclk);
+    #0.3;
+    hresetn      = 1'b0;
+    fabric_edges = 0;
+    fabric_check = 1'b1;
+    repeat (6) @(posedge hclk);
+    #0.4;
+    hresetn = 1'b1;
+    // synchronizer output rises at the second edge
+    repeat (2) @(posedge hclk);
+    fabric_check = 1'b0;
+  endtask
+
+  bit background_done = 1'b0;
+
+  task automatic background_traffic(int count);
+    background_done = 1'b0;
+    for (int i = 0; i < count; i++) begin
+      if (i % 3 == 0)
+        issue_random_slide();
+      else
+        issue_random_vector();
+      cycles(random_range(5, 40));
+    end
+    background_done = 1'b1;
+  endtask
+
+  task automatic test_reset_fabric();
+    logic [31:0] data;
+    int          response;
+    init_registers();
+    fork
+      background_traffic(40);
+    join_none
+
+    expect_write(ADDR_SCRATCH, 32'h0000_00A1, "SCRATCH");
+    expect_read(ADDR_SCRATCH, 32'h0000_00A1, 32'hFFFF_FFFF, "SCRATCH");
+
+    // fabric reset in the middle of a write
+    mid_response = -1;
+    fork
+      begin
+        ahb_write(ADDR_SCRATCH, 32'h0000_00B2, mid_response);
+      end
+    join_none
+    // address phase, then two data-phase edges, so that the request is open
+    repeat (4) @(posedge hclk);
+    fabric_reset();
+    ahb_read(ADDR_SCRATCH, data, response);
+    if (response != RESP_OKAY || data !== 32'h0000_00B2)
+      fail($sformatf("first access after fabric reset: response %0d SCRATCH %08h, expected the open write 000000b2",
+                     response, data));
+    if (mid_response != RESP_ABORTED)
+      fail($sformatf("AHB write open at the fabric reset ended with response %0d", mid_response));
+    expect_write(ADDR_SCRATCH, 32'h0000_00C3, "SCRATCH after fabric reset");
+    repeat (60) @(posedge hclk);
+    expect_read(ADDR_SCRATCH, 32'h0000_00C3, 32'hFFFF_FFFF, "open write taken once");
+
+    // fabric reset in the middle of a read
+    fork
+      begin
+        logic [31:0] dropped;
+        int          dropped_response;
+        ahb_read(ADDR_ID, dropped, dropped_response);
+      end
+    join_none
+    // address phase, then two data-phase edges, so that the request is open
+    repeat (4) @(posedge hclk);
+    fabric_reset();
+    ahb_write(ADDR_SCRATCH, 32'h0000_00D4, response);
+    if (response != RESP_OKAY)
+      fail($sformatf("first access after fabric reset in a read: response %0d", response));
+    expect_read(ADDR_SCRATCH, 32'h0000_00D4, 32'hFFFF_FFFF, "SCRATCH after read reset");
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after read reset");
+    expect_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after fabric reset");
+
+    // fabric reset while idle, then a read in the first cycle
+    fabric_reset();
+    expect_read(ADDR_SCRATCH, 32'h0000_00D4, 32'hFFFF_FFFF, "SCRATCH after idle fabric reset");
+
+    while (!background_done)
+      @(posedge clk);
+    wait_idle();
+    read_back_all();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // back_to_back
+  // -------------------------------------------------------------------------
+  task automatic test_back_to_back();
+    int amounts [$];
+    init_registers();
+
+    // two slides on the same bank with no register hazard
+    issue_slide(1'b0, 17, 2, 5);
+    issue_slide(1'b1, 33, 4, 7);
+    wait_idle();
+    issue_read_back(2);
+    issue_read_back(4);
+    wait_idle();
+
+    // sixteen slides back to back, sources 0 to 15, destinations 16 to 31
+    amounts = '{1, 900, 17, 64, 113, 33, 0, 512, 16, 97, 1023, 48, 200, 80, 31, 128};
+    for (int i = 0; i < 16; i++)
+      issue_slide(i % 3 == 1, amounts[i], 16 + i, (7 * i + 3) % 16);
+    wait_idle();
+    for (int v = 16; v < 32; v++)
+      issue_read_back(v);
+    wait_idle();
+
+    // back to back on one bank, with vector traffic beside them
+    for (int l = 0; l < LANES; l++)
+      result_rate[l] = 80;
+    for (int i = 0; i < 12; i++) begin
+      issue_slide(i % 2 == 1, amounts[i], 16 + 2 * (i % 8), 1 + 2 * (i % 7));
+      issue_vector(1, 1, 1, 17 + 2 * (i % 7), 2 * (i % 8), 2 * ((i + 3) % 8), random_vl());
+    end
+    wait_idle();
+    read_back_all();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // workload
+  // -------------------------------------------------------------------------
+  task automatic test_workload();
+    int amounts [$];
+    int start_edge;
+    int slides;
+    int vectors;
+    // even entries slide up and odd ones down, h from 0 to 7 both ways
+    amounts = '{16, 128, 17, 112, 33, 96, 64, 80, 80, 64, 96, 48, 113, 32, 0, 17};
+    init_registers();
+    check_stream = 1'b1;
+    slides  = 0;
+    vectors = 0;
+    start_edge = edge_count;
+    for (int i = 0; i < 180; i++) begin
+      if (i % 3 == 0) begin
+        issue_slide(slides % 2 == 1, amounts[slides % amounts.size()], 16 + slides % 8, slides % 8);
+        slides++;
+      end else begin
+        issue_vector(1, 1, 1, 24 + vectors % 8, 8 + vectors % 4, 12 + vectors % 4, REG_BYTES);
+        vectors++;
+      end
+    end
+    wait_idle();
+    $display("FIGURE cycles %0d", edge_count - 4 - start_edge);
+    $display("workload: %0d slides and %0d vector ops in %0d cycles", slides, vectors, edge_count - 4 - start_edge);
+    for (int h = 0; h < 8; h++)
+      if (loaded_stream[h] >= 0)
+        $display("workload: worst stream at h %0d is %0d edges, goal %0d", h, loaded_stream[h],
+                 (h <= 2) ? 8 : 4 * h);
+    read_back_all();
+  endtask
+
+  // -------------------------------------------------------------------------
+  // random
+  // -------------------------------------------------------------------------
+  task automatic test_random();
+    init_registers();
+    issue_rate          = random_range(40, 100);
+    full_enable_percent = 75;
+    for (int l = 0; l < LANES; l++) begin
+      result_rate[l] = random_range(25, 100);
+      credit_rate[l] = random_range(20, 100);
+    end
+    fork
+      credit_stalls(4, 30, 200);
+    join_none
+    for (int i = 0; i < 220; i++) begin
+      if (random_chance(6))
+        issue_random_illegal();
+      else if (random_chance(35))
+        issue_random_slide();
+      else
+        issue_random_vector();
+      if (random_chance(5))
+        cycles(random_range(10, 100));
+    end
+    wait_idle(15000);
+    read_back_all();
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "latency":      test_latency();
+      "operands":     test_operands();
+      "hazard":       test_hazard();
+      "credit_pair":  test_credit_pair();
+      "ahb":          test_ahb();
+      "reset_core":   test_reset_core();
+      "reset_fabric": test_reset_fabric();
+      "back_to_back": test_back_to_back();
+      "workload":     test_workload();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // =========================================================================
+  // Main sequence
+  // =========================================================================
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_seed(seed);
+    model_reset();
+    initial_reset();
+    run_test();
+    finish_run();
+  end
+
+endmodule
