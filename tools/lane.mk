@@ -9,7 +9,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 LANE_BUILD         := $(BUILD)/lane
 LANE_THREADS       ?= 8
-LANE_ABSTRACT_FROM ?= 5_place
+LANE_ABSTRACT_FROM ?= 7_route
 LANE_RTL           := $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 LANE_SDC           := constraints/vsu_lane.func.sdc
 LANE_SETTINGS      := flow/lane/settings.tcl
@@ -68,21 +68,56 @@ $(LANE_BUILD)/lane_placed.png: $(LANE_BUILD)/5_place.odb flow/lane/image.tcl
 	  LANE_IMAGE=$@ $(OPENROAD) -no_init -exit flow/lane/image.tcl)
 
 # ---------------------------------------------------------------------------
+# Clock tree, routing and final outputs
+# ---------------------------------------------------------------------------
+KLAYOUT ?= klayout
+
+.PHONY: lane-cts lane-route lane-final
+lane-cts:   $(LANE_BUILD)/6_cts.odb
+lane-route: $(LANE_BUILD)/7_route.odb
+lane-final: $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/lane_routed.png lane-abstract
+
+$(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_place.odb flow/lane/cts.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	$(call lane_run,6_cts,$(LAYPNR) -exit flow/lane/cts.tcl)
+	@grep "^cts:" $(LANE_BUILD)/logs/6_cts.log | tail -1
+
+$(LANE_BUILD)/7_route.odb: $(LANE_BUILD)/6_cts.odb flow/lane/route.tcl $(LANE_SETTINGS) $(LANE_SDC)
+	$(call lane_run,7_route,$(LAYPNR) -exit flow/lane/route.tcl)
+	@grep "^route:" $(LANE_BUILD)/logs/7_route.log
+
+$(LANE_BUILD)/6_final.def: $(LANE_BUILD)/7_route.odb flow/lane/final.tcl
+	$(call lane_run,6_final,$(LAYPNR) -exit flow/lane/final.tcl)
+	@grep "^final:" $(LANE_BUILD)/logs/6_final.log
+
+# The register file has no drawn layout, so its cell stays empty.
+$(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.def flow/lane/gds.py
+	$(call lane_run,6_final_gds,LANE_GDS_DEF=$< LANE_GDS=$@ LANE_GDS_ALLOW_EMPTY='fake.*' \
+	  $(KLAYOUT) -zz -r flow/lane/gds.py)
+	@grep "^gds:" $(LANE_BUILD)/logs/6_final_gds.log
+
+$(LANE_BUILD)/lane_routed.png: $(LANE_BUILD)/6_final.def flow/lane/image.tcl
+	$(call lane_run,lane_routed,QT_QPA_PLATFORM=offscreen LANE_IMAGE_DEF=$< \
+	  LANE_IMAGE=$@ $(OPENROAD) -no_init -exit flow/lane/image.tcl)
+
+# ---------------------------------------------------------------------------
 # Abstract for the top: LEF and a timing view for each corner
 # ---------------------------------------------------------------------------
 LANE_ABSTRACT := $(LANE_BUILD)/abstract
 
 .PHONY: lane-abstract
-lane-abstract: $(LANE_ABSTRACT)/vsu_lane_ss.lib $(LANE_ABSTRACT)/vsu_lane_ff.lib $(LANE_ABSTRACT)/vsu_lane_tt.lib
+lane-abstract: $(LANE_ABSTRACT)/vsu_lane.lef $(LANE_ABSTRACT)/vsu_lane_ss.lib $(LANE_ABSTRACT)/vsu_lane_ff.lib $(LANE_ABSTRACT)/vsu_lane_tt.lib
 
+$(LANE_ABSTRACT)/vsu_lane.lef: $(LANE_ABSTRACT)/vsu_lane_ss.lib
+
+# One corner a session; the runs follow one another, so make -j keeps them apart.
 $(LANE_ABSTRACT)/vsu_lane_ss.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl
 	$(call lane_run,abstract_ss,LANE_CORNER=ss LANE_ABSTRACT_FROM=$(LANE_ABSTRACT_FROM) \
 	  $(LAYPNR) -exit flow/lane/abstract.tcl)
 
-$(LANE_ABSTRACT)/vsu_lane_ff.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl
+$(LANE_ABSTRACT)/vsu_lane_ff.lib: $(LANE_ABSTRACT)/vsu_lane_ss.lib
 	$(call lane_run,abstract_ff,LANE_CORNER=ff LANE_ABSTRACT_FROM=$(LANE_ABSTRACT_FROM) \
 	  $(LAYPNR) -exit flow/lane/abstract.tcl)
 
-$(LANE_ABSTRACT)/vsu_lane_tt.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl
+$(LANE_ABSTRACT)/vsu_lane_tt.lib: $(LANE_ABSTRACT)/vsu_lane_ff.lib
 	$(call lane_run,abstract_tt,LANE_CORNER=tt LANE_ABSTRACT_FROM=$(LANE_ABSTRACT_FROM) \
 	  $(LAYPNR) -exit flow/lane/abstract.tcl)

@@ -11,6 +11,7 @@ set blackboxes {}
 set extra_libs {}
 set leak_price {}
 set sources    {}
+set stages     {}
 while {[llength $argv]} {
   set argv [lassign $argv word]
   switch -- $word {
@@ -23,6 +24,7 @@ while {[llength $argv]} {
     -blackbox   { set argv [lassign $argv module]; lappend blackboxes $module }
     -lib        { set argv [lassign $argv library]; lappend extra_libs $library }
     -leak_price { set argv [lassign $argv leak_price] }
+    -stages     { set argv [lassign $argv stages] }
     default     { lappend sources $word }
   }
 }
@@ -101,7 +103,12 @@ if {[llength $clock_gates]} {
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
-synthesize -effort medium
+# Inner stages guide the equivalence check and leave the netlist unchanged.
+if {$stages ne ""} {
+  synthesize -effort medium -stages $stages
+} else {
+  synthesize -effort medium
+}
 
 # ---------------------------------------------------------------------------
 # Results
