@@ -44,13 +44,13 @@ if {[llength $macros] != 4} {
 }
 
 # Die of width 2h and height h, with the core inside a margin m:
-# (2h - 2m)(h - 2m) = core area, solved for h and rounded up to four rows, which keeps the width on the
+# (2h - 2m)(h - 2m) = core area, solved for h and rounded to the nearest four rows, which keeps the width on the
 # site, M1, M3 and M5 grids.
 set core_need [expr {($cell_area + $macro_area) / $utilization}]
 set m $core_margin
 set height [expr {(6.0 * $m + sqrt(36.0 * $m * $m - 8.0 * (4.0 * $m * $m - $core_need))) / 4.0}]
 set step   [expr {4 * $row_height}]
-set height [expr {ceil($height / $step - 1e-9) * $step}]
+set height [expr {round($height / $step) * $step}]
 set width  [expr {$aspect * $height}]
 
 initialize_floorplan \
@@ -80,6 +80,12 @@ set row_width    [expr {4 * $macro_width + $macro_channel}]
 set x_start      [expr {($core_lx + $core_ux - $row_width) / 2.0}]
 set x_start      [expr {$core_lx + round(($x_start - $core_lx) / $site_width) * $site_width}]
 
+# The macros' signal pins lie on M4 at their edges and are entered from M5.
+# The row starts on a fixed phase of the site, M3 and M5 pitches, so every pin
+# edge keeps the same place against the tracks whatever the die size: an edge
+# 0.002 um from an M5 track left 311 router markers.
+set x_start      [expr {$macro_phase + round(($x_start - $macro_phase) / $macro_grid) * $macro_grid}]
+
 set slots [list \
   [list 0.0                                       R0] \
   [list $macro_width                              MY] \
@@ -91,6 +97,20 @@ foreach name [lsort -dictionary $macros] slot $slots {
   [$block findInst $name] setPlacementStatus FIRM
   puts "floorplan: $name at [format %.3f [expr {$x_start + $offset}]] $orientation"
 }
+
+# Channel between the pairs
+# Over the macros only M6 runs east and west, so logic that the placer packs
+# into the channel sends its nets across the west pair on M6 and overflows it.
+# A soft blockage keeps global placement out and leaves the channel to the
+# macros' pins, their clock buffers and repair cells.
+set channel_lx [expr {$x_start + 2 * $macro_width}]
+set channel_ux [expr {$channel_lx + $macro_channel}]
+set row_top    [expr {$core_ly + double([$master getHeight]) / $dbu + $macro_halo}]
+set channel [odb::dbBlockage_create $block \
+  [expr {round($channel_lx * $dbu)}] [expr {round($core_ly * $dbu)}] \
+  [expr {round($channel_ux * $dbu)}] [expr {round($row_top * $dbu)}]]
+$channel setSoft
+puts [format "floorplan: soft blockage over the channel, x %.3f to %.3f, y to %.3f" $channel_lx $channel_ux $row_top]
 
 # ---------------------------------------------------------------------------
 # Pins
@@ -112,7 +132,11 @@ foreach field $ring_fields {
 }
 set middle [expr {$height * $pin_edge_split}]
 
-set_io_pin_constraint -pin_names [concat [bus_bits opnd_*] [bus_bits rslt_*]] -region left:*
+# Operand and result pins stay above the macro row. Their logic follows them,
+# so the write data into the banks and the read data out of them cross the
+# lane above the macros rather than over them on M6 alone.
+set_io_pin_constraint -pin_names [concat [bus_bits opnd_*] [bus_bits rslt_*]] \
+  -region left:[format %.3f [expr {$row_top + $outer_pin_gap}]]-$height
 set_io_pin_constraint -pin_names $ring_in -region right:[format %.3f $middle]-$height -group -order
 set_io_pin_constraint -pin_names [lreverse $ring_out] -region right:0-[format %.3f $middle] -group -order
 set_io_pin_constraint -pin_names [concat [bus_bits ctl_*] [bus_bits lane_id*] rst_n scan_en [bus_bits scan_in*]] \
