@@ -91,10 +91,17 @@ row order, and then with ``rd2`` the 8 rows of ``vs2``. Each operand word
 holds 128 data bits and 16 byte-valid bits. Byte b of row m in lane L is
 valid when 128 m + 16 L + b is less than ``vl``.
 
+A vector op with neither ``rd1`` nor ``rd2`` sends instead one marker word
+from every lane when it is dispatched, with data 0 and all byte-valid bits 0.
+Every vector op therefore shows its dispatch at the operand ports.
+
 A vector op with ``wr`` opens ``vd`` for results. The arithmetic partition of
 each lane then returns one result word for each of the 8 rows of ``vd`` in
-that lane, in any order. Each row of ``vd`` earns one chaining credit when all
-eight lanes have written it.
+that lane, in any order. The result of row m may be sent to a lane only after
+that lane has sent the op's operand words of row m, or its marker word, so a
+result never overtakes the op's own reads (``vd`` may equal ``vs1`` or
+``vs2``). Each row of ``vd`` earns one chaining credit when all eight lanes
+have written it.
 
 3.3 Slides
 ----------
@@ -147,7 +154,9 @@ once:
   write.
 * A row of a slide down that gets no source byte is written with zeros.
 * A row of a slide up that lies wholly below byte s is reported as written
-  without a write, since it keeps its contents.
+  without a write, since it keeps its contents. The report takes the
+  destination bank's write cycle like a zero row, so it never meets a result
+  report on the bank's report channel.
 
 Every slide therefore returns 8 chaining credits, like a vector op with
 ``wr``.
@@ -165,7 +174,8 @@ the micro-op at the head of its queue until all of the following hold:
   micro-op's destination (write after read). A reader stays open until every
   lane has reported its reads done.
 * A writer slot is free, if the micro-op writes.
-* A reader slot is free, if the micro-op reads.
+* A reader slot is free, if the micro-op is a vector op. An op without reads
+  takes one too, for its marker word.
 * For a slide, the ring schedule has room (section 3.5) and every lane has
   ``SLIDE_RESERVE`` WCB entries free.
 
@@ -414,7 +424,9 @@ Operand reads are queued in the lane (up to ``READER_SLOTS``). Each read needs
 the bank's read port, which a slide read takes first, and a free credit. A
 read issued at edge e gives an operand word on ``opnd_data`` from edge e + 2.
 ``sts_read_done`` pulses one edge after the last read of a vector op was
-issued.
+issued. An op without reads needs a credit for its marker word, which leaves
+the lane like an operand word, and pulses ``sts_read_done`` one edge after
+the marker is issued.
 
 6 Clocks, resets and modes
 ==========================
