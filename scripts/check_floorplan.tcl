@@ -40,6 +40,7 @@ set lane_utilization     0.52
 set lane_macro_channel   12.0
 set lane_top_layer       M6
 set lane_chains          4
+set top_chains           33
 set top_aspect           1.2
 set top_aspect_tolerance 0.06
 set top_top_layer        M7
@@ -47,6 +48,7 @@ set top_channel_max      12.0
 set keepout_width        40.0
 set keepout_height       30.0
 set pin_layers           {M4 M5 M6 M7}
+set slvt_share_max       0.28
 
 # ---------------------------------------------------------------------------
 # Libraries
@@ -133,7 +135,7 @@ proc layer_number {name} {
 # Next scan input or the chain's output port behind a net, through buffers.
 proc scan_successor {net index} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 40 && [llength $frontier] > 0} {incr depth} {
     set buffers {}
     foreach current $frontier {
       foreach bterm [$current getBTerms] {
@@ -145,6 +147,9 @@ proc scan_successor {net index} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI"} {
           return [list flop [$iterm getInst]]
+        }
+        if {[regexp {^scan_in\[(\d+)\]$} $pin -> lane_chain] && [[[$iterm getInst] getMaster] isBlock]} {
+          return [list block [list [$iterm getInst] $lane_chain]]
         }
         if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
           lappend buffers [$iterm getInst]
@@ -183,6 +188,16 @@ proc trace_chain {index} {
     if {$kind eq "none"} {
       return [list -1 "chain $index leaves the flops at net [$net getName] after $length flops"]
     }
+    if {$kind eq "block"} {
+      lassign $next block lane_chain
+      set output [$block findITerm "scan_out\[$lane_chain\]"]
+      if {$output eq "NULL"} {
+        return [list -1 "chain $index enters [$block getName] with no scan_out\[$lane_chain\]"]
+      }
+      incr ::block_segments
+      set net [$output getNet]
+      continue
+    }
     if {[dict exists $seen [$next getName]]} {
       return [list -1 "chain $index loops at [$next getName]"]
     }
@@ -202,8 +217,32 @@ proc trace_chain {index} {
   }
 }
 
-proc check_scan {chains} {
+# SLVT share of the standard cells, taps and fill aside
+proc check_slvt {name} {
+  set total 0
+  set slvt 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
+    incr total
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  if {$total == 0} {
+    result 0 $name "no standard cells"
+    return
+  }
+  set share [expr {double($slvt) / $total}]
+  result [expr {$share <= $::slvt_share_max}] $name \
+    [format "%d of %d cells SLVT (%.1f%%, limit %.0f%%)" $slvt $total [expr {100 * $share}] [expr {100 * $::slvt_share_max}]]
+}
+
+proc check_scan {chains balanced_chains spread_max} {
   set ::chained {}
+  set ::block_segments 0
   set lengths {}
   set problems {}
   for {set index 0} {$index < $chains} {incr index} {
@@ -215,10 +254,12 @@ proc check_scan {chains} {
     }
   }
   result [expr {[llength $problems] == 0}] scan_chains \
-    "[llength $lengths] of $chains chains traced, lengths $lengths [join $problems {; }]"
-  if {[llength $lengths] > 0} {
-    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-    result [expr {$spread <= 1}] scan_balance "longest minus shortest chain $spread"
+    "[llength $lengths] of $chains chains traced, $::block_segments through hardened blocks, own flops $lengths [join $problems {; }]"
+  set balanced [lrange $lengths 0 [expr {$balanced_chains - 1}]]
+  if {[llength $balanced] > 0} {
+    set spread [expr {[tcl::mathfunc::max {*}$balanced] - [tcl::mathfunc::min {*}$balanced]}]
+    result [expr {$spread <= $spread_max}] scan_balance \
+      "own flops of the first $balanced_chains chains differ by $spread (at most $spread_max)"
   }
   set outside {}
   set in_chain [dict create]
@@ -338,7 +379,8 @@ proc check_lane {} {
   result [expr {$top ne "" && [layer_number $top] <= [layer_number $::lane_top_layer]}] lane_routing_layers \
     "signal routing $layers, limit $::lane_top_layer"
 
-  check_scan $::lane_chains
+  check_slvt lane_slvt_share
+  check_scan $::lane_chains $::lane_chains 1
 }
 
 # ---------------------------------------------------------------------------
@@ -354,27 +396,48 @@ proc region_boxes {} {
   return $boxes
 }
 
-# Share of a rectangle that region boxes cover, by sampling on a 0.5 um grid.
-proc covered {rect boxes} {
-  lassign $rect lx ly ux uy
-  set total 0
-  set inside 0
-  for {set x [expr {$lx + 0.25}]} {$x < $ux} {set x [expr {$x + 0.5}]} {
-    for {set y [expr {$ly + 0.25}]} {$y < $uy} {set y [expr {$y + 0.5}]} {
-      incr total
-      foreach box $boxes {
-        lassign $box bx by bux buy
-        if {$x >= $bx && $x <= $bux && $y >= $by && $y <= $buy} {
-          incr inside
+# Widest plain channel: on a 1 um grid over the die, the side of the largest
+# square that no partition, spine region or blockage covers.
+proc widest_channel {die_box covers} {
+  lassign $die_box dlx dly dux duy
+  set columns [expr {int(ceil($dux - $dlx))}]
+  set rows    [expr {int(ceil($duy - $dly))}]
+  set square [dict create]
+  set widest 0
+  set where ""
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$dly + $row + 0.5}]
+    set row_boxes {}
+    foreach box $covers {
+      lassign $box bx by bux buy
+      if {$y >= $by && $y <= $buy} {
+        lappend row_boxes [list $bx $bux]
+      }
+    }
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {$dlx + $column + 0.5}]
+      set inside 0
+      foreach span $row_boxes {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          set inside 1
           break
         }
       }
+      if {$inside} {
+        continue
+      }
+      set left  [expr {[dict exists $square [expr {$column - 1}],$row] ? [dict get $square [expr {$column - 1}],$row] : 0}]
+      set below [expr {[dict exists $square $column,[expr {$row - 1}]] ? [dict get $square $column,[expr {$row - 1}]] : 0}]
+      set both  [expr {[dict exists $square [expr {$column - 1}],[expr {$row - 1}]] ? [dict get $square [expr {$column - 1}],[expr {$row - 1}]] : 0}]
+      set side [expr {1 + min($left, $below, $both)}]
+      dict set square $column,$row $side
+      if {$side > $widest} {
+        set widest $side
+        set where [format "(%.0f, %.0f)" [expr {$dlx + $column}] [expr {$dly + $row}]]
+      }
     }
   }
-  if {$total == 0} {
-    return 1.0
-  }
-  return [expr {double($inside) / $total}]
+  return [list $widest $where]
 }
 
 proc check_top {} {
@@ -418,39 +481,22 @@ proc check_top {} {
   }
   result $order top_lane_order "left column 0..3 north to south, right column 4..7 south to north, pairs in rows"
 
-  # Channels between partitions and to the die edge
-  set regions [region_boxes]
-  set gaps {}
-  set west_x [lindex $boxes 0 0]
-  set east_x [lindex $boxes 4 2]
-  lappend gaps [list "west edge" [list [lindex $die_box 0] [lindex $boxes 3 1] $west_x [lindex $boxes 0 3]]]
-  lappend gaps [list "east edge" [list $east_x [lindex $boxes 4 1] [lindex $die_box 2] [lindex $boxes 7 3]]]
-  lappend gaps [list "spine column" [list [lindex $boxes 0 2] [lindex $boxes 3 1] [lindex $boxes 7 0] [lindex $boxes 0 3]]]
-  foreach {upper lower} {0 1 1 2 2 3} {
-    lappend gaps [list "left $upper-$lower" [list [lindex $boxes $upper 0] [lindex $boxes $lower 3] [lindex $boxes $upper 2] [lindex $boxes $upper 1]]]
+  # Channels between partitions and to the die edge: what no partition, spine
+  # region or blockage covers is a plain channel.
+  set covers [concat $boxes [region_boxes]]
+  foreach blockage [$::block getBlockages] {
+    set box [$blockage getBBox]
+    lappend covers [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
-  foreach {upper lower} {7 6 6 5 5 4} {
-    lappend gaps [list "right $upper-$lower" [list [lindex $boxes $upper 0] [lindex $boxes $lower 3] [lindex $boxes $upper 2] [lindex $boxes $upper 1]]]
-  }
-  set wide {}
-  set widths {}
-  foreach gap $gaps {
-    lassign $gap name rect
-    lassign $rect lx ly ux uy
-    set width [expr {min($ux - $lx, $uy - $ly)}]
-    lappend widths [format "%s %.2f" $name $width]
-    if {$width > $::top_channel_max + 0.01 && [covered $rect $regions] < 0.95} {
-      lappend wide [format "%s %.2f um" $name $width]
-    }
-  }
-  result [expr {[llength $wide] == 0}] top_channels \
-    "plain channels over $::top_channel_max um: [llength $wide] [join $wide {, }]; widths [join $widths {, }]"
+  lassign [widest_channel $die_box $covers] widest where
+  result [expr {$widest <= $::top_channel_max}] top_channels \
+    "widest plain channel about $widest um at $where (limit $::top_channel_max um)"
 
   # Keep-out: placement blockage and routing blockages on M1 to M7
   set keepout ""
   foreach blockage [$::block getBlockages] {
     set box [$blockage getBBox]
-    if {[near [um [$box dx]] $::keepout_width 0.5] && [near [um [$box dy]] $::keepout_height 0.5]} {
+    if {[near [um [$box getDX]] $::keepout_width 0.5] && [near [um [$box getDY]] $::keepout_height 0.5]} {
       set keepout [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
     }
   }
@@ -514,10 +560,14 @@ proc check_top {} {
   }
   result [expr {[llength $wrong] == 0}] top_pin_sides "[llength $wrong] misplaced [lrange $wrong 0 4]"
 
-  set layers [setting $settings routing_layers]
+  set layers [setting $settings signal_layers]
   set top [lindex [split $layers -] end]
   result [expr {$top ne "" && [layer_number $top] <= [layer_number $::top_top_layer]}] top_routing_layers \
     "signal routing $layers, limit $::top_top_layer"
+
+  check_slvt top_slvt_share
+  # The fabric chain (the last) holds another clock domain's flops and is left out of the balance.
+  check_scan $::top_chains [expr {$::top_chains - 1}] 4
 }
 
 # ---------------------------------------------------------------------------
