@@ -12,17 +12,79 @@ Noyon-VSU interface
 Noyon-VSU connects to the core's issue stage on the north edge, to eight
 arithmetic partitions on the west and east edges, and to the fabric by a
 32-bit AHB-Lite slave. All core ports are timed to ``clk`` (0.937 ns) and the
-AHB-Lite ports to ``hclk`` (2.5 ns). Each output is driven by a register,
+AHB-Lite ports to ``hclk`` (2.5 ns). Every output is driven by a register,
 and each handshake output is also gated by the reset of the logic behind it.
-Field layouts of the micro-op, the operand and result words and the credit
-word are given in the Noyon-VSU specification, sections 3.1 and 4. This
-document states what is seen at the ports and what follows when requests meet
-on one register, bank or address.
+The micro-op format and what each micro-op does are given in the Noyon-VSU
+specification, section 3.
 
-2 Handshakes
+2 Ports
+=======
+
+The top-level ports are listed below.
+
+======================== ===== ======== ====== ==================================
+Port                     Dir   Width    Clock  Meaning
+======================== ===== ======== ====== ==================================
+``clk``                  in    1               core clock
+``rst_n``                in    1               core reset, active low
+``hclk``                 in    1               fabric clock
+``hresetn``              in    1               fabric reset, active low
+``issue_valid``          in    1        clk    micro-op valid
+``issue_ready``          out   1        clk    micro-op accepted
+``issue_uop``            in    96       clk    micro-op
+``credit_return``        out   16       clk    chaining credit
+``ahb_hsel``             in    1        hclk   slave selected
+``ahb_haddr``            in    32       hclk   address; bits 7:0 decoded
+``ahb_htrans``           in    2        hclk   transfer type
+``ahb_hwrite``           in    1        hclk   write
+``ahb_hsize``            in    3        hclk   transfer size
+``ahb_hburst``           in    3        hclk   not used
+``ahb_hprot``            in    4        hclk   not used
+``ahb_hmastlock``        in    1        hclk   not used
+``ahb_hwdata``           in    32       hclk   write data
+``ahb_hready``           in    1        hclk   bus ready
+``ahb_hreadyout``        out   1        hclk   slave ready
+``ahb_hrdata``           out   32       hclk   read data
+``ahb_hresp``            out   1        hclk   error response
+``laneN_opnd_valid``     out   1        clk    operand word valid
+``laneN_opnd_data``      out   144      clk    bits 127:0 data, 143:128 byte valid
+``laneN_opnd_credit``    in    1        clk    one operand credit returned
+``laneN_rslt_valid``     in    1        clk    result word valid
+``laneN_rslt_ready``     out   1        clk    result word accepted
+``laneN_rslt_data``      in    160      clk    result word
+``scan_en``              in    1        both   scan shift enable
+``scan_mode``            in    1        both   test mode
+``scan_in``              in    33       both   chain inputs
+``scan_out``             out   33       both   chain outputs
+======================== ===== ======== ====== ==================================
+
+The result word's fields are listed below.
+
+========= ============================
+Bits      Field
+========= ============================
+127:0     data
+143:128   byte enables
+148:144   register
+151:149   row
+159:152   tag (bit 7 is 0)
+========= ============================
+
+The credit word's fields are listed below.
+
+========= ============================
+Bits      Field
+========= ============================
+0         valid
+5:1       register
+8:6       row
+15:9      micro-op tag
+========= ============================
+
+3 Handshakes
 ============
 
-2.1 Micro-op issue
+3.1 Micro-op issue
 ------------------
 
 A micro-op is transferred at each ``clk`` edge at which ``issue_valid`` and
@@ -30,9 +92,10 @@ A micro-op is transferred at each ``clk`` edge at which ``issue_valid`` and
 ``issue_valid`` is 1 and ``issue_ready`` is 0, and ``issue_valid`` may not
 fall before the transfer. ``issue_ready`` is 1 when the issue queue has room,
 ``CTRL.ISSUE_EN`` is 1 and the core domain is out of reset. It does not
-depend on ``issue_valid`` in the same cycle.
+depend on ``issue_valid`` in the same cycle, and it takes one cycle longer to
+rise than the queue takes to empty a place.
 
-2.2 Chaining credits
+3.2 Chaining credits
 --------------------
 
 ``credit_return`` carries one credit in each cycle in which bit 0 is 1. Every
@@ -42,26 +105,29 @@ is credited once all eight lanes have written it. Credits of one micro-op
 come in any row order, and credits of different micro-ops may interleave. A
 rejected micro-op returns none.
 
-2.3 Operand output
+3.3 Operand output
 ------------------
 
 Each lane sends an operand word in each cycle in which ``laneN_opnd_valid``
-is 1; there is no ready. The lane holds 4 credits after reset, spends one per
+is 1. There is no ready. The lane holds 4 credits after reset, spends one per
 word, and regains one in each cycle in which ``laneN_opnd_credit`` is 1. The
-receiver must never return more credits than it was sent words, plus 4. Words
-of one vector op come in order: the 8 rows of ``vs1``, then the 8 rows of
-``vs2``. Vector ops are served in the order of acceptance.
+receiver must never hold more than 4 credits' worth of returns outstanding.
+Words of one vector op come in order: the 8 rows of ``vs1``, then the 8 rows
+of ``vs2``. A vector op without reads sends one marker word, with data 0 and
+all byte-valid bits 0. Vector ops are served in the order of acceptance.
 
-2.4 Result input
+3.4 Result input
 ----------------
 
 A result word is transferred at each edge at which ``laneN_rslt_valid`` and
 ``laneN_rslt_ready`` are both 1. ``laneN_rslt_ready`` depends only on the
 lane's two-entry skid buffer, never on credits. Each lane must return exactly
 one result for each of the 8 rows of an open destination, with bit 7 of the
-tag 0 and bits 6:0 equal to the tag of the vector op that opened it.
+tag 0 and bits 6:0 equal to the tag of the vector op that opened it. The
+result of row m may be sent to a lane only after that lane has sent the op's
+operand words of row m, or its marker word.
 
-3 Outcomes where requests meet
+4 Outcomes where requests meet
 ==============================
 
 The outcomes below hold at the ports. Cases that the sequencer keeps apart
@@ -76,36 +142,40 @@ Micro-op writing a register that an earlier vector op  The writer waits until ev
 or slide still reads                                   however long the operand credits are withheld.
 Two micro-ops writing one register                     The second waits until the first has returned all 8
                                                        credits.
+Vector op whose ``vd`` equals ``vs1`` or ``vs2``       Each row is read before its result can arrive (section
+                                                       3.4), so the op reads the old data.
 Result for a register that a slide has open, or for    Written into the bank, not counted, ``RESULT_ERR`` set.
 a register with no open writer, or with another tag    The register's contents are then undefined.
 Two results for one row of one lane                    Both written in order of transfer; counted once.
 Result and slide write to one bank in the same cycle   The slide writes first; the result waits in the skid
                                                        buffer, and ``laneN_rslt_ready`` may fall.
-Two slides in flight                                   Each completes as if alone. Their credits may
+Two or three slides in flight                          Each completes as if alone. Their credits may
                                                        interleave.
 Slide with ``vs1`` equal to ``vd``                     Rejected: ``OVERLAP`` set, no effect, no credit.
+Micro-op with several faults                           Rejected once; ``ILLEGAL`` takes precedence over
+                                                       ``OVERLAP``.
 Error bit set in the cycle of a write of 1 to it       It stays set.
-AHB access while the core domain is in reset           ERROR response.
-AHB write open when the core reset asserts             ERROR response. The write may or may not have taken
+AHB access while the core domain is in reset           ERROR response after one wait state.
+AHB access open when the core reset asserts            ERROR response. A write may or may not have taken
                                                        effect.
-AHB write open when the fabric reset asserts           No response (the bus is in reset). The write takes
-                                                       effect exactly once.
+AHB write open when the fabric reset asserts           No response (the bus is in reset). A write whose
+                                                       request had opened takes effect exactly once; one
+                                                       still waiting to open is dropped.
 AHB read open when the fabric reset asserts            No response. The read has no side effect.
-``CTRL.ISSUE_EN`` cleared while ``issue_valid`` is 1   Micro-ops accepted before the write completes are
-                                                       processed; ``issue_ready`` is 0 from the second
-                                                       ``clk`` edge after the write takes effect.
+``CTRL.ISSUE_EN`` cleared while ``issue_valid`` is 1   Micro-ops accepted up to the ``clk`` edge after the
+                                                       core loads ``CTRL`` are processed; ``issue_ready`` is 0
+                                                       from that edge.
 ====================================================== ===========================================================
 
-4 Reset at the ports
+5 Reset at the ports
 ====================
 
-The edges of the core reset are defined in the specification, section 6.1.
-The table below lists what each port shows from the edge at which the core
-domain enters reset until the first edge after release at which a transfer
-can occur.
+The edges of each reset are defined in the specification, section 6. The
+table below lists what each port shows while the core domain is in reset,
+from edge E3 until the release edge R5.
 
 ========================= ===============================================
-Port                      Value in reset
+Port                      Value in core reset
 ========================= ===============================================
 ``issue_ready``           0
 ``credit_return``         all bits 0
@@ -116,12 +186,38 @@ Port                      Value in reset
 ========================= ===============================================
 
 In a fabric reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
-``ahb_hrdata`` is undefined, and all core ports behave as normal.
+``ahb_hrdata`` is 0, and all core ports behave as normal. The first access
+that counts after a fabric reset has its address phase in the cycle after the
+second ``hclk`` edge following the rise of ``hresetn``. An address phase
+before that gets OKAY with no wait state and is ignored.
 
-5 Registers
+6 Registers
 ===========
 
-The register map and its reset values are in the specification, section 7.
-An access takes about three ``hclk`` cycles plus two ``clk`` cycles of wait
-states, since the request and the acknowledge each pass a two-flop
-synchronizer.
+The registers sit in the core domain behind the AHB-Lite slave. Accesses
+must be words (``ahb_hsize`` of 2) at word addresses. The slave decodes
+``ahb_haddr[7:0]``, treats SEQ as NONSEQ and gives IDLE and BUSY transfers
+OKAY with no wait state. An access to an unlisted address, of another size,
+or while the core domain is in reset, ends with the two-cycle ERROR response.
+Every other access ends with OKAY after 6 to 8 ``hclk`` wait states, since
+the request and the acknowledge each pass a two-flop synchronizer. Writes to
+read-only registers end with OKAY and change nothing, and unused bits read 0.
+``ahb_hrdata`` keeps the last read data through writes and errors.
+
+The registers are listed below.
+
+======= ================ ====== ============ ==============================================
+Offset  Name             Access Reset        Meaning
+======= ================ ====== ============ ==============================================
+0x00    ``ID``           RO     0x5653_5501  design identifier
+0x04    ``CTRL``         RW     0x0000_0001  bit 0 ``ISSUE_EN``: when 0, ``issue_ready`` is 0
+0x08    ``STATUS``       RW1C   0x0000_0000  bit 0 ``ILLEGAL``, bit 1 ``OVERLAP``,
+                                             bit 2 ``RESULT_ERR`` (write 1 to clear);
+                                             bit 8 ``BUSY`` (read only)
+0x0C    ``UOP_COUNT``    RO     0            micro-ops accepted, rejected ones included;
+                                             wraps
+0x10    ``CREDIT_COUNT`` RO     0            credits sent, wraps
+0x14    ``SCRATCH``      RW     0            no effect
+======= ================ ====== ============ ==============================================
+
+``BUSY`` is 1 while any micro-op is queued or any reader or writer is open.

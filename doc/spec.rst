@@ -258,59 +258,10 @@ for larger h, against the required 4h.
 4 Interfaces
 ============
 
-The top-level ports are given below. Every lane port is registered inside
-the lane, and every top-level output is driven by a register.
-
-======================== ===== ======== ====== ==================================
-Port                     Dir   Width    Clock  Meaning
-======================== ===== ======== ====== ==================================
-``clk``                  in    1               core clock
-``rst_n``                in    1               core reset, active low
-``hclk``                 in    1               fabric clock
-``hresetn``              in    1               fabric reset, active low
-``issue_valid``          in    1        clk    micro-op valid
-``issue_ready``          out   1        clk    micro-op accepted
-``issue_uop``            in    96       clk    micro-op (section 3.1)
-``credit_return``        out   16       clk    chaining credit
-``ahb_hsel`` ...         --    --       hclk   AHB-Lite slave (section 7)
-``laneN_opnd_valid``     out   1        clk    operand word valid
-``laneN_opnd_data``      out   144      clk    bits 127:0 data, 143:128 byte valid
-``laneN_opnd_credit``    in    1        clk    one operand credit returned
-``laneN_rslt_valid``     in    1        clk    result word valid
-``laneN_rslt_ready``     out   1        clk    result word accepted
-``laneN_rslt_data``      in    160      clk    result word
-``scan_en``              in    1        both   scan shift enable
-``scan_mode``            in    1        both   test mode
-``scan_in``              in    33       both   chain inputs
-``scan_out``             out   33       both   chain outputs
-======================== ===== ======== ====== ==================================
-
-The result word's fields are listed below.
-
-========= ============================
-Bits      Field
-========= ============================
-127:0     data
-143:128   byte enables
-148:144   register
-151:149   row
-159:152   tag
-========= ============================
-
-The credit word's fields are listed below.
-
-========= ============================
-Bits      Field
-========= ============================
-0         valid
-5:1       register
-8:6       row
-15:9      micro-op tag
-========= ============================
-
-Each lane's operand port is credited. A lane holds ``OPND_CREDITS`` credits
-after reset, spends one for each word it sends and regains one for each cycle
-in which ``laneN_opnd_credit`` is high.
+The top-level ports, the layouts of the operand, result and credit words,
+the handshakes and the control and status registers are specified in the
+Noyon-VSU interface, together with the outcome wherever requests meet on one
+register, bank or address.
 
 5 Partition interface
 =====================
@@ -499,26 +450,106 @@ of lane j div 4, and chain 32 holds the fabric-domain flops.
 7 Control and status registers
 ==============================
 
-The registers sit in the core domain behind a 32-bit AHB-Lite slave.
-Accesses must be words (``ahb_hsize`` of 2) at word addresses. The slave
-decodes ``ahb_haddr[7:0]``. An access to an unlisted address, of another
-size, or while the core domain is in reset, ends with a two-cycle ERROR
-response. Every other access ends with OKAY after wait states.
+The register map is given in the Noyon-VSU interface, section 5. The
+registers live in the core domain and are reached through the crossing of
+section 6.3.
 
-The registers are listed below.
+8 Floorplan
+===========
 
-======= ================ ====== ============ ==============================================
-Offset  Name             Access Reset        Meaning
-======= ================ ====== ============ ==============================================
-0x00    ``ID``           RO     0x5653_5501  design identifier
-0x04    ``CTRL``         RW     0x0000_0001  bit 0 ``ISSUE_EN``: when 0, ``issue_ready`` is 0
-0x08    ``STATUS``       RW1C   0x0000_0000  bit 0 ``ILLEGAL``, bit 1 ``OVERLAP``,
-                                             bit 2 ``RESULT_ERR`` (write 1 to clear);
-                                             bit 8 ``BUSY`` (read only)
-0x0C    ``UOP_COUNT``    RO     0            micro-ops accepted, wraps
-0x10    ``CREDIT_COUNT`` RO     0            credits sent, wraps
-0x14    ``SCRATCH``      RW     0            no effect
-======= ================ ====== ============ ==============================================
+8.1 Lane
+--------
 
-``BUSY`` is 1 while any micro-op is queued or any reader or writer is open.
-An error bit that is set in the same cycle as a write of 1 stays set.
+The lane's outline follows from its synthesized cell area. At ``WCB_DEPTH``
+of 12 synthesis gives 18,727 cells of 2,644 um2, and the four macros take
+4 x 8.36 x 33.6 = 1,124 um2. At the specified 52% starting utilization the
+core needs 7,246 um2. A die twice as wide as tall, with a core margin of
+1.08 um, then has a height of 61.6 um, rounded to the nearest four rows of
+0.27 um, so the lane is 123.12 x 61.56 um with a starting utilization of
+52.4% (run ``lane_place_03``).
+
+The four macros stand in one row on the south edge, in the middle of the
+lane, as two back-to-back pairs (one per bank) with their pin edges facing
+out and a 12 um channel between the pairs, which a soft blockage keeps for
+the macros' pin wiring. The operand and result logic is placed west of them
+and the ring stop and WCB east of them. The arithmetic pins are on the west
+edge. Ring, control, status, clock, reset and scan pins are on the east edge
+on M4 and M6, ring inputs in the upper half and ring outputs in the lower
+half, in mirrored bit order so that the wires of a hop between neighbouring
+lanes do not cross.
+
+8.2 Top
+-------
+
+The die is built around the lane columns. Its width is two lanes, a 22 um
+spine column, two 2 um channels beside it and a 3 um channel on each die
+edge for the port buffers, which gives 278.26 um. The height is 1.2 times
+the width, 333.99 um. Lanes 0 to 3 form the left column from north to south,
+placed R0, and lanes 4 to 7 the right column from south to north, placed MY,
+with 2 um between lanes. A 34 um monitor row lies between lanes 1 and 2 and
+between lanes 6 and 5. The band above the lanes, 46.75 um tall, holds the
+north-edge port registers, the sequencer, the credit tracking and the
+register slave.
+
+The keep-out of 40 x 30 um is centred in the left column's monitor row, at
+(44.56, 130.12) to (84.56, 160.12) um, with a placement blockage and routing
+blockages on M1 to M7. The north band, the spine column and the monitor row
+beside the keep-out and in the right column are placement regions of the
+spine, so the widest plain channel between partitions is 3 um (the die-edge
+channels), against the limit of 12 um. Each lane's operand and result ports
+sit on the die edge in line with the lane's own pins.
+
+8.3 Sizes
+---------
+
+The estimates of the plan are compared with synthesis below.
+
+============ ============ =============================== =======================
+Level        Planned      Synthesized                     Placed (run)
+============ ============ =============================== =======================
+Lane         20,000       18,727                          21,204 (lane_place_03)
+Spine        15,000       7,117                           14,735 with 2,555 port
+                                                          buffers (top_place_08)
+============ ============ =============================== =======================
+
+The spine needs about half the planned cells, since its tables are small
+(four writer slots of 64 flags, four reader slots, a booking table of 28
+cycles). The planned size of the spine is corrected to 7,100 cells, and no
+logic was added to reach the estimate.
+
+9 Clocks
+========
+
+``clk`` enters at the north edge above the spine column. A trunk of
+``BUFx16f`` buffers runs down the spine column, and from the die centre a
+balanced tree reaches the eight lane clock pins on the lanes' inner edges and
+the spine's registers. The lanes are identical, so their internal insertion
+is equal, and the spine's registers are balanced against the insertion that
+the lane's timing view gives. Clock wires are estimated and routed on M5 and
+above. ``hclk`` drives only the register slave through a small local tree.
+
+10 Power grid
+=============
+
+The lane's grid has M1 rails, M2 follow-pins and M5 and M6 straps at a pitch
+of 5.4 um, with its supply pins on M6. M5 straps at 2.7 um cross the macros,
+whose supply pins are M4 stripes. The top's grid has M7 straps (0.544 um at
+10.8 um) down to the lanes' M6 pins and the spine's rows, and an M8 and M9
+mesh (1.6 um at 21.6 um) fed from bumps above the block. M7 stops at the
+keep-out, and M8 and M9 cross it. The static drop limit of 3% is shared as
+1.0% inside the lane and 2.0% at the top, with 4 mW added for each SRAM
+macro. SRAM power and timing are estimates, since the macro has a typical
+view only.
+
+11 Budgets
+==========
+
+Every lane port is registered, so a ring hop is a lane's ring register, a
+top-level wire and the next lane's input logic. Of the 0.937 ns period, the
+28 ps setup uncertainty leaves 0.909 ns. The lane's constraints give its
+ring, control and status ports 0.600 ns outside the lane, which leaves each
+lane side about 0.31 ns and the top-level wire about 0.29 ns. The operand and
+result ports get the top's 0.375 ns plus 0.050 ns for the top's edge buffer
+and wire, 0.425 ns. The lane's hold budget on its inputs is a minimum delay
+of 0 at its mean clock arrival, so hold between lanes is mended once inside
+the lane.
