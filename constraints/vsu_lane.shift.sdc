@@ -46,19 +46,15 @@ set_load 4.0 $inner_outputs
 set_load 2.0 $outer_outputs
 
 # ---------------------------------------------------------------------------
-# Inner edge: ring, control and status
+# All ports: the shift budget
 # ---------------------------------------------------------------------------
+# In shift mode every port takes the top's shift budget of 2.5 ns, a quarter
+# of the 10 ns shift period.
 set outside [at_mean_arrival clk]
+set all_inputs  [concat $inner_inputs $outer_inputs]
+set all_outputs [concat $inner_outputs $outer_outputs]
 
-set_input_delay  {*}$outside -max 600 $inner_inputs
-set_input_delay  {*}$outside -min 0   $inner_inputs
-set_output_delay {*}$outside -max 600 $inner_outputs
-set_output_delay {*}$outside -min 0   $inner_outputs
-
-# ---------------------------------------------------------------------------
-# Outer edge: operand and result
-# ---------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 425 $outer_inputs
-set_input_delay  {*}$outside -min 0   $outer_inputs
-set_output_delay {*}$outside -max 425 $outer_outputs
-set_output_delay {*}$outside -min 0   $outer_outputs
+set_input_delay  {*}$outside -max 2500 $all_inputs
+set_input_delay  {*}$outside -min 0    $all_inputs
+set_output_delay {*}$outside -max 2500 $all_outputs
+set_output_delay {*}$outside -min 0    $all_outputs

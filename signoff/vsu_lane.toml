@@ -41,6 +41,12 @@ modes     = ["shift"]
 input_ns  = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 
+# The lane's clock pin is driven by a leaf buffer of the top's clock tree.
+[[timing.port]]
+name    = ["clk"]
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_L"
