@@ -35,6 +35,7 @@ module lane_ctrl (
   output logic                  slide_read_valid,
   output logic                  slide_read_bank,
   output logic                  opnd_read_valid,
+  output logic                  opnd_read_marker,
   output logic                  opnd_read_bank,
   output logic [2:0]            opnd_read_row,
   output logic [10:0]           opnd_read_vl,
@@ -372,28 +373,31 @@ module lane_ctrl (
   logic [2:0]        head_row;
 
   logic              head_valid;
+  logic              head_marker;
   logic              head_on_vs1;
-  logic              head_needs_read;
   logic              head_last;
   logic [4:0]        head_reg;
   logic              opnd_issue;
+  logic              opnd_bank_read;
   logic              queue_push;
   logic              queue_pop;
   logic              read_done_next;
   logic              read_done_q;
 
-  assign head_valid      = queue_count != 3'd0;
-  assign head_on_vs1     = queue_rd1[queue_head] & ~head_vs1_done;
-  assign head_needs_read = head_on_vs1 | queue_rd2[queue_head];
-  assign head_last       = (head_row == 3'd7) & ~(head_on_vs1 & queue_rd2[queue_head]);
-  assign head_reg        = head_on_vs1 ? queue_vs1[queue_head] : queue_vs2[queue_head];
+  assign head_valid  = queue_count != 3'd0;
+  assign head_marker = ~queue_rd1[queue_head] & ~queue_rd2[queue_head];
+  assign head_on_vs1 = queue_rd1[queue_head] & ~head_vs1_done;
+  assign head_last   = head_marker | ((head_row == 3'd7) & ~(head_on_vs1 & queue_rd2[queue_head]));
+  assign head_reg    = head_on_vs1 ? queue_vs1[queue_head] : queue_vs2[queue_head];
 
-  // slide reads take the bank first
-  assign opnd_issue        = head_valid & head_needs_read & opnd_credit_available & ~(slide_read & (slide_read_vs[0] == head_reg[0]));
+  // An op without reads sends one marker word, which spends a credit like an
+  // operand word but reads no bank. Slide reads take the bank first.
+  assign opnd_issue        = head_valid & opnd_credit_available & (head_marker | ~(slide_read & (slide_read_vs[0] == head_reg[0])));
+  assign opnd_bank_read    = opnd_issue & ~head_marker;
   assign opnd_credit_spend = opnd_issue;
 
   assign queue_push     = read_valid_q;
-  assign queue_pop      = (opnd_issue & head_last) | (head_valid & ~head_needs_read);
+  assign queue_pop      = opnd_issue & head_last;
   assign read_done_next = queue_pop;
 
   always_ff @(posedge clk) begin
@@ -441,7 +445,7 @@ module lane_ctrl (
         bank_rd_en[b]   = 1'b1;
         bank_rd_addr[b] = {slide_read_vs[4:1], slide_read_row};
       end else begin
-        bank_rd_en[b]   = opnd_issue & (head_reg[0] == 1'(b));
+        bank_rd_en[b]   = opnd_bank_read & (head_reg[0] == 1'(b));
         bank_rd_addr[b] = {head_reg[4:1], head_row};
       end
     end
@@ -450,13 +454,14 @@ module lane_ctrl (
   // ===========================================================================
   // Read pipeline: issue, data register, rotate
   // ===========================================================================
-  logic       slide_issue_q;
-  logic [1:0] slide_issue_sid_q;
-  logic [2:0] slide_issue_row_q;
-  logic       slide_issue_bank_q;
-  logic       opnd_issue_q;
-  logic       opnd_issue_bank_q;
-  logic [2:0] opnd_issue_row_q;
+  logic        slide_issue_q;
+  logic [1:0]  slide_issue_sid_q;
+  logic [2:0]  slide_issue_row_q;
+  logic        slide_issue_bank_q;
+  logic        opnd_issue_q;
+  logic        opnd_issue_marker_q;
+  logic        opnd_issue_bank_q;
+  logic [2:0]  opnd_issue_row_q;
   logic [10:0] opnd_issue_vl_q;
 
   always_ff @(posedge clk) begin
@@ -470,17 +475,19 @@ module lane_ctrl (
   end
 
   always_ff @(posedge clk) begin
-    slide_issue_sid_q  <= slide_read_sid;
-    slide_issue_row_q  <= slide_read_row;
-    slide_issue_bank_q <= slide_read_vs[0];
-    opnd_issue_bank_q  <= head_reg[0];
-    opnd_issue_row_q   <= head_row;
-    opnd_issue_vl_q    <= queue_vl[queue_head];
+    slide_issue_sid_q   <= slide_read_sid;
+    slide_issue_row_q   <= slide_read_row;
+    slide_issue_bank_q  <= slide_read_vs[0];
+    opnd_issue_marker_q <= head_marker;
+    opnd_issue_bank_q   <= head_reg[0];
+    opnd_issue_row_q    <= head_row;
+    opnd_issue_vl_q     <= queue_vl[queue_head];
   end
 
   assign slide_read_valid = slide_issue_q;
   assign slide_read_bank  = slide_issue_bank_q;
   assign opnd_read_valid  = opnd_issue_q;
+  assign opnd_read_marker = opnd_issue_marker_q;
   assign opnd_read_bank   = opnd_issue_bank_q;
   assign opnd_read_row    = opnd_issue_row_q;
   assign opnd_read_vl     = opnd_issue_vl_q;
@@ -705,8 +712,21 @@ module lane_ctrl (
   // ===========================================================================
   // Checks
   // ===========================================================================
+  // Armed by a low reset once the five flops of the reset pipeline have
+  // flushed their power-up values. Before that a random low is no reset of
+  // the other lanes and the spine.
+  // verilator lint_off PROCASSINIT
+  logic [2:0] power_up_edges = '0;
+  logic       reset_seen     = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    power_up_edges <= power_up_edges + 3'(power_up_edges != 3'd5);
+    reset_seen     <= reset_seen | (~rst_n & (power_up_edges == 3'd5));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ($countones({first_read, slot_read_now}) <= 1)
         else $error("lane_ctrl: two slide reads in one cycle");
       assert (!(slide_valid_q && slot_active[slide_sid_q]))

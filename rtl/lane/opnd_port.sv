@@ -50,8 +50,20 @@ module opnd_port #(
 
   assign credit_available = credit_count != 3'd0;
 
+  // Checks, armed by a low reset once the five flops of the reset pipeline
+  // have flushed their power-up values
+  // verilator lint_off PROCASSINIT
+  logic [2:0] power_up_edges = '0;
+  logic       reset_seen     = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    power_up_edges <= power_up_edges + 3'(power_up_edges != 3'd5);
+    reset_seen     <= reset_seen | (~rst_n & (power_up_edges == 3'd5));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(credit_spend && credit_count == 3'd0))
         else $error("opnd_port: word sent without a credit");
       assert (credit_count <= 3'(CREDITS))

@@ -10,6 +10,7 @@ module read_stage (
   input  logic                  slide_read_valid,
   input  logic                  slide_read_bank,
   input  logic                  opnd_read_valid,
+  input  logic                  opnd_read_marker,
   input  logic                  opnd_read_bank,
   input  logic [2:0]            opnd_read_row,
   input  logic [10:0]           opnd_read_vl,
@@ -48,9 +49,10 @@ module read_stage (
       opnd_word_valid <= opnd_read_valid;
   end
 
+  // A marker word reads no bank and goes out as zeros
   always_ff @(posedge clk) begin
     if (opnd_read_valid)
-      opnd_word_data <= {byte_valid, bank_rd_data[opnd_read_bank]};
+      opnd_word_data <= opnd_read_marker ? 144'd0 : {byte_valid, bank_rd_data[opnd_read_bank]};
   end
 
 endmodule

@@ -126,10 +126,23 @@ module ring_stop (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Armed by a low reset once the five flops of the reset pipeline have
+  // flushed their power-up values. Before that a random low is no reset of
+  // the other lanes and the spine.
+  // verilator lint_off PROCASSINIT
+  logic [2:0] power_up_edges = '0;
+  logic       reset_seen     = 1'b0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk) begin
+    power_up_edges <= power_up_edges + 3'(power_up_edges != 3'd5);
+    reset_seen     <= reset_seen | (~rst_n & (power_up_edges == 3'd5));
+  end
+
   // The flags must agree with the word's distance from its source lane, so a
   // word ends exactly at distance h and each part is taken at its own distance.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (!inject_valid || slot_free[0] || slot_free[1])
         else $error("ring_stop: no free slot for an injected word");
       for (int i = 0; i < 2; i++) begin

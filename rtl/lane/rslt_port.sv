@@ -52,8 +52,20 @@ module rslt_port (
   assign head_valid = buffer_count != 2'd0;
   assign head_data  = buffer_data[head_index];
 
+  // Checks, armed by a low reset once the five flops of the reset pipeline
+  // have flushed their power-up values
+  // verilator lint_off PROCASSINIT
+  logic [2:0] power_up_edges = '0;
+  logic       reset_seen     = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    power_up_edges <= power_up_edges + 3'(power_up_edges != 3'd5);
+    reset_seen     <= reset_seen | (~rst_n & (power_up_edges == 3'd5));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(accept && buffer_count == 2'd2 && !head_pop))
         else $error("rslt_port: skid buffer overflow");
       assert (!(head_pop && !head_valid))

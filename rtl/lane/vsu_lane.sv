@@ -91,6 +91,7 @@ module vsu_lane #(
   logic                  slide_read_valid;
   logic                  slide_read_bank;
   logic                  opnd_read_valid;
+  logic                  opnd_read_marker;
   logic                  opnd_read_bank;
   logic [2:0]            opnd_read_row;
   logic [10:0]           opnd_read_vl;
@@ -200,6 +201,7 @@ module vsu_lane #(
     .slide_read_valid      (slide_read_valid),
     .slide_read_bank       (slide_read_bank),
     .opnd_read_valid       (opnd_read_valid),
+    .opnd_read_marker      (opnd_read_marker),
     .opnd_read_bank        (opnd_read_bank),
     .opnd_read_row         (opnd_read_row),
     .opnd_read_vl          (opnd_read_vl),
@@ -288,6 +290,7 @@ module vsu_lane #(
     .slide_read_valid (slide_read_valid),
     .slide_read_bank  (slide_read_bank),
     .opnd_read_valid  (opnd_read_valid),
+    .opnd_read_marker (opnd_read_marker),
     .opnd_read_bank   (opnd_read_bank),
     .opnd_read_row    (opnd_read_row),
     .opnd_read_vl     (opnd_read_vl),

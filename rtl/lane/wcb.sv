@@ -363,8 +363,21 @@ module wcb #(
     end
   end
 
+  // Armed by a low reset once the five flops of the reset pipeline have
+  // flushed their power-up values. Before that a random low is no reset of
+  // the other lanes and the spine.
+  // verilator lint_off PROCASSINIT
+  logic [2:0] power_up_edges = '0;
+  logic       reset_seen     = 1'b0;
+  // verilator lint_on PROCASSINIT
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    power_up_edges <= power_up_edges + 3'(power_up_edges != 3'd5);
+    reset_seen     <= reset_seen | (~rst_n & (power_up_edges == 3'd5));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (occupancy <= DEPTH)
         else $error("wcb: occupancy %0d over the depth", occupancy);
       for (int s = 0; s < 4; s++) begin

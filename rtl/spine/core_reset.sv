@@ -13,8 +13,13 @@ module core_reset (
   logic sync_rst_n;
   logic north_rst_n;
   logic center_rst_n;
-  logic spine_rst_n;
   logic gate_rst_n;
+
+  // The core reset also clears the fabric side through that side's own
+  // reset synchronizer, where it acts asynchronously by design.
+  // verilator lint_off SYNCASYNCNET
+  logic spine_rst_n;
+  // verilator lint_on SYNCASYNCNET
 
   // Synchronizer
   reset_sync u_reset_sync (

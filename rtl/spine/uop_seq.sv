@@ -145,7 +145,7 @@ module uop_seq #(
   logic                 decode_down;
   logic                 decode_reads_vs1;
   logic                 decode_reads_vs2;
-  logic                 decode_reads_vector;
+  logic                 decode_vector;
   logic                 decode_writes;
   logic                 decode_rd1;
   logic                 decode_rd2;
@@ -181,7 +181,7 @@ module uop_seq #(
       decode_down         <= head_kind[1];
       decode_reads_vs1    <= head_slide | (head_vector & head_rd1);
       decode_reads_vs2    <= head_vector & head_rd2;
-      decode_reads_vector <= head_vector & (head_rd1 | head_rd2);
+      decode_vector       <= head_vector;
       decode_writes       <= head_slide | (head_vector & head_wr);
       decode_rd1          <= head_rd1;
       decode_rd2          <= head_rd2;
@@ -220,6 +220,8 @@ module uop_seq #(
   // ---------------------------------------------------------------------------
   // Reader slots of vector ops, retired in order
   // ---------------------------------------------------------------------------
+  // An op without reads takes a slot too, for its marker word. Its read flags
+  // are clear, so it blocks no writer.
 
   logic [READER_SLOTS-1:0]      reader_open;
   logic [READER_SLOTS-1:0]      reader_rd1;
@@ -314,7 +316,7 @@ module uop_seq #(
                 | (decode_writes & ((|write_after_write) | (|write_after_vector_read) | (|write_after_slide_read)));
 
   assign resources = (~decode_writes | writer_free)
-                   & (~decode_reads_vector | reader_free)
+                   & (~decode_vector | reader_free)
                    & (~decode_slide | (ring_room & wcb_room & slide_slot_free));
 
   // A rejected micro-op leaves at once and opens nothing
@@ -324,7 +326,7 @@ module uop_seq #(
   // Slot openings
   // ---------------------------------------------------------------------------
 
-  assign reader_start = fire & ~decode_reject & decode_reads_vector;
+  assign reader_start = fire & ~decode_reject & decode_vector;
 
   assign writer_start        = fire & ~decode_reject & decode_writes;
   assign writer_register_new = decode_vd;
