@@ -9,3 +9,9 @@ top_place_05,noyon_vsu,place,0.1337,0.0,-0.0008,,,2048.4,16608,one spine region 
 top_place_06,noyon_vsu,place,0.0899,0.0,-0.0041,0.0993,,1829.8,14769,routing layers M2 to M7 set at the floorplan; global route without overflow
 top_place_07,noyon_vsu,place,0.0650,0.0,-0.0054,0.1015,,1839.4,14876,no scan segment ends on a synchronizer's first stage; V6 cut pitch in the stacked grid vias; a newer lane abstract
 top_place_08,noyon_vsu,place,0.0845,0.0,-0.0054,0.1015,,1854.8,14735,scan_en freed from case analysis for the electrical repair: 183 buffers under 1955 enable pins
+lane_03_cts,vsu_lane,cts,0.0147,0.0,0.0069,,,4483.9,23264,macros clocked by their own buffers from the register tree; HB cells for hold; 1731 hold buffers against 3665; SS and FF estimated
+lane_04_route,vsu_lane,route,0.0313,0.0,0.0084,1,0,4510.9,,overflow over the west pair from 580 edges to 1: channel blockage; read stage region; M6 straps at 10.8 um; west pins above the macros; adjustments 0.20/0.15/0.10
+lane_05_route,vsu_lane,route,,,,,311,,,macro row off the M5 track phase after a smaller die: 311 markers at the channel pins; row start on a 0.432 um grid: 0
+lane_06_signoff,vsu_lane,signoff,0.0415,0.0,0.0052,1,0,,,first whole sign-off: static drop 1.06 % at the east macro; sdc and record fail
+lane_07_signoff,vsu_lane,signoff,0.0339,0.0,0.0061,1,0,,23714,macro M5 straps at 1.35 um: drop 0.78 %; 26 checks pass; sdc (clk driver; shift port delays) and record fail
+lane_08_signoff,vsu_lane,signoff,0.0339,0.0,0.0061,1,0,,23714,clk driver and shift budgets mended in the constraints and configuration; 27 checks pass; record fails (no --record run); final files rebuilt bit for bit

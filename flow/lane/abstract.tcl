@@ -23,6 +23,9 @@ foreach lib [corner_libs [string toupper $corner]] {
 }
 read_db $build/$source.odb
 
+# Port budgets count from the tree's mean arrival once it is built.
+set ::clock_tree_built [expr {$source ni {2_floorplan 3_pdn 4_scan 5_place}}]
+
 # The timing view would count the clock port's driving cell into every arc,
 # so the view is written from a copy of the constraints without drivers.
 set in  [open $func_sdc]
@@ -37,15 +40,27 @@ close $in
 close $out
 read_sdc $sdc
 
-# Wires are estimated once every cell has a place; a floorplan is timed without.
+# A routed lane is extracted, a placed one estimated, and a floorplan is timed
+# without wires.
 source $platform/setRC.tcl
 set unplaced 0
+set routed 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
 }
-if {$unplaced == 0} {
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  set_extraction_rules_file $platform/rcx_patterns.rules
+  extract_parasitics -for_timing
+} elseif {$unplaced == 0} {
   estimate_parasitics -placement
 }
 

@@ -31,7 +31,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing $strap_spacing \
-  -pitch $strap_pitch -offset $strap_m6_offset
+  -pitch $strap_m6_pitch -offset $strap_m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

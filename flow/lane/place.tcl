@@ -22,6 +22,42 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # ---------------------------------------------------------------------------
+# Read stage region
+# ---------------------------------------------------------------------------
+# The read stage takes 128 bits from each bank. Placed beside the west pair,
+# its read data from three macros crosses that pair on M6, the only layer that
+# runs east and west over the macros, and overflows it. Its registers are held
+# in a band just above the macro row, between the pairs' outer edges, where
+# every horizontal layer is free.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set row_lx 1e30
+set row_ux 0
+set row_uy 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} continue
+  set box [$inst getBBox]
+  set row_lx [expr {min($row_lx, [$box xMin])}]
+  set row_ux [expr {max($row_ux, [$box xMax])}]
+  set row_uy [expr {max($row_uy, [$box yMax])}]
+}
+set band_ly [expr {$row_uy + round($macro_halo * $dbu)}]
+set band_uy [expr {$band_ly + round($read_band_height * $dbu)}]
+set region [odb::dbRegion_create $block read_stage]
+odb::dbBox_create $region $row_lx $band_ly $row_ux $band_uy
+set group [odb::dbGroup_create $region read_stage]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_read.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts [format "place: %d read stage registers in x %.3f to %.3f, y %.3f to %.3f" $members \
+  [expr {double($row_lx) / $dbu}] [expr {double($row_ux) / $dbu}] \
+  [expr {double($band_ly) / $dbu}] [expr {double($band_uy) / $dbu}]]
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density

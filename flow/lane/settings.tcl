@@ -48,9 +48,12 @@ set row_height     0.270
 set macro_master   fakeregfile_128x64
 set macro_channel  12.0
 set macro_halo     2.0
+set macro_grid     0.432
+set macro_phase    0.162
 set pin_layers     {M4 M6}
 set pin_edge_split 0.5
 set pin_spacing    1
+set outer_pin_gap  0.5
 
 # ---------------------------------------------------------------------------
 # Taps
@@ -67,9 +70,14 @@ set strap_m5_width     0.120
 set strap_m6_width     0.288
 set strap_spacing      0.096
 set strap_pitch        5.400
+# M6 is the only layer that crosses the macros east and west, so its straps
+# stand at twice the M5 pitch to leave it more tracks there.
+set strap_m6_pitch     10.800
 set strap_m5_offset    0.300
 set strap_m6_offset    0.513
-set macro_strap_pitch  2.700
+# Macro M5 straps carry each macro's 4 mW up to the M6 straps; at 2.7 um the
+# drop at the east macro was 1.06%.
+set macro_strap_pitch  1.350
 set macro_strap_offset 0.800
 
 # ---------------------------------------------------------------------------
@@ -90,5 +98,36 @@ set scan_map {
 set routing_layers   M2-M6
 set clock_layers     M4-M6
 set place_density    0.62
+set read_band_height 10.0
 set setup_margin     0
 set port_buffer      BUFx4_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+set clock_wire_layer M5
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root       BUFx16f_ASAP7_75t_L
+set clock_max_skew   25
+set clock_sink_slew  45
+set macro_clock_pins {rclk wclk}
+set macro_clock_buffer BUFx8_ASAP7_75t_L
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set repair_corners   {ss ff}
+set cts_setup_margin 10
+set cts_hold_margin  6
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Capacity kept back from global routing for the detailed router, by layer
+set route_adjustments {
+  M2    0.20
+  M3    0.15
+  M4-M6 0.10
+}
+set route_bottom_layer  M2
+set route_top_layer     M6
+set route_setup_margin  5
+set route_hold_margin   4
+set filler_cells        {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
