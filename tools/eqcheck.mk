@@ -67,16 +67,16 @@ endef
 # ---------------------------------------------------------------------------
 # Lane checks
 # ---------------------------------------------------------------------------
-.PHONY: lane-eqcheck lane-eqcheck-synth lane-eqcheck-place
-lane-eqcheck: lane-eqcheck-synth lane-eqcheck-place
+.PHONY: lane-equiv lane-equiv-synth lane-equiv-place
+lane-equiv: lane-equiv-synth lane-equiv-place
 
-lane-eqcheck-synth: $(LANE_EQCHECK_SYNTH_NETLIST) $(LANE_EQCHECK_STAGES)/ladder.txt tools/eqcheck/lane_synth.yaml
+lane-equiv-synth: $(LANE_EQCHECK_SYNTH_NETLIST) $(LANE_EQCHECK_STAGES)/ladder.txt tools/eqcheck/lane_synth.yaml
 	@cmp -s $(EQCHECK_BUILD)/lane_stages.v $(LANE_EQCHECK_SYNTH_NETLIST) || \
 	  echo "eqcheck: note: $(LANE_EQCHECK_SYNTH_NETLIST) differs from a synthesis of the present RTL"
 	$(call lane_eqcheck,lane_synth,$(LANE_EQCHECK_SYNTH_NETLIST),tools/eqcheck/lane_synth.yaml,)
 
 # Scan is compared in functional mode with scan_en held at 0.
-lane-eqcheck-place: $(LANE_EQCHECK_PLACE_NETLIST) $(LANE_EQCHECK_STAGES)/ladder.txt tools/eqcheck/lane_place.yaml \
+lane-equiv-place: $(LANE_EQCHECK_PLACE_NETLIST) $(LANE_EQCHECK_STAGES)/ladder.txt tools/eqcheck/lane_place.yaml \
                     tools/eqcheck/drop_ports.py
 	$(call lane_eqcheck,lane_place,$(LANE_EQCHECK_PLACE_NETLIST),tools/eqcheck/lane_place.yaml,scan_out)
 
