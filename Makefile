@@ -15,9 +15,9 @@ all: lane-place top-place
 
 .PHONY: help
 help:
-	@echo "simulation:  sim sim-poppy reset-x lane-scan-sim"
+	@echo "simulation:  sim sim-four-state reset-x lane-scan-sim"
 	@echo "layout:      lane-synth lane-place lane-route top-synth top-place top-route"
-	@echo "checks:      lane-check-floorplan top-check-floorplan lane-eqcheck"
+	@echo "checks:      lane-check-floorplan top-check-floorplan lane-equiv"
 	@echo "sign-off:    signoff-bench signoff-early signoff model"
 	@echo "landing:     ci"
 
@@ -65,6 +65,6 @@ ci:
 	$(MAKE) signoff-bench
 	$(MAKE) lane-place
 	$(MAKE) lane-check-floorplan
-	$(MAKE) lane-eqcheck
+	$(MAKE) lane-equiv
 	$(MAKE) signoff-early
 	@echo "ci: all steps passed"

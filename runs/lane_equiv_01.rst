@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. lane_eqcheck_01.rst : lane netlists against the lane RTL
+.. lane_equiv_01.rst : lane netlists against the lane RTL
 .. ===========================================================================
 
 =====================================================
-lane_eqcheck_01 : lane netlists against the lane RTL
+lane_equiv_01 : lane netlists against the lane RTL
 =====================================================
 
 1 Run
@@ -17,7 +17,7 @@ stitched chains. The placed netlist is compared in functional mode, with
 stages of a repeated synthesis guide both proofs. The RTL is that of commit
 014cbc5, with the landing register on the ring input. The netlists come from
 a clean flow run on that RTL in a build folder of its own (``make
-BUILD=DIR lane-place lane-eqcheck``).
+BUILD=DIR lane-place lane-equiv``).
 
 2 Result
 ========
@@ -40,23 +40,14 @@ repeated synthesis and both references, takes about 16 s on 4 threads.
 ========================
 
 The first attempt paired a netlist with RTL that had changed after it was
-synthesized. The check ended as undecided, which fails:
-
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-   diagnosis: registers without partner (none found): golden _6928_[0] ... and 60 more
+synthesized. The check ended undecided, with no relation found between the
+registers, and the target failed.
 
 Two netlists were then made wrong on purpose by turning the first AND2 cell
 into an OR2 cell, once in ``1_synth.v`` and once in ``5_place.v``. Both
-checks failed with a difference, which the target reports as a failure:
-
-.. code-block:: text
-
-   eqcheck: lane_synth exit 1 in 21.0 s, Verdict: NOT-EQUIVALENT (exit 1)
-   Found difference for PO: u_bank0.u_sram_lo.u_macro.wen_in (index 0)
-   eqcheck: lane_place exit 1 in 26.9 s, Verdict: NOT-EQUIVALENT (exit 1)
-   points that differ ... (3737): opnd_valid, rslt_ready, u_bank0.u_sram_lo.u_macro.wen_in ...
+checks ended not equivalent (exit 1), with the first macro write enable
+``u_bank0.u_sram_lo.u_macro.wen_in`` among the differing points, and the
+target reported a failure for each.
 
 4 Not checked
 =============
