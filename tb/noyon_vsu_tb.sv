@@ -59,6 +59,7 @@ module noyon_vsu_tb;
   logic [3:0]         ahb_hprot;
   logic               ahb_hmastlock;
   logic [31:0]        ahb_hwdata;
+  logic               ahb_hready;
   logic               ahb_hreadyout;
   logic [31:0]        ahb_hrdata;
   logic               ahb_hresp;
@@ -98,7 +99,7 @@ module noyon_vsu_tb;
     .ahb_hprot         (ahb_hprot),
     .ahb_hmastlock     (ahb_hmastlock),
     .ahb_hwdata        (ahb_hwdata),
-    .ahb_hready        (ahb_hreadyout),
+    .ahb_hready        (ahb_hready),
     .ahb_hreadyout     (ahb_hreadyout),
     .ahb_hrdata        (ahb_hrdata),
     .ahb_hresp         (ahb_hresp),
@@ -168,6 +169,7 @@ module noyon_vsu_tb;
     .hprot     (ahb_hprot),
     .hmastlock (ahb_hmastlock),
     .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
     .hreadyout (ahb_hreadyout),
     .hrdata    (ahb_hrdata),
     .hresp     (ahb_hresp)
@@ -189,6 +191,7 @@ module noyon_vsu_tb;
 
   typedef struct {
     int           op;
+    bit           marker;
     logic [127:0] data;
     logic [15:0]  data_known;
     logic [15:0]  valid;
@@ -203,10 +206,6 @@ module noyon_vsu_tb;
   localparam int STRAY_NONE      = 0;
   localparam int STRAY_TO_WRITER = 1;
   localparam int STRAY_NO_WRITER = 2;
-
-  // Results of a write-only vector op go out this many cycles after the
-  // bench sees that the op can be dispatched, because dispatch is not visible
-  localparam int DISPATCH_MARGIN = 12;
 
   string        test_name = "random";
   int unsigned  seed      = 1;
@@ -241,6 +240,12 @@ module noyon_vsu_tb;
   int           full_enable_percent = 90;
   int           next_tag        = 0;
   bit           hold_new_results = 1'b0;
+  bit           results_in_order = 1'b0;
+  int           stream_first_edge = -1;
+  int           stream_last_edge  = -1;
+  int           last_illegal_accept = -1;
+  bit           ready_watch     = 1'b0;
+  int           ready_low_edge  = -1;
   bit           expect_issue_blocked = 1'b0;
 
   // Counters for the control registers
@@ -336,12 +341,23 @@ module noyon_vsu_tb;
     accepted_count++;
     if (op.error != 0) begin
       status_expect |= op.error;
+      last_illegal_accept = edge_count;
       return;
     end
     active.push_back(op.id);
 
-    // operand words in row order, vs1 before vs2
+    // operand words in row order, vs1 before vs2, or one marker word
     if (!op.slide) begin
+      word.marker = 1'b0;
+      if (op.write_only)
+        for (int l = 0; l < LANES; l++) begin
+          word.op         = op.id;
+          word.marker     = 1'b1;
+          word.data       = '0;
+          word.data_known = '1;
+          word.valid      = '0;
+          operand_queue[l].push_back(word);
+        end
       if (u.rd1)
         for (int l = 0; l < LANES; l++)
           for (int m = 0; m < ROWS; m++) begin
@@ -389,45 +405,6 @@ module noyon_vsu_tb;
     end
     if (op.writes)
       op.snapshot_destination();
-  endfunction
-
-  // =========================================================================
-  // Dispatch estimate for write-only vector ops
-  // =========================================================================
-  function automatic void update_dispatch_estimates();
-    bit          prior_dispatched;
-    int          open_writers;
-    bit [31:0]   writer_registers;
-    bit [31:0]   reader_registers;
-    vsu_op       op;
-    prior_dispatched = 1'b1;
-    open_writers     = 0;
-    writer_registers = '0;
-    reader_registers = '0;
-    foreach (active[i]) begin
-      op = ops[active[i]];
-      if (op.write_only && !op.eligible) begin
-        if (prior_dispatched && open_writers < WRITER_SLOTS && !writer_registers[op.vd] && !reader_registers[op.vd])
-          op.eligible_count++;
-        else
-          op.eligible_count = 0;
-        if (op.eligible_count >= DISPATCH_MARGIN) begin
-          op.eligible   = 1'b1;
-          op.dispatched = 1'b1;
-        end
-      end
-      if (!op.dispatched)
-        prior_dispatched = 1'b0;
-      if (op.writes && !op.closed) begin
-        open_writers++;
-        writer_registers[op.vd] = 1'b1;
-      end
-      if (op.reads && !op.reads_done()) begin
-        for (int v = 0; v < REGISTERS; v++)
-          if (op.reads_register(v))
-            reader_registers[v] = 1'b1;
-      end
-    end
   endfunction
 
   function automatic bit op_finished(vsu_op op);
@@ -550,7 +527,6 @@ module noyon_vsu_tb;
       return;
     end
     op = ops[pending_writer[register_index][0]];
-    op.dispatched = 1'b1;
     if (tag != op.tag)
       fail($sformatf("%s: credit for row %0d carries tag %0d", uop_text(op), row, tag));
     if (op.credited[row]) begin
@@ -586,7 +562,9 @@ module noyon_vsu_tb;
     end
     expected = operand_queue[l].pop_front();
     op = ops[expected.op];
-    op.dispatched = 1'b1;
+    op.opnd_edge[l][op.opnd_seen[l]] = edge_count;
+    if (expected.marker && (valid !== 16'h0 || data !== 128'h0))
+      fail($sformatf("%s: lane %0d marker word is %036h, expected all zero", uop_text(op), l, opnd_data[l]));
     if (valid !== expected.valid)
       fail($sformatf("%s: lane %0d operand word %0d byte valid %04h, expected %04h", uop_text(op), l,
                      op.opnd_seen[l], valid, expected.valid));
@@ -612,6 +590,8 @@ module noyon_vsu_tb;
       stray_writes.push_back(stray);
     end else if (result.op >= 0) begin
       ops[result.op].results_pending--;
+      if (result.stray == STRAY_NONE)
+        ops[result.op].result_edge[l][result.row] = edge_count;
     end
     result_current[l].op = -1;
   endfunction
@@ -625,6 +605,8 @@ module noyon_vsu_tb;
 
     if (expect_issue_blocked && issue_ready === 1'b1)
       fail("issue_ready is high while ISSUE_EN is 0");
+    if (ready_watch && ready_low_edge < 0 && issue_ready === 1'b0)
+      ready_low_edge = edge_count;
 
     if (issue_valid && issue_ready === 1'b1) begin
       accept_uop(issue_queue.pop_front(), issue_hold_queue.pop_front());
@@ -650,7 +632,6 @@ module noyon_vsu_tb;
     end
 
     sample_credit();
-    update_dispatch_estimates();
     prune_active();
   endfunction
 
@@ -707,9 +688,8 @@ module noyon_vsu_tb;
   // =========================================================================
   // SRAM write trace
   // =========================================================================
-  function automatic int edge_of_time(realtime t);
+  function automatic int edge_of_time(realtime t, output realtime best_distance);
     int best;
-    realtime best_distance;
     realtime distance;
     best          = edge_count;
     best_distance = 1.0e9;
@@ -752,7 +732,6 @@ module noyon_vsu_tb;
 
     if (pending_writer[register_index].size() > 0) begin
       op = ops[pending_writer[register_index][0]];
-      op.dispatched = 1'b1;
       op.row_writes[lane][row]++;
       op.row_write_edge[lane][row] = write_edge;
       if (op.first_write_edge < 0)
@@ -800,6 +779,7 @@ module noyon_vsu_tb;
     int           lane;
     int           bank;
     int           half;
+    realtime      distance;
     for (int l = 0; l < LANES; l++)
       for (int b = 0; b < 2; b++) begin
         data[l][b]       = '0;
@@ -825,7 +805,12 @@ module noyon_vsu_tb;
                          address[lane][bank], sram_trace_pkg::writes[trace_index].addr));
         seen[lane][bank]       = 1'b1;
         address[lane][bank]    = int'(sram_trace_pkg::writes[trace_index].addr);
-        write_edge[lane][bank] = edge_of_time(real'(sram_trace_pkg::writes[trace_index].time_ps) / 1000.0);
+        write_edge[lane][bank] = edge_of_time(real'(sram_trace_pkg::writes[trace_index].time_ps) / 1000.0,
+                                              distance);
+        // every bank write belongs to a rising edge of clk
+        if (distance > 0.01)
+          fail($sformatf("lane %0d bank %0d half %0d written at %0t, %0.3f ns from the nearest clk edge", lane, bank,
+                         half, sram_trace_pkg::writes[trace_index].time_ps, distance));
         for (int b = 0; b < 8; b++) begin
           logic [7:0] bits;
           bits = sram_trace_pkg::writes[trace_index].mask[8 * b +: 8];
@@ -881,14 +866,19 @@ module noyon_vsu_tb;
   // =========================================================================
   // Input drivers at the falling edge
   // =========================================================================
-  function automatic bit result_eligible(int l, result_t result);
+  // A row's result follows that lane's operand words of the row, or its marker
+  function automatic bit result_allowed(int l, result_t result);
     vsu_op op;
+    if (result.op < 0)
+      return 1'b1;
     op = ops[result.op];
-    if (op.hold_results)
+    return op.opnd_seen[l] >= op.words_before_result(result.row);
+  endfunction
+
+  function automatic bit result_eligible(int l, result_t result);
+    if (ops[result.op].hold_results)
       return 1'b0;
-    if (op.write_only)
-      return op.eligible;
-    return op.opnd_seen[l] >= op.opnd_per_lane;
+    return result_allowed(l, result);
   endfunction
 
   function automatic void drive_results();
@@ -907,13 +897,16 @@ module noyon_vsu_tb;
           result_current[l] = result_direct[l].pop_front();
           rslt_data[l]      = result_current[l].word;
           rslt_valid[l]     = 1'b1;
+          if (!result_allowed(l, result_current[l]))
+            fail($sformatf("bench: lane %0d result for op %0d row %0d sent before its operand words", l,
+                           result_current[l].op, result_current[l].row));
         end else if (result_pool[l].size() > 0 && random_chance(result_rate[l])) begin
           candidates.delete();
           for (int i = 0; i < result_pool[l].size(); i++)
             if (result_eligible(l, result_pool[l][i]))
               candidates.push_back(i);
           if (candidates.size() > 0) begin
-            pick              = candidates[random_below(candidates.size())];
+            pick              = results_in_order ? candidates[0] : candidates[random_below(candidates.size())];
             result_current[l] = result_pool[l][pick];
             result_pool[l].delete(pick);
             rslt_data[l]      = result_current[l].word;
@@ -935,9 +928,17 @@ module noyon_vsu_tb;
   endfunction
 
   function automatic void drive_issue();
+    uop_t u;
     if (issue_fire) begin
       issue_fire  = 1'b0;
       issue_valid = 1'b0;
+    end
+    // one illegal micro-op for every edge of the stream window
+    if (edge_count + 1 >= stream_first_edge && edge_count + 1 <= stream_last_edge && !issue_valid &&
+        issue_queue.size() == 0) begin
+      u      = vector_uop(1'b1, 1'b0, 1'b1, 1, 2, 3, 64, 0);
+      u.kind = 2'(KIND_ILLEGAL);
+      issue(u);
     end
     if (!issue_valid && issue_queue.size() > 0 && (monitor_on || !reset_window) &&
         random_chance(issue_rate)) begin
@@ -1003,9 +1004,8 @@ module noyon_vsu_tb;
     $display("state: %0d queued, issue_valid %b, %0d active", issue_queue.size(), issue_valid, active.size());
     foreach (active[i]) begin
       op = ops[active[i]];
-      $display("  %s: dispatched %0d eligible %0d credits %0d closed %0d results pending %0d opnd seen %0d/%0d",
-               uop_text(op), op.dispatched, op.eligible, op.credits, op.closed, op.results_pending,
-               op.opnd_seen[0], op.opnd_per_lane);
+      $display("  %s: credits %0d closed %0d results pending %0d opnd seen %0d/%0d", uop_text(op), op.credits,
+               op.closed, op.results_pending, op.opnd_seen[0], op.opnd_per_lane);
       if (i >= 12)
         break;
     end
@@ -1054,21 +1054,23 @@ module noyon_vsu_tb;
   logic [31:0] ahb_request_data  = '0;
   logic [31:0] ahb_reply_data    = '0;
   int          ahb_reply         = 0;
+  int          ahb_request_foreign_waits = 0;
 
   initial begin
     forever begin
       wait (ahb_request);
       u_ahb.transfer(ahb_request_write, ahb_request_address, ahb_request_size, ahb_request_data, ahb_reply_data,
-                     ahb_reply);
+                     ahb_reply, ahb_request_foreign_waits);
       ahb_request = 1'b0;
     end
   end
 
   task automatic ahb_access(bit write, logic [31:0] address, logic [2:0] size, logic [31:0] write_data,
-                            output logic [31:0] read_data, output int response);
+                            output logic [31:0] read_data, output int response, input int foreign_waits = 0);
     while (ahb_lock)
       @(posedge hclk);
     ahb_lock            = 1'b1;
+    ahb_request_foreign_waits = foreign_waits;
     ahb_request_write   = write;
     ahb_request_address = address;
     ahb_request_size    = size;
@@ -1149,8 +1151,7 @@ module noyon_vsu_tb;
   // =========================================================================
   // Register initialization
   // =========================================================================
-  // Each register is read to the operand port and rewritten by results,
-  // so that the write needs no dispatch estimate
+  // Each register is read to the operand port and rewritten by results
   task automatic init_registers();
     for (int v = 0; v < REGISTERS; v++)
       issue_vector(1'b1, 1'b0, 1'b1, v, v, 0, REG_BYTES);
@@ -1290,14 +1291,14 @@ module noyon_vsu_tb;
     end
   endtask
 
-  task automatic wait_eligible(vsu_op op);
+  task automatic wait_marker(vsu_op op);
     int waited;
     waited = 0;
-    while (!op.eligible) begin
+    while (!op.marker_seen()) begin
       @(posedge clk);
       waited++;
       if (waited > 5000)
-        abort_run($sformatf("%s never became dispatchable", uop_text(op)));
+        abort_run($sformatf("%s never sent its marker words", uop_text(op)));
     end
   endtask
 
@@ -1408,8 +1409,45 @@ module noyon_vsu_tb;
   // -------------------------------------------------------------------------
   // hazard
   // -------------------------------------------------------------------------
+  // Results that follow their row's last operand word by one edge
+  function automatic void check_early_results(vsu_op op);
+    int prompt;
+    int gap;
+    prompt = 0;
+    for (int l = 0; l < LANES; l++)
+      for (int m = 0; m < ROWS; m++) begin
+        gap = op.result_edge[l][m] - op.opnd_edge[l][op.words_before_result(m) - 1];
+        if (gap <= 0)
+          fail($sformatf("%s: lane %0d row %0d result accepted %0d edges after its operand word", uop_text(op), l,
+                         m, gap));
+        if (gap == 1)
+          prompt++;
+      end
+    $display("hazard: %s: %0d of 64 results one edge after their operand words", uop_text(op), prompt);
+    if (prompt < LANES * ROWS / 2)
+      fail($sformatf("%s: only %0d results followed their operand words at once", uop_text(op), prompt));
+  endfunction
+
   task automatic test_hazard();
+    int base;
     init_registers();
+
+    // destination equal to a source, each result as soon as its row is read
+    results_in_order = 1'b1;
+    base = ops.size();
+    issue_vector(1, 0, 1, 21, 21, 0, REG_BYTES);
+    issue_vector(1, 1, 1, 23, 22, 23, REG_BYTES);
+    issue_vector(1, 1, 1, 24, 24, 25, REG_BYTES);
+    issue_vector(0, 1, 1, 26, 0, 26, 700);
+    wait_idle();
+    results_in_order = 1'b0;
+    for (int i = 0; i < 4; i++)
+      check_early_results(ops[base + i]);
+    issue_read_back(21);
+    issue_read_back(23);
+    issue_read_back(24);
+    issue_read_back(26);
+    wait_idle();
 
     // write after read: slide into a register that an earlier op still reads
     credit_hold = '1;
@@ -1472,6 +1510,7 @@ module noyon_vsu_tb;
     int      base;
     int      together;
     int      complete_edge [ROWS];
+    int      first_close;
     init_registers();
 
     // four or more writing vector ops in flight, results always accepted
@@ -1511,8 +1550,8 @@ module noyon_vsu_tb;
     wait_accepted(base + 2);
     op     = ops[base];
     second = ops[base + 1];
-    wait_eligible(op);
-    wait_eligible(second);
+    wait_marker(op);
+    wait_marker(second);
     for (int l = 0; l < LANES; l++) begin
       held[l]        = take_result(l, op.id, l);
       held_second[l] = take_result(l, second.id, (l + 3) % ROWS);
@@ -1545,6 +1584,38 @@ module noyon_vsu_tb;
     issue_read_back(5);
     issue_read_back(6);
     wait_idle();
+
+    // a write-only op behind four open writers sends its marker only when a
+    // writer slot frees, and its results follow the marker
+    hold_new_results = 1'b1;
+    base = ops.size();
+    for (int i = 0; i < WRITER_SLOTS; i++)
+      issue_vector(0, 0, 1, 8 + i, 0, 0, REG_BYTES);
+    hold_new_results = 1'b0;
+    issue_vector(0, 0, 1, 12, 0, 0, REG_BYTES);
+    wait_accepted(base + WRITER_SLOTS + 1);
+    for (int i = 0; i < WRITER_SLOTS; i++)
+      wait_marker(ops[base + i]);
+    op = ops[base + WRITER_SLOTS];
+    cycles(100);
+    for (int l = 0; l < LANES; l++)
+      if (op.opnd_seen[l] != 0)
+        fail($sformatf("%s: lane %0d sent a marker with every writer slot taken", uop_text(op), l));
+    release_results();
+    wait_idle();
+    first_close = -1;
+    for (int i = 0; i < WRITER_SLOTS; i++)
+      if (first_close < 0 || ops[base + i].close_edge < first_close)
+        first_close = ops[base + i].close_edge;
+    for (int l = 0; l < LANES; l++)
+      if (op.opnd_edge[l][0] <= first_close)
+        fail($sformatf("%s: lane %0d marker at edge %0d, before the first writer closed at %0d", uop_text(op), l,
+                       op.opnd_edge[l][0], first_close));
+    if (op.credits != ROWS)
+      fail($sformatf("%s: %0d credits returned, expected %0d", uop_text(op), op.credits, ROWS));
+    for (int v = 8; v <= 12; v++)
+      issue_read_back(v);
+    wait_idle();
   endtask
 
   // -------------------------------------------------------------------------
@@ -1553,6 +1624,89 @@ module noyon_vsu_tb;
   task automatic expect_status(int expected, string what);
     cycles(30);
     expect_read(ADDR_STATUS, expected, 32'h0000_0107, what);
+  endtask
+
+  // Write accesses started at one phase of hclk against clk take effect a
+  // fixed number of core edges after they start. The phase keeps every hclk
+  // edge of the access at least 0.1 ns from a core edge.
+  localparam real SWEEP_PHASE_NS = 0.47;
+
+  task automatic wait_hclk_phase(output int next_edge);
+    real phase;
+    forever begin
+      @(posedge hclk);
+      phase = $realtime - edge_time[edge_count % 64];
+      if (phase > SWEEP_PHASE_NS - 0.04 && phase < SWEEP_PHASE_NS + 0.04)
+        break;
+    end
+    next_edge = edge_count + int'($ceil((phase + 1.25) / period_ns));
+  endtask
+
+  // The write of 0 to ISSUE_EN shows its edge at issue_ready, two edges later
+  task automatic calibrate_write_edge(output int offset);
+    int start_edge;
+    int response;
+    ready_low_edge = -1;
+    ready_watch    = 1'b1;
+    wait_hclk_phase(start_edge);
+    ahb_write(ADDR_CTRL, 32'h0, response);
+    cycles(4);
+    ready_watch = 1'b0;
+    expect_write(ADDR_CTRL, 32'h1, "ISSUE_EN on after calibration");
+    if (response != RESP_OKAY || ready_low_edge < 0)
+      abort_run($sformatf("write of ISSUE_EN 0 gave response %0d and no low issue_ready", response));
+    offset = ready_low_edge - 2 - start_edge;
+  endtask
+
+  // Trial j accepts its last illegal micro-op j edges before the write of 1
+  // to ILLEGAL takes effect, so one trial sets the bit in the edge of the
+  // clear. The edge at which a rejected micro-op sets its bit is not given,
+  // so the sweep can only require that ILLEGAL stays set down from some
+  // trial and clear above it.
+  task automatic sweep_same_cycle_set();
+    int          offset;
+    int          start_edge;
+    int          response;
+    int          step;
+    logic [31:0] data;
+    int          outcome [$];
+    string       line;
+    wait_idle();
+    expect_write(ADDR_STATUS, 32'h7, "clear STATUS before the sweep");
+    calibrate_write_edge(offset);
+    for (int j = -2; j <= offset - 3; j++) begin
+      wait_hclk_phase(start_edge);
+      stream_first_edge   = start_edge + offset - j - 2;
+      stream_last_edge    = start_edge + offset - j;
+      last_illegal_accept = -1;
+      ahb_write(ADDR_STATUS, STATUS_ILLEGAL, response);
+      while (edge_count <= stream_last_edge + 1)
+        @(posedge clk);
+      if (last_illegal_accept != stream_last_edge)
+        fail($sformatf("sweep trial %0d: last illegal micro-op accepted at edge %0d, planned %0d", j,
+                       last_illegal_accept, stream_last_edge));
+      cycles(10);
+      ahb_read(ADDR_STATUS, data, response);
+      outcome.push_back(data[0]);
+      expect_write(ADDR_STATUS, STATUS_ILLEGAL, "clear ILLEGAL after a sweep trial");
+    end
+    stream_first_edge = -1;
+    stream_last_edge  = -1;
+    status_expect     = 0;
+
+    step = -1;
+    line = "";
+    foreach (outcome[i]) begin
+      line = {line, $sformatf(" %0d:%0d", i - 2, outcome[i])};
+      if (i > 0 && outcome[i] != outcome[i - 1]) begin
+        if (step >= 0)
+          fail("ILLEGAL changes more than once over the sweep of illegal micro-ops against a write of 1");
+        step = i;
+      end
+    end
+    $display("ahb: write edge %0d edges after the access starts, ILLEGAL after each trial:%s", offset, line);
+    if (outcome[0] != 1 || step < 0)
+      fail("the sweep of illegal micro-ops never crossed the write of 1");
   endtask
 
   task automatic test_ahb();
@@ -1592,6 +1746,21 @@ module noyon_vsu_tb;
     expect_error(1'b0, ADDR_SCRATCH, 3'd3, "doubleword read");
     expect_read(ADDR_SCRATCH, 32'h0F1E_2D3C, 32'hFFFF_FFFF, "SCRATCH after failed writes");
     expect_read(ADDR_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after errors");
+
+    // address phases held while another slave inserts wait states
+    for (int waits = 1; waits <= 4; waits++) begin
+      logic [31:0] data;
+      int          response;
+      ahb_access(1'b1, ADDR_SCRATCH, 3'd2, 32'h3C00_0000 | waits, data, response, waits);
+      if (response != RESP_OKAY)
+        fail($sformatf("write behind %0d foreign wait states ended with response %0d", waits, response));
+      ahb_access(1'b0, ADDR_SCRATCH, 3'd2, 32'h0, data, response, waits);
+      if (response != RESP_OKAY || data !== (32'h3C00_0000 | waits))
+        fail($sformatf("read behind %0d foreign wait states: response %0d SCRATCH %08h, expected %08h", waits,
+                       response, data, 32'h3C00_0000 | waits));
+    end
+    expect_error(1'b0, 32'h18, 3'd2, "unmapped address after foreign wait states");
+    expect_write(ADDR_SCRATCH, 32'h0F1E_2D3C, "SCRATCH");
 
     init_registers();
 
@@ -1666,7 +1835,7 @@ module noyon_vsu_tb;
     hold_new_results = 1'b0;
     wait_accepted(base + 1);
     op = ops[base];
-    wait_eligible(op);
+    wait_marker(op);
     result = take_result(0, op.id, 0);
     result_direct[0].push_back(result);
     result_direct[0][0].word[159:152] = {1'b0, 7'((op.tag + 1) % 128)};
@@ -1723,6 +1892,9 @@ module noyon_vsu_tb;
     expect_write(ADDR_STATUS, STATUS_RESULT_ERR, "clear RESULT_ERR");
     status_expect = 0;
     expect_status(0, "STATUS clear");
+
+    // ILLEGAL set in the edge at which a write of 1 clears it
+    sweep_same_cycle_set();
 
     // BUSY while a writer waits for results
     hold_new_results = 1'b1;
@@ -1947,8 +2119,69 @@ module noyon_vsu_tb;
   // -------------------------------------------------------------------------
   // back_to_back
   // -------------------------------------------------------------------------
+  // Issues a micro-op so that it is accepted at the given edge
+  task automatic issue_at_edge(uop_t u, int target_edge);
+    #0.05;
+    while (edge_count < target_edge - 1) begin
+      @(posedge clk);
+      #0.05;
+    end
+    if (edge_count != target_edge - 1 || issue_queue.size() != 0 || issue_valid)
+      fail($sformatf("bench: micro-op for edge %0d queued at edge %0d", target_edge, edge_count));
+    issue(u);
+  endtask
+
+  // Writes of the oldest slide never wait for a younger slide, so a slide
+  // without hops started beside it leaves its write edges unchanged
+  vsu_op slide_alone [int];
+
+  task automatic check_oldest_first(int amount, bit younger_down, int younger_amount, int delay, bit lead);
+    vsu_op alone;
+    vsu_op older;
+    vsu_op younger;
+    int    base;
+    int    moved;
+    if (!slide_alone.exists(amount)) begin
+      base = ops.size();
+      issue_slide(1'b0, amount, 2, 3);
+      wait_accepted(base + 1);
+      slide_alone[amount] = ops[base];
+      wait_idle();
+    end
+    alone = slide_alone[amount];
+
+    // a leading slide of one row holds the first entries for a while
+    base = ops.size();
+    if (lead)
+      issue_slide(1'b1, 896, 7, 9);
+    issue_slide(1'b0, amount, 2, 3);
+    wait_accepted(base + (lead ? 2 : 1));
+    older = ops[base + (lead ? 1 : 0)];
+    issue_at_edge(slide_uop(younger_down, younger_amount, 4, 5, take_tag()), older.accept_edge + delay);
+    wait_accepted(older.id + 2);
+    younger = ops[older.id + 1];
+    wait_idle();
+
+    moved = 0;
+    for (int l = 0; l < LANES; l++)
+      for (int m = 0; m < ROWS; m++) begin
+        if (alone.row_write_edge[l][m] < 0 && older.row_write_edge[l][m] < 0)
+          continue;
+        if (older.row_write_edge[l][m] - older.accept_edge != alone.row_write_edge[l][m] - alone.accept_edge) begin
+          moved++;
+          if (moved <= 3)
+            fail($sformatf("%s: lane %0d row %0d written %0d edges after acceptance beside %s, %0d alone",
+                           uop_text(older), l, m, older.row_write_edge[l][m] - older.accept_edge,
+                           uop_text(younger), alone.row_write_edge[l][m] - alone.accept_edge));
+        end
+      end
+  endtask
+
   task automatic test_back_to_back();
     int amounts [$];
+    int ring_amounts [$];
+    int older_amounts [$];
+    int younger_amounts [$];
     init_registers();
 
     // two slides on the same bank with no register hazard
@@ -1966,6 +2199,37 @@ module noyon_vsu_tb;
     wait_idle();
     for (int v = 16; v < 32; v++)
       issue_read_back(v);
+    wait_idle();
+
+    // three slides hold WCB entries at once: two slides of one source row
+    // and no hop run beside a slide on the ring, in turns
+    ring_amounts = '{1, 17, 33, 47, 113, 200, 333, 700, 21, 66, 95, 130, 411, 519, 900, 1000,
+                     1, 17, 50, 113, 250, 600, 75, 5, 31, 44, 90, 161, 300, 777, 946, 1009};
+    for (int i = 0; i < 32; i++) begin
+      for (int k = 0; k < 3; k++)
+        case ((i + k) % 3)
+          0: issue_slide(1'b1, 896, 20 + i % 2, 4 + i % 3);
+          1: issue_slide(1'b0, 896, 22 + i % 2, 8 + i % 3);
+          default: issue_slide(i >= 16, ring_amounts[i], 24 + i % 4, 12 + i % 4);
+        endcase
+      wait_idle();
+    end
+    for (int v = 20; v < 28; v++)
+      issue_read_back(v);
+    wait_idle();
+
+    // younger slides issued at every delay over the oldest slide's reads, so
+    // that some of their rows meet its writes and wait together in a group
+    older_amounts   = '{48, 112};
+    younger_amounts = '{896, 640, 384};
+    foreach (older_amounts[a])
+      for (int lead = 1; lead >= 0; lead--)
+        for (int step = 0; step < 8; step++)
+          for (int k = 0; k < 3; k++)
+            check_oldest_first(older_amounts[a], k == 1, younger_amounts[k], 2 + step * (2 + 2 * a), 1'(lead));
+    issue_read_back(2);
+    issue_read_back(4);
+    issue_read_back(7);
     wait_idle();
 
     // back to back on one bank, with vector traffic beside them

@@ -13,6 +13,7 @@ module vsu_ahb_master (
   output logic [3:0]  hprot,
   output logic        hmastlock,
   output logic [31:0] hwdata,
+  output logic        hready,
   input  logic        hreadyout,
   input  logic [31:0] hrdata,
   input  logic        hresp
@@ -25,6 +26,10 @@ module vsu_ahb_master (
 
   int protocol_errors = 0;
   int wait_limit      = 400;
+
+  // Another slave's data phase holds the bus with its own wait states
+  logic foreign_wait = 1'b0;
+  assign hready = foreign_wait ? 1'b0 : hreadyout;
 
   initial begin
     hsel      = 1'b0;
@@ -49,15 +54,27 @@ module vsu_ahb_master (
     $display("ERROR %0t ahb: %s", $time, message);
   endtask
 
-  // One NONSEQ transfer; response is OKAY, ERROR, or aborted by a fabric reset
+  // One NONSEQ transfer; response is OKAY, ERROR, or aborted by a fabric reset.
+  // With foreign_waits, the address phase is driven while a transfer to
+  // another slave is in a data phase of that many wait states.
   task automatic transfer(input bit write, input logic [31:0] address, input logic [2:0] size,
                           input logic [31:0] write_data, output logic [31:0] read_data,
-                          output int response);
+                          output int response, input int foreign_waits = 0);
     bit error_first;
     int waits;
     read_data   = '0;
     error_first = 1'b0;
     waits       = 0;
+
+    // address phase of a transfer to another slave
+    if (foreign_waits > 0) begin
+      @(negedge hclk);
+      hsel   = 1'b0;
+      haddr  = 32'h4000_0000 | address;
+      htrans = 2'b10;
+      hwrite = 1'b1;
+      @(posedge hclk);
+    end
 
     // address phase
     @(negedge hclk);
@@ -70,6 +87,17 @@ module vsu_ahb_master (
     htrans = 2'b10;
     hwrite = write;
     hsize  = size;
+    if (foreign_waits > 0) begin
+      foreign_wait = 1'b1;
+      hwdata       = ~write_data;
+      repeat (foreign_waits) begin
+        @(posedge hclk);
+        if (hreadyout !== 1'b1)
+          protocol_error($sformatf("hreadyout %b while another slave holds the bus", hreadyout));
+      end
+      @(negedge hclk);
+      foreign_wait = 1'b0;
+    end
     do begin
       @(posedge hclk);
       if (!hresetn) begin

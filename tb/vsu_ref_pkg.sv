@@ -340,7 +340,6 @@ package vsu_ref_pkg;
     bit           down;
     int           amount;
     int           hops;
-    bit           reads;
     bit           writes;
     bit           write_only;
     int           vd;
@@ -350,16 +349,15 @@ package vsu_ref_pkg;
     int           accept_edge;
     bit           lost;
 
-    // operand reads
+    // operand words, or the marker of a write-only op
     int           opnd_per_lane;
     int           opnd_seen [LANES];
+    int           opnd_edge [LANES][2 * ROWS];
 
-    // dispatch as seen from the ports
-    bit           dispatched;
-    bit           eligible;
-    int           eligible_count;
+    // results
     bit           hold_results;
     int           results_pending;
+    int           result_edge [LANES][ROWS];
 
     // credits and writes
     int           credits;
@@ -391,17 +389,18 @@ package vsu_ref_pkg;
       tag         = int'(u.tag);
       accept_edge = edge_value;
       lost        = 1'b0;
-      reads       = (error == 0) && (slide || u.rd1 || u.rd2);
       writes      = (error == 0) && (slide || u.wr);
       write_only  = (error == 0) && !slide && u.wr && !u.rd1 && !u.rd2;
       opnd_per_lane = 0;
       if (error == 0 && !slide)
-        opnd_per_lane = (u.rd1 ? ROWS : 0) + (u.rd2 ? ROWS : 0);
-      for (int l = 0; l < LANES; l++)
+        opnd_per_lane = write_only ? 1 : (u.rd1 ? ROWS : 0) + (u.rd2 ? ROWS : 0);
+      for (int l = 0; l < LANES; l++) begin
         opnd_seen[l] = 0;
-      dispatched       = 1'b0;
-      eligible         = 1'b0;
-      eligible_count   = 0;
+        for (int k = 0; k < 2 * ROWS; k++)
+          opnd_edge[l][k] = -1;
+        for (int r = 0; r < ROWS; r++)
+          result_edge[l][r] = -1;
+      end
       hold_results     = 1'b0;
       results_pending  = 0;
       credits          = 0;
@@ -428,8 +427,24 @@ package vsu_ref_pkg;
       return (uop.rd1 && vs1 == v) || (uop.rd2 && vs2 == v);
     endfunction
 
+    // Words that a lane must have sent before the result of a row
+    function int words_before_result(int row);
+      if (write_only)
+        return 1;
+      if (uop.rd1 && uop.rd2)
+        return ROWS + row + 1;
+      return row + 1;
+    endfunction
+
+    function bit marker_seen();
+      for (int l = 0; l < LANES; l++)
+        if (opnd_seen[l] < 1)
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     function bit reads_done();
-      if (!reads)
+      if (error != 0)
         return 1'b1;
       if (slide)
         return closed;
