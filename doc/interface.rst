@@ -124,8 +124,9 @@ A result word is transferred at each edge at which ``laneN_rslt_valid`` and
 lane's two-entry skid buffer, never on credits. Each lane must return exactly
 one result for each of the 8 rows of an open destination, with bit 7 of the
 tag 0 and bits 6:0 equal to the tag of the vector op that opened it. The
-result of row m may be sent to a lane only after that lane has sent the op's
-operand words of row m, or its marker word.
+result of row m may be sent to a lane only after that lane has sent every
+operand word of row m of the op (of ``vs1`` and of ``vs2``), or its marker
+word.
 
 4 Outcomes where requests meet
 ==============================

@@ -92,14 +92,16 @@ holds 128 data bits and 16 byte-valid bits. Byte b of row m in lane L is
 valid when 128 m + 16 L + b is less than ``vl``.
 
 A vector op with neither ``rd1`` nor ``rd2`` sends instead one marker word
-from every lane when it is dispatched, with data 0 and all byte-valid bits 0.
-Every vector op therefore shows its dispatch at the operand ports.
+from every lane after it is dispatched, with data 0 and all byte-valid bits
+0. Like an operand word, the marker follows the words of earlier vector ops
+and waits for a free credit. Every vector op therefore shows its dispatch at
+the operand ports.
 
 A vector op with ``wr`` opens ``vd`` for results. The arithmetic partition of
 each lane then returns one result word for each of the 8 rows of ``vd`` in
 that lane, in any order. The result of row m may be sent to a lane only after
-that lane has sent the op's operand words of row m, or its marker word, so a
-result never overtakes the op's own reads (``vd`` may equal ``vs1`` or
+that lane has sent every operand word of row m of the op (of ``vs1`` and of
+``vs2``), or its marker word, so a result never overtakes the op's own reads (``vd`` may equal ``vs1`` or
 ``vs2``). Each row of ``vd`` earns one chaining credit when all eight lanes
 have written it.
 
@@ -553,3 +555,34 @@ result ports get the top's 0.375 ns plus 0.050 ns for the top's edge buffer
 and wire, 0.425 ns. The lane's hold budget on its inputs is a minimum delay
 of 0 at its mean clock arrival, so hold between lanes is mended once inside
 the lane.
+
+12 Protocol model results
+=========================
+
+The chaining-credit and WCB-credit protocol and the sequencer's scoreboard
+were model-checked before their RTL was written, at two lanes, two registers
+of two rows and a WCB of two entries (the protocol models' own document gives
+their size, run time and what they leave out). Their findings set the rules
+below.
+
+=============================================== =============================================
+Finding                                         Rule that follows
+=============================================== =============================================
+A credit FIFO that reserves room at dispatch    Rows keep complete flags, and result ready
+and drops result ready when no unreserved room  depends only on the skid buffer (section
+is left deadlocks once one writer has reserved  3.6). Covered by ``test=operands`` with more
+all of it.                                      writers in flight than credit room.
+A row that a slide up leaves unchanged,         The report takes the bank's write cycle like
+reported without a bank cycle, collides with a  a zero row (section 3.3). The sequencer
+result report on the bank's report channel.     model covers it; no directed bench case.
+A vector op whose ``vd`` equals its ``vs1``     A result of row m follows that lane's
+read a row after its own result had been        operand words of row m (section 3.2).
+written.                                        Covered by ``test=hazard``.
+Results of a write-only op could arrive before  Every vector op sends a marker word at
+the op was dispatched.                          dispatch when it has no reads (section 3.2).
+                                                Covered by ``test=credit_pair``.
+=============================================== =============================================
+
+The models also fixed these choices: the spine keeps its vector-op readers in
+age order and ``sts_read_done`` closes a lane's oldest open one, and
+``sts_slide_done`` is a lane's report that a slide's reads are done.
