@@ -110,9 +110,9 @@ lane-abstract: $(LANE_ABSTRACT)/vsu_lane.lef $(LANE_ABSTRACT)/vsu_lane_ss.lib $(
 $(LANE_ABSTRACT)/vsu_lane.lef: $(LANE_ABSTRACT)/vsu_lane_ss.lib
 
 # One corner a session; the runs follow one another, so make -j keeps them apart.
-$(LANE_ABSTRACT)/vsu_lane_ss.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl
+$(LANE_ABSTRACT)/vsu_lane_ss.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl tools/hooks/lane_abstract_lef.tcl
 	$(call lane_run,abstract_ss,LANE_CORNER=ss LANE_ABSTRACT_FROM=$(LANE_ABSTRACT_FROM) \
-	  $(LAYPNR) -exit flow/lane/abstract.tcl)
+	  LANE_ABSTRACT_LEF_HOOK=tools/hooks/lane_abstract_lef.tcl $(LAYPNR) -exit flow/lane/abstract.tcl)
 
 $(LANE_ABSTRACT)/vsu_lane_ff.lib: $(LANE_ABSTRACT)/vsu_lane_ss.lib
 	$(call lane_run,abstract_ff,LANE_CORNER=ff LANE_ABSTRACT_FROM=$(LANE_ABSTRACT_FROM) \
