@@ -68,6 +68,13 @@ if {$routed} {
 # Views
 # ---------------------------------------------------------------------------
 write_timing_model -library_name vsu_lane_$corner $abstract/vsu_lane_$corner.lib
+# A hook may write the LEF with the router's own options; without one the
+# plain abstract is written.
 if {$corner eq "ss"} {
-  write_abstract_lef $abstract/vsu_lane.lef
+  set lane_abstract_lef $abstract/vsu_lane.lef
+  if {[info exists ::env(LANE_ABSTRACT_LEF_HOOK)]} {
+    source $::env(LANE_ABSTRACT_LEF_HOOK)
+  } else {
+    write_abstract_lef $lane_abstract_lef
+  }
 }
