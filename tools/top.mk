@@ -1,5 +1,5 @@
 # ===========================================================================
-# top.mk : top-level synthesis and layout through placement
+# top.mk : top-level synthesis, layout and final outputs
 # ===========================================================================
 
 GATESYN      ?= gatesyn
@@ -8,7 +8,7 @@ OPENROAD     ?= openroad
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 TOP_BUILD    := $(BUILD)/top
-TOP_THREADS  ?= 4
+TOP_THREADS  ?= 8
 TOP_SDC      := constraints/noyon_vsu.func.sdc
 TOP_SETTINGS := flow/top/settings.tcl
 TOP_NETLIST  := $(TOP_BUILD)/1_synth.v
@@ -21,6 +21,17 @@ TOP_LANE_LEF      := $(LANE_ABSTRACT_DIR)/vsu_lane.lef
 TOP_LANE_LIB      := $(LANE_ABSTRACT_DIR)/vsu_lane_ss.lib
 
 export PLATFORM_DIR TOP_BUILD TOP_THREADS TOP_SDC TOP_NETLIST TOP_LANE_LEF TOP_LANE_LIB
+
+# The router's repairs also buffer nets into and over hardened blocks against crosstalk, which no limit
+# asks for (7,498 buffers on the first top route); the layout scripts read this setting after each load.
+TOP_TOOL_SETTINGS := $(TOP_BUILD)/tool_settings.tcl
+export TOP_TOOL_SETTINGS
+
+# The file is rewritten only when its line changes, so edits elsewhere in this include rebuild nothing.
+$(TOP_TOOL_SETTINGS): tools/top.mk
+	@mkdir -p $(@D)
+	@echo "set_signoff_parts -noise_cures 0" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Runs a stage and keeps its log; on failure the log's end is shown.
 define top_run
@@ -53,10 +64,10 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LIB) flow/top/floorplan.
 	$(call top_run,2_floorplan,$(LAYPNR) -exit flow/top/floorplan.tcl)
 	@grep "^floorplan:" $(TOP_BUILD)/logs/2_floorplan.log
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb flow/top/pdn.tcl $(TOP_SETTINGS) $(TOP_TOOL_SETTINGS)
 	$(call top_run,3_pdn,$(LAYPNR) -exit flow/top/pdn.tcl)
 
-$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl $(TOP_SETTINGS) $(TOP_TOOL_SETTINGS)
 	$(call top_run,4_scan,$(LAYPNR) -exit flow/top/scan.tcl)
 	@grep "^scan:" $(TOP_BUILD)/logs/4_scan.log
 
@@ -66,10 +77,75 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl $(TOP_SETTINGS
 .PHONY: top-place
 top-place: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/top_placed.png
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
 	$(call top_run,5_place,$(LAYPNR) -exit flow/top/place.tcl)
 	@grep -E "^(scan|place):" $(TOP_BUILD)/logs/5_place.log
 
 $(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/5_place.odb flow/top/image.tcl
 	$(call top_run,top_placed,QT_QPA_PLATFORM=offscreen TOP_IMAGE_DEF=$(TOP_BUILD)/5_place.def \
 	  TOP_IMAGE=$@ $(OPENROAD) -no_init -exit flow/top/image.tcl)
+
+# ---------------------------------------------------------------------------
+# Clock tree, routing and final outputs
+# ---------------------------------------------------------------------------
+KLAYOUT  ?= klayout
+LANE_GDS ?= $(BUILD)/lane/6_final.gds
+
+.PHONY: top-cts top-route top-gds top-final
+top-cts:   $(TOP_BUILD)/6_cts.odb
+top-route: $(TOP_BUILD)/7_route.odb
+top-gds:   $(TOP_BUILD)/6_final.gds
+top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/top_routed.png
+
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
+	$(call top_run,6_cts,$(LAYPNR) -exit flow/top/cts.tcl)
+	@grep "^cts:" $(TOP_BUILD)/logs/6_cts.log
+
+# The route stage also writes the final DEF, netlist and SPEF.
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
+	$(call top_run,7_route,$(LAYPNR) -exit flow/top/route.tcl)
+	@grep "^route:" $(TOP_BUILD)/logs/7_route.log
+
+$(TOP_BUILD)/6_final.def: $(TOP_BUILD)/7_route.odb
+
+# The lanes' cell takes the lane's GDS; the register files have no drawn layout.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(LANE_GDS) flow/top/gds.py
+	$(call top_run,6_final_gds,TOP_GDS_DEF=$(TOP_BUILD)/6_final.def TOP_GDS=$@ TOP_LANE_LEF=$(TOP_LANE_LEF) \
+	  TOP_LANE_GDS=$(LANE_GDS) TOP_GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -r flow/top/gds.py)
+	@grep "^gds:" $(TOP_BUILD)/logs/6_final_gds.log
+
+$(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/6_final.def flow/top/image.tcl
+	$(call top_run,top_routed,QT_QPA_PLATFORM=offscreen TOP_IMAGE_DEF=$< \
+	  TOP_IMAGE=$@ $(OPENROAD) -no_init -exit flow/top/image.tcl)
+
+# ---------------------------------------------------------------------------
+# Power sources and static drop
+# ---------------------------------------------------------------------------
+.PHONY: top-power
+top-power: $(TOP_BUILD)/reports/power.metrics
+
+$(TOP_BUILD)/reports/power.metrics: $(TOP_BUILD)/7_route.odb flow/top/power.tcl $(TOP_SETTINGS)
+	$(call top_run,power,$(LAYPNR) -exit flow/top/power.tcl)
+	@grep "^power:" $(TOP_BUILD)/logs/power.log
+
+# ---------------------------------------------------------------------------
+# Flat timing of the top and its lanes
+# ---------------------------------------------------------------------------
+# Each lane copy takes the routed lane's netlist and parasitics, extracted here from the lane's final DEF.
+FLAT_REPORTS  := $(TOP_BUILD)/flat
+FLAT_LANE_DEF ?= $(BUILD)/lane/6_final.def
+
+.PHONY: top-flat
+top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_timing.tcl
+	@for corner in ss ff; do \
+	  FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_REPORTS) \
+	  FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+	  FLAT_LANE_NETLIST=$(FLAT_REPORTS)/vsu_lane.v FLAT_LANE_SPEF=$(FLAT_REPORTS)/vsu_lane.spef \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_REPORTS)/flat_$$corner.log 2>&1 \
+	    || { tail -20 $(FLAT_REPORTS)/flat_$$corner.log; exit 1; }; \
+	  grep "^flat $$corner:" $(FLAT_REPORTS)/flat_$$corner.log; \
+	done
+
+$(FLAT_REPORTS)/vsu_lane.spef: $(FLAT_LANE_DEF) flow/top/lane_extract.tcl
+	@mkdir -p $(FLAT_REPORTS)
+	$(call top_run,lane_extract,FLAT_LANE_DEF=$< FLAT_REPORTS=$(FLAT_REPORTS) $(LAYPNR) -exit flow/top/lane_extract.tcl)
