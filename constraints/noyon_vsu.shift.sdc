@@ -83,6 +83,15 @@ set_output_delay {*}$fabric -max 2500 $fabric_outputs
 set_output_delay {*}$fabric -min 0    $fabric_outputs
 
 # ---------------------------------------------------------------------------
+# Resets
+# ---------------------------------------------------------------------------
+# rst_n and hresetn assert the reset synchronizers asynchronously, which scan_mode bypasses in this mode,
+# and the raw resets that the bypass passes on reach D inputs of scan flops, which take SI while scan_en
+# is 1. As in functional mode, one shift period bounds these paths and hold has no meaning on them.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# ---------------------------------------------------------------------------
 # clk and hclk crossings
 # ---------------------------------------------------------------------------
 # Chains never mix domains, so only the register crossing joins the clocks, through two-flop

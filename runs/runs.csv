@@ -15,3 +15,13 @@ lane_05_route,vsu_lane,route,,,,,311,,,macro row off the M5 track phase after a 
 lane_06_signoff,vsu_lane,signoff,0.0415,0.0,0.0052,1,0,,,first whole sign-off: static drop 1.06 % at the east macro; sdc and record fail
 lane_07_signoff,vsu_lane,signoff,0.0339,0.0,0.0061,1,0,,23714,macro M5 straps at 1.35 um: drop 0.78 %; 26 checks pass; sdc (clk driver; shift port delays) and record fail
 lane_08_signoff,vsu_lane,signoff,0.0339,0.0,0.0061,1,0,,23714,clk driver and shift budgets mended in the constraints and configuration; 27 checks pass; record fails (no --record run); final files rebuilt bit for bit
+top_09,noyon_vsu,place,0.0875,0.0,-0.0071,,,1866.5,15134,rebuilt on the changed lane with the placed lane's views; their 1.1 pF clock pin stops the tree (CTS -0.162 ns) so later stages use the routed lane's views
+top_10,noyon_vsu,cts,0.0419,0.0,0.0063,,,1533.7,,trunk of five BUFx16f down the spine column; tree balanced to the lanes' insertion; a buffer on each lane clock pin keeps operand-output hold buffers out of the edge channels
+top_11,noyon_vsu,route,0.0259,0.0,0.0053,54,298,2600.5,,first route: 7498 crosstalk buffers from repair; markers at the lanes' pins
+top_12,noyon_vsu,route,0.0414,0.0,0.0044,7,288,1684.9,,crosstalk buffering off; lanes closed to global routes on M2-M6; right column mirrored on track; markers where the lane abstract's wide obstructions cover its pins
+top_12_scratch,noyon_vsu,route,0.0059,0.0,0.0050,24,0,1802.2,,scratch lane abstract written from its wires and rows inset from the north and south edges: no marker
+top_13,noyon_vsu,route,0.0153,0.0,0.0050,1926,12524,1704.4,,lane's outer pins moved into 22 um of each outer edge: the 3 um edge channels overflow
+top_13_inline,noyon_vsu,route,0.0522,0.0,0.0052,132,1323,1648.1,13198,edge buffers in line with their ports and lane clock buffers; still does not close on the crowded lane pins
+top_13_scratch,noyon_vsu,route,0.0313,0.0,0.0043,3,0,1656.9,13119,same flow on the lane whose outer pins span 46 um with an abstract from its wires: no marker
+top_16,noyon_vsu,route,0.0835,0.0,0.0016,10,390,1620.9,12749,north pins held off the die corners; final top on the lane of that hour; all markers at the lane abstract's pin obstructions
+top_17,noyon_vsu,signoff,0.0819,0.0,0.0025,10,243,1622.1,12740,whole sign-off of top_16: FAIL on routing drc lvs at the lane abstract's pin obstructions; ir 9.4% fed over M9 pins; configuration items

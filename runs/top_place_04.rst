@@ -19,7 +19,7 @@ The router found the east and west edge channels far over capacity:
 
 .. code-block:: text
 
-   [WARNING GRT-9012] 4% of the die asks for more than detailed routing can
+   global route: 4% of the die asks for more than detailed routing can
    fill, up to 511% near (265.6, 258.8) um. With 15597 tracks over 115% and
    6042 gcell edges short of free tracks ...
 

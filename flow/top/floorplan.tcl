@@ -36,7 +36,10 @@ set row_height  [um [$row_site getHeight]]
 
 proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
-set die_width   [snap [expr {2 * $edge_channel + 2 * $lane_width + 2 * $lane_channel + $spine_width}] $site_width]
+# An odd number of sites puts the vertical M1 and M3 tracks symmetric about the die's centre line, so the
+# mirrored lanes' pins meet them as the left lanes' pins do.
+set die_sites   [expr {int(ceil((2 * $edge_channel + 2 * $lane_width + 2 * $lane_channel + $spine_width) / $site_width - 1e-9)) | 1}]
+set die_width   [expr {$die_sites * $site_width}]
 set lane_stack  [expr {$south_channel + 4 * $lane_height + 2 * $lane_channel + $monitor_row}]
 set die_height  [snap [expr {$aspect * $die_width}] $row_height]
 set north_band  [expr {$die_height - $lane_stack}]
@@ -47,8 +50,10 @@ if {$north_band < $least_band} {
 puts [format "floorplan: lane %.3f x %.3f um, die %.3f x %.3f um, north band %.3f um" \
         $lane_width $lane_height $die_width $die_height $north_band]
 
+# The rows stop one row short of the north and south edges. A rail on the die's edge would carry the grid's
+# stacked vias into the north edge's M5 pins.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $site
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] -site $site
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -57,7 +62,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------------------
 # Left column R0 from north to south (lanes 0 to 3), right column MY from south to north (lanes 4 to 7).
 set left_x   $edge_channel
-set right_x  [expr {$edge_channel + $lane_width + 2 * $lane_channel + $spine_width}]
+# The right column mirrors the left about the die's centre line.
+set right_x  [expr {$die_width - $edge_channel - $lane_width}]
 set row_top  [expr {$die_height - $north_band}]
 set row_y(0) [expr {$row_top - $lane_height}]
 set row_y(1) [expr {$row_y(0) - $lane_channel - $lane_height}]
@@ -206,7 +212,9 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] in {FIRM FIXED PLACED LOCKED}} continue
   lappend north_pins [$bterm getName]
 }
-set_io_pin_constraint -pin_names $north_pins -region top:*
+# Pins keep off the corners, where they would read as pins of the side edges.
+set_io_pin_constraint -pin_names $north_pins \
+  -region top:[format %.3f $edge_channel]-[format %.3f [expr {$die_width - $edge_channel}]]
 place_pins -hor_layers $north_hor_layer -ver_layers $north_ver_layer
 
 # ---------------------------------------------------------------------------

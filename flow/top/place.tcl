@@ -67,29 +67,6 @@ proc first_stage_first {flops} {
   }}} $flops
 }
 
-# New cells join the spine's group, and the lane ports' buffers the edge channels' group.
-proc regroup {} {
-  set spine [$::block findGroup spine]
-  set edge  [$::block findGroup edge]
-  set added 0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst getGroup] ne "NULL"} continue
-    set group $spine
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      foreach bterm [$net getBTerms] {
-        if {[regexp {^lane[0-7]_(opnd|rslt)_} [$bterm getName]]} {
-          set group $edge
-        }
-      }
-    }
-    $group addInst $inst
-    incr added
-  }
-  return $added
-}
-
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
@@ -186,6 +163,7 @@ puts "scan: [llength $core_flops] core and [llength $fabric_flops] fabric flops,
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 puts "place: [regroup] port buffers and new cells joined their regions"
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
+puts "place: [align_edge_buffers] edge buffers in line with their ports"
 
 # Case analysis would hide the scan enable's two thousand loads from the electrical repair, so it is
 # lifted for that step alone.
@@ -194,14 +172,16 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 regroup
+align_edge_buffers
 detailed_placement
 
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 regroup
+align_edge_buffers
 detailed_placement
 check_placement
 

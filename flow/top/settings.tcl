@@ -27,12 +27,21 @@ set cell_lefs [lmap tag $vt_tags { string cat $platform/lef/asap7sc7p5t_28_${tag
 proc corner_libs {corner} {
   set files {}
   foreach vt $::vt_names {
-    lappend files {*}[glob $::platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_${vt}_${corner}_nldm_2*.lib.gz]
+    # The platform's own release of each group; a later release of one FF group beside it would
+    # replace part of its cells' arcs.
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files [lindex [lsort [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
+    }
     lappend files $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   return $files
 }
 set slow_libs [concat [corner_libs SS] [list $lane_lib]]
+
+# The lane's timing views stand side by side, one a corner.
+proc lane_view {corner} {
+  file join [file dirname $::lane_lib] vsu_lane_[string tolower $corner].lib
+}
 
 # ---------------------------------------------------------------------------
 # Floorplan
@@ -69,6 +78,18 @@ set m9_pitch        21.6
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
+# Bumps above the block, one rail's bumps two M9 pitches apart each way, the other rail's halfway between.
+# Each bump feeds the M9 strap under its pad at points along the pad's height.
+set bump_pitch      43.2     ;# two M9 pitches
+set bump_pad        16.0
+set bump_points     3
+set supply_volts    0.7
+set ir_limit_pct    2.0
+
+# Each lane's power for the top's own drop estimate, as the lane's sign-off run gives it with 4 mW
+# added for each register file
+set lane_power_mw   45.4
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
@@ -90,6 +111,44 @@ set port_buffer     BUFx2_ASAP7_75t_L
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+set clock_wire_layer M5
+set trunk_buffer     BUFx16f_ASAP7_75t_L
+set trunk_step       60.0     ;# um between trunk buffers down the spine column
+set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root       BUFx16f_ASAP7_75t_L
+set clock_max_skew   25
+set clock_sink_slew  45
+set lane_clock_buffer BUFx4_ASAP7_75t_L
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set repair_corners   {ss ff}
+set cts_setup_margin 10
+set cts_hold_margin  6
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Capacity kept back from global routing for the detailed router, by layer
+set route_adjustments {
+  M2-M3 0.20
+  M4-M7 0.15
+}
+set lane_cover_layers  {M2 M3 M4 M5 M6}
+set lane_pin_strip     2.0      ;# um along each lane's pin edges left open to global routing
+set route_bottom_layer M2
+set route_top_layer    M7
+set route_setup_margin 5
+set route_hold_margin  4
+set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# The platform gives M8 and M9 no resistance; these are the extraction rules' values in ohm/um.
+set upper_layer_rc {
+  M8 8.4e-3
+  M9 8.9e-3
+}
+
+# ---------------------------------------------------------------------------
 # Loading
 # ---------------------------------------------------------------------------
 proc read_libraries {} {
@@ -98,9 +157,211 @@ proc read_libraries {} {
   }
 }
 
+# Settings of the layout tool's own, which its make include provides
+proc tool_settings {} {
+  if {[info exists ::env(TOP_TOOL_SETTINGS)]} {
+    source $::env(TOP_TOOL_SETTINGS)
+  }
+}
+
 proc read_stage {name} {
   read_db $::build_dir/$name.odb
+  tool_settings
   read_libraries
   read_sdc $::sdc_file
   source $::platform/setRC.tcl
+}
+
+# Both repair corners, each with the lane's view of that corner
+proc read_corner_stage {name} {
+  define_corners {*}$::repair_corners
+  foreach corner $::repair_corners {
+    foreach file [concat [corner_libs [string toupper $corner]] [list [lane_view $corner]]] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_db $::build_dir/$name.odb
+  tool_settings
+  read_sdc $::sdc_file
+  source $::platform/setRC.tcl
+}
+
+# Cells between a lane port and its lane pin belong to the edge channels' group, and every other new cell
+# to the spine's. A repair chain on such a path may hold cells that touch neither end, so the edge group
+# grows along the nets until it is closed; cells that an earlier step put in the spine's group move over.
+proc on_edge_path {inst edge} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^lane[0-7]_(opnd|rslt)_} [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst} continue
+      if {[[$neighbour getMaster] getName] eq $::lane_master} {
+        if {[regexp {^(opnd|rslt)_} [[$other getMTerm] getName]]} {
+          return 1
+        }
+      } elseif {[$neighbour getGroup] eq $edge} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc regroup {} {
+  set block [ord::get_db_block]
+  set spine [$block findGroup spine]
+  set edge  [$block findGroup edge]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE" && [$inst getGroup] ne $edge} {
+      lappend cells $inst
+    }
+  }
+
+  set added 0
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set rest {}
+    foreach inst $cells {
+      if {[on_edge_path $inst $edge]} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $edge addInst $inst
+        incr added
+        set grown 1
+      } else {
+        lappend rest $inst
+      }
+    }
+    set cells $rest
+  }
+
+  foreach inst $cells {
+    if {[$inst getGroup] eq "NULL"} {
+      $spine addInst $inst
+      incr added
+    }
+  }
+  return $added
+}
+
+# Repairs take away some port buffers; an input whose loads are not a lone buffer gets one back beside
+# its pin. Ports held by case analysis are buffered as well, since buffer_ports leaves them out.
+proc buffer_bare_inputs {cell} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk hclk} || [$net getSigType] in {POWER GROUND}} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set box  [$bterm getBBox]
+    set step [expr {2 * $units}]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $step), [$core xMax] - $step)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $step), [$core yMax] - $step)}]
+    set label [regsub -all {[^A-Za-z0-9_]} $name _]
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $name]] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name port_$label -net_name portnet_$label
+    incr added
+  }
+  return $added
+}
+
+# The lanes' operand and result pins crowd one stretch of each outer edge, and the placer spreads their
+# port buffers over the channel's length, which fills the channel with wires running along it. Each cell
+# of the edge group goes back into line with its port instead: into the row at the port's height, or the
+# nearest row with room, filled from the die edge inward.
+proc align_edge_buffers {} {
+  set block [ord::get_db_block]
+  set edge  [$block findGroup edge]
+  set core  [$block getCoreArea]
+  set die   [$block getDieArea]
+  set row   [lindex [$block getRows] 0]
+  set row_height [[$row getSite] getHeight]
+  set site_width [[$row getSite] getWidth]
+  set channel [expr {round($::edge_channel * [$block getDbUnitsPerMicron])}]
+  set rows [expr {([$core yMax] - [$core yMin]) / $row_height}]
+
+  # Sites that taps and end caps hold already, by side and row
+  set used [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] eq $edge || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach side {west east} {
+      set low  [expr {$side eq "west" ? [$die xMin] : [$die xMax] - $channel}]
+      set high [expr {$low + $channel}]
+      if {[$box xMax] <= $low || [$box xMin] >= $high} continue
+      for {set index [expr {([$box yMin] - [$core yMin]) / $row_height}]} \
+          {$index * $row_height + [$core yMin] < [$box yMax]} {incr index} {
+        dict lappend used $side,$index [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  set moved 0
+  set cells {}
+  foreach inst [$edge getInsts] {
+    set target ""
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach bterm [$net getBTerms] {
+        set target [$bterm getBBox]
+      }
+      if {$target eq ""} {
+        foreach other [$net getITerms] {
+          if {[[[$other getInst] getMaster] getName] eq $::lane_master} {
+            set target [$other getBBox]
+          }
+        }
+      }
+    }
+    if {$target eq ""} continue
+    set side [expr {([$target xMin] + [$target xMax]) / 2 < ([$die xMin] + [$die xMax]) / 2 ? "west" : "east"}]
+    lappend cells [list $inst $side [expr {([$target yMin] + [$target yMax]) / 2}]]
+  }
+
+  foreach cell [lsort -integer -index 2 $cells] {
+    lassign $cell inst side y
+    set width [[$inst getMaster] getWidth]
+    set home  [expr {min(max(($y - [$core yMin]) / $row_height, 0), $rows - 1)}]
+    set placed 0
+    for {set step 0} {$step < $rows && !$placed} {incr step} {
+      foreach index [list [expr {$home - $step}] [expr {$home + $step}]] {
+        if {$index < 0 || $index >= $rows || $placed} continue
+        set taken [expr {[dict exists $used $side,$index] ? [dict get $used $side,$index] : {}}]
+        for {set offset 0} {$offset + $width <= $channel} {incr offset $site_width} {
+          set x [expr {$side eq "west" ? [$die xMin] + $offset : [$die xMax] - $offset - $width}]
+          set free 1
+          foreach span $taken {
+            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+              set free 0
+              break
+            }
+          }
+          if {!$free} continue
+          $inst setLocation $x [expr {[$core yMin] + $index * $row_height}]
+          $inst setPlacementStatus PLACED
+          dict lappend used $side,$index [list $x [expr {$x + $width}]]
+          set placed 1
+          incr moved
+          break
+        }
+      }
+    }
+  }
+  return $moved
 }

@@ -1,0 +1,157 @@
+# ===========================================================================
+# route.tcl : top routing, fillers and final outputs
+# ===========================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+read_corner_stage 6_cts
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set_extraction_rules_file $platform/rcx_patterns.rules
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block   [ord::get_db_block]
+set reports $build_dir/reports
+file mkdir $reports
+
+proc count_markers {file} {
+  set count 0
+  set markers [open $file]
+  foreach line [split [read $markers] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $markers
+  return $count
+}
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+# Signals stay on M2 to M7, so M8 and M9 carry the supply mesh alone, and the keep-out's blockages on
+# M1 to M7 keep every signal out of it.
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# The lane's abstract obstructs only the lane's own wires, so global routes could pass through the lanes'
+# free tracks on M2 to M6, where the detailed router meets the lanes' wires off its grid. Those layers
+# are closed over each lane but for strips along its pin edges; wires cross the lanes on M7.
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set box [$inst getBBox]
+  set cover [list [expr {double([$box xMin]) / $units + $lane_pin_strip}] [expr {double([$box yMin]) / $units}] \
+                  [expr {double([$box xMax]) / $units - $lane_pin_strip}] [expr {double([$box yMax]) / $units}]]
+  foreach layer $lane_cover_layers {
+    set_global_routing_region_adjustment $cover -layer $layer -adjustment 1.0
+  }
+}
+global_route -allow_congestion -congestion_report_file $reports/7_route_congestion.rpt
+
+# ---------------------------------------------------------------------------
+# Repair on global routes
+# ---------------------------------------------------------------------------
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
+puts "route: [buffer_bare_inputs $port_buffer] input ports buffered after repair"
+puts "route: [regroup] new cells joined their regions"
+align_edge_buffers
+detailed_placement
+check_placement -verbose
+global_route -allow_congestion -congestion_report_file $reports/7_route_congestion.rpt
+set overflow [count_markers $reports/7_route_congestion.rpt]
+puts "route: $overflow global route edges over capacity"
+
+# ---------------------------------------------------------------------------
+# Detailed route
+# ---------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer    $route_top_layer \
+  -output_drc           $reports/7_route_drc.rpt
+
+# ---------------------------------------------------------------------------
+# Repair on extracted wires
+# ---------------------------------------------------------------------------
+unset_dont_use $hold_cells
+repair_routed_timing \
+  -setup_margin $route_setup_margin \
+  -hold_margin  $route_hold_margin \
+  -repair_args  {-skip_buffer_removal} \
+  -route_args   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+set_dont_use $hold_cells
+
+# ---------------------------------------------------------------------------
+# Fillers and checks
+# ---------------------------------------------------------------------------
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $reports/7_route_drc.rpt
+set violations [count_markers $reports/7_route_drc.rpt]
+set wiring [check_wiring]
+
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+puts "route: $violations router violations, $wiring wiring faults, $unpowered supply pins without a net"
+
+# ---------------------------------------------------------------------------
+# Save
+# ---------------------------------------------------------------------------
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db  $build_dir/7_route.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
+
+# ---------------------------------------------------------------------------
+# Reports on extracted wires
+# ---------------------------------------------------------------------------
+extract_parasitics -for_timing
+write_spef $build_dir/6_final.spef
+foreach corner $repair_corners {
+  report_checks -path_delay max -corner $corner -group_path_count 10 \
+    -format full_clock_expanded -digits 1 > $reports/7_route_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 \
+    -format full_clock_expanded -digits 1 > $reports/7_route_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.rpt
+report_clock_latency -include_internal_latency -digits 1 > $reports/7_route_latency.rpt
+report_clock_skew -include_internal_latency -digits 1 > $reports/7_route_skew.rpt
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE" && ![string match FILLER* [$master getName]]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double([$block getDbUnitsPerMicron]) ** 2}]
+  }
+}
+
+set figures {}
+foreach corner $repair_corners {
+  lappend figures [format "%s_wns_ps %.1f" $corner [worst_slack -max -corner $corner]]
+  lappend figures [format "%s_hold_ps %.1f" $corner [worst_slack -min -corner $corner]]
+}
+lappend figures [format "tns_ps %.1f" [total_negative_slack -max]]
+lappend figures [format "cell_area_um2 %.1f" $cell_area]
+lappend figures "overflow $overflow"
+lappend figures "drc $violations"
+set metrics [open $reports/7_route.metrics w]
+puts $metrics [join $figures \n]
+close $metrics
+puts "route: [join $figures {, }]"
