@@ -62,8 +62,8 @@ $(SIM_POPPY_LIST): $(SIM_FILES)
 	@mkdir -p $(SIM_DIR)/poppy
 	@printf '%s\n' $(abspath $(SIM_FILES)) > $@
 
-.PHONY: sim-poppy
-sim-poppy: $(SIM_POPPY_LIST)
+.PHONY: sim-four-state
+sim-four-state: $(SIM_POPPY_LIST)
 	@fail=0; \
 	for run in $(SIM_RUNS); do \
 	  args="+$$(echo $$run | sed 's/,/ +/g')"; \
