@@ -39,6 +39,22 @@ top-check-floorplan: $(BUILD)/top/5_place.odb
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_floorplan.log; exit $$status
 
+# The check must fail on a copy of the placed lane with a turned macro and a
+# pin on the wrong edge, on exactly those two items.
+.PHONY: lane-check-floorplan-faults
+lane-check-floorplan-faults: $(BUILD)/lane/5_place.odb tests/fixtures/floorplan_faults.py
+	@mkdir -p $(BUILD)/faults
+	python3 tests/fixtures/floorplan_faults.py $(BUILD)/lane/5_place.def $(BUILD)/faults/5_place_faulty.def
+	@CHECK_LEVEL=lane CHECK_FLOORPLAN_DEF=$(BUILD)/lane/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/faults/5_place_faulty.def \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/faults/check_floorplan.log 2>&1; \
+	  status=$$?; grep -E "^(FAIL|[0-9]+ passed)" $(BUILD)/faults/check_floorplan.log; \
+	  failed=$$(grep -E "^FAIL " $(BUILD)/faults/check_floorplan.log | awk '{print $$2}' | tr -d : | sort | tr '\n' ' '); \
+	  if [ $$status -ne 0 ] && [ "$$failed" = "lane_macro_orientation lane_pin_sides " ]; then \
+	    echo "floorplan check on the faulty lane: failed as it must"; \
+	  else \
+	    echo "floorplan check on the faulty lane: exit $$status, failed items '$$failed', expected lane_macro_orientation and lane_pin_sides"; exit 1; \
+	  fi
+
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
@@ -65,6 +81,7 @@ ci:
 	$(MAKE) signoff-bench
 	$(MAKE) lane-place
 	$(MAKE) lane-check-floorplan
+	$(MAKE) lane-check-floorplan-faults
 	$(MAKE) lane-equiv
 	$(MAKE) signoff-early
 	@echo "ci: all steps passed"
