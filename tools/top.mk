@@ -60,7 +60,7 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn:       $(TOP_BUILD)/3_pdn.odb
 top-scan:      $(TOP_BUILD)/4_scan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LIB) flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LIB) $(TOP_LANE_LEF) flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC)
 	$(call top_run,2_floorplan,$(LAYPNR) -exit flow/top/floorplan.tcl)
 	@grep "^floorplan:" $(TOP_BUILD)/logs/2_floorplan.log
 
@@ -122,8 +122,12 @@ $(TOP_BUILD)/top_routed.png: $(TOP_BUILD)/6_final.def flow/top/image.tcl
 # Power sources and static drop
 # ---------------------------------------------------------------------------
 .PHONY: top-power
+TOP_POWER_TABLE := signoff/noyon_vsu.power.toml
+export TOP_POWER_TABLE
+
 top-power: $(TOP_BUILD)/reports/power.metrics
 
+# The power stage also writes the bump sources of sign-off's [power] table.
 $(TOP_BUILD)/reports/power.metrics: $(TOP_BUILD)/7_route.odb flow/top/power.tcl $(TOP_SETTINGS)
 	$(call top_run,power,$(LAYPNR) -exit flow/top/power.tcl)
 	@grep "^power:" $(TOP_BUILD)/logs/power.log
