@@ -1,7 +1,7 @@
 # ===========================================================================
 # noyon_vsu.toml : sign-off configuration of the top level
 # ===========================================================================
-include  = "signoff/noyon_vsu.limits.toml"
+include  = ["signoff/noyon_vsu.limits.toml", "signoff/noyon_vsu.power.toml"]
 design   = "designs/noyon_vsu.json"
 patience = 4
 

@@ -71,16 +71,16 @@ set rail_width      0.018
 set rail_pitch      0.54
 set m7_width        0.544
 set m7_pitch        10.8
-set m8_width        1.6
-set m8_pitch        21.6
-set m9_width        1.6
-set m9_pitch        21.6
+set m8_width        2.0
+set m8_pitch        10.8
+set m9_width        2.0
+set m9_pitch        10.8
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
-# Bumps above the block, one rail's bumps two M9 pitches apart each way, the other rail's halfway between.
-# Each bump feeds the M9 strap under its pad at points along the pad's height.
-set bump_pitch      43.2     ;# two M9 pitches
+# Micro-bumps above the block, each rail's bumps two M9 pitches apart each way and the VSS array shifted by
+# half a pitch in both directions. A pad is centred between two straps of its rail and feeds both.
+set bump_pitch      21.6     ;# two M9 pitches
 set bump_pad        16.0
 set bump_points     3
 set supply_volts    0.7
