@@ -85,3 +85,12 @@ ci:
 	$(MAKE) lane-equiv
 	$(MAKE) signoff-early
 	@echo "ci: all steps passed"
+
+# ---------------------------------------------------------------------------
+# Layout pictures for the run records (ImageMagick scales the routed views)
+# ---------------------------------------------------------------------------
+.PHONY: pictures
+pictures: $(BUILD)/top/top_routed.png $(BUILD)/lane/lane_routed.png
+	convert $(BUILD)/top/top_routed.png -resize 300x360 runs/top_small.png
+	convert $(BUILD)/top/top_routed.png -resize 800x950 runs/top_routed.png
+	convert $(BUILD)/lane/lane_routed.png -resize 1000x510 runs/lane_routed.png
