@@ -65,7 +65,7 @@ signoff-bench:
 	$(SIGNOFF) run signoff/vsu_lane.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/bench_vsu_lane
 	$(SIGNOFF) run signoff/noyon_vsu.toml --only $(CI_CHECKS) -j $(THREADS) --out $(BUILD)/signoff/bench_noyon_vsu
 
-signoff-early: $(BUILD)/lane/5_place.odb $(BUILD)/top/1_synth.v
+signoff-early: $(BUILD)/lane/5_place.odb $(BUILD)/top/1_synth.v lane-abstract
 	$(SIGNOFF) run signoff/vsu_lane.toml --early $(BUILD)/lane/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early_vsu_lane
 	$(SIGNOFF) run signoff/noyon_vsu.toml --early $(BUILD)/top/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/early_noyon_vsu
 
