@@ -26,3 +26,5 @@ top_13_scratch,noyon_vsu,route,0.0313,0.0,0.0043,3,0,1656.9,13119,same flow on t
 top_16,noyon_vsu,route,0.0835,0.0,0.0016,10,390,1620.9,12749,north pins held off the die corners; final top on the lane of that hour; all markers at the lane abstract's pin obstructions
 top_17,noyon_vsu,signoff,0.0819,0.0,0.0025,10,243,1622.1,12740,whole sign-off of top_16: FAIL on routing drc lvs at the lane abstract's pin obstructions; ir 9.4% fed over M9 pins; configuration items
 lane_08_signoff,vsu_lane,signoff,0.0339,0.0,0.0061,1,0,7579.3,23714,whole sign-off recorded: SIGNOFF PASS at commit 0f80a80
+lane_09_signoff,vsu_lane,signoff,0.0339,0.0,0.0061,1,0,7579.3,23714,lane rebuilt from committed files in an empty folder: SIGNOFF PASS with all 31 figures of the record
+top_18,noyon_vsu,signoff,0.0381,0.0,0.0063,6,4595,92937,,rebuilt on the new lane abstract with bump-fed M8/M9 at 10.8 um: lvs passes; routing (4590 end-of-line keep-out markers at lane pins) drc (5) ir (lumped lane current) record fail
