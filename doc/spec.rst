@@ -519,6 +519,34 @@ The spine needs about half the planned cells, since its tables are small
 cycles). The planned size of the spine is corrected to 7,100 cells, and no
 logic was added to reach the estimate.
 
+8.4 Outlines at the lane's 52% utilization
+-------------------------------------------
+
+The outlines that the lane's 52% starting utilization gives, for the
+die_area_um2 goal of each level:
+
+============ ============== ============== ================ ===================
+Level        Width (um)     Height (um)    Die area (um2)   Derivation
+============ ============== ============== ================ ===================
+Lane         123.12         61.56          7,579.3          section 8.1
+Top          278.262        333.99         92,937           section 8.2
+============ ============== ============== ================ ===================
+
+The lane's outline is derived in section 8.1 from its synthesized cell area
+and the four macros. The top's width is two lane widths (2 x 123.12 um), the
+22 um spine column, two 2 um channels beside it and two 3 um edge channels,
+rounded to the placement grid (278.262 um); its height is 1.2 times that
+width (333.99 um). Both figures are the sign-off's die_area_um2 in runs
+lane_09 and top_18.
+
+8.5 RTL freeze
+--------------
+
+The RTL is frozen at commit a834f5b. Both levels were taken from it to GDS
+and to a whole sign-off run (lane_09: SIGNOFF PASS; top_18: open items in
+the pending list). From that commit on, every RTL change cites the report,
+review finding or failing test that needs it.
+
 9 Clocks
 ========
 
