@@ -70,3 +70,19 @@ D5   serious  A fabric reset cleared held data while the core  Held address and 
 D6   serious  Rows with no source word were neither zeroed     Each lane handles all 8 destination rows:        ``test=latency`` (slide down 512, slide up 16)
               nor credited.                                    zero rows, unchanged rows reported (spec 3.3).   and its credit checks.
 ==== ======== ================================================ ================================================ ==============================================
+
+Results
+=======
+
+Every bench run named in the two tables passed in the whole sign-off runs
+lane_09 (lane: bench 14 of 14 items) and top_18 (top: bench 15 of 15
+items, with gatesim 22 of 22 on the synthesized and final netlists), on the
+RTL of commit a834f5b. The protocol models pass ``make model``. The scan
+shift simulation (R11) passed on both levels in run scan_shift_01, on the
+placed netlists of commit 014cbc5; it was not repeated on the rebuilt
+layouts of lane_09 and top_18. The sign-off's macro check (R12) passed in
+both runs.
+
+Not testable at the ports: the order of an error bit being set and cleared
+by a write-one-to-clear in the same cycle, since the specification gives no
+latency for the setting event. This is listed as a weakness and not covered.
