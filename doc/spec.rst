@@ -468,7 +468,10 @@ of 12 synthesis gives 18,727 cells of 2,644 um2, and the four macros take
 core needs 7,246 um2. A die twice as wide as tall, with a core margin of
 1.08 um, then has a height of 61.6 um, rounded to the nearest four rows of
 0.27 um, so the lane is 123.12 x 61.56 um with a starting utilization of
-52.4% (run ``lane_place_03``).
+52.4% (run ``lane_place_03``). Since the RTL freeze this outline is fixed in
+the floorplan settings, and the floorplan only checks that the netlist fills
+between 40% and 60% of the core, so a later synthesis cannot move the lane's
+edges or its abstract.
 
 The four macros stand in one row on the south edge, in the middle of the
 lane, as two back-to-back pairs (one per bank) with their pin edges facing
@@ -486,7 +489,9 @@ lanes do not cross.
 The die is built around the lane columns. Its width is two lanes, a 22 um
 spine column, two 2 um channels beside it and a 3 um channel on each die
 edge for the port buffers, which gives 278.26 um. The height is 1.2 times
-the width, 333.99 um. Lanes 0 to 3 form the left column from north to south,
+the width, 333.99 um. Both figures are fixed in the floorplan settings since
+the RTL freeze, and the floorplan stops if the lanes and channels no longer
+fit. Lanes 0 to 3 form the left column from north to south,
 placed R0, and lanes 4 to 7 the right column from south to north, placed MY,
 with 2 um between lanes. A 34 um monitor row lies between lanes 1 and 2 and
 between lanes 6 and 5. The band above the lanes, 46.75 um tall, holds the

@@ -121,3 +121,8 @@ max    = 17
 [[goal]]
 figure = "bench_slide_stream_h7"
 max    = 28
+
+# Outline at RTL freeze: 278.262 x 333.99 um, two lane columns, spine column and channels, 1.2 tall by 1 wide
+[[goal]]
+figure = "die_area_um2"
+max    = 92940.0

@@ -25,3 +25,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 123.12 x 61.56 um, twice as wide as tall at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 7500.0
+max    = 7580.0

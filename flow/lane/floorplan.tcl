@@ -19,7 +19,7 @@ link_design $design
 read_sdc $func_sdc
 
 # ---------------------------------------------------------------------------
-# Outline from the netlist's area
+# Frozen outline, checked against the netlist's area
 # ---------------------------------------------------------------------------
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -43,15 +43,15 @@ if {[llength $macros] != 4} {
   error "floorplan: expected 4 $macro_master instances, found [llength $macros]"
 }
 
-# Die of width 2h and height h, with the core inside a margin m:
-# (2h - 2m)(h - 2m) = core area, solved for h and rounded to the nearest four rows, which keeps the width on the
-# site, M1, M3 and M5 grids.
-set core_need [expr {($cell_area + $macro_area) / $utilization}]
-set m $core_margin
-set height [expr {(6.0 * $m + sqrt(36.0 * $m * $m - 8.0 * (4.0 * $m * $m - $core_need))) / 4.0}]
-set step   [expr {4 * $row_height}]
-set height [expr {round($height / $step) * $step}]
-set width  [expr {$aspect * $height}]
+# The outline is the frozen one from settings.tcl; the netlist's area only checks that it still fits.
+set width  $die_width
+set height $die_height
+set m      $core_margin
+set fit    [expr {($cell_area + $macro_area) / (($width - 2 * $m) * ($height - 2 * $m))}]
+if {$fit < $least_util || $fit > $max_util} {
+  error [format "floorplan: netlist fills %.1f%% of the frozen outline, outside %.0f%% to %.0f%%" \
+           [expr {100 * $fit}] [expr {100 * $least_util}] [expr {100 * $max_util}]]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $width $height] \

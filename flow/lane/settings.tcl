@@ -40,9 +40,14 @@ set dont_use_cells {
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-set utilization    0.52
-set aspect         2.0
+# Outline frozen with the RTL (Noyon-VSU specification, section 8.4): 123.12 x 61.56 um, derived once from the
+# netlist's area at 52% utilization, twice as wide as tall. The floorplan takes these figures and no longer
+# re-derives them, so the lane, its abstract and the top cannot drift with a synthesis change.
+set die_width      123.12
+set die_height     61.56
 set core_margin    1.08
+set least_util     0.40   ;# below this, or above max_util, the netlist no longer fits the frozen outline as planned
+set max_util       0.60
 set site           asap7sc7p5t
 set row_height     0.270
 set macro_master   fakeregfile_128x64

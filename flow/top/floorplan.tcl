@@ -22,7 +22,7 @@ proc dbu {microns} { expr {round($microns * $::units)} }
 proc um {dbu} { expr {double($dbu) / $::units} }
 
 # ---------------------------------------------------------------------------
-# Sizes from the lane outline
+# Frozen outline, checked against the lane outline
 # ---------------------------------------------------------------------------
 set lane_cell   [[ord::get_db] findMaster $lane_master]
 set lane_width  [um [$lane_cell getWidth]]
@@ -34,18 +34,21 @@ foreach library [[ord::get_db] getLibs] {
 set site_width  [um [$row_site getWidth]]
 set row_height  [um [$row_site getHeight]]
 
-proc snap {value step} { expr {ceil($value / $step - 1e-9) * $step} }
 
 # An odd number of sites puts the vertical M1 and M3 tracks symmetric about the die's centre line, so the
 # mirrored lanes' pins meet them as the left lanes' pins do.
-set die_sites   [expr {int(ceil((2 * $edge_channel + 2 * $lane_width + 2 * $lane_channel + $spine_width) / $site_width - 1e-9)) | 1}]
-set die_width   [expr {$die_sites * $site_width}]
+set need_width  [expr {2 * $edge_channel + 2 * $lane_width + 2 * $lane_channel + $spine_width}]
+set die_sites   [expr {round($die_width / $site_width)}]
+if {abs($die_sites * $site_width - $die_width) > 1e-6 || $die_sites % 2 == 0} {
+  error "floorplan: die width $die_width um is not an odd number of sites"
+}
+if {$die_width < $need_width - 1e-6} {
+  error "floorplan: die width $die_width um is below the $need_width um that the lanes and channels need"
+}
 set lane_stack  [expr {$south_channel + 4 * $lane_height + 2 * $lane_channel + $monitor_row}]
-set die_height  [snap [expr {$aspect * $die_width}] $row_height]
 set north_band  [expr {$die_height - $lane_stack}]
 if {$north_band < $least_band} {
-  set die_height [snap [expr {$lane_stack + $least_band}] $row_height]
-  set north_band [expr {$die_height - $lane_stack}]
+  error "floorplan: north band of $north_band um is below $least_band um"
 }
 puts [format "floorplan: lane %.3f x %.3f um, die %.3f x %.3f um, north band %.3f um" \
         $lane_width $lane_height $die_width $die_height $north_band]

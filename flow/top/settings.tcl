@@ -47,7 +47,10 @@ proc lane_view {corner} {
 # Floorplan
 # ---------------------------------------------------------------------------
 set site            asap7sc7p5t
-set aspect          1.2      ;# die height over width
+# Outline frozen with the RTL (Noyon-VSU specification, section 8.4), derived there from the lane outline,
+# the channels and the aspect of 1.2; the floorplan only checks that the lanes and channels still fit.
+set die_width       278.262
+set die_height      333.99
 set edge_channel    3.0      ;# port buffers along the west and east die edges
 set south_channel   3.0
 set lane_channel    2.0      ;# between lanes, and between lanes and the spine column
