@@ -59,6 +59,7 @@
       "+test=hazard",
       "+test=credit_pair",
       "+test=ahb",
+      "+test=status_race",
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=back_to_back",

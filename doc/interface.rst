@@ -155,7 +155,7 @@ Two or three slides in flight                          Each completes as if alon
 Slide with ``vs1`` equal to ``vd``                     Rejected: ``OVERLAP`` set, no effect, no credit.
 Micro-op with several faults                           Rejected once; ``ILLEGAL`` takes precedence over
                                                        ``OVERLAP``.
-Error bit set in the cycle of a write of 1 to it       It stays set.
+Error bit set at the access edge of a write of 1       The set wins and the bit stays set (section 6.1).
 AHB access while the core domain is in reset           ERROR response after one wait state.
 AHB access open when the core reset asserts            ERROR response. A write may or may not have taken
                                                        effect.
@@ -222,3 +222,33 @@ Offset  Name             Access Reset        Meaning
 ======= ================ ====== ============ ==============================================
 
 ``BUSY`` is 1 while any micro-op is queued or any reader or writer is open.
+
+6.1 Error bits
+--------------
+
+The core side performs each register access at one ``clk`` edge, its access
+edge. A write takes effect at that edge, and a read returns the register as it
+was just before it. The crossing treats reads and writes alike, so accesses
+started at the same ``hclk`` phase against ``clk`` reach their access edges
+equally late. After a write of 0 to ``ISSUE_EN``, ``issue_ready`` is 0 from
+the edge that follows the access edge (section 4).
+
+Each error bit is set a fixed number of edges after the event at the ports
+that causes it, as listed below. The figures hold when no earlier micro-op is
+queued or waiting for dispatch, and when the result does not wait in the
+lane's skid buffer. Any such wait delays the bit by as many edges.
+
+========================= ============================================== ===========
+Bit                       Event at the ports                             Set at edge
+========================= ============================================== ===========
+``ILLEGAL``, ``OVERLAP``  rejected micro-op accepted at edge A           A + 3
+``RESULT_ERR``            result that sets it (section 4) transferred    R + 4
+                          at edge R, on any lane
+========================= ============================================== ===========
+
+A bit set at edge E is returned by every read whose access edge is E + 1 or
+later. A write of 1 clears it only if the write's access edge is later than
+E. When the access edge is E itself, the set wins and the bit stays set, so
+an error that meets its clear is never lost. Software can therefore read a
+bit as 1 straight after clearing it, which reports an error that came at or
+after the clear. Errors of one kind between two clears merge in one bit.

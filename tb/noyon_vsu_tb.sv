@@ -244,6 +244,7 @@ module noyon_vsu_tb;
   int           stream_first_edge = -1;
   int           stream_last_edge  = -1;
   int           last_illegal_accept = -1;
+  int           last_stray_edge = -1;
   bit           ready_watch     = 1'b0;
   int           ready_low_edge  = -1;
   bit           expect_issue_blocked = 1'b0;
@@ -261,9 +262,9 @@ module noyon_vsu_tb;
   // Slide figures
   bit           measure_slides  = 1'b0;
   bit           check_stream    = 1'b0;
-  int           worst_first  [8];
-  int           worst_stream [8];
-  int           slides_per_hop [8];
+  int           worst_first  [2][8];
+  int           worst_stream [2][8];
+  int           slides_per_hop [2][8];
   int           loaded_stream [8];
 
   // Core reset window
@@ -293,9 +294,11 @@ module noyon_vsu_tb;
       result_current[l].stray = 0;
     end
     for (int h = 0; h < 8; h++) begin
-      worst_first[h]    = -1;
-      worst_stream[h]   = -1;
-      slides_per_hop[h] = 0;
+      for (int d = 0; d < 2; d++) begin
+        worst_first[d][h]    = -1;
+        worst_stream[d][h]   = -1;
+        slides_per_hop[d][h] = 0;
+      end
       loaded_stream[h]  = -1;
     end
     for (int v = 0; v < REGISTERS; v++)
@@ -487,11 +490,11 @@ module noyon_vsu_tb;
     if (measure_slides) begin
       $display("slide %s %0d (h %0d): first write %0d, stream %0d", op.down ? "down" : "up", op.amount, op.hops,
                first, stream);
-      slides_per_hop[op.hops]++;
-      if (first > worst_first[op.hops])
-        worst_first[op.hops] = first;
-      if (stream > worst_stream[op.hops])
-        worst_stream[op.hops] = stream;
+      slides_per_hop[op.down][op.hops]++;
+      if (first > worst_first[op.down][op.hops])
+        worst_first[op.down][op.hops] = first;
+      if (stream > worst_stream[op.down][op.hops])
+        worst_stream[op.down][op.hops] = stream;
       if (first > op.hops + 10)
         fail($sformatf("%s: first element written %0d edges after acceptance, goal %0d", uop_text(op), first,
                        op.hops + 10));
@@ -588,6 +591,7 @@ module noyon_vsu_tb;
       stray.register_index = int'(result.word[148:144]);
       stray.row      = int'(result.word[151:149]);
       stray_writes.push_back(stray);
+      last_stray_edge = edge_count;
     end else if (result.op >= 0) begin
       ops[result.op].results_pending--;
       if (result.stray == STRAY_NONE)
@@ -1189,20 +1193,37 @@ module noyon_vsu_tb;
     $finish;
   endtask
 
+  // Worst case of each direction, then of both
   task automatic print_slide_figures();
-    int limit;
+    string direction [2];
+    int    limit;
+    int    first;
+    int    stream;
+    direction = '{"up", "down"};
     for (int h = 0; h < 8; h++) begin
-      limit = (h <= 2) ? 8 : 4 * h;
-      if (slides_per_hop[h] == 0) begin
-        fail($sformatf("no slide with h %0d was measured", h));
-        continue;
+      limit  = (h <= 2) ? 8 : 4 * h;
+      first  = -1;
+      stream = -1;
+      for (int d = 0; d < 2; d++) begin
+        if (slides_per_hop[d][h] == 0) begin
+          fail($sformatf("no slide %s with h %0d was measured", direction[d], h));
+          continue;
+        end
+        $display("FIGURE slide_first_%s_h%0d %0d", direction[d], h, worst_first[d][h]);
+        $display("FIGURE slide_stream_%s_h%0d %0d", direction[d], h, worst_stream[d][h]);
+        if (worst_first[d][h] > first)
+          first = worst_first[d][h];
+        if (worst_stream[d][h] > stream)
+          stream = worst_stream[d][h];
       end
-      $display("FIGURE slide_first_h%0d %0d", h, worst_first[h]);
-      $display("FIGURE slide_stream_h%0d %0d", h, worst_stream[h]);
-      if (worst_first[h] > h + 10)
-        fail($sformatf("slide_first_h%0d is %0d, goal %0d", h, worst_first[h], h + 10));
-      if (worst_stream[h] > limit)
-        fail($sformatf("slide_stream_h%0d is %0d, goal %0d", h, worst_stream[h], limit));
+      if (first < 0)
+        continue;
+      $display("FIGURE slide_first_h%0d %0d", h, first);
+      $display("FIGURE slide_stream_h%0d %0d", h, stream);
+      if (first > h + 10)
+        fail($sformatf("slide_first_h%0d is %0d, goal %0d", h, first, h + 10));
+      if (stream > limit)
+        fail($sformatf("slide_stream_h%0d is %0d, goal %0d", h, stream, limit));
     end
   endtask
 
@@ -1660,9 +1681,8 @@ module noyon_vsu_tb;
 
   // Trial j accepts its last illegal micro-op j edges before the write of 1
   // to ILLEGAL takes effect, so one trial sets the bit in the edge of the
-  // clear. The edge at which a rejected micro-op sets its bit is not given,
-  // so the sweep can only require that ILLEGAL stays set down from some
-  // trial and clear above it.
+  // clear. This sweep requires only that ILLEGAL stays set down from some
+  // trial and clear above it; test status_race checks the edges themselves.
   task automatic sweep_same_cycle_set();
     int          offset;
     int          start_edge;
@@ -1908,6 +1928,124 @@ module noyon_vsu_tb;
     issue_read_back(13);
     wait_idle();
     check_control_registers("counters");
+  endtask
+
+  // -------------------------------------------------------------------------
+  // status_race
+  // -------------------------------------------------------------------------
+  // With +clear_wins the coincident trial expects the bit cleared, which the
+  // interface contradicts, so that run must fail.
+  bit clear_wins = 1'b0;
+
+  // One event that sets STATUS bit index, with its transfer at target_edge
+  task automatic error_event_at(int index, int target_edge, int trial);
+    uop_t    u;
+    result_t result;
+    int      accepted;
+    #0.05;
+    while (edge_count < target_edge - 1) begin
+      @(posedge clk);
+      #0.05;
+    end
+    if (edge_count != target_edge - 1 || issue_queue.size() != 0 || issue_valid || rslt_valid != '0)
+      abort_run($sformatf("bench: error event for edge %0d prepared at edge %0d", target_edge, edge_count));
+    accepted = ops.size();
+    case (index)
+      0: begin
+        u      = vector_uop(1'b1, 1'b0, 1'b1, 1, 2, 3, 64, take_tag());
+        u.kind = 2'(KIND_ILLEGAL);
+        issue(u);
+      end
+      1: issue(slide_uop(1'b0, 16, 6, 6, take_tag()));
+      default: begin
+        result.op    = -1;
+        result.row   = trial % ROWS;
+        result.word  = {8'h00, 3'(trial % ROWS), 5'd20, 16'hFFFF, random_data()};
+        result.stray = STRAY_NO_WRITER;
+        result_direct[trial % LANES].push_back(result);
+      end
+    endcase
+    while (edge_count < target_edge) begin
+      @(posedge clk);
+      #0.05;
+    end
+    if (index < 2 && (ops.size() != accepted + 1 || last_op().accept_edge != target_edge))
+      fail($sformatf("race trial %0d: micro-op not accepted at the planned edge %0d", trial, target_edge));
+    if (index == 2 && last_stray_edge != target_edge)
+      fail($sformatf("race trial %0d: result transferred at edge %0d, planned %0d", trial, last_stray_edge,
+                     target_edge));
+  endtask
+
+  // The event lands lead edges before the access edge of a write of 1 to the
+  // bit, or of a read of STATUS, and the bit is read back afterwards
+  task automatic race_trial(int index, bit clear, int lead, int offset, int trial, output bit seen);
+    logic [31:0] mask;
+    logic [31:0] data;
+    int          start_edge;
+    int          response;
+    mask = 32'h1 << index;
+    expect_write(ADDR_STATUS, mask, "clear before a race trial");
+    wait_hclk_phase(start_edge);
+    if (start_edge + offset - lead <= edge_count + 1)
+      abort_run($sformatf("bench: access edge %0d leaves no room for a lead of %0d", start_edge + offset, lead));
+    fork
+      error_event_at(index, start_edge + offset - lead, trial);
+      if (clear)
+        ahb_write(ADDR_STATUS, mask, response);
+      else
+        ahb_read(ADDR_STATUS, data, response);
+    join
+    if (response != RESP_OKAY)
+      fail($sformatf("race trial %0d: access ended with response %0d", trial, response));
+    if (clear) begin
+      cycles(10);
+      ahb_read(ADDR_STATUS, data, response);
+    end
+    seen = data[index];
+  endtask
+
+  // Sweeps the event over the edges around the clear, and around a read, for
+  // every error bit. A bit set at edge E is cleared by a write at an access
+  // edge after E, survives one at E or before, and is read from edge E + 1.
+  task automatic test_status_race();
+    string names [3];
+    string access;
+    int    set_edges [3];
+    int    offset;
+    int    trial;
+    int    expected;
+    bit    seen;
+    string line;
+    names     = '{"ILLEGAL", "OVERLAP", "RESULT_ERR"};
+    set_edges = '{REJECT_SET_EDGES, REJECT_SET_EDGES, RESULT_SET_EDGES};
+    clear_wins = $test$plusargs("clear_wins");
+    trial = 0;
+    for (int index = 0; index < 3; index++) begin
+      calibrate_write_edge(offset);
+      for (int clear = 1; clear >= 0; clear--) begin
+        access = clear ? "write of 1" : "read";
+        line   = "";
+        for (int lead = set_edges[index] - 2; lead <= set_edges[index] + 2; lead++) begin
+          race_trial(index, 1'(clear), lead, offset, trial, seen);
+          trial++;
+          if (clear)
+            expected = (lead < set_edges[index]) || (lead == set_edges[index] && !clear_wins);
+          else
+            expected = (lead > set_edges[index]);
+          line = {line, $sformatf(" %0d:%0d", lead, seen)};
+          if (seen != 1'(expected))
+            fail($sformatf("%s set %0d edges before the access edge of a %s: read %0d, expected %0d", names[index],
+                           lead, access, seen, expected));
+        end
+        $display("status_race: %s against a %s at %0d edges after the access starts, lead:bit%s", names[index],
+                 access, offset, line);
+      end
+    end
+    expect_write(ADDR_STATUS, STATUS_ILLEGAL | STATUS_OVERLAP | STATUS_RESULT_ERR, "clear STATUS after the sweeps");
+    status_expect = 0;
+    wait_idle();
+    issue_read_back(20);
+    wait_idle();
   endtask
 
   // -------------------------------------------------------------------------
@@ -2312,6 +2450,7 @@ module noyon_vsu_tb;
       "hazard":       test_hazard();
       "credit_pair":  test_credit_pair();
       "ahb":          test_ahb();
+      "status_race":  test_status_race();
       "reset_core":   test_reset_core();
       "reset_fabric": test_reset_fabric();
       "back_to_back": test_back_to_back();

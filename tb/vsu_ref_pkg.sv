@@ -25,6 +25,10 @@ package vsu_ref_pkg;
   localparam int STATUS_RESULT_ERR = 32'h004;
   localparam int STATUS_BUSY       = 32'h100;
 
+  // Edges from the event at the ports to its error bit, without contention
+  localparam int REJECT_SET_EDGES  = 3;
+  localparam int RESULT_SET_EDGES  = 4;
+
   // Register offsets
   localparam logic [31:0] ADDR_ID           = 32'h00;
   localparam logic [31:0] ADDR_CTRL         = 32'h04;
