@@ -63,9 +63,10 @@ $(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/4_scan.odb flow/lane/place.tcl $(LANE_S
 	$(call lane_run,5_place,$(LAYPNR) -exit flow/lane/place.tcl)
 	@grep "^place:" $(LANE_BUILD)/logs/5_place.log
 
-$(LANE_BUILD)/lane_placed.png: $(LANE_BUILD)/5_place.odb flow/lane/image.tcl
+# The units' colours need the viewer itself, run hidden.
+$(LANE_BUILD)/lane_placed.png: $(LANE_BUILD)/5_place.odb flow/lane/image.tcl scripts/unit_picture.tcl
 	$(call lane_run,lane_placed,QT_QPA_PLATFORM=offscreen LANE_IMAGE_DEF=$(LANE_BUILD)/5_place.def \
-	  LANE_IMAGE=$@ $(OPENROAD) -no_init -exit flow/lane/image.tcl)
+	  LANE_IMAGE=$@ LANE_IMAGE_UNITS=1 $(OPENROAD) -no_init -gui -exit flow/lane/image.tcl)
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and final outputs

@@ -81,9 +81,10 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl $(TOP_SETTI
 	$(call top_run,5_place,$(LAYPNR) -exit flow/top/place.tcl)
 	@grep -E "^(scan|place):" $(TOP_BUILD)/logs/5_place.log
 
-$(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/5_place.odb flow/top/image.tcl
+# The units' colours need the viewer itself, run hidden.
+$(TOP_BUILD)/top_placed.png: $(TOP_BUILD)/5_place.odb flow/top/image.tcl scripts/unit_picture.tcl
 	$(call top_run,top_placed,QT_QPA_PLATFORM=offscreen TOP_IMAGE_DEF=$(TOP_BUILD)/5_place.def \
-	  TOP_IMAGE=$@ $(OPENROAD) -no_init -exit flow/top/image.tcl)
+	  TOP_IMAGE=$@ TOP_IMAGE_UNITS=1 $(OPENROAD) -no_init -gui -exit flow/top/image.tcl)
 
 # ---------------------------------------------------------------------------
 # Clock tree, routing and final outputs
