@@ -71,7 +71,7 @@ write_timing_model -library_name vsu_lane_$corner $abstract/vsu_lane_$corner.lib
 # A hook may write the LEF with the router's own options; without one the
 # plain abstract is written.
 if {$corner eq "ss"} {
-  set lane_abstract_lef $abstract/vsu_lane.lef
+  set lane_abstract_lef $abstract/vsu_lane_raw.lef
   if {[info exists ::env(LANE_ABSTRACT_LEF_HOOK)]} {
     source $::env(LANE_ABSTRACT_LEF_HOOK)
   } else {
