@@ -108,7 +108,17 @@ LANE_ABSTRACT := $(LANE_BUILD)/abstract
 .PHONY: lane-abstract
 lane-abstract: $(LANE_ABSTRACT)/vsu_lane.lef $(LANE_ABSTRACT)/vsu_lane_ss.lib $(LANE_ABSTRACT)/vsu_lane_ff.lib $(LANE_ABSTRACT)/vsu_lane_tt.lib
 
-$(LANE_ABSTRACT)/vsu_lane.lef: $(LANE_ABSTRACT)/vsu_lane_ss.lib
+# The abstract keeps the lane's wiring within this band of its edges and closes the rest.
+LANE_ABSTRACT_BAND := 2.0
+export LANE_ABSTRACT_BAND
+
+$(LANE_ABSTRACT)/vsu_lane_raw.lef: $(LANE_ABSTRACT)/vsu_lane_ss.lib
+
+# The pins take their own wires out of the obstructions, and the vias near the edges join them.
+$(LANE_ABSTRACT)/vsu_lane.lef: $(LANE_ABSTRACT)/vsu_lane_raw.lef $(LANE_BUILD)/6_final.def flow/lane/abstract_pins.py
+	$(call lane_run,abstract_pins,python3 flow/lane/abstract_pins.py $< $(LANE_BUILD)/6_final.def \
+	  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LANE_ABSTRACT_BAND) $@)
+	@grep "^abstract_pins:" $(LANE_BUILD)/logs/abstract_pins.log
 
 # One corner a session; the runs follow one another, so make -j keeps them apart.
 $(LANE_ABSTRACT)/vsu_lane_ss.lib: $(LANE_BUILD)/$(LANE_ABSTRACT_FROM).odb flow/lane/abstract.tcl tools/hooks/lane_abstract_lef.tcl
