@@ -145,10 +145,12 @@ set route_setup_margin 5
 set route_hold_margin  4
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# The platform gives M8 and M9 no resistance; these are the extraction rules' values in ohm/um.
+# The kit gives M8 and M9 no resistance. They take M7's sheet resistance, 0.401 ohm/sq (the platform's
+# 1.25311e-2 kohm/um at M7's 0.032 um width), as sign-off's drop check does; the values are per um at
+# their own 0.040 um width, in kohm like the platform's.
 set upper_layer_rc {
-  M8 8.4e-3
-  M9 8.9e-3
+  M8 1.00249e-2
+  M9 1.00249e-2
 }
 
 # ---------------------------------------------------------------------------
