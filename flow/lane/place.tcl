@@ -60,7 +60,15 @@ puts [format "place: %d read stage registers in x %.3f to %.3f, y %.3f to %.3f" 
 # ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
+# The ring's inputs meet its outputs and the scan chains' ends at the middle of the east edge, where global
+# routing ran one vertical track short. A partial blockage thins the cells there during global placement
+# only, since the fixed edge taps under it would fail the legality check.
+set crowd [odb::dbBlockage_create $block \
+  [expr {round(($die_width - $core_margin - $crowd_width) * $dbu)}] [expr {round(($die_height / 2 - $crowd_height / 2) * $dbu)}] \
+  [expr {round(($die_width - $core_margin) * $dbu)}] [expr {round(($die_height / 2 + $crowd_height / 2) * $dbu)}]]
+$crowd setMaxDensity $crowd_density
 global_placement -timing_driven -routability_driven -density $place_density
+odb::dbBlockage_destroy $crowd
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -103,6 +103,9 @@ set scan_map {
 set routing_layers   M2-M6
 set clock_layers     M4-M6
 set place_density    0.62
+set crowd_width      6.0    ;# east-edge middle thinned in global placement, um
+set crowd_height     12.0
+set crowd_density    50     ;# percent
 set read_band_height 10.0
 set setup_margin     0
 set port_buffer      BUFx4_ASAP7_75t_L
