@@ -73,9 +73,65 @@ signoff-early: $(BUILD)/lane/5_place.odb $(BUILD)/top/1_synth.v lane-abstract
 	$(SIGNOFF) run signoff/vsu_lane.toml --early $(BUILD)/lane/5_place.def -j $(THREADS) --out $(BUILD)/signoff/early_vsu_lane
 	$(SIGNOFF) run signoff/noyon_vsu.toml --early $(BUILD)/top/1_synth.v -j $(THREADS) --out $(BUILD)/signoff/early_noyon_vsu
 
+# Whole sign-off: both levels built to GDS from the committed files, the sign-off command at each level, then
+# the project's own checks on the final layouts and netlists. Every step runs; the target fails if any
+# failed, and the summary lists each step's result. SIGNOFF_ARGS passes --record or --release through.
+SIGNOFF_ARGS   ?=
+SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
+
+SIGNOFF_BUILD_STEPS := lane-final top-final top-power
+SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
+SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop
+
+.PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final
+# Each level's log stands beside its output folder, which every run empties.
+define signoff_level
+	@mkdir -p $(BUILD)/signoff
+	@$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) --out $(BUILD)/signoff/$(1) $(SIGNOFF_ARGS) \
+	  > $(BUILD)/signoff/$(1).log 2>&1; status=$$?; cat $(BUILD)/signoff/$(1).log; exit $$status
+endef
+
+signoff-lane:
+	$(call signoff_level,vsu_lane)
+
+signoff-top:
+	$(call signoff_level,noyon_vsu)
+
+lane-check-final: $(BUILD)/lane/6_final.def
+	@mkdir -p $(BUILD)/lane/logs
+	CHECK_LEVEL=lane CHECK_FLOORPLAN_DEF=$(BUILD)/lane/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/lane/6_final.def \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/lane/logs/check_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/lane/logs/check_final.log; exit $$status
+
+top-check-final: $(BUILD)/top/6_final.def
+	@mkdir -p $(BUILD)/top/logs
+	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/top/6_final.def \
+	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_final.log; exit $$status
+
+lane-scan-final:
+	$(MAKE) --no-print-directory lane-scan-sim LANE_SCAN_NETLIST=$(BUILD)/lane/6_final.v
+
+top-scan-final:
+	$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_DEF=$(BUILD)/top/6_final.def \
+	  TOP_SCAN_LANE_NETLIST=$(BUILD)/lane/6_final.v
+
 signoff:
-	$(SIGNOFF) run signoff/vsu_lane.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/noyon_vsu.toml -j $(THREADS)
+	@mkdir -p $(BUILD)/signoff; : > $(SIGNOFF_SUMMARY); failed=0; \
+	for step in $(SIGNOFF_BUILD_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_SUMMARY); \
+	  else echo "FAIL $$step" >> $(SIGNOFF_SUMMARY); failed=1; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "signoff: the build failed, nothing was judged"; cat $(SIGNOFF_SUMMARY); exit 1; fi; \
+	for step in $(SIGNOFF_LEVEL_STEPS) $(SIGNOFF_OWN_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_SUMMARY); \
+	  else echo "FAIL $$step" >> $(SIGNOFF_SUMMARY); failed=1; fi; \
+	done; \
+	for level in vsu_lane noyon_vsu; do \
+	  echo "$$level: $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log 2>/dev/null | tail -n 1 || true)" >> $(SIGNOFF_SUMMARY); \
+	done; \
+	echo "signoff summary:"; cat $(SIGNOFF_SUMMARY); exit $$failed
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -111,6 +167,72 @@ ci-flow:
 	$(MAKE) lane-check-floorplan-faults $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-equiv $(CI_FLOW_SETTINGS)
 	$(MAKE) signoff-early $(CI_FLOW_SETTINGS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# Each level's folder takes its files, as NAME=ORIGIN, from the targets that build them. The lane's
+# abstract and timing views are the files that the top's build and its sign-off configuration read.
+HANDOFF := $(BUILD)/handoff
+
+LANE_HANDOFF := \
+  vsu_lane.gds=$(BUILD)/lane/6_final.gds \
+  vsu_lane.lef=$(BUILD)/lane/abstract/vsu_lane.lef \
+  vsu_lane_ss.lib=$(BUILD)/lane/abstract/vsu_lane_ss.lib \
+  vsu_lane_tt.lib=$(BUILD)/lane/abstract/vsu_lane_tt.lib \
+  vsu_lane_ff.lib=$(BUILD)/lane/abstract/vsu_lane_ff.lib \
+  vsu_lane.v=$(BUILD)/lane/6_final.v \
+  vsu_lane.spef=$(BUILD)/top/flat/vsu_lane.spef \
+  vsu_lane.func.sdc=constraints/vsu_lane.func.sdc \
+  vsu_lane.shift.sdc=constraints/vsu_lane.shift.sdc \
+  vsu_lane_pins.csv=flow/lane/pins.csv
+
+TOP_HANDOFF := \
+  noyon_vsu.gds=$(BUILD)/top/6_final.gds \
+  noyon_vsu.lef=$(BUILD)/top/abstract/noyon_vsu.lef \
+  noyon_vsu_ss.lib=$(BUILD)/top/abstract/noyon_vsu_ss.lib \
+  noyon_vsu_tt.lib=$(BUILD)/top/abstract/noyon_vsu_tt.lib \
+  noyon_vsu_ff.lib=$(BUILD)/top/abstract/noyon_vsu_ff.lib \
+  noyon_vsu.v=$(BUILD)/top/6_final.v \
+  noyon_vsu.spef=$(BUILD)/top/6_final.spef \
+  noyon_vsu.func.sdc=constraints/noyon_vsu.func.sdc \
+  noyon_vsu.shift.sdc=constraints/noyon_vsu.shift.sdc \
+  noyon_vsu_pins.csv=flow/top/pins.csv
+
+handoff_origins = $(foreach item,$(1),$(word 2,$(subst =, ,$(item))))
+
+# The final netlists and the top's parasitics are written with the DEFs they belong to.
+$(BUILD)/lane/6_final.v: $(BUILD)/lane/6_final.def
+$(BUILD)/top/6_final.v $(BUILD)/top/6_final.spef: $(BUILD)/top/7_route.odb
+
+HANDOFF_SPEF_NOTE := The kit has one set of extraction rules, so this one SPEF serves the SS, TT and FF corners, \
+  as it does in the flow's flat timing.
+HANDOFF_VIEWS_NOTE := The timing views are written from the routed top with each corner's lane view. They leave out \
+  the constraints' exceptions that name an end point, so they may be tighter than the design.
+HANDOFF_SRAM_NOTE := The register file macro has no drawn layout in the kit, so its cell in the GDS is empty, \
+  and its timing is a typical view under the constraints' 10% derate, so every figure through it is an estimate.
+
+# The top's make rules follow the lane's LEF and slow view alone, though its clock tree and routing stages
+# read the fast view too. A lane view written after the top was routed is then not the one that the top was
+# built with, and the hand-off stops on it.
+HANDOFF_LANE_VIEWS := $(foreach view,vsu_lane.lef vsu_lane_ss.lib vsu_lane_ff.lib vsu_lane_tt.lib,$(BUILD)/lane/abstract/$(view))
+
+.PHONY: handoff
+handoff: $(call handoff_origins,$(LANE_HANDOFF) $(TOP_HANDOFF)) doc/integration.rst scripts/pin_tables.py scripts/handoff.py
+	@rm -rf $(HANDOFF)
+	@for view in $(HANDOFF_LANE_VIEWS); do \
+	  if [ $$view -nt $(BUILD)/top/7_route.odb ]; then \
+	    echo "handoff: FAIL $$view is newer than the routed top, which was built with an earlier one"; exit 1; \
+	  fi; \
+	done
+	@python3 scripts/pin_tables.py --lane-table flow/lane/pins.csv --top-table flow/top/pins.csv \
+	  --lane-def $(BUILD)/lane/6_final.def --top-def $(BUILD)/top/6_final.def --doc doc/integration.rst
+	@python3 scripts/handoff.py --level vsu_lane --out $(HANDOFF)/vsu_lane \
+	  --note "The abstract and timing views are the files that the top's build and its sign-off configuration read." \
+	  --note "$(HANDOFF_SPEF_NOTE)" --note "$(HANDOFF_SRAM_NOTE)" $(LANE_HANDOFF)
+	@python3 scripts/handoff.py --level noyon_vsu --out $(HANDOFF)/noyon_vsu \
+	  --note "The lanes' cells in the GDS hold the lane's own GDS." --note "$(HANDOFF_VIEWS_NOTE)" \
+	  --note "$(HANDOFF_SPEF_NOTE)" --note "$(HANDOFF_SRAM_NOTE)" $(TOP_HANDOFF)
 
 # ---------------------------------------------------------------------------
 # Layout pictures for the run records (ImageMagick scales the routed views)

@@ -115,38 +115,103 @@ puts [format "floorplan: soft blockage over the channel, x %.3f to %.3f, y to %.
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
-# Ring words run outward from the middle of the east edge in the same bit
-# order on both halves, so a hop to the neighbouring lane does not cross.
+# The pin table gives each interface its edge, stretch, layers and order, and
+# the integration notes are generated from it. Rows that share an edge and a
+# stretch form one set, in which the placer may interleave their pins.
 proc bus_bits {pattern} {
   lsort -dictionary [lmap term [[ord::get_db_block] getBTerms] {
     if {![string match $pattern [$term getName]]} continue
     $term getName
   }]
 }
-set ring_fields {valid tag be data}
-set ring_in  {}
-set ring_out {}
-foreach field $ring_fields {
-  lappend ring_in  {*}[bus_bits ring_in_${field}*]
-  lappend ring_out {*}[bus_bits ring_out_${field}*]
+
+set pin_table [file join [file dirname [info script]] pins.csv]
+set table  [open $pin_table]
+set header [split [gets $table] ,]
+set pin_rows {}
+while {[gets $table line] >= 0} {
+  set fields [split $line ,]
+  if {[llength $fields] != [llength $header]} {
+    error "floorplan: $pin_table: cannot read '$line'"
+  }
+  lappend pin_rows $fields
 }
-set middle [expr {$height * $pin_edge_split}]
+close $table
 
-# Operand and result pins stay above the macro row. Their logic follows them,
-# so the write data into the banks and the read data out of them cross the
-# lane above the macros rather than over them on M6 alone.
-set_io_pin_constraint -pin_names [concat [bus_bits opnd_*] [bus_bits rslt_*]] \
-  -region left:[format %.3f [expr {$row_top + $outer_pin_gap}]]-$height
-set_io_pin_constraint -pin_names $ring_in -region right:[format %.3f $middle]-$height -group -order
-set_io_pin_constraint -pin_names [lreverse $ring_out] -region right:0-[format %.3f $middle] -group -order
-set_io_pin_constraint -pin_names [concat [bus_bits ctl_*] [bus_bits lane_id*] rst_n scan_en [bus_bits scan_in*]] \
-  -region right:[format %.3f $middle]-$height
-set_io_pin_constraint -pin_names [concat [bus_bits sts_*] [bus_bits scan_out*]] \
-  -region right:0-[format %.3f $middle]
-set_io_pin_constraint -pin_names clk \
-  -region right:[format %.3f [expr {$middle - 1.0}]]-[format %.3f [expr {$middle + 1.0}]]
+set sides      {west left east right}
+set pin_sets   [dict create]
+set owners     [dict create]
+set hor_layers {}
+set spacings   {}
+foreach row $pin_rows {
+  lassign $row interface ports edge layers from to pitch order
+  if {![dict exists $sides $edge]} {
+    error "floorplan: $interface on the $edge edge, which has no lane pins"
+  }
+  if {$from < 0 || $to > $height || $from >= $to} {
+    error "floorplan: $interface stretch $from-$to um lies off the $edge edge"
+  }
 
-place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance $pin_spacing -min_distance_in_tracks
+  # Operand and result pins stay above the macro row. Their logic follows
+  # them, so the write data into the banks and the read data out of them
+  # cross the lane above the macros rather than over them on M6 alone.
+  if {$edge eq "west" && $from < $row_top} {
+    error "floorplan: $interface from $from um reaches below the macro row top at $row_top um"
+  }
+
+  set names {}
+  foreach pattern $ports {
+    lappend names {*}[bus_bits $pattern]
+  }
+  if {![llength $names]} {
+    error "floorplan: no port matches $interface ($ports)"
+  }
+  foreach name $names {
+    if {[dict exists $owners $name]} {
+      error "floorplan: $name is in both [dict get $owners $name] and $interface"
+    }
+    dict set owners $name $interface
+  }
+  lappend hor_layers {*}$layers
+  lappend spacings $pitch
+
+  # Ring words run outward from the middle of the east edge in the same bit
+  # order on both halves, so a hop to the neighbouring lane does not cross.
+  set region [dict get $sides $edge]:$from-$to
+  switch $order {
+    free     { dict lappend pin_sets [list free $region] {*}$names }
+    upward   { dict set pin_sets [list ordered $region $interface] $names }
+    downward { dict set pin_sets [list ordered $region $interface] [lreverse $names] }
+    default  { error "floorplan: $interface has order '$order', not free, upward or downward" }
+  }
+}
+
+set unlisted {}
+foreach term [$block getBTerms] {
+  if {![dict exists $owners [$term getName]]} {
+    lappend unlisted [$term getName]
+  }
+}
+if {[llength $unlisted]} {
+  error "floorplan: ports in no row of $pin_table: [lrange $unlisted 0 9]"
+}
+if {[llength [lsort -unique $spacings]] != 1} {
+  error "floorplan: $pin_table has pitches [lsort -unique $spacings], but the placer takes one"
+}
+
+dict for {key names} $pin_sets {
+  lassign $key kind region
+  if {$kind eq "ordered"} {
+    set_io_pin_constraint -pin_names $names -region $region -group -order
+  } else {
+    set_io_pin_constraint -pin_names $names -region $region
+  }
+}
+
+# No lane pin is on the north or south edge, but the placer needs a vertical layer.
+place_pins -hor_layers [lsort -unique $hor_layers] -ver_layers M5 \
+  -min_distance [lindex $spacings 0] -min_distance_in_tracks
+puts "floorplan: [dict size $owners] pins in [dict size $pin_sets] sets from $pin_table"
 
 # ---------------------------------------------------------------------------
 # Taps

@@ -55,10 +55,6 @@ set macro_channel  12.0
 set macro_halo     2.0
 set macro_grid     0.432
 set macro_phase    0.162
-set pin_layers     {M4 M6}
-set pin_edge_split 0.5
-set pin_spacing    1
-set outer_pin_gap  0.5
 
 # ---------------------------------------------------------------------------
 # Taps

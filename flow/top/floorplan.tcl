@@ -181,12 +181,69 @@ foreach inst [$block getInsts] {
 puts "floorplan: spine region holds [llength [$spine_group getInsts]] cells"
 
 # ---------------------------------------------------------------------------
+# Pin table
+# ---------------------------------------------------------------------------
+# Each interface's edge, stretch, layers and order come from the pin table, and
+# the integration notes are generated from it.
+proc bus_bits {pattern} {
+  lsort -dictionary [lmap term [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$term getName]]} continue
+    $term getName
+  }]
+}
+
+set pin_table [file join [file dirname [info script]] pins.csv]
+set table  [open $pin_table]
+set header [split [gets $table] ,]
+set pin_rows [dict create]
+set owners   [dict create]
+while {[gets $table line] >= 0} {
+  set fields [split $line ,]
+  if {[llength $fields] != [llength $header]} {
+    error "floorplan: $pin_table: cannot read '$line'"
+  }
+  lassign $fields interface ports edge layers from to pitch order
+  if {$edge ni {north west east}} {
+    error "floorplan: $interface on the $edge edge, which has no pins"
+  }
+  set length [expr {$edge eq "north" ? $die_width : $die_height}]
+  if {$from < 0 || $to > $length || $from > $to} {
+    error "floorplan: $interface stretch $from-$to um lies off the $edge edge"
+  }
+  set names {}
+  foreach pattern $ports {
+    lappend names {*}[bus_bits $pattern]
+  }
+  if {![llength $names]} {
+    error "floorplan: no port matches $interface ($ports)"
+  }
+  foreach name $names {
+    if {[dict exists $owners $name]} {
+      error "floorplan: $name is in both [dict get $owners $name] and $interface"
+    }
+    dict set owners $name $interface
+  }
+  dict set pin_rows $interface [list $names $edge $layers $from $to $pitch $order]
+}
+close $table
+
+set unlisted {}
+foreach bterm [$block getBTerms] {
+  if {![dict exists $owners [$bterm getName]]} {
+    lappend unlisted [$bterm getName]
+  }
+}
+if {[llength $unlisted]} {
+  error "floorplan: ports in no row of $pin_table: [lrange $unlisted 0 9]"
+}
+
+# ---------------------------------------------------------------------------
 # Lane ports on the outer edges
 # ---------------------------------------------------------------------------
 # Each top port of a lane's operand or result interface faces the lane pin that it joins, on that pin's layer.
 set outer_ports 0
 dict for {number inst} $lanes {
-  set west [expr {$number < 4}]
+  set outer [expr {$number < 4 ? "west" : "east"}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -195,30 +252,81 @@ dict for {number inst} $lanes {
     set pin_y   [um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
     set layer   [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
     foreach bterm [$net getBTerms] {
-      set x [expr {$west ? 0 : $die_width}]
-      place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $pin_y] -force_to_die_boundary
+      set name [$bterm getName]
+      lassign [dict get $pin_rows [dict get $owners $name]] names edge layers from to pitch order
+      if {$order ne "facing" || $edge ne $outer} {
+        error "floorplan: $name joins [$inst getName] on its $outer edge, but its row places it $order on the $edge edge"
+      }
+      if {$layer ni $layers || $pin_y < $from || $pin_y > $to} {
+        error "floorplan: $name faces a lane pin on $layer at $pin_y um, outside its row's $layers $from-$to um"
+      }
+      set x [expr {$edge eq "west" ? 0 : $die_width}]
+      place_pin -pin_name $name -layer $layer -location [list $x $pin_y] -force_to_die_boundary
       incr outer_ports
     }
   }
+}
+set facing_ports 0
+dict for {interface row} $pin_rows {
+  if {[lindex $row 6] eq "facing"} {
+    incr facing_ports [llength [lindex $row 0]]
+  }
+}
+if {$outer_ports != $facing_ports} {
+  error "floorplan: $outer_ports lane ports face a lane pin, but $pin_table lists $facing_ports"
 }
 puts "floorplan: $outer_ports lane ports on the outer edges"
 
 # ---------------------------------------------------------------------------
 # North edge pins
 # ---------------------------------------------------------------------------
-# The core clock enters above the spine column, where its trunk starts.
-set column_centre [expr {($column_x1 + $column_x2) / 2}]
-place_pin -pin_name clk -layer $north_ver_layer -location [list $column_centre $die_height] -force_to_die_boundary
-
-set north_pins {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getFirstPinPlacementStatus] in {FIRM FIXED PLACED LOCKED}} continue
-  lappend north_pins [$bterm getName]
+set pin_sets   [dict create]
+set ver_layers {}
+set spacings   {}
+dict for {interface row} $pin_rows {
+  lassign $row names edge layers from to pitch order
+  switch $order {
+    facing {}
+    fixed {
+      if {$edge ne "north" || [llength $names] != 1 || $from != $to} {
+        error "floorplan: $interface is fixed, which takes one north pin at one place"
+      }
+      # The core clock enters above the spine column, where its trunk starts.
+      if {"clk" in $names && ($from < $column_x1 || $from > $column_x2)} {
+        error "floorplan: clk at $from um is off the spine column, $column_x1 to $column_x2 um"
+      }
+      place_pin -pin_name [lindex $names 0] -layer [lindex $layers 0] -location [list $from $die_height] \
+        -force_to_die_boundary
+    }
+    free {
+      if {$edge ne "north"} {
+        error "floorplan: $interface is free on the $edge edge, where only the lanes' ports stand"
+      }
+      dict lappend pin_sets top:$from-$to {*}$names
+      lappend ver_layers {*}$layers
+      lappend spacings $pitch
+    }
+    default {
+      error "floorplan: $interface has order '$order', not fixed, free or facing"
+    }
+  }
 }
-# Pins keep off the corners, where they would read as pins of the side edges.
-set_io_pin_constraint -pin_names $north_pins \
-  -region top:[format %.3f $edge_channel]-[format %.3f [expr {$die_width - $edge_channel}]]
-place_pins -hor_layers $north_hor_layer -ver_layers $north_ver_layer
+if {[llength [lsort -unique $spacings]] != 1} {
+  error "floorplan: $pin_table has pitches [lsort -unique $spacings] on the north edge, but the placer takes one"
+}
+
+# The free pins' stretch ends at the edge channels, off the corners, where they would read as pins of the
+# side edges.
+dict for {region names} $pin_sets {
+  set_io_pin_constraint -pin_names $names -region $region
+}
+
+# No free pin is on the west or east edge, but the placer needs a horizontal layer. A row without a pitch
+# leaves the placer its default spacing, which is not the same as giving its 2 tracks.
+set spacing [lindex $spacings 0]
+place_pins -hor_layers $north_hor_layer -ver_layers [lsort -unique $ver_layers] \
+  {*}[expr {$spacing eq "" ? {} : [list -min_distance $spacing -min_distance_in_tracks]}]
+puts "floorplan: [dict size $owners] pins from $pin_table"
 
 # ---------------------------------------------------------------------------
 # Save

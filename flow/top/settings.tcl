@@ -63,7 +63,6 @@ set least_band      30.0     ;# north band below this means the aspect cannot be
 
 # Pins and routing; M1 holds the cells' pins and rails only
 set north_hor_layer M4
-set north_ver_layer M5
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 

@@ -1,0 +1,377 @@
+.. ===========================================================================
+.. integration.rst : port budgets, pin placement and hand-off views
+.. ===========================================================================
+
+===========================
+Noyon-VSU integration notes
+===========================
+
+1 Design
+========
+
+Noyon-VSU is built in two levels. The lane ``vsu_lane``, 123.12 x 61.56 um,
+is hardened once and placed eight times in the top ``noyon_vsu``,
+278.262 x 333.99 um, around the spine (Noyon-VSU specification, section 8).
+Lanes 0 to 3 form the left column from north to south and are placed R0.
+Lanes 4 to 7 form the right column from south to north and are placed MY.
+Each lane's west edge is its outer edge, which meets the die edge and the
+lane's arithmetic partition, and its east edge is its inner edge, which faces
+the spine.
+
+Every lane port is registered inside the lane. Each port therefore has a
+budget of its own, which the lane's constraints carry and which the top must
+meet with its wires and edge buffers. The pin placement of each level is kept
+in a pin table (``flow/lane/pins.csv`` and ``flow/top/pins.csv``), which the
+floorplan scripts read. The tables of sections 3 to 5 are generated from the
+pin tables and the final DEFs by ``scripts/pin_tables.py``, and ``make
+handoff`` fails when they disagree.
+
+2 Lane port budgets
+===================
+
+2.1 Functional mode
+-------------------
+
+The core clock has a period of 937 ps and a setup uncertainty of 28 ps, so
+909 ps remain from a launching register to a capturing one. Every external
+delay of the lane counts from the mean arrival of the clock at the lane's
+registers once the clock tree is built, so the lane's own clock insertion is
+no part of any budget. The lane's budgets in functional mode are listed below.
+
+================ ============================ ===== ============= ============= ==========
+Interface        Ports                        Dir   Outside, max  Outside, min  Inside
+                                                    (ps)          (ps)          (ps)
+================ ============================ ===== ============= ============= ==========
+Ring             ``ring_in_*``                in    600           0             309
+Ring             ``ring_out_*``               out   600           0             309
+Control          ``ctl_*``, ``lane_id``       in    600           0             309
+Status           ``sts_*``                    out   600           0             309
+Scan             ``scan_in``                  in    600           0             309
+Scan             ``scan_out``                 out   600           0             309
+Scan             ``scan_en``                  in    held at 0     held at 0     untimed
+Operand          ``opnd_valid``,              out   425           0             484
+                 ``opnd_data``
+Operand          ``opnd_credit``              in    425           0             484
+Result           ``rslt_valid``,              in    425           0             484
+                 ``rslt_data``
+Result           ``rslt_ready``               out   425           0             484
+Clock and reset  ``clk``                      in    n/a           n/a           clock pin
+Clock and reset  ``rst_n``                    in    600           0             309
+================ ============================ ===== ============= ============= ==========
+
+The inner-edge ports (ring, control, status, scan and reset) join a register
+of another lane or of the spine through a top-level wire with no logic. The
+Noyon-VSU specification, section 11, gives each of them 600 ps outside the
+lane. That leaves 909 - 600 = 309 ps inside each lane, and a ring hop, from
+one lane's ring register to the next lane's, 909 - 2 x 309 = 291 ps of
+top-level wire. The operand and result ports take the top's budget of 375 ps
+on the ``laneN_`` ports and 50 ps more for the top's edge buffer and the wire
+from the die edge to the lane pin, so 425 ps outside and 484 ps inside.
+
+Every minimum external delay is 0 at the mean clock arrival. An input may
+therefore change at the clock edge itself, and hold between lanes is met
+inside the receiving lane, against the hold uncertainty of 8 ps. The top must
+deliver the same clock arrival at all eight lane clock pins (Noyon-VSU
+specification, section 9), because any skew from a launching lane to a
+receiving one comes off that hold margin.
+
+The lane's constraints model the top's side of each port as listed below.
+Cell and net delays carry an on-chip variation derate of 5% either way, and
+the register file, which has a typical view only, 10%.
+
+=========================================== =====================
+Ports                                       Driver or load
+=========================================== =====================
+``clk``                                     ``BUFx4_ASAP7_75t_L``
+every other input                           ``BUFx2_ASAP7_75t_L``
+``ring_out_*``, ``sts_*``, ``scan_out``     4.0 fF
+``opnd_valid``, ``opnd_data``,              2.0 fF
+``rslt_ready``
+=========================================== =====================
+
+2.2 Scan shift mode
+-------------------
+
+In shift mode ``clk`` has a period of 10,000 ps and ``scan_en`` is held at 1.
+Every lane port, on both edges, then gets 2,500 ps outside with a minimum of
+0, a quarter of the shift period. The lane's shift budgets are listed below.
+
+================ ============ ============= ============= ==========
+Ports            Period (ps)  Outside, max  Outside, min  Inside
+                              (ps)          (ps)          (ps)
+================ ============ ============= ============= ==========
+every input      10,000       2,500         0             7,472
+every output     10,000       2,500         0             7,472
+``scan_en``      10,000       held at 1     held at 1     untimed
+================ ============ ============= ============= ==========
+
+3 Lane pin placement
+====================
+
+3.1 Interfaces
+--------------
+
+Signal pins are on the horizontal layers M4 and M6, at least one routing
+track apart (0.048 um on M4, 0.064 um on M6). The east edge is split at its
+middle, 30.78 um from the south corner. Ring, control and scan inputs and the
+reset are placed above the split, ring, status and scan outputs below it, and
+the clock in a 2 um window at the split. The operand and result pins start
+0.5 um above the top of the macro row (36.68 um), so that their logic, which
+follows them, crosses the lane above the macros and not over them on M6
+alone.
+
+The placement of each interface is given below. Offsets are measured from the
+south end of the edge. The stretch is the part of the edge that the pin
+placer is given, and the placed range is where it put the pins. A free order
+leaves the order to the placer, which places for least wire length. Rows
+that share an edge and a stretch are placed as one set, so their pins can
+interleave.
+
+.. BEGIN generated lane_pins (scripts/pin_tables.py, from flow/lane/pins.csv and the lane's final DEF)
+
+=========== ========================================================================= ==== ==== ================= ================ ================ =============== =================================
+Interface   Ports                                                                     Pins Edge Layers            Stretch (um)     Placed (um)      Pitch           Order
+=========== ========================================================================= ==== ==== ================= ================ ================ =============== =================================
+operand     ``opnd_*``                                                                146  west M4 (81), M6 (65)  37.180 to 61.560 37.200 to 59.472 1 track or more free
+result      ``rslt_*``                                                                162  west M4 (100), M6 (62) 37.180 to 61.560 40.476 to 54.608 1 track or more free
+ring input  ``ring_in_valid*`` ``ring_in_tag*`` ``ring_in_be*`` ``ring_in_data*``     312  east M4                30.780 to 61.560 32.748 to 47.676 0.048 um        valid tag be data, south to north
+ring output ``ring_out_valid*`` ``ring_out_tag*`` ``ring_out_be*`` ``ring_out_data*`` 312  east M4                0.000 to 30.780  15.804 to 30.732 0.048 um        valid tag be data, north to south
+control     ``ctl_*`` ``lane_id*``                                                    54   east M4 (29), M6 (25)  30.780 to 61.560 30.780 to 58.572 1 track or more free
+reset       ``rst_n``                                                                 1    east M6                30.780 to 61.560 56.144 to 56.144 1 track or more free
+scan input  ``scan_en`` ``scan_in*``                                                  5    east M4 (3), M6 (2)    30.780 to 61.560 42.768 to 60.828 1 track or more free
+status      ``sts_*``                                                                 40   east M4 (25), M6 (15)  0.000 to 30.780  7.356 to 30.736  1 track or more free
+scan output ``scan_out*``                                                             4    east M4                0.000 to 30.780  4.764 to 5.100   1 track or more free
+clock       ``clk``                                                                   1    east M6                29.780 to 31.780 29.840 to 29.840 1 track or more free
+=========== ========================================================================= ==== ==== ================= ================ ================ =============== =================================
+
+.. END generated lane_pins
+
+3.2 Ring bit order
+------------------
+
+The ring input and the ring output are each placed as one ordered group of
+312 pins on consecutive M4 tracks, valid, tag, byte enables and data, with
+the bits of each field in ascending order. The input group runs north from
+just above the split, and the output group runs south from just below it.
+Both groups start with their valid bits at the middle of the edge, so the
+fields mirror about it. The first and last bit of each field are placed as
+listed below.
+
+.. BEGIN generated ring_order (scripts/pin_tables.py, from flow/lane/pins.csv and the lane's final DEF)
+
+========= ==== ========= ================================== ===================================
+Field     Bits Bit range Ring input, first to last bit (um) Ring output, first to last bit (um)
+========= ==== ========= ================================== ===================================
+``valid`` 2    0 to 1    32.748 to 32.796                   30.732 to 30.684
+``tag``   22   0 to 21   32.844 to 33.852                   30.636 to 29.628
+``be``    32   0 to 31   33.900 to 35.388                   29.580 to 28.092
+``data``  256  0 to 255  35.436 to 47.676                   28.044 to 15.804
+========= ==== ========= ================================== ===================================
+
+.. END generated ring_order
+
+A hop joins bit k of one lane's ring output to bit k of the next lane's ring
+input. Within a column the wires of a hop nest around the middle of the
+edges, and no two of them cross. At the two crossings of the spine (lane 3 to
+lane 4 and lane 7 to lane 0) the two edges face each other with the fields in
+opposite order, so the wires of those hops cross one another.
+
+3.3 Supply pins
+---------------
+
+The lane's supply pins are its M6 straps, six for each of ``VDD`` and
+``VSS``, 0.288 um wide and 120.96 um long (Noyon-VSU specification, section
+10). The top's M7 straps reach them from above.
+
+4 Lanes in the top
+==================
+
+4.1 Placement and mirroring
+---------------------------
+
+The right column's lanes are mirrored about the vertical axis (MY). A mirror
+keeps the height of every pin, so a lane's bit order along its inner edge is
+the same in both columns. Only the side changes, and the inner edge faces east
+in the left column and west in the right one. The ring runs south down the
+left column, crosses the spine at its south end (lane 3 to lane 4), runs north
+up the right column and crosses back at its north end (lane 7 to lane 0). In
+the right column each hop leaves the lower half of one lane and enters the
+upper half of the lane above, so it runs past its own lane's input half. The
+lane instances are placed as listed below, in die coordinates.
+
+.. BEGIN generated lane_instances (scripts/pin_tables.py, from the final DEFs)
+
+=========== ====== =========== ================ ================= ================== ==================
+Instance    Column Orientation Origin (um)      Inner edge x (um) Ring input y (um)  Ring output y (um)
+=========== ====== =========== ================ ================= ================== ==================
+``u_lane0`` left   R0          3.000, 225.792   126.120           258.540 to 273.468 241.596 to 256.524
+``u_lane1`` left   R0          3.000, 162.240   126.120           194.988 to 209.916 178.044 to 192.972
+``u_lane2`` left   R0          3.000, 66.624    126.120           99.372 to 114.300  82.428 to 97.356
+``u_lane3`` left   R0          3.000, 3.072     126.120           35.820 to 50.748   18.876 to 33.804
+``u_lane4`` right  MY          152.142, 3.072   152.142           35.820 to 50.748   18.876 to 33.804
+``u_lane5`` right  MY          152.142, 66.624  152.142           99.372 to 114.300  82.428 to 97.356
+``u_lane6`` right  MY          152.142, 162.240 152.142           194.988 to 209.916 178.044 to 192.972
+``u_lane7`` right  MY          152.142, 225.792 152.142           258.540 to 273.468 241.596 to 256.524
+=========== ====== =========== ================ ================= ================== ==================
+
+.. END generated lane_instances
+
+4.2 Ring hops
+-------------
+
+The pin-to-pin distance of each ring hop is given below, as the sum of the
+distances in x and y from the ring output pin of a bit to the ring input pin
+of the same bit in the next lane. It is the least length that a routed wire
+can have. The top-level wire of every hop must fit the 291 ps of section 2.1.
+The longest hops are those of the right column, which run against the pin
+order, and the longest of all is the hop from lane 5 to lane 6 across the
+monitor row.
+
+.. BEGIN generated ring_hops (scripts/pin_tables.py, from the final DEFs)
+
+====== ============= ============
+Hop    Shortest (um) Longest (um)
+====== ============= ============
+0 to 1 31.7          61.5
+1 to 2 63.7          93.6
+2 to 3 31.7          61.5
+3 to 4 28.1          58.0
+4 to 5 65.6          95.4
+5 to 6 97.6          127.5
+6 to 7 65.6          95.4
+7 to 0 28.1          58.0
+====== ============= ============
+
+.. END generated ring_hops
+
+5 Top pin placement
+===================
+
+5.1 North edge
+--------------
+
+Every top port apart from the lanes' operand and result ports is on the north
+edge, on M5. The stretch from 3.000 to 275.262 um keeps them off the die's
+corners, where they would read as pins of the side edges. The core clock is
+fixed above the centre of the spine column, where the clock trunk starts.
+The placer puts the other pins for least wire length, at its default spacing
+of two M5 tracks (0.096 um). Their places follow the netlist, so they can move
+with each synthesis of the top, and this table is then generated again. The
+north-edge interfaces are placed as listed below, with offsets from the west
+end of the edge.
+
+.. BEGIN generated top_north (scripts/pin_tables.py, from flow/top/pins.csv and the top's final DEF)
+
+====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
+Interface              Ports                                                Pins Edge  Layers Stretch (um)       Placed (um)        Pitch          Order
+====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
+core clock             ``clk``                                              1    north M5     139.120 to 139.120 139.116 to 139.116 single pin     fixed
+core reset             ``rst_n``                                            1    north M5     3.000 to 275.262   151.116 to 151.116 placer default free
+fabric clock and reset ``hclk`` ``hresetn``                                 2    north M5     3.000 to 275.262   144.204 to 150.636 placer default free
+micro-op issue         ``issue_*``                                          98   north M5     3.000 to 275.262   129.036 to 143.916 placer default free
+credit return          ``credit_return*``                                   16   north M5     3.000 to 275.262   134.796 to 144.300 placer default free
+AHB-Lite slave         ``ahb_*``                                            114  north M5     3.000 to 275.262   3.180 to 275.244   placer default free
+scan                   ``scan_en`` ``scan_mode`` ``scan_in*`` ``scan_out*`` 68   north M5     3.000 to 275.262   3.084 to 154.380   placer default free
+====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
+
+.. END generated top_north
+
+Ports that have no load when the pins are placed go to the ends of the
+stretch. These are the AHB-Lite inputs that the slave does not read
+(``ahb_haddr[31:8]``, ``ahb_htrans[0]``, ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_hmastlock``) and ``scan_in[32]``, which the scan stage joins to its
+chain only after the floorplan. ``scan_in[32]`` is therefore placed at the
+west end of the edge, although its chain holds the register slave's
+fabric-domain flops in the north band.
+
+5.2 Die edges
+-------------
+
+Each lane's operand and result ports are on the die edge beside the lane's
+outer edge. Every port is at the height of the lane pin that it joins and on
+that pin's layer, so the wire between them crosses the 3 um edge channel
+straight, with the port buffer in line. The stretch of each row is the lane's
+own height on the die edge. The ports are placed as listed below.
+
+.. BEGIN generated top_outer (scripts/pin_tables.py, from flow/top/pins.csv and the final DEFs)
+
+============== ================ ==== ==== ================= ================== ================== =========== ============
+Interface      Ports            Pins Edge Layers            Stretch (um)       Placed (um)        Pitch       Order
+============== ================ ==== ==== ================= ================== ================== =========== ============
+operand lane 0 ``lane0_opnd_*`` 146  west M4 (81), M6 (65)  225.792 to 287.352 262.992 to 285.264 as lane pin as lane pins
+result lane 0  ``lane0_rslt_*`` 162  west M4 (100), M6 (62) 225.792 to 287.352 266.268 to 280.400 as lane pin as lane pins
+operand lane 1 ``lane1_opnd_*`` 146  west M4 (81), M6 (65)  162.240 to 223.800 199.440 to 221.712 as lane pin as lane pins
+result lane 1  ``lane1_rslt_*`` 162  west M4 (100), M6 (62) 162.240 to 223.800 202.716 to 216.848 as lane pin as lane pins
+operand lane 2 ``lane2_opnd_*`` 146  west M4 (81), M6 (65)  66.624 to 128.184  103.824 to 126.096 as lane pin as lane pins
+result lane 2  ``lane2_rslt_*`` 162  west M4 (100), M6 (62) 66.624 to 128.184  107.100 to 121.232 as lane pin as lane pins
+operand lane 3 ``lane3_opnd_*`` 146  west M4 (81), M6 (65)  3.072 to 64.632    40.272 to 62.544   as lane pin as lane pins
+result lane 3  ``lane3_rslt_*`` 162  west M4 (100), M6 (62) 3.072 to 64.632    43.548 to 57.680   as lane pin as lane pins
+operand lane 4 ``lane4_opnd_*`` 146  east M4 (81), M6 (65)  3.072 to 64.632    40.272 to 62.544   as lane pin as lane pins
+result lane 4  ``lane4_rslt_*`` 162  east M4 (100), M6 (62) 3.072 to 64.632    43.548 to 57.680   as lane pin as lane pins
+operand lane 5 ``lane5_opnd_*`` 146  east M4 (81), M6 (65)  66.624 to 128.184  103.824 to 126.096 as lane pin as lane pins
+result lane 5  ``lane5_rslt_*`` 162  east M4 (100), M6 (62) 66.624 to 128.184  107.100 to 121.232 as lane pin as lane pins
+operand lane 6 ``lane6_opnd_*`` 146  east M4 (81), M6 (65)  162.240 to 223.800 199.440 to 221.712 as lane pin as lane pins
+result lane 6  ``lane6_rslt_*`` 162  east M4 (100), M6 (62) 162.240 to 223.800 202.716 to 216.848 as lane pin as lane pins
+operand lane 7 ``lane7_opnd_*`` 146  east M4 (81), M6 (65)  225.792 to 287.352 262.992 to 285.264 as lane pin as lane pins
+result lane 7  ``lane7_rslt_*`` 162  east M4 (100), M6 (62) 225.792 to 287.352 266.268 to 280.400 as lane pin as lane pins
+============== ================ ==== ==== ================= ================== ================== =========== ============
+
+.. END generated top_outer
+
+The top's supply pins are its M9 straps, 2.0 um wide at a pitch of 10.8 um
+for each rail, fed from the micro-bumps above the block (Noyon-VSU
+specification, section 10).
+
+6 Hand-off views
+================
+
+``make handoff`` builds one folder for each level under
+``build/handoff/``, from the files that the flow's own targets make. It fails
+when any file is missing or empty, or when the tables of sections 3 to 5
+disagree with the pin tables and the final DEFs. Each folder holds the files
+below, a ``README.txt`` that lists every file with its origin, and
+``SHA256SUMS``.
+
+================== ========================================= ========================================
+Content            ``vsu_lane/``                             ``noyon_vsu/``
+================== ========================================= ========================================
+GDS                ``vsu_lane.gds``                          ``noyon_vsu.gds``, with the lane's GDS
+                                                             in its lane cell
+LEF                ``vsu_lane.lef``                          ``noyon_vsu.lef``
+Liberty            ``vsu_lane_{ss,tt,ff}.lib``               ``noyon_vsu_{ss,tt,ff}.lib``
+Final netlist      ``vsu_lane.v``                            ``noyon_vsu.v``
+SPEF               ``vsu_lane.spef``                         ``noyon_vsu.spef``
+SDC                ``vsu_lane.{func,shift}.sdc``             ``noyon_vsu.{func,shift}.sdc``
+Pin table          ``vsu_lane_pins.csv``                     ``noyon_vsu_pins.csv``
+================== ========================================= ========================================
+
+The Liberty corners are those of the kit's cell libraries, listed below.
+
+====== ============ ================
+Corner Voltage (V)  Temperature (C)
+====== ============ ================
+SS     0.63         100
+TT     0.70         25
+FF     0.77         0
+====== ============ ================
+
+The lane's LEF and timing views are the files that the top's synthesis,
+layout stages and sign-off configuration read. The hand-off stops when any of
+them is newer than the routed top, since the top was then built with an
+earlier one. The top's LEF and timing views are written from the
+routed top (target ``top-views``), one corner a session with the lane's view
+of that corner, from the functional constraints without their driving cells,
+as the lane's are. They leave out the exceptions that name an end point (the
+bounds and hold false paths between ``clk`` and ``hclk``), so they may be
+tighter than the design, and no sign-off run reads them.
+
+The kit has one set of extraction rules, which the flow uses at every corner.
+Each level therefore has one SPEF, which serves the SS, TT and FF corners
+alike, as it does in the flat timing of the top and its lanes. It is not
+copied under three corner names, since three files would suggest three
+extractions. The lane's SPEF is extracted from the lane's final DEF in the
+same session as a netlist whose net names are those of the final netlist.
+
+The register file macro has no drawn layout in the kit, so its cell in both
+GDS files is empty. Its timing is a typical view under the constraints' 10%
+derate, so every timing figure through it is an estimate.
