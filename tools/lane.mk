@@ -42,7 +42,7 @@ lane-floorplan: $(LANE_BUILD)/2_floorplan.odb
 lane-pdn:       $(LANE_BUILD)/3_pdn.odb
 lane-scan:      $(LANE_BUILD)/4_scan.odb
 
-$(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/1_synth.v flow/lane/floorplan.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_BUILD)/2_floorplan.odb: $(LANE_BUILD)/1_synth.v flow/lane/floorplan.tcl flow/lane/pins.csv $(LANE_SETTINGS) $(LANE_SDC)
 	$(call lane_run,2_floorplan,$(LAYPNR) -exit flow/lane/floorplan.tcl)
 	@grep "^floorplan:" $(LANE_BUILD)/logs/2_floorplan.log
 

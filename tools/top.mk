@@ -60,7 +60,7 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn:       $(TOP_BUILD)/3_pdn.odb
 top-scan:      $(TOP_BUILD)/4_scan.odb
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LIB) $(TOP_LANE_LEF) flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_LANE_LIB) $(TOP_LANE_LEF) flow/top/floorplan.tcl flow/top/pins.csv $(TOP_SETTINGS) $(TOP_SDC)
 	$(call top_run,2_floorplan,$(LAYPNR) -exit flow/top/floorplan.tcl)
 	@grep "^floorplan:" $(TOP_BUILD)/logs/2_floorplan.log
 
@@ -98,12 +98,14 @@ top-route: $(TOP_BUILD)/7_route.odb
 top-gds:   $(TOP_BUILD)/6_final.gds
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/top_routed.png
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+                      $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 	$(call top_run,6_cts,$(LAYPNR) -exit flow/top/cts.tcl)
 	@grep "^cts:" $(TOP_BUILD)/logs/6_cts.log
 
 # The route stage also writes the final DEF, netlist and SPEF.
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+                        $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 	$(call top_run,7_route,$(LAYPNR) -exit flow/top/route.tcl)
 	@grep "^route:" $(TOP_BUILD)/logs/7_route.log
 
@@ -129,7 +131,8 @@ export TOP_POWER_TABLE
 top-power: $(TOP_BUILD)/reports/power.metrics
 
 # The power stage also writes the bump sources of sign-off's [power] table.
-$(TOP_BUILD)/reports/power.metrics: $(TOP_BUILD)/7_route.odb flow/top/power.tcl $(TOP_SETTINGS)
+$(TOP_BUILD)/reports/power.metrics: $(TOP_BUILD)/7_route.odb flow/top/power.tcl $(TOP_SETTINGS) \
+                                    $(LANE_ABSTRACT_DIR)/vsu_lane_tt.lib
 	$(call top_run,power,$(LAYPNR) -exit flow/top/power.tcl)
 	@grep "^power:" $(TOP_BUILD)/logs/power.log
 
@@ -154,3 +157,51 @@ top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_ti
 $(FLAT_REPORTS)/vsu_lane.spef: $(FLAT_LANE_DEF) flow/top/lane_extract.tcl
 	@mkdir -p $(FLAT_REPORTS)
 	$(call top_run,lane_extract,FLAT_LANE_DEF=$< FLAT_REPORTS=$(FLAT_REPORTS) $(LAYPNR) -exit flow/top/lane_extract.tcl)
+
+# ---------------------------------------------------------------------------
+# Flat static drop of the top and its lanes
+# ---------------------------------------------------------------------------
+# Cell powers come from the power check of each level's sign-off run.
+FLAT_DROP_DIR        := $(TOP_BUILD)/flat_drop
+FLAT_DROP_THREADS    ?= 4
+FLAT_DROP_LANE_POWER ?= $(BUILD)/signoff/vsu_lane/power/instances.tsv
+FLAT_DROP_TOP_POWER  ?= $(BUILD)/signoff/noyon_vsu/power/instances.tsv
+FLAT_DROP_MACRO_LEF  ?= $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+FLAT_DROP_LEFS       := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLAT_DROP_MACRO_LEF)
+FLAT_DROP_FAULT_LANE ?= u_lane3
+FLAT_DROP_SCRIPTS    := scripts/flat_drop.py scripts/flat_drop.tcl flow/top/settings.tcl
+FLAT_DROP_OUTPUTS    := flat.def powers.tsv probes.lef sources_* VDD.* VSS.* flat_drop.* status
+
+# Builds the flat grid of top DEF $(1) in folder $(2), analyses it there and leaves the status in $(2)/status.
+define flat_drop
+	@mkdir -p $(2)
+	@rm -f $(addprefix $(2)/,$(FLAT_DROP_OUTPUTS))
+	@python3 scripts/flat_drop.py --top-def $(1) --lane-def $(FLAT_LANE_DEF) --lane-master vsu_lane \
+	  $(foreach lef,$(FLAT_DROP_LEFS),--lef $(lef)) --top-power $(FLAT_DROP_TOP_POWER) \
+	  --lane-power $(FLAT_DROP_LANE_POWER) --lane-limits signoff/vsu_lane.limits.toml \
+	  --sources $(TOP_POWER_TABLE) --out $(2) > $(2)/flat_drop.log 2>&1 \
+	&& FLAT_DROP_DIR=$(2) FLAT_DROP_MACRO_LEF=$(FLAT_DROP_MACRO_LEF) TOP_THREADS=$(FLAT_DROP_THREADS) \
+	  $(LAYPNR) -threads $(FLAT_DROP_THREADS) -exit scripts/flat_drop.tcl >> $(2)/flat_drop.log 2>&1; \
+	  echo $$? > $(2)/status; grep -E "^(flat drop:|  )" $(2)/flat_drop.log || tail -20 $(2)/flat_drop.log
+endef
+
+.PHONY: top-flat-drop top-flat-drop-faults
+top-flat-drop: $(TOP_BUILD)/6_final.def $(FLAT_LANE_DEF) $(FLAT_DROP_SCRIPTS)
+	$(call flat_drop,$(TOP_BUILD)/6_final.def,$(FLAT_DROP_DIR))
+	@exit $$(cat $(FLAT_DROP_DIR)/status)
+
+# With the top's M7 straps cut over one lane, that lane's grid is fed from nowhere: the analysis must
+# stop on both rails and name that lane alone.
+top-flat-drop-faults: $(TOP_BUILD)/6_final.def $(FLAT_LANE_DEF) $(FLAT_DROP_SCRIPTS) tests/cases/drop_faults.py
+	@mkdir -p $(FLAT_DROP_DIR)/faults
+	python3 tests/cases/drop_faults.py $(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) $(FLAT_DROP_FAULT_LANE) \
+	  $(FLAT_DROP_DIR)/faults/6_final_faulty.def
+	$(call flat_drop,$(FLAT_DROP_DIR)/faults/6_final_faulty.def,$(FLAT_DROP_DIR)/faults)
+	@status=$$(cat $(FLAT_DROP_DIR)/faults/status); \
+	  stopped=$$(grep -cE "^flat drop: FAIL (VDD|VSS) grid: analysis stopped .*lanes \{$(FLAT_DROP_FAULT_LANE)\}" \
+	    $(FLAT_DROP_DIR)/faults/flat_drop.log); \
+	  if [ $$status -ne 0 ] && [ $$stopped -eq 2 ]; then \
+	    echo "flat drop on the top without M7 straps over $(FLAT_DROP_FAULT_LANE): failed as it must"; \
+	  else \
+	    echo "flat drop on the top without M7 straps over $(FLAT_DROP_FAULT_LANE): exit $$status, $$stopped of 2 rails stopped on that lane alone"; exit 1; \
+	  fi
