@@ -30,13 +30,13 @@ help:
 .PHONY: lane-check-floorplan top-check-floorplan
 lane-check-floorplan: $(BUILD)/lane/5_place.odb
 	CHECK_LEVEL=lane CHECK_FLOORPLAN_DEF=$(BUILD)/lane/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/lane/5_place.def \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/lane/logs/check_floorplan.log 2>&1; \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/lane/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/lane/logs/check_floorplan.log; exit $$status
 
 top-check-floorplan: $(BUILD)/top/5_place.odb
 	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/top/5_place.def \
 	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_floorplan.log 2>&1; \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_floorplan.log; exit $$status
 
 # The check must fail on a copy of the placed lane with a turned macro and a
@@ -46,7 +46,7 @@ lane-check-floorplan-faults: $(BUILD)/lane/5_place.odb tests/cases/floorplan_fau
 	@mkdir -p $(BUILD)/faults
 	python3 tests/cases/floorplan_faults.py $(BUILD)/lane/5_place.def $(BUILD)/faults/5_place_faulty.def
 	@CHECK_LEVEL=lane CHECK_FLOORPLAN_DEF=$(BUILD)/lane/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/faults/5_place_faulty.def \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/faults/check_floorplan.log 2>&1; \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/faults/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|[0-9]+ passed)" $(BUILD)/faults/check_floorplan.log; \
 	  failed=$$(grep -E "^FAIL " $(BUILD)/faults/check_floorplan.log | awk '{print $$2}' | tr -d : | sort | tr '\n' ' '); \
 	  if [ $$status -ne 0 ] && [ "$$failed" = "lane_macro_orientation lane_pin_sides " ]; then \
@@ -100,14 +100,14 @@ signoff-top:
 lane-check-final: $(BUILD)/lane/6_final.def
 	@mkdir -p $(BUILD)/lane/logs
 	CHECK_LEVEL=lane CHECK_FLOORPLAN_DEF=$(BUILD)/lane/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/lane/6_final.def \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/lane/logs/check_final.log 2>&1; \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/lane/logs/check_final.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/lane/logs/check_final.log; exit $$status
 
 top-check-final: $(BUILD)/top/6_final.def
 	@mkdir -p $(BUILD)/top/logs
 	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/top/6_final.def \
 	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
-	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_final.log 2>&1; \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_final.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_final.log; exit $$status
 
 lane-scan-final:
