@@ -16,6 +16,9 @@ LANE_SETTINGS      := flow/lane/settings.tcl
 
 export PLATFORM_DIR LANE_BUILD LANE_THREADS
 
+# The project's own layout checks outside the flow run on the place-and-route tool too.
+LAYOUT_SHELL := $(LAYPNR) -exit
+
 # Runs a stage and keeps its log; on failure the log's end is shown.
 define lane_run
 	@mkdir -p $(LANE_BUILD)/logs

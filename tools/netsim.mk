@@ -3,6 +3,7 @@
 # ===========================================================================
 
 POPPY          ?= poppy
+LAYPNR         ?= laypnr
 NETSIM_BUILD   := $(BUILD)/netsim
 NETSIM_THREADS ?= 4
 NETSIM_SRAM    := tests/models/fakeregfile_128x64.sv
@@ -86,7 +87,7 @@ top-scan-sim: $(TOP_SCAN_DEF) $(TOP_SCAN_LANE_NETLIST) $(NETSIM_CELLS) scripts/s
               scripts/scan_shift_netlist.tcl tb/scan/scan_shift_tb.sv $(NETSIM_SRAM)
 	@mkdir -p $(TOP_SCAN_NETLIST_DIR)
 	@SCAN_DEF=$(TOP_SCAN_DEF) SCAN_EXTRA_LEFS="$(TOP_SCAN_LANE_LEF)" SCAN_NETLIST=$(TOP_SCAN_NETLIST) \
-	  $(OPENROAD) -no_init -exit scripts/scan_shift_netlist.tcl > $(TOP_SCAN_NETLIST_DIR)/netlist.log 2>&1 || \
+	  $(LAYPNR) -exit scripts/scan_shift_netlist.tcl > $(TOP_SCAN_NETLIST_DIR)/netlist.log 2>&1 || \
 	  { tail -20 $(TOP_SCAN_NETLIST_DIR)/netlist.log; exit 1; }
 	$(call scan_sim,top_scan,noyon_vsu,$(TOP_SCAN_NETLIST) $(TOP_SCAN_LANE_NETLIST),\
 	  --clock clk --clock hclk --high rst_n --high hresetn --high scan_en --high scan_mode)

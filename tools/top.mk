@@ -140,19 +140,38 @@ $(TOP_BUILD)/reports/power.metrics: $(TOP_BUILD)/7_route.odb flow/top/power.tcl 
 # Flat timing of the top and its lanes
 # ---------------------------------------------------------------------------
 # Each lane copy takes the routed lane's netlist and parasitics, extracted here from the lane's final DEF.
+# Every run is made before the target fails, so all reports stand; typical is timed for the views only.
 FLAT_REPORTS  := $(TOP_BUILD)/flat
 FLAT_LANE_DEF ?= $(BUILD)/lane/6_final.def
+FLAT_RUNS     := func:ss func:ff shift:ss shift:ff func:tt
+VIEW_CORNERS  := ss ff tt
+FLAT_INPUTS   := FLAT_REPORTS=$(FLAT_REPORTS) FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v \
+                 FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef FLAT_LANE_NETLIST=$(FLAT_REPORTS)/vsu_lane.v \
+                 FLAT_LANE_SPEF=$(FLAT_REPORTS)/vsu_lane.spef
 
 .PHONY: top-flat
-top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_timing.tcl
-	@for corner in ss ff; do \
-	  FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_REPORTS) \
-	  FLAT_TOP_NETLIST=$(TOP_BUILD)/6_final.v FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef \
-	  FLAT_LANE_NETLIST=$(FLAT_REPORTS)/vsu_lane.v FLAT_LANE_SPEF=$(FLAT_REPORTS)/vsu_lane.spef \
-	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_REPORTS)/flat_$$corner.log 2>&1 \
-	    || { tail -20 $(FLAT_REPORTS)/flat_$$corner.log; exit 1; }; \
-	  grep "^flat $$corner:" $(FLAT_REPORTS)/flat_$$corner.log; \
-	done
+top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_timing.tcl scripts/view_timing.tcl \
+          scripts/budget_table.py scripts/view_compare.py $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT_DIR)/vsu_lane_$(corner).lib)
+	@rm -f $(FLAT_REPORTS)/flat_* $(FLAT_REPORTS)/view_* $(FLAT_REPORTS)/budgets.rst $(FLAT_REPORTS)/lane_views.*
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	  mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT_REPORTS)/flat_$${mode}_$$corner.log; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_INPUTS) \
+	    $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep "^flat $$mode $$corner:" $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(FLAT_REPORTS)/view_func_$$corner.log; \
+	  VIEW_CORNER=$$corner VIEW_LANE_LIB=$(LANE_ABSTRACT_DIR)/vsu_lane_$$corner.lib $(FLAT_INPUTS) \
+	    $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/view_timing.tcl > $$log 2>&1 || status=1; \
+	  grep "^view func $$corner:" $$log || { tail -20 $$log; status=1; }; \
+	done; \
+	python3 scripts/budget_table.py --out $(FLAT_REPORTS)/budgets.rst \
+	  $(FLAT_REPORTS)/flat_func_ss_budgets.csv $(FLAT_REPORTS)/flat_func_ff_budgets.csv || status=1; \
+	python3 scripts/view_compare.py --csv $(FLAT_REPORTS)/lane_views.csv --rst $(FLAT_REPORTS)/lane_views.rst \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner):$(FLAT_REPORTS)/view_func_$(corner)_ports.csv:$(FLAT_REPORTS)/flat_func_$(corner)_ports.csv) \
+	  || status=1; \
+	exit $$status
 
 $(FLAT_REPORTS)/vsu_lane.spef: $(FLAT_LANE_DEF) flow/top/lane_extract.tcl
 	@mkdir -p $(FLAT_REPORTS)
