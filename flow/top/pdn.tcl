@@ -16,7 +16,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------------------
-# Rails on M1 and M2 in the spine rows, M7 straps over rows and lanes, an M8 and M9 mesh to the bumps.
+# Rails on M1 and M2 in the spine rows, M7 straps over the rows, an M8 and M9 mesh to the bumps.
 # M7 stops at the monitor keep-out, whose routing blockages the grid respects; M8 and M9 cross it.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 
@@ -35,9 +35,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # ---------------------------------------------------------------------------
 # Lanes
 # ---------------------------------------------------------------------------
-# The M7 straps drop onto the lanes' supply stripes on M6.
+# Each lane gets M7 straps of its own, which land on its M6 supply stripes and replace the core
+# straps over it. Each landing holds six V6 cuts at most, so its current falls only with more straps.
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -halo 0
+add_pdn_stripe -grid lanes -layer M7 -width $m7_width -pitch $lane_m7_pitch -offset [expr {$lane_m7_pitch / 4}]
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
 

@@ -71,17 +71,22 @@ set clock_layers    M4-M7
 # ---------------------------------------------------------------------------
 set rail_width      0.018
 set rail_pitch      0.54
-set m7_width        0.544
+set m7_width        0.544    ;# widest M7 the width table allows
 set m7_pitch        10.8
-set m8_width        2.0
-set m8_pitch        10.8
+# A lane's four register files draw 39.6 of its 45.4 mW from the M6 stripes above them, so M7 straps
+# stand closer over the lanes than over the spine rows.
+set lane_m7_pitch   7.2
+# Long M8 wires must stand 1.0 um apart, so straps at this pitch are 1.6 um wide.
+set m8_width        1.6
+set m8_pitch        5.4
 set m9_width        2.0
 set m9_pitch        10.8
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch 0.114
 
 # Micro-bumps above the block, each rail's bumps two M9 pitches apart each way and the VSS array shifted by
-# half a pitch in both directions. A pad is centred between two straps of its rail and feeds both.
+# half a pitch in both directions. A VSS pad is centred between two VSS straps and feeds both, a VDD pad
+# sits on one VDD strap.
 set bump_pitch      21.6     ;# two M9 pitches
 set bump_pad        16.0
 set bump_points     3
