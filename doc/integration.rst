@@ -181,7 +181,8 @@ opposite order, so the wires of those hops cross one another.
 
 The lane's supply pins are its M6 straps, six for each of ``VDD`` and
 ``VSS``, 0.288 um wide and 120.96 um long (Noyon-VSU specification, section
-10). The top's M7 straps reach them from above.
+10). The top lands its own M7 straps on them from above, at 7.2 um per
+rail over each lane.
 
 4 Lanes in the top
 ==================

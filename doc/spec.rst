@@ -568,15 +568,19 @@ above. ``hclk`` drives only the register slave through a small local tree.
 
 The lane's grid has M1 rails, M2 follow-pins and M5 and M6 straps at a pitch
 of 5.4 um, with its supply pins on M6. M5 straps at 2.7 um cross the macros,
-whose supply pins are M4 stripes. The top's grid has M7 straps (0.544 um at
-10.8 um) down to the lanes' M6 pins and the spine's rows, and an M8 and M9
-mesh (2.0 um at 10.8 um). The mesh is fed from micro-bumps above the block
+whose supply pins are M4 stripes. The top's grid has M7 straps of 0.544 um,
+at 10.8 um over the spine's rows and at 7.2 um over each lane, where they
+land on the lane's M6 pins. The closer straps over the lanes serve the
+register files, which draw 39.6 of a lane's 45.4 mW from the few M6 stripes
+above them. M8 straps of 1.6 um at 5.4 um and M9 straps of 2.0 um at
+10.8 um form the mesh above. The mesh is fed from micro-bumps above the block
 with 16 um pads, each rail's bumps 21.6 um apart in both directions and the
 VSS array offset from the VDD array by half that pitch, and each pad feeds
 the M9 straps of its rail under it. M7 stops at the
 keep-out, and M8 and M9 cross it. The static drop limit of 3% is shared as
 1.0% inside the lane and 2.0% at the top, with 4 mW added for each SRAM
-macro. SRAM power and timing are estimates, since the macro has a typical
+macro. The top's share is judged at the lanes' M6 pins and the whole at
+every cell by the project's flat drop analysis of the assembled design. SRAM power and timing are estimates, since the macro has a typical
 view only.
 
 11 Budgets
