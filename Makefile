@@ -81,7 +81,8 @@ SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 
 SIGNOFF_BUILD_STEPS := lane-final top-final top-power
 SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
-SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop
+SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop \
+                       latency-table
 
 .PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final
 # Each level's log stands beside its output folder, which every run empties.
@@ -246,3 +247,16 @@ pictures: $(BUILD)/top/top_routed.png $(BUILD)/lane/lane_routed.png $(BUILD)/top
 	convert $(BUILD)/lane/lane_routed.png -resize 1000x510 runs/lane_routed.png
 	cp $(BUILD)/lane/lane_placed.png runs/lane_placed.png
 	cp $(BUILD)/top/top_placed.png runs/top_placed.png
+
+# ---------------------------------------------------------------------------
+# Generated tables of the integration notes
+# ---------------------------------------------------------------------------
+.PHONY: doc-tables
+doc-tables:
+	@for file in $(BUILD)/top/flat/budgets.rst $(BUILD)/top/flat/lane_views.rst $(BUILD)/tb/latency_table.rst; do \
+	  test -s $$file || { echo "doc-tables: $$file is missing"; exit 1; }; \
+	  awk 'NR == 3 && /^=+$$/ { titled = 1 } { line[NR] = $$0 } END { for (n = 1; n <= NR; n++) { \
+	    if (titled && n >= 2 && n <= 5) continue; text = line[n]; if (titled && text ~ /^=+$$/) gsub(/=/, "-", text); \
+	    print text } }' $$file > doc/generated/$$(basename $$file); \
+	done
+	@echo "doc-tables: doc/generated holds the tables of the last flat timing and latency runs"
