@@ -1,5 +1,75 @@
 name,figure,value
+noyon_vsu,bench_cycles,3021
+noyon_vsu,bench_slide_first_down_h0,9
+noyon_vsu,bench_slide_first_down_h1,10
+noyon_vsu,bench_slide_first_down_h2,11
+noyon_vsu,bench_slide_first_down_h3,12
+noyon_vsu,bench_slide_first_down_h4,13
+noyon_vsu,bench_slide_first_down_h5,14
+noyon_vsu,bench_slide_first_down_h6,15
+noyon_vsu,bench_slide_first_down_h7,16
+noyon_vsu,bench_slide_first_h0,9
+noyon_vsu,bench_slide_first_h1,10
+noyon_vsu,bench_slide_first_h2,11
+noyon_vsu,bench_slide_first_h3,12
+noyon_vsu,bench_slide_first_h4,13
+noyon_vsu,bench_slide_first_h5,14
+noyon_vsu,bench_slide_first_h6,15
+noyon_vsu,bench_slide_first_h7,16
+noyon_vsu,bench_slide_first_up_h0,9
+noyon_vsu,bench_slide_first_up_h1,10
+noyon_vsu,bench_slide_first_up_h2,11
+noyon_vsu,bench_slide_first_up_h3,12
+noyon_vsu,bench_slide_first_up_h4,13
+noyon_vsu,bench_slide_first_up_h5,14
+noyon_vsu,bench_slide_first_up_h6,15
+noyon_vsu,bench_slide_first_up_h7,16
+noyon_vsu,bench_slide_stream_down_h0,7
+noyon_vsu,bench_slide_stream_down_h1,7
+noyon_vsu,bench_slide_stream_down_h2,7
+noyon_vsu,bench_slide_stream_down_h3,10
+noyon_vsu,bench_slide_stream_down_h4,13
+noyon_vsu,bench_slide_stream_down_h5,16
+noyon_vsu,bench_slide_stream_down_h6,19
+noyon_vsu,bench_slide_stream_down_h7,22
+noyon_vsu,bench_slide_stream_h0,7
+noyon_vsu,bench_slide_stream_h1,8
+noyon_vsu,bench_slide_stream_h2,8
+noyon_vsu,bench_slide_stream_h3,11
+noyon_vsu,bench_slide_stream_h4,13
+noyon_vsu,bench_slide_stream_h5,17
+noyon_vsu,bench_slide_stream_h6,19
+noyon_vsu,bench_slide_stream_h7,23
+noyon_vsu,bench_slide_stream_up_h0,7
+noyon_vsu,bench_slide_stream_up_h1,8
+noyon_vsu,bench_slide_stream_up_h2,8
+noyon_vsu,bench_slide_stream_up_h3,11
+noyon_vsu,bench_slide_stream_up_h4,13
+noyon_vsu,bench_slide_stream_up_h5,17
+noyon_vsu,bench_slide_stream_up_h6,19
+noyon_vsu,bench_slide_stream_up_h7,23
+noyon_vsu,cell_area_um2,1623.69
+noyon_vsu,core_area_um2,92786.5
+noyon_vsu,die_area_um2,92936.7
+noyon_vsu,excepted_endpoints,532
+noyon_vsu,exceptions,16
+noyon_vsu,hold_slack_ns,0.00522
+noyon_vsu,max_delays_ns,10.937
+noyon_vsu,period_ns,0.937
+noyon_vsu,power_mw,4.34739
+noyon_vsu,setup_slack_ns,0.035258
+noyon_vsu,synth_cells,7112
+noyon_vsu,timed_endpoints,18766
+noyon_vsu,wire_length_um,323148
 vsu_lane,bench_cycles,3021
+vsu_lane,bench_slide_first_down_h0,9
+vsu_lane,bench_slide_first_down_h1,10
+vsu_lane,bench_slide_first_down_h2,11
+vsu_lane,bench_slide_first_down_h3,12
+vsu_lane,bench_slide_first_down_h4,13
+vsu_lane,bench_slide_first_down_h5,14
+vsu_lane,bench_slide_first_down_h6,15
+vsu_lane,bench_slide_first_down_h7,16
 vsu_lane,bench_slide_first_h0,9
 vsu_lane,bench_slide_first_h1,10
 vsu_lane,bench_slide_first_h2,11
@@ -8,6 +78,22 @@ vsu_lane,bench_slide_first_h4,13
 vsu_lane,bench_slide_first_h5,14
 vsu_lane,bench_slide_first_h6,15
 vsu_lane,bench_slide_first_h7,16
+vsu_lane,bench_slide_first_up_h0,9
+vsu_lane,bench_slide_first_up_h1,10
+vsu_lane,bench_slide_first_up_h2,11
+vsu_lane,bench_slide_first_up_h3,12
+vsu_lane,bench_slide_first_up_h4,13
+vsu_lane,bench_slide_first_up_h5,14
+vsu_lane,bench_slide_first_up_h6,15
+vsu_lane,bench_slide_first_up_h7,16
+vsu_lane,bench_slide_stream_down_h0,7
+vsu_lane,bench_slide_stream_down_h1,7
+vsu_lane,bench_slide_stream_down_h2,7
+vsu_lane,bench_slide_stream_down_h3,10
+vsu_lane,bench_slide_stream_down_h4,13
+vsu_lane,bench_slide_stream_down_h5,16
+vsu_lane,bench_slide_stream_down_h6,19
+vsu_lane,bench_slide_stream_down_h7,22
 vsu_lane,bench_slide_stream_h0,7
 vsu_lane,bench_slide_stream_h1,8
 vsu_lane,bench_slide_stream_h2,8
@@ -16,15 +102,23 @@ vsu_lane,bench_slide_stream_h4,13
 vsu_lane,bench_slide_stream_h5,17
 vsu_lane,bench_slide_stream_h6,19
 vsu_lane,bench_slide_stream_h7,23
-vsu_lane,cell_area_um2,3340.03
+vsu_lane,bench_slide_stream_up_h0,7
+vsu_lane,bench_slide_stream_up_h1,8
+vsu_lane,bench_slide_stream_up_h2,8
+vsu_lane,bench_slide_stream_up_h3,11
+vsu_lane,bench_slide_stream_up_h4,13
+vsu_lane,bench_slide_stream_up_h5,17
+vsu_lane,bench_slide_stream_up_h6,19
+vsu_lane,bench_slide_stream_up_h7,23
+vsu_lane,cell_area_um2,3391.16
 vsu_lane,core_area_um2,7185.02
 vsu_lane,die_area_um2,7579.27
 vsu_lane,excepted_endpoints,0
 vsu_lane,exceptions,2
-vsu_lane,hold_slack_ns,0.006093
+vsu_lane,hold_slack_ns,0.007303
 vsu_lane,period_ns,0.937
-vsu_lane,power_mw,45.3834
-vsu_lane,setup_slack_ns,0.033889
+vsu_lane,power_mw,45.4605
+vsu_lane,setup_slack_ns,0.033357
 vsu_lane,synth_cells,18795
 vsu_lane,timed_endpoints,17778
-vsu_lane,wire_length_um,211864
+vsu_lane,wire_length_um,212608
