@@ -28,3 +28,8 @@ top_17,noyon_vsu,signoff,0.0819,0.0,0.0025,10,243,1622.1,12740,whole sign-off of
 lane_08_signoff,vsu_lane,signoff,0.0339,0.0,0.0061,1,0,7579.3,23714,whole sign-off recorded: SIGNOFF PASS at commit 0f80a80
 lane_09_signoff,vsu_lane,signoff,0.0339,0.0,0.0061,1,0,7579.3,23714,lane rebuilt from committed files in an empty folder: SIGNOFF PASS with all 31 figures of the record
 top_18,noyon_vsu,signoff,0.0381,0.0,0.0063,6,4595,92937,,rebuilt on the new lane abstract with bump-fed M8/M9 at 10.8 um: lvs passes; routing (4590 end-of-line keep-out markers at lane pins) drc (5) ir (lumped lane current) record fail
+lane_place_03,vsu_lane,place,,,,,,,21204,outline run at WCB_DEPTH 12: 18727 synthesized cells; figures as the specification cites them; the run's reports were not kept in the repository
+top_19,noyon_vsu,route,,,,5,0,,,trial top on the lane of top_18 with the abstract's pins given their own wiring and the lane's via cuts: routing drc lvs pass
+lane_10,vsu_lane,route,0.0303,0.0,0.0100,0,0,4552.1,,partial placement blockage at the east edge's middle: no global route edge over capacity; clock tree one level deeper
+lane_11_signoff,vsu_lane,signoff,0.0334,0.0,0.0073,0,0,7579.3,24292,whole sign-off recorded: SIGNOFF PASS
+top_20,noyon_vsu,signoff,0.0353,0.0,0.0052,16,0,92937,12673,whole sign-off recorded on the new grid: all pass but levels (lane run not yet written); power and ir read without the lanes' power and renewed in a run of their own

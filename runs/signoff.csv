@@ -56,7 +56,7 @@ noyon_vsu,exceptions,16
 noyon_vsu,hold_slack_ns,0.00522
 noyon_vsu,max_delays_ns,10.937
 noyon_vsu,period_ns,0.937
-noyon_vsu,power_mw,4.34739
+noyon_vsu,power_mw,368.031
 noyon_vsu,setup_slack_ns,0.035258
 noyon_vsu,synth_cells,7112
 noyon_vsu,timed_endpoints,18766
