@@ -74,15 +74,17 @@ D6   serious  Rows with no source word were neither zeroed     Each lane handles
 Results
 =======
 
-Every bench run named in the two tables passed in the whole sign-off runs
-lane_09 (lane: bench 14 of 14 items) and top_18 (top: bench 15 of 15
-items, with gatesim 22 of 22 on the synthesized and final netlists), on the
-RTL of commit a834f5b. The protocol models pass ``make model``. The scan
-shift simulation (R11) passed on both levels in run scan_shift_01, on the
-placed netlists of commit 014cbc5; it was not repeated on the rebuilt
-layouts of lane_09 and top_18. The sign-off's macro check (R12) passed in
-both runs.
+Every bench run named in the two tables passed in the recorded whole
+sign-off runs lane_11 (lane: bench 15 of 15 items) and top_20 (top: bench 16
+of 16 items, with gatesim 24 of 24 on the synthesized and final netlists),
+on the RTL of commit a834f5b, and again in the release run release_01. The
+protocol models pass ``make model``. The scan shift simulation (R11) runs
+through every chain of both levels on the final netlists in ``make
+signoff``, and passed there in release_01, which replaces scan_shift_01 on
+the placed netlists of commit 014cbc5. The sign-off's macro check (R12)
+passed in both levels' runs.
 
-Not testable at the ports: the order of an error bit being set and cleared
-by a write-one-to-clear in the same cycle, since the specification gives no
-latency for the setting event. This is listed as a weakness and not covered.
+The order of an error bit being set and cleared by a write-one-to-clear in
+the same cycle is now specified (the set wins, Noyon-VSU interface, section
+6.1) and covered by ``test=status_race``, which was seen to fail with the
+opposite expectation (``make sim-race-fault``).
