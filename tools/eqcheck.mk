@@ -5,7 +5,8 @@
 EQCHECK         ?= eqcheck
 GATESYN         ?= gatesyn
 EQCHECK_BUILD   := $(BUILD)/eqcheck
-EQCHECK_THREADS ?= 4
+EQUIV_THREADS   ?= 4
+EQCHECK_THREADS ?= $(EQUIV_THREADS)
 EQCHECK_WALL    ?= 600
 
 # Netlists under test, copied into each check's folder
