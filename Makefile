@@ -160,7 +160,7 @@ ci-signoff-top:
 	+@$(MAKE) --no-print-directory signoff-bench-top THREADS=$(CI_TOP_SIGNOFF_THREADS)
 
 CI_FLOW_SETTINGS := THREADS=$(CI_FLOW_THREADS) LANE_THREADS=$(CI_FLOW_THREADS) \
-                    TOP_THREADS=$(CI_FLOW_THREADS) EQCHECK_THREADS=$(CI_FLOW_THREADS)
+                    TOP_THREADS=$(CI_FLOW_THREADS) EQUIV_THREADS=$(CI_FLOW_THREADS)
 
 ci-flow:
 	$(MAKE) lane-place $(CI_FLOW_SETTINGS)
