@@ -33,3 +33,4 @@ top_19,noyon_vsu,route,,,,5,0,,,trial top on the lane of top_18 with the abstrac
 lane_10,vsu_lane,route,0.0303,0.0,0.0100,0,0,4552.1,,partial placement blockage at the east edge's middle: no global route edge over capacity; clock tree one level deeper
 lane_11_signoff,vsu_lane,signoff,0.0334,0.0,0.0073,0,0,7579.3,24292,whole sign-off recorded: SIGNOFF PASS
 top_20,noyon_vsu,signoff,0.0353,0.0,0.0052,16,0,92937,12673,whole sign-off recorded on the new grid: all pass but levels (lane run not yet written); power and ir read without the lanes' power and renewed in a run of their own
+release_01,both,signoff,0.0353,0.0,0.0052,16,0,92937,207009,make signoff from a clean checkout of 9695a87: lane SIGNOFF PASS; top SIGNOFF OPEN (ir tool row); every own check passes; records matched; figures are the top's (wns and hold) and all cells
