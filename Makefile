@@ -17,7 +17,7 @@ all: lane-place top-place
 help:
 	@echo "simulation:  sim sim-four-state reset-x lane-scan-sim"
 	@echo "layout:      lane-synth lane-place lane-route top-synth top-place top-route"
-	@echo "checks:      lane-check-floorplan top-check-floorplan lane-equiv"
+	@echo "checks:      lane-check-floorplan top-check-floorplan lane-equiv hold-cells"
 	@echo "sign-off:    signoff-bench signoff-early signoff model"
 	@echo "landing:     ci"
 
@@ -54,6 +54,43 @@ lane-check-floorplan-faults: $(BUILD)/lane/5_place.odb tests/cases/floorplan_fau
 	  else \
 	    echo "floorplan check on the faulty lane: exit $$status, failed items '$$failed', expected lane_macro_orientation and lane_pin_sides"; exit 1; \
 	  fi
+
+# ---------------------------------------------------------------------------
+# Hold cells by the end point they protect
+# ---------------------------------------------------------------------------
+# Reads each level's routed database at one corner and writes hold_cells/ beside it. The lane's parasitics
+# are its hand-off SPEF, which the top's flat timing extracts. The targets have no prerequisites, so they
+# never rebuild a level, and the script fails on a missing input instead.
+HOLD_CELLS_CORNER    ?= ff
+HOLD_CELLS_THREADS   ?= 4
+HOLD_CELLS_MASTERS   ?=
+HOLD_CELLS_NAMES     ?=
+HOLD_CELLS_LANE_SPEF ?= $(BUILD)/top/flat/vsu_lane.spef
+HOLD_CELLS_TOP_SPEF  ?= $(BUILD)/top/6_final.spef
+
+define hold_cells_level
+	@mkdir -p $(BUILD)/$(1)/hold_cells
+	@rm -f $(BUILD)/$(1)/hold_cells/hold_cells*.* $(BUILD)/$(1)/hold_cells/hold_classes.csv
+	@echo "hold-cells: $(1) at $(HOLD_CELLS_CORNER)"
+	@HOLD_CELLS_LEVEL=$(1) HOLD_CELLS_CORNER=$(HOLD_CELLS_CORNER) HOLD_CELLS_DB=$(BUILD)/$(1)/7_route.odb \
+	  HOLD_CELLS_SPEF=$(2) HOLD_CELLS_OUT=$(BUILD)/$(1)/hold_cells HOLD_CELLS_THREADS=$(HOLD_CELLS_THREADS) \
+	  HOLD_CELLS_MASTERS="$(HOLD_CELLS_MASTERS)" HOLD_CELLS_NAMES="$(HOLD_CELLS_NAMES)" \
+	  LANE_THREADS=$(HOLD_CELLS_THREADS) TOP_THREADS=$(HOLD_CELLS_THREADS) \
+	  $(LAYOUT_SHELL) scripts/hold_cells.tcl > $(BUILD)/$(1)/hold_cells/hold_cells.log 2>&1 \
+	  || { grep -iE "^(error|\[error)" $(BUILD)/$(1)/hold_cells/hold_cells.log \
+	       || tail -20 $(BUILD)/$(1)/hold_cells/hold_cells.log; exit 1; }
+	@grep "^hold_cells: $(1) at" $(BUILD)/$(1)/hold_cells/hold_cells.log
+	@python3 scripts/hold_cells.py --level $(1) --dir $(BUILD)/$(1)/hold_cells
+endef
+
+.PHONY: hold-cells hold-cells-lane hold-cells-top
+hold-cells: hold-cells-lane hold-cells-top
+
+hold-cells-lane:
+	$(call hold_cells_level,lane,$(HOLD_CELLS_LANE_SPEF))
+
+hold-cells-top:
+	$(call hold_cells_level,top,$(HOLD_CELLS_TOP_SPEF))
 
 # ---------------------------------------------------------------------------
 # Sign-off
