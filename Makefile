@@ -245,8 +245,11 @@ $(BUILD)/top/6_final.v $(BUILD)/top/6_final.spef: $(BUILD)/top/7_route.odb
 
 HANDOFF_SPEF_NOTE := The kit has one set of extraction rules, so this one SPEF serves the SS, TT and FF corners, \
   as it does in the flow's flat timing.
-HANDOFF_VIEWS_NOTE := The timing views are written from the routed top with each corner's lane view. They leave out \
-  the constraints' exceptions that name an end point, so they may be tighter than the design.
+HANDOFF_VIEWS_NOTE := The timing views are written from the routed top with each corner's lane view, for functional \
+  mode. They keep the reset inputs' hold false path and the held scan ports, and need none of the bounds between clk \
+  and hclk, which no port path crosses. The reset inputs' bound of 937 ps without clock latency is not kept: it becomes \
+  a setup arc against the clock pin with the clock insertion counted, so it is looser there than in the design \
+  (Noyon-VSU integration notes, sections 6 and 10).
 HANDOFF_SRAM_NOTE := The register file macro has no drawn layout in the kit, so its cell in the GDS is empty, \
   and its timing is a typical view under the constraints' 10% derate, so every figure through it is an estimate.
 
@@ -290,7 +293,8 @@ pictures: $(BUILD)/top/top_routed.png $(BUILD)/lane/lane_routed.png $(BUILD)/top
 # ---------------------------------------------------------------------------
 .PHONY: doc-tables
 doc-tables:
-	@for file in $(BUILD)/top/flat/budgets.rst $(BUILD)/top/flat/lane_views.rst $(BUILD)/tb/latency_table.rst; do \
+	@for file in $(BUILD)/top/flat/budgets.rst $(BUILD)/top/flat/lane_views.rst $(BUILD)/top/flat/top_views.rst \
+	              $(BUILD)/tb/latency_table.rst; do \
 	  test -s $$file || { echo "doc-tables: $$file is missing"; exit 1; }; \
 	  awk 'NR == 3 && /^=+$$/ { titled = 1 } { line[NR] = $$0 } END { for (n = 1; n <= NR; n++) { \
 	    if (titled && n >= 2 && n <= 5) continue; text = line[n]; if (titled && text ~ /^=+$$/) gsub(/=/, "-", text); \

@@ -236,6 +236,12 @@ foreach row $port_rows {
 close $csv
 
 # ---------------------------------------------------------------------------
+# Top ports
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] top_port_times.tcl]
+write_top_port_times ${prefix}_top_ports.csv
+
+# ---------------------------------------------------------------------------
 # Budgets at the lane ports
 # ---------------------------------------------------------------------------
 # The edge is where the lane's constraints put the outside's share: an input's delay after the
@@ -454,7 +460,7 @@ lappend figures [list budget_misses $budget_misses]
 # Metrics and summary
 # ---------------------------------------------------------------------------
 set written [list ${prefix}_setup.rpt ${prefix}_hold.rpt ${prefix}_electrical.rpt $ring_report $port_report \
-  $crossing_report ${prefix}_ports.csv ${prefix}_budgets.csv]
+  $crossing_report ${prefix}_ports.csv ${prefix}_budgets.csv ${prefix}_top_ports.csv]
 foreach file $written {
   if {![file exists $file] || [file size $file] == 0} {
     lappend misses "report [file tail $file] is missing or empty"

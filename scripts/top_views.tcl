@@ -39,6 +39,9 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
+# The model keeps the reset inputs' hold false path and the held scan ports as missing arcs. It turns the
+# reset bound into a setup arc with the tree's insertion, and drops the clk and hclk bounds, which no port
+# path crosses.
 write_timing_model -library_name noyon_vsu_$corner $views/noyon_vsu_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef $views/noyon_vsu.lef
