@@ -151,8 +151,10 @@ FLAT_INPUTS   := FLAT_REPORTS=$(FLAT_REPORTS) FLAT_TOP_NETLIST=$(TOP_BUILD)/6_fi
 
 .PHONY: top-flat
 top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_timing.tcl scripts/view_timing.tcl \
-          scripts/budget_table.py scripts/view_compare.py $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT_DIR)/vsu_lane_$(corner).lib)
-	@rm -f $(FLAT_REPORTS)/flat_* $(FLAT_REPORTS)/view_* $(FLAT_REPORTS)/budgets.rst $(FLAT_REPORTS)/lane_views.*
+          scripts/budget_table.py scripts/view_compare.py $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT_DIR)/vsu_lane_$(corner).lib) \
+          scripts/top_port_times.tcl scripts/top_view_timing.tcl scripts/top_view_compare.py
+	@rm -f $(FLAT_REPORTS)/flat_* $(FLAT_REPORTS)/view_* $(FLAT_REPORTS)/budgets.rst $(FLAT_REPORTS)/lane_views.* \
+	  $(FLAT_REPORTS)/top_view_* $(FLAT_REPORTS)/top_views.*
 	@status=0; \
 	for run in $(FLAT_RUNS); do \
 	  mode=$${run%:*}; corner=$${run#*:}; log=$(FLAT_REPORTS)/flat_$${mode}_$$corner.log; \
@@ -166,10 +168,19 @@ top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_ti
 	    $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/view_timing.tcl > $$log 2>&1 || status=1; \
 	  grep "^view func $$corner:" $$log || { tail -20 $$log; status=1; }; \
 	done; \
+	for corner in $(VIEW_CORNERS); do \
+	  log=$(FLAT_REPORTS)/top_view_func_$$corner.log; \
+	  VIEW_CORNER=$$corner TOP_VIEW_LIB=$(TOP_VIEWS)/noyon_vsu_$$corner.lib FLAT_REPORTS=$(FLAT_REPORTS) \
+	    $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/top_view_timing.tcl > $$log 2>&1 || status=1; \
+	  grep "^top view func $$corner:" $$log || { tail -20 $$log; status=1; }; \
+	done; \
 	python3 scripts/budget_table.py --out $(FLAT_REPORTS)/budgets.rst \
 	  $(FLAT_REPORTS)/flat_func_ss_budgets.csv $(FLAT_REPORTS)/flat_func_ff_budgets.csv || status=1; \
 	python3 scripts/view_compare.py --csv $(FLAT_REPORTS)/lane_views.csv --rst $(FLAT_REPORTS)/lane_views.rst \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner):$(FLAT_REPORTS)/view_func_$(corner)_ports.csv:$(FLAT_REPORTS)/flat_func_$(corner)_ports.csv) \
+	  || status=1; \
+	python3 scripts/top_view_compare.py --csv $(FLAT_REPORTS)/top_views.csv --rst $(FLAT_REPORTS)/top_views.rst \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner):$(FLAT_REPORTS)/top_view_func_$(corner)_ports.csv:$(FLAT_REPORTS)/flat_func_$(corner)_top_ports.csv) \
 	  || status=1; \
 	exit $$status
 

@@ -19,3 +19,6 @@ $(TOP_VIEWS)/noyon_vsu_ff.lib: $(TOP_VIEWS)/noyon_vsu_ss.lib $(LANE_ABSTRACT_DIR
 
 $(TOP_VIEWS)/noyon_vsu_tt.lib: $(TOP_VIEWS)/noyon_vsu_ff.lib $(LANE_ABSTRACT_DIR)/vsu_lane_tt.lib
 	$(call top_run,views_tt,TOP_VIEW_CORNER=tt $(LAYPNR) -exit scripts/top_views.tcl)
+
+# Flat timing compares these views' port arcs with the layout.
+top-flat: $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/noyon_vsu_$(corner).lib)
