@@ -98,13 +98,13 @@ top-route: $(TOP_BUILD)/7_route.odb
 top-gds:   $(TOP_BUILD)/6_final.gds
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/top_routed.png
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/hold_recovery.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
                       $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 	$(call top_run,6_cts,$(LAYPNR) -exit flow/top/cts.tcl)
 	@grep "^cts:" $(TOP_BUILD)/logs/6_cts.log
 
 # The route stage also writes the final DEF, netlist and SPEF.
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl flow/hold_recovery.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
                         $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 	$(call top_run,7_route,$(LAYPNR) -exit flow/top/route.tcl)
 	@grep "^route:" $(TOP_BUILD)/logs/7_route.log
@@ -175,7 +175,7 @@ top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_ti
 	  grep "^top view func $$corner:" $$log || { tail -20 $$log; status=1; }; \
 	done; \
 	python3 scripts/budget_table.py --out $(FLAT_REPORTS)/budgets.rst \
-	  $(FLAT_REPORTS)/flat_func_ss_budgets.csv $(FLAT_REPORTS)/flat_func_ff_budgets.csv || status=1; \
+	  $(foreach run,func_ss func_ff shift_ss shift_ff,$(FLAT_REPORTS)/flat_$(run)_budgets.csv) || status=1; \
 	python3 scripts/view_compare.py --csv $(FLAT_REPORTS)/lane_views.csv --rst $(FLAT_REPORTS)/lane_views.rst \
 	  $(foreach corner,$(VIEW_CORNERS),$(corner):$(FLAT_REPORTS)/view_func_$(corner)_ports.csv:$(FLAT_REPORTS)/flat_func_$(corner)_ports.csv) \
 	  || status=1; \
