@@ -177,12 +177,62 @@ foreach lane $lanes {
 }
 
 # ---------------------------------------------------------------------------
+# Clock reconvergence inside the lanes
+# ---------------------------------------------------------------------------
+# The lane's own timing credits the clock path that a port's register shares with the reference
+# register, from the lane's clock pin down to where they part. Flat timing reads the two at pin
+# arrivals, so the same credit is given to the lane's side here: the early to late spread that
+# the shared path adds inside the lane.
+proc clock_drivers {lane pin} {
+  set drivers {}
+  set net [get_nets -of_objects $pin]
+  while {[get_full_name $net] ne "$lane/clk"} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "flat: clock net [get_full_name $net] has [llength $driver] drivers"
+    }
+    lappend drivers $driver
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    set input [get_pins -quiet $cell/A]
+    if {![llength $input]} {
+      set input [get_pins -quiet $cell/CLK]
+    }
+    if {![llength $input]} {
+      error "flat: clock cell $cell has no A or CLK pin"
+    }
+    set net [get_nets -of_objects $input]
+  }
+  return $drivers
+}
+
+proc shared_spread {lane reference_drivers pin_spread register} {
+  set clock [get_pins -quiet [get_full_name $register]/CLK]
+  if {![llength $clock]} {
+    return 0.0
+  }
+  set names [lmap driver [clock_drivers $lane $clock] { get_full_name $driver }]
+  foreach driver $reference_drivers {
+    if {[get_full_name $driver] in $names} {
+      set spread [expr {[get_property $driver arrival_max_rise] - [get_property $driver arrival_min_rise]}]
+      return [expr {max(0.0, $spread - $pin_spread)}]
+    }
+  }
+  return 0.0
+}
+
+# ---------------------------------------------------------------------------
 # Lane ports
 # ---------------------------------------------------------------------------
 # A lane's output is timed at its driver inside the lane, where the edge pin's times are read. An
 # input is timed at the cells that it feeds inside the lane, because the edge pin's own times are
 # those of the driver outside, before the top-level wire.
 set port_rows {}
+set clock_pin {}
+set lane_credit {}
+set reference_drivers {}
+foreach lane $lanes {
+  dict set reference_drivers $lane [clock_drivers $lane [get_pins [lindex [dict get $reference $lane] 0]]]
+}
 set boundary {}
 foreach lane $lanes {
   set clock_loads [get_pins -of_objects [get_nets $lane/clk]]
@@ -191,6 +241,7 @@ foreach lane $lanes {
   }
   set clock_early [tcl::mathfunc::min {*}[lmap pin $clock_loads { get_property $pin arrival_min_rise }]]
   set clock_late  [tcl::mathfunc::max {*}[lmap pin $clock_loads { get_property $pin arrival_max_rise }]]
+  dict set clock_pin $lane [list $clock_early $clock_late]
 
   foreach pin [get_pins $lane/*] {
     set port [get_property $pin name]
@@ -225,6 +276,20 @@ foreach lane $lanes {
       lappend row [ps [tcl::mathfunc::$pick {*}[lmap load $pins { get_property $load $property }]]]
     }
     lappend port_rows $row
+
+    # The lane's register on the port's worst path, for each check
+    foreach check {setup hold} {
+      set path [lindex [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -through $pin] 0]
+      set credit 0.0
+      if {$path ne ""} {
+        set end [get_property $path [expr {$direction eq "output" ? "startpoint" : "endpoint"}]]
+        if {[string match $lane/* [get_full_name $end]]} {
+          set credit [shared_spread $lane [dict get $reference_drivers $lane] [expr {$clock_late - $clock_early}] \
+            [get_cells -of_objects $end]]
+        }
+      }
+      dict set lane_credit $lane,$port,$check $credit
+    }
   }
 }
 
@@ -245,9 +310,14 @@ write_top_port_times ${prefix}_top_ports.csv
 # Budgets at the lane ports
 # ---------------------------------------------------------------------------
 # The edge is where the lane's constraints put the outside's share: an input's delay after the
-# reference register's launch, an output's delay before its capture. The arrival side is the
-# outside for an input and the lane for an output; the required side is the other one. A budget
-# holds when both sides keep to it.
+# reference register's launch, an output's delay before its capture. The lane counts from its own
+# reference register through its own clock pin, so its side is read in the lane's frame: the
+# reference's offset behind the clock pin, early or late as the lane's own timing takes it, added to
+# the clock pin's arrival that the lane's registers see on that check (early for a setup capture and
+# a hold launch, late for a setup launch and a hold capture). The skew and on-chip variation of the
+# top's tree up to the lane's clock pin thereby fall to the top's side, which delivers that pin.
+# The arrival side is the outside for an input and the lane for an output; the required side is the
+# other one. A budget holds when both sides keep to it.
 proc lane_delay {delays direction side port} {
   set value ""
   foreach delay $delays {
@@ -263,6 +333,9 @@ set worst_budget {}
 foreach row $port_rows {
   lassign $row lane port interface direction - - - arrival_max arrival_min required_max required_min
   lassign [dict get $reference $lane] - reference_early reference_late
+  lassign [dict get $clock_pin $lane] pin_early pin_late
+  set offset_early [expr {$reference_early - $pin_early}]
+  set offset_late  [expr {$reference_late - $pin_late}]
   foreach check {setup hold} {
     set side [expr {$check eq "setup" ? "max" : "min"}]
     set budget [lane_delay $lane_delays $direction $side $port]
@@ -275,10 +348,10 @@ foreach row $port_rows {
       continue
     }
     switch $direction,$check {
-      input,setup  { set edge [expr {$reference_late + $budget}] }
-      input,hold   { set edge [expr {$reference_early + $budget}] }
-      output,setup { set edge [expr {$lane_period + $reference_early - [dict get $lane_uncertainty setup] - $budget}] }
-      output,hold  { set edge [expr {$reference_late + [dict get $lane_uncertainty hold] - $budget}] }
+      input,setup  { set edge [expr {$pin_early + $offset_late + $budget}] }
+      input,hold   { set edge [expr {$pin_late + $offset_early + $budget}] }
+      output,setup { set edge [expr {$lane_period + $pin_late + $offset_early - [dict get $lane_uncertainty setup] - $budget}] }
+      output,hold  { set edge [expr {$pin_early + $offset_late + [dict get $lane_uncertainty hold] - $budget}] }
     }
     if {$check eq "setup"} {
       set arrival_margin  [expr {$edge - $arrival}]
@@ -286,6 +359,12 @@ foreach row $port_rows {
     } else {
       set arrival_margin  [expr {$arrival - $edge}]
       set required_margin [expr {$edge - $required}]
+    }
+    set credit [dict get $lane_credit $lane,$port,$check]
+    if {$direction eq "input"} {
+      set required_margin [expr {$required_margin + $credit}]
+    } else {
+      set arrival_margin [expr {$arrival_margin + $credit}]
     }
     set margin [expr {min($arrival_margin, $required_margin)}]
     set key $lane,$interface,$check
@@ -384,6 +463,61 @@ foreach source {0 1 2 3 4 5 6 7} {
       -fields {slew capacitance input_pin} >> $ring_report
   }
 }
+
+# ---------------------------------------------------------------------------
+# Ring hold guarantee
+# ---------------------------------------------------------------------------
+# A ring input's minimum delay I rests on the sending lane's output guarantee H. At each hop it stands
+# while I <= H + u + w + D - S, with w the least delay from a sender's ring output to the receiver's
+# first cells on the same bit, D the sender's late reference offset behind its clock pin less the
+# receiver's early one, and S the receiver's late clock pin arrival less the sender's early one.
+set ring_guarantee [expr {-[lane_delay $lane_delays output min ring_out_data\[0\]]}]
+set ring_minimum   [lane_delay $lane_delays input min ring_in_data\[0\]]
+set port_min {}
+foreach row $port_rows {
+  lassign $row lane port - - - - - - arrival_min
+  dict set port_min $lane,$port $arrival_min
+}
+set csv [open ${prefix}_ring_hold.csv w]
+puts $csv "mode,corner,hop,sender,receiver,guarantee_ps,uncertainty_ps,wire_ps,reference_spread_ps,clock_spread_ps,allowed_ps,minimum_ps,holds"
+foreach source {0 1 2 3 4 5 6 7} {
+  set sender   u_lane$source
+  set receiver u_lane[expr {($source + 1) % 8}]
+  set wire ""
+  dict for {key arrival} $port_min {
+    lassign [split $key ,] lane port
+    if {$lane ne $receiver || ![string match ring_in_* $port]} continue
+    set from [string map {ring_in_ ring_out_} $port]
+    if {![dict exists $port_min $sender,$from]} {
+      error "flat: $sender has no $from for $receiver/$port"
+    }
+    set launch [dict get $port_min $sender,$from]
+    if {$arrival eq "none" || $launch eq "none"} continue
+    set delay [expr {$arrival - $launch}]
+    if {$wire eq "" || $delay < $wire} {
+      set wire $delay
+    }
+  }
+  if {$wire eq ""} {
+    lappend misses "hop $source: no timed ring bit for the hold guarantee"
+    continue
+  }
+  lassign [dict get $reference $sender] - sender_early sender_late
+  lassign [dict get $reference $receiver] - receiver_early receiver_late
+  lassign [dict get $clock_pin $sender] sender_pin_early sender_pin_late
+  lassign [dict get $clock_pin $receiver] receiver_pin_early receiver_pin_late
+  set spread [expr {($sender_late - $sender_pin_late) - ($receiver_early - $receiver_pin_early)}]
+  set skew   [expr {$receiver_pin_late - $sender_pin_early}]
+  set allowed [expr {$ring_guarantee + [dict get $lane_uncertainty hold] + $wire + $spread - $skew}]
+  set holds [expr {$ring_minimum <= $allowed ? "yes" : "no"}]
+  if {$holds eq "no"} {
+    lappend misses "hop $source: ring minimum input delay $ring_minimum ps above the [ps $allowed] ps guaranteed"
+  }
+  puts $csv [join [list $mode $corner $source $sender $receiver [ps $ring_guarantee] [dict get $lane_uncertainty hold] \
+    [ps $wire] [ps $spread] [ps $skew] [ps $allowed] $ring_minimum $holds] ,]
+  lappend figures [list hop${source}_ring_allowed_ps [ps $allowed]]
+}
+close $csv
 
 # ---------------------------------------------------------------------------
 # Lane ports by interface

@@ -2,6 +2,7 @@
 # cts.tcl : lane clock tree and repair at SS and FF
 # ===========================================================================
 source flow/lane/settings.tcl
+source flow/hold_recovery.tcl
 set_thread_count $threads
 
 # ---------------------------------------------------------------------------
@@ -64,9 +65,11 @@ clock_tree_synthesis \
 # ---------------------------------------------------------------------------
 # Register file clock buffers
 # ---------------------------------------------------------------------------
-# Each macro gets its own buffer beside its clock pins (two pins of 25 fF),
-# fed from the net above the nearest leaf of the ungated register tree, so the
-# macro is clocked about when the flops around it are.
+# Each macro gets its own buffer beside its clock pins (two pins of 25 fF), fed
+# from the ungated register tree above its nearest leaf. The macro's 55 ps hold
+# on its write inputs is far above a flop's, so the feed is taken enough levels
+# up that the macro is clocked a little ahead of the flops that launch into it;
+# the read path, launched by the macro, gains what the write path gives up.
 proc ungated_leaves {net} {
   set leaves {}
   set sinks 0
@@ -116,6 +119,13 @@ foreach {read_pin write_pin} $macro_pins {
     }
   }
   set feed [[$nearest findITerm A] getNet]
+  for {set level 1} {$level < $macro_clock_feed_levels} {incr level} {
+    set above [driver_of $feed]
+    if {![string match BUF* [[$above getMaster] getName]]} {
+      error "cts: [$feed getName] is driven by [$above getName], not a clock buffer, $level levels above [$nearest getName]"
+    }
+    set feed [[$above findITerm A] getNet]
+  }
 
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
   set net    [odb::dbNet_create $block clknet_macro_$index]
@@ -143,7 +153,9 @@ detailed_placement
 # Port budgets against the tree
 # ---------------------------------------------------------------------------
 # The constraints place port delays at the registers' mean clock arrival, which
-# exists only once the tree is built.
+# exists only once the tree is built. Its reference register is taken from the
+# arrivals when they are read, so wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
@@ -151,13 +163,21 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 # Hold repair may use the delay cells, which the other repairs leave alone.
+# Port buffers drive the top's wires, so hold repair leaves them and their
+# port nets as they are and puts its delay cells behind them.
+set port_cells [port_cells]
+set_dont_touch $port_cells
+set port_nets [port_nets]
+set_dont_touch $port_nets
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
 set_dont_use $hold_cells
+unset_dont_touch $port_cells
+unset_dont_touch $port_nets
+puts "cts: [recover_hold_cells $repair_corners $cts_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -placement}] hold cells taken out"
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@
 # route.tcl : lane global and detailed routing, fillers
 # ===========================================================================
 source flow/lane/settings.tcl
+source flow/hold_recovery.tcl
 set_thread_count $threads
 
 # ---------------------------------------------------------------------------
@@ -18,12 +19,16 @@ foreach corner $repair_corners {
   }
 }
 read_db $build/6_cts.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+# The port budgets' reference register is taken from the clock arrivals when
+# the constraints are read, so wires are estimated first, as the sign-off
+# extracts them before it reads the constraints.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
-
-source $platform/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -44,9 +49,18 @@ global_route -allow_congestion -congestion_report_file $reports/7_route_congesti
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+# Port buffers drive the top's wires, so hold repair leaves them and their
+# port nets as they are and puts its delay cells behind them.
+set port_cells [port_cells]
+set_dont_touch $port_cells
+set port_nets [port_nets]
+set_dont_touch $port_nets
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use $hold_cells
+unset_dont_touch $port_cells
+unset_dont_touch $port_nets
+puts "route: [recover_hold_cells $repair_corners $route_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -placement}] hold cells taken out"
 detailed_placement
 check_placement -verbose
 file delete $reports/7_route_congestion.rpt
@@ -77,12 +91,16 @@ detailed_route \
 # ---------------------------------------------------------------------------
 # Repair on extracted wires
 # ---------------------------------------------------------------------------
+set_dont_touch $port_cells
+set_dont_touch $port_nets
 unset_dont_use $hold_cells
 repair_routed_timing \
   -setup_margin $route_setup_margin \
   -hold_margin  $route_hold_margin \
   -route_args   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 set_dont_use $hold_cells
+unset_dont_touch $port_cells
+unset_dont_touch $port_nets
 
 # ---------------------------------------------------------------------------
 # Fillers and checks

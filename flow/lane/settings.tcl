@@ -116,10 +116,12 @@ set clock_max_skew   25
 set clock_sink_slew  45
 set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+set macro_clock_feed_levels 2   ;# tree levels above the macro's nearest leaf buffer
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_corners   {ss ff}
 set cts_setup_margin 10
 set cts_hold_margin  6
+set hold_recovery_guard 2   ;# ps above the repair margin that a hold cell must leave to be taken out
 
 # ---------------------------------------------------------------------------
 # Routing

@@ -2,6 +2,7 @@
 # cts.tcl : core clock trunk, clock trees and repair
 # ===========================================================================
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. hold_recovery.tcl]
 
 read_corner_stage 5_place
 set_dont_use $dont_use_cells
@@ -121,7 +122,9 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Port budgets against the tree
 # ---------------------------------------------------------------------------
-# The constraints place port delays at the flops' mean clock arrival, which exists only now.
+# The constraints place port delays at the flops' mean clock arrival, which exists only now. Its
+# reference register is taken from the arrivals when they are read, so wires are estimated first.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
@@ -130,12 +133,12 @@ set_propagated_clock [all_clocks]
 # Timing repair at SS and FF
 # ---------------------------------------------------------------------------
 # Setup repair keeps every buffer, so the ports keep theirs.
-estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
 set_dont_use $hold_cells
+puts "cts: [recover_hold_cells $repair_corners $cts_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -placement}] hold cells taken out"
 puts "cts: [buffer_bare_inputs $port_buffer] input ports buffered after repair"
 puts "cts: [regroup] new cells joined their regions"
 align_edge_buffers

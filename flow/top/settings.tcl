@@ -132,6 +132,7 @@ set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set repair_corners   {ss ff}
 set cts_setup_margin 10
 set cts_hold_margin  6
+set hold_recovery_guard 2   ;# ps above the repair margin that a hold cell must leave to be taken out
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -191,8 +192,14 @@ proc read_corner_stage {name} {
   }
   read_db $::build_dir/$name.odb
   tool_settings
-  read_sdc $::sdc_file
   source $::platform/setRC.tcl
+  # Once the tree is built, the port budgets' reference register is taken from the clock arrivals
+  # when the constraints are read, so wires are estimated first, as the sign-off extracts them first.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+    estimate_parasitics -placement
+  }
+  read_sdc $::sdc_file
 }
 
 # Cells between a lane port and its lane pin belong to the edge channels' group, and every other new cell
