@@ -46,19 +46,42 @@ set_load 4.0 $inner_outputs
 set_load 2.0 $outer_outputs
 
 # ---------------------------------------------------------------------------
-# Inner edge: ring, control and status
+# Inner edge: ring
 # ---------------------------------------------------------------------------
+# A ring input comes from the previous lane's ring register through a top-level wire. That lane's
+# outputs hold 15 ps past its reference clock, which covers the 15 ps minimum taken here against the
+# skew and variation between lane clock pins (Noyon-VSU specification, section 11).
 set outside [at_mean_arrival clk]
 
-set_input_delay  {*}$outside -max 600 $inner_inputs
-set_input_delay  {*}$outside -min 0   $inner_inputs
-set_output_delay {*}$outside -max 600 $inner_outputs
-set_output_delay {*}$outside -min 0   $inner_outputs
+set ring_inputs  [get_ports {ring_in_*}]
+set ring_outputs [get_ports {ring_out_*}]
+
+set_input_delay  {*}$outside -max 500 $ring_inputs
+set_input_delay  {*}$outside -min 15  $ring_inputs
+set_output_delay {*}$outside -max 600 $ring_outputs
+set_output_delay {*}$outside -min -15 $ring_outputs
+
+# ---------------------------------------------------------------------------
+# Inner edge: control, status, reset and scan
+# ---------------------------------------------------------------------------
+# The spine's status registers are clocked after the lane's, by up to the variation of the top's tree,
+# so the status outputs hold 10 ps past the reference clock.
+set spine_inputs [get_ports {rst_n lane_id[*] ctl_* scan_in[*]}]
+set status       [get_ports {sts_*}]
+set scan_outputs [get_ports {scan_out[*]}]
+
+set_input_delay  {*}$outside -max 600 $spine_inputs
+set_input_delay  {*}$outside -min 0   $spine_inputs
+set_output_delay {*}$outside -max 600 [concat $status $scan_outputs]
+set_output_delay {*}$outside -min -10 $status
+set_output_delay {*}$outside -min 0   $scan_outputs
 
 # ---------------------------------------------------------------------------
 # Outer edge: operand and result
 # ---------------------------------------------------------------------------
-set_input_delay  {*}$outside -max 425 $outer_inputs
-set_input_delay  {*}$outside -min 0   $outer_inputs
-set_output_delay {*}$outside -max 425 $outer_outputs
+# The top counts these ports from its own registers, whose clock can lead the lane's by the variation
+# of the top's tree, so an input may change up to 20 ps before the lane's reference clock.
+set_input_delay  {*}$outside -max 600 $outer_inputs
+set_input_delay  {*}$outside -min -20 $outer_inputs
+set_output_delay {*}$outside -max 600 $outer_outputs
 set_output_delay {*}$outside -min 0   $outer_outputs

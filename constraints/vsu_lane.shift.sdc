@@ -48,13 +48,21 @@ set_load 2.0 $outer_outputs
 # ---------------------------------------------------------------------------
 # All ports: the shift budget
 # ---------------------------------------------------------------------------
-# In shift mode every port takes the top's shift budget of 2.5 ns, a quarter
-# of the 10 ns shift period.
+# Shift paths cross the lane in a few cells, so 6 ns of the 10 ns shift period go outside: the top's
+# shift budget of 2.5 ns at its own ports and the top's wires across the die. Minimum delays are
+# those of functional mode, since the wires and clocks are the same.
 set outside [at_mean_arrival clk]
+
 set all_inputs  [concat $inner_inputs $outer_inputs]
 set all_outputs [concat $inner_outputs $outer_outputs]
+set ring_inputs  [get_ports {ring_in_*}]
+set ring_outputs [get_ports {ring_out_*}]
 
-set_input_delay  {*}$outside -max 2500 $all_inputs
+set_input_delay  {*}$outside -max 6000 $all_inputs
 set_input_delay  {*}$outside -min 0    $all_inputs
-set_output_delay {*}$outside -max 2500 $all_outputs
+set_output_delay {*}$outside -max 6000 $all_outputs
 set_output_delay {*}$outside -min 0    $all_outputs
+set_input_delay  {*}$outside -min 15   $ring_inputs
+set_output_delay {*}$outside -min -15  $ring_outputs
+set_output_delay {*}$outside -min -10  [get_ports {sts_*}]
+set_input_delay  {*}$outside -min -20  $outer_inputs

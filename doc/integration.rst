@@ -29,51 +29,83 @@ handoff`` fails when they disagree.
 2 Lane port budgets
 ===================
 
-2.1 Functional mode
--------------------
+2.1 Clock references
+--------------------
 
 The core clock has a period of 937 ps and a setup uncertainty of 28 ps, so
 909 ps remain from a launching register to a capturing one. Every external
-delay of the lane counts from the mean arrival of the clock at the lane's
-registers once the clock tree is built, so the lane's own clock insertion is
-no part of any budget. The lane's budgets in functional mode are listed below.
+delay of the lane counts from its reference register, the register nearest
+the mean clock arrival at the lane's registers once the clock tree is built,
+so the lane's own clock insertion is no part of any budget. The top counts
+each lane pin from that lane's clock pin, which it delivers, and its own
+ports from the mean arrival at the spine's registers. The skew and on-chip
+variation of the top's tree between lane clock pins, and between them and
+the spine's registers, therefore fall to the top's side of every budget
+(Noyon-VSU specification, section 11).
+
+A lane's side of a port is read at the clock pin arrival that its registers
+see in the check: the early arrival where they capture for setup or launch
+for hold, the late arrival where they launch for setup or capture for hold.
+The lane's own constraints time exactly that side, since the lane alone sees
+no other clock than its own pin.
+
+2.2 Functional mode
+-------------------
+
+The lane's budgets in functional mode are listed below. A negative minimum
+output delay is a guarantee: the lane's outputs hold that long past the
+reference clock at its late arrival plus the hold uncertainty.
 
 ================ ============================ ===== ============= ============= ==========
 Interface        Ports                        Dir   Outside, max  Outside, min  Inside
                                                     (ps)          (ps)          (ps)
 ================ ============================ ===== ============= ============= ==========
-Ring             ``ring_in_*``                in    600           0             309
-Ring             ``ring_out_*``               out   600           0             309
+Ring             ``ring_in_*``                in    500           15            409
+Ring             ``ring_out_*``               out   600           -15           309
 Control          ``ctl_*``, ``lane_id``       in    600           0             309
-Status           ``sts_*``                    out   600           0             309
+Status           ``sts_*``                    out   600           -10           309
 Scan             ``scan_in``                  in    600           0             309
 Scan             ``scan_out``                 out   600           0             309
 Scan             ``scan_en``                  in    held at 0     held at 0     untimed
-Operand          ``opnd_valid``,              out   425           0             484
+Operand          ``opnd_valid``,              out   600           0             309
                  ``opnd_data``
-Operand          ``opnd_credit``              in    425           0             484
-Result           ``rslt_valid``,              in    425           0             484
+Operand          ``opnd_credit``              in    600           -20           309
+Result           ``rslt_valid``,              in    600           -20           309
                  ``rslt_data``
-Result           ``rslt_ready``               out   425           0             484
+Result           ``rslt_ready``               out   600           0             309
 Clock and reset  ``clk``                      in    n/a           n/a           clock pin
 Clock and reset  ``rst_n``                    in    600           0             309
 ================ ============================ ===== ============= ============= ==========
 
-The inner-edge ports (ring, control, status, scan and reset) join a register
-of another lane or of the spine through a top-level wire with no logic. The
-Noyon-VSU specification, section 11, gives each of them 600 ps outside the
-lane. That leaves 909 - 600 = 309 ps inside each lane, and a ring hop, from
-one lane's ring register to the next lane's, 909 - 2 x 309 = 291 ps of
-top-level wire. The operand and result ports take the top's budget of 375 ps
-on the ``laneN_`` ports and 50 ps more for the top's edge buffer and the wire
-from the die edge to the lane pin, so 425 ps outside and 484 ps inside.
+The setup budgets follow the logic on each side. A ring input passes the
+landing merge and the ring bypass before its register, while a ring output
+leaves its register through one buffer, so the ring's inputs keep 409 ps
+inside and its outputs 309 ps. A ring hop from one lane's ring register to
+the next lane's input logic then gets 500 + 600 - 909 = 191 ps of top-level
+wire, skew and variation. The control, status, reset and scan ports join a
+spine register through a top-level wire with no logic and keep 600 ps
+outside. The operand and result ports take the top's own port budget of
+375 ps, which leaves the top 225 ps for its edge buffer, the wire from the
+die edge and the variation of its tree between its registers and the lane's
+clock pin.
 
-Every minimum external delay is 0 at the mean clock arrival. An input may
-therefore change at the clock edge itself, and hold between lanes is met
-inside the receiving lane, against the hold uncertainty of 8 ps. The top must
-deliver the same clock arrival at all eight lane clock pins (Noyon-VSU
-specification, section 9), because any skew from a launching lane to a
-receiving one comes off that hold margin.
+The hold budgets follow what each driving side guarantees. A ring input is
+driven by the previous lane's ring register, whose outputs hold 15 ps, so
+the ring's inputs take a minimum delay of 15 ps. For a hop from lane A to
+lane B this stands while
+
+    I <= H + u + w + D - S
+
+with the guarantee H = 15 ps, the hold uncertainty u = 8 ps, the least ring
+wire delay w, the spread D between the reference register's late and early
+arrival behind a lane's clock pin, and the largest difference S between a
+receiving lane's late and its sender's early clock pin arrival, all at FF.
+The figures of each release are listed in section 2.4. The control, reset
+and scan inputs are driven by spine registers, which state no minimum delay,
+so they take none. The top counts the operand and result ports from its own
+registers, which its tree can clock ahead of the lane's, so those inputs may
+change 20 ps before the lane's reference clock. The status outputs feed spine
+registers that the tree can clock behind the lane's, so they hold 10 ps.
 
 The lane's constraints model the top's side of each port as listed below.
 Cell and net delays carry an on-chip variation derate of 5% either way, and
@@ -89,21 +121,37 @@ every other input                           ``BUFx2_ASAP7_75t_L``
 ``rslt_ready``
 =========================================== =====================
 
-2.2 Scan shift mode
+2.3 Scan shift mode
 -------------------
 
 In shift mode ``clk`` has a period of 10,000 ps and ``scan_en`` is held at 1.
-Every lane port, on both edges, then gets 2,500 ps outside with a minimum of
-0, a quarter of the shift period. The lane's shift budgets are listed below.
+The top's ports take 2,500 ps outside, and the lane's shift paths cross it in
+a few cells, so every lane port gets 6,000 ps outside. The minimum delays are
+those of functional mode. The lane's shift budgets are listed below.
 
 ================ ============ ============= ============= ==========
 Ports            Period (ps)  Outside, max  Outside, min  Inside
                               (ps)          (ps)          (ps)
 ================ ============ ============= ============= ==========
-every input      10,000       2,500         0             7,472
-every output     10,000       2,500         0             7,472
+every input      10,000       6,000         as in func    3,972
+every output     10,000       6,000         as in func    3,972
 ``scan_en``      10,000       held at 1     held at 1     untimed
 ================ ============ ============= ============= ==========
+
+The top then has 3,500 ps between its own port and a lane pin and 2,028 ps
+for a hop between lanes.
+
+2.4 Hold figures
+----------------
+
+The figures of the ring condition in section 2.2 are read by flat timing at
+FF. The table below gives them for each release build.
+
+======= ============= ======== ======== ======== ====================
+Release Run           D (ps)   S (ps)   w (ps)   I allowed (ps)
+======= ============= ======== ======== ======== ====================
+1.0     release_01    18.9     27.7     n/a      14.3 + w
+======= ============= ======== ======== ======== ====================
 
 3 Lane pin placement
 ====================

@@ -586,15 +586,90 @@ view only.
 11 Budgets
 ==========
 
-Every lane port is registered, so a ring hop is a lane's ring register, a
-top-level wire and the next lane's input logic. Of the 0.937 ns period, the
-28 ps setup uncertainty leaves 0.909 ns. The lane's constraints give its
-ring, control and status ports 0.600 ns outside the lane, which leaves each
-lane side about 0.31 ns and the top-level wire about 0.29 ns. The operand and
-result ports get the top's 0.375 ns plus 0.050 ns for the top's edge buffer
-and wire, 0.425 ns. The lane's hold budget on its inputs is a minimum delay
-of 0 at its mean clock arrival, so hold between lanes is mended once inside
-the lane.
+11.1 Clock references
+---------------------
+
+Every lane port is registered inside the lane, so each path across a lane
+edge has a launching register, a top-level part and a receiving register.
+Each side counts from its own clock reference. The lane counts from the
+register nearest the mean clock arrival at its registers (its reference
+register), reached through its own clock pin. The top counts each lane pin
+from that lane's clock pin, which it delivers, and its own ports from the mean
+clock arrival at the spine's registers. The skew and on-chip variation of the
+top's tree up to the lane clock pins therefore belong to the top's side.
+
+In a setup check the launching register takes its late clock arrival and the
+capturing register its early one. In a hold check it is the other way round.
+A lane's side of a port is read with the clock pin arrival that its own
+registers see in that check. A lane's own timing never sees the top's tree,
+so this is the only split in which the lane's constraints can be closed by
+the lane alone.
+
+11.2 Setup
+----------
+
+Of the 0.937 ns period, the 28 ps setup uncertainty leaves 0.909 ns. A lane
+input's maximum delay is the time that the outside takes after the
+reference register's clock, and an output's maximum delay the time that the
+outside needs before the next one. The lane's inside keeps the rest. The
+budgets follow the logic on each side, as listed below.
+
+=============== ============ ======= ======================================= ===============================
+Ports           Outside, max Inside  Outside                                 Inside
+                (ns)         (ns)
+=============== ============ ======= ======================================= ===============================
+``ring_in_*``   0.500        0.409   previous lane's ring register and wire  landing merge and ring bypass
+``ring_out_*``  0.600        0.309   wire and next lane's input logic        ring register, output buffer
+``ctl_*``,      0.600        0.309   spine's fan-out register and wire       control word fan-out
+``rst_n``
+``sts_*``,      0.600        0.309   wire and spine's status logic           status registers
+``scan_out``
+operand and     0.600        0.309   top's port budget, edge buffer, wire    operand and result registers
+result ports
+=============== ============ ======= ======================================= ===============================
+
+A ring hop from one lane's ring register to the next lane's input logic gets
+0.500 + 0.600 - 0.909 = 0.191 ns of top-level wire, clock skew and
+variation. The operand and result ports take the top's own port budget of
+0.375 ns, so the top's edge buffer, wire and clock variation between the
+die edge and the lane pin get 0.600 - 0.375 = 0.225 ns.
+
+11.3 Hold
+---------
+
+A lane input's minimum delay is the earliest change after the reference
+register's clock that the lane must tolerate. A minimum above 0 stands only
+where the driving side guarantees it, by a negative minimum output delay
+that its own constraints hold. For a ring hop from lane A to lane B, with
+A's outputs held H past A's reference clock at its late arrival plus the
+hold uncertainty u, B may take a minimum input delay of
+
+    I <= H + u + w + D - S
+
+where w is the least delay of the top-level ring wire, D is the spread
+between a lane's reference register's late and early arrival behind its
+clock pin, and S is the largest difference between the late clock pin
+arrival of a receiving lane and the early arrival of its sender, all at FF.
+The ring takes H = I = 15 ps. With u = 8 ps, and D = 18.9 ps and
+S = 27.7 ps as flat timing of release 1.0 at FF read them, the condition
+holds for any w above 0.7 ps. The integration notes, section 2, give the
+figures of each release.
+
+The other inputs are driven by the spine's registers or the die edge, which
+state no minimum delay, so they take none. Where the top's registers are
+clocked ahead of the lane's by the variation of the top's tree, the lane
+takes the difference. The operand and result inputs may change 20 ps before
+the lane's reference clock. The status outputs, which the spine's registers
+capture behind the lane's clock, hold 10 ps past it.
+
+11.4 Scan shift
+---------------
+
+The shift period is 10 ns. The top's ports take 2.5 ns outside, and the
+lane's shift paths cross it in a few cells, so every lane port gets 6 ns
+outside and keeps 3.97 ns inside. The top then has 3.5 ns from its port to
+a lane pin and 2.03 ns for a hop between lanes. The minimum delays are those
+of functional mode.
 
 12 Protocol model results
 =========================
