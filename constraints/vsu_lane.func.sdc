@@ -56,7 +56,7 @@ set outside [at_mean_arrival clk]
 set ring_inputs  [get_ports {ring_in_*}]
 set ring_outputs [get_ports {ring_out_*}]
 
-set_input_delay  {*}$outside -max 500 $ring_inputs
+set_input_delay  {*}$outside -max 520 $ring_inputs
 set_input_delay  {*}$outside -min 15  $ring_inputs
 set_output_delay {*}$outside -max 600 $ring_outputs
 set_output_delay {*}$outside -min -15 $ring_outputs
@@ -65,23 +65,28 @@ set_output_delay {*}$outside -min -15 $ring_outputs
 # Inner edge: control, status, reset and scan
 # ---------------------------------------------------------------------------
 # The spine's status registers are clocked after the lane's, by up to the variation of the top's tree,
-# so the status outputs hold 10 ps past the reference clock.
-set spine_inputs [get_ports {rst_n lane_id[*] ctl_* scan_in[*]}]
+# so the status outputs hold 10 ps past the reference clock. In functional mode the scan outputs carry
+# no data, and the southern lanes' chains cross the die to the top's scan ports, so they take 650 ps.
+set spine_inputs [get_ports {rst_n lane_id[*] ctl_*}]
 set status       [get_ports {sts_*}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 set_input_delay  {*}$outside -max 600 $spine_inputs
 set_input_delay  {*}$outside -min 0   $spine_inputs
-set_output_delay {*}$outside -max 600 [concat $status $scan_outputs]
+set_output_delay {*}$outside -max 600 $status
 set_output_delay {*}$outside -min -10 $status
+set_output_delay {*}$outside -max 650 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
 
 # ---------------------------------------------------------------------------
 # Outer edge: operand and result
 # ---------------------------------------------------------------------------
 # The top counts these ports from its own registers, whose clock can lead the lane's by the variation
-# of the top's tree, so an input may change up to 20 ps before the lane's reference clock.
-set_input_delay  {*}$outside -max 600 $outer_inputs
-set_input_delay  {*}$outside -min -20 $outer_inputs
+# of the top's tree and the step of the lanes' clock buffers, so an input may change up to 30 ps
+# before the lane's reference clock. The scan inputs come from the top's ports as well.
+set scan_inputs [get_ports {scan_in[*]}]
+
+set_input_delay  {*}$outside -max 600 [concat $outer_inputs $scan_inputs]
+set_input_delay  {*}$outside -min -30 [concat $outer_inputs $scan_inputs]
 set_output_delay {*}$outside -max 600 $outer_outputs
 set_output_delay {*}$outside -min 0   $outer_outputs

@@ -60,17 +60,17 @@ reference clock at its late arrival plus the hold uncertainty.
 Interface        Ports                        Dir   Outside, max  Outside, min  Inside
                                                     (ps)          (ps)          (ps)
 ================ ============================ ===== ============= ============= ==========
-Ring             ``ring_in_*``                in    500           15            409
+Ring             ``ring_in_*``                in    520           15            389
 Ring             ``ring_out_*``               out   600           -15           309
 Control          ``ctl_*``, ``lane_id``       in    600           0             309
 Status           ``sts_*``                    out   600           -10           309
-Scan             ``scan_in``                  in    600           0             309
-Scan             ``scan_out``                 out   600           0             309
+Scan             ``scan_in``                  in    600           -30           309
+Scan             ``scan_out``                 out   650           0             259
 Scan             ``scan_en``                  in    held at 0     held at 0     untimed
 Operand          ``opnd_valid``,              out   600           0             309
                  ``opnd_data``
-Operand          ``opnd_credit``              in    600           -20           309
-Result           ``rslt_valid``,              in    600           -20           309
+Operand          ``opnd_credit``              in    600           -30           309
+Result           ``rslt_valid``,              in    600           -30           309
                  ``rslt_data``
 Result           ``rslt_ready``               out   600           0             309
 Clock and reset  ``clk``                      in    n/a           n/a           clock pin
@@ -79,12 +79,13 @@ Clock and reset  ``rst_n``                    in    600           0             
 
 The setup budgets follow the logic on each side. A ring input passes the
 landing merge and the ring bypass before its register, while a ring output
-leaves its register through one buffer, so the ring's inputs keep 409 ps
+leaves its register through one buffer, so the ring's inputs keep 389 ps
 inside and its outputs 309 ps. A ring hop from one lane's ring register to
-the next lane's input logic then gets 500 + 600 - 909 = 191 ps of top-level
-wire, skew and variation. The control, status, reset and scan ports join a
-spine register through a top-level wire with no logic and keep 600 ps
-outside. The operand and result ports take the top's own port budget of
+the next lane's input logic then gets 520 + 600 - 909 = 211 ps of top-level
+wire, skew and variation. The control, status and reset ports join a spine
+register through a top-level wire with no logic and keep 600 ps outside. In
+functional mode the scan outputs carry no data and the southern lanes'
+chains cross the die to the top's scan ports, so they take 650 ps. The operand and result ports take the top's own port budget of
 375 ps, which leaves the top 225 ps for its edge buffer, the wire from the
 die edge and the variation of its tree between its registers and the lane's
 clock pin.
@@ -100,12 +101,14 @@ with the guarantee H = 15 ps, the hold uncertainty u = 8 ps, the least ring
 wire delay w, the spread D between the reference register's late and early
 arrival behind a lane's clock pin, and the largest difference S between a
 receiving lane's late and its sender's early clock pin arrival, all at FF.
-The figures of each release are listed in section 2.4. The control, reset
-and scan inputs are driven by spine registers, which state no minimum delay,
-so they take none. The top counts the operand and result ports from its own
-registers, which its tree can clock ahead of the lane's, so those inputs may
-change 20 ps before the lane's reference clock. The status outputs feed spine
-registers that the tree can clock behind the lane's, so they hold 10 ps.
+The figures of each release are listed in section 2.4. The control and reset
+inputs are driven by spine registers, which state no minimum delay, so they
+take none. The top counts its own ports from the spine's registers, which can
+lead a lane's by the variation of its tree and by up to half the step of the
+buffers that set each lane's clock pin (section 4.3), so the operand, result
+and scan inputs, which come from the top's ports, may change 30 ps before the
+lane's reference clock. The status outputs feed spine registers that the
+tree can clock behind the lane's, so they hold 10 ps.
 
 The lane's constraints model the top's side of each port as listed below.
 Cell and net delays carry an on-chip variation derate of 5% either way, and
@@ -271,7 +274,7 @@ Instance    Column Orientation Origin (um)      Inner edge x (um) Ring input y (
 The pin-to-pin distance of each ring hop is given below, as the sum of the
 distances in x and y from the ring output pin of a bit to the ring input pin
 of the same bit in the next lane. It is the least length that a routed wire
-can have. The top-level wire of every hop must fit the 291 ps of section 2.1.
+can have. The top-level wire of every hop must fit the 211 ps of section 2.2.
 The longest hops are those of the right column, which run against the pin
 order, and the longest of all is the hop from lane 5 to lane 6 across the
 monitor row.
@@ -292,6 +295,20 @@ Hop    Shortest (um) Longest (um)
 ====== ============= ============
 
 .. END generated ring_hops
+
+4.3 Lane clock pins
+-------------------
+
+The top's tree balances the spine's registers against the latest insertion
+that the lane's timing view gives, and that insertion can lie well behind the
+mean arrival at the lane's registers. Every port budget between a lane and
+the spine counts from these two means, so after the tree is built each
+lane's clock pin gets its own ``BUFx4`` buffers, one after another, until the
+mean late arrival at the lane's registers at SS (the pin's arrival plus the
+lane's mean insertion, which the lane's abstract step writes beside its SS
+view) is nearest the mean late arrival at the spine's registers. One buffer
+moves a lane by about 30 ps at SS, so the two means can stand up to about
+15 ps apart, which the minimum delays of section 2.2 allow for.
 
 5 Top pin placement
 ===================

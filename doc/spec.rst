@@ -559,8 +559,11 @@ review finding or failing test that needs it.
 ``BUFx16f`` buffers runs down the spine column, and from the die centre a
 balanced tree reaches the eight lane clock pins on the lanes' inner edges and
 the spine's registers. The lanes are identical, so their internal insertion
-is equal, and the spine's registers are balanced against the insertion that
-the lane's timing view gives. Clock wires are estimated and routed on M5 and
+is equal. The tree balances the spine's registers against the latest
+insertion that the lane's timing view gives, and each lane's clock pin then
+gets its own buffers until the mean arrival at the lane's registers is
+nearest that at the spine's registers at SS, since the port budgets of
+section 11 count from these means. Clock wires are estimated and routed on M5 and
 above. ``hclk`` drives only the register slave through a small local tree.
 
 10 Power grid
@@ -580,8 +583,15 @@ the M9 straps of its rail under it. M7 stops at the
 keep-out, and M8 and M9 cross it. The static drop limit of 3% is shared as
 1.0% inside the lane and 2.0% at the top, with 4 mW added for each SRAM
 macro. The top's share is judged at the lanes' M6 pins and the whole at
-every cell by the project's flat drop analysis of the assembled design. SRAM power and timing are estimates, since the macro has a typical
-view only.
+every cell by the project's flat drop analysis of the assembled design.
+
+Power and drop rest on an estimate of the register files, which have a
+typical view only. Each register file is counted at its Liberty power at the
+workload, about 5.9 mW, with the 4 mW of this section added on top, so
+9.9 mW each and 39.6 mW of a lane's 45.46 mW in release 1.0. The logic's own
+share of a lane is 5.8 mW. Since this section takes 4 mW for a whole macro,
+the power and drop figures that include the register files are pessimistic
+by about 5.9 mW a macro. SRAM timing is an estimate for the same reason.
 
 11 Budgets
 ==========
@@ -618,18 +628,18 @@ budgets follow the logic on each side, as listed below.
 Ports           Outside, max Inside  Outside                                 Inside
                 (ns)         (ns)
 =============== ============ ======= ======================================= ===============================
-``ring_in_*``   0.500        0.409   previous lane's ring register and wire  landing merge and ring bypass
+``ring_in_*``   0.520        0.389   previous lane's ring register and wire  landing merge and ring bypass
 ``ring_out_*``  0.600        0.309   wire and next lane's input logic        ring register, output buffer
 ``ctl_*``,      0.600        0.309   spine's fan-out register and wire       control word fan-out
 ``rst_n``
-``sts_*``,      0.600        0.309   wire and spine's status logic           status registers
-``scan_out``
+``sts_*``       0.600        0.309   wire and spine's status logic           status registers
+``scan_out``    0.650        0.259   wire across the die to the top's port   last flop of a chain
 operand and     0.600        0.309   top's port budget, edge buffer, wire    operand and result registers
 result ports
 =============== ============ ======= ======================================= ===============================
 
 A ring hop from one lane's ring register to the next lane's input logic gets
-0.500 + 0.600 - 0.909 = 0.191 ns of top-level wire, clock skew and
+0.520 + 0.600 - 0.909 = 0.211 ns of top-level wire, clock skew and
 variation. The operand and result ports take the top's own port budget of
 0.375 ns, so the top's edge buffer, wire and clock variation between the
 die edge and the lane pin get 0.600 - 0.375 = 0.225 ns.
@@ -658,8 +668,10 @@ figures of each release.
 The other inputs are driven by the spine's registers or the die edge, which
 state no minimum delay, so they take none. Where the top's registers are
 clocked ahead of the lane's by the variation of the top's tree, the lane
-takes the difference. The operand and result inputs may change 20 ps before
-the lane's reference clock. The status outputs, which the spine's registers
+takes the difference. The spine's registers can lead a lane's by the
+variation of the top's tree and by up to half the step of the buffers that
+set each lane's clock pin, so the operand, result and scan inputs, which come
+from the top's ports, may change 30 ps before the lane's reference clock. The status outputs, which the spine's registers
 capture behind the lane's clock, hold 10 ps past it.
 
 11.4 Scan shift

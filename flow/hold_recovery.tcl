@@ -5,10 +5,13 @@
 # Hold repair judges each path at its own moment and inserts whole cells, so
 # later repairs, resizing and a moved clock leave some of its cells with slack
 # to spare. A cell goes when, at every corner, the worst hold path through it
-# keeps the repair margin and the guard once the cell's own delay is taken
-# off. A round takes at most one cell ahead of each path end, since two
-# cells on one path would each count on the other's delay, and rounds repeat
-# until none goes. Setup only gains from a removal. Port buffers stay.
+# keeps the repair margin and the guard once the cell's delay is taken off.
+# The driver, relieved of the cell's load, and the wires change too, which
+# this leaves out; the hold repair of the next stage, on better wires,
+# restores the margin where that mattered. A round takes at most one cell on each worst path and ahead of each
+# path end, since two cells on one path would each count on the other's
+# delay, and rounds repeat until none goes. Setup only gains from a removal.
+# Port buffers stay.
 proc recover_hold_cells {corners margin guard masters names estimate} {
   set removed 0
   set fixed {}
@@ -17,6 +20,7 @@ proc recover_hold_cells {corners margin guard masters names estimate} {
   }
   for {set round 1} {$round <= 8} {incr round} {
     set taken {}
+    set crossed {}
     set chosen {}
     foreach cell [get_cells -quiet *] {
       set name   [get_full_name $cell]
@@ -34,38 +38,50 @@ proc recover_hold_cells {corners margin guard masters names estimate} {
       if {![llength $input] || ![llength $output]} continue
 
       set keep 0
+      set ends {}
+      set on_path {}
       foreach corner $corners {
         set path [find_timing_paths -through $output -path_delay min -corner $corner]
         if {$path eq ""} {
           set keep 1
           break
         }
-        set at_input  ""
-        set at_output ""
+        set pins {}
+        set times {}
         foreach point [get_property $path points] {
           set pin [get_full_name [get_property $point pin]]
-          if {$pin eq "$name/A"} { set at_input [get_property $point arrival] }
-          if {$pin eq "$name/Y"} { set at_output [get_property $point arrival] }
+          lappend pins $pin
+          lappend times [get_property $point arrival]
+          lappend on_path [file dirname $pin]
         }
-        if {$at_input eq "" || $at_output eq ""} {
+        lappend ends [get_full_name [get_property $path endpoint]]
+        set at [lsearch -exact $pins $name/A]
+        if {$at < 1 || [lindex $pins $at+1] ne "$name/Y" || $at + 2 >= [llength $pins]} {
           set keep 1
           break
         }
-        set left [expr {[get_property $path slack] - ($at_output - $at_input)}]
+        set cost [expr {[lindex $times $at+1] - [lindex $times $at]}]
+        set left [expr {[get_property $path slack] - $cost}]
         if {$left < $margin + $guard} {
           set keep 1
           break
         }
       }
       if {$keep} continue
-      set ends [lmap end [get_fanout -from $output -endpoints_only] { get_full_name $end }]
-      set shared 0
+      lappend ends {*}[lmap end [get_fanout -from $output -endpoints_only] { get_full_name $end }]
+      set shared [dict exists $crossed $name]
       foreach end $ends {
         if {[dict exists $taken $end]} { set shared 1 }
+      }
+      foreach cell $on_path {
+        if {$cell in $chosen} { set shared 1 }
       }
       if {$shared} continue
       foreach end $ends {
         dict set taken $end 1
+      }
+      foreach cell $on_path {
+        dict set crossed $cell 1
       }
       lappend chosen $name
     }

@@ -61,10 +61,6 @@ switch -- $level {
 }
 set classes [list $end_class input_ports output_ports reg_to_reg]
 
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-
 # Estimates use the route stage's wire settings, so they stand close to extraction.
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -75,6 +71,12 @@ if {$level eq "top"} {
   }
 }
 read_spef [need $spef]
+
+# The port budgets' reference register is taken from the clock arrivals when the constraints are
+# read, so they follow the parasitics, as in the sign-off.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]

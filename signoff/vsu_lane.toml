@@ -23,23 +23,77 @@ sdc  = ["constraints/vsu_lane.shift.sdc"]
 # ---------------------------------------------------------------------------
 # Partition budgets
 # ---------------------------------------------------------------------------
+# Each port group's budgets as derived in the specification, section 11: the minimum that the lane
+# tolerates and the maximum that it leaves outside.
 [[timing.port]]
-name      = ["ring_*", "ctl_*", "sts_*", "rst_n", "lane_id*", "scan_*"]
+name      = ["ring_in_*"]
+modes     = ["func"]
+input_ns  = [0.015, 0.520]
+
+[[timing.port]]
+name      = ["ring_out_*"]
+modes     = ["func"]
+output_ns = [-0.015, 0.600]
+
+[[timing.port]]
+name      = ["ctl_*", "rst_n", "lane_id*", "scan_en"]
 modes     = ["func"]
 input_ns  = [0.0, 0.600]
+
+[[timing.port]]
+name      = ["sts_*"]
+modes     = ["func"]
+output_ns = [-0.010, 0.600]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = ["opnd_credit", "rslt_*", "scan_in*"]
+modes     = ["func"]
+input_ns  = [-0.030, 0.600]
+
+[[timing.port]]
+name      = ["opnd_valid", "opnd_data*", "rslt_ready"]
+modes     = ["func"]
 output_ns = [0.0, 0.600]
 
 [[timing.port]]
-name      = ["opnd_*", "rslt_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.425]
-output_ns = [0.0, 0.425]
+name      = ["ring_in_*"]
+modes     = ["shift"]
+input_ns  = [0.015, 6.0]
 
 [[timing.port]]
-name      = ["*"]
+name      = ["ring_out_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 2.5]
-output_ns = [0.0, 2.5]
+output_ns = [-0.015, 6.0]
+
+[[timing.port]]
+name      = ["ctl_*", "rst_n", "lane_id*", "scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["sts_*"]
+modes     = ["shift"]
+output_ns = [-0.010, 6.0]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["opnd_credit", "rslt_*", "scan_in*"]
+modes     = ["shift"]
+input_ns  = [-0.030, 6.0]
+
+[[timing.port]]
+name      = ["opnd_valid", "opnd_data*", "rslt_ready"]
+modes     = ["shift"]
+output_ns = [0.0, 6.0]
 
 # The lane's clock pin is driven by a leaf buffer of the top's clock tree.
 [[timing.port]]

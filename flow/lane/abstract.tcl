@@ -68,6 +68,23 @@ if {$routed} {
 # Views
 # ---------------------------------------------------------------------------
 write_timing_model -library_name vsu_lane_$corner $abstract/vsu_lane_$corner.lib
+
+# The view gives the earliest and latest insertion only. The top balances its
+# own flops against the lane's mean, which is written beside the view: the
+# mean late arrival at the flops behind the clock pin.
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_property $pin instance] ref_name] eq $macro_master} continue
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+if {!$count} {
+  error "abstract: no clocked flop found"
+}
+set insertion [open $abstract/vsu_lane_insertion_$corner.txt w]
+puts $insertion [format "mean_late_insertion_ps %.1f" [expr {$total / $count}]]
+close $insertion
 # A hook may write the LEF with the router's own options; without one the
 # plain abstract is written.
 if {$corner eq "ss"} {

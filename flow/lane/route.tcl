@@ -57,10 +57,10 @@ set port_nets [port_nets]
 set_dont_touch $port_nets
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
+puts "route: [recover_hold_cells $repair_corners $route_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -placement}] hold cells taken out"
 set_dont_use $hold_cells
 unset_dont_touch $port_cells
 unset_dont_touch $port_nets
-puts "route: [recover_hold_cells $repair_corners $route_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -placement}] hold cells taken out"
 detailed_placement
 check_placement -verbose
 file delete $reports/7_route_congestion.rpt

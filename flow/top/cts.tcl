@@ -105,17 +105,58 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Lane clock delay
 # ---------------------------------------------------------------------------
-# The tree balances the spine's flops against the lanes' latest insertion at SS, which leaves the lanes'
-# flops a few picoseconds ahead of the spine's at FF. The operand outputs' minimum delay counts from the
-# spine's mean arrival, so each lane's clock pin gets one buffer of its own to move the lane behind it;
-# the result inputs have the hold slack to spare.
-foreach pin $lane_pins {
-  set lane [[$pin getInst] getName]
-  lassign [centre $pin] x y
-  insert_buffer -buffer_cell $lane_clock_buffer -load_pins [get_pins $lane/clk] \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name clkbuf_$lane -net_name clknet_$lane
+# The tree balances the spine's flops against the latest insertion that the lane's view gives, which
+# can lie far behind the lane's mean. Every port budget between a lane and the spine counts from the two
+# means, so the lanes' clock pins get the number of buffers of their own that brings the mean late
+# arrival at the lanes' flops, the pins' arrival and the lane's mean insertion, nearest the spine's at SS.
+set insertion_file [file join [file dirname $lane_lib] vsu_lane_insertion_ss.txt]
+set insertion_in [open $insertion_file]
+if {![regexp {mean_late_insertion_ps ([0-9.]+)} [read $insertion_in] -> lane_insertion]} {
+  error "cts: $insertion_file gives no mean insertion"
 }
+close $insertion_in
+
+proc spine_late_mean {} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] ref_name] eq $::lane_master} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set spine_mean [spine_late_mean]
+
+# The ring's budgets need the same arrival at every lane's clock pin, so all lanes take the same number
+# of buffers, chosen on their average.
+proc lane_late_mean {} {
+  set total 0.0
+  foreach pin $::lane_pins {
+    set total [expr {$total + [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $::lane_pins] + $::lane_insertion}]
+}
+
+set lane_clock_step 30.0
+for {set count 0} {$count < $lane_clock_buffers_max} {incr count} {
+  set lane_mean [lane_late_mean]
+  if {$spine_mean - $lane_mean < $lane_clock_step / 2} break
+  foreach pin $lane_pins {
+    set lane [[$pin getInst] getName]
+    lassign [centre $pin] x y
+    insert_buffer -buffer_cell $lane_clock_buffer -load_pins [get_pins $lane/clk] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name clkbuf_${lane}_$count -net_name clknet_${lane}_$count
+  }
+  estimate_parasitics -placement
+  set lane_clock_step [expr {[lane_late_mean] - $lane_mean}]
+}
+puts [format "cts: lane clock pins behind %d buffers each, lanes' mean %.1f ps against the spine's %.1f ps at SS" \
+  $count [lane_late_mean] $spine_mean]
 regroup
 detailed_placement
 
@@ -137,8 +178,8 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
-set_dont_use $hold_cells
 puts "cts: [recover_hold_cells $repair_corners $cts_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -placement}] hold cells taken out"
+set_dont_use $hold_cells
 puts "cts: [buffer_bare_inputs $port_buffer] input ports buffered after repair"
 puts "cts: [regroup] new cells joined their regions"
 align_edge_buffers
