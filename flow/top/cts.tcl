@@ -107,8 +107,8 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # The tree balances the spine's flops against the latest insertion that the lane's view gives, which
 # can lie far behind the lane's mean. Every port budget between a lane and the spine counts from the two
-# means, so the lanes' clock pins get the number of buffers of their own that brings the mean late
-# arrival at the lanes' flops, the pins' arrival and the lane's mean insertion, nearest the spine's at SS.
+# means, so the lanes' clock pins get the buffers of their own that bring the mean late arrival at the
+# lanes' flops, the pins' arrival and the lane's mean insertion, nearest the spine's at SS.
 set insertion_file [file join [file dirname $lane_lib] vsu_lane_insertion_ss.txt]
 set insertion_in [open $insertion_file]
 if {![regexp {mean_late_insertion_ps ([0-9.]+)} [read $insertion_in] -> lane_insertion]} {
@@ -141,22 +141,60 @@ proc lane_late_mean {} {
   return [expr {$total / [llength $::lane_pins] + $::lane_insertion}]
 }
 
-set lane_clock_step 30.0
-for {set count 0} {$count < $lane_clock_buffers_max} {incr count} {
-  set lane_mean [lane_late_mean]
-  if {$spine_mean - $lane_mean < $lane_clock_step / 2} break
-  foreach pin $lane_pins {
+proc lane_clock_stage {cell stage} {
+  set names {}
+  foreach pin $::lane_pins {
     set lane [[$pin getInst] getName]
     lassign [centre $pin] x y
-    insert_buffer -buffer_cell $lane_clock_buffer -load_pins [get_pins $lane/clk] \
-      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-      -buffer_name clkbuf_${lane}_$count -net_name clknet_${lane}_$count
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $lane/clk] \
+      -location [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]] \
+      -buffer_name clkbuf_${lane}_$stage -net_name clknet_${lane}_$stage]
+    if {[catch {get_full_name $buffer} name]} {
+      set name [$buffer getName]
+    }
+    lappend names $name
+  }
+  # remove_buffers with a name that matches nothing would strip every buffer, the clock tree's too.
+  foreach name $names {
+    if {![llength [get_cells -quiet $name]]} {
+      error "cts: lane clock buffer $name not found"
+    }
   }
   estimate_parasitics -placement
-  set lane_clock_step [expr {[lane_late_mean] - $lane_mean}]
+  return $names
 }
-puts [format "cts: lane clock pins behind %d buffers each, lanes' mean %.1f ps against the spine's %.1f ps at SS" \
-  $count [lane_late_mean] $spine_mean]
+
+# Each stage puts a buffer at every lane's clock pin, tries each cell of the list there, and keeps the
+# one that leaves the lanes' mean nearest the spine's; a stage that brings it no nearer is taken out.
+set stages {}
+for {set count 0} {$count < $lane_clock_buffers_max} {incr count} {
+  set best_gap [expr {abs($spine_mean - [lane_late_mean])}]
+  set best_cell ""
+  set names [lane_clock_stage [lindex $lane_clock_buffers 0] $count]
+  foreach cell $lane_clock_buffers {
+    foreach name $names {
+      replace_cell $name $cell
+    }
+    estimate_parasitics -placement
+    set gap [expr {abs($spine_mean - [lane_late_mean])}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best_cell $cell
+    }
+  }
+  if {$best_cell eq ""} {
+    remove_buffers {*}$names
+    estimate_parasitics -placement
+    break
+  }
+  foreach name $names {
+    replace_cell $name $best_cell
+  }
+  estimate_parasitics -placement
+  lappend stages $best_cell
+}
+puts [format "cts: lane clock pins behind %s, lanes' mean %.1f ps against the spine's %.1f ps at SS" \
+  [expr {[llength $stages] ? [join $stages {, }] : "no buffer"}] [lane_late_mean] $spine_mean]
 regroup
 detailed_placement
 

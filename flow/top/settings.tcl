@@ -127,8 +127,8 @@ set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root       BUFx16f_ASAP7_75t_L
 set clock_max_skew   25
 set clock_sink_slew  45
-set lane_clock_buffer BUFx4_ASAP7_75t_L
-set lane_clock_buffers_max 4
+set lane_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set lane_clock_buffers_max 3
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_corners   {ss ff}
 set cts_setup_margin 10
