@@ -11,12 +11,15 @@
 # restores the margin where that mattered. A round takes at most one cell on each worst path and ahead of each
 # path end, since two cells on one path would each count on the other's
 # delay, and rounds repeat until none goes. Setup only gains from a removal.
-# Port buffers stay.
+# Port buffers stay, though a hold cell on a port's own net may go.
 proc recover_hold_cells {corners margin guard masters names estimate} {
   set removed 0
   set fixed {}
   foreach cell [port_cells] {
     dict set fixed $cell 1
+    foreach pattern $names {
+      if {[string match $pattern $cell]} { dict unset fixed $cell }
+    }
   }
   for {set round 1} {$round <= 8} {incr round} {
     set taken {}
