@@ -48,19 +48,19 @@ noyon_vsu,bench_slide_stream_up_h4,13
 noyon_vsu,bench_slide_stream_up_h5,17
 noyon_vsu,bench_slide_stream_up_h6,19
 noyon_vsu,bench_slide_stream_up_h7,23
-noyon_vsu,cell_area_um2,1623.69
+noyon_vsu,cell_area_um2,1557.33
 noyon_vsu,core_area_um2,92786.5
 noyon_vsu,die_area_um2,92936.7
 noyon_vsu,excepted_endpoints,532
 noyon_vsu,exceptions,16
-noyon_vsu,hold_slack_ns,0.00522
+noyon_vsu,hold_slack_ns,0.003949
 noyon_vsu,max_delays_ns,10.937
 noyon_vsu,period_ns,0.937
-noyon_vsu,power_mw,368.031
-noyon_vsu,setup_slack_ns,0.035258
-noyon_vsu,synth_cells,7112
+noyon_vsu,power_mw,366.987
+noyon_vsu,setup_slack_ns,0.066772
+noyon_vsu,synth_cells,7117
 noyon_vsu,timed_endpoints,18766
-noyon_vsu,wire_length_um,323148
+noyon_vsu,wire_length_um,320715
 vsu_lane,bench_cycles,3021
 vsu_lane,bench_slide_first_down_h0,9
 vsu_lane,bench_slide_first_down_h1,10
@@ -110,15 +110,15 @@ vsu_lane,bench_slide_stream_up_h4,13
 vsu_lane,bench_slide_stream_up_h5,17
 vsu_lane,bench_slide_stream_up_h6,19
 vsu_lane,bench_slide_stream_up_h7,23
-vsu_lane,cell_area_um2,3391.16
+vsu_lane,cell_area_um2,3303.38
 vsu_lane,core_area_um2,7185.02
 vsu_lane,die_area_um2,7579.27
 vsu_lane,excepted_endpoints,0
 vsu_lane,exceptions,2
-vsu_lane,hold_slack_ns,0.007303
+vsu_lane,hold_slack_ns,0.002689
 vsu_lane,period_ns,0.937
-vsu_lane,power_mw,45.4605
-vsu_lane,setup_slack_ns,0.033357
-vsu_lane,synth_cells,18795
+vsu_lane,power_mw,45.3351
+vsu_lane,setup_slack_ns,0.023115
+vsu_lane,synth_cells,18728
 vsu_lane,timed_endpoints,17778
-vsu_lane,wire_length_um,212608
+vsu_lane,wire_length_um,211352
