@@ -88,3 +88,28 @@ The order of an error bit being set and cleared by a write-one-to-clear in
 the same cycle is now specified (the set wins, Noyon-VSU interface, section
 6.1) and covered by ``test=status_race``, which was seen to fail with the
 opposite expectation (``make sim-race-fault``).
+
+3 Review of release 1.0
+=======================
+
+Release 1.0 was reviewed as built. Its findings and what answers each are
+listed below.
+
+==== ======== ================================================ ================================================ ==============================================
+Id   Severity Finding                                          Fix                                              Covered by
+==== ======== ================================================ ================================================ ==============================================
+V1   moderate The lane's port budgets did not hold at every    Budgets derived from both sides of each port,    ``make top-flat``: generated budget table
+              instance (19 to 46 misses a flat run), and 11%   each side read in its own clock frame; hold      (integration notes, section 7); ring hold
+              of the lane's cells were hold cells.             cells recovered after each repair; register      guarantee at every hop; ``make hold-cells``;
+                                                               files clocked ahead of their write flops         runs budgets_01 and release_02.
+                                                               (spec 11, integration notes 2).
+V2   minor    Power and drop count each register file at its   Stated with the logic's share apart (spec 10,    README, release_02.
+              Liberty power plus the 4 mW estimate.            README).
+V3   moderate The top's timing views left out the end-point    The views' exceptions are listed, and their      ``make top-flat``: ``top_views.rst``
+              exceptions and were not compared with flat       port arcs compared with flat timing              (integration notes, sections 6 and 10).
+              timing.                                          (integration notes, section 10).
+V4   minor    16 global route edges over capacity at the top.  Looked at again once the edge channels lost      release_02 (2 edges, listed).
+                                                               their hold buffers.
+V5   minor    The README called release_01 one run from an     The README says what the record says.            README.
+              empty build folder; it had two starts.
+==== ======== ================================================ ================================================ ==============================================

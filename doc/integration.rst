@@ -147,14 +147,17 @@ for a hop between lanes.
 2.4 Hold figures
 ----------------
 
-The figures of the ring condition in section 2.2 are read by flat timing at
-FF. The table below gives them for each release build.
+Flat timing checks the ring condition of section 2.2 at every hop (``make
+top-flat``, ``flat_*_ring_hold.csv``). The table below gives the hop with the
+least allowed minimum at FF for each release build. The 1.0 row was read
+from the release_01 build by the same script, with that release's budgets.
 
-======= ============= ======== ======== ======== ====================
-Release Run           D (ps)   S (ps)   w (ps)   I allowed (ps)
-======= ============= ======== ======== ======== ====================
-1.0     release_01    18.9     27.7     n/a      14.3 + w
-======= ============= ======== ======== ======== ====================
+======= ========== ==== ====== ====== ====== ====== ============ ==========
+Release Run        Hop  H (ps) D (ps) S (ps) w (ps) Allowed (ps) Taken (ps)
+======= ========== ==== ====== ====== ====== ====== ============ ==========
+1.0     release_01 2    0      18.9   27.6   3.7    3.0          0
+1.1     release_02 2    15     19.5   27.7   2.9    17.7         15
+======= ========== ==== ====== ====== ====== ====== ============ ==========
 
 3 Lane pin placement
 ====================
@@ -180,20 +183,20 @@ interleave.
 
 .. BEGIN generated lane_pins (scripts/pin_tables.py, from flow/lane/pins.csv and the lane's final DEF)
 
-=========== ========================================================================= ==== ==== ================= ================ ================ =============== =================================
-Interface   Ports                                                                     Pins Edge Layers            Stretch (um)     Placed (um)      Pitch           Order
-=========== ========================================================================= ==== ==== ================= ================ ================ =============== =================================
-operand     ``opnd_*``                                                                146  west M4 (81), M6 (65)  37.180 to 61.560 37.200 to 59.472 1 track or more free
-result      ``rslt_*``                                                                162  west M4 (100), M6 (62) 37.180 to 61.560 40.476 to 54.608 1 track or more free
-ring input  ``ring_in_valid*`` ``ring_in_tag*`` ``ring_in_be*`` ``ring_in_data*``     312  east M4                30.780 to 61.560 32.748 to 47.676 0.048 um        valid tag be data, south to north
-ring output ``ring_out_valid*`` ``ring_out_tag*`` ``ring_out_be*`` ``ring_out_data*`` 312  east M4                0.000 to 30.780  15.804 to 30.732 0.048 um        valid tag be data, north to south
-control     ``ctl_*`` ``lane_id*``                                                    54   east M4 (29), M6 (25)  30.780 to 61.560 30.780 to 58.572 1 track or more free
-reset       ``rst_n``                                                                 1    east M6                30.780 to 61.560 56.144 to 56.144 1 track or more free
-scan input  ``scan_en`` ``scan_in*``                                                  5    east M4 (3), M6 (2)    30.780 to 61.560 42.768 to 60.828 1 track or more free
-status      ``sts_*``                                                                 40   east M4 (25), M6 (15)  0.000 to 30.780  7.356 to 30.736  1 track or more free
-scan output ``scan_out*``                                                             4    east M4                0.000 to 30.780  4.764 to 5.100   1 track or more free
-clock       ``clk``                                                                   1    east M6                29.780 to 31.780 29.840 to 29.840 1 track or more free
-=========== ========================================================================= ==== ==== ================= ================ ================ =============== =================================
+=========== ========================================================================= ==== ==== ================ ================ ================ =============== =================================
+Interface   Ports                                                                     Pins Edge Layers           Stretch (um)     Placed (um)      Pitch           Order
+=========== ========================================================================= ==== ==== ================ ================ ================ =============== =================================
+operand     ``opnd_*``                                                                146  west M4 (82), M6 (64) 37.180 to 61.560 37.200 to 59.472 1 track or more free
+result      ``rslt_*``                                                                162  west M4 (97), M6 (65) 37.180 to 61.560 40.716 to 55.020 1 track or more free
+ring input  ``ring_in_valid*`` ``ring_in_tag*`` ``ring_in_be*`` ``ring_in_data*``     312  east M4               30.780 to 61.560 30.780 to 45.708 0.048 um        valid tag be data, south to north
+ring output ``ring_out_valid*`` ``ring_out_tag*`` ``ring_out_be*`` ``ring_out_data*`` 312  east M4               0.000 to 30.780  13.116 to 28.044 0.048 um        valid tag be data, north to south
+control     ``ctl_*`` ``lane_id*``                                                    54   east M4 (27), M6 (27) 30.780 to 61.560 30.800 to 58.576 1 track or more free
+reset       ``rst_n``                                                                 1    east M4               30.780 to 61.560 56.124 to 56.124 1 track or more free
+scan input  ``scan_en`` ``scan_in*``                                                  5    east M4 (3), M6 (2)   30.780 to 61.560 41.232 to 60.828 1 track or more free
+status      ``sts_*``                                                                 40   east M4 (19), M6 (21) 0.000 to 30.780  11.024 to 30.736 1 track or more free
+scan output ``scan_out*``                                                             4    east M4 (3), M6 (1)   0.000 to 30.780  4.816 to 5.196   1 track or more free
+clock       ``clk``                                                                   1    east M6               29.780 to 31.780 30.160 to 30.160 1 track or more free
+=========== ========================================================================= ==== ==== ================ ================ ================ =============== =================================
 
 .. END generated lane_pins
 
@@ -213,10 +216,10 @@ listed below.
 ========= ==== ========= ================================== ===================================
 Field     Bits Bit range Ring input, first to last bit (um) Ring output, first to last bit (um)
 ========= ==== ========= ================================== ===================================
-``valid`` 2    0 to 1    32.748 to 32.796                   30.732 to 30.684
-``tag``   22   0 to 21   32.844 to 33.852                   30.636 to 29.628
-``be``    32   0 to 31   33.900 to 35.388                   29.580 to 28.092
-``data``  256  0 to 255  35.436 to 47.676                   28.044 to 15.804
+``valid`` 2    0 to 1    30.780 to 30.828                   28.044 to 27.996
+``tag``   22   0 to 21   30.876 to 31.884                   27.948 to 26.940
+``be``    32   0 to 31   31.932 to 33.420                   26.892 to 25.404
+``data``  256  0 to 255  33.468 to 45.708                   25.356 to 13.116
 ========= ==== ========= ================================== ===================================
 
 .. END generated ring_order
@@ -256,14 +259,14 @@ lane instances are placed as listed below, in die coordinates.
 =========== ====== =========== ================ ================= ================== ==================
 Instance    Column Orientation Origin (um)      Inner edge x (um) Ring input y (um)  Ring output y (um)
 =========== ====== =========== ================ ================= ================== ==================
-``u_lane0`` left   R0          3.000, 225.792   126.120           258.540 to 273.468 241.596 to 256.524
-``u_lane1`` left   R0          3.000, 162.240   126.120           194.988 to 209.916 178.044 to 192.972
-``u_lane2`` left   R0          3.000, 66.624    126.120           99.372 to 114.300  82.428 to 97.356
-``u_lane3`` left   R0          3.000, 3.072     126.120           35.820 to 50.748   18.876 to 33.804
-``u_lane4`` right  MY          152.142, 3.072   152.142           35.820 to 50.748   18.876 to 33.804
-``u_lane5`` right  MY          152.142, 66.624  152.142           99.372 to 114.300  82.428 to 97.356
-``u_lane6`` right  MY          152.142, 162.240 152.142           194.988 to 209.916 178.044 to 192.972
-``u_lane7`` right  MY          152.142, 225.792 152.142           258.540 to 273.468 241.596 to 256.524
+``u_lane0`` left   R0          3.000, 225.792   126.120           256.572 to 271.500 238.908 to 253.836
+``u_lane1`` left   R0          3.000, 162.240   126.120           193.020 to 207.948 175.356 to 190.284
+``u_lane2`` left   R0          3.000, 66.624    126.120           97.404 to 112.332  79.740 to 94.668
+``u_lane3`` left   R0          3.000, 3.072     126.120           33.852 to 48.780   16.188 to 31.116
+``u_lane4`` right  MY          152.142, 3.072   152.142           33.852 to 48.780   16.188 to 31.116
+``u_lane5`` right  MY          152.142, 66.624  152.142           97.404 to 112.332  79.740 to 94.668
+``u_lane6`` right  MY          152.142, 162.240 152.142           193.020 to 207.948 175.356 to 190.284
+``u_lane7`` right  MY          152.142, 225.792 152.142           256.572 to 271.500 238.908 to 253.836
 =========== ====== =========== ================ ================= ================== ==================
 
 .. END generated lane_instances
@@ -284,14 +287,14 @@ monitor row.
 ====== ============= ============
 Hop    Shortest (um) Longest (um)
 ====== ============= ============
-0 to 1 31.7          61.5
-1 to 2 63.7          93.6
-2 to 3 31.7          61.5
-3 to 4 28.1          58.0
-4 to 5 65.6          95.4
-5 to 6 97.6          127.5
-6 to 7 65.6          95.4
-7 to 0 28.1          58.0
+0 to 1 31.0          60.8
+1 to 2 63.0          92.9
+2 to 3 31.0          60.8
+3 to 4 28.8          58.7
+4 to 5 66.3          96.1
+5 to 6 98.4          128.2
+6 to 7 66.3          96.1
+7 to 0 28.8          58.7
 ====== ============= ============
 
 .. END generated ring_hops
@@ -332,12 +335,12 @@ end of the edge.
 Interface              Ports                                                Pins Edge  Layers Stretch (um)       Placed (um)        Pitch          Order
 ====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
 core clock             ``clk``                                              1    north M5     139.120 to 139.120 139.116 to 139.116 single pin     fixed
-core reset             ``rst_n``                                            1    north M5     3.000 to 275.262   151.116 to 151.116 placer default free
-fabric clock and reset ``hclk`` ``hresetn``                                 2    north M5     3.000 to 275.262   144.204 to 150.636 placer default free
-micro-op issue         ``issue_*``                                          98   north M5     3.000 to 275.262   129.036 to 143.916 placer default free
-credit return          ``credit_return*``                                   16   north M5     3.000 to 275.262   134.796 to 144.300 placer default free
+core reset             ``rst_n``                                            1    north M5     3.000 to 275.262   150.444 to 150.444 placer default free
+fabric clock and reset ``hclk`` ``hresetn``                                 2    north M5     3.000 to 275.262   150.156 to 150.828 placer default free
+micro-op issue         ``issue_*``                                          98   north M5     3.000 to 275.262   128.748 to 142.092 placer default free
+credit return          ``credit_return*``                                   16   north M5     3.000 to 275.262   141.516 to 143.340 placer default free
 AHB-Lite slave         ``ahb_*``                                            114  north M5     3.000 to 275.262   3.180 to 275.244   placer default free
-scan                   ``scan_en`` ``scan_mode`` ``scan_in*`` ``scan_out*`` 68   north M5     3.000 to 275.262   3.084 to 154.380   placer default free
+scan                   ``scan_en`` ``scan_mode`` ``scan_in*`` ``scan_out*`` 68   north M5     3.000 to 275.262   3.084 to 153.900   placer default free
 ====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
 
 .. END generated top_north
@@ -361,26 +364,26 @@ own height on the die edge. The ports are placed as listed below.
 
 .. BEGIN generated top_outer (scripts/pin_tables.py, from flow/top/pins.csv and the final DEFs)
 
-============== ================ ==== ==== ================= ================== ================== =========== ============
-Interface      Ports            Pins Edge Layers            Stretch (um)       Placed (um)        Pitch       Order
-============== ================ ==== ==== ================= ================== ================== =========== ============
-operand lane 0 ``lane0_opnd_*`` 146  west M4 (81), M6 (65)  225.792 to 287.352 262.992 to 285.264 as lane pin as lane pins
-result lane 0  ``lane0_rslt_*`` 162  west M4 (100), M6 (62) 225.792 to 287.352 266.268 to 280.400 as lane pin as lane pins
-operand lane 1 ``lane1_opnd_*`` 146  west M4 (81), M6 (65)  162.240 to 223.800 199.440 to 221.712 as lane pin as lane pins
-result lane 1  ``lane1_rslt_*`` 162  west M4 (100), M6 (62) 162.240 to 223.800 202.716 to 216.848 as lane pin as lane pins
-operand lane 2 ``lane2_opnd_*`` 146  west M4 (81), M6 (65)  66.624 to 128.184  103.824 to 126.096 as lane pin as lane pins
-result lane 2  ``lane2_rslt_*`` 162  west M4 (100), M6 (62) 66.624 to 128.184  107.100 to 121.232 as lane pin as lane pins
-operand lane 3 ``lane3_opnd_*`` 146  west M4 (81), M6 (65)  3.072 to 64.632    40.272 to 62.544   as lane pin as lane pins
-result lane 3  ``lane3_rslt_*`` 162  west M4 (100), M6 (62) 3.072 to 64.632    43.548 to 57.680   as lane pin as lane pins
-operand lane 4 ``lane4_opnd_*`` 146  east M4 (81), M6 (65)  3.072 to 64.632    40.272 to 62.544   as lane pin as lane pins
-result lane 4  ``lane4_rslt_*`` 162  east M4 (100), M6 (62) 3.072 to 64.632    43.548 to 57.680   as lane pin as lane pins
-operand lane 5 ``lane5_opnd_*`` 146  east M4 (81), M6 (65)  66.624 to 128.184  103.824 to 126.096 as lane pin as lane pins
-result lane 5  ``lane5_rslt_*`` 162  east M4 (100), M6 (62) 66.624 to 128.184  107.100 to 121.232 as lane pin as lane pins
-operand lane 6 ``lane6_opnd_*`` 146  east M4 (81), M6 (65)  162.240 to 223.800 199.440 to 221.712 as lane pin as lane pins
-result lane 6  ``lane6_rslt_*`` 162  east M4 (100), M6 (62) 162.240 to 223.800 202.716 to 216.848 as lane pin as lane pins
-operand lane 7 ``lane7_opnd_*`` 146  east M4 (81), M6 (65)  225.792 to 287.352 262.992 to 285.264 as lane pin as lane pins
-result lane 7  ``lane7_rslt_*`` 162  east M4 (100), M6 (62) 225.792 to 287.352 266.268 to 280.400 as lane pin as lane pins
-============== ================ ==== ==== ================= ================== ================== =========== ============
+============== ================ ==== ==== ================ ================== ================== =========== ============
+Interface      Ports            Pins Edge Layers           Stretch (um)       Placed (um)        Pitch       Order
+============== ================ ==== ==== ================ ================== ================== =========== ============
+operand lane 0 ``lane0_opnd_*`` 146  west M4 (82), M6 (64) 225.792 to 287.352 262.992 to 285.264 as lane pin as lane pins
+result lane 0  ``lane0_rslt_*`` 162  west M4 (97), M6 (65) 225.792 to 287.352 266.508 to 280.812 as lane pin as lane pins
+operand lane 1 ``lane1_opnd_*`` 146  west M4 (82), M6 (64) 162.240 to 223.800 199.440 to 221.712 as lane pin as lane pins
+result lane 1  ``lane1_rslt_*`` 162  west M4 (97), M6 (65) 162.240 to 223.800 202.956 to 217.260 as lane pin as lane pins
+operand lane 2 ``lane2_opnd_*`` 146  west M4 (82), M6 (64) 66.624 to 128.184  103.824 to 126.096 as lane pin as lane pins
+result lane 2  ``lane2_rslt_*`` 162  west M4 (97), M6 (65) 66.624 to 128.184  107.340 to 121.644 as lane pin as lane pins
+operand lane 3 ``lane3_opnd_*`` 146  west M4 (82), M6 (64) 3.072 to 64.632    40.272 to 62.544   as lane pin as lane pins
+result lane 3  ``lane3_rslt_*`` 162  west M4 (97), M6 (65) 3.072 to 64.632    43.788 to 58.092   as lane pin as lane pins
+operand lane 4 ``lane4_opnd_*`` 146  east M4 (82), M6 (64) 3.072 to 64.632    40.272 to 62.544   as lane pin as lane pins
+result lane 4  ``lane4_rslt_*`` 162  east M4 (97), M6 (65) 3.072 to 64.632    43.788 to 58.092   as lane pin as lane pins
+operand lane 5 ``lane5_opnd_*`` 146  east M4 (82), M6 (64) 66.624 to 128.184  103.824 to 126.096 as lane pin as lane pins
+result lane 5  ``lane5_rslt_*`` 162  east M4 (97), M6 (65) 66.624 to 128.184  107.340 to 121.644 as lane pin as lane pins
+operand lane 6 ``lane6_opnd_*`` 146  east M4 (82), M6 (64) 162.240 to 223.800 199.440 to 221.712 as lane pin as lane pins
+result lane 6  ``lane6_rslt_*`` 162  east M4 (97), M6 (65) 162.240 to 223.800 202.956 to 217.260 as lane pin as lane pins
+operand lane 7 ``lane7_opnd_*`` 146  east M4 (82), M6 (64) 225.792 to 287.352 262.992 to 285.264 as lane pin as lane pins
+result lane 7  ``lane7_rslt_*`` 162  east M4 (97), M6 (65) 225.792 to 287.352 266.508 to 280.812 as lane pin as lane pins
+============== ================ ==== ==== ================ ================== ================== =========== ============
 
 .. END generated top_outer
 
@@ -494,14 +497,13 @@ the path as a whole meets timing.
 .. include:: generated/budgets.rst
    :start-line: 1
 
-Every path meets timing at both corners in both modes. The budgets are not
-met everywhere. At SS the top's side of the operand and result ports uses
-more than its 425 ps, because the top's hold buffers and edge buffers sit on
-those paths, and a few ring ports are a few picoseconds over on the lane's
-side. At FF the lane's side of the result, operand and some status ports
-holds less than its share of the hold budget, so the top's side carries the
-rest. The split between the levels is therefore a target, not a guarantee,
-for these interfaces.
+Every path meets timing at both corners in both modes, and every budget
+holds on both sides at every port of all eight instances, at SS and FF, in
+functional and shift mode (release_02). The lane's sides are read as the
+lane's own timing reads them, from its reference register with the clock
+path it shares with each port's register credited; the top's sides carry
+the skew and variation of its tree (section 2.1). The ring's hold guarantee
+of section 2.2 is checked at every hop in the same runs.
 
 8 Lane timing views against the layout
 ======================================
@@ -529,8 +531,13 @@ The sustained workload (``test=workload``) issues 60 slides of one register
 and 120 vector operations, 244 micro-ops in all, and completes them in 3,021
 cycles of ``clk``. That is 0.081 micro-ops a cycle and, for the slides alone,
 60 x 8,192 bits in 3,021 cycles, 163 bits a cycle or 174 Gbit/s at
-1.067 GHz. At that activity a lane draws 45.5 mW and the top 367 mW at TT
-(sign-off power check of the release run).
+1.067 GHz. At that activity a lane draws 45.3 mW and the whole block
+367.0 mW at TT (sign-off power check of release_02). Of a lane's 45.3 mW,
+39.6 mW are its four register files, each counted at its Liberty power at
+the workload with the specification's 4 mW estimate added on top (9.9 mW
+each), and 5.7 mW its logic. These figures, and the drop figures built on
+them, are therefore pessimistic against the specification's 4 mW for each
+macro (Noyon-VSU specification, section 10).
 
 10 Top timing views against the layout
 ======================================

@@ -660,9 +660,10 @@ where w is the least delay of the top-level ring wire, D is the spread
 between a lane's reference register's late and early arrival behind its
 clock pin, and S is the largest difference between the late clock pin
 arrival of a receiving lane and the early arrival of its sender, all at FF.
-The ring takes H = I = 15 ps. With u = 8 ps, and D = 18.9 ps and
-S = 27.7 ps as flat timing of release 1.0 at FF read them, the condition
-holds for any w above 0.7 ps. The integration notes, section 2, give the
+The ring takes H = I = 15 ps. With u = 8 ps, and D = 19.5 ps and
+S = 27.7 ps as flat timing of release 1.1 at FF read them on its tightest
+hop, the condition holds for any w above 0.2 ps; the least w of any hop is
+2.1 ps. The integration notes, section 2, give the
 figures of each release.
 
 The other inputs are driven by the spine's registers or the die edge, which

@@ -34,3 +34,10 @@ lane_10,vsu_lane,route,0.0303,0.0,0.0100,0,0,4552.1,,partial placement blockage 
 lane_11_signoff,vsu_lane,signoff,0.0334,0.0,0.0073,0,0,7579.3,24292,whole sign-off recorded: SIGNOFF PASS
 top_20,noyon_vsu,signoff,0.0353,0.0,0.0052,16,0,92937,12673,whole sign-off recorded on the new grid: all pass but levels (lane run not yet written); power and ir read without the lanes' power and renewed in a run of their own
 release_01,both,signoff,0.0353,0.0,0.0052,16,0,92937,207009,make signoff from a clean checkout of 9695a87: lane SIGNOFF PASS; top SIGNOFF OPEN (ir tool row); every own check passes; records matched; figures are the top's (wns and hold) and all cells
+budgets_01_A,vsu_lane,cts,0.0156,0.0,0.0065,,,4489.7,24888,trial: budgets from both sides of each port; 2061 delay cells after CTS (2275 at 1.0)
+budgets_01_B,vsu_lane,cts,0.0119,0.0,0.0071,,,4461.4,24415,trial: A with the register files clocked two tree levels up; 1736 delay cells; kept
+budgets_01_C,vsu_lane,cts,0.0191,0.0,0.0064,,,4476.3,24624,trial: B with a 15 ps skew target; 1717 delay cells but more clock buffers and area; dropped
+budgets_01_D,vsu_lane,cts,0.0204,0.0,0.0064,,,4476.8,24624,trial: B with the register files clocked three levels up; 1963 delay cells; dropped
+budgets_01_R,vsu_lane,route,0.0215,0.0,0.0042,8,0,4464.3,,design of release 1.1: hold-cell recovery; 1638 delay cells (2746 at 1.0)
+budgets_01_R,noyon_vsu,route,0.0655,0.0,0.0045,2,0,1556.1,,design of release 1.1: lanes' clock pins set against the spine's mean; 257 hold buffers (998 at 1.0); flat budgets hold at every port
+release_02,both,signoff,0.0668,0.0,0.0039,2,0,92937,196977,make signoff from a clean checkout of 7aed4d9 with --record: lane SIGNOFF PASS; top SIGNOFF OPEN (ir tool row); every own check passes; figures are the top's (wns and hold) and all placed cells
