@@ -588,8 +588,8 @@ every cell by the project's flat drop analysis of the assembled design.
 Power and drop rest on an estimate of the register files, which have a
 typical view only. Each register file is counted at its Liberty power at the
 workload, about 5.9 mW, with the 4 mW of this section added on top, so
-9.9 mW each and 39.6 mW of a lane's 45.46 mW in release 1.0. The logic's own
-share of a lane is 5.8 mW. Since this section takes 4 mW for a whole macro,
+9.9 mW each and 39.6 mW of a lane's 45.3 mW in release 1.1 (45.46 mW in
+1.0). The logic's own share of a lane is 5.7 mW (5.8 mW in 1.0). Since this section takes 4 mW for a whole macro,
 the power and drop figures that include the register files are pessimistic
 by about 5.9 mW a macro. SRAM timing is an estimate for the same reason.
 
