@@ -172,6 +172,29 @@ signoff:
 	echo "signoff summary:"; cat $(SIGNOFF_SUMMARY); exit $$failed
 
 # ---------------------------------------------------------------------------
+# Release 1.2 change: patched sources
+# ---------------------------------------------------------------------------
+# The frozen RTL and testbench stay as released; the change is made on a copy, patch by patch, and the
+# copy is rebuilt whenever a patch or a frozen file changes. A patch that does not apply exactly stops it.
+ECO_DIR     := $(BUILD)/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_FROZEN  := $(shell find rtl tb -type f 2>/dev/null)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(wildcard $(ECO_PATCHES)) $(ECO_FROZEN)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(wildcard $(ECO_PATCHES)); do \
+	  patch -d $(ECO_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	  echo "eco-src: applied $$patch"; \
+	done
+	@touch $@
+
+# ---------------------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------------------
 # The two levels' sign-off groups and the lane flow run side by side. Each
