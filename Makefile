@@ -7,6 +7,10 @@ THREADS  ?= 8
 SIGNOFF  ?= signoff
 OPENROAD ?= openroad
 
+# Release 1.2 change: patched sources and the changed top
+ECO_DIR  := $(BUILD)/eco
+ECO_SRC  := $(ECO_DIR)/src
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
@@ -176,8 +180,6 @@ signoff:
 # ---------------------------------------------------------------------------
 # The frozen RTL and testbench stay as released; the change is made on a copy, patch by patch, and the
 # copy is rebuilt whenever a patch or a frozen file changes. A patch that does not apply exactly stops it.
-ECO_DIR     := $(BUILD)/eco
-ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_FROZEN  := $(shell find rtl tb -type f 2>/dev/null)
 

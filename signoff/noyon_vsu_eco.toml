@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/eco/1_synth.v"
-def   = "build/eco/6_final.def"
-gds   = "build/eco/6_final.gds"
+def   = "build/eco/top/6_final.def"
+gds   = "build/eco/top/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -101,3 +101,34 @@ hold   = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after placement; the stitched chains drive the lanes' scan inputs, which reach only scan-input pins that functional mode does not read"
+
+# ---------------------------------------------------------------------------
+# Change against release 1.1
+# ---------------------------------------------------------------------------
+# The start is release 1.1's routed top. The change adds cells and removes dead ones, but moves none, and
+# keeps the ports, their pins and order, and the outline.
+[frozen]
+start = "build/top/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# Goals from the change's synthesis, set before its first layout run. The patch holds 751 gates and 38
+# registers; the repair of the new paths is allowed a fifth of that again. The released netlist loses
+# 69 dead gates, and the layout about as many repair and hold cells in front of the 23 changed pins.
+# The touched nets are the patch's own (about 790), the released nets that gain loads (298) or lose a
+# driver or load (about 200), clock leaves and scan links (about 110) and the repair's (about 150);
+# the router may rip up as many neighbours again.
+[[goal]]
+figure = "cells_added"
+max    = 950
+
+[[goal]]
+figure = "cells_removed"
+max    = 150
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 3000

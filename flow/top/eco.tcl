@@ -1,0 +1,625 @@
+# ===========================================================================
+# eco.tcl : release 1.2 change on the released routed top
+# ===========================================================================
+source [file join [file dirname [info script]] settings.tcl]
+
+set patch_file $::env(ECO_PATCH)
+set start_db   $::env(ECO_START_DB)
+set start_spef $::env(ECO_START_SPEF)
+
+set ::clock_tree_built 1
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach file [concat [corner_libs [string toupper $corner]] [list [lane_view $corner]]] {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $start_db
+tool_settings
+source $platform/setRC.tcl
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer $clock_wire_layer
+set_extraction_rules_file $platform/rcx_patterns.rules
+foreach {layer resistance} $upper_layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db      [ord::get_db]
+set block   [ord::get_db_block]
+set units   [$block getDbUnitsPerMicron]
+set reports $build_dir/reports
+file mkdir $reports
+
+# ---------------------------------------------------------------------------
+# Start figures
+# ---------------------------------------------------------------------------
+# Every instance and its place, so that moves and removals can be counted at the end. Fillers are
+# taken out first and placed again after the change.
+remove_fillers
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+foreach corner $repair_corners {
+  read_spef -corner $corner $start_spef
+}
+set error_flop [get_cells {u_credit_track.result_error$_DFF_P_}]
+set error_path [lindex [find_timing_paths -path_delay max -corner ss \
+  -to [get_pins -of_objects $error_flop -filter "direction == input"]] 0]
+puts [format "eco: before, result error flop at ss %.1f ps" [expr {[get_property $error_path slack] * 1.0}]]
+
+# ---------------------------------------------------------------------------
+# Patch
+# ---------------------------------------------------------------------------
+set registers {}
+set gates     {}
+set connects  {}
+set sinks     {}
+set patch [open $patch_file]
+foreach line [split [read $patch] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set words [split $line " "]
+  switch -- [lindex $words 0] {
+    register { lappend registers [lrange $words 1 2] }
+    gate     { lappend gates [lrange $words 1 2] }
+    connect  { lappend connects [lrange $words 1 end] }
+    sink     { lappend sinks [lrange $words 1 end] }
+    default  { error "eco: unread line in $patch_file: $line" }
+  }
+}
+close $patch
+puts "eco: patch of [llength $registers] registers, [llength $gates] gates, [llength $sinks] changed pins"
+
+foreach {layers adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set box [$inst getBBox]
+  set cover [list [expr {double([$box xMin]) / $units + $lane_pin_strip}] [expr {double([$box yMin]) / $units}] \
+                  [expr {double([$box xMax]) / $units - $lane_pin_strip}] [expr {double([$box yMax]) / $units}]]
+  foreach layer $lane_cover_layers {
+    set_global_routing_region_adjustment $cover -layer $layer -adjustment 1.0
+  }
+}
+global_route -start_incremental
+
+# Nets whose pins change lose their wires and are routed again.
+set touched [dict create]
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# New cells: registers become their scan twins under their own names, gates take an eco_ prefix.
+set created [dict create]
+foreach entry $registers {
+  lassign $entry name master
+  if {![regexp {^(DFF[A-Z]*x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> plain suffix] || ![dict exists $scan_swaps $plain]} {
+    error "eco: no scan twin for $master of $name"
+  }
+  set twin [$db findMaster [dict get $scan_swaps $plain]_$suffix]
+  if {[$block findInst $name] ne "NULL"} {
+    error "eco: register $name is in the released top already"
+  }
+  dict set created $name [odb::dbInst_create $block $twin $name]
+}
+foreach entry $gates {
+  lassign $entry name master
+  set cell [$db findMaster $master]
+  if {$cell eq "NULL"} {
+    error "eco: no cell $master"
+  }
+  dict set created $name [odb::dbInst_create $block $cell eco_[string trim $name _]]
+}
+
+proc new_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+  }
+  return $net
+}
+
+# A port's logic hangs behind its port buffer, where there is one.
+proc port_net {bit} {
+  set bterm [$::block findBTerm $bit]
+  if {$bterm eq "NULL"} {
+    error "eco: no port $bit"
+  }
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return [$iterm getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+set ties 0
+proc resolve {words} {
+  set kind [lindex $words 0]
+  switch -- $kind {
+    new {
+      return [new_net eco_[string trim [lindex $words 1] _]]
+    }
+    net {
+      set net [$::block findNet [lindex $words 1]]
+      if {$net eq "NULL"} {
+        error "eco: the released top has no net [lindex $words 1]"
+      }
+      return $net
+    }
+    port {
+      return [port_net [lindex $words 1]]
+    }
+    pin - flop {
+      set name [lindex $words 1]
+      set inst [expr {$kind eq "flop" ? [dict get $::created $name] : [$::block findInst $name]}]
+      if {$inst eq "NULL"} {
+        error "eco: the released top has no instance $name"
+      }
+      set iterm [$inst findITerm [lindex $words 2]]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [new_net eco_[regsub -all {[^A-Za-z0-9_]} $name _]_[lindex $words 2]]
+        $iterm connect $net
+      }
+      return $net
+    }
+    tie {
+      set master [expr {[lindex $words 1] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
+      set cell [odb::dbInst_create $::block [$::db findMaster $master] eco_tie_[incr ::ties]]
+      dict set ::created eco_tie_$::ties $cell
+      set net [new_net eco_tie_$::ties]
+      [$cell findITerm [expr {[lindex $words 1] ? "H" : "L"}]] connect $net
+      return $net
+    }
+  }
+  error "eco: unknown reference $words"
+}
+
+# Connections of the new cells; the clock, scan input and scan enable of new registers come later.
+foreach entry $connects {
+  set name [lindex $entry 0]
+  set pin  [lindex $entry 1]
+  set inst [dict get $created $name]
+  if {$pin eq "CLK" && [$inst findITerm SI] ne "NULL"} {
+    continue
+  }
+  set net [resolve [lrange $entry 2 end]]
+  [$inst findITerm $pin] connect $net
+  touch $net
+}
+
+# Changed pins of released registers move to the patched logic.
+foreach entry $sinks {
+  lassign $entry name pin
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: the released top has no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [resolve [lrange $entry 2 end]]
+  $iterm connect $net
+  touch $net
+}
+
+# ---------------------------------------------------------------------------
+# Dead gates
+# ---------------------------------------------------------------------------
+# A gate whose outputs drive nothing is removed, and so on back through its cone. Registers, clock
+# gates, lanes and physical cells stay.
+set removed {}
+set sweeping 1
+while {$sweeping} {
+  set sweeping 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$master getName] eq $lane_master} continue
+    if {[$inst findITerm CLK] ne "NULL" || [string match TAPCELL* [$master getName]]} continue
+    set outputs 0
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+        set used 1
+      }
+    }
+    if {!$outputs || $used} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        touch $net
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    set sweeping 1
+  }
+}
+set dropped_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    dict unset touched [$net getName]
+    odb::dbNet_destroy $net
+    incr dropped_nets
+  }
+}
+puts "eco: [llength $removed] dead cells and $dropped_nets nets removed"
+
+# ---------------------------------------------------------------------------
+# Places of the new cells
+# ---------------------------------------------------------------------------
+# Each new cell starts at the mean of the placed cells that it connects to; cells that meet only other
+# new cells follow once their neighbours have a place.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set unplaced [dict values $created]
+set placed_new [dict create]
+for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
+  set rest {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq [[[$block findBTerm scan_en] getNet] getName]} continue
+      if {[llength [$net getITerms]] > 40} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $placed_new [$neighbour getName]] || ([$neighbour isPlaced] && ![dict exists $created [$neighbour getName]] && [lsearch -exact $unplaced $neighbour] < 0)} {
+          lassign [centre $neighbour] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {![llength $xs]} {
+      lappend rest $inst
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed_new [$inst getName] 1
+  }
+  set unplaced $rest
+}
+if {[llength $unplaced]} {
+  error "eco: [llength $unplaced] new cells have no placed neighbour"
+}
+
+# ---------------------------------------------------------------------------
+# Clock and scan of the new registers
+# ---------------------------------------------------------------------------
+# Each new register joins the clock leaf of the nearest released register of its own unit.
+set released_flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] ne "NULL" && ![dict exists $created [$inst getName]]} {
+    lappend released_flops $inst
+  }
+}
+proc unit_of {name} {
+  regsub {\.[^.]*$} $name {}
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set new_flops {}
+foreach entry $registers {
+  set flop [dict get $created [lindex $entry 0]]
+  lappend new_flops $flop
+  set unit [unit_of [$flop getName]]
+  set best ""
+  set best_distance 0
+  lassign [centre $flop] x y
+  foreach other $released_flops {
+    if {[unit_of [$other getName]] ne $unit} continue
+    lassign [centre $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no released register of $unit to take a clock leaf from"
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  [$flop findITerm CLK] connect $leaf
+  touch $leaf
+  [$flop findITerm SE] connect $scan_enable
+}
+
+# Core chains 0 to 31, from each scan input through the spine's flops to a lane's scan input. A link
+# is the pin that takes the previous stage's output: a register's SI or the lane's scan_in, with any
+# hold buffer in front of it.
+proc next_link {net} {
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SI"} {
+        return [list register $iterm]
+      }
+      if {[[$inst getMaster] getName] eq $::lane_master && [string match scan_in* $pin]} {
+        return [list lane $iterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  error "eco: a scan chain ends at [$net getName] without a lane"
+}
+
+set chains {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  set links {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while 1 {
+    lassign [next_link $net] kind iterm
+    lappend links $iterm
+    if {$kind eq "lane"} break
+    set net [[[$iterm getInst] findITerm QN] getNet]
+  }
+  lappend chains $links
+}
+
+# New registers go on the shortest chain, each where it lengthens the chain least.
+set inserted {}
+foreach flop [lsort -command {apply {{a b} {
+    expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}
+  }}} $new_flops] {
+  set shortest [tcl::mathfunc::min {*}[lmap links $chains { llength $links }]]
+  set best_cost ""
+  lassign [centre $flop] x y
+  for {set chain 0} {$chain < 32} {incr chain} {
+    set links [lindex $chains $chain]
+    if {[llength $links] != $shortest} continue
+    set previous [centre [[$block findBTerm "scan_in\[$chain\]"]]]
+    for {set index 0} {$index < [llength $links]} {incr index} {
+      set link [lindex $links $index]
+      set here [centre [$link getInst]]
+      set cost [expr {abs([lindex $previous 0] - $x) + abs([lindex $previous 1] - $y) \
+                    + abs([lindex $here 0] - $x) + abs([lindex $here 1] - $y) \
+                    - abs([lindex $previous 0] - [lindex $here 0]) - abs([lindex $previous 1] - [lindex $here 1])}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best_cost $cost
+        set best [list $chain $index]
+      }
+      set previous $here
+    }
+  }
+  lassign $best chain index
+  set links [lindex $chains $chain]
+  set link [lindex $links $index]
+  set feed [$link getNet]
+  $link disconnect
+  [$flop findITerm SI] connect $feed
+  set output [[$flop findITerm QN] getNet]
+  if {$output eq "NULL"} {
+    set output [new_net eco_scan_[regsub -all {[^A-Za-z0-9_]} [$flop getName] _]]
+    [$flop findITerm QN] connect $output
+  }
+  $link connect $output
+  touch $feed
+  touch $output
+  lset chains $chain [linsert $links $index [$flop findITerm SI]]
+  lappend inserted "[$flop getName] $chain"
+}
+puts "eco: new registers on chains: [join [lsort -integer -unique [lmap entry $inserted { lindex $entry 1 }]] { }]"
+puts "eco: chain lengths [join [lmap links $chains { expr {[llength $links] - 1} }] { }]"
+
+# ---------------------------------------------------------------------------
+# Legal places, no released cell moved
+# ---------------------------------------------------------------------------
+puts "eco: [regroup] new cells joined their regions"
+proc hold_released {status} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] && [$inst isPlaced]} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+hold_released LOCKED
+detailed_placement
+hold_released PLACED
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# ---------------------------------------------------------------------------
+# Repair of the new paths on global routes
+# ---------------------------------------------------------------------------
+# Released cells keep their sizes, so that the repair acts on the new logic and the nets it drives.
+proc freeze_released {value} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} {
+      if {$value} { $inst setDoNotTouch 1 } else { $inst setDoNotTouch 0 }
+    }
+  }
+}
+estimate_parasitics -global_routing
+set capture [get_cells {u_credit_track.result_info*}]
+set capture_path [lindex [find_timing_paths -path_delay max -corner ss \
+  -to [get_pins -of_objects $capture -filter "direction == input"]] 0]
+puts [format "eco: placed, staging register at ss %.1f ps" [expr {[get_property $capture_path slack] * 1.0}]]
+
+global_route -start_incremental
+freeze_released 1
+set before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use $hold_cells
+freeze_released 0
+puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added by the repair"
+puts "eco: [regroup] repair cells joined their regions"
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+}
+hold_released LOCKED
+detailed_placement
+hold_released PLACED
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco: [dict size $touched] nets to route"
+
+# ---------------------------------------------------------------------------
+# Detailed route of the touched nets
+# ---------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer    $route_top_layer \
+  -output_drc           $reports/eco_drc.rpt
+
+freeze_released 1
+unset_dont_use $hold_cells
+repair_routed_timing \
+  -setup_margin $route_setup_margin \
+  -hold_margin  $route_hold_margin \
+  -repair_args  {-skip_buffer_removal} \
+  -route_args   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+set_dont_use $hold_cells
+freeze_released 0
+
+# ---------------------------------------------------------------------------
+# Fillers and checks
+# ---------------------------------------------------------------------------
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $reports/eco_drc.rpt
+set violations 0
+set markers [open $reports/eco_drc.rpt]
+foreach line [split [read $markers] \n] {
+  if {[string match "violation type:*" $line]} {
+    incr violations
+  }
+}
+close $markers
+set wiring [check_wiring]
+
+# ---------------------------------------------------------------------------
+# Figures of the change
+# ---------------------------------------------------------------------------
+set added 0
+set moved {}
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  if {![dict exists $start_cells $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $start_cells $name] location orient master
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend moved $name
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set report [open $reports/eco_cells.txt w]
+puts $report "# removed"
+puts $report [join $removed \n]
+puts $report "# moved"
+puts $report [join $moved \n]
+puts $report "# new registers and their chains"
+puts $report [join $inserted \n]
+close $report
+puts "eco: $added cells added, [llength $removed] removed, [llength $moved] moved, $resized resized, $violations router violations, $wiring wiring faults"
+
+# ---------------------------------------------------------------------------
+# Save
+# ---------------------------------------------------------------------------
+write_db  $build_dir/7_route.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/6_final.v
+
+extract_parasitics -for_timing
+write_spef $build_dir/6_final.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+foreach corner $repair_corners {
+  report_checks -path_delay max -corner $corner -group_path_count 10 \
+    -format full_clock_expanded -digits 1 > $reports/eco_setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 \
+    -format full_clock_expanded -digits 1 > $reports/eco_hold_$corner.rpt
+}
+report_checks -path_delay max -corner ss -to [get_pins -of_objects $capture -filter "direction == input"] \
+  -format full_clock_expanded -digits 1 > $reports/eco_capture_ss.rpt
+set capture_path [lindex [find_timing_paths -path_delay max -corner ss \
+  -to [get_pins -of_objects $capture -filter "direction == input"]] 0]
+set error_path [lindex [find_timing_paths -path_delay max -corner ss \
+  -to [get_pins -of_objects $error_flop -filter "direction == input"]] 0]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+
+set figures {}
+foreach corner $repair_corners {
+  lappend figures [format "%s_wns_ps %.1f" $corner [worst_slack -max -corner $corner]]
+  lappend figures [format "%s_hold_ps %.1f" $corner [worst_slack -min -corner $corner]]
+}
+lappend figures [format "capture_ss_ps %.1f" [expr {[get_property $capture_path slack] * 1.0}]]
+lappend figures [format "result_error_ss_ps %.1f" [expr {[get_property $error_path slack] * 1.0}]]
+lappend figures "cells_added $added"
+lappend figures "cells_removed [llength $removed]"
+lappend figures "cells_moved [llength $moved]"
+lappend figures "cells_resized $resized"
+lappend figures "nets_touched [dict size $touched]"
+lappend figures "drc $violations"
+set metrics [open $reports/eco.metrics w]
+puts $metrics [join $figures \n]
+close $metrics
+puts "eco: [join $figures {, }]"
