@@ -2315,11 +2315,134 @@ module noyon_vsu_tb;
       end
   endtask
 
+  // Rows with source bytes go through the WCB. Zero rows and unchanged rows
+  // take the bank in cycles that the WCB leaves free.
+  function automatic bit row_has_source(vsu_op op, int lane, int row);
+    if (op.down)
+      return byte_index(lane, row, 0) + op.amount < REG_BYTES;
+    return byte_index(lane, row, CHUNK_BYTES - 1) >= op.amount;
+  endfunction
+
+  // First and last WCB write of a slide in one lane
+  function automatic int lane_first_write(vsu_op op, int lane);
+    int first;
+    first = -1;
+    for (int m = 0; m < ROWS; m++)
+      if (row_has_source(op, lane, m) && op.row_write_edge[lane][m] >= 0 &&
+          (first < 0 || op.row_write_edge[lane][m] < first))
+        first = op.row_write_edge[lane][m];
+    return first;
+  endfunction
+
+  function automatic int lane_last_write(vsu_op op, int lane);
+    int last;
+    last = -1;
+    for (int m = 0; m < ROWS; m++)
+      if (row_has_source(op, lane, m) && op.row_write_edge[lane][m] > last)
+        last = op.row_write_edge[lane][m];
+    return last;
+  endfunction
+
+  // Complete rows are written oldest slide first, then lowest row. The rows
+  // of these younger slides complete in row order, so in each lane they are
+  // written in row order, and after the given older slide's last WCB write.
+  function automatic void check_row_order(vsu_op op, vsu_op older);
+    int previous;
+    for (int l = 0; l < LANES; l++) begin
+      previous = (older == null) ? -1 : lane_last_write(older, l);
+      for (int m = 0; m < ROWS; m++) begin
+        if (!row_has_source(op, l, m))
+          continue;
+        if (op.row_write_edge[l][m] <= previous)
+          fail($sformatf("%s: lane %0d row %0d written at edge %0d, not after edge %0d", uop_text(op), l, m,
+                         op.row_write_edge[l][m], previous));
+        previous = op.row_write_edge[l][m];
+      end
+    end
+  endfunction
+
+  // A slide without hops starts after the eight read cycles of a slide with
+  // h of 2 on the same bank, so its rows complete while the older rows are
+  // still written, and several of them wait for the bank together. Without
+  // the wait its first row would be written 8 + 9 edges after the older
+  // slide's acceptance.
+  task automatic check_waiting_rows(bit older_down, int older_amount, bit younger_down, int bank);
+    vsu_op older;
+    vsu_op younger;
+    int    base;
+    int    waited;
+    base = ops.size();
+    issue_slide(older_down, older_amount, 16 + bank, 1);
+    issue_slide(younger_down, 0, 18 + bank, 3);
+    wait_idle();
+    older   = ops[base];
+    younger = ops[base + 1];
+    check_row_order(younger, older);
+    waited = 0;
+    for (int l = 0; l < LANES; l++)
+      if (lane_first_write(younger, l) > older.accept_edge + ROWS + 9)
+        waited++;
+    if (waited == 0)
+      fail($sformatf("%s: no row waited behind %s", uop_text(younger), uop_text(older)));
+  endtask
+
+  // Three slides on one bank: one with h of 5 or more, one without hops
+  // started after its reads, and one with one part a row started after that.
+  // The youngest slide's rows wait behind the second one's, after its own
+  // lane has read its last source row.
+  task automatic check_three_waiting(bit first_down, int first_amount, bit third_down, int third_amount, int bank);
+    vsu_op second;
+    vsu_op third;
+    int    base;
+    base = ops.size();
+    issue_slide(first_down, first_amount, 16 + bank, 1);
+    issue_slide(1'b0, 0, 18 + bank, 3);
+    issue_slide(third_down, third_amount, 20 + bank, 5);
+    wait_idle();
+    second = ops[base + 1];
+    third  = ops[base + 2];
+    check_row_order(second, null);
+    check_row_order(third, null);
+  endtask
+
+  // Three slides of one source row hold all 12 WCB entries of every lane, so
+  // a fourth starts only after one of them is complete in every lane. It takes
+  // the fourth slide slot, and its stream keeps the figure of a slide alone.
+  task automatic check_fourth_slide(bit down, int amount, int bank);
+    vsu_op fourth;
+    int    base;
+    int    first_done;
+    int    stream;
+    int    limit;
+    base = ops.size();
+    issue_slide(1'b1, 896, 16 + bank, 1);
+    issue_slide(1'b0, 896, 18 + bank, 3);
+    issue_slide(1'b1, 896, 20 + bank, 5);
+    issue_slide(down, amount, 22 + bank, 7);
+    wait_idle();
+    fourth     = ops[base + 3];
+    first_done = -1;
+    for (int i = 0; i < 3; i++)
+      if (first_done < 0 || ops[base + i].last_write_edge < first_done)
+        first_done = ops[base + i].last_write_edge;
+    if (fourth.first_write_edge <= first_done)
+      fail($sformatf("%s: first write at edge %0d, before any of the three older slides was complete",
+                     uop_text(fourth), fourth.first_write_edge));
+    stream = fourth.last_write_edge - fourth.first_chunk_edge;
+    limit  = (fourth.hops <= 2) ? 8 : 3 * fourth.hops + 2;
+    if (stream > limit)
+      fail($sformatf("%s: stream took %0d edges behind three slides, %0d alone", uop_text(fourth), stream, limit));
+  endtask
+
   task automatic test_back_to_back();
     int amounts [$];
     int ring_amounts [$];
     int older_amounts [$];
     int younger_amounts [$];
+    int wait_amounts [$];
+    int first_amounts [$];
+    int third_amounts [$];
+    int fourth_amounts [$];
     init_registers();
 
     // two slides on the same bank with no register hazard
@@ -2368,6 +2491,25 @@ module noyon_vsu_tb;
     issue_read_back(2);
     issue_read_back(4);
     issue_read_back(7);
+    wait_idle();
+
+    // rows of younger slides that wait for the bank, on both banks
+    wait_amounts   = '{32, 17, 96, 100};
+    first_amounts  = '{112, 17, 80};
+    third_amounts  = '{16, 272, 128};
+    fourth_amounts = '{48, 64, 80, 96, 112, 80, 32, 17};
+    for (int bank = 0; bank < 2; bank++) begin
+      foreach (wait_amounts[i])
+        for (int younger_down = 0; younger_down < 2; younger_down++)
+          check_waiting_rows(i >= 2, wait_amounts[i], 1'(younger_down), bank);
+      foreach (first_amounts[i])
+        foreach (third_amounts[j])
+          check_three_waiting(i == 1, first_amounts[i], j == 2, third_amounts[j], bank);
+      foreach (fourth_amounts[i])
+        check_fourth_slide(i >= 5, fourth_amounts[i], bank);
+    end
+    for (int v = 16; v < 24; v++)
+      issue_read_back(v);
     wait_idle();
 
     // back to back on one bank, with vector traffic beside them
