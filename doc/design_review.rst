@@ -27,7 +27,7 @@ Id   Severity Failing case                                     Fix              
 R1   serious  A lane term in the injection rule put three      Every lane reads in slide cycles whose index     Assertion in ``ring_stop`` (inject only into a
               words into lane 1's two-slot ring register in    mod h is 0 or 1, with no lane term (spec 3.3).   free slot, no word dropped); ``test=latency``
               a slide up of 33 bytes (h = 3).                                                                   with slide up 33 and slides down 1 and 17.
-R2   serious  The first element of slides down came too late  Same schedule, and each lane starts with the     ``test=latency``: slides down of 17, 32 and
+R2   serious  The first element of slides down came too late   Same schedule, and each lane starts with the     ``test=latency``: slides down of 17, 32 and
               (slide down 17, h = 7, at edge 18 against 17).   row of its first contributing chunk.             896 bytes, FIGURE slide_first_hN against
                                                                                                                 h + 10.
 R3   serious  The WCB held a one-part row until the slide      The WCB writes a row as soon as its expected     ``test=latency`` (slides up 1, 17, 31, 113)
@@ -71,8 +71,8 @@ D6   serious  Rows with no source word were neither zeroed     Each lane handles
               nor credited.                                    zero rows, unchanged rows reported (spec 3.3).   and its credit checks.
 ==== ======== ================================================ ================================================ ==============================================
 
-Results
-=======
+2.1 Results
+-----------
 
 Every bench run named in the two tables passed in the recorded whole
 sign-off runs lane_11 (lane: bench 15 of 15 items) and top_20 (top: bench 16
@@ -113,3 +113,45 @@ V4   minor    16 global route edges over capacity at the top.  Looked at again o
 V5   minor    The README called release_01 one run from an     The README says what the record says.            README.
               empty build folder; it had two starts.
 ==== ======== ================================================ ================================================ ==============================================
+
+4 Review of release 1.2
+=======================
+
+The release 1.2 change (Noyon-VSU specification, section 13) was reviewed by
+one reviewer against the interface, the spine's RTL and the sign-off's rules
+for an ECO. The fixes are part of the specification and the interface, and
+the bench runs named below are those of the ECO's patched testbench. The
+findings are listed below.
+
+==== ======== ================================================ ================================================ ==============================================
+Id   Severity Failing case                                     Fix                                              Covered by
+==== ======== ================================================ ================================================ ==============================================
+E1   serious  A stray result transferred at edge R set         ``ERR_INFO`` is loaded at exactly the edge at    ``test=err_info``: a clear whose access edge
+              ``RESULT_ERR`` at R + 4, when its lane's report  which the bit sets, from a staging register of   is the edge at which a stray result sets the
+              was gone. Loaded at R + 3 instead, ``ERR_INFO``  lane, register, row and tag kept beside          bit, with ``VALID`` 1 before it. A check after
+              was cleared by a write with access edge R + 4    ``result_error`` (interface 6.1, spec 13).       every register access in every test that
+              while the bit stayed set, so ``RESULT_ERR``                                                       ``RESULT_ERR`` equals ``VALID``.
+              read 1 and ``VALID`` 0 until the next error.
+E2   serious  The 20 to 39 new flops on one core chain broke   The new flops are spread over the spine          Floorplan check (chain balance) and the scan
+              the top's chain balance (at most 4 flops         segments of the core chains, shortest first,     shift simulation on the ECO's layout, run
+              between core chains). The only chain outside     and never join the ``hclk`` chain (spec 6.4,     eco_01.
+              the balance is the ``hclk`` chain, which must    13).
+              not take core flops.
+E3   moderate The fabric side accepted word indices 0 to 5,    The last index is raised to 6, and the ECO       ``test=err_info``: reads of ``ERR_INFO`` after
+              so a read of 0x18 ended with ERROR and never     carries the ``hclk`` cones that this changes and reset and after an error.
+              reached the core.                                counts them in its goals (interface 6).
+E4   moderate "First" and "at one edge" were counted at the    Order counts at the edge at which each result    ``test=err_info``: stray results on two lanes
+              ports. Lanes 2 and 5 take stray results at edge  sets ``RESULT_ERR``, and of several at one edge  at one edge, with and without a skid-buffer
+              R and lane 2's waits one edge in its skid        the lowest lane wins. No rule for banks          wait on the lower lane.
+              buffer behind a slide write, so lane 5 sets      (interface 4, 6.1).
+              the bit first, against a rule that named lane
+              2. A tie between banks cannot occur, since a
+              lane reports at most one result an edge.
+==== ======== ================================================ ================================================ ==============================================
+
+Two items were not shown either way by the review and were left to the
+change's first timing estimate: setup at SS of the capture path from the
+eight lanes' reports through the slot compare and the lane select into the
+staging register, and hold after the incremental routing. Both are covered
+by run eco_01. No result of the ECO's testbench or of run eco_01 is recorded
+here yet.

@@ -156,6 +156,20 @@ Slide with ``vs1`` equal to ``vd``                     Rejected: ``OVERLAP`` set
 Micro-op with several faults                           Rejected once; ``ILLEGAL`` takes precedence over
                                                        ``OVERLAP``.
 Error bit set at the access edge of a write of 1       The set wins and the bit stays set (section 6.1).
+``RESULT_ERR`` set at the access edge of a write of 1  The bit stays set, and ``ERR_INFO`` is loaded from the
+to it (release 1.2)                                    result that sets it, with ``VALID`` 1. The fields held
+                                                       before the clear are lost (section 6.1).
+Results that set ``RESULT_ERR`` on two lanes at one    While ``VALID`` is 0, ``ERR_INFO`` is loaded from the
+edge (release 1.2)                                     lower lane's result. The other shows only in the bit.
+Result that waits in the skid buffer before it sets    Ordered by the edge at which it sets the bit, R + 4 plus
+``RESULT_ERR`` (release 1.2)                           the wait. With ``VALID`` 0, a higher lane's result
+                                                       transferred at the same edge without a wait sets the
+                                                       bit first and is the one loaded into ``ERR_INFO``.
+Core reset with ``ERR_INFO`` loaded (release 1.2)      ``ERR_INFO`` and ``RESULT_ERR`` are 0 from edge E4
+                                                       (specification, section 6.1) and read 0 after release.
+                                                       Accesses during the reset end with ERROR.
+Fabric reset alone with ``ERR_INFO`` loaded (release   ``ERR_INFO`` and ``RESULT_ERR`` keep their values, and
+1.2)                                                   results go on setting and loading them as usual.
 AHB access while the core domain is in reset           ERROR response after one wait state.
 AHB access open when the core reset asserts            ERROR response. A write may or may not have taken
                                                        effect.
@@ -205,12 +219,17 @@ the request and the acknowledge each pass a two-flop synchronizer. Writes to
 read-only registers end with OKAY and change nothing, and unused bits read 0.
 ``ahb_hrdata`` keeps the last read data through writes and errors.
 
+In release 1.2 the listed offsets run from 0x00 to 0x18 (word indices 0 to
+6), so 0x1C to 0xFC end with ERROR. Release 1.1 listed 0x00 to 0x14 and
+ended an access to 0x18 with ERROR as well.
+
 The registers are listed below.
 
 ======= ================ ====== ============ ==============================================
 Offset  Name             Access Reset        Meaning
 ======= ================ ====== ============ ==============================================
-0x00    ``ID``           RO     0x5653_5501  design identifier
+0x00    ``ID``           RO     0x5653_5502  design identifier, raised in release 1.2
+                                             (0x5653_5501 in release 1.1)
 0x04    ``CTRL``         RW     0x0000_0001  bit 0 ``ISSUE_EN``: when 0, ``issue_ready`` is 0
 0x08    ``STATUS``       RW1C   0x0000_0000  bit 0 ``ILLEGAL``, bit 1 ``OVERLAP``,
                                              bit 2 ``RESULT_ERR`` (write 1 to clear);
@@ -219,9 +238,27 @@ Offset  Name             Access Reset        Meaning
                                              wraps
 0x10    ``CREDIT_COUNT`` RO     0            credits sent, wraps
 0x14    ``SCRATCH``      RW     0            no effect
+0x18    ``ERR_INFO``     RO     0            first result that set ``RESULT_ERR`` since
+                                             the last clear (release 1.2)
 ======= ================ ====== ============ ==============================================
 
 ``BUSY`` is 1 while any micro-op is queued or any reader or writer is open.
+
+The fields of ``ERR_INFO`` (release 1.2) are listed below. The other bits
+read 0, and the whole register reads 0 while ``VALID`` is 0. Section 6.1
+gives the edges at which it is loaded and cleared.
+
+====== ============== ==================================================
+Bits   Field          Meaning
+====== ============== ==================================================
+31     ``VALID``      a result has set ``RESULT_ERR`` since ``ERR_INFO`` was
+                      last cleared
+23:16  ``TAG``        tag of the result word (bits 159:152), bit 7
+                      included
+14:12  ``ROW``        row of the result word (bits 151:149)
+8:4    ``REGISTER``   register of the result word (bits 148:144)
+2:0    ``LANE``       lane N whose ``laneN_rslt_data`` took the result
+====== ============== ==================================================
 
 6.1 Error bits
 --------------
@@ -244,6 +281,8 @@ Bit                       Event at the ports                             Set at 
 ``ILLEGAL``, ``OVERLAP``  rejected micro-op accepted at edge A           A + 3
 ``RESULT_ERR``            result that sets it (section 4) transferred    R + 4
                           at edge R, on any lane
+``ERR_INFO`` (release     first result that sets ``RESULT_ERR`` while    R + 4
+1.2)                      ``VALID`` is 0, transferred at edge R
 ========================= ============================================== ===========
 
 A bit set at edge E is returned by every read whose access edge is E + 1 or
@@ -252,3 +291,19 @@ E. When the access edge is E itself, the set wins and the bit stays set, so
 an error that meets its clear is never lost. Software can therefore read a
 bit as 1 straight after clearing it, which reports an error that came at or
 after the clear. Errors of one kind between two clears merge in one bit.
+
+``ERR_INFO`` (release 1.2) is loaded at exactly the edge at which
+``RESULT_ERR`` is set, so a result that waits in its lane's skid buffer loads
+it as many edges later. It is loaded from the first result that sets the bit
+while ``VALID`` is 0, and later results leave it unchanged until it is
+cleared. Order is counted at the edge at which each result sets the bit, not
+at its transfer. Of several results that set the bit at one edge, the one of
+the lowest lane number is loaded. A lane reports at most one result an edge,
+so no other tie can arise.
+
+A write of 1 to ``RESULT_ERR`` clears ``ERR_INFO`` at the same access edge.
+When a result sets the bit at that edge, the set wins as it does for the bit,
+and ``ERR_INFO`` is loaded from that result instead. ``RESULT_ERR`` and
+``VALID`` are therefore 1 at the same edges. Writes to ``ERR_INFO`` itself,
+and writes to ``STATUS`` with bit 2 at 0, leave it unchanged. A core reset
+clears it, and a fabric reset alone leaves it as it is.

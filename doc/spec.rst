@@ -116,14 +116,14 @@ below s unchanged. A slide down sets byte i of ``vd`` to byte i + s of
 The spine splits s into q = s div 16 chunks and a byte rotation r = s mod 16,
 with d = q mod 8. Source chunk c gives part A and, when r is not 0, part B.
 
-========= ===================== =================== =====================
+========= ===================== ===================== =====================
 Slide     Part A goes to chunk  Part B goes to chunk  Lane distances A, B
-========= ===================== =================== =====================
-up        c + q, bytes r..15    c + q + 1, bytes     d, (d + 1) mod 8
+========= ===================== ===================== =====================
+up        c + q, bytes r..15    c + q + 1, bytes      d, (d + 1) mod 8
                                 0..r-1
-down      c - q, bytes 0..15-r  c - q - 1, bytes     (8 - d) mod 8,
-                                16-r..15             (7 - d) mod 8
-========= ===================== =================== =====================
+down      c - q, bytes 0..15-r  c - q - 1, bytes      (8 - d) mod 8,
+                                16-r..15              (7 - d) mod 8
+========= ===================== ===================== =====================
 
 A part exists only when its destination chunk is from 0 to 63. The hop count
 h of a slide is the larger distance of its existing parts, from 0 to 7. The
@@ -220,7 +220,9 @@ result row, so acceptance never depends on credit room.
 The lane writes a result into its bank at once, unless a slide writes that
 bank in the same cycle. A result for a register with no open vector-op writer,
 or with another tag, is still written but is not counted, and sets
-``RESULT_ERR``. A second result for a row that a lane has already written is
+``RESULT_ERR``. In release 1.2 the first such result while ``ERR_INFO.VALID``
+is 0 also loads ``ERR_INFO`` with its lane, register, row and tag (section
+13). A second result for a row that a lane has already written is
 written and not counted again.
 
 A row is complete when all eight lanes have written it. Any number of rows
@@ -447,14 +449,17 @@ Chains never mix clock domains and never end on a synchronizer's first stage.
 
 Each lane has 4 chains on its scan pins. The top has 33 chains: chain j (0 to
 31) runs through a spine segment of core-domain flops and then chain j mod 4
-of lane j div 4, and chain 32 holds the fabric-domain flops.
+of lane j div 4, and chain 32 holds the fabric-domain flops. The flops that
+release 1.2 adds join the spine segments of chains 0 to 31 (section 13).
 
 7 Control and status registers
 ==============================
 
-The register map is given in the Noyon-VSU interface, section 5. The
+The register map is given in the Noyon-VSU interface, section 6. The
 registers live in the core domain and are reached through the crossing of
-section 6.3.
+section 6.3. Release 1.2 adds ``ERR_INFO`` at offset 0x18, so the fabric side
+accepts word indices 0 to 6 (0 to 5 in release 1.1), and raises ``ID`` from
+0x5653_5501 to 0x5653_5502 (section 13).
 
 8 Floorplan
 ===========
@@ -714,3 +719,43 @@ the op was dispatched.                          dispatch when it has no reads (s
 The models also fixed these choices: the spine keeps its vector-op readers in
 age order and ``sts_read_done`` closes a lane's oldest open one, and
 ``sts_slide_done`` is a lane's report that a slide's reads are done.
+
+13 Release 1.2
+==============
+
+``RESULT_ERR`` reports that a result matched no open writer, but not which
+lane took it or which register, row and tag it carried, so software cannot
+find the arithmetic partition or the micro-op at fault. Release 1.2 adds the
+read-only register ``ERR_INFO`` at offset 0x18 in the core domain, which
+keeps the lane, register, row and tag of the first result that set
+``RESULT_ERR`` since the last clear, and raises ``ID`` to 0x5653_5502. Its
+fields and the edges at which it is loaded and cleared are given in the
+Noyon-VSU interface, section 6.
+
+The lane's report of a result is gone by the edge at which ``RESULT_ERR``
+sets, so ``credit_track`` keeps a staging register beside ``result_error``.
+It is loaded at the edge at which ``result_error`` is, one edge before the bit
+sets, with the lane, register, row and tag of the lowest lane whose report
+matches no open vector-op writer. ``ERR_INFO`` is loaded from it at the edge
+at which the bit sets. The fabric side of the register slave accepts word
+index 6, which changes only its address decode.
+
+The change is made as a functional ECO on the routed top database of release
+1.1, and the lane is not changed, so the hardened lane and its abstract are
+those of release 1.1. The RTL and flow scripts of release 1.1 stay as they
+are, so that make still builds it. The RTL and testbench changes are patches
+that make applies to a copy. The patched RTL is synthesized, the fan-in cones
+of the changed and new registers in both clock domains are carried into the
+database, and gates left without a load are removed. The new flops are
+clocked from leaves of the existing clock tree, the new cells are placed
+without moving any existing cell, and the touched nets are routed
+incrementally, with setup and hold repaired on them. The ECO has a sign-off
+configuration of its own, with the top's limits, release 1.1's routed top as
+its frozen start and goals for the cells added, removed and moved and the
+nets rerouted.
+
+The change adds the staging register (19 flops) and ``ERR_INFO`` (20 bits,
+``VALID`` and 19 field bits). The new flops are spread over the spine
+segments of chains 0 to 31, each to the shortest segment at the time, so that
+those segments stay within 4 flops of each other. None of them joins chain
+32, which holds only fabric-domain flops.
