@@ -120,10 +120,12 @@ signoff-early: $(BUILD)/lane/5_place.odb $(BUILD)/top/1_synth.v lane-abstract
 SIGNOFF_ARGS   ?=
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 
-SIGNOFF_BUILD_STEPS := lane-final top-final top-power
-SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
-SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop \
-                       latency-table
+# Release 1.2 is release 1.1's lane and the change made on release 1.1's top: both tops are built, and
+# the lane and the changed top are signed off and checked.
+SIGNOFF_BUILD_STEPS := lane-final top-final top-power eco-final eco-views
+SIGNOFF_LEVEL_STEPS := signoff-lane signoff-eco
+SIGNOFF_OWN_STEPS   := lane-check-final eco-check-final lane-scan-final eco-scan-final eco-reset-x eco-flat \
+                       eco-flat-drop eco-latency-table eco-view-compare
 
 .PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final
 # Each level's log stands beside its output folder, which every run empties.
@@ -170,7 +172,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_SUMMARY); \
 	  else echo "FAIL $$step" >> $(SIGNOFF_SUMMARY); failed=1; fi; \
 	done; \
-	for level in vsu_lane noyon_vsu; do \
+	for level in vsu_lane noyon_vsu_eco; do \
 	  echo "$$level: $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log 2>/dev/null | tail -n 1 || true)" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	echo "signoff summary:"; cat $(SIGNOFF_SUMMARY); exit $$failed
@@ -197,19 +199,73 @@ $(ECO_SRC)/applied: $(wildcard $(ECO_PATCHES)) $(ECO_FROZEN)
 	@touch $@
 
 # ---------------------------------------------------------------------------
+# Release 1.2 change: sign-off and own checks on the changed top
+# ---------------------------------------------------------------------------
+# The changed top's folder mirrors the released top's, so each check of the top runs there unchanged,
+# with the released lane. The layout is never rebuilt by these targets: make takes it as it stands.
+ECO_TOP_DIR   := $(ECO_DIR)/top
+ECO_AS_TOP    := TOP_BUILD=$(ECO_TOP_DIR) -o $(ECO_TOP_DIR)/7_route.odb -o $(ECO_TOP_DIR)/6_final.def \
+                 -o $(ECO_TOP_DIR)/6_final.v -o $(ECO_TOP_DIR)/6_final.spef
+ECO_SIM_FILES  = SIM_DIR=$(ECO_DIR)/tb SIM_RTL="$(addprefix $(ECO_SRC)/,$(SIM_RTL))" \
+                 SIM_BENCH="$(addprefix $(ECO_SRC)/,$(SIM_BENCH))"
+
+.PHONY: eco-views eco-check-final eco-scan-final eco-reset-x eco-flat eco-flat-drop eco-latency-table \
+        eco-view-compare signoff-eco
+
+eco-views: $(ECO_TOP_DIR)/7_route.odb
+	+@$(MAKE) --no-print-directory top-views $(ECO_AS_TOP)
+
+signoff-eco: eco-src
+	$(call signoff_level,noyon_vsu_eco)
+
+eco-check-final: $(ECO_TOP_DIR)/6_final.def
+	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(ECO_TOP_DIR)/6_final.def \
+	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(ECO_TOP_DIR)/logs/check_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(ECO_TOP_DIR)/logs/check_final.log; exit $$status
+
+eco-scan-final:
+	+@$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_DEF=$(ECO_TOP_DIR)/6_final.def \
+	  TOP_SCAN_LANE_NETLIST=$(BUILD)/lane/6_final.v
+
+eco-reset-x: eco-src
+	+@$(MAKE) --no-print-directory reset-x RESET_X_RTL="$(addprefix $(ECO_SRC)/,$(RESET_X_RTL))"
+
+eco-flat: eco-views
+	+@$(MAKE) --no-print-directory top-flat $(ECO_AS_TOP)
+
+eco-flat-drop:
+	+@$(MAKE) --no-print-directory top-flat-drop $(ECO_AS_TOP) \
+	  FLAT_DROP_TOP_POWER=$(BUILD)/signoff/noyon_vsu_eco/power/instances.tsv
+
+eco-latency-table: eco-src
+	+@$(MAKE) --no-print-directory latency-table $(ECO_SIM_FILES)
+
+# The changed top's views against the released top's, at the ports
+eco-view-compare: eco-views scripts/liberty_ports_diff.py
+	@for corner in ss ff tt; do \
+	  python3 scripts/liberty_ports_diff.py --before $(BUILD)/top/abstract/noyon_vsu_$$corner.lib \
+	    --after $(ECO_TOP_DIR)/abstract/noyon_vsu_$$corner.lib --label-before 1.1 --label-after 1.2 \
+	    --csv $(ECO_TOP_DIR)/abstract/view_diff_$$corner.csv --rst $(ECO_TOP_DIR)/abstract/view_diff_$$corner.rst \
+	    || exit 1; \
+	done
+
+# ---------------------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------------------
 # The two levels' sign-off groups and the lane flow run side by side. Each
 # job gets its own share of the 15 cores, and make prints a job's output
 # when it ends.
 CI_LANE_SIGNOFF_THREADS ?= 3
-CI_TOP_SIGNOFF_THREADS  ?= 7
-CI_FLOW_THREADS         ?= 5
+CI_TOP_SIGNOFF_THREADS  ?= 4
+CI_ECO_SIGNOFF_THREADS  ?= 4
+CI_FLOW_THREADS         ?= 4
+CI_ECO_CHECKS           ?= lock,design,bench,mutants
 
-.PHONY: ci ci-signoff-lane ci-signoff-top ci-flow
+.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-flow
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) -j 3 --output-sync=target --no-print-directory ci-signoff-lane ci-signoff-top ci-flow; \
+	$(MAKE) -j 4 --output-sync=target --no-print-directory ci-signoff-lane ci-signoff-top ci-signoff-eco ci-flow; \
 	status=$$?; \
 	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then echo "ci: a step failed"; exit $$status; fi; \
@@ -220,6 +276,10 @@ ci-signoff-lane:
 
 ci-signoff-top:
 	+@$(MAKE) --no-print-directory signoff-bench-top THREADS=$(CI_TOP_SIGNOFF_THREADS)
+
+ci-signoff-eco: eco-src
+	$(SIGNOFF) run signoff/noyon_vsu_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_ECO_SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/bench_noyon_vsu_eco
 
 CI_FLOW_SETTINGS := THREADS=$(CI_FLOW_THREADS) LANE_THREADS=$(CI_FLOW_THREADS) \
                     TOP_THREADS=$(CI_FLOW_THREADS) EQUIV_THREADS=$(CI_FLOW_THREADS)

@@ -734,10 +734,14 @@ Noyon-VSU interface, section 6.
 
 The lane's report of a result is gone by the edge at which ``RESULT_ERR``
 sets, so ``credit_track`` keeps a staging register beside ``result_error``.
-It is loaded at the edge at which ``result_error`` is, one edge before the bit
-sets, with the lane, register, row and tag of the lowest lane whose report
-matches no open vector-op writer. ``ERR_INFO`` is loaded from it at the edge
-at which the bit sets. The fabric side of the register slave accepts word
+It is loaded at every edge, as ``result_error`` is, with the lane, register,
+row and tag of the lowest lane whose report matches no open vector-op writer,
+and it is read only at the edge after a load that set ``result_error``.
+``ERR_INFO`` is loaded from it at the edge at which the bit sets. The lowest
+lane is chosen by a tree of two-way choices on the late match flags, with the
+reporting bank of each lane taken from its valid and slide bits alone, which
+is sound because a lane reports at most one result an edge. ``VALID`` is the
+``RESULT_ERR`` flop itself, so the two can never differ. The fabric side of the register slave accepts word
 index 6, which changes only its address decode.
 
 The change is made as a functional ECO on the routed top database of release
@@ -754,8 +758,8 @@ configuration of its own, with the top's limits, release 1.1's routed top as
 its frozen start and goals for the cells added, removed and moved and the
 nets rerouted.
 
-The change adds the staging register (19 flops) and ``ERR_INFO`` (20 bits,
-``VALID`` and 19 field bits). The new flops are spread over the spine
+The change adds the staging register (19 flops) and the 19 field flops of
+``ERR_INFO``. The new flops are spread over the spine
 segments of chains 0 to 31, each to the shortest segment at the time, so that
 those segments stay within 4 flops of each other. None of them joins chain
 32, which holds only fabric-domain flops.

@@ -406,6 +406,7 @@ def main():
     mask = (1 << args.vectors) - 1
     changed = set()
     old_signature = {}
+    old_complement = {}
     new_signature = {}
     for round_number in range(args.rounds):
         table = {}
@@ -427,6 +428,7 @@ def main():
         new_values = new_model.evaluate(source_values, mask)
         for net, value in old_values.items():
             old_signature[net] = hash((old_signature.get(net), value))
+            old_complement[net] = hash((old_complement.get(net), value ^ mask))
         for net, value in new_values.items():
             new_signature[net] = hash((new_signature.get(net), value))
         for key, net in new_model.sinks.items():
@@ -490,13 +492,16 @@ def main():
         if not layout_nets:
             raise SystemExit("eco_cones: no nets read from %s" % args.layout_netlist)
     released = {}
+    complemented = {}
     for net, signature in old_signature.items():
         driver = old_model.driver.get(net)
         if layout_nets is not None and net not in layout_nets:
             continue
         if driver and driver[0] != "port" and old.kind(driver[0]) == "gate":
             released.setdefault(signature, net)
+            complemented.setdefault(old_complement[net], net)
     reused = {}
+    inverted = {}
 
     def stop(net):
         if net in reused:
@@ -510,7 +515,10 @@ def main():
             return False
         match = released.get(new_signature.get(net))
         if match is None:
-            return False
+            match = complemented.get(new_signature.get(net))
+            if match is None:
+                return False
+            inverted[net] = match
         reused[net] = match
         return True
 
@@ -529,6 +537,8 @@ def main():
     def reference(net):
         if net in ("1'b0", "1'b1"):
             raise SystemExit("eco_cones: a constant reaches a patched pin directly")
+        if net in inverted:
+            return "inverse " + reused[net]
         if net in reused:
             return "net " + reused[net]
         if net in internal_nets:
@@ -580,8 +590,9 @@ def main():
     kept = set(old_model.cone(kept_roots))
     dead = [name for name in old_cone if name not in kept]
     print("eco_cones: %d new registers, %d changed sinks on %d instances, %d gates in the new cones, "
-          "%d nets taken from the released netlist, %d gates of the released netlist dead"
-          % (len(new_registers), len(changed), len(old_sinks_of), len(gates), len(set(reused.values())), len(dead)))
+          "%d nets taken from the released netlist (%d of them inverted), %d gates of the released netlist dead"
+          % (len(new_registers), len(changed), len(old_sinks_of), len(gates), len(set(reused.values())),
+             len(set(inverted.values())), len(dead)))
     for name in sorted(old_sinks_of):
         print("eco_cones: changed %s %s" % (name, " ".join(sorted(old_sinks_of[name]))))
     for name in new_registers:

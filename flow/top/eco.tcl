@@ -39,6 +39,12 @@ file mkdir $reports
 # Every instance and its place, so that moves and removals can be counted at the end. Fillers are
 # taken out first and placed again after the change.
 remove_fillers
+set start_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set start_nets [$net getName] 1
+  }
+}
 set start_cells [dict create]
 foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} continue
@@ -119,6 +125,21 @@ foreach entry $gates {
   dict set created $name [odb::dbInst_create $block $cell eco_[string trim $name _]]
 }
 
+# The new logic meets the released top's slowest paths, so its gates take their SLVT twins, which
+# have the same footprint.
+set swapped 0
+dict for {name inst} $created {
+  if {[$inst findITerm CLK] ne "NULL"} continue
+  if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt]} {
+    set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+}
+puts "eco: $swapped new gates take SLVT"
+
 proc new_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -149,6 +170,45 @@ proc port_net {bit} {
 }
 
 set ties 0
+set inverters [dict create]
+
+# A released net that the new logic would load several times, such as a slot or report register feeding
+# the copied compare, keeps its wire and timing when those loads hang behind one buffer of its own.
+set isolation_loads 3
+set isolation_cell  BUFx2_ASAP7_75t_SL
+set isolators [dict create]
+proc isolated {net} {
+  set name [$net getName]
+  if {[dict exists $::isolators $name]} {
+    return [dict get $::isolators $name]
+  }
+  if {![dict exists $::new_loads $name] || [dict get $::new_loads $name] < $::isolation_loads} {
+    return $net
+  }
+  set label [string trim [regsub -all {[^A-Za-z0-9_]} $name _] _]
+  set cell [odb::dbInst_create $::block [$::db findMaster $::isolation_cell] eco_iso_$label]
+  dict set ::created eco_iso_$label $cell
+  set output [new_net eco_iso_$label]
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $output
+  touch $net
+  dict set ::isolators $name $output
+  return $output
+}
+
+proc resolve_pin {name pin} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: the released top has no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [new_net eco_[regsub -all {[^A-Za-z0-9_]} $name _]_$pin]
+    $iterm connect $net
+  }
+  return $net
+}
 proc resolve {words} {
   set kind [lindex $words 0]
   switch -- $kind {
@@ -160,6 +220,25 @@ proc resolve {words} {
       if {$net eq "NULL"} {
         error "eco: the released top has no net [lindex $words 1]"
       }
+      return [isolated $net]
+    }
+    inverse {
+      # A released net that carries the complement: one new inverter, shared by every load
+      set name [lindex $words 1]
+      if {[dict exists $::inverters $name]} {
+        return [dict get $::inverters $name]
+      }
+      set source [$::block findNet $name]
+      if {$source eq "NULL"} {
+        error "eco: the released top has no net $name"
+      }
+      set cell [odb::dbInst_create $::block [$::db findMaster INVx1_ASAP7_75t_SL] eco_inv_[string trim $name _]]
+      dict set ::created eco_inv_[string trim $name _] $cell
+      set net [new_net eco_inv_[string trim $name _]]
+      [$cell findITerm A] connect $source
+      [$cell findITerm Y] connect $net
+      touch $source
+      dict set ::inverters $name $net
       return $net
     }
     port {
@@ -167,6 +246,9 @@ proc resolve {words} {
     }
     pin - flop {
       set name [lindex $words 1]
+      if {$kind eq "pin"} {
+        return [isolated [resolve_pin $name [lindex $words 2]]]
+      }
       set inst [expr {$kind eq "flop" ? [dict get $::created $name] : [$::block findInst $name]}]
       if {$inst eq "NULL"} {
         error "eco: the released top has no instance $name"
@@ -189,6 +271,15 @@ proc resolve {words} {
     }
   }
   error "eco: unknown reference $words"
+}
+
+set new_loads [dict create]
+foreach entry [concat $connects $sinks] {
+  set words [lrange $entry 2 end]
+  switch -- [lindex $words 0] {
+    net { dict incr new_loads [lindex $words 1] }
+    pin { dict incr new_loads [[resolve_pin [lindex $words 1] [lindex $words 2]] getName] }
+  }
 }
 
 # Connections of the new cells; the clock, scan input and scan enable of new registers come later.
@@ -316,7 +407,9 @@ if {[llength $unplaced]} {
 # ---------------------------------------------------------------------------
 # Clock and scan of the new registers
 # ---------------------------------------------------------------------------
-# Each new register joins the clock leaf of the nearest released register of its own unit.
+# Each new register joins the clock leaf of the nearest released register of its own unit. The staging
+# register's data passes the late slot compare and lane choice, so it takes the latest leaf of its unit
+# within reach instead; the fields' short paths then get hold cells where they need them.
 set released_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && ![dict exists $created [$inst getName]]} {
@@ -327,6 +420,10 @@ proc unit_of {name} {
   regsub {\.[^.]*$} $name {}
 }
 
+set late_leaf_unit  u_credit_track
+set late_leaf_reach 80.0    ;# um
+set late_leaf_flops 4       ;# new registers a leaf may take, so that its own delay stays
+set late_leaf_count [dict create]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set new_flops {}
 foreach entry $registers {
@@ -336,6 +433,7 @@ foreach entry $registers {
   set best ""
   set best_distance 0
   lassign [centre $flop] x y
+  set latest ""
   foreach other $released_flops {
     if {[unit_of [$other getName]] ne $unit} continue
     lassign [centre $other] ox oy
@@ -344,6 +442,20 @@ foreach entry $registers {
       set best $other
       set best_distance $distance
     }
+    set other_leaf [[$other findITerm CLK] getNet]
+    if {$unit eq $late_leaf_unit && $distance <= $late_leaf_reach * $units
+        && (![dict exists $late_leaf_count [$other_leaf getName]]
+            || [dict get $late_leaf_count [$other_leaf getName]] < $late_leaf_flops)} {
+      set arrival [get_property [get_pins "[$other getName]/CLK"] arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest_arrival} {
+        set latest $other
+        set latest_arrival $arrival
+      }
+    }
+  }
+  if {$latest ne ""} {
+    set best $latest
+    dict incr late_leaf_count [[[$latest findITerm CLK] getNet] getName]
   }
   if {$best eq ""} {
     error "eco: no released register of $unit to take a clock leaf from"
@@ -356,7 +468,7 @@ foreach entry $registers {
 
 # Core chains 0 to 31, from each scan input through the spine's flops to a lane's scan input. A link
 # is the pin that takes the previous stage's output: a register's SI or the lane's scan_in, with any
-# hold buffer in front of it.
+# hold buffer or repair inverters in front of it.
 proc next_link {net} {
   set queue [list $net]
   while {[llength $queue]} {
@@ -375,7 +487,7 @@ proc next_link {net} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend queue [$output getNet]
@@ -411,7 +523,7 @@ foreach flop [lsort -command {apply {{a b} {
   for {set chain 0} {$chain < 32} {incr chain} {
     set links [lindex $chains $chain]
     if {[llength $links] != $shortest} continue
-    set previous [centre [[$block findBTerm "scan_in\[$chain\]"]]]
+    set previous [centre [$block findBTerm "scan_in\[$chain\]"]]
     for {set index 0} {$index < [llength $links]} {incr index} {
       set link [lindex $links $index]
       set here [centre [$link getInst]]
@@ -448,7 +560,20 @@ puts "eco: chain lengths [join [lmap links $chains { expr {[llength $links] - 1}
 # ---------------------------------------------------------------------------
 # Legal places, no released cell moved
 # ---------------------------------------------------------------------------
-puts "eco: [regroup] new cells joined their regions"
+# New cells join the spine's group. The released flow's regrouping would also take released cells
+# without a group (the last hold cells of its route) into the spine's region, away from their places.
+proc join_spine {} {
+  set spine [$::block findGroup spine]
+  set joined 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    $spine addInst $inst
+    incr joined
+  }
+  return $joined
+}
+puts "eco: [join_spine] new cells joined the spine's region"
 proc hold_released {status} {
   foreach inst [$::block getInsts] {
     if {[dict exists $::start_cells [$inst getName]] && [$inst isPlaced]} {
@@ -456,7 +581,11 @@ proc hold_released {status} {
     }
   }
 }
+# The new cells are spread by the placer around the locked released cells, then legalized.
 hold_released LOCKED
+if {[catch {global_placement -incremental -density $place_density -random_seed $place_seed} message]} {
+  puts "eco: incremental global placement stopped ($message), the mean places stand"
+}
 detailed_placement
 hold_released PLACED
 foreach name [dict keys $touched] {
@@ -468,51 +597,114 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
 # ---------------------------------------------------------------------------
-# Repair of the new paths on global routes
+# Repair of the new paths
 # ---------------------------------------------------------------------------
-# Released cells keep their sizes, so that the repair acts on the new logic and the nets it drives.
+# Unchanged nets keep the released top's extracted parasitics, and the timer estimates the changed ones
+# from their places; a global-route estimate of every net would read hundreds of released paths as
+# failing. Released cells and nets are held, so that the repair acts on the new logic and its nets
+# alone, and released paths that meet their margin only narrowly get no hold cells. Released nets that
+# the change touched stay free, so that new loads and scan links can be buffered.
 proc freeze_released {value} {
   foreach inst [$::block getInsts] {
     if {[dict exists $::start_cells [$inst getName]]} {
-      if {$value} { $inst setDoNotTouch 1 } else { $inst setDoNotTouch 0 }
+      $inst setDoNotTouch $value
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[dict exists $::start_nets [$net getName]] && ![dict exists $::touched [$net getName]]} {
+      $net setDoNotTouch $value
     }
   }
 }
-estimate_parasitics -global_routing
-set capture [get_cells {u_credit_track.result_info*}]
-set capture_path [lindex [find_timing_paths -path_delay max -corner ss \
-  -to [get_pins -of_objects $capture -filter "direction == input"]] 0]
-puts [format "eco: placed, staging register at ss %.1f ps" [expr {[get_property $capture_path slack] * 1.0}]]
 
-global_route -start_incremental
-freeze_released 1
-set before [llength [$block getInsts]]
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin
-set_dont_use $hold_cells
-freeze_released 0
-puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added by the repair"
-puts "eco: [regroup] repair cells joined their regions"
-foreach inst [$block getInsts] {
-  if {![dict exists $start_cells [$inst getName]]} {
-    foreach iterm [$inst getITerms] {
-      touch [$iterm getNet]
+proc capture_slack {} {
+  set path [lindex [find_timing_paths -path_delay max -corner ss \
+    -to [get_pins -of_objects [get_cells {u_credit_track.result_info*}] -filter "direction == input"]] 0]
+  expr {[get_property $path slack] * 1.0}
+}
+
+proc reroute_touched {} {
+  foreach name [dict keys $::touched] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
 }
-hold_released LOCKED
-detailed_placement
-hold_released PLACED
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+
+# One round: repair, join the regions, legalize the new cells alone, route globally what changed.
+proc repair_round {label} {
+  set before [llength [$::block getInsts]]
+  global_route -start_incremental
+  freeze_released 1
+  repair_design
+  repair_timing -setup -setup_margin $::route_setup_margin -skip_buffer_removal
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $::route_hold_margin
+  set_dont_use $::hold_cells
+  freeze_released 0
+  join_spine
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
   }
+  hold_released LOCKED
+  detailed_placement
+  hold_released PLACED
+  reroute_touched
+  global_route -end_incremental -congestion_report_file $::reports/eco_congestion.rpt
+  puts "eco: $label, [expr {[llength [$::block getInsts]] - $before}] cells added by the repair"
 }
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-puts "eco: [dict size $touched] nets to route"
+
+# Changed nets are estimated from their places, and the others take the released extraction again.
+estimate_parasitics -placement
+foreach corner $repair_corners {
+  read_spef -corner $corner $start_spef
+}
+write_db $build_dir/eco_placed.odb
+puts [format "eco: placed, staging register at ss %.1f ps, worst setup %.1f ps, worst hold at ff %.1f ps" \
+  [capture_slack] [expr {[worst_slack -max -corner ss] * 1.0}] [expr {[worst_slack -min -corner ff] * 1.0}]]
+report_checks -path_delay max -corner ss -group_path_count 5 -format full_clock_expanded -digits 1 \
+  -fields {fanout cap slew} > $reports/eco_placed_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format full_clock_expanded -digits 1 \
+  -fields {fanout cap slew} > $reports/eco_placed_hold_ff.rpt
+if {[info exists ::env(ECO_STOP_AFTER)] && $::env(ECO_STOP_AFTER) eq "placed"} {
+  exit
+}
+# The staging register's paths run through the released slot compare, which the change may not move or
+# resize. Its cells on those paths take their SLVT twins instead: same footprint and pins, so nothing
+# moves and no wire changes. Paths within the margin of failing are taken too, since the routed wires of
+# the touched nets read slower than their estimates.
+set swap_margin 30    ;# ps
+proc speed_capture_paths {margin {registers 1}} {
+  set swapped 0
+  set paths [find_timing_paths -path_delay max -corner ss -group_path_count 400 -endpoint_path_count 20 \
+    -slack_max $margin -to [get_pins -of_objects [get_cells {u_credit_track.result_info*}] -filter "direction == input"]]
+  set seen [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set name [get_full_name [get_property [get_property $point pin] instance]]
+      if {[dict exists $seen $name] || ![dict exists $::start_cells $name]} continue
+      dict set seen $name 1
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL" || [$inst findITerm GCLK] ne "NULL"} continue
+      if {!$registers && [$inst findITerm CLK] ne "NULL"} continue
+      if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base vt]} continue
+      set twin [$::db findMaster ${base}_ASAP7_75t_SL]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      incr swapped
+    }
+  }
+  return $swapped
+}
+puts [format "eco: %d released cells on the staging register's failing paths take SLVT, staging register at ss %.1f ps" \
+  [speed_capture_paths $swap_margin] [capture_slack]]
+repair_round "placed"
+puts [format "eco: repaired, staging register at ss %.1f ps" [capture_slack]]
 
 # ---------------------------------------------------------------------------
 # Detailed route of the touched nets
@@ -521,16 +713,38 @@ detailed_route \
   -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer    $route_top_layer \
   -output_drc           $reports/eco_drc.rpt
+puts "eco: [dict size $touched] nets touched"
 
-freeze_released 1
-unset_dont_use $hold_cells
-repair_routed_timing \
-  -setup_margin $route_setup_margin \
-  -hold_margin  $route_hold_margin \
-  -repair_args  {-skip_buffer_removal} \
-  -route_args   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
-set_dont_use $hold_cells
-freeze_released 0
+# A second round on extracted wires, where the first left a miss
+extract_parasitics -for_timing
+write_spef $build_dir/eco_routed.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/eco_routed.spef
+}
+set setup_miss [expr {[worst_slack -max -corner ss] * 1.0 < 0.0 || [worst_slack -max -corner ff] * 1.0 < 0.0}]
+set hold_miss  [expr {[worst_slack -min -corner ss] * 1.0 < 0.0 || [worst_slack -min -corner ff] * 1.0 < 0.0}]
+puts [format "eco: routed, staging register at ss %.1f ps, worst setup %.1f ps, worst hold at ff %.1f ps" \
+  [capture_slack] [expr {[worst_slack -max -corner ss] * 1.0}] [expr {[worst_slack -min -corner ff] * 1.0}]]
+if {$setup_miss || $hold_miss} {
+  puts [format "eco: %d released cells on the staging register's failing paths take SLVT, staging register at ss %.1f ps" \
+    [speed_capture_paths $swap_margin] [capture_slack]]
+  repair_round "routed"
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer    $route_top_layer \
+    -output_drc           $reports/eco_drc.rpt
+
+  # Swaps on the final wires need no routing.
+  extract_parasitics -for_timing
+  write_spef $build_dir/eco_routed.spef
+  foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/eco_routed.spef
+  }
+  # Registers keep their type here, since a faster register could break the hold of the scan link behind
+  # it with no repair left to mend it.
+  puts [format "eco: rerouted, %d released gates on the staging register's paths take SLVT, staging register at ss %.1f ps" \
+    [speed_capture_paths $swap_margin 0] [capture_slack]]
+}
 
 # ---------------------------------------------------------------------------
 # Fillers and checks
@@ -598,6 +812,7 @@ foreach corner $repair_corners {
   report_checks -path_delay min -corner $corner -group_path_count 10 \
     -format full_clock_expanded -digits 1 > $reports/eco_hold_$corner.rpt
 }
+set capture [get_cells {u_credit_track.result_info*}]
 report_checks -path_delay max -corner ss -to [get_pins -of_objects $capture -filter "direction == input"] \
   -format full_clock_expanded -digits 1 > $reports/eco_capture_ss.rpt
 set capture_path [lindex [find_timing_paths -path_delay max -corner ss \
