@@ -19,8 +19,19 @@ endef
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_SRC)/applied $(TOP_LANE_LIB) $(TOP_SDC) tools/synth.tcl
-	$(call eco_run,1_synth,$(GATESYN) tools/synth.tcl -top noyon_vsu -sdc $(TOP_SDC) \
+# The staging register's logic must fit in what the released slot compare leaves of the clock, so the
+# change is synthesized for a shorter core clock; unchanged logic is taken from the layout by function
+# and is not affected.
+ECO_SYNTH_PERIOD ?= 700
+ECO_SYNTH_SDC    := $(ECO_DIR)/synth.sdc
+
+$(ECO_SYNTH_SDC): $(TOP_SDC) tools/top_eco.mk
+	@mkdir -p $(@D)
+	@sed -E 's/^(create_clock -name clk +-period )937( .*)$$/\1$(ECO_SYNTH_PERIOD)\2/' $< > $@
+	@grep -q "create_clock -name clk  -period $(ECO_SYNTH_PERIOD) " $@ || { echo "eco: clock not found in $<"; exit 1; }
+
+$(ECO_NETLIST): $(ECO_SRC)/applied $(TOP_LANE_LIB) $(ECO_SYNTH_SDC) tools/synth.tcl
+	$(call eco_run,1_synth,$(GATESYN) tools/synth.tcl -top noyon_vsu -sdc $(ECO_SYNTH_SDC) \
 	  -netlist $@ -reports $(ECO_DIR)/reports -threads $(TOP_THREADS) \
 	  -blackbox vsu_lane -lib $(TOP_LANE_LIB) $(ECO_LANE_RTL) $(ECO_TOP_RTL))
 	@grep -E "FLOW-040|PROOF-001" $(ECO_DIR)/logs/1_synth.log
