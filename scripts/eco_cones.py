@@ -371,6 +371,15 @@ class Model:
 # ---------------------------------------------------------------------------
 
 
+def exhaustive_pattern(index, width):
+    """Values of source number index over all 2**n combinations, n sources in width = 2**n bits."""
+    if index < 3:
+        unit = (0xAA, 0xCC, 0xF0)[index]
+        return int.from_bytes(bytes([unit]) * max(1, width // 8), "little")
+    run = (1 << index) // 8
+    return int.from_bytes((b"\x00" * run + b"\xff" * run) * (width // (2 * (1 << index))), "little")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--old", required=True)
@@ -431,6 +440,8 @@ def main():
             old_complement[net] = hash((old_complement.get(net), value ^ mask))
         for net, value in new_values.items():
             new_signature[net] = hash((new_signature.get(net), value))
+        if round_number == 0:
+            new_first = dict(new_values)
         for key, net in new_model.sinks.items():
             if key[0] in new_registers:
                 continue
@@ -454,15 +465,7 @@ def main():
             continue
         width = 1 << len(sources)
         mask = (1 << width) - 1
-        patterns = {}
-        for index, source in enumerate(sources):
-            if index < 3:
-                unit = (0xAA, 0xCC, 0xF0)[index]
-                pattern = int.from_bytes(bytes([unit]) * max(1, width // 8), "little")
-            else:
-                run = (1 << index) // 8
-                pattern = int.from_bytes((b"\x00" * run + b"\xff" * run) * (width // (2 * (1 << index))), "little")
-            patterns[source] = pattern & mask
+        patterns = {source: exhaustive_pattern(index, width) & mask for index, source in enumerate(sources)}
 
         def exhaustive_values(driver):
             return patterns[driver]
@@ -502,6 +505,25 @@ def main():
             complemented.setdefault(old_complement[net], net)
     reused = {}
     inverted = {}
+    rejected = set()
+
+    # Random values match a rarely set net, a decode of a wide field say, with any other such net, so
+    # a match is proved over every input combination where the two cones read few enough sources. A
+    # larger cone is taken only if its net took both values often under even random values; the
+    # equivalence check of the final netlist has the last word either way.
+    def same_function(net, match, complement):
+        new_gates = new_model.cone([net])
+        old_gates = old_model.cone([match])
+        sources = sorted(new_model.support(new_gates, [net]) | old_model.support(old_gates, [match]))
+        if len(sources) <= args.exhaustive:
+            width = 1 << len(sources)
+            full = (1 << width) - 1
+            patterns = {source: exhaustive_pattern(index, width) & full for index, source in enumerate(sources)}
+            new_value = new_model.evaluate_cone(new_gates, lambda driver: patterns[driver], full).get(net)
+            old_value = old_model.evaluate_cone(old_gates, lambda driver: patterns[driver], full).get(match)
+            return new_value == (old_value ^ full if complement else old_value)
+        ones = bin(new_first.get(net, 0)).count("1")
+        return min(ones, args.vectors - ones) >= args.vectors // 20
 
     def stop(net):
         if net in reused:
@@ -513,11 +535,17 @@ def main():
                 value in ("1'b0", "1'b1") for pin, value in new.instances[driver[0]][1].items()
                 if new.pin_direction(driver[0], pin) != "output"):
             return False
+        complement = False
         match = released.get(new_signature.get(net))
         if match is None:
             match = complemented.get(new_signature.get(net))
+            complement = True
             if match is None:
                 return False
+        if not same_function(net, match, complement):
+            rejected.add(net)
+            return False
+        if complement:
             inverted[net] = match
         reused[net] = match
         return True
@@ -590,9 +618,9 @@ def main():
     kept = set(old_model.cone(kept_roots))
     dead = [name for name in old_cone if name not in kept]
     print("eco_cones: %d new registers, %d changed sinks on %d instances, %d gates in the new cones, "
-          "%d nets taken from the released netlist (%d of them inverted), %d gates of the released netlist dead"
+          "%d nets taken from the released netlist (%d of them inverted, %d matches refused), %d gates of the released netlist dead"
           % (len(new_registers), len(changed), len(old_sinks_of), len(gates), len(set(reused.values())),
-             len(set(inverted.values())), len(dead)))
+             len(set(inverted.values())), len(rejected), len(dead)))
     for name in sorted(old_sinks_of):
         print("eco_cones: changed %s %s" % (name, " ".join(sorted(old_sinks_of[name]))))
     for name in new_registers:

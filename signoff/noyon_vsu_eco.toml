@@ -110,6 +110,20 @@ reason = "scan flops are swapped in and stitched after placement; the stitched c
 [frozen]
 start = "build/top/6_final.def"
 keep  = ["ports", "pins", "pin_order", "outline", "placement"]
+# Written from the ECO stage's list of removed cells (reports/eco_cells.txt): the dead gates of the
+# read multiplexer and the fabric decode, with the repair cells in front of their old pins.
+except = ["rebuffer132", "rebuffer133", "rebuffer160", "rebuffer162", "rebuffer725", "rebuffer726", "_10458_", "_10459_",
+          "_10462_", "_10463_", "_10465_", "_10468_", "_10469_", "_10470_", "_10471_", "_10472_",
+          "_10473_", "_10477_", "_10478_", "_10479_", "_10480_", "_10481_", "_10482_", "_10483_",
+          "_10484_", "_10485_", "_10486_", "_10487_", "_10488_", "_10489_", "_10491_", "_10492_",
+          "_10493_", "_10504_", "_10505_", "_10506_", "_10507_", "_10508_", "_10509_", "_10510_",
+          "_10511_", "_10512_", "_10513_", "_10514_", "_10518_", "_10519_", "_10520_", "_10521_",
+          "_10522_", "_10523_", "_10524_", "_10525_", "_10526_", "_10527_", "_10528_", "_10529_",
+          "_10530_", "_10531_", "_10532_", "_10533_", "_10534_", "_10535_", "_10536_", "_10537_",
+          "_10538_", "_10539_", "_10540_", "_10541_", "_10542_", "_10543_", "_10544_", "_10545_",
+          "_10571_", "_10572_", "_10573_", "_14893_", "_14895_", "_14896_", "_14897_", "_14898_",
+          "_15055_", "_15056_", "_15083_", "_15086_"]
+reason = "cells of the released top that the change leaves without a load; the ECO stage sweeps them"
 
 # Goals from the change's synthesis, set before its first layout run. The patch holds 751 gates and 38
 # registers; the repair of the new paths is allowed a fifth of that again. The released netlist loses

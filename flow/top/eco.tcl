@@ -104,7 +104,8 @@ proc touch {net} {
 }
 
 # New cells: registers become their scan twins under their own names, gates take an eco_ prefix.
-set created [dict create]
+set created  [dict create]
+set by_patch [dict create]
 foreach entry $registers {
   lassign $entry name master
   if {![regexp {^(DFF[A-Z]*x[0-9]+)_(ASAP7_75t_[A-Z]+)$} $master -> plain suffix] || ![dict exists $scan_swaps $plain]} {
@@ -114,7 +115,10 @@ foreach entry $registers {
   if {[$block findInst $name] ne "NULL"} {
     error "eco: register $name is in the released top already"
   }
-  dict set created $name [odb::dbInst_create $block $twin $name]
+  # Brackets in a register's name are escaped, as in the released top, so that they never read as a bus bit.
+  set inst [odb::dbInst_create $block $twin [string map {\[ \\[ \] \\]} $name]]
+  dict set by_patch $name $inst
+  dict set created [$inst getName] $inst
 }
 foreach entry $gates {
   lassign $entry name master
@@ -122,7 +126,9 @@ foreach entry $gates {
   if {$cell eq "NULL"} {
     error "eco: no cell $master"
   }
-  dict set created $name [odb::dbInst_create $block $cell eco_[string trim $name _]]
+  set inst [odb::dbInst_create $block $cell eco_[string trim $name _]]
+  dict set by_patch $name $inst
+  dict set created [$inst getName] $inst
 }
 
 # The new logic meets the released top's slowest paths, so its gates take their SLVT twins, which
@@ -188,7 +194,7 @@ proc isolated {net} {
   set label [string trim [regsub -all {[^A-Za-z0-9_]} $name _] _]
   set cell [odb::dbInst_create $::block [$::db findMaster $::isolation_cell] eco_iso_$label]
   dict set ::created eco_iso_$label $cell
-  set output [new_net eco_iso_$label]
+  set output [new_net eco_net_iso_$label]
   [$cell findITerm A] connect $net
   [$cell findITerm Y] connect $output
   touch $net
@@ -213,7 +219,7 @@ proc resolve {words} {
   set kind [lindex $words 0]
   switch -- $kind {
     new {
-      return [new_net eco_[string trim [lindex $words 1] _]]
+      return [new_net eco_net_[string trim [lindex $words 1] _]]
     }
     net {
       set net [$::block findNet [lindex $words 1]]
@@ -234,7 +240,7 @@ proc resolve {words} {
       }
       set cell [odb::dbInst_create $::block [$::db findMaster INVx1_ASAP7_75t_SL] eco_inv_[string trim $name _]]
       dict set ::created eco_inv_[string trim $name _] $cell
-      set net [new_net eco_inv_[string trim $name _]]
+      set net [new_net eco_net_inv_[string trim $name _]]
       [$cell findITerm A] connect $source
       [$cell findITerm Y] connect $net
       touch $source
@@ -249,7 +255,7 @@ proc resolve {words} {
       if {$kind eq "pin"} {
         return [isolated [resolve_pin $name [lindex $words 2]]]
       }
-      set inst [expr {$kind eq "flop" ? [dict get $::created $name] : [$::block findInst $name]}]
+      set inst [expr {$kind eq "flop" ? [dict get $::by_patch $name] : [$::block findInst $name]}]
       if {$inst eq "NULL"} {
         error "eco: the released top has no instance $name"
       }
@@ -265,7 +271,7 @@ proc resolve {words} {
       set master [expr {[lindex $words 1] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
       set cell [odb::dbInst_create $::block [$::db findMaster $master] eco_tie_[incr ::ties]]
       dict set ::created eco_tie_$::ties $cell
-      set net [new_net eco_tie_$::ties]
+      set net [new_net eco_net_tie_$::ties]
       [$cell findITerm [expr {[lindex $words 1] ? "H" : "L"}]] connect $net
       return $net
     }
@@ -286,7 +292,7 @@ foreach entry [concat $connects $sinks] {
 foreach entry $connects {
   set name [lindex $entry 0]
   set pin  [lindex $entry 1]
-  set inst [dict get $created $name]
+  set inst [dict get $by_patch $name]
   if {$pin eq "CLK" && [$inst findITerm SI] ne "NULL"} {
     continue
   }
@@ -405,9 +411,43 @@ if {[llength $unplaced]} {
 }
 
 # ---------------------------------------------------------------------------
+# Legal places, no released cell moved
+# ---------------------------------------------------------------------------
+# New cells join the spine's group. The released flow's regrouping would also take released cells
+# without a group (the last hold cells of its route) into the spine's region, away from their places.
+proc join_spine {} {
+  set spine [$::block findGroup spine]
+  set joined 0
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    $spine addInst $inst
+    incr joined
+  }
+  return $joined
+}
+puts "eco: [join_spine] new cells joined the spine's region"
+proc hold_released {status} {
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]] && [$inst isPlaced]} {
+      $inst setPlacementStatus $status
+    }
+  }
+}
+# The new cells are spread by the placer around the locked released cells, then legalized, before the
+# new registers choose their clock leaves and scan places by where they stand.
+hold_released LOCKED
+if {[catch {global_placement -incremental -density $place_density -random_seed $place_seed} message]} {
+  puts "eco: incremental global placement stopped ($message), the mean places stand"
+}
+detailed_placement
+hold_released PLACED
+
+# ---------------------------------------------------------------------------
 # Clock and scan of the new registers
 # ---------------------------------------------------------------------------
-# Each new register joins the clock leaf of the nearest released register of its own unit. The staging
+# Each new register joins the clock leaf and scan enable of the nearest released register of its own
+# unit whose leaf has room. The staging
 # register's data passes the late slot compare and lane choice, so it takes the latest leaf of its unit
 # within reach instead; the fields' short paths then get hold cells where they need them.
 set released_flops {}
@@ -421,13 +461,12 @@ proc unit_of {name} {
 }
 
 set late_leaf_unit  u_credit_track
-set late_leaf_reach 80.0    ;# um
-set late_leaf_flops 4       ;# new registers a leaf may take, so that its own delay stays
+set late_leaf_reach 40.0    ;# um
+set late_leaf_flops 4       ;# new registers a leaf may take, so that its delay and slew stay
 set late_leaf_count [dict create]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set new_flops {}
 foreach entry $registers {
-  set flop [dict get $created [lindex $entry 0]]
+  set flop [dict get $by_patch [lindex $entry 0]]
   lappend new_flops $flop
   set unit [unit_of [$flop getName]]
   set best ""
@@ -438,14 +477,14 @@ foreach entry $registers {
     if {[unit_of [$other getName]] ne $unit} continue
     lassign [centre $other] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set other_leaf [[$other findITerm CLK] getNet]
+    set room [expr {![dict exists $late_leaf_count [$other_leaf getName]]
+                    || [dict get $late_leaf_count [$other_leaf getName]] < $late_leaf_flops}]
+    if {$room && ($best eq "" || $distance < $best_distance)} {
       set best $other
       set best_distance $distance
     }
-    set other_leaf [[$other findITerm CLK] getNet]
-    if {$unit eq $late_leaf_unit && $distance <= $late_leaf_reach * $units
-        && (![dict exists $late_leaf_count [$other_leaf getName]]
-            || [dict get $late_leaf_count [$other_leaf getName]] < $late_leaf_flops)} {
+    if {$room && $unit eq $late_leaf_unit && $distance <= $late_leaf_reach * $units} {
       set arrival [get_property [get_pins "[$other getName]/CLK"] arrival_max_rise]
       if {$latest eq "" || $arrival > $latest_arrival} {
         set latest $other
@@ -455,15 +494,17 @@ foreach entry $registers {
   }
   if {$latest ne ""} {
     set best $latest
-    dict incr late_leaf_count [[[$latest findITerm CLK] getNet] getName]
   }
   if {$best eq ""} {
     error "eco: no released register of $unit to take a clock leaf from"
   }
   set leaf [[$best findITerm CLK] getNet]
   [$flop findITerm CLK] connect $leaf
+  dict incr late_leaf_count [$leaf getName]
   touch $leaf
-  [$flop findITerm SE] connect $scan_enable
+  set enable [[$best findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
+  touch $enable
 }
 
 # Core chains 0 to 31, from each scan input through the spine's flops to a lane's scan input. A link
@@ -557,37 +598,6 @@ foreach flop [lsort -command {apply {{a b} {
 puts "eco: new registers on chains: [join [lsort -integer -unique [lmap entry $inserted { lindex $entry 1 }]] { }]"
 puts "eco: chain lengths [join [lmap links $chains { expr {[llength $links] - 1} }] { }]"
 
-# ---------------------------------------------------------------------------
-# Legal places, no released cell moved
-# ---------------------------------------------------------------------------
-# New cells join the spine's group. The released flow's regrouping would also take released cells
-# without a group (the last hold cells of its route) into the spine's region, away from their places.
-proc join_spine {} {
-  set spine [$::block findGroup spine]
-  set joined 0
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] || [$inst getGroup] ne "NULL"} continue
-    if {[[$inst getMaster] getType] ne "CORE"} continue
-    $spine addInst $inst
-    incr joined
-  }
-  return $joined
-}
-puts "eco: [join_spine] new cells joined the spine's region"
-proc hold_released {status} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]] && [$inst isPlaced]} {
-      $inst setPlacementStatus $status
-    }
-  }
-}
-# The new cells are spread by the placer around the locked released cells, then legalized.
-hold_released LOCKED
-if {[catch {global_placement -incremental -density $place_density -random_seed $place_seed} message]} {
-  puts "eco: incremental global placement stopped ($message), the mean places stand"
-}
-detailed_placement
-hold_released PLACED
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
