@@ -57,10 +57,24 @@ $(ECO_PATCH): $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_BUILD)/6_final.v scripts/eco_c
 	@grep -E "^eco_cones: [0-9]+ (new|sinks)" $(ECO_DIR)/logs/cones.log
 
 # ---------------------------------------------------------------------------
+# Capture path estimate on the released top
+# ---------------------------------------------------------------------------
+.PHONY: eco-estimate
+eco-estimate: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/6_final.spef flow/top/eco_estimate.tcl
+	@mkdir -p $(ECO_DIR)/logs
+	@ECO_START_DB=$(TOP_BUILD)/7_route.odb ECO_START_SPEF=$(TOP_BUILD)/6_final.spef \
+	  ECO_ESTIMATE_REPORT=$(ECO_DIR)/estimate_released.rpt $(LAYPNR) -exit flow/top/eco_estimate.tcl \
+	  > $(ECO_DIR)/logs/estimate.log 2>&1 || { tail -20 $(ECO_DIR)/logs/estimate.log; exit 1; }
+	@grep "^eco estimate:" $(ECO_DIR)/logs/estimate.log
+
+# ---------------------------------------------------------------------------
 # Layout of the change
 # ---------------------------------------------------------------------------
 # The changed top mirrors the released top's folder, so that the checks of a top run on it unchanged.
 ECO_TOP := $(ECO_DIR)/top
+
+# The checks of a top run on the changed top by naming it as the top's folder; these rules then stand aside.
+ifneq ($(abspath $(TOP_BUILD)),$(abspath $(ECO_TOP)))
 
 .PHONY: eco-layout eco-final
 eco-layout: $(ECO_TOP)/7_route.odb
@@ -78,14 +92,16 @@ $(ECO_TOP)/7_route.odb: $(TOP_BUILD)/7_route.odb $(TOP_BUILD)/6_final.spef $(ECO
 
 $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef: $(ECO_TOP)/7_route.odb
 
-$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(LANE_GDS) flow/top/gds.py
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_TOP)/7_route.odb $(LANE_GDS) flow/top/gds.py
 	@echo "eco: gds"
 	@TOP_GDS_DEF=$(ECO_TOP)/6_final.def TOP_GDS=$@ TOP_LANE_LEF=$(TOP_LANE_LEF) TOP_LANE_GDS=$(LANE_GDS) \
 	  TOP_GDS_ALLOW_EMPTY='fake.*' $(KLAYOUT) -zz -r flow/top/gds.py > $(ECO_TOP)/logs/6_final_gds.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/6_final_gds.log; exit 1; }
 	@grep "^gds:" $(ECO_TOP)/logs/6_final_gds.log
 
-$(ECO_TOP)/top_routed.png: $(ECO_TOP)/6_final.def flow/top/image.tcl
+$(ECO_TOP)/top_routed.png: $(ECO_TOP)/6_final.def $(ECO_TOP)/7_route.odb flow/top/image.tcl
 	@QT_QPA_PLATFORM=offscreen TOP_BUILD=$(ECO_TOP) TOP_IMAGE_DEF=$< TOP_IMAGE=$@ \
 	  $(OPENROAD) -no_init -exit flow/top/image.tcl > $(ECO_TOP)/logs/top_routed.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/top_routed.log; exit 1; }
+
+endif
