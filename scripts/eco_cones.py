@@ -2,7 +2,7 @@
 # ===========================================================================
 # eco_cones.py : changed register cones between two top netlists
 # ===========================================================================
-"""Compare the released top's synthesized netlist with the patched one.
+"""Compare the released top's layout netlist with the patched top's synthesized netlist.
 
 Every input pin of a register, clock gate or lane, and every output port, is a sink. A sink
 changes when its function of the registers, lanes and input ports differs between the two
@@ -13,8 +13,11 @@ sinks to reconnect; the layout's ECO stage builds it from that list.
 
 import argparse
 import gzip
+import os
 import random
 import re
+import subprocess
+import tempfile
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -371,6 +374,68 @@ class Model:
 # ---------------------------------------------------------------------------
 
 
+def blif_of(model, gates, output, sources, complement):
+    """The cone of output over the given sources as a BLIF model, its output inverted if asked."""
+    netlist = model.netlist
+    inputs = {}
+    for index, source in enumerate(sources):
+        inputs[model.sources[source]] = "i%d" % index
+    names = {}
+
+    def name(net):
+        if net in inputs:
+            return inputs[net]
+        if net not in names:
+            names[net] = "n%d" % len(names)
+        return names[net]
+
+    lines = [".model cone", ".inputs " + " ".join("i%d" % index for index in range(len(sources))), ".outputs out"]
+    lines += [".names one", "1", ".names zero"]
+    for gate in gates:
+        master, pins = netlist.instances[gate]
+        input_pins = sorted(pin for pin in pins if netlist.pin_direction(gate, pin) != "output")
+        for pin, net in pins.items():
+            if netlist.pin_direction(gate, pin) != "output" or net is None:
+                continue
+            function = model.functions[(master, pin)]
+            operands = [{"1'b1": "one", "1'b0": "zero"}.get(pins[input_pin]) or name(pins[input_pin])
+                        for input_pin in input_pins]
+            lines.append(".names " + " ".join(operands + [name(net)]))
+            for row in range(1 << len(input_pins)):
+                values = {input_pin: (row >> index) & 1 for index, input_pin in enumerate(input_pins)}
+                if eval(function, {"P": values, "MASK": 1}):
+                    bits = "".join(str(values[input_pin]) for input_pin in input_pins)
+                    lines.append(bits + " 1" if input_pins else "1")
+    top = inputs.get(output) or name(output)
+    lines += [".names %s out" % top, "0 1" if complement else "1 1", ".end"]
+    return "\n".join(lines) + "\n"
+
+
+def proved_by_abc(new_model, new_gates, net, old_model, old_gates, match, complement, sources):
+    """ABC's combinational equivalence check of two cones over the same sources."""
+    with tempfile.TemporaryDirectory() as folder:
+        new_file = os.path.join(folder, "new.blif")
+        old_file = os.path.join(folder, "old.blif")
+        Path(new_file).write_text(blif_of(new_model, new_gates, net, sources, False))
+        Path(old_file).write_text(blif_of(old_model, old_gates, match, sources, complement))
+        result = subprocess.run(["yosys-abc", "-c", "cec %s %s" % (new_file, old_file)],
+                                capture_output=True, text=True, timeout=120)
+    text = result.stdout + result.stderr
+    if "Networks are equivalent" in text:
+        return True
+    if "NOT EQUIVALENT" in text:
+        return False
+    raise SystemExit("eco_cones: the equivalence check of %s and %s ended without a verdict: %s" % (net, match, text[-400:]))
+
+
+def scan_sink(key):
+    """The layout's scan chains drive these, which the synthesized netlist ties to the scan ports."""
+    name, pin = key
+    if name == "port":
+        return pin.startswith("scan_out")
+    return pin.startswith("scan_in")
+
+
 def exhaustive_pattern(index, width):
     """Values of source number index over all 2**n combinations, n sources in width = 2**n bits."""
     if index < 3:
@@ -443,7 +508,7 @@ def main():
         if round_number == 0:
             new_first = dict(new_values)
         for key, net in new_model.sinks.items():
-            if key[0] in new_registers:
+            if key[0] in new_registers or scan_sink(key):
                 continue
             if key not in old_model.sinks:
                 changed.add(key)
@@ -455,7 +520,7 @@ def main():
     # cones read few enough sources.
     exhaustive = 0
     for key, net in sorted(new_model.sinks.items()):
-        if key[0] in new_registers or key in changed or key not in old_model.sinks:
+        if key[0] in new_registers or key in changed or key not in old_model.sinks or scan_sink(key):
             continue
         old_net = old_model.sinks[key]
         new_gates = new_model.cone([net])
@@ -508,9 +573,9 @@ def main():
     rejected = set()
 
     # Random values match a rarely set net, a decode of a wide field say, with any other such net, so
-    # a match is proved over every input combination where the two cones read few enough sources. A
-    # larger cone is taken only if its net took both values often under even random values; the
-    # equivalence check of the final netlist has the last word either way.
+    # a match is taken only where it is proved: over every input combination where the two cones read
+    # few enough sources, else by ABC's combinational equivalence check of the two cones. Matches by
+    # random values alone let the staging register differ from the RTL in states that no test reaches.
     def same_function(net, match, complement):
         new_gates = new_model.cone([net])
         old_gates = old_model.cone([match])
@@ -522,8 +587,7 @@ def main():
             new_value = new_model.evaluate_cone(new_gates, lambda driver: patterns[driver], full).get(net)
             old_value = old_model.evaluate_cone(old_gates, lambda driver: patterns[driver], full).get(match)
             return new_value == (old_value ^ full if complement else old_value)
-        ones = bin(new_first.get(net, 0)).count("1")
-        return min(ones, args.vectors - ones) >= args.vectors // 20
+        return proved_by_abc(new_model, new_gates, net, old_model, old_gates, match, complement, sources)
 
     def stop(net):
         if net in reused:
