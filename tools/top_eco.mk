@@ -39,7 +39,7 @@ $(ECO_NETLIST): $(ECO_SRC)/applied $(TOP_LANE_LIB) $(ECO_SYNTH_SDC) tools/synth.
 # ---------------------------------------------------------------------------
 # Changed cones
 # ---------------------------------------------------------------------------
-# Typical Liberty gives each cell's function; the released layout's netlist says which nets it holds.
+# Typical Liberty gives each cell's function.
 ECO_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
                 $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))) \
                 $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
@@ -48,10 +48,12 @@ ECO_PATCH   := $(ECO_DIR)/cones.txt
 .PHONY: eco-cones
 eco-cones: $(ECO_PATCH)
 
-$(ECO_PATCH): $(TOP_NETLIST) $(ECO_NETLIST) $(TOP_BUILD)/6_final.v scripts/eco_cones.py
+# The released layout's own netlist is the reference, so that a net taken from it is the net the layout
+# holds, whatever the released repairs did to it.
+$(ECO_PATCH): $(ECO_NETLIST) $(TOP_BUILD)/6_final.v $(TOP_BUILD)/7_route.odb scripts/eco_cones.py
 	@mkdir -p $(ECO_DIR)/logs
 	@echo "eco: cones"
-	@python3 scripts/eco_cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --layout-netlist $(TOP_BUILD)/6_final.v \
+	@python3 scripts/eco_cones.py --old $(TOP_BUILD)/6_final.v --new $(ECO_NETLIST) --layout-netlist $(TOP_BUILD)/6_final.v \
 	  $(addprefix --lib ,$(ECO_LIBERTY)) --rounds 12 --patch $@ > $(ECO_DIR)/logs/cones.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/logs/cones.log; exit 1; }
 	@grep -E "^eco_cones: [0-9]+ (new|sinks)" $(ECO_DIR)/logs/cones.log
