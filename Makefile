@@ -242,7 +242,7 @@ eco-latency-table: eco-src
 	+@$(MAKE) --no-print-directory latency-table $(ECO_SIM_FILES)
 
 # The changed top's views against the released top's, at the ports
-eco-view-compare: eco-views scripts/liberty_ports_diff.py
+eco-view-compare: eco-views top-views scripts/liberty_ports_diff.py
 	@for corner in ss ff tt; do \
 	  python3 scripts/liberty_ports_diff.py --before $(BUILD)/top/abstract/noyon_vsu_$$corner.lib \
 	    --after $(ECO_TOP_DIR)/abstract/noyon_vsu_$$corner.lib --label-before 1.1 --label-after 1.2 \
@@ -372,6 +372,12 @@ pictures: $(BUILD)/top/top_routed.png $(BUILD)/lane/lane_routed.png $(BUILD)/top
 	convert $(BUILD)/lane/lane_routed.png -resize 1000x510 runs/lane_routed.png
 	cp $(BUILD)/lane/lane_placed.png runs/lane_placed.png
 	cp $(BUILD)/top/top_placed.png runs/top_placed.png
+
+# The changed top of release 1.2 takes the README's small picture.
+.PHONY: eco-pictures
+eco-pictures: $(ECO_TOP_DIR)/top_routed.png
+	convert $< -resize 300x360 runs/top_small.png
+	convert $< -resize 800x950 runs/eco_top_routed.png
 
 # ---------------------------------------------------------------------------
 # Generated tables of the integration notes

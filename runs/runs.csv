@@ -41,3 +41,6 @@ budgets_01_D,vsu_lane,cts,0.0204,0.0,0.0064,,,4476.8,24624,trial: B with the reg
 budgets_01_R,vsu_lane,route,0.0215,0.0,0.0042,8,0,4464.3,,design of release 1.1: hold-cell recovery; 1638 delay cells (2746 at 1.0)
 budgets_01_R,noyon_vsu,route,0.0655,0.0,0.0045,2,0,1556.1,,design of release 1.1: lanes' clock pins set against the spine's mean; 257 hold buffers (998 at 1.0); flat budgets hold at every port
 release_02,both,signoff,0.0668,0.0,0.0039,2,0,92937,196977,make signoff from a clean checkout of 7aed4d9 with --record: lane SIGNOFF PASS; top SIGNOFF OPEN (ir tool row); every own check passes; figures are the top's (wns and hold) and all placed cells
+mutants_01,both,bench,,,,,,,,tests for the mutants that survived 1.1: lane 30/30 and 20/20 with no survivor; top 29/30 with 26 shown by proof to reach no output
+eco_01,noyon_vsu_eco,route,0.0233,0.0,0.0033,110,0,1641.3,12786,"release 1.2 change as an ECO on release 1.1's routed top: 805 cells added, 84 removed, none moved; the stage's own extraction"
+release_03,both,signoff,0.0416,0.0,0.0031,110,0,92937,197698,"make signoff from a clean checkout of 7339c9e with --record: lane SIGNOFF PASS; changed top SIGNOFF OPEN (ir tool row); flat timing misses 1 slew pin and 1 lane budget; figures are the changed top's (wns and hold) and all placed cells"
