@@ -128,4 +128,15 @@ the fabric decode, whose cone the change carried.
 5 Release runs
 ==============
 
-@RELEASE@
+``signoff run --release`` ran at 748193f on the same build, the lane with
+six threads and the changed top with eight, side by side:
+
+.. code-block:: text
+
+   SIGNOFF PASS vsu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL noyon_vsu_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+The changed top fails on the ir item alone, since the release bars allow
+nothing open; its lock, frozen, goals and record (64 of 64 figures) pass.
+The lane is signed off. The changed top's picture is
+``runs/eco_top_routed.png`` (and the README's small picture).
