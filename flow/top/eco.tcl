@@ -50,6 +50,14 @@ foreach inst [$block getInsts] {
   if {[string match FILLER* [[$inst getMaster] getName]]} continue
   dict set start_cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
+# Each released wire's length and count, so that nets that the router reroutes can be found.
+set start_wires [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    dict set start_wires [$net getName] [list [$wire getLength] [$wire count]]
+  }
+}
 
 foreach corner $repair_corners {
   read_spef -corner $corner $start_spef
@@ -446,10 +454,13 @@ hold_released PLACED
 # ---------------------------------------------------------------------------
 # Clock and scan of the new registers
 # ---------------------------------------------------------------------------
-# Each new register joins the clock leaf and scan enable of the nearest released register of its own
-# unit whose leaf has room. The staging
-# register's data passes the late slot compare and lane choice, so it takes the latest leaf of its unit
-# within reach instead; the fields' short paths then get hold cells where they need them.
+# Each new register joins the scan enable of the nearest released register of its own unit, and takes
+# its clock from a new leaf buffer fed by that register's leaf. The staging register's data passes the
+# late slot compare and lane choice, so it is fed from the latest leaf of its unit within reach instead.
+# A released leaf thereby gains one buffer pin, not the pins and wire of several registers: loading the
+# leaves directly delayed their released registers by up to 16 ps, and with them the lane port budgets
+# that the top's timing, with the lanes as blocks, does not see. The new registers come one buffer behind
+# their leaf; their short paths get hold cells where they need them.
 set released_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && ![dict exists $created [$inst getName]]} {
@@ -461,9 +472,11 @@ proc unit_of {name} {
 }
 
 set late_leaf_unit  u_credit_track
-set late_leaf_reach 40.0    ;# um
-set late_leaf_flops 4       ;# new registers a leaf may take, so that its delay and slew stay
-set late_leaf_count [dict create]
+set late_leaf_reach 40.0                ;# um
+set leaf_flops      8                   ;# new registers on one new leaf buffer
+set leaf_buffers    2                   ;# new leaf buffers that one released leaf may feed
+set leaf_master     BUFx4_ASAP7_75t_L   ;# the tree's own leaf buffer
+set leaf_groups [dict create]
 set new_flops {}
 foreach entry $registers {
   set flop [dict get $by_patch [lindex $entry 0]]
@@ -478,8 +491,8 @@ foreach entry $registers {
     lassign [centre $other] ox oy
     set distance [expr {abs($ox - $x) + abs($oy - $y)}]
     set other_leaf [[$other findITerm CLK] getNet]
-    set room [expr {![dict exists $late_leaf_count [$other_leaf getName]]
-                    || [dict get $late_leaf_count [$other_leaf getName]] < $late_leaf_flops}]
+    set room [expr {![dict exists $leaf_groups [$other_leaf getName]]
+                    || [llength [dict get $leaf_groups [$other_leaf getName]]] < $leaf_flops * $leaf_buffers}]
     if {$room && ($best eq "" || $distance < $best_distance)} {
       set best $other
       set best_distance $distance
@@ -498,14 +511,58 @@ foreach entry $registers {
   if {$best eq ""} {
     error "eco: no released register of $unit to take a clock leaf from"
   }
-  set leaf [[$best findITerm CLK] getNet]
-  [$flop findITerm CLK] connect $leaf
-  dict incr late_leaf_count [$leaf getName]
-  touch $leaf
+  dict lappend leaf_groups [[[$best findITerm CLK] getNet] getName] $flop
   set enable [[$best findITerm SE] getNet]
   [$flop findITerm SE] connect $enable
   touch $enable
 }
+
+# One buffer for each group of new registers on a leaf, placed beside the leaf's released register
+# nearest to the group, so that the leaf's own wire grows least.
+set leaf_cell [$db findMaster $leaf_master]
+if {$leaf_cell eq "NULL"} {
+  error "eco: no cell $leaf_master"
+}
+set clock_buffers 0
+dict for {leaf_name flops} $leaf_groups {
+  set leaf [$block findNet $leaf_name]
+  for {set first 0} {$first < [llength $flops]} {incr first $leaf_flops} {
+    set group [lrange $flops $first [expr {$first + $leaf_flops - 1}]]
+    set xs [lmap flop $group { lindex [centre $flop] 0 }]
+    set ys [lmap flop $group { lindex [centre $flop] 1 }]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set anchor ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [centre [$iterm getInst]] ox oy
+      set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+      if {$anchor eq "" || $distance < $anchor_distance} {
+        set anchor [$iterm getInst]
+        set anchor_distance $distance
+      }
+    }
+    set buffer [odb::dbInst_create $block $leaf_cell eco_clkbuf_$clock_buffers]
+    set net [new_net eco_clknet_$clock_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $leaf
+    [$buffer findITerm Y] connect $net
+    foreach flop $group {
+      [$flop findITerm CLK] connect $net
+    }
+    lassign [centre $anchor] ax ay
+    $buffer setLocation $ax $ay
+    $buffer setPlacementStatus PLACED
+    touch $leaf
+    touch $net
+    incr clock_buffers
+  }
+}
+puts "eco: $clock_buffers new leaf buffers on [dict size $leaf_groups] released leaves"
+join_spine
+hold_released LOCKED
+detailed_placement
+hold_released PLACED
 
 # Core chains 0 to 31, from each scan input through the spine's flops to a lane's scan input. A link
 # is the pin that takes the previous stage's output: a register's SI or the lane's scan_in, with any
@@ -757,6 +814,80 @@ if {$setup_miss || $hold_miss} {
 }
 
 # ---------------------------------------------------------------------------
+# Electrical guard on the final wires
+# ---------------------------------------------------------------------------
+# The router also reroutes released nets that the change did not touch, to make room for new wires, and
+# a longer released net can pass its slew limit: in the first layout of the change one lane input read
+# 321.6 ps against its view's 319.8, and flat timing, which adds the lane's own wire behind the pin, 323.6
+# against 320. Released nets whose wires changed are freed for one repair of slew and capacitance that
+# keeps a margin, which buffers only the nets that come within it. The margin covers the 2 ps by which
+# flat timing read that pin above the top's own timing, in release 1.1 and in the change alike.
+set guard_margin 3    ;# percent of each limit
+proc rerouted_released {} {
+  set nets {}
+  dict for {name signature} $::start_wires {
+    if {[dict exists $::touched $name]} continue
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [list [$wire getLength] [$wire count]] ne $signature} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set rerouted [rerouted_released]
+  set existing [dict create]
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+  }
+  global_route -start_incremental
+  freeze_released 1
+  foreach net $rerouted {
+    $net setDoNotTouch 0
+  }
+  repair_design -slew_margin $guard_margin -cap_margin $guard_margin
+  freeze_released 0
+  set guard_nets [dict create]
+  set guard_cells 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} continue
+    incr guard_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set guard_nets [$net getName] $net
+        touch $net
+      }
+    }
+  }
+  if {$guard_cells} {
+    join_spine
+    hold_released LOCKED
+    detailed_placement
+    hold_released PLACED
+    foreach net [dict values $guard_nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  puts "eco: electrical guard $pass, $guard_cells cells added on [llength $rerouted] rerouted released nets"
+  if {!$guard_cells} break
+  detailed_route \
+    -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer    $route_top_layer \
+    -output_drc           $reports/eco_drc.rpt
+  extract_parasitics -for_timing
+  write_spef $build_dir/eco_routed.spef
+  foreach corner $repair_corners {
+    read_spef -corner $corner $build_dir/eco_routed.spef
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Fillers and checks
 # ---------------------------------------------------------------------------
 filler_placement $filler_cells
@@ -830,6 +961,14 @@ set capture_path [lindex [find_timing_paths -path_delay max -corner ss \
 set error_path [lindex [find_timing_paths -path_delay max -corner ss \
   -to [get_pins -of_objects $error_flop -filter "direction == input"]] 0]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+set electrical 0
+set checks [open $reports/eco_electrical.rpt]
+foreach line [split [read $checks] \n] {
+  if {[string match "*(VIOLATED)*" $line]} {
+    incr electrical
+  }
+}
+close $checks
 
 set figures {}
 foreach corner $repair_corners {
@@ -844,6 +983,8 @@ lappend figures "cells_moved [llength $moved]"
 lappend figures "cells_resized $resized"
 lappend figures "nets_touched [dict size $touched]"
 lappend figures "drc $violations"
+lappend figures "electrical_violations $electrical"
+lappend figures "clock_buffers $clock_buffers"
 set metrics [open $reports/eco.metrics w]
 puts $metrics [join $figures \n]
 close $metrics
