@@ -277,6 +277,33 @@ ci-signoff-lane:
 ci-signoff-top:
 	+@$(MAKE) --no-print-directory signoff-bench-top THREADS=$(CI_TOP_SIGNOFF_THREADS)
 
+# Mutant 26 of the top's draws changes only a slide report's tag. These proofs show that such tags reach
+# no output of the credit tracker, in release 1.1 and in release 1.2's patched tracker, and each runs once
+# more with a mask that must fail, so that a proof which passes on anything is seen.
+PROOF_DIR := $(BUILD)/proof
+
+.PHONY: slide-tag-proofs
+slide-tag-proofs: eco-src tb/proof/slide_tag.ys tb/proof/slide_tag_eco.ys tb/proof/slide_tag_wrap.sv
+	@mkdir -p $(PROOF_DIR)
+	@sed 's/--top slide_tag_masked/& -G MASK_WHEN=0/' tb/proof/slide_tag.ys > $(PROOF_DIR)/slide_tag_fault.ys
+	@sed "s/MASK_BANKS=2'b01/MASK_BANKS=2'b10/" tb/proof/slide_tag_eco.ys > $(PROOF_DIR)/slide_tag_eco_fault.ys
+	@grep -q "MASK_BANKS=2'b10" $(PROOF_DIR)/slide_tag_eco_fault.ys && grep -q "MASK_WHEN=0" $(PROOF_DIR)/slide_tag_fault.ys \
+	  || { echo "slide-tag-proofs: FAIL the fault scripts were not written"; exit 1; }
+	@status=0; \
+	for proof in tb/proof/slide_tag.ys tb/proof/slide_tag_eco.ys; do \
+	  log=$(PROOF_DIR)/$$(basename $$proof .ys).log; \
+	  if yosys -q -l $$log -s $$proof > /dev/null 2>&1 && grep -q "Equivalence successfully proven" $$log; then \
+	    echo "slide-tag-proofs: PASS $$proof, $$(grep -o '[0-9]* are proven' $$log | tail -1)"; \
+	  else echo "slide-tag-proofs: FAIL $$proof (see $$log)"; status=1; fi; \
+	done; \
+	for proof in $(PROOF_DIR)/slide_tag_fault.ys $(PROOF_DIR)/slide_tag_eco_fault.ys; do \
+	  log=$${proof%.ys}.log; \
+	  if ! yosys -q -l $$log -s $$proof > /dev/null 2>&1 && grep -q "unproven .equiv cells in 'equiv_status -assert'" $$log; then \
+	    echo "slide-tag-proofs: PASS $$(basename $$proof) fails as it must, $$(grep -o 'Found [0-9]* unproven' $$log | tail -1)"; \
+	  else echo "slide-tag-proofs: FAIL $$(basename $$proof) did not fail on its unproven points (see $$log)"; status=1; fi; \
+	done; \
+	exit $$status
+
 ci-signoff-eco: eco-src
 	$(SIGNOFF) run signoff/noyon_vsu_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_ECO_SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff/bench_noyon_vsu_eco
@@ -290,13 +317,15 @@ ci-flow:
 	$(MAKE) lane-check-floorplan-faults $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-equiv $(CI_FLOW_SETTINGS)
 	$(MAKE) signoff-early $(CI_FLOW_SETTINGS)
+	$(MAKE) slide-tag-proofs
 
 # ---------------------------------------------------------------------------
 # Hand-off views
 # ---------------------------------------------------------------------------
 # Each level's folder takes its files, as NAME=ORIGIN, from the targets that build them. The lane's
 # abstract and timing views are the files that the top's build and its sign-off configuration read.
-HANDOFF := $(BUILD)/handoff
+HANDOFF     ?= $(BUILD)/handoff
+HANDOFF_TOP ?= $(BUILD)/top
 
 LANE_HANDOFF := \
   vsu_lane.gds=$(BUILD)/lane/6_final.gds \
@@ -305,19 +334,19 @@ LANE_HANDOFF := \
   vsu_lane_tt.lib=$(BUILD)/lane/abstract/vsu_lane_tt.lib \
   vsu_lane_ff.lib=$(BUILD)/lane/abstract/vsu_lane_ff.lib \
   vsu_lane.v=$(BUILD)/lane/6_final.v \
-  vsu_lane.spef=$(BUILD)/top/flat/vsu_lane.spef \
+  vsu_lane.spef=$(HANDOFF_TOP)/flat/vsu_lane.spef \
   vsu_lane.func.sdc=constraints/vsu_lane.func.sdc \
   vsu_lane.shift.sdc=constraints/vsu_lane.shift.sdc \
   vsu_lane_pins.csv=flow/lane/pins.csv
 
 TOP_HANDOFF := \
-  noyon_vsu.gds=$(BUILD)/top/6_final.gds \
-  noyon_vsu.lef=$(BUILD)/top/abstract/noyon_vsu.lef \
-  noyon_vsu_ss.lib=$(BUILD)/top/abstract/noyon_vsu_ss.lib \
-  noyon_vsu_tt.lib=$(BUILD)/top/abstract/noyon_vsu_tt.lib \
-  noyon_vsu_ff.lib=$(BUILD)/top/abstract/noyon_vsu_ff.lib \
-  noyon_vsu.v=$(BUILD)/top/6_final.v \
-  noyon_vsu.spef=$(BUILD)/top/6_final.spef \
+  noyon_vsu.gds=$(HANDOFF_TOP)/6_final.gds \
+  noyon_vsu.lef=$(HANDOFF_TOP)/abstract/noyon_vsu.lef \
+  noyon_vsu_ss.lib=$(HANDOFF_TOP)/abstract/noyon_vsu_ss.lib \
+  noyon_vsu_tt.lib=$(HANDOFF_TOP)/abstract/noyon_vsu_tt.lib \
+  noyon_vsu_ff.lib=$(HANDOFF_TOP)/abstract/noyon_vsu_ff.lib \
+  noyon_vsu.v=$(HANDOFF_TOP)/6_final.v \
+  noyon_vsu.spef=$(HANDOFF_TOP)/6_final.spef \
   noyon_vsu.func.sdc=constraints/noyon_vsu.func.sdc \
   noyon_vsu.shift.sdc=constraints/noyon_vsu.shift.sdc \
   noyon_vsu_pins.csv=flow/top/pins.csv
@@ -352,13 +381,26 @@ handoff: $(call handoff_origins,$(LANE_HANDOFF) $(TOP_HANDOFF)) doc/integration.
 	  fi; \
 	done
 	@python3 scripts/pin_tables.py --lane-table flow/lane/pins.csv --top-table flow/top/pins.csv \
-	  --lane-def $(BUILD)/lane/6_final.def --top-def $(BUILD)/top/6_final.def --doc doc/integration.rst
+	  --lane-def $(BUILD)/lane/6_final.def --top-def $(HANDOFF_TOP)/6_final.def --doc doc/integration.rst
 	@python3 scripts/handoff.py --level vsu_lane --out $(HANDOFF)/vsu_lane \
 	  --note "The abstract and timing views are the files that the top's build and its sign-off configuration read." \
 	  --note "$(HANDOFF_SPEF_NOTE)" --note "$(HANDOFF_SRAM_NOTE)" $(LANE_HANDOFF)
 	@python3 scripts/handoff.py --level noyon_vsu --out $(HANDOFF)/noyon_vsu \
+	  $(if $(HANDOFF_TOP_NOTE),--note "$(HANDOFF_TOP_NOTE)") \
 	  --note "The lanes' cells in the GDS hold the lane's own GDS." --note "$(HANDOFF_VIEWS_NOTE)" \
 	  --note "$(HANDOFF_SPEF_NOTE)" --note "$(HANDOFF_SRAM_NOTE)" $(TOP_HANDOFF)
+
+# Release 1.2's hand-off is the changed top's, with the released lane; its folder stands beside release
+# 1.1's. The guard on the lane views holds against release 1.1's top, which the change starts from.
+# It reads the changed top's flat timing folder for the lane's SPEF, so it follows eco-flat.
+ECO_HANDOFF_NOTE := This is release 1.2's top: release 1.1's routed top with the ERR_INFO change made as an ECO \
+  (Noyon-VSU specification, section 13), around release 1.1's lane.
+.PHONY: eco-handoff
+eco-handoff: eco-views
+	+@$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco HANDOFF_TOP=$(ECO_TOP_DIR) \
+	  HANDOFF_TOP_NOTE="$(ECO_HANDOFF_NOTE)" \
+	  -o $(ECO_TOP_DIR)/7_route.odb -o $(ECO_TOP_DIR)/6_final.def -o $(ECO_TOP_DIR)/6_final.v \
+	  -o $(ECO_TOP_DIR)/6_final.spef
 
 # ---------------------------------------------------------------------------
 # Layout pictures for the run records (ImageMagick scales the routed views)
@@ -382,10 +424,17 @@ eco-pictures: $(ECO_TOP_DIR)/top_routed.png
 # ---------------------------------------------------------------------------
 # Generated tables of the integration notes
 # ---------------------------------------------------------------------------
-.PHONY: doc-tables
+# The tables come from release 1.1's top by default, and from the changed top with eco-doc-tables.
+DOC_FLAT    ?= $(BUILD)/top/flat
+DOC_LATENCY ?= $(BUILD)/tb/latency_table.rst
+
+.PHONY: doc-tables eco-doc-tables
+eco-doc-tables:
+	+@$(MAKE) --no-print-directory doc-tables DOC_FLAT=$(ECO_TOP_DIR)/flat DOC_LATENCY=$(ECO_DIR)/tb/latency_table.rst
+
 doc-tables:
-	@for file in $(BUILD)/top/flat/budgets.rst $(BUILD)/top/flat/lane_views.rst $(BUILD)/top/flat/top_views.rst \
-	              $(BUILD)/tb/latency_table.rst; do \
+	@for file in $(DOC_FLAT)/budgets.rst $(DOC_FLAT)/lane_views.rst $(DOC_FLAT)/top_views.rst \
+	              $(DOC_LATENCY); do \
 	  test -s $$file || { echo "doc-tables: $$file is missing"; exit 1; }; \
 	  awk 'NR == 3 && /^=+$$/ { titled = 1 } { line[NR] = $$0 } END { for (n = 1; n <= NR; n++) { \
 	    if (titled && n >= 2 && n <= 5) continue; text = line[n]; if (titled && text ~ /^=+$$/) gsub(/=/, "-", text); \

@@ -134,6 +134,32 @@ result reports instead it fails with 80 unproven points, among them
 The lane and spine stages between the mutation and ``credit_track`` were
 read, not proved.
 
+In release 1.2's patched ``credit_track`` the proof above fails on the
+staging register's 8 tag bits, since the staging register takes the tag of
+each lane's result bank: bank 0 where bank 0 reports a result, and bank 1
+otherwise, whatever bank 1 reports. Mutant 26 changes only bank 0's tag,
+and only of a slide report, which that choice never takes.
+``tb/proof/slide_tag_eco.ys`` proves this on the patched RTL that ``make
+eco-src`` writes: with bank 0's slide report tags forced to 0
+(``MASK_BANKS`` of ``2'b01``), the patched tracker equals the unmasked one
+at every output, the staging register ``result_info`` among them, and at
+every register, paired by name: 1,486 of 1,486 equivalence points. With
+bank 1's slide tags masked instead (``2'b10``) it fails with 64 unproven
+points, the tag bits of the eight lanes' choice ``lane_info``. ``make
+slide-tag-proofs`` runs both proofs and both failing variants (the last
+in CI):
+
+.. code-block:: text
+
+   slide-tag-proofs: PASS tb/proof/slide_tag.ys, 1163 are proven
+   slide-tag-proofs: PASS tb/proof/slide_tag_eco.ys, 1486 are proven
+   slide-tag-proofs: PASS slide_tag_fault.ys fails as it must, Found 80 unproven
+   slide-tag-proofs: PASS slide_tag_eco_fault.ys fails as it must, Found 64 unproven
+
+``ERR_INFO`` is the only reader of ``result_info``, so the mutant reaches
+no port of release 1.2 either; the stages between the mutation and the
+tracker were read, not proved, as for release 1.1.
+
 4 Before and after
 ==================
 
@@ -159,14 +185,13 @@ for the lane in release 1.1, and ``test=back_to_back`` grows from 0.85 s to
 5 Not checked
 =============
 
-Mutant 26 stays a survivor of the top's draw, within its bar of 26 of 30.
-The tag that a lane reports for a slide is specified as 0, but no testbench
-reads the lane's status ports, so that rule is unchecked. The proof covers
-``credit_track`` of release 1.1 only. In the release 1.2 change,
-``credit_track`` loads a staging register from the report tags at every
-edge, and the same proof then fails on its 8 tag bits, because only a load
-with a stray result is read. Carrying it to the ports would take the register
-block into the proof. The wait check of the first group rests on the
+Mutant 26 stays a survivor of both top draws (release 1.1 and the changed
+top of release 1.2), within its bar of 26 of 30, each time with a proof that
+it reaches no output of the credit tracker. The tag that a lane reports for a
+slide is specified as 0, but no testbench reads the lane's status ports, so
+that rule is unchecked. Neither proof takes in the register block: for
+release 1.2 the step from ``result_info`` to the ports rests on
+``ERR_INFO`` being its only reader, which was read in the patched RTL. The wait check of the first group rests on the
 younger slide starting in the first cycle after the older one's reads, and
 shows that a wait occurs, not how long it lasts. The second group has no
 such check: its waits were seen only in the write edges of a scratch run and

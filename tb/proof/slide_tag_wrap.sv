@@ -3,8 +3,10 @@
 // ===========================================================================
 // Both wrappers hold the same credit_track instance, so that the equivalence
 // pass can pair their registers by name. The masked one clears the tag of
-// every report whose slide bit equals MASK_WHEN, and a proof with MASK_WHEN
-// of 0 must fail because result reports are matched by their tag.
+// every report whose slide bit equals MASK_WHEN, in the banks that
+// MASK_BANKS names, and a proof with MASK_WHEN of 0 must fail because result
+// reports are matched by their tag. With RESULT_INFO defined, the wrappers
+// take the release 1.2 tracker, whose staging register is an output.
 module slide_tag_plain (
   input  logic                   clk,
   input  logic                   core_rst_n,
@@ -25,6 +27,10 @@ module slide_tag_plain (
   output logic                   credit_sent,
   output logic                   result_error,
   output logic                   busy
+`ifdef RESULT_INFO
+  ,
+  output logic [18:0]            result_info
+`endif
 );
 
   credit_track #(
@@ -49,12 +55,17 @@ module slide_tag_plain (
     .credit_sent         (credit_sent),
     .result_error        (result_error),
     .busy                (busy)
+`ifdef RESULT_INFO
+    ,
+    .result_info         (result_info)
+`endif
   );
 
 endmodule
 
 module slide_tag_masked #(
-  parameter bit MASK_WHEN = 1'b1
+  parameter bit       MASK_WHEN  = 1'b1,
+  parameter bit [1:0] MASK_BANKS = 2'b11
 ) (
   input  logic                   clk,
   input  logic                   core_rst_n,
@@ -75,6 +86,10 @@ module slide_tag_masked #(
   output logic                   credit_sent,
   output logic                   result_error,
   output logic                   busy
+`ifdef RESULT_INFO
+  ,
+  output logic [18:0]            result_info
+`endif
 );
 
   logic [7:0][1:0][7:0] masked_tag;
@@ -82,7 +97,7 @@ module slide_tag_masked #(
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
       for (int bank = 0; bank < 2; bank++) begin
-        masked_tag[lane][bank] = (lane_write_slide[lane][bank] == MASK_WHEN) ? 8'h00 : lane_write_tag[lane][bank];
+        masked_tag[lane][bank] = (MASK_BANKS[bank] && lane_write_slide[lane][bank] == MASK_WHEN) ? 8'h00 : lane_write_tag[lane][bank];
       end
     end
   end
@@ -109,6 +124,10 @@ module slide_tag_masked #(
     .credit_sent         (credit_sent),
     .result_error        (result_error),
     .busy                (busy)
+`ifdef RESULT_INFO
+    ,
+    .result_info         (result_info)
+`endif
   );
 
 endmodule
