@@ -455,12 +455,15 @@ hold_released PLACED
 # Clock and scan of the new registers
 # ---------------------------------------------------------------------------
 # Each new register joins the scan enable of the nearest released register of its own unit, and takes
-# its clock from a new leaf buffer fed by that register's leaf. The staging register's data passes the
-# late slot compare and lane choice, so it is fed from the latest leaf of its unit within reach instead.
-# A released leaf thereby gains one buffer pin, not the pins and wire of several registers: loading the
-# leaves directly delayed their released registers by up to 16 ps, and with them the lane port budgets
-# that the top's timing, with the lanes as blocks, does not see. The new registers come one buffer behind
-# their leaf; their short paths get hold cells where they need them.
+# its clock from a new leaf buffer on that register's leaf. The staging register's data passes the late
+# slot compare and lane choice, so it takes the latest leaf of its unit within reach instead. A released
+# leaf thereby gains one buffer pin, not the pins and wire of several registers: loading the leaves
+# directly delayed their released registers by up to 16 ps, and with them the lane port budgets that the
+# top's timing, with the lanes as blocks, does not see. Buffers beside the leaf buffers, on the nets that
+# feed them, had their feeding nets rerouted and moved whole subtrees of the spine by up to 12 ps against
+# the lanes. Leaves whose registers launch to or capture from a lane pin take no new buffer at all. The
+# new registers come one buffer, some 40 ps, behind their leaf; their short paths get hold cells where
+# they need them, and none of them meets a port (see the scan chains below).
 set released_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && ![dict exists $created [$inst getName]]} {
@@ -471,38 +474,67 @@ proc unit_of {name} {
   regsub {\.[^.]*$} $name {}
 }
 
+# Whether a leaf clocks a register whose data comes from a lane or goes to one
+set lane_facing [dict create]
+proc faces_lanes {leaf} {
+  if {![dict exists $::lane_facing [$leaf getName]]} {
+    set facing 0
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set name [[$iterm getInst] getName]
+      set d [get_pins -quiet "$name/D"]
+      set q [get_pins -quiet "$name/QN"]
+      foreach point [concat [expr {[llength $d] ? [get_fanin -to $d -startpoints_only -flat] : {}}] \
+                            [expr {[llength $q] ? [get_fanout -from $q -endpoints_only -flat] : {}}]] {
+        if {[string match u_lane?/* [get_full_name $point]]} {
+          set facing 1
+          break
+        }
+      }
+      if {$facing} break
+    }
+    dict set ::lane_facing [$leaf getName] $facing
+  }
+  dict get $::lane_facing [$leaf getName]
+}
+
 set late_leaf_unit  u_credit_track
 set late_leaf_reach 40.0                ;# um
 set leaf_flops      8                   ;# new registers on one new leaf buffer
-set leaf_buffers    2                   ;# new leaf buffers that one released leaf may feed
+set leaf_buffers    2                   ;# new leaf buffers on one released leaf
 set leaf_master     BUFx4_ASAP7_75t_L   ;# the tree's own leaf buffer
 set leaf_groups [dict create]
+set enable_groups [dict create]
 set new_flops {}
 foreach entry $registers {
   set flop [dict get $by_patch [lindex $entry 0]]
   lappend new_flops $flop
   set unit [unit_of [$flop getName]]
-  set best ""
-  set best_distance 0
   lassign [centre $flop] x y
-  set latest ""
+  # Released registers of the unit, nearest first
+  set candidates {}
   foreach other $released_flops {
     if {[unit_of [$other getName]] ne $unit} continue
     lassign [centre $other] ox oy
-    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    lappend candidates [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+  }
+  set best ""
+  set latest ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance other
     set other_leaf [[$other findITerm CLK] getNet]
-    set room [expr {![dict exists $leaf_groups [$other_leaf getName]]
-                    || [llength [dict get $leaf_groups [$other_leaf getName]]] < $leaf_flops * $leaf_buffers}]
-    if {$room && ($best eq "" || $distance < $best_distance)} {
+    if {[dict exists $leaf_groups [$other_leaf getName]]
+        && [llength [dict get $leaf_groups [$other_leaf getName]]] >= $leaf_flops * $leaf_buffers} continue
+    if {$unit eq $late_leaf_unit && $distance > $late_leaf_reach * $units && ($best ne "" || $latest ne "")} break
+    if {[faces_lanes $other_leaf]} continue
+    if {$best eq ""} {
       set best $other
-      set best_distance $distance
     }
-    if {$room && $unit eq $late_leaf_unit && $distance <= $late_leaf_reach * $units} {
-      set arrival [get_property [get_pins "[$other getName]/CLK"] arrival_max_rise]
-      if {$latest eq "" || $arrival > $latest_arrival} {
-        set latest $other
-        set latest_arrival $arrival
-      }
+    if {$unit ne $late_leaf_unit} break
+    set arrival [get_property [get_pins "[$other getName]/CLK"] arrival_max_rise]
+    if {$latest eq "" || $arrival > $latest_arrival} {
+      set latest $other
+      set latest_arrival $arrival
     }
   }
   if {$latest ne ""} {
@@ -512,9 +544,7 @@ foreach entry $registers {
     error "eco: no released register of $unit to take a clock leaf from"
   }
   dict lappend leaf_groups [[[$best findITerm CLK] getNet] getName] $flop
-  set enable [[$best findITerm SE] getNet]
-  [$flop findITerm SE] connect $enable
-  touch $enable
+  dict lappend enable_groups [[[$best findITerm SE] getNet] getName] $flop
 }
 
 # One buffer for each group of new registers on a leaf, placed beside the leaf's released register
@@ -534,7 +564,7 @@ dict for {leaf_name flops} $leaf_groups {
     set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set anchor ""
     foreach iterm [$leaf getITerms] {
-      if {[$iterm isOutputSignal]} continue
+      if {[$iterm isOutputSignal] || ![[$iterm getInst] isPlaced]} continue
       lassign [centre [$iterm getInst]] ox oy
       set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
       if {$anchor eq "" || $distance < $anchor_distance} {
@@ -558,7 +588,56 @@ dict for {leaf_name flops} $leaf_groups {
     incr clock_buffers
   }
 }
-puts "eco: $clock_buffers new leaf buffers on [dict size $leaf_groups] released leaves"
+set facing_leaves 0
+dict for {name facing} $lane_facing {
+  incr facing_leaves $facing
+}
+puts "eco: $clock_buffers new leaf buffers on [dict size $leaf_groups] released leaves, $facing_leaves leaves passed over as they meet lane pins"
+
+# The scan enable likewise: each group of new registers on a released enable net hangs on a new buffer
+# placed beside the net's load nearest to the group, so that the net gains one pin. Loading a released
+# enable net with nine new registers took its slew at them to 322.4 ps in the sign-off's timing, against
+# 320, although the layout's own timer read 225 there.
+set enable_master BUFx4_ASAP7_75t_R
+set enable_cell [$db findMaster $enable_master]
+if {$enable_cell eq "NULL"} {
+  error "eco: no cell $enable_master"
+}
+set enable_buffers 0
+dict for {enable_name flops} $enable_groups {
+  set enable [$block findNet $enable_name]
+  for {set first 0} {$first < [llength $flops]} {incr first $leaf_flops} {
+    set group [lrange $flops $first [expr {$first + $leaf_flops - 1}]]
+    set xs [lmap flop $group { lindex [centre $flop] 0 }]
+    set ys [lmap flop $group { lindex [centre $flop] 1 }]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set anchor ""
+    foreach iterm [$enable getITerms] {
+      if {[$iterm isOutputSignal] || ![[$iterm getInst] isPlaced]} continue
+      lassign [centre [$iterm getInst]] ox oy
+      set distance [expr {abs($ox - $cx) + abs($oy - $cy)}]
+      if {$anchor eq "" || $distance < $anchor_distance} {
+        set anchor [$iterm getInst]
+        set anchor_distance $distance
+      }
+    }
+    set buffer [odb::dbInst_create $block $enable_cell eco_sebuf_$enable_buffers]
+    set net [new_net eco_senet_$enable_buffers]
+    [$buffer findITerm A] connect $enable
+    [$buffer findITerm Y] connect $net
+    foreach flop $group {
+      [$flop findITerm SE] connect $net
+    }
+    lassign [centre $anchor] ax ay
+    $buffer setLocation $ax $ay
+    $buffer setPlacementStatus PLACED
+    touch $enable
+    touch $net
+    incr enable_buffers
+  }
+}
+puts "eco: $enable_buffers new scan enable buffers on [dict size $enable_groups] released enable nets"
 join_spine
 hold_released LOCKED
 detailed_placement
@@ -610,7 +689,10 @@ for {set chain 0} {$chain < 32} {incr chain} {
   lappend chains $links
 }
 
-# New registers go on the shortest chain, each where it lengthens the chain least.
+# New registers go on the shortest chain, each where it lengthens the chain least, between two released
+# registers: a new register right behind a scan input or ahead of a lane's scan input would meet a pin,
+# and the sign-off then holds its clock arrival to the mean of the registers at pins, which a register one
+# buffer behind its leaf misses (57.4 ps against 46.9 in one run).
 set inserted {}
 foreach flop [lsort -command {apply {{a b} {
     expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}
@@ -628,7 +710,7 @@ foreach flop [lsort -command {apply {{a b} {
       set cost [expr {abs([lindex $previous 0] - $x) + abs([lindex $previous 1] - $y) \
                     + abs([lindex $here 0] - $x) + abs([lindex $here 1] - $y) \
                     - abs([lindex $previous 0] - [lindex $here 0]) - abs([lindex $previous 1] - [lindex $here 1])}]
-      if {$best_cost eq "" || $cost < $best_cost} {
+      if {$index >= 1 && $index < [llength $links] - 1 && ($best_cost eq "" || $cost < $best_cost)} {
         set best_cost $cost
         set best [list $chain $index]
       }
@@ -690,18 +772,16 @@ proc capture_slack {} {
   expr {[get_property $path slack] * 1.0}
 }
 
-proc reroute_touched {} {
-  foreach name [dict keys $::touched] {
-    set net [$::block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-
-# One round: repair, join the regions, legalize the new cells alone, route globally what changed.
+# One round: repair, join the regions, legalize the new cells alone, route globally what changed. Only
+# the nets of cells that the round added, resized or moved lose their wires: a round on routed wires that
+# tore up every net the change had touched rerouted their neighbours again, past the goal on rerouted
+# nets (3,105 against 3,000 in one run).
 proc repair_round {label} {
   set before [llength [$::block getInsts]]
+  set cells_before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
   global_route -start_incremental
   freeze_released 1
   repair_design
@@ -711,19 +791,29 @@ proc repair_round {label} {
   set_dont_use $::hold_cells
   freeze_released 0
   join_spine
-  foreach inst [$::block getInsts] {
-    if {![dict exists $::start_cells [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        touch [$iterm getNet]
-      }
-    }
-  }
   hold_released LOCKED
   detailed_placement
   hold_released PLACED
-  reroute_touched
+  set changed [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] &&
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        touch $net
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   global_route -end_incremental -congestion_report_file $::reports/eco_congestion.rpt
-  puts "eco: $label, [expr {[llength [$::block getInsts]] - $before}] cells added by the repair"
+  puts "eco: $label, [expr {[llength [$::block getInsts]] - $before}] cells added by the repair, [dict size $changed] nets to route again"
 }
 
 # Changed nets are estimated from their places, and the others take the released extraction again.
@@ -782,35 +872,39 @@ detailed_route \
   -output_drc           $reports/eco_drc.rpt
 puts "eco: [dict size $touched] nets touched"
 
-# A second round on extracted wires, where the first left a miss
-extract_parasitics -for_timing
-write_spef $build_dir/eco_routed.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/eco_routed.spef
+# Further rounds on extracted wires, while a miss is left. The routed wires of the staging register's
+# paths read 120 to 190 ps slower than their placement estimates in the runs of the change, and one round
+# did not always recover that: in one run it added 5 cells and left the staging register 11.7 ps short.
+set routed_rounds 3
+proc read_routed_spef {} {
+  extract_parasitics -for_timing
+  write_spef $::build_dir/eco_routed.spef
+  foreach corner $::repair_corners {
+    read_spef -corner $corner $::build_dir/eco_routed.spef
+  }
 }
-set setup_miss [expr {[worst_slack -max -corner ss] * 1.0 < 0.0 || [worst_slack -max -corner ff] * 1.0 < 0.0}]
-set hold_miss  [expr {[worst_slack -min -corner ss] * 1.0 < 0.0 || [worst_slack -min -corner ff] * 1.0 < 0.0}]
+proc timing_miss {} {
+  expr {[worst_slack -max -corner ss] * 1.0 < 0.0 || [worst_slack -max -corner ff] * 1.0 < 0.0 ||
+        [worst_slack -min -corner ss] * 1.0 < 0.0 || [worst_slack -min -corner ff] * 1.0 < 0.0}
+}
+read_routed_spef
 puts [format "eco: routed, staging register at ss %.1f ps, worst setup %.1f ps, worst hold at ff %.1f ps" \
   [capture_slack] [expr {[worst_slack -max -corner ss] * 1.0}] [expr {[worst_slack -min -corner ff] * 1.0}]]
-if {$setup_miss || $hold_miss} {
+for {set round 1} {$round <= $routed_rounds && [timing_miss]} {incr round} {
   puts [format "eco: %d released cells on the staging register's failing paths take SLVT, staging register at ss %.1f ps" \
     [speed_capture_paths $swap_margin] [capture_slack]]
-  repair_round "routed"
+  repair_round "routed round $round"
   detailed_route \
     -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer    $route_top_layer \
     -output_drc           $reports/eco_drc.rpt
 
   # Swaps on the final wires need no routing.
-  extract_parasitics -for_timing
-  write_spef $build_dir/eco_routed.spef
-  foreach corner $repair_corners {
-    read_spef -corner $corner $build_dir/eco_routed.spef
-  }
+  read_routed_spef
   # Registers keep their type here, since a faster register could break the hold of the scan link behind
   # it with no repair left to mend it.
-  puts [format "eco: rerouted, %d released gates on the staging register's paths take SLVT, staging register at ss %.1f ps" \
-    [speed_capture_paths $swap_margin 0] [capture_slack]]
+  puts [format "eco: rerouted %d, %d released gates on the staging register's paths take SLVT, staging register at ss %.1f ps, worst hold at ff %.1f ps" \
+    $round [speed_capture_paths $swap_margin 0] [capture_slack] [expr {[worst_slack -min -corner ff] * 1.0}]]
 }
 
 # ---------------------------------------------------------------------------
@@ -985,6 +1079,7 @@ lappend figures "nets_touched [dict size $touched]"
 lappend figures "drc $violations"
 lappend figures "electrical_violations $electrical"
 lappend figures "clock_buffers $clock_buffers"
+lappend figures "enable_buffers $enable_buffers"
 set metrics [open $reports/eco.metrics w]
 puts $metrics [join $figures \n]
 close $metrics
