@@ -110,19 +110,19 @@ noyon_vsu_eco,bench_slide_stream_up_h4,13
 noyon_vsu_eco,bench_slide_stream_up_h5,17
 noyon_vsu_eco,bench_slide_stream_up_h6,19
 noyon_vsu_eco,bench_slide_stream_up_h7,23
-noyon_vsu_eco,cell_area_um2,1641.27
+noyon_vsu_eco,cell_area_um2,1649.93
 noyon_vsu_eco,core_area_um2,92786.5
 noyon_vsu_eco,die_area_um2,92936.7
 noyon_vsu_eco,excepted_endpoints,608
 noyon_vsu_eco,exceptions,16
-noyon_vsu_eco,hold_slack_ns,0.003097
+noyon_vsu_eco,hold_slack_ns,0.002662
 noyon_vsu_eco,max_delays_ns,10.937
 noyon_vsu_eco,period_ns,0.937
-noyon_vsu_eco,power_mw,367.047
-noyon_vsu_eco,setup_slack_ns,0.041638
+noyon_vsu_eco,power_mw,367.067
+noyon_vsu_eco,setup_slack_ns,0.058965
 noyon_vsu_eco,synth_cells,7327
 noyon_vsu_eco,timed_endpoints,18918
-noyon_vsu_eco,wire_length_um,335958
+noyon_vsu_eco,wire_length_um,337635
 vsu_lane,bench_cycles,3021
 vsu_lane,bench_slide_first_down_h0,9
 vsu_lane,bench_slide_first_down_h1,10
