@@ -134,8 +134,8 @@ E1   serious  A stray result transferred at edge R set         ``ERR_INFO`` is l
               read 1 and ``VALID`` 0 until the next error.
 E2   serious  The 20 to 39 new flops on one core chain broke   The new flops are spread over the spine          Floorplan check (chain balance) and the scan
               the top's chain balance (at most 4 flops         segments of the core chains, shortest first,     shift simulation on the ECO's layout, run
-              between core chains). The only chain outside     and never join the ``hclk`` chain (spec 6.4,     eco_01.
-              the balance is the ``hclk`` chain, which must    13).
+              between core chains). The only chain outside     and never join the ``hclk`` chain (spec 6.4,     eco_02
+              the balance is the ``hclk`` chain, which must    13).                                             (release_04).
               not take core flops.
 E3   moderate The fabric side accepted word indices 0 to 5,    The last index is raised to 6, and the ECO       ``test=err_info``: reads of ``ERR_INFO`` after
               so a read of 0x18 ended with ERROR and never     carries the ``hclk`` cones that this changes and reset and after an error.
@@ -153,5 +153,10 @@ Two items were not shown either way by the review and were left to the
 change's first timing estimate: setup at SS of the capture path from the
 eight lanes' reports through the slot compare and the lane select into the
 staging register, and hold after the incremental routing. Both are covered
-by run eco_01. No result of the ECO's testbench or of run eco_01 is recorded
-here yet.
+by runs eco_01 and eco_02. In release_04 (the change of eco_02) the capture
+path had +44.3 ps of slack at SS in the stage's own extraction and +59.0 ps
+in the sign-off's timing, the worst setup path of the changed top, and hold
+held with +2.7 ps at FF in the sign-off and +1.4 ps in the flat timing with
+the lanes' own netlists. The ECO's patched testbench, ``test=err_info``
+among its runs, passed in the sign-off's bench group of the same run (16 of
+16 items).

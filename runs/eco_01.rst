@@ -6,6 +6,11 @@
 eco_01 : ERR_INFO as a functional ECO on the routed top
 =========================================================
 
+This record's layout is superseded by ``runs/eco_02.rst`` (release_04): the
+release run of this draw (release_03) missed one slew limit and one lane
+budget in the project's flat timing, whose causes and fixes are given
+there. The patch, cone extraction, estimate and goals below still hold.
+
 1 Change
 ========
 

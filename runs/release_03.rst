@@ -6,6 +6,9 @@
 release_03 : release 1.2
 =====================================================
 
+This run is superseded by ``runs/release_04.rst`` as release 1.2's run; the
+two flat timing misses below are diagnosed and mended in ``runs/eco_02.rst``.
+
 1 Run
 =====
 

@@ -44,3 +44,5 @@ release_02,both,signoff,0.0668,0.0,0.0039,2,0,92937,196977,make signoff from a c
 mutants_01,both,bench,,,,,,,,tests for the mutants that survived 1.1: lane 30/30 and 20/20 with no survivor; top 29/30 with 26 shown by proof to reach no output
 eco_01,noyon_vsu_eco,route,0.0233,0.0,0.0033,110,0,1641.3,12786,"release 1.2 change as an ECO on release 1.1's routed top: 805 cells added, 84 removed, none moved; the stage's own extraction"
 release_03,both,signoff,0.0416,0.0,0.0031,110,0,92937,197698,"make signoff from a clean checkout of 7339c9e with --record: lane SIGNOFF PASS; changed top SIGNOFF OPEN (ir tool row); flat timing misses 1 slew pin and 1 lane budget; figures are the changed top's (wns and hold) and all placed cells"
+eco_02,noyon_vsu_eco,route,0.0443,0.0,0.0050,82,0,1649.9,12862,"release 1.2 change, second draw: new leaf and scan enable buffers, lane-facing leaves skipped, round-local reroute; 881 cells added, 84 removed, none moved; the stage's own extraction"
+release_04,both,signoff,0.0590,0.0,0.0027,82,0,92937,197774,"make signoff from a clean checkout of 78f1091 with --record: lane SIGNOFF PASS; changed top SIGNOFF OPEN (ir tool row); every own check passes, flat budgets held at all eight lanes; figures are the changed top's (wns and hold) and all placed cells"
