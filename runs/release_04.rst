@@ -171,6 +171,19 @@ address and size bits feed the fabric decode, whose cone the change carried.
 5 Release runs
 ==============
 
-``signoff run --release`` runs at b4a6f16 on the same build, the lane with
-six threads and the changed top with eight, side by side; its result is
-added here when it ends.
+``signoff run --release`` ran at b4a6f16 on the same build, the lane with
+six threads and the changed top with eight, side by side (``--out``
+``build/signoff/release_*``):
+
+.. code-block:: text
+
+   SIGNOFF PASS vsu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL noyon_vsu_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+The changed top fails on the ir item alone, since the release bars allow
+nothing open; its lock, frozen, goals and record (64 of 64 figures) pass.
+The lane is signed off (record 63 of 63). ``make eco-handoff`` then wrote
+the hand-off views of the lane and the changed top from the same build at
+commit 80c61c0 (10 files each, from a clean checkout; the pin tables agree
+with the layout at all 3,801 pins). The changed top's picture is
+``runs/eco_top_routed.png`` (and the README's small picture).
