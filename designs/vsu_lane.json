@@ -35,6 +35,7 @@
       "rtl/spine/core_reset.sv",
       "rtl/spine/credit_track.sv",
       "rtl/spine/csr_ahb.sv",
+      "rtl/spine/revision_cell.sv",
       "rtl/spine/csr_core.sv",
       "rtl/spine/csr_fabric.sv",
       "rtl/spine/hop_decomp.sv",

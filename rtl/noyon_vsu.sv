@@ -167,6 +167,7 @@ module noyon_vsu (
   logic                        error_illegal;
   logic                        error_overlap;
   logic                        error_result;
+  logic [18:0]                 error_result_info;
   logic                        busy;
   logic                        credit_sent;
 
@@ -301,6 +302,7 @@ module noyon_vsu (
     .credit_return       (credit_return),
     .credit_sent         (credit_sent),
     .result_error        (error_result),
+    .result_info         (error_result_info),
     .busy                (writers_busy)
   );
 
@@ -329,6 +331,7 @@ module noyon_vsu (
     .err_illegal_set (error_illegal),
     .err_overlap_set (error_overlap),
     .err_result_set  (error_result),
+    .err_result_info (error_result_info),
     .busy            (busy),
     .uop_accepted    (uop_accepted),
     .credit_sent     (credit_sent)

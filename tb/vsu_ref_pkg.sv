@@ -36,7 +36,12 @@ package vsu_ref_pkg;
   localparam logic [31:0] ADDR_UOP_COUNT    = 32'h0C;
   localparam logic [31:0] ADDR_CREDIT_COUNT = 32'h10;
   localparam logic [31:0] ADDR_SCRATCH      = 32'h14;
-  localparam logic [31:0] ID_VALUE          = 32'h5653_5501;
+  localparam logic [31:0] ADDR_ERR_INFO     = 32'h18;
+  localparam logic [31:0] ID_VALUE          = 32'h5653_5520;
+
+  // ERR_INFO fields
+  localparam logic [31:0] ERR_INFO_VALID    = 32'h8000_0000;
+  localparam logic [31:0] ERR_INFO_FIELDS   = 32'h80FF_71F7;
 
   // -------------------------------------------------------------------------
   // Micro-op
@@ -192,6 +197,20 @@ package vsu_ref_pkg;
     endfunction
 
     // -------------------------------------------------------------------------
+    // Error report
+    // -------------------------------------------------------------------------
+    // ERR_INFO as loaded from a result word taken by a lane
+    static function logic [31:0] err_info_value(int lane, logic [159:0] word);
+      logic [31:0] value;
+      value        = ERR_INFO_VALID;
+      value[23:16] = word[159:152];
+      value[14:12] = word[151:149];
+      value[8:4]   = word[148:144];
+      value[2:0]   = 3'(lane);
+      return value;
+    endfunction
+
+    // -------------------------------------------------------------------------
     // Register state
     // -------------------------------------------------------------------------
 
@@ -308,6 +327,10 @@ package vsu_ref_pkg;
 
   function automatic bit slide_row_unchanged(bit down, int amount, int lane, int row);
     return vsu_library::slide_row_unchanged(down, amount, lane, row);
+  endfunction
+
+  function automatic logic [31:0] err_info_value(int lane, logic [159:0] word);
+    return vsu_library::err_info_value(lane, word);
   endfunction
 
   function automatic void model_reset();

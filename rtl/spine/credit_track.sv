@@ -26,6 +26,7 @@ module credit_track #(
   output logic [15:0]                  credit_return,
   output logic                         credit_sent,
   output logic                         result_error,
+  output logic [18:0]                  result_info,
   output logic                         busy
 );
 
@@ -48,6 +49,15 @@ module credit_track #(
   logic [15:0]                       credit_q;
   logic [7:0][1:0]                   result_matched;
   logic [7:0][1:0]                   result_unmatched;
+  logic [7:0]                        lane_stray;
+  logic [7:0][18:0]                  lane_info;
+  // The last pair is the last choice, so its flag is unread
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]                        pair_stray;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0][18:0]                  pair_info;
+  logic                              lower_stray;
+  logic [1:0][18:0]                  half_info;
 
   // ---------------------------------------------------------------------------
   // Slot allocation
@@ -175,6 +185,40 @@ module credit_track #(
     end else begin
       result_error <= |result_unmatched;
     end
+  end
+
+  // Fields of each lane's result, from the bank that holds it; a lane
+  // reports at most one result an edge
+  for (genvar lane = 0; lane < 8; lane++) begin : g_info
+    logic result_bank;
+
+    assign result_bank     = ~(lane_write_valid[lane][0] & ~lane_write_slide[lane][0]);
+    assign lane_stray[lane] = |result_unmatched[lane];
+    assign lane_info[lane]  = {lane_write_tag[lane][result_bank],
+                               lane_write_row[lane][result_bank],
+                               lane_write_register[lane][result_bank],
+                               3'(lane)};
+  end
+
+  // Lowest stray lane, as a tree of two-way choices so that the late match
+  // flags pass few gates
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    assign pair_stray[pair] = lane_stray[2 * pair] | lane_stray[2 * pair + 1];
+    assign pair_info[pair]  = lane_stray[2 * pair] ? lane_info[2 * pair] : lane_info[2 * pair + 1];
+  end
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    assign half_info[half] = pair_stray[2 * half] ? pair_info[2 * half] : pair_info[2 * half + 1];
+  end
+
+  assign lower_stray = pair_stray[0] | pair_stray[1];
+
+  // Tag, row, register and lane of the result, kept for the edge at which
+  // the error bit sets, since the lane's report is gone by then. It loads
+  // at every edge, as the error flop does, to keep the enable off the late
+  // match flags; only a load with a stray result is ever read.
+  always_ff @(posedge clk) begin
+    result_info <= lower_stray ? half_info[0] : half_info[1];
   end
 
   // ---------------------------------------------------------------------------

@@ -41,6 +41,7 @@ module csr_ahb (
   input  logic        err_illegal_set,
   input  logic        err_overlap_set,
   input  logic        err_result_set,
+  input  logic [18:0] err_result_info,
   input  logic        busy,
   input  logic        uop_accepted,
   input  logic        credit_sent
@@ -95,6 +96,7 @@ module csr_ahb (
     .err_illegal_set (err_illegal_set),
     .err_overlap_set (err_overlap_set),
     .err_result_set  (err_result_set),
+    .err_result_info (err_result_info),
     .busy            (busy),
     .uop_accepted    (uop_accepted),
     .credit_sent     (credit_sent)

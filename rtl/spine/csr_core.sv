@@ -16,18 +16,21 @@ module csr_core (
   input  logic        err_illegal_set,
   input  logic        err_overlap_set,
   input  logic        err_result_set,
+  input  logic [18:0] err_result_info,
   input  logic        busy,
   input  logic        uop_accepted,
   input  logic        credit_sent
 );
 
-  localparam logic [31:0] DesignId     = 32'h5653_5501;
+  localparam logic [23:0] DesignId     = 24'h56_53_55;
+  localparam logic [7:0]  Revision     = 8'h20;
   localparam logic [2:0]  IdIndex      = 3'd0;
   localparam logic [2:0]  CtrlIndex    = 3'd1;
   localparam logic [2:0]  StatusIndex  = 3'd2;
   localparam logic [2:0]  UopIndex     = 3'd3;
   localparam logic [2:0]  CreditIndex  = 3'd4;
   localparam logic [2:0]  ScratchIndex = 3'd5;
+  localparam logic [2:0]  ErrInfoIndex = 3'd6;
 
   // ---------------------------------------------------------------------------
   // Request synchronizer and settling time
@@ -104,6 +107,26 @@ module csr_core (
     end
   end
 
+  // Error information, loaded at the edge at which RESULT_ERR sets from 0,
+  // and also at a clear of RESULT_ERR that meets a new error; VALID is
+  // RESULT_ERR itself
+  logic        clear_result;
+  logic        info_load;
+  logic [18:0] info_fields;
+
+  assign clear_result = status_clear[2];
+  assign info_load    = err_result_set & (~status_q[2] | clear_result);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      info_fields <= '0;
+    end else if (info_load) begin
+      info_fields <= err_result_info;
+    end else if (clear_result) begin
+      info_fields <= '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       uop_count <= '0;
@@ -131,18 +154,38 @@ module csr_core (
   assign issue_en = issue_enable_q;
 
   // ---------------------------------------------------------------------------
+  // Revision
+  // ---------------------------------------------------------------------------
+  logic [7:0] revision;
+  // Idle ties are kept for a metal fix and read by nothing
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [7:0] revision_idle;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_cell #(
+      .VALUE (Revision[bit_index])
+    ) u_cell (
+      .value (revision[bit_index]),
+      .idle  (revision_idle[bit_index])
+    );
+  end
+
+  // ---------------------------------------------------------------------------
   // Register reads
   // ---------------------------------------------------------------------------
   logic [31:0] read_value;
 
   always_comb begin
     case (held_index)
-      IdIndex:      read_value = DesignId;
+      IdIndex:      read_value = {DesignId, revision};
       CtrlIndex:    read_value = {31'd0, issue_enable_q};
       StatusIndex:  read_value = {23'd0, busy, 5'd0, status_q};
       UopIndex:     read_value = uop_count;
       CreditIndex:  read_value = credit_count;
       ScratchIndex: read_value = scratch;
+      ErrInfoIndex: read_value = {status_q[2], 7'd0, info_fields[18:11], 1'b0, info_fields[10:8],
+                                  3'd0, info_fields[7:3], 1'b0, info_fields[2:0]};
       default:      read_value = '0;
     endcase
   end

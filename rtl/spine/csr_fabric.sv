@@ -26,7 +26,7 @@ module csr_fabric (
   input  logic [31:0] read_data
 );
 
-  localparam logic [2:0] LastIndex = 3'd5;
+  localparam logic [2:0] LastIndex = 3'd6;
   localparam logic [2:0] WordSize  = 3'b010;
 
   // ---------------------------------------------------------------------------
