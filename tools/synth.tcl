@@ -100,6 +100,14 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# Revision bits come from tie pairs in the RTL, which must survive with their
+# nets so that the read multiplexer keeps each bit as an input.
+set revision_ties [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+if {[llength $revision_ties]} {
+  set_dont_touch $revision_ties
+  set_dont_touch [get_nets -of_objects $revision_ties]
+}
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
