@@ -7,10 +7,6 @@ THREADS  ?= 8
 SIGNOFF  ?= signoff
 OPENROAD ?= openroad
 
-# Release 1.2 change: patched sources and the changed top
-ECO_DIR  := $(BUILD)/eco
-ECO_SRC  := $(ECO_DIR)/src
-
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
@@ -120,12 +116,10 @@ signoff-early: $(BUILD)/lane/5_place.odb $(BUILD)/top/1_synth.v lane-abstract
 SIGNOFF_ARGS   ?=
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 
-# Release 1.2 is release 1.1's lane and the change made on release 1.1's top: both tops are built, and
-# the lane and the changed top are signed off and checked.
-SIGNOFF_BUILD_STEPS := lane-final top-final top-power eco-final eco-views
-SIGNOFF_LEVEL_STEPS := signoff-lane signoff-eco
-SIGNOFF_OWN_STEPS   := lane-check-final eco-check-final lane-scan-final eco-scan-final eco-reset-x eco-flat \
-                       eco-flat-drop eco-latency-table eco-view-compare
+SIGNOFF_BUILD_STEPS := lane-final top-final top-power
+SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
+SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop \
+                       latency-table
 
 .PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final
 # Each level's log stands beside its output folder, which every run empties.
@@ -172,83 +166,10 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_SUMMARY); \
 	  else echo "FAIL $$step" >> $(SIGNOFF_SUMMARY); failed=1; fi; \
 	done; \
-	for level in vsu_lane noyon_vsu_eco; do \
+	for level in vsu_lane noyon_vsu; do \
 	  echo "$$level: $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log 2>/dev/null | tail -n 1 || true)" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	echo "signoff summary:"; cat $(SIGNOFF_SUMMARY); exit $$failed
-
-# ---------------------------------------------------------------------------
-# Release 1.2 change: patched sources
-# ---------------------------------------------------------------------------
-# The frozen RTL and testbench stay as released; the change is made on a copy, patch by patch, and the
-# copy is rebuilt whenever a patch or a frozen file changes. A patch that does not apply exactly stops it.
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_FROZEN  := $(shell find rtl tb -type f 2>/dev/null)
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(wildcard $(ECO_PATCHES)) $(ECO_FROZEN)
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(wildcard $(ECO_PATCHES)); do \
-	  patch -d $(ECO_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	  echo "eco-src: applied $$patch"; \
-	done
-	@touch $@
-
-# ---------------------------------------------------------------------------
-# Release 1.2 change: sign-off and own checks on the changed top
-# ---------------------------------------------------------------------------
-# The changed top's folder mirrors the released top's, so each check of the top runs there unchanged,
-# with the released lane. The layout is never rebuilt by these targets: make takes it as it stands.
-ECO_TOP_DIR   := $(ECO_DIR)/top
-ECO_AS_TOP    := TOP_BUILD=$(ECO_TOP_DIR) -o $(ECO_TOP_DIR)/7_route.odb -o $(ECO_TOP_DIR)/6_final.def \
-                 -o $(ECO_TOP_DIR)/6_final.v -o $(ECO_TOP_DIR)/6_final.spef
-ECO_SIM_FILES  = SIM_DIR=$(ECO_DIR)/tb SIM_RTL="$(addprefix $(ECO_SRC)/,$(SIM_RTL))" \
-                 SIM_BENCH="$(addprefix $(ECO_SRC)/,$(SIM_BENCH))"
-
-.PHONY: eco-views eco-check-final eco-scan-final eco-reset-x eco-flat eco-flat-drop eco-latency-table \
-        eco-view-compare signoff-eco
-
-eco-views: $(ECO_TOP_DIR)/7_route.odb
-	+@$(MAKE) --no-print-directory top-views $(ECO_AS_TOP)
-
-signoff-eco: eco-src
-	$(call signoff_level,noyon_vsu_eco)
-
-eco-check-final: $(ECO_TOP_DIR)/6_final.def
-	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(ECO_TOP_DIR)/6_final.def \
-	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
-	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(ECO_TOP_DIR)/logs/check_final.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(ECO_TOP_DIR)/logs/check_final.log; exit $$status
-
-eco-scan-final:
-	+@$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_DEF=$(ECO_TOP_DIR)/6_final.def \
-	  TOP_SCAN_LANE_NETLIST=$(BUILD)/lane/6_final.v
-
-eco-reset-x: eco-src
-	+@$(MAKE) --no-print-directory reset-x RESET_X_RTL="$(addprefix $(ECO_SRC)/,$(RESET_X_RTL))"
-
-eco-flat: eco-views
-	+@$(MAKE) --no-print-directory top-flat $(ECO_AS_TOP)
-
-eco-flat-drop:
-	+@$(MAKE) --no-print-directory top-flat-drop $(ECO_AS_TOP) \
-	  FLAT_DROP_TOP_POWER=$(BUILD)/signoff/noyon_vsu_eco/power/instances.tsv
-
-eco-latency-table: eco-src
-	+@$(MAKE) --no-print-directory latency-table $(ECO_SIM_FILES)
-
-# The changed top's views against the released top's, at the ports
-eco-view-compare: eco-views top-views scripts/liberty_ports_diff.py
-	@for corner in ss ff tt; do \
-	  python3 scripts/liberty_ports_diff.py --before $(BUILD)/top/abstract/noyon_vsu_$$corner.lib \
-	    --after $(ECO_TOP_DIR)/abstract/noyon_vsu_$$corner.lib --label-before 1.1 --label-after 1.2 \
-	    --csv $(ECO_TOP_DIR)/abstract/view_diff_$$corner.csv --rst $(ECO_TOP_DIR)/abstract/view_diff_$$corner.rst \
-	    || exit 1; \
-	done
 
 # ---------------------------------------------------------------------------
 # Landing checks
@@ -258,14 +179,12 @@ eco-view-compare: eco-views top-views scripts/liberty_ports_diff.py
 # when it ends.
 CI_LANE_SIGNOFF_THREADS ?= 3
 CI_TOP_SIGNOFF_THREADS  ?= 4
-CI_ECO_SIGNOFF_THREADS  ?= 4
 CI_FLOW_THREADS         ?= 4
-CI_ECO_CHECKS           ?= lock,design,bench,mutants
 
-.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-flow
+.PHONY: ci ci-signoff-lane ci-signoff-top ci-flow
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) -j 4 --output-sync=target --no-print-directory ci-signoff-lane ci-signoff-top ci-signoff-eco ci-flow; \
+	$(MAKE) -j 3 --output-sync=target --no-print-directory ci-signoff-lane ci-signoff-top ci-flow; \
 	status=$$?; \
 	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then echo "ci: a step failed"; exit $$status; fi; \
@@ -277,36 +196,25 @@ ci-signoff-lane:
 ci-signoff-top:
 	+@$(MAKE) --no-print-directory signoff-bench-top THREADS=$(CI_TOP_SIGNOFF_THREADS)
 
-# Mutant 26 of the top's draws changes only a slide report's tag. These proofs show that such tags reach
-# no output of the credit tracker, in release 1.1 and in release 1.2's patched tracker, and each runs once
-# more with a mask that must fail, so that a proof which passes on anything is seen.
+# Top mutant 26 changes only the tag of a slide report in bank 0. This proof shows that such tags reach
+# no output of the credit tracker, and it runs once more with bank 1 masked, which must fail, so that a
+# proof which passes on anything is seen.
 PROOF_DIR := $(BUILD)/proof
 
-.PHONY: slide-tag-proofs
-slide-tag-proofs: eco-src tb/proof/slide_tag.ys tb/proof/slide_tag_eco.ys tb/proof/slide_tag_wrap.sv
+.PHONY: slide-tag-proof
+slide-tag-proof: tb/proof/slide_tag.ys tb/proof/slide_tag_wrap.sv rtl/spine/credit_track.sv
 	@mkdir -p $(PROOF_DIR)
-	@sed 's/--top slide_tag_masked/& -G MASK_WHEN=0/' tb/proof/slide_tag.ys > $(PROOF_DIR)/slide_tag_fault.ys
-	@sed "s/MASK_BANKS=2'b01/MASK_BANKS=2'b10/" tb/proof/slide_tag_eco.ys > $(PROOF_DIR)/slide_tag_eco_fault.ys
-	@grep -q "MASK_BANKS=2'b10" $(PROOF_DIR)/slide_tag_eco_fault.ys && grep -q "MASK_WHEN=0" $(PROOF_DIR)/slide_tag_fault.ys \
-	  || { echo "slide-tag-proofs: FAIL the fault scripts were not written"; exit 1; }
-	@status=0; \
-	for proof in tb/proof/slide_tag.ys tb/proof/slide_tag_eco.ys; do \
-	  log=$(PROOF_DIR)/$$(basename $$proof .ys).log; \
-	  if yosys -q -l $$log -s $$proof > /dev/null 2>&1 && grep -q "Equivalence successfully proven" $$log; then \
-	    echo "slide-tag-proofs: PASS $$proof, $$(grep -o '[0-9]* are proven' $$log | tail -1)"; \
-	  else echo "slide-tag-proofs: FAIL $$proof (see $$log)"; status=1; fi; \
-	done; \
-	for proof in $(PROOF_DIR)/slide_tag_fault.ys $(PROOF_DIR)/slide_tag_eco_fault.ys; do \
-	  log=$${proof%.ys}.log; \
-	  if ! yosys -q -l $$log -s $$proof > /dev/null 2>&1 && grep -q "unproven .equiv cells in 'equiv_status -assert'" $$log; then \
-	    echo "slide-tag-proofs: PASS $$(basename $$proof) fails as it must, $$(grep -o 'Found [0-9]* unproven' $$log | tail -1)"; \
-	  else echo "slide-tag-proofs: FAIL $$(basename $$proof) did not fail on its unproven points (see $$log)"; status=1; fi; \
-	done; \
+	@sed "s/MASK_BANKS=2'b01/MASK_BANKS=2'b10/" tb/proof/slide_tag.ys > $(PROOF_DIR)/slide_tag_fault.ys
+	@grep -q "MASK_BANKS=2'b10" $(PROOF_DIR)/slide_tag_fault.ys || { echo "slide-tag-proof: FAIL the fault script was not written"; exit 1; }
+	@status=0; log=$(PROOF_DIR)/slide_tag.log; \
+	if yosys -q -l $$log -s tb/proof/slide_tag.ys > /dev/null 2>&1 && grep -q "Equivalence successfully proven" $$log; then \
+	  echo "slide-tag-proof: PASS tb/proof/slide_tag.ys, $$(grep -o '[0-9]* are proven' $$log | tail -1)"; \
+	else echo "slide-tag-proof: FAIL tb/proof/slide_tag.ys (see $$log)"; status=1; fi; \
+	log=$(PROOF_DIR)/slide_tag_fault.log; \
+	if ! yosys -q -l $$log -s $(PROOF_DIR)/slide_tag_fault.ys > /dev/null 2>&1 && grep -q "unproven .equiv cells in 'equiv_status -assert'" $$log; then \
+	  echo "slide-tag-proof: PASS slide_tag_fault.ys fails as it must, $$(grep -o 'Found [0-9]* unproven' $$log | tail -1)"; \
+	else echo "slide-tag-proof: FAIL slide_tag_fault.ys did not fail on its unproven points (see $$log)"; status=1; fi; \
 	exit $$status
-
-ci-signoff-eco: eco-src
-	$(SIGNOFF) run signoff/noyon_vsu_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_ECO_SIGNOFF_THREADS) \
-	  --out $(BUILD)/signoff/bench_noyon_vsu_eco
 
 CI_FLOW_SETTINGS := THREADS=$(CI_FLOW_THREADS) LANE_THREADS=$(CI_FLOW_THREADS) \
                     TOP_THREADS=$(CI_FLOW_THREADS) EQUIV_THREADS=$(CI_FLOW_THREADS)
@@ -317,7 +225,7 @@ ci-flow:
 	$(MAKE) lane-check-floorplan-faults $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-equiv $(CI_FLOW_SETTINGS)
 	$(MAKE) signoff-early $(CI_FLOW_SETTINGS)
-	$(MAKE) slide-tag-proofs
+	$(MAKE) slide-tag-proof
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -390,18 +298,6 @@ handoff: $(call handoff_origins,$(LANE_HANDOFF) $(TOP_HANDOFF)) doc/integration.
 	  --note "The lanes' cells in the GDS hold the lane's own GDS." --note "$(HANDOFF_VIEWS_NOTE)" \
 	  --note "$(HANDOFF_SPEF_NOTE)" --note "$(HANDOFF_SRAM_NOTE)" $(TOP_HANDOFF)
 
-# Release 1.2's hand-off is the changed top's, with the released lane; its folder stands beside release
-# 1.1's. The guard on the lane views holds against release 1.1's top, which the change starts from.
-# It reads the changed top's flat timing folder for the lane's SPEF, so it follows eco-flat.
-ECO_HANDOFF_NOTE := This is release 1.2's top: release 1.1's routed top with the ERR_INFO change made as an ECO \
-  (Noyon-VSU specification, section 13), around release 1.1's lane.
-.PHONY: eco-handoff
-eco-handoff: eco-views
-	+@$(MAKE) --no-print-directory handoff HANDOFF=$(BUILD)/handoff_eco HANDOFF_TOP=$(ECO_TOP_DIR) \
-	  HANDOFF_TOP_NOTE="$(ECO_HANDOFF_NOTE)" \
-	  -o $(ECO_TOP_DIR)/7_route.odb -o $(ECO_TOP_DIR)/6_final.def -o $(ECO_TOP_DIR)/6_final.v \
-	  -o $(ECO_TOP_DIR)/6_final.spef
-
 # ---------------------------------------------------------------------------
 # Layout pictures for the run records (ImageMagick scales the routed views)
 # ---------------------------------------------------------------------------
@@ -415,22 +311,13 @@ pictures: $(BUILD)/top/top_routed.png $(BUILD)/lane/lane_routed.png $(BUILD)/top
 	cp $(BUILD)/lane/lane_placed.png runs/lane_placed.png
 	cp $(BUILD)/top/top_placed.png runs/top_placed.png
 
-# The changed top of release 1.2 takes the README's small picture.
-.PHONY: eco-pictures
-eco-pictures: $(ECO_TOP_DIR)/top_routed.png
-	convert $< -resize 300x360 runs/top_small.png
-	convert $< -resize 800x950 runs/eco_top_routed.png
-
 # ---------------------------------------------------------------------------
 # Generated tables of the integration notes
 # ---------------------------------------------------------------------------
-# The tables come from release 1.1's top by default, and from the changed top with eco-doc-tables.
 DOC_FLAT    ?= $(BUILD)/top/flat
 DOC_LATENCY ?= $(BUILD)/tb/latency_table.rst
 
-.PHONY: doc-tables eco-doc-tables
-eco-doc-tables:
-	+@$(MAKE) --no-print-directory doc-tables DOC_FLAT=$(ECO_TOP_DIR)/flat DOC_LATENCY=$(ECO_DIR)/tb/latency_table.rst
+.PHONY: doc-tables
 
 doc-tables:
 	@for file in $(DOC_FLAT)/budgets.rst $(DOC_FLAT)/lane_views.rst $(DOC_FLAT)/top_views.rst \

@@ -228,8 +228,9 @@ The registers are listed below.
 ======= ================ ====== ============ ==============================================
 Offset  Name             Access Reset        Meaning
 ======= ================ ====== ============ ==============================================
-0x00    ``ID``           RO     0x5653_5502  design identifier, raised in release 1.2
-                                             (0x5653_5501 in release 1.1)
+0x00    ``ID``           RO     0x5653_5520  bits 31:8 design identifier 0x56_53_55,
+                                             bits 7:0 revision (release 2.0: 0x20;
+                                             0x5653_5502 in 1.2, 0x5653_5501 in 1.1)
 0x04    ``CTRL``         RW     0x0000_0001  bit 0 ``ISSUE_EN``: when 0, ``issue_ready`` is 0
 0x08    ``STATUS``       RW1C   0x0000_0000  bit 0 ``ILLEGAL``, bit 1 ``OVERLAP``,
                                              bit 2 ``RESULT_ERR`` (write 1 to clear);
@@ -243,6 +244,10 @@ Offset  Name             Access Reset        Meaning
 ======= ================ ====== ============ ==============================================
 
 ``BUSY`` is 1 while any micro-op is queued or any reader or writer is open.
+
+From release 2.0 the revision in ``ID`` bits 7:0 is read from eight tie
+pairs in the layout, one a bit, and is raised by a metal change that
+exchanges a bit's two tie nets (Noyon-VSU specification, section 14).
 
 The fields of ``ERR_INFO`` (release 1.2) are listed below. The other bits
 read 0, and the whole register reads 0 while ``VALID`` is 0. Section 6.1

@@ -1,7 +1,12 @@
 # ===========================================================================
-# slide_tag.ys : slide report tags reach no credit output
+# slide_tag.ys : bank 0's slide report tags reach no tracker output
 # ===========================================================================
-read_slang rtl/spine/credit_track.sv tb/proof/slide_tag_wrap.sv --top slide_tag_plain --top slide_tag_masked
+# The tracker loads its staging register from the tag of
+# each lane's result bank: bank 0 where bank 0 reports a result, and bank 1
+# otherwise. A slide report's tag in bank 0 therefore never reaches it, and
+# the staging register stays paired by name; a slide tag in bank 1 does, so
+# the proof with MASK_BANKS of 2'b10 must fail on the staging register.
+read_slang rtl/spine/credit_track.sv tb/proof/slide_tag_wrap.sv --top slide_tag_plain --top slide_tag_masked -G MASK_BANKS=2'b01
 proc
 opt_clean
 

@@ -4,9 +4,9 @@
 // Both wrappers hold the same credit_track instance, so that the equivalence
 // pass can pair their registers by name. The masked one clears the tag of
 // every report whose slide bit equals MASK_WHEN, in the banks that
-// MASK_BANKS names, and a proof with MASK_WHEN of 0 must fail because result
-// reports are matched by their tag. With RESULT_INFO defined, the wrappers
-// take the release 1.2 tracker, whose staging register is an output.
+// MASK_BANKS names. The staging register of ERR_INFO is an output, and it
+// takes bank 1's tag whenever bank 0 holds no result, so only bank 0's slide
+// tags can be masked without effect.
 module slide_tag_plain (
   input  logic                   clk,
   input  logic                   core_rst_n,
@@ -26,11 +26,8 @@ module slide_tag_plain (
   output logic [15:0]            credit_return,
   output logic                   credit_sent,
   output logic                   result_error,
-  output logic                   busy
-`ifdef RESULT_INFO
-  ,
+  output logic                   busy,
   output logic [18:0]            result_info
-`endif
 );
 
   credit_track #(
@@ -54,11 +51,8 @@ module slide_tag_plain (
     .credit_return       (credit_return),
     .credit_sent         (credit_sent),
     .result_error        (result_error),
-    .busy                (busy)
-`ifdef RESULT_INFO
-    ,
+    .busy                (busy),
     .result_info         (result_info)
-`endif
   );
 
 endmodule
@@ -85,11 +79,8 @@ module slide_tag_masked #(
   output logic [15:0]            credit_return,
   output logic                   credit_sent,
   output logic                   result_error,
-  output logic                   busy
-`ifdef RESULT_INFO
-  ,
+  output logic                   busy,
   output logic [18:0]            result_info
-`endif
 );
 
   logic [7:0][1:0][7:0] masked_tag;
@@ -123,11 +114,8 @@ module slide_tag_masked #(
     .credit_return       (credit_return),
     .credit_sent         (credit_sent),
     .result_error        (result_error),
-    .busy                (busy)
-`ifdef RESULT_INFO
-    ,
+    .busy                (busy),
     .result_info         (result_info)
-`endif
   );
 
 endmodule
