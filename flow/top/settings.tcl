@@ -160,6 +160,17 @@ set upper_layer_rc {
 }
 
 # ---------------------------------------------------------------------------
+# Ring hop coupling estimate
+# ---------------------------------------------------------------------------
+# Hop nets' coupling counts twice at SS (neighbours switching the other way) and not at all at FF
+# (neighbours switching with the hop). A hop must keep a slack of at least the margin at both, on top
+# of the constraints' uncertainty.
+set ring_coupling_threshold 0.01     ;# fF, smaller couplings are written to ground
+set ring_setup_factor       2.0
+set ring_hold_factor        0.0
+set ring_margin             0.0      ;# ps
+
+# ---------------------------------------------------------------------------
 # Loading
 # ---------------------------------------------------------------------------
 proc read_libraries {} {
