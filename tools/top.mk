@@ -235,3 +235,50 @@ top-flat-drop-faults: $(TOP_BUILD)/6_final.def $(FLAT_LANE_DEF) $(FLAT_DROP_SCRI
 	  else \
 	    echo "flat drop on the top without M7 straps over $(FLAT_DROP_FAULT_LANE): exit $$status, $$stopped of 2 rails stopped on that lane alone"; exit 1; \
 	  fi
+
+# ---------------------------------------------------------------------------
+# Coupling estimate of the ring hops
+# ---------------------------------------------------------------------------
+# Any routed top can be estimated (RING_TOP_DB, with the lane views of LANE_ABSTRACT_DIR); reports go
+# to RING_REPORTS.
+RING_TOP_DB    ?= $(TOP_BUILD)/7_route.odb
+RING_REPORTS   ?= $(TOP_BUILD)/ring
+RING_FAULT_PIN ?= u_lane5/ring_out_tag[14]
+RING_FAULT_FF  ?= 100
+RING_SCRIPTS   := scripts/ring_coupling.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+                  $(LANE_ABSTRACT_DIR)/vsu_lane_ss.lib $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
+
+# Runs the estimate with extra settings $(2) into folder $(1), and leaves the status in $(1)/status.
+define ring_coupling
+	@mkdir -p $(1)
+	@rm -f $(1)/ring_* $(1)/status
+	@RING_TOP_DB=$(RING_TOP_DB) RING_REPORTS=$(1) $(2) $(LAYPNR) -threads $(TOP_THREADS) \
+	  -exit scripts/ring_coupling.tcl > $(1)/ring_coupling.log 2>&1; echo $$? > $(1)/status; \
+	  grep "ring coupling:" $(1)/ring_coupling.log || tail -20 $(1)/ring_coupling.log
+endef
+
+# Each faulty input must stop the estimate with its own message.
+define ring_fault
+	$(call ring_coupling,$(RING_REPORTS)/faults/$(1),RING_SPEF=$(2))
+	@status=$$(cat $(RING_REPORTS)/faults/$(1)/status); \
+	  seen=$$(grep -cF '$(3)' $(RING_REPORTS)/faults/$(1)/ring_coupling.log); \
+	  if [ $$status -ne 0 ] && [ $$seen -ne 0 ]; then \
+	    echo "ring coupling on the $(1) SPEF: failed as it must"; \
+	  else \
+	    echo "ring coupling on the $(1) SPEF: exit $$status, '$(3)' seen $$seen times"; exit 1; \
+	  fi
+endef
+
+.PHONY: top-ring-coupling top-ring-coupling-faults
+top-ring-coupling: $(RING_TOP_DB) $(RING_SCRIPTS)
+	$(call ring_coupling,$(RING_REPORTS))
+	@exit $$(cat $(RING_REPORTS)/status)
+
+# One hop gets a large added coupling, one coupling line is cut short, and the file is named wrongly.
+top-ring-coupling-faults: top-ring-coupling tests/cases/ring_coupling_faults.py
+	@mkdir -p $(RING_REPORTS)/faults
+	python3 tests/cases/ring_coupling_faults.py $(RING_REPORTS)/ring_coupling.spef $(RING_REPORTS)/ring_coupling.csv \
+	  '$(RING_FAULT_PIN)' $(RING_FAULT_FF) $(RING_REPORTS)/faults
+	$(call ring_fault,coupled,$(RING_REPORTS)/faults/coupled.spef,ps at $(RING_FAULT_PIN) below the margin)
+	$(call ring_fault,unparsed,$(RING_REPORTS)/faults/unparsed.spef,unparsed line)
+	$(call ring_fault,missing,$(RING_REPORTS)/faults/missing.spef,faults/missing.spef is missing)
