@@ -40,6 +40,20 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# The router has no shielding, so a ring hop that loses its margin to coupling is routed at double
+# spacing instead. Repairs may later split such a net, and the new part is not spaced.
+if {[llength $ring_spaced_pins]} {
+  create_ndr -name $ring_spacing_rule -spacing *2 -width *1
+  foreach pin $ring_spaced_pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "route: ring pin $pin has no net to space"
+    }
+    assign_ndr -ndr $ring_spacing_rule -net [[$iterm getNet] getName]
+  }
+  puts "route: [llength $ring_spaced_pins] ring hop nets at double spacing"
+}
+
 # The lane's abstract obstructs only the lane's own wires, so global routes could pass through the lanes'
 # free tracks on M2 to M6, where the detailed router meets the lanes' wires off its grid. Those layers
 # are closed over each lane but for strips along its pin edges; wires cross the lanes on M7.

@@ -151,6 +151,11 @@ set route_setup_margin 5
 set route_hold_margin  4
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# Ring hops spaced by a non-default rule of double spacing, each named by the lane pin that drives it
+# (u_laneN/ring_out_*). Release 1.1's coupling estimate left every hop its margin, so none is listed.
+set ring_spaced_pins   {}
+set ring_spacing_rule  ring_spaced
+
 # The kit gives M8 and M9 no resistance. They take M7's sheet resistance, 0.401 ohm/sq (the platform's
 # 1.25311e-2 kohm/um at M7's 0.032 um width), as sign-off's drop check does; the values are per um at
 # their own 0.040 um width, in kohm like the platform's.
