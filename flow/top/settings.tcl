@@ -151,6 +151,11 @@ set route_setup_margin 5
 set route_hold_margin  4
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# Ring hops spaced by a non-default rule of double spacing, each named by the lane pin that drives it
+# (u_laneN/ring_out_*). Release 1.1's coupling estimate left every hop its margin, so none is listed.
+set ring_spaced_pins   {}
+set ring_spacing_rule  ring_spaced
+
 # The kit gives M8 and M9 no resistance. They take M7's sheet resistance, 0.401 ohm/sq (the platform's
 # 1.25311e-2 kohm/um at M7's 0.032 um width), as sign-off's drop check does; the values are per um at
 # their own 0.040 um width, in kohm like the platform's.
@@ -158,6 +163,17 @@ set upper_layer_rc {
   M8 1.00249e-2
   M9 1.00249e-2
 }
+
+# ---------------------------------------------------------------------------
+# Ring hop coupling estimate
+# ---------------------------------------------------------------------------
+# Hop nets' coupling counts twice at SS (neighbours switching the other way) and not at all at FF
+# (neighbours switching with the hop). A hop must keep a slack of at least the margin at both, on top
+# of the constraints' uncertainty.
+set ring_coupling_threshold 0.01     ;# fF, smaller couplings are written to ground
+set ring_setup_factor       2.0
+set ring_hold_factor        0.0
+set ring_margin             0.0      ;# ps
 
 # ---------------------------------------------------------------------------
 # Loading
