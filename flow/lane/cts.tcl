@@ -163,7 +163,7 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $cts_setup_margin
 # Hold repair may use the delay cells, which the other repairs leave alone.
 # Port buffers drive the top's wires, so hold repair leaves them and their

@@ -150,7 +150,7 @@ buffer_ports -inputs -outputs
 # mode, so it gets its buffer here and its tree from repair_design.
 insert_buffer -net scan_en -buffer_cell $port_buffer \
   -buffer_name scan_en_port_buffer -net_name scan_en_buffered
-repair_design
+repair_electrical
 
 # ---------------------------------------------------------------------------
 # Timing repair and detailed placement

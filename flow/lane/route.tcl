@@ -47,7 +47,7 @@ global_route -allow_congestion -congestion_report_file $reports/7_route_congesti
 # Repair on global routes
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $route_setup_margin
 # Port buffers drive the top's wires, so hold repair leaves them and their
 # port nets as they are and puts its delay cells behind them.

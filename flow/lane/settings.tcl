@@ -38,6 +38,22 @@ set dont_use_cells {
 }
 
 # ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
+# The layout timer gives a net behind a port held by case analysis no slew of its own driver, while the
+# sign-off times slews on it in every mode, so the scan enable tree read 0.03 to 0.36 of the sign-off's
+# slew and was never repaired for it. Repairs of slew and load run with these ports free; the functional
+# constraints' value is put back after.
+set case_held_ports {scan_en}
+
+proc repair_electrical {args} {
+  set held [get_ports $::case_held_ports]
+  unset_case_analysis $held
+  repair_design {*}$args
+  set_case_analysis 0 $held
+}
+
+# ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
 # Outline frozen with the RTL (Noyon-VSU specification, section 8.4): 123.12 x 61.56 um, derived once from the

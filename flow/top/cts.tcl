@@ -212,7 +212,7 @@ set_propagated_clock [all_clocks]
 # Timing repair at SS and FF
 # ---------------------------------------------------------------------------
 # Setup repair keeps every buffer, so the ports keep theirs.
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $cts_setup_margin -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin

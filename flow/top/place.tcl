@@ -169,7 +169,7 @@ puts "place: [align_edge_buffers] edge buffers in line with their ports"
 # lifted for that step alone.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_electrical
 set_case_analysis 0 [get_ports scan_en]
 regroup
 align_edge_buffers

@@ -59,7 +59,7 @@ global_route -allow_congestion -congestion_report_file $reports/7_route_congesti
 # Repair on global routes
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
