@@ -62,25 +62,25 @@ The following table lists the layout timer's reading before the change (ports he
 against the sign-off, in ps. The first rows are the worst nets by the
 sign-off, the rest the scan enable nets.
 
-==================== ====== ========= ========= ========= ========= ========
-Net                  Fanout GR before GR after  Ext.      Ext.      Sign-off
-                                                before    after
-==================== ====== ========= ========= ========= ========= ========
-lane ``net3248``     64     40.0      257.3     18.5      245.4     240.8
-lane ``_06354_``     2      236.8     236.8     238.9     238.9     240.6
-lane ``_06355_``     2      238.6     238.6     243.2     243.2     239.9
-lane ``net3216``     64     19.4      242.7     18.2      243.2     239.1
-lane ``net3179``     32     23.2      248.5     11.1      238.6     233.3
-lane ``net3150``     32     21.9      240.6     6.0       235.4     231.1
-top ``eco_net_00182`` 3     314.5     314.5     309.2     309.2     308.4
-top ``net7372``      1      279.5     279.5     289.3     289.3     294.3
-top ``net772``       1      285.6     285.6     295.2     295.2     285.7
-top ``net18``        21     42.8      241.4     62.4      250.7     249.6
-top ``net23``        22     48.3      229.8     38.6      246.2     249.5
-top ``net43``        45     127.3     211.5     79.2      179.9     175.2
-top ``net68``        42     90.1      177.4     55.5      160.7     160.1
-top ``net38``        42     72.3      156.5     33.1      138.2     136.1
-==================== ====== ========= ========= ========= ========= ========
+======================= ====== ========= ========= ========= ========= ========
+Net                     Fanout GR before GR after  Ext.      Ext.      Sign-off
+                                                   before    after
+======================= ====== ========= ========= ========= ========= ========
+lane ``net3248``        64     40.0      257.3     18.5      245.4     240.8
+lane ``_06354_``        2      236.8     236.8     238.9     238.9     240.6
+lane ``_06355_``        2      238.6     238.6     243.2     243.2     239.9
+lane ``net3216``        64     19.4      242.7     18.2      243.2     239.1
+lane ``net3179``        32     23.2      248.5     11.1      238.6     233.3
+lane ``net3150``        32     21.9      240.6     6.0       235.4     231.1
+top ``eco_net_00182``   3      314.5     314.5     309.2     309.2     308.4
+top ``net7372``         1      279.5     279.5     289.3     289.3     294.3
+top ``net772``          1      285.6     285.6     295.2     295.2     285.7
+top ``net18``           21     42.8      241.4     62.4      250.7     249.6
+top ``net23``           22     48.3      229.8     38.6      246.2     249.5
+top ``net43``           45     127.3     211.5     79.2      179.9     175.2
+top ``net68``           42     90.1      177.4     55.5      160.7     160.1
+top ``net38``           42     72.3      156.5     33.1      138.2     136.1
+======================= ====== ========= ========= ========= ========= ========
 
 The following table gives the ratio of the layout timer to the sign-off over all listed nets
 (minimum, median, maximum).
