@@ -11,7 +11,7 @@
 # restores the margin where that mattered. A round takes at most one cell on each worst path and ahead of each
 # path end, since two cells on one path would each count on the other's
 # delay, and rounds repeat until none goes. Setup only gains from a removal.
-# Port buffers stay, though a hold cell on a port's own net may go.
+# Port buffers stay, though a hold cell on a port's own net may go. Spare cells always stay.
 proc recover_hold_cells {corners margin guard masters names estimate} {
   set removed 0
   set fixed {}
@@ -35,7 +35,7 @@ proc recover_hold_cells {corners margin guard masters names estimate} {
       foreach pattern $names {
         if {[string match $pattern $name]} { set known 1 }
       }
-      if {!$known || [dict exists $fixed $name]} continue
+      if {!$known || [dict exists $fixed $name] || [string match ${::spare_prefix}* $name]} continue
       set input  [get_pins -quiet $name/A]
       set output [get_pins -quiet $name/Y]
       if {![llength $input] || ![llength $output]} continue

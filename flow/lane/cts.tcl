@@ -3,6 +3,7 @@
 # ===========================================================================
 source flow/lane/settings.tcl
 source flow/hold_recovery.tcl
+source flow/spare_protect.tcl
 set_thread_count $threads
 
 # ---------------------------------------------------------------------------
@@ -24,6 +25,7 @@ read_sdc $func_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
+protect_spares 0
 
 # The platform prices clock wires at a thin layer's resistance; the tree is
 # routed on M4 to M6, so it is estimated with M5's.
@@ -61,6 +63,7 @@ clock_tree_synthesis \
   -root_buf      $clock_root \
   -max_skew      $clock_max_skew \
   -max_sink_slew $clock_sink_slew
+protect_spares 1
 
 # ---------------------------------------------------------------------------
 # Register file clock buffers

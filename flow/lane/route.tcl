@@ -3,6 +3,7 @@
 # ===========================================================================
 source flow/lane/settings.tcl
 source flow/hold_recovery.tcl
+source flow/spare_protect.tcl
 set_thread_count $threads
 
 # ---------------------------------------------------------------------------
@@ -32,6 +33,7 @@ set_propagated_clock [all_clocks]
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers -clock $clock_layers
+protect_spares 1
 
 # ---------------------------------------------------------------------------
 # Global route

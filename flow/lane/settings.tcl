@@ -107,6 +107,45 @@ set setup_margin     0
 set port_buffer      BUFx4_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Clusters of spare cells for metal-only fixes, in every lane instance (Noyon-VSU specification,
+# section 13.1). Drives hold the slew limit over 50 um of routed wire at SS.
+set spare_prefix     spare_
+set spare_clusters   19
+set spare_mix {
+  inv    INVx2_ASAP7_75t_L      2
+  buf    BUFx2_ASAP7_75t_L      1
+  nand2  NAND2x1_ASAP7_75t_L    2
+  nor2   NOR2x1_ASAP7_75t_L     2
+  nand4  NAND4xp75_ASAP7_75t_L  2
+  nor4   NOR4xp75_ASAP7_75t_L   2
+  aoi22  AOI22x1_ASAP7_75t_L    1
+  oai22  OAI22x1_ASAP7_75t_L    1
+  ao22   AO22x1_ASAP7_75t_L     1
+  xor2   XOR2x1_ASAP7_75t_L     1
+  sdfh   SDFHx1_ASAP7_75t_L     1
+}
+set spare_tie_high   TIEHIx1_ASAP7_75t_L
+set spare_tie_low    TIELOx1_ASAP7_75t_L
+set spare_high_kinds {nand2 nand4}
+set spare_flop_kind  sdfh
+set spare_flop_tied  {D SI SE}
+set spare_flop_clock CLK
+set spare_clock_port clk
+set spare_rows       2
+set spare_bin        5.0      ;# um, grid of the register count
+set spare_weight_power 1.0      ;# bin weight is the register count to this power
+set spare_macro_halo $macro_halo
+set spare_region     ""
+set spare_first_area_clusters 0
+set spare_focus      {}
+set spare_focus_weight 1
+set revision_pattern ""
+set revision_bits    0
+set revision_padding 0
+
+# ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 set clock_wire_layer M5

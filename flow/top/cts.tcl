@@ -3,10 +3,12 @@
 # ===========================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. hold_recovery.tcl]
+source [file join [file dirname [info script]] .. spare_protect.tcl]
 
 read_corner_stage 5_place
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
+protect_spares 0
 
 set block   [ord::get_db_block]
 set units   [$block getDbUnitsPerMicron]
@@ -99,6 +101,7 @@ clock_tree_synthesis \
   -root_buf      $clock_root \
   -max_skew      $clock_max_skew \
   -max_sink_slew $clock_sink_slew
+protect_spares 1
 regroup
 detailed_placement
 

@@ -158,12 +158,21 @@ if {$tied ne "NULL" && [llength [$tied getITerms]] == 1 && ![llength [$tied getB
 puts "scan: [llength $core_flops] core and [llength $fabric_flops] fabric flops, $stitched stitched into 33 chains"
 
 # ---------------------------------------------------------------------------
-# Port buffers and electrical repair
+# Port buffers
 # ---------------------------------------------------------------------------
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 puts "place: [regroup] port buffers and new cells joined their regions"
 global_placement -incremental -timing_driven -density $place_density -random_seed $place_seed
 puts "place: [align_edge_buffers] edge buffers in line with their ports"
+
+# ---------------------------------------------------------------------------
+# Spare cells and revision cells
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] .. spares.tcl]
+
+# ---------------------------------------------------------------------------
+# Electrical repair
+# ---------------------------------------------------------------------------
 
 # Case analysis would hide the scan enable's two thousand loads from the electrical repair, so it is
 # lifted for that step alone.

@@ -3,6 +3,7 @@
 # ===========================================================================
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. hold_recovery.tcl]
+source [file join [file dirname [info script]] .. spare_protect.tcl]
 
 set ::clock_tree_built 1
 read_corner_stage 6_cts
@@ -14,6 +15,7 @@ foreach {layer resistance} $upper_layer_rc {
 }
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+protect_spares 1
 
 set block   [ord::get_db_block]
 set reports $build_dir/reports

@@ -118,6 +118,50 @@ set port_buffer     BUFx2_ASAP7_75t_L
 set dont_use_cells  {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # ---------------------------------------------------------------------------
+# Spare cells and revision cells
+# ---------------------------------------------------------------------------
+# Clusters of spare cells for metal-only fixes (Noyon-VSU specification, section 13.1). Most stand in
+# the north band, weighted towards the units that the next fixes are expected in, and the rest in the
+# spine column and the monitor row. Four-input gates dominate, since counter fixes are built from them.
+set spare_prefix     spare_
+set spare_clusters   11
+set spare_first_area_clusters 7   ;# north band
+set spare_mix {
+  inv    INVx2_ASAP7_75t_L      1
+  buf    BUFx2_ASAP7_75t_L      1
+  nand2  NAND2x1_ASAP7_75t_L    1
+  nor2   NOR2x1_ASAP7_75t_L     1
+  nand4  NAND4xp75_ASAP7_75t_L  3
+  nor4   NOR4xp75_ASAP7_75t_L   4
+  aoi22  AOI22x1_ASAP7_75t_L    1
+  oai22  OAI22x1_ASAP7_75t_L    1
+  ao22   AO22x1_ASAP7_75t_L     1
+  xor2   XOR2x1_ASAP7_75t_L     1
+  sdfh   SDFHx1_ASAP7_75t_L     1
+}
+set spare_tie_high   TIEHIx1_ASAP7_75t_L
+set spare_tie_low    TIELOx1_ASAP7_75t_L
+set spare_high_kinds {nand2 nand4}
+set spare_flop_kind  sdfh
+set spare_flop_tied  {D SI SE}
+set spare_flop_clock CLK
+set spare_clock_port clk
+set spare_rows       2
+set spare_bin        5.0      ;# um, grid of the register count
+# In the spine column the registers crowd its middle, and clusters weighted by their count left the
+# column's ends 64 um from a spare; every occupied bin alike spreads them along it.
+set spare_weight_power {1.0 0.0}   ;# north band, rest; bin weight is the register count to this power
+set spare_macro_halo $lane_halo
+set spare_region     spine
+set spare_focus      {u_csr_ahb.u_core.* u_uop_seq.* u_credit_track.*}
+set spare_focus_weight 4
+
+# Revision cells stand against the read multiplexer, with a few sites kept clear on each side.
+set revision_pattern {u_csr_ahb.u_core.g_revision*.u_cell.u_*}
+set revision_bits    8
+set revision_padding 4
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 set clock_wire_layer M5
