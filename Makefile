@@ -43,8 +43,9 @@ top-check-floorplan: $(BUILD)/top/5_place.odb
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_floorplan.log; exit $$status
 
-# The check must fail on a copy of the placed lane with a turned macro and a
-# pin on the wrong edge, on exactly those two items.
+# The check must fail on a copy of the placed lane with a turned macro, a pin
+# on the wrong edge, a spare cluster on a macro and a spare deleted, on exactly
+# those four items.
 .PHONY: lane-check-floorplan-faults
 lane-check-floorplan-faults: $(BUILD)/lane/5_place.odb tests/cases/floorplan_faults.py
 	@mkdir -p $(BUILD)/faults
@@ -53,10 +54,10 @@ lane-check-floorplan-faults: $(BUILD)/lane/5_place.odb tests/cases/floorplan_fau
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/faults/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|[0-9]+ passed)" $(BUILD)/faults/check_floorplan.log; \
 	  failed=$$(grep -E "^FAIL " $(BUILD)/faults/check_floorplan.log | awk '{print $$2}' | tr -d : | sort | tr '\n' ' '); \
-	  if [ $$status -ne 0 ] && [ "$$failed" = "lane_macro_orientation lane_pin_sides " ]; then \
+	  if [ $$status -ne 0 ] && [ "$$failed" = "lane_macro_orientation lane_pin_sides lane_spare_mix lane_spare_places " ]; then \
 	    echo "floorplan check on the faulty lane: failed as it must"; \
 	  else \
-	    echo "floorplan check on the faulty lane: exit $$status, failed items '$$failed', expected lane_macro_orientation and lane_pin_sides"; exit 1; \
+	    echo "floorplan check on the faulty lane: exit $$status, failed items '$$failed', expected lane_macro_orientation, lane_pin_sides, lane_spare_mix and lane_spare_places"; exit 1; \
 	  fi
 
 # ---------------------------------------------------------------------------

@@ -50,6 +50,56 @@ set keepout_height       30.0
 set pin_layers           {M4 M5 M6 M7}
 set slvt_share_max       0.28
 
+# Spare cells (Noyon-VSU specification, section 13.1): clusters of each level, the mix of one cluster and
+# the largest distance from a register to the nearest cluster
+set spare_prefix         spare_
+set spare_ties           {tiehi TIEHIx1_ASAP7_75t_L tielo TIELOx1_ASAP7_75t_L}
+set lane_spare_clusters  19
+set lane_spare_mix {
+  inv    INVx2_ASAP7_75t_L      2
+  buf    BUFx2_ASAP7_75t_L      1
+  nand2  NAND2x1_ASAP7_75t_L    2
+  nor2   NOR2x1_ASAP7_75t_L     2
+  nand4  NAND4xp75_ASAP7_75t_L  2
+  nor4   NOR4xp75_ASAP7_75t_L   2
+  aoi22  AOI22x1_ASAP7_75t_L    1
+  oai22  OAI22x1_ASAP7_75t_L    1
+  ao22   AO22x1_ASAP7_75t_L     1
+  xor2   XOR2x1_ASAP7_75t_L     1
+  sdfh   SDFHx1_ASAP7_75t_L     1
+}
+set lane_spare_reach     25.0
+set top_spare_clusters   11
+set top_spare_north      7
+set top_spare_mix {
+  inv    INVx2_ASAP7_75t_L      1
+  buf    BUFx2_ASAP7_75t_L      1
+  nand2  NAND2x1_ASAP7_75t_L    1
+  nor2   NOR2x1_ASAP7_75t_L     1
+  nand4  NAND4xp75_ASAP7_75t_L  3
+  nor4   NOR4xp75_ASAP7_75t_L   4
+  aoi22  AOI22x1_ASAP7_75t_L    1
+  oai22  OAI22x1_ASAP7_75t_L    1
+  ao22   AO22x1_ASAP7_75t_L     1
+  xor2   XOR2x1_ASAP7_75t_L     1
+  sdfh   SDFHx1_ASAP7_75t_L     1
+}
+set top_north_reach      25.0
+# Outside the north band four clusters share the spine column, 284.24 um long from the south channel to
+# the north band and 22 um wide. On an even grid along it no point lies farther from a cluster than
+# 284.24 / 8 + 22 / 2 um.
+set top_spare_reach      46.5
+set spare_flop_kind      sdfh
+set spare_flop_tied      {D SI SE}
+set spare_high_kinds     {nand2 nand4}
+
+# Revision cells of the ID register's revision field, and the read data register they reach
+set revision_bits        8
+set revision_cells       {u_csr_ahb.u_core.g_revision*.u_cell.u_*}
+set revision_register    {u_csr_ahb.u_core.read_data*}
+set revision_depth       6
+set revision_distance    5.0
+
 # ---------------------------------------------------------------------------
 # Libraries
 # ---------------------------------------------------------------------------
@@ -262,6 +312,7 @@ proc check_scan {chains balanced_chains spread_max} {
       "own flops of the first $balanced_chains chains differ by $spread (at most $spread_max)"
   }
   set outside {}
+  set spares 0
   set in_chain [dict create]
   foreach name $::chained {
     dict set in_chain $name 1
@@ -274,12 +325,323 @@ proc check_scan {chains balanced_chains spread_max} {
     if {[string match ICG* $master] || [string match DFFASRHQN* $master]} {
       continue
     }
+    # Spare flops join no chain.
+    if {[string match ${::spare_prefix}* [$inst getName]]} {
+      incr spares
+      continue
+    }
     if {![dict exists $in_chain [$inst getName]]} {
       lappend outside "[$inst getName] ($master)"
     }
   }
   result [expr {[llength $outside] == 0}] scan_coverage \
-    "[llength $::chained] flops in chains, [llength $outside] outside [lrange $outside 0 4]"
+    "[llength $::chained] flops in chains, $spares spare flops exempt, [llength $outside] outside [lrange $outside 0 4]"
+}
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# Spare cells by cluster: cluster number, then a dict of suffix to instance
+proc spare_clusters {} {
+  set clusters [dict create]
+  foreach inst [$::block getInsts] {
+    if {[regexp "^${::spare_prefix}(\\d+)_(\\w+)$" [$inst getName] -> cluster suffix]} {
+      dict set clusters $cluster $suffix $inst
+    }
+  }
+  return $clusters
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc check_spare_mix {name count mix} {
+  set clusters [spare_clusters]
+  set per_cluster [expr {[llength $::spare_ties] / 2}]
+  foreach {kind master number} $mix {
+    incr per_cluster $number
+  }
+  set total 0
+  set wrong {}
+  dict for {cluster members} $clusters {
+    incr total [dict size $members]
+    if {$cluster >= $count} {
+      lappend wrong "cluster $cluster beyond $count"
+      continue
+    }
+    set expected [dict create {*}$::spare_ties]
+    foreach {kind master number} $mix {
+      for {set index 0} {$index < $number} {incr index} {
+        dict set expected ${kind}_$index $master
+      }
+    }
+    dict for {suffix master} $expected {
+      if {![dict exists $members $suffix]} {
+        lappend wrong "${::spare_prefix}${cluster}_$suffix missing"
+      } elseif {[[[dict get $members $suffix] getMaster] getName] ne $master} {
+        lappend wrong "${::spare_prefix}${cluster}_$suffix is [[[dict get $members $suffix] getMaster] getName]"
+      }
+    }
+    dict for {suffix inst} $members {
+      if {![dict exists $expected $suffix]} {
+        lappend wrong "[$inst getName] not in the mix"
+      }
+    }
+  }
+  for {set cluster 0} {$cluster < $count} {incr cluster} {
+    if {![dict exists $clusters $cluster]} {
+      lappend wrong "cluster $cluster missing"
+    }
+  }
+  result [expr {[llength $wrong] == 0 && $total == $count * $per_cluster}] $name \
+    "$total spare cells in [dict size $clusters] clusters ([expr {$count * $per_cluster}] in $count expected), [llength $wrong] off the mix [lrange $wrong 0 4]"
+}
+
+# Gate inputs on the cluster's tie nets, outputs open; the flop's data, scan input and enable on the
+# tie-low net, its clock on a driven net and its output open
+proc check_spare_ties {name} {
+  set wrong {}
+  set flops 0
+  dict for {cluster members} [spare_clusters] {
+    set high "NULL"
+    set low  "NULL"
+    if {[dict exists $members tiehi]} {
+      set high [output_net [dict get $members tiehi]]
+    }
+    if {[dict exists $members tielo]} {
+      set low [output_net [dict get $members tielo]]
+    }
+    if {$high eq "NULL" || [$high getName] ne "${::spare_prefix}${cluster}_high" ||
+        $low eq "NULL" || [$low getName] ne "${::spare_prefix}${cluster}_low"} {
+      lappend wrong "cluster $cluster ties not on ${::spare_prefix}${cluster}_high and _low"
+      continue
+    }
+    dict for {suffix inst} $members {
+      if {$suffix in {tiehi tielo}} continue
+      set kind [regsub {_\d+$} $suffix ""]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        if {$kind eq $::spare_flop_kind} {
+          if {$pin in $::spare_flop_tied} {
+            set want $low
+          } elseif {[$iterm isOutputSignal]} {
+            set want "NULL"
+          } else {
+            set want clock
+          }
+        } elseif {[$iterm isOutputSignal]} {
+          set want "NULL"
+        } else {
+          set want [expr {$kind in $::spare_high_kinds ? $high : $low}]
+        }
+        if {$want eq "clock"} {
+          set driven 0
+          if {$net ne "NULL"} {
+            foreach other [$net getITerms] {
+              if {[$other isOutputSignal]} { set driven 1 }
+            }
+            if {[llength [$net getBTerms]]} { set driven 1 }
+          }
+          if {!$driven} {
+            lappend wrong "[$inst getName]/$pin has no driven clock"
+          } else {
+            incr flops
+          }
+        } elseif {$net ne $want} {
+          lappend wrong "[$inst getName]/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+        }
+      }
+    }
+  }
+  result [expr {[llength $wrong] == 0}] $name \
+    "$flops spare flops clocked, [llength $wrong] pins off their ties [lrange $wrong 0 4]"
+}
+
+# Each spare inside one of the open boxes and clear of every closed one
+proc check_spare_places {name open closed} {
+  set wrong {}
+  dict for {cluster members} [spare_clusters] {
+    dict for {suffix inst} $members {
+      lassign [box_of $inst] lx ly ux uy
+      set inside 0
+      foreach box $open {
+        if {$lx >= [lindex $box 0] - 0.001 && $ly >= [lindex $box 1] - 0.001 &&
+            $ux <= [lindex $box 2] + 0.001 && $uy <= [lindex $box 3] + 0.001} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        lappend wrong "[$inst getName] outside the placement area"
+        continue
+      }
+      foreach item $closed {
+        lassign $item what box
+        if {$lx < [lindex $box 2] - 0.001 && $ux > [lindex $box 0] + 0.001 &&
+            $ly < [lindex $box 3] - 0.001 && $uy > [lindex $box 1] + 0.001} {
+          lappend wrong "[$inst getName] in $what"
+          break
+        }
+      }
+    }
+  }
+  result [expr {[llength $wrong] == 0}] $name "[llength $wrong] spares misplaced [lrange $wrong 0 4]"
+}
+
+# Largest distance, along the routing axes, from a register to the centre of the nearest cluster; a
+# register inside the band box, if given, is held to the band's own limit.
+proc spare_centres {} {
+  set centres {}
+  dict for {cluster members} [spare_clusters] {
+    set sx 0.0
+    set sy 0.0
+    dict for {suffix inst} $members {
+      lassign [box_of $inst] lx ly ux uy
+      set sx [expr {$sx + ($lx + $ux) / 2}]
+      set sy [expr {$sy + ($ly + $uy) / 2}]
+    }
+    lappend centres [list [expr {$sx / [dict size $members]}] [expr {$sy / [dict size $members]}]]
+  }
+  return $centres
+}
+
+proc check_spare_reach {name limit {band_name ""} {band ""} {band_limit 0}} {
+  set centres [spare_centres]
+  if {![llength $centres]} {
+    result 0 $name "no spare clusters"
+    return
+  }
+  set farthest 0.0
+  set where ""
+  set band_farthest 0.0
+  set band_where ""
+  set registers 0
+  set band_registers 0
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ${::spare_prefix}* [$inst getName]]} continue
+    lassign [box_of $inst] lx ly ux uy
+    set x [expr {($lx + $ux) / 2}]
+    set y [expr {($ly + $uy) / 2}]
+    set nearest 1e30
+    foreach centre $centres {
+      set nearest [expr {min($nearest, abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]))}]
+    }
+    incr registers
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set where [$inst getName]
+    }
+    if {$band ne "" && $x >= [lindex $band 0] && $x <= [lindex $band 2] && $y >= [lindex $band 1] && $y <= [lindex $band 3]} {
+      incr band_registers
+      if {$nearest > $band_farthest} {
+        set band_farthest $nearest
+        set band_where [$inst getName]
+      }
+    }
+  }
+  result [expr {$registers > 0 && $farthest <= $limit}] $name \
+    [format "%d registers, farthest %.1f um from a cluster (limit %.1f um) at %s" $registers $farthest $limit $where]
+  if {$band ne ""} {
+    result [expr {$band_registers > 0 && $band_farthest <= $band_limit}] $band_name \
+      [format "%d registers, farthest %.1f um from a cluster (limit %.1f um) at %s" $band_registers $band_farthest $band_limit $band_where]
+  }
+}
+
+# Revision cells: each bit's tie pair side by side, one net into the read multiplexer and the other a
+# net of its own with no load
+proc check_revision {name} {
+  set pairs [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match $::revision_cells [$inst getName]]} {
+      dict lappend pairs [regsub {\.[^.]*$} [$inst getName] ""] $inst
+    }
+  }
+  set wrong {}
+  set value 0
+  if {[dict size $pairs] != $::revision_bits} {
+    lappend wrong "[dict size $pairs] revision cells"
+  }
+  dict for {pair members} $pairs {
+    if {![regexp {\[(\d+)\\?\]} [regsub -all {\\} $pair ""] -> bit]} {
+      lappend wrong "$pair has no bit number"
+      continue
+    }
+    set masters [lsort [lmap inst $members { [$inst getMaster] getName }]]
+    if {$masters ne [lsort [dict values [dict create {*}$::spare_ties]]]} {
+      lappend wrong "bit $bit holds $masters"
+      continue
+    }
+    set bit_net ""
+    set idle 0
+    set loads {}
+    foreach inst $members {
+      set net [output_net $inst]
+      if {$net eq "NULL"} {
+        lappend wrong "bit $bit [$inst getName] drives no net"
+        continue
+      }
+      set others [lmap iterm [$net getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : [$iterm getInst]} }]
+      if {[llength $others] || [llength [$net getBTerms]]} {
+        set bit_net $net
+        set loads $others
+        if {[string match TIEHI* [[$inst getMaster] getName]]} {
+          set value [expr {$value | (1 << $bit)}]
+        }
+      } else {
+        incr idle
+      }
+    }
+    if {$bit_net eq "" || $idle != 1} {
+      lappend wrong "bit $bit has [expr {$bit_net eq "" ? 0 : 1}] driven and $idle idle nets"
+      continue
+    }
+
+    # The bit's loads reach a read data register's D pin through the read multiplexer.
+    set frontier $loads
+    set reached 0
+    for {set depth 0} {$depth < $::revision_depth && !$reached && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach inst $frontier {
+        if {[string match $::revision_register [$inst getName]]} {
+          set reached 1
+          break
+        }
+        if {[[$inst getMaster] isSequential]} continue
+        set net [output_net $inst]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend next [$iterm getInst]
+          }
+        }
+      }
+      set frontier [lsort -unique $next]
+    }
+    if {!$reached} {
+      lappend wrong "bit $bit reaches no $::revision_register within $::revision_depth cells"
+    }
+
+    # Side by side, and beside the gate that the bit feeds
+    lassign [lmap inst $members { box_of $inst }] a b
+    set gap [expr {max([lindex $a 0] - [lindex $b 2], [lindex $b 0] - [lindex $a 2], 0) +
+                   max([lindex $a 1] - [lindex $b 3], [lindex $b 1] - [lindex $a 3], 0)}]
+    set load [box_of [lindex $loads 0]]
+    set reach [expr {abs(([lindex $a 0] + [lindex $a 2]) / 2 - ([lindex $load 0] + [lindex $load 2]) / 2) +
+                     abs(([lindex $a 1] + [lindex $a 3]) / 2 - ([lindex $load 1] + [lindex $load 3]) / 2)}]
+    if {$gap > $::revision_distance || $reach > $::revision_distance} {
+      lappend wrong [format "bit %d ties %.1f um apart, %.1f um from their gate" $bit $gap $reach]
+    }
+  }
+  result [expr {[llength $wrong] == 0}] $name \
+    [format "%d revision bits, revision 0x%02X, %d faults %s" [dict size $pairs] $value [llength $wrong] [lrange $wrong 0 4]]
 }
 
 # ---------------------------------------------------------------------------
@@ -381,6 +743,23 @@ proc check_lane {} {
 
   check_slvt lane_slvt_share
   check_scan $::lane_chains $::lane_chains 1
+
+  # Spare cells: never on a macro or in the channel between the pairs
+  check_spare_mix lane_spare_mix $::lane_spare_clusters $::lane_spare_mix
+  check_spare_ties lane_spare_ties
+  set core [$::block getCoreArea]
+  set closed {}
+  foreach item $macros {
+    lappend closed [list "macro [[lindex $item 1] getName]" [box_of [lindex $item 1]]]
+  }
+  if {[llength $macros] == 4} {
+    set boxes [lmap item $macros {box_of [lindex $item 1]}]
+    set macro_top [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+    lappend closed [list "the macro channel" [list [lindex $boxes 1 2] [um [$core yMin]] [lindex $boxes 2 0] $macro_top]]
+  }
+  check_spare_places lane_spare_places \
+    [list [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]] $closed
+  check_spare_reach lane_spare_reach $::lane_spare_reach
 }
 
 # ---------------------------------------------------------------------------
@@ -568,6 +947,44 @@ proc check_top {} {
   check_slvt top_slvt_share
   # The fabric chain (the last) holds another clock domain's flops and is left out of the balance.
   check_scan $::top_chains [expr {$::top_chains - 1}] 4
+
+  # Spare cells: inside the spine's placement region, never on a lane or in the keep-out. The north
+  # band is the spine box that reaches the die's north edge.
+  check_spare_mix top_spare_mix $::top_spare_clusters $::top_spare_mix
+  check_spare_ties top_spare_ties
+  set spine [$::block findRegion spine]
+  set open {}
+  if {$spine ne "NULL"} {
+    foreach box [$spine getBoundaries] {
+      lappend open [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set closed [lmap inst $lanes { list "lane [$inst getName]" [box_of $inst] }]
+  if {$keepout ne ""} {
+    lappend closed [list "the keep-out" $keepout]
+  }
+  check_spare_places top_spare_places $open $closed
+  set north ""
+  foreach box $open {
+    if {[lindex $box 3] >= [lindex $die_box 3] - 0.01} {
+      set north $box
+    }
+  }
+  if {$north eq ""} {
+    result 0 top_spare_north "no spine box on the north edge"
+  } else {
+    set inside 0
+    foreach centre [spare_centres] {
+      lassign $centre x y
+      if {$x >= [lindex $north 0] && $x <= [lindex $north 2] && $y >= [lindex $north 1] && $y <= [lindex $north 3]} {
+        incr inside
+      }
+    }
+    result [expr {$inside >= $::top_spare_north}] top_spare_north \
+      "$inside clusters in the north band (at least $::top_spare_north)"
+  }
+  check_spare_reach top_spare_reach $::top_spare_reach top_spare_north_reach $north $::top_north_reach
+  check_revision top_revision_cells
 }
 
 # ---------------------------------------------------------------------------
