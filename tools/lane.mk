@@ -62,9 +62,9 @@ $(LANE_BUILD)/4_scan.odb: $(LANE_BUILD)/3_pdn.odb flow/lane/scan.tcl $(LANE_SETT
 .PHONY: lane-place
 lane-place: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/lane_placed.png
 
-$(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/4_scan.odb flow/lane/place.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/4_scan.odb flow/lane/place.tcl flow/spares.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	$(call lane_run,5_place,$(LAYPNR) -exit flow/lane/place.tcl)
-	@grep "^place:" $(LANE_BUILD)/logs/5_place.log
+	@grep -E "^(place|spares):" $(LANE_BUILD)/logs/5_place.log
 
 # The units' colours need the viewer itself, run hidden.
 $(LANE_BUILD)/lane_placed.png: $(LANE_BUILD)/5_place.odb flow/lane/image.tcl scripts/unit_picture.tcl
@@ -81,11 +81,11 @@ lane-cts:   $(LANE_BUILD)/6_cts.odb
 lane-route: $(LANE_BUILD)/7_route.odb
 lane-final: $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.gds $(LANE_BUILD)/lane_routed.png lane-abstract
 
-$(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_place.odb flow/lane/cts.tcl flow/hold_recovery.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_place.odb flow/lane/cts.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	$(call lane_run,6_cts,$(LAYPNR) -exit flow/lane/cts.tcl)
 	@grep "^cts:" $(LANE_BUILD)/logs/6_cts.log | tail -1
 
-$(LANE_BUILD)/7_route.odb: $(LANE_BUILD)/6_cts.odb flow/lane/route.tcl flow/hold_recovery.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_BUILD)/7_route.odb: $(LANE_BUILD)/6_cts.odb flow/lane/route.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	$(call lane_run,7_route,$(LAYPNR) -exit flow/lane/route.tcl)
 	@grep "^route:" $(LANE_BUILD)/logs/7_route.log
 
