@@ -16,6 +16,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 STATE_CELL = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+# Spare flops join no chain; their instances carry this prefix.
+SPARE_PREFIX = "spare_"
 KIT_SUFFIXES = ("R", "L", "SL")
 
 
@@ -344,7 +346,11 @@ def trace(arguments):
 
     # State cells outside the chains
     outside = []
+    spares = []
     for path, master, _ in cells:
+        if STATE_CELL.match(master) and path not in in_chain and path.split("/")[-1].startswith(SPARE_PREFIX):
+            spares.append(path)
+            continue
         if STATE_CELL.match(master) and path not in in_chain:
             allowed = any(fnmatch.fnmatchcase(master, pattern) for pattern in arguments.allow_outside)
             outside.append((path, master, allowed))
@@ -360,13 +366,14 @@ def trace(arguments):
                      f"inversions {entry['inversions']:>5} ({'inverted' if entry['inversions'] % 2 else 'true'})")
     lines.append(f"flops in chains {len(in_chain)}")
     lines.append(f"flops outside the chains {len(outside)}")
+    lines.append(f"spare flops exempt {len(spares)}")
     for path, master, allowed in outside:
         lines.append(f"  {path} ({master}){'' if allowed else ' not allowed'}")
     for error in errors:
         lines.append(f"error: {error}")
     with open(os.path.join(arguments.out, "chains.txt"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    for line in lines[:len(chains) + 2 + min(len(outside), 20)]:
+    for line in lines[:len(chains) + 3 + min(len(outside), 20)]:
         print(f"scan: {line}")
     if len(outside) > 20:
         print(f"scan:   and {len(outside) - 20} more, listed in chains.txt")
