@@ -61,6 +61,31 @@ lane-check-floorplan-faults: $(BUILD)/lane/5_place.odb tests/cases/floorplan_fau
 	  fi
 
 # ---------------------------------------------------------------------------
+# Spare gate drive
+# ---------------------------------------------------------------------------
+# Every spare gate type of both levels must hold the slew limit at SS over the reach of a metal-only fix.
+# With the weakest four-input gates added, the check must fail on exactly those two.
+SPARE_SLEW_WEAK := NAND4xp25_ASAP7_75t_L NOR4xp25_ASAP7_75t_L
+
+.PHONY: spare-slew spare-slew-faults
+spare-slew: scripts/spare_slew.tcl flow/lane/settings.tcl flow/top/settings.tcl
+	@mkdir -p $(BUILD)/spare_slew
+	@SPARE_SLEW_OUT=$(BUILD)/spare_slew $(LAYOUT_SHELL) scripts/spare_slew.tcl > $(BUILD)/spare_slew/spare_slew.log 2>&1; \
+	  status=$$?; grep "^spare slew:" $(BUILD)/spare_slew/spare_slew.log || tail -20 $(BUILD)/spare_slew/spare_slew.log; exit $$status
+
+spare-slew-faults: scripts/spare_slew.tcl flow/lane/settings.tcl flow/top/settings.tcl
+	@mkdir -p $(BUILD)/spare_slew/faults
+	@SPARE_SLEW_OUT=$(BUILD)/spare_slew/faults SPARE_SLEW_EXTRA="$(SPARE_SLEW_WEAK)" \
+	  $(LAYOUT_SHELL) scripts/spare_slew.tcl > $(BUILD)/spare_slew/faults/spare_slew.log 2>&1; \
+	  status=$$?; grep "^spare slew: FAIL" $(BUILD)/spare_slew/faults/spare_slew.log; \
+	  failed=$$(grep "^spare slew: FAIL" $(BUILD)/spare_slew/faults/spare_slew.log | awk '{print $$4}' | sort | tr '\n' ' '); \
+	  if [ $$status -ne 0 ] && [ "$$failed" = "$(SPARE_SLEW_WEAK) " ]; then \
+	    echo "spare slew with the weakest four-input gates: failed as it must"; \
+	  else \
+	    echo "spare slew with the weakest four-input gates: exit $$status, failed '$$failed', expected $(SPARE_SLEW_WEAK)"; exit 1; \
+	  fi
+
+# ---------------------------------------------------------------------------
 # Hold cells by the end point they protect
 # ---------------------------------------------------------------------------
 # Reads each level's routed database at one corner and writes hold_cells/ beside it. The lane's parasitics
