@@ -2,11 +2,11 @@
 # spare_protect.tcl : spares and revision cells kept through repair
 # ===========================================================================
 
-# Spare gates, ties, their nets and the revision cells are dont_touch in the database from placement
-# on; this sets them again, so that no repair, resize or buffer removal of a later stage reaches them.
-# Spare flops join once the clock tree has given them a leaf, since the tree builder refuses a
-# dont_touch sink. Padding is not kept in the database, so the revision cells get theirs again before
-# each legalization.
+# Spare cells, their tie nets and the revision cells are dont_touch in the database from placement on;
+# this sets them again, so that no repair, resize or buffer removal of a later stage reaches them.
+# Spare flops are released until the clock tree has given them a leaf, since the tree builder refuses
+# a dont_touch sink, and no repair runs between. Padding is not kept in the database, so the revision
+# cells get theirs again before each legalization.
 proc protect_spares {clock_tree_built} {
   set block [ord::get_db_block]
   set expected 2
@@ -19,7 +19,10 @@ proc protect_spares {clock_tree_built} {
   foreach inst [$block getInsts] {
     if {![string match ${::spare_prefix}* [$inst getName]]} continue
     incr found
-    if {[[$inst getMaster] isSequential] && !$clock_tree_built} continue
+    if {[[$inst getMaster] isSequential] && !$clock_tree_built} {
+      $inst setDoNotTouch 0
+      continue
+    }
     $inst setDoNotTouch 1
     incr spares
     if {[[$inst getMaster] isSequential]} continue
@@ -37,10 +40,6 @@ proc protect_spares {clock_tree_built} {
 
   set revision 0
   if {$::revision_pattern ne ""} {
-    set cells [get_cells -quiet $::revision_pattern]
-    if {[llength $cells] != 2 * $::revision_bits} {
-      error "spares: $::revision_pattern matches [llength $cells] cells, [expr {2 * $::revision_bits}] expected"
-    }
     foreach inst [$block getInsts] {
       if {![string match $::revision_pattern [$inst getName]]} continue
       $inst setDoNotTouch 1
@@ -51,7 +50,25 @@ proc protect_spares {clock_tree_built} {
       }
       incr revision
     }
-    set_placement_padding -instances $cells -left $::revision_padding -right $::revision_padding
+    if {$revision != 2 * $::revision_bits} {
+      error "spares: $revision revision cells, [expr {2 * $::revision_bits}] expected"
+    }
+    pad_revision_cells
   }
   puts "spares: $spares spare cells and $revision revision cells dont_touch"
+}
+
+# Each revision pair keeps its two cells abutted, with the padding on its outer sides only.
+proc pad_revision_cells {} {
+  set pairs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::revision_pattern [$inst getName]]} {
+      dict lappend pairs [regsub {\.[^.]*$} [$inst getName] ""] $inst
+    }
+  }
+  dict for {pair members} $pairs {
+    set members [lsort -command {apply {{a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }}} $members]
+    set_placement_padding -instances [sta::db_inst_to_sta [lindex $members 0]] -left $::revision_padding -right 0
+    set_placement_padding -instances [sta::db_inst_to_sta [lindex $members end]] -left 0 -right $::revision_padding
+  }
 }

@@ -4,6 +4,8 @@
 # Sourced by each level's placement after global placement and scan stitching, and before detailed
 # placement, with the level's settings loaded.
 
+source [file join [file dirname [info script]] spare_protect.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -339,10 +341,8 @@ for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
       }
     }
 
-    # The flop stays free for the clock tree builder, which refuses a dont-touch sink.
-    if {$kind ne $spare_flop_kind} {
-      $inst setDoNotTouch 1
-    }
+    # Spare flops are released again before the clock tree, whose builder refuses a dont_touch sink.
+    $inst setDoNotTouch 1
     incr created
   }
   $high_net setDoNotTouch 1
@@ -385,10 +385,48 @@ puts [format "spares: %d registers, farthest %.1f um from a cluster, %.1f um in 
 # ---------------------------------------------------------------------------
 # Revision cells
 # ---------------------------------------------------------------------------
-# Each revision bit's two ties stand side by side against the read multiplexer gate that the bit's
-# net feeds. Padding keeps a few sites clear around them, so that a fix that exchanges the bit's two
-# nets finds free tracks on the low layers.
+# Each revision bit's two ties stand abutted in the row of the read multiplexer gate that the bit's
+# net feeds, at the nearest span clear of fixed cells and of the other pairs. Padding keeps a few sites
+# clear on either side of the pair, so that a fix that exchanges the bit's two nets finds free tracks
+# on the low layers. The pairs are FIRM, since legalization would otherwise pull a pair's cells apart;
+# the neighbours move instead.
+proc fixed_spans {} {
+  set spans {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $spans
+}
+
+proc pair_site {x y width taken} {
+  set x [expr {[$::core xMin] + round(double($x - [$::core xMin]) / $::site_width) * $::site_width}]
+  set y [expr {[$::core yMin] + round(double($y - [$::core yMin]) / $::row_height) * $::row_height}]
+  for {set step 0} {$step < 400} {incr step} {
+    foreach rows {0 1 -1 2 -2} {
+      foreach sign {1 -1} {
+        set lx [expr {$x + $sign * $step * $::site_width}]
+        set ly [expr {$y + $rows * $::row_height}]
+        set box [list $lx $ly [expr {$lx + $width}] [expr {$ly + $::row_height}]]
+        set clear 1
+        foreach span $taken {
+          if {[overlaps $box $span]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear && [open_box $box [lindex $::areas 0]]} {
+          return [list $lx $ly]
+        }
+      }
+    }
+  }
+  error "spares: no span for a revision pair near [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] um"
+}
+
 if {$revision_pattern ne ""} {
+  set taken [fixed_spans]
   set pairs [dict create]
   foreach inst [$block getInsts] {
     if {[string match $revision_pattern [$inst getName]]} {
@@ -419,21 +457,31 @@ if {$revision_pattern ne ""} {
     if {$anchor eq ""} {
       error "spares: revision cell $pair drives no load"
     }
+    set pad [expr {$revision_padding * $site_width}]
+    set width [expr {2 * $pad}]
+    foreach inst $members {
+      incr width [[$inst getMaster] getWidth]
+    }
     lassign [$anchor getLocation] x y
-    incr x [[$anchor getMaster] getWidth]
+    lassign [pair_site [expr {$x + [[$anchor getMaster] getWidth]}] $y $width $taken] x y
+    lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $row_height}]]
+    incr x $pad
     foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $members] {
       $inst setOrient [row_orient $y]
       $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
+      $inst setPlacementStatus FIRM
       $inst setDoNotTouch 1
       incr x [[$inst getMaster] getWidth]
       lappend names [$inst getName]
+      # Tie masters are not of type CORE, so the floorplan left these out of the region's group.
+      if {$group ne "" && [$inst getGroup] ne $group} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+      }
     }
   }
-  set revision_cells [get_cells $revision_pattern]
-  if {[llength $revision_cells] != [llength $names]} {
-    error "spares: $revision_pattern matches [llength $revision_cells] cells, [llength $names] placed"
-  }
-  set_placement_padding -instances $revision_cells -left $revision_padding -right $revision_padding
+  pad_revision_cells
   puts "spares: [llength $names] revision cells beside their read multiplexer gates"
 }

@@ -93,11 +93,13 @@ set spare_flop_kind      sdfh
 set spare_flop_tied      {D SI SE}
 set spare_high_kinds     {nand2 nand4}
 
-# Revision cells of the ID register's revision field, and the read data register they reach
+# Revision cells of the ID register's revision field, the read data register they reach, and the
+# largest gap between a pair's cells and from the pair to the gate that its bit feeds, in um
 set revision_bits        8
 set revision_cells       {u_csr_ahb.u_core.g_revision*.u_cell.u_*}
 set revision_register    {u_csr_ahb.u_core.read_data*}
-set revision_depth       6
+set revision_depth       10
+set revision_gap         0.5
 set revision_distance    5.0
 
 # ---------------------------------------------------------------------------
@@ -636,7 +638,7 @@ proc check_revision {name} {
     set load [box_of [lindex $loads 0]]
     set reach [expr {abs(([lindex $a 0] + [lindex $a 2]) / 2 - ([lindex $load 0] + [lindex $load 2]) / 2) +
                      abs(([lindex $a 1] + [lindex $a 3]) / 2 - ([lindex $load 1] + [lindex $load 3]) / 2)}]
-    if {$gap > $::revision_distance || $reach > $::revision_distance} {
+    if {$gap > $::revision_gap || $reach > $::revision_distance} {
       lappend wrong [format "bit %d ties %.1f um apart, %.1f um from their gate" $bit $gap $reach]
     }
   }
