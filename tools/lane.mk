@@ -62,7 +62,7 @@ $(LANE_BUILD)/4_scan.odb: $(LANE_BUILD)/3_pdn.odb flow/lane/scan.tcl $(LANE_SETT
 .PHONY: lane-place
 lane-place: $(LANE_BUILD)/5_place.odb $(LANE_BUILD)/lane_placed.png
 
-$(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/4_scan.odb flow/lane/place.tcl flow/spares.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_BUILD)/5_place.odb: $(LANE_BUILD)/4_scan.odb flow/lane/place.tcl flow/spares.tcl flow/spare_protect.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	$(call lane_run,5_place,$(LAYPNR) -exit flow/lane/place.tcl)
 	@grep -E "^(place|spares):" $(LANE_BUILD)/logs/5_place.log
 

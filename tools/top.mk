@@ -77,7 +77,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl $(TOP_SETTINGS
 .PHONY: top-place
 top-place: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/top_placed.png
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/spares.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/spares.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
 	$(call top_run,5_place,$(LAYPNR) -exit flow/top/place.tcl)
 	@grep -E "^(scan|place|spares):" $(TOP_BUILD)/logs/5_place.log
 
