@@ -7,6 +7,9 @@
 # Spare flops are released until the clock tree has given them a leaf, since the tree builder refuses
 # a dont_touch sink, and no repair runs between. Padding is not kept in the database, so the revision
 # cells get theirs again before each legalization.
+# Placement legalized the spares; from here on they are FIRM, because timing repair behind the clock
+# tree places a crowded die again and moved whole clusters by up to 12 um (the farthest register then
+# lay 33.9 um from a cluster, against 20.5 um after placement).
 proc protect_spares {clock_tree_built} {
   set block [ord::get_db_block]
   set expected 2
@@ -19,6 +22,9 @@ proc protect_spares {clock_tree_built} {
   foreach inst [$block getInsts] {
     if {![string match ${::spare_prefix}* [$inst getName]]} continue
     incr found
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
     if {[[$inst getMaster] isSequential] && !$clock_tree_built} {
       $inst setDoNotTouch 0
       continue
