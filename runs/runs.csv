@@ -46,3 +46,5 @@ eco_01,noyon_vsu_eco,route,0.0233,0.0,0.0033,110,0,1641.3,12786,"release 1.2 cha
 release_03,both,signoff,0.0416,0.0,0.0031,110,0,92937,197698,"make signoff from a clean checkout of 7339c9e with --record: lane SIGNOFF PASS; changed top SIGNOFF OPEN (ir tool row); flat timing misses 1 slew pin and 1 lane budget; figures are the changed top's (wns and hold) and all placed cells"
 eco_02,noyon_vsu_eco,route,0.0443,0.0,0.0050,82,0,1649.9,12862,"release 1.2 change, second draw: new leaf and scan enable buffers, lane-facing leaves skipped, round-local reroute; 881 cells added, 84 removed, none moved; the stage's own extraction"
 release_04,both,signoff,0.0590,0.0,0.0027,82,0,92937,197774,"make signoff from a clean checkout of 78f1091 with --record: lane SIGNOFF PASS; changed top SIGNOFF OPEN (ir tool row); every own check passes, flat budgets held at all eight lanes; figures are the changed top's (wns and hold) and all placed cells"
+spares_01_lane,vsu_lane,route,0.0259,0.0,0.0074,10,0,4501.0,23472,"spare cells: 19 clusters of 18 (342), farthest register 20.3 um from a cluster; FIRM from the clock tree on"
+spares_01_top,noyon_vsu,route,0.0909,0.0,0.0040,30,0,1661.6,12411,"spare cells: 11 clusters of 18 (198, 7 in the north band), revision ties FIRM beside their gates (0x20); release 1.1's lane views"
