@@ -341,6 +341,7 @@ ci-flow:
 	$(MAKE) lane-place $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-check-floorplan $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-check-floorplan-faults $(CI_FLOW_SETTINGS)
+	$(MAKE) spare-slew spare-slew-faults $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-equiv $(CI_FLOW_SETTINGS)
 	$(MAKE) signoff-early $(CI_FLOW_SETTINGS)
 	$(MAKE) slide-tag-proofs
