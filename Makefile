@@ -39,8 +39,9 @@ top-check-floorplan: $(BUILD)/top/5_place.odb
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_floorplan.log; exit $$status
 
-# The check must fail on a copy of the placed lane with a turned macro and a
-# pin on the wrong edge, on exactly those two items.
+# The check must fail on a copy of the placed lane with a turned macro, a pin
+# on the wrong edge, a spare cluster on a macro and a spare deleted, on exactly
+# those four items.
 .PHONY: lane-check-floorplan-faults
 lane-check-floorplan-faults: $(BUILD)/lane/5_place.odb tests/cases/floorplan_faults.py
 	@mkdir -p $(BUILD)/faults
@@ -49,10 +50,35 @@ lane-check-floorplan-faults: $(BUILD)/lane/5_place.odb tests/cases/floorplan_fau
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/faults/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(FAIL|[0-9]+ passed)" $(BUILD)/faults/check_floorplan.log; \
 	  failed=$$(grep -E "^FAIL " $(BUILD)/faults/check_floorplan.log | awk '{print $$2}' | tr -d : | sort | tr '\n' ' '); \
-	  if [ $$status -ne 0 ] && [ "$$failed" = "lane_macro_orientation lane_pin_sides " ]; then \
+	  if [ $$status -ne 0 ] && [ "$$failed" = "lane_macro_orientation lane_pin_sides lane_spare_mix lane_spare_places " ]; then \
 	    echo "floorplan check on the faulty lane: failed as it must"; \
 	  else \
-	    echo "floorplan check on the faulty lane: exit $$status, failed items '$$failed', expected lane_macro_orientation and lane_pin_sides"; exit 1; \
+	    echo "floorplan check on the faulty lane: exit $$status, failed items '$$failed', expected lane_macro_orientation, lane_pin_sides, lane_spare_mix and lane_spare_places"; exit 1; \
+	  fi
+
+# ---------------------------------------------------------------------------
+# Spare gate drive
+# ---------------------------------------------------------------------------
+# Every spare gate type of both levels must hold the slew limit at SS over the reach of a metal-only fix.
+# With the weakest four-input gates added, the check must fail on exactly those two.
+SPARE_SLEW_WEAK := NAND4xp25_ASAP7_75t_L NOR4xp25_ASAP7_75t_L
+
+.PHONY: spare-slew spare-slew-faults
+spare-slew: scripts/spare_slew.tcl flow/lane/settings.tcl flow/top/settings.tcl
+	@mkdir -p $(BUILD)/spare_slew
+	@SPARE_SLEW_OUT=$(BUILD)/spare_slew $(LAYOUT_SHELL) scripts/spare_slew.tcl > $(BUILD)/spare_slew/spare_slew.log 2>&1; \
+	  status=$$?; grep "^spare slew:" $(BUILD)/spare_slew/spare_slew.log || tail -20 $(BUILD)/spare_slew/spare_slew.log; exit $$status
+
+spare-slew-faults: scripts/spare_slew.tcl flow/lane/settings.tcl flow/top/settings.tcl
+	@mkdir -p $(BUILD)/spare_slew/faults
+	@SPARE_SLEW_OUT=$(BUILD)/spare_slew/faults SPARE_SLEW_EXTRA="$(SPARE_SLEW_WEAK)" \
+	  $(LAYOUT_SHELL) scripts/spare_slew.tcl > $(BUILD)/spare_slew/faults/spare_slew.log 2>&1; \
+	  status=$$?; grep "^spare slew: FAIL" $(BUILD)/spare_slew/faults/spare_slew.log; \
+	  failed=$$(grep "^spare slew: FAIL" $(BUILD)/spare_slew/faults/spare_slew.log | awk '{print $$4}' | sort | tr '\n' ' '); \
+	  if [ $$status -ne 0 ] && [ "$$failed" = "$(SPARE_SLEW_WEAK) " ]; then \
+	    echo "spare slew with the weakest four-input gates: failed as it must"; \
+	  else \
+	    echo "spare slew with the weakest four-input gates: exit $$status, failed '$$failed', expected $(SPARE_SLEW_WEAK)"; exit 1; \
 	  fi
 
 # ---------------------------------------------------------------------------
@@ -223,6 +249,7 @@ ci-flow:
 	$(MAKE) lane-place $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-check-floorplan $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-check-floorplan-faults $(CI_FLOW_SETTINGS)
+	$(MAKE) spare-slew spare-slew-faults $(CI_FLOW_SETTINGS)
 	$(MAKE) lane-equiv $(CI_FLOW_SETTINGS)
 	$(MAKE) signoff-early $(CI_FLOW_SETTINGS)
 	$(MAKE) slide-tag-proof
