@@ -174,9 +174,12 @@ set port_nets [port_nets]
 set_dont_touch $port_nets
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $cts_hold_margin
-puts "cts: [recover_hold_cells $repair_corners $cts_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -placement}] hold cells taken out"
 set_dont_use $hold_cells
 unset_dont_touch $port_cells
+# Recovery runs once the port buffers are free again, because remove_buffers
+# refuses a cell that drives a dont_touch buffer. The recovery itself never
+# picks a port buffer, and the port nets stay fixed.
+puts "cts: [recover_hold_cells $repair_corners $cts_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -placement}] hold cells taken out"
 unset_dont_touch $port_nets
 detailed_placement
 check_placement -verbose
