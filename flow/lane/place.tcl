@@ -53,6 +53,29 @@ foreach inst [$block getInsts] {
     incr members
   }
 }
+
+# The band keeps other cells out, so the gates that feed its registers alone
+# and the inverters on their outputs piled up at the band's west end, where
+# global routing ran short of horizontal tracks. Those gates join the group.
+set neighbours 0
+foreach register [$group getInsts] {
+  foreach iterm [$register getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach other [$net getITerms] {
+      set inst [$other getInst]
+      set master [[$inst getMaster] getName]
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [string match *DF* $master] || [string match ICG* $master]} continue
+      set feeds  [expr {[$iterm isInputSignal] && [$other isOutputSignal] && [llength [$net getITerms]] == 2}]
+      set inverts [expr {[$iterm isOutputSignal] && [$other isInputSignal] && [string match INV* $master]}]
+      if {$feeds || $inverts} {
+        $group addInst $inst
+        incr neighbours
+      }
+    }
+  }
+}
+puts "place: $neighbours read stage gates joined the band"
 puts [format "place: %d read stage registers in x %.3f to %.3f, y %.3f to %.3f" $members \
   [expr {double($row_lx) / $dbu}] [expr {double($row_ux) / $dbu}] \
   [expr {double($band_ly) / $dbu}] [expr {double($band_uy) / $dbu}]]
@@ -67,8 +90,15 @@ set crowd [odb::dbBlockage_create $block \
   [expr {round(($die_width - $core_margin - $crowd_width) * $dbu)}] [expr {round(($die_height / 2 - $crowd_height / 2) * $dbu)}] \
   [expr {round(($die_width - $core_margin) * $dbu)}] [expr {round(($die_height / 2 + $crowd_height / 2) * $dbu)}]]
 $crowd setMaxDensity $crowd_density
+
+# The logic west of the read band meets the band's west end, and its horizontal wires into the band
+# ran short of tracks there, so that end is thinned the same way.
+set band_crowd [odb::dbBlockage_create $block \
+  [expr {$row_lx - round($band_crowd_width * $dbu)}] $band_ly $row_lx $band_uy]
+$band_crowd setMaxDensity $crowd_density
 global_placement -timing_driven -routability_driven -density $place_density
 odb::dbBlockage_destroy $crowd
+odb::dbBlockage_destroy $band_crowd
 
 # ---------------------------------------------------------------------------
 # Scan chains

@@ -103,6 +103,7 @@ set crowd_width      6.0    ;# east-edge middle thinned in global placement, um
 set crowd_height     12.0
 set crowd_density    50     ;# percent
 set read_band_height 10.0
+set band_crowd_width 6.0    ;# west end of the read band thinned in global placement, um
 set setup_margin     0
 set port_buffer      BUFx4_ASAP7_75t_L
 
