@@ -21,7 +21,7 @@ proc recover_hold_cells {corners margin guard masters names estimate} {
       if {[string match $pattern $cell]} { dict unset fixed $cell }
     }
   }
-  for {set round 1} {$round <= 8} {incr round} {
+  for {set round 1} {$round <= 30} {incr round} {
     set taken {}
     set crossed {}
     set chosen {}
