@@ -65,7 +65,7 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin
 # Recovery prices wires on the global routes, as the repair before it did. On placement estimates it
 # took out cells that the repair after detailed routing had to put back.
-puts "route: [recover_hold_cells $repair_corners $route_hold_margin $hold_recovery_guard $hold_cells hold* {estimate_parasitics -global_routing}] hold cells taken out"
+puts "route: [recover_hold_cells $repair_corners $route_hold_margin $route_recovery_guard $hold_cells hold* {estimate_parasitics -global_routing}] hold cells taken out"
 set_dont_use $hold_cells
 puts "route: [buffer_bare_inputs $port_buffer] input ports buffered after repair"
 puts "route: [regroup] new cells joined their regions"

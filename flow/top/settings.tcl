@@ -149,6 +149,7 @@ set route_bottom_layer M2
 set route_top_layer    M7
 set route_setup_margin 5
 set route_hold_margin  4
+set route_recovery_guard 0.5 ;# ps above the margin that a removal must leave on global routes
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # The kit gives M8 and M9 no resistance. They take M7's sheet resistance, 0.401 ohm/sq (the platform's
