@@ -100,7 +100,9 @@ after detailed routing inserted 170 again. Release 1.1 did the same (903 in,
 recovery also stopped at its eighth round while still taking one cell a
 round. The
 recovery now prices wires on global routes, as the repair before it does,
-and runs up to 30 rounds. No cell is inserted after detailed routing.
+and runs up to 30 rounds. Since both now read the same wires, the route
+stage's recovery guard is 0.5 ps instead of 2 ps (the clock tree stage keeps
+2 ps). No cell is inserted after detailed routing.
 
 The following table gives the trials, all on the new lane but the first
 row, and all from the same clock tree database but the first two rows.
@@ -114,36 +116,41 @@ New lane, flow unchanged                            3     283   +64.4    +4.1
 Recovery up to 30 rounds                            2     273   +64.6    +4.2
 30 rounds, guard 0.5 ps instead of 2                1     263   +66.0    +4.1
 30 rounds, recovery on global-route estimates       8     181   +66.0    +5.5
+Same, route stage guard 0.5 ps                      2     155   +64.9    +5.3
 =================================================== ===== ===== ======== ========
 
-The last row was kept. ``make hold-cells-top`` on it and on release 1.1
+The last row was kept. Its setup at SS is 0.6 ps below release 1.1's, and
+0.5 ps above the new lane's with the flow unchanged. ``make hold-cells-top`` on it and on release 1.1
 gives the classes below (FF, extracted).
 
 ==================== ======== ======== =================
 Class                1.1      Now      Now, slack
                                        without (ps)
 ==================== ======== ======== =================
-Behind input ports   92       106      -37.07
-Register to register 165      75       +0.89
-All                  257      181
-Area (um2)           20.69    15.24
-Worst hold (ps)      +3.99    +5.47
+Behind input ports   92       97       -36.37
+Register to register 165      58       +0.89
+All                  257      155
+Area (um2)           20.69    13.14
+Worst hold (ps)      +3.99    +5.30
 ==================== ======== ======== =================
 
-The 75 register-to-register cells that stay would leave 0.89 ps without
+The 58 register-to-register cells that stay would leave 0.89 ps without
 them, under the 4 ps hold margin of the route stage, so they are needed.
+The cells behind the input ports are needed too (-36.37 ps without them).
 
 3.2 Edges over capacity
 -----------------------
 
-The top's edges are vertical and lie in gcells under the M7 straps of the
-spine column (x = 126.5, 137.4 and 148.2 um, y = 175 to 193 um, beside lane
-row 2). Each strap meets every rail through a via stack from M2, so M3 and
+Release 1.1's edges, and all 8 of the 181-cell trial, are vertical and
+lie in gcells under the M7 straps of the spine column (x = 126.5, 137.4 and
+148.2 um, y = 175 to 193 um, beside lane row 2). Each strap meets every rail through a via stack from M2, so M3 and
 M5 keep 3 or 4 tracks there, and the ring hops between lanes 6 and 7 and
 the spine's collection logic run through. Release 1.1's report was
 rewritten by the repair after detailed routing, whose incremental route
 ended with 30 edges over capacity; the flow's figure of 2 was taken before
-that repair. No top change fixed them.
+that repair. The kept build ends with 2 edges, one under the strap at
+x = 126.5 um (capacity 4, usage 5) and one in the east edge channel at
+y = 45.0 um (capacity 20, usage 21). No top change removed the strap edges.
 
 =================================================== ===== ======================
 Trial (old lane)                                    Edges Remark
@@ -160,7 +167,7 @@ Cells thinned to 30 % under the column's M7 straps  3     setup at the clock
 4 Not checked
 =============
 
-The top's global route still ends with 8 edges over capacity, all with
+The top's global route still ends with 2 edges over capacity, both with
 free tracks, and is open. The sign-off command, flat timing, the lane
 budgets and the drop were not run on any of these builds; every figure is
 the flow's own extraction. The lane's hold class table needs the flat

@@ -47,4 +47,4 @@ release_03,both,signoff,0.0416,0.0,0.0031,110,0,92937,197698,"make signoff from 
 eco_02,noyon_vsu_eco,route,0.0443,0.0,0.0050,82,0,1649.9,12862,"release 1.2 change, second draw: new leaf and scan enable buffers, lane-facing leaves skipped, round-local reroute; 881 cells added, 84 removed, none moved; the stage's own extraction"
 release_04,both,signoff,0.0590,0.0,0.0027,82,0,92937,197774,"make signoff from a clean checkout of 78f1091 with --record: lane SIGNOFF PASS; changed top SIGNOFF OPEN (ir tool row); every own check passes, flat budgets held at all eight lanes; figures are the changed top's (wns and hold) and all placed cells"
 route_hold_01_lane,vsu_lane,route,0.0404,0.0,0.0041,0,0,4455.2,,read stage gates grouped with their registers and the band's west end thinned; hold-cell recovery after the port buffers are freed: 1319 hold cells against 1643; the flow's own extraction
-route_hold_01_top,noyon_vsu,route,0.0660,0.0,0.0055,8,0,1547.7,,release 1.1 top netlist on the new lane; route-stage hold recovery on global-route estimates: 181 hold cells against 257 and none added after detailed routing; 8 edges under the spine column's M7 straps remain; the flow's own extraction
+route_hold_01_top,noyon_vsu,route,0.0649,0.0,0.0053,2,0,1545.6,,release 1.1 top netlist on the new lane; route-stage hold recovery on global-route estimates with a 0.5 ps guard: 155 hold cells against 257 and none added after detailed routing; 2 edges remain; the flow's own extraction
