@@ -70,7 +70,9 @@ F: E, recovery on global-route estimates            1     1,365     +38.5    +4.
 
 A was dropped at once. C alone left one M6 edge over ``u_bank1.u_sram_lo``'s
 pin edge (x = 83.8 um), where read address and long east-west nets cross the
-macro. E was kept. C groups 418 gates with the 273 registers.
+macro. E was kept. C groups 418 gates with the 273 registers. E routes with
+no router marker, and ``make lane-check-floorplan`` passes on its placement
+(13 of 13 items).
 
 2.2 Hold cells
 --------------
