@@ -31,11 +31,11 @@ otherwise. Both baselines were first rebuilt unchanged and gave release
 2.1 Edges over capacity
 -----------------------
 
-All eight edges lay in the gcell column at x = 38.76 to 39.33 um, which holds
-the west edge of ``u_bank0.u_sram_hi`` (its pins) and the west end of the
-read stage's band above the macro row. Five were horizontal edges at
-y = 35.9 to 43.9 um, at the band's west end, and three were M6 edges over
-the macro at y = 25.1 um.
+All eight edges lay at x = 38.76 to 40.47 um, at the west edge of
+``u_bank0.u_sram_hi`` (its pin edge) and the west end of the read stage's
+band above the macro row. Five were horizontal edges of the gcell column at
+x = 38.76 to 39.33 um, y = 35.9 to 43.9 um, at the band's west end, and
+three were M6 edges over the macro's pin edge at y = 25.1 um.
 
 .. code-block:: text
 
@@ -49,7 +49,7 @@ AO32 read multiplexers) and the inverters on their outputs were therefore
 placed just outside it, at x = 35 to 39 um, and packed to 90 to 130 % of the
 area in 1.5 um bins, while the band itself stood at 16 to 64 %. Their wires
 into the band, and the write data from the west logic to all four banks,
-crossed that one column.
+crossed there.
 
 The following table gives each trial and its result. A trial marked (GR)
 was judged at global routing only.
