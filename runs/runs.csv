@@ -49,3 +49,5 @@ release_04,both,signoff,0.0590,0.0,0.0027,82,0,92937,197774,"make signoff from a
 coupling_01,noyon_vsu,route,0.0544,,0.0418,,,,,"coupling estimate of the ring hops on release 1.1's routed top: hop nets' coupling twice at SS and none at FF; wns and hold are the hops' least slacks only; every hop keeps its margin, none spaced"
 spares_01_lane,vsu_lane,route,0.0259,0.0,0.0074,10,0,4501.0,23472,"spare cells: 19 clusters of 18 (342), farthest register 20.3 um from a cluster; FIRM from the clock tree on"
 spares_01_top,noyon_vsu,route,0.0909,0.0,0.0040,30,0,1661.6,12411,"spare cells: 11 clusters of 18 (198, 7 in the north band), revision ties FIRM beside their gates (0x20); release 1.1's lane views"
+route_hold_01_lane,vsu_lane,route,0.0404,0.0,0.0041,0,0,4455.2,,read stage gates grouped with their registers and the band's west end thinned; hold-cell recovery after the port buffers are freed: 1319 hold cells against 1643; the flow's own extraction
+route_hold_01_top,noyon_vsu,route,0.0649,0.0,0.0053,2,0,1545.6,,release 1.1 top netlist on the new lane; route-stage hold recovery on global-route estimates with a 0.5 ps guard: 155 hold cells against 257 and none added after detailed routing; 2 edges remain; the flow's own extraction

@@ -193,6 +193,7 @@ set route_bottom_layer M2
 set route_top_layer    M7
 set route_setup_margin 5
 set route_hold_margin  4
+set route_recovery_guard 0.5 ;# ps above the margin that a removal must leave on global routes
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Ring hops spaced by a non-default rule of double spacing, each named by the lane pin that drives it
