@@ -12,6 +12,7 @@ set extra_libs {}
 set leak_price {}
 set sources    {}
 set stages     {}
+set gates      {}
 while {[llength $argv]} {
   set argv [lassign $argv word]
   switch -- $word {
@@ -25,6 +26,7 @@ while {[llength $argv]} {
     -lib        { set argv [lassign $argv library]; lappend extra_libs $library }
     -leak_price { set argv [lassign $argv leak_price] }
     -stages     { set argv [lassign $argv stages] }
+    -gates      { set argv [lassign $argv gates] }
     default     { lappend sources $word }
   }
 }
@@ -62,10 +64,20 @@ read_lef -library $env(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 # ---------------------------------------------------------------------------
 # DFFHQx4 has no scan twin, so every flop must be a DFFHQN that the scan step can swap.
 # Scan flops, clock gates and latches come only from the RTL's own instances.
-set_dont_use {
-  *x1p*_ASAP7* *xp*_ASAP7*
-  SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*
-  *_ASAP7_75t_R
+set sequential_dont_use {SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
+if {[llength $gates]} {
+  # A metal-only change can use only the spare cells' types, so every other
+  # gate is barred, the small drives included.
+  set barred {}
+  foreach cell [get_lib_cells */*] {
+    set name [get_name $cell]
+    if {[regexp {_ASAP7_75t_} $name] && ![regexp {^(DFF|SDF|ICG|DHL|DLL|TIE)} $name] && $name ni $gates} {
+      lappend barred $name
+    }
+  }
+  set_dont_use [concat $sequential_dont_use $barred]
+} else {
+  set_dont_use [concat {*x1p*_ASAP7* *xp*_ASAP7*} $sequential_dont_use]
 }
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_port
 if {$leak_price ne ""} {
