@@ -22,6 +22,7 @@ help:
 	@echo "simulation:  sim sim-four-state reset-x lane-scan-sim"
 	@echo "layout:      lane-synth lane-place lane-route top-synth top-place top-route"
 	@echo "checks:      lane-check-floorplan top-check-floorplan lane-equiv hold-cells"
+	@echo "change:      spare-trial spare-trial-faults (SPARE_TRIAL_DB=database)"
 	@echo "sign-off:    signoff-bench signoff-early signoff model"
 	@echo "landing:     ci"
 
@@ -196,6 +197,25 @@ $(ECO_SRC)/applied: $(wildcard $(ECO_PATCHES)) $(ECO_FROZEN)
 	  patch -d $(ECO_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
 	  echo "eco-src: applied $$patch"; \
 	done
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Release 2.1 change: spare mapping trial on release 2.0's top
+# ---------------------------------------------------------------------------
+# The trial reads a database of the base and writes nothing back. SPARE_TRIAL_DB names it (placed or
+# routed top). The revision moves by exchanging the nets of bit 0's two tie cells, so no gate serves it.
+SPARE_MIX        ?= INVx2 BUFx2 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 AOI22x1 OAI22x1 AO22x1 XOR2x1
+SPARE_EXCHANGE   ?= u_csr_ahb.u_core.g_revision[0].u_cell.u_high u_csr_ahb.u_core.g_revision[0].u_cell.u_low
+SPARE_REACH      ?= 25
+SPARE_SLEW_LIMIT ?= 320
+
+# Only the RTL patch is applied: the testbench patch still holds release 1.2's change.
+$(SPARE_TRIAL_SRC)/applied: eco/rtl.patch $(ECO_FROZEN)
+	@rm -rf $(SPARE_TRIAL_SRC)
+	@mkdir -p $(SPARE_TRIAL_SRC)
+	@cp -r rtl $(SPARE_TRIAL_SRC)/
+	@patch -d $(SPARE_TRIAL_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch \
+	  || { echo "spare-trial: eco/rtl.patch does not apply"; exit 1; }
 	@touch $@
 
 # ---------------------------------------------------------------------------
