@@ -324,6 +324,26 @@ slide-tag-proofs: eco-src tb/proof/slide_tag.ys tb/proof/slide_tag_eco.ys tb/pro
 	done; \
 	exit $$status
 
+# Release 2.1's counters stop at all ones. The proof runs on the patched csr_core, where induction must
+# close, and on the frozen one, which wraps and must give a counterexample in the base case.
+.PHONY: saturation-proof
+saturation-proof: $(SPARE_TRIAL_SRC)/applied tb/proof/csr_saturation.ys tb/proof/csr_saturation.sv
+	@mkdir -p $(PROOF_DIR)
+	@sed 's|rtl/spine/csr_core.sv|$(SPARE_TRIAL_SRC)/rtl/spine/csr_core.sv|' tb/proof/csr_saturation.ys \
+	  > $(PROOF_DIR)/csr_saturation_patched.ys
+	@grep -q "$(SPARE_TRIAL_SRC)/rtl/spine/csr_core.sv" $(PROOF_DIR)/csr_saturation_patched.ys \
+	  || { echo "saturation-proof: FAIL the patched script was not written"; exit 1; }
+	@status=0; \
+	if yosys -q -l $(PROOF_DIR)/csr_saturation_patched.log -s $(PROOF_DIR)/csr_saturation_patched.ys > /dev/null 2>&1 \
+	   && grep -q "Induction step proven: SUCCESS!" $(PROOF_DIR)/csr_saturation_patched.log; then \
+	  echo "saturation-proof: PASS patched csr_core, $$(grep -o 'Base case for induction length [0-9]* proven' $(PROOF_DIR)/csr_saturation_patched.log | tail -1)"; \
+	else echo "saturation-proof: FAIL patched csr_core (see $(PROOF_DIR)/csr_saturation_patched.log)"; status=1; fi; \
+	if ! yosys -q -l $(PROOF_DIR)/csr_saturation_frozen.log -s tb/proof/csr_saturation.ys > /dev/null 2>&1 \
+	   && grep -q "model found for base case: FAIL!" $(PROOF_DIR)/csr_saturation_frozen.log; then \
+	  echo "saturation-proof: PASS frozen csr_core wraps and fails as it must"; \
+	else echo "saturation-proof: FAIL frozen csr_core gave no counterexample (see $(PROOF_DIR)/csr_saturation_frozen.log)"; status=1; fi; \
+	exit $$status
+
 ci-signoff-eco: eco-src
 	$(SIGNOFF) run signoff/noyon_vsu_eco.toml --only $(CI_ECO_CHECKS) -j $(CI_ECO_SIGNOFF_THREADS) \
 	  --out $(BUILD)/signoff/bench_noyon_vsu_eco
@@ -338,6 +358,7 @@ ci-flow:
 	$(MAKE) lane-equiv $(CI_FLOW_SETTINGS)
 	$(MAKE) signoff-early $(CI_FLOW_SETTINGS)
 	$(MAKE) slide-tag-proofs
+	$(MAKE) saturation-proof
 
 # ---------------------------------------------------------------------------
 # Hand-off views
