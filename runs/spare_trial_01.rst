@@ -83,7 +83,9 @@ Every gate binds within 14.5 um of its drivers and loads, against a reach
 of 25 um, and the worst slew is 53.8 ps against 320 ps. The same trial on
 the placed top before its clock tree (``top/5_place.odb``) takes the same
 spares, with distances within 0.5 um and slews within 4 ps of these (worst
-56.3 ps). The north band
+56.3 ps). On the routed top of the same build (``top/7_route.odb``) it
+takes the same spares at the same distances, with a worst slew of 53.8 ps,
+still from wires estimated by placement. The north band
 holds 7 clusters. The table gives the free spares there before and after
 the binding.
 
@@ -117,9 +119,9 @@ both counters at 0xFFFF_FFFF with a step wrap to 0.
 5 Not done
 ==========
 
-The routed release 2.0 top did not exist, so the figures are from the
-placed top after its clock tree, with wires estimated from placement, not
-from the routed database and not from extraction. The lane timing view
+The figures come from a build of release 2.0 with spares that is not the
+final release 2.0 top, which did not exist yet. All wires are estimated
+from placement, on the routed database too, and none is extracted. The lane timing view
 used by the slew session came from release 1.2's lane; the spare nets
 touch no lane pin. The binding is greedy with local improvement, not an
 optimal assignment. The tie exchange of bit 0 is carried as a netlist
