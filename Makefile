@@ -18,6 +18,7 @@ help:
 	@echo "simulation:  sim sim-four-state reset-x lane-scan-sim"
 	@echo "layout:      lane-synth lane-place lane-route top-synth top-place top-route"
 	@echo "checks:      lane-check-floorplan top-check-floorplan lane-equiv hold-cells"
+	@echo "change:      spare-trial spare-trial-faults (SPARE_TRIAL_DB=database)"
 	@echo "sign-off:    signoff-bench signoff-early signoff model"
 	@echo "landing:     ci"
 
@@ -198,6 +199,27 @@ signoff:
 	echo "signoff summary:"; cat $(SIGNOFF_SUMMARY); exit $$failed
 
 # ---------------------------------------------------------------------------
+# ---------------------------------------------------------------------------
+# Release 2.1 change: spare mapping trial on release 2.0's top
+# ---------------------------------------------------------------------------
+# The trial reads a database of the base and writes nothing back. SPARE_TRIAL_DB names it (placed or
+# routed top). The revision moves by exchanging the nets of bit 0's two tie cells, so no gate serves it.
+SPARE_MIX        ?= INVx2 BUFx2 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 AOI22x1 OAI22x1 AO22x1 XOR2x1
+SPARE_EXCHANGE   ?= u_csr_ahb.u_core.g_revision[0].u_cell.u_high u_csr_ahb.u_core.g_revision[0].u_cell.u_low
+SPARE_REACH      ?= 25
+SPARE_SLEW_LIMIT ?= 320
+
+# Only the RTL patch is applied to a copy of the RTL.
+TRIAL_RTL := $(shell find rtl -type f 2>/dev/null)
+
+$(SPARE_TRIAL_SRC)/applied: eco/rtl.patch $(TRIAL_RTL)
+	@rm -rf $(SPARE_TRIAL_SRC)
+	@mkdir -p $(SPARE_TRIAL_SRC)
+	@cp -r rtl $(SPARE_TRIAL_SRC)/
+	@patch -d $(SPARE_TRIAL_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch \
+	  || { echo "spare-trial: eco/rtl.patch does not apply"; exit 1; }
+	@touch $@
+
 # Landing checks
 # ---------------------------------------------------------------------------
 # The two levels' sign-off groups and the lane flow run side by side. Each
@@ -242,6 +264,26 @@ slide-tag-proof: tb/proof/slide_tag.ys tb/proof/slide_tag_wrap.sv rtl/spine/cred
 	else echo "slide-tag-proof: FAIL slide_tag_fault.ys did not fail on its unproven points (see $$log)"; status=1; fi; \
 	exit $$status
 
+# Release 2.1's counters stop at all ones. The proof runs on the patched csr_core, where induction must
+# close, and on the frozen one, which wraps and must give a counterexample in the base case.
+.PHONY: saturation-proof
+saturation-proof: $(SPARE_TRIAL_SRC)/applied tb/proof/csr_saturation.ys tb/proof/csr_saturation.sv
+	@mkdir -p $(PROOF_DIR)
+	@sed 's|rtl/spine/csr_core.sv|$(SPARE_TRIAL_SRC)/rtl/spine/csr_core.sv|' tb/proof/csr_saturation.ys \
+	  > $(PROOF_DIR)/csr_saturation_patched.ys
+	@grep -q "$(SPARE_TRIAL_SRC)/rtl/spine/csr_core.sv" $(PROOF_DIR)/csr_saturation_patched.ys \
+	  || { echo "saturation-proof: FAIL the patched script was not written"; exit 1; }
+	@status=0; \
+	if yosys -q -l $(PROOF_DIR)/csr_saturation_patched.log -s $(PROOF_DIR)/csr_saturation_patched.ys > /dev/null 2>&1 \
+	   && grep -q "Induction step proven: SUCCESS!" $(PROOF_DIR)/csr_saturation_patched.log; then \
+	  echo "saturation-proof: PASS patched csr_core, $$(grep -o 'Base case for induction length [0-9]* proven' $(PROOF_DIR)/csr_saturation_patched.log | tail -1)"; \
+	else echo "saturation-proof: FAIL patched csr_core (see $(PROOF_DIR)/csr_saturation_patched.log)"; status=1; fi; \
+	if ! yosys -q -l $(PROOF_DIR)/csr_saturation_frozen.log -s tb/proof/csr_saturation.ys > /dev/null 2>&1 \
+	   && grep -q "model found for base case: FAIL!" $(PROOF_DIR)/csr_saturation_frozen.log; then \
+	  echo "saturation-proof: PASS frozen csr_core wraps and fails as it must"; \
+	else echo "saturation-proof: FAIL frozen csr_core gave no counterexample (see $(PROOF_DIR)/csr_saturation_frozen.log)"; status=1; fi; \
+	exit $$status
+
 CI_FLOW_SETTINGS := THREADS=$(CI_FLOW_THREADS) LANE_THREADS=$(CI_FLOW_THREADS) \
                     TOP_THREADS=$(CI_FLOW_THREADS) EQUIV_THREADS=$(CI_FLOW_THREADS)
 
@@ -253,6 +295,7 @@ ci-flow:
 	$(MAKE) lane-equiv $(CI_FLOW_SETTINGS)
 	$(MAKE) signoff-early $(CI_FLOW_SETTINGS)
 	$(MAKE) slide-tag-proof
+	$(MAKE) saturation-proof
 
 # ---------------------------------------------------------------------------
 # Hand-off views
