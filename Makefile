@@ -146,7 +146,7 @@ SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 SIGNOFF_BUILD_STEPS := lane-final top-final top-power
 SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
 SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop \
-                       latency-table
+                       latency-table top-ring-coupling top-spare-trial
 
 .PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final
 # Each level's log stands beside its output folder, which every run empties.
@@ -174,6 +174,11 @@ top-check-final: $(BUILD)/top/6_final.def
 	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_final.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_final.log; exit $$status
+
+# The next change's mapping trial reads the routed top of this build.
+.PHONY: top-spare-trial
+top-spare-trial: $(BUILD)/top/7_route.odb
+	+@$(MAKE) --no-print-directory spare-trial SPARE_TRIAL_DB=$(BUILD)/top/7_route.odb
 
 lane-scan-final:
 	$(MAKE) --no-print-directory lane-scan-sim LANE_SCAN_NETLIST=$(BUILD)/lane/6_final.v

@@ -442,7 +442,9 @@ them while the core side loads them.
 
 The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop
-apart from the reset synchronizers, which use ``DFFASRHQNx1`` and are the only
+apart from the reset synchronizers, which use ``DFFASRHQNx1``. From release
+2.0 the spare flops (instance names beginning ``spare_``, section 14) are scan
+flops outside the chains, and they and the reset synchronizers are the only
 flops outside the chains. ``scan_mode`` bypasses each reset synchronizer with
 its raw reset. Clock gates are ICG cells whose test enable is ``scan_en``.
 Chains never mix clock domains and never end on a synchronizer's first stage.
@@ -552,10 +554,13 @@ lane_09 and top_18.
 8.5 RTL freeze
 --------------
 
-The RTL is frozen at commit a834f5b. Both levels were taken from it to GDS
-and to a whole sign-off run (lane_09: SIGNOFF PASS; top_18: open items in
-the pending list). From that commit on, every RTL change cites the report,
-review finding or failing test that needs it.
+The RTL of releases 1.0 and 1.1 was frozen at commit a834f5b. Both levels
+were taken from it to GDS and to a whole sign-off run (lane_09: SIGNOFF PASS;
+top_18: open items in the pending list). Release 1.2 changed it only by
+patches applied to a copy. For release 2.0 the RTL takes release 1.2's change
+and the split ``ID`` of section 14, and it is frozen at commit 75d0b2d. From
+that commit on, every RTL change cites the report, review finding or failing
+test that needs it.
 
 9 Clocks
 ========
@@ -763,3 +768,74 @@ The change adds the staging register (19 flops) and the 19 field flops of
 segments of chains 0 to 31, each to the shortest segment at the time, so that
 those segments stay within 4 flops of each other. None of them joins chain
 32, which holds only fabric-domain flops.
+
+14 Release 2.0
+==============
+
+14.1 Revision
+-------------
+
+Release 2.0 is a new base of both levels, built from the RTL with release
+1.2's change taken in. ``ID`` is split into the design identifier 0x56_53_55
+in bits 31:8 and the revision in bits 7:0, which is 0x20, so ``ID`` reads
+0x5653_5520. Each revision bit comes from a ``revision_cell`` in
+``csr_core``, a wrapper around a ``TIEHIx1`` and a ``TIELOx1`` cell placed
+side by side. The tie named by the bit's value drives the bit's net into the
+read multiplexer, and the other tie drives a net of its own with no load.
+Synthesis and layout keep both cells and both nets as they are, so that the
+multiplexer keeps each bit as an input.
+
+A metal change raises the revision by exchanging a bit's two nets at the
+ties' output pins, so that every tie keeps a connected pin and no cell is
+added or removed. The cells stand beside the read multiplexer with free
+tracks on the low metal layers for that exchange.
+
+14.2 Spare cells
+----------------
+
+Both levels carry spare cells among their logic, so that a later fix can be
+made on the metal and via layers alone. A spare is named
+``spare_<cluster>_<kind><index>``, and each cluster has a ``TIEHIx1`` and a
+``TIELOx1`` of its own on the nets ``spare_<cluster>_high`` and
+``spare_<cluster>_low``. Every spare gate has its inputs on these nets, its
+output open and is dont_touch, so every tie keeps a load. A spare flop has its
+data, scan data and scan enable inputs on the tie-low net, joins no scan chain
+and is clocked from the clock tree like any register, so that a fix which uses
+it loads no released leaf. The project's scan shift simulation and floorplan
+check exempt the ``spare_`` prefix.
+
+The mix of one cluster is listed below. Every cell is of the LVT flavor. The
+kit has no multiplexer cell, so ``AO22x1`` stands in for one. The 4-input
+gates are of the xp75 drive, since a metal-only fix cannot resize a spare and
+each spare must keep the 320 ps slew limit at SS over 50 um of routed wire.
+
+============== ============ ============ ============================
+Cell           Lane cluster Spine cluster Use
+============== ============ ============ ============================
+``INVx2``      2            1            inversion
+``BUFx2``      1            1            buffering, delay
+``NAND2x1``    2            1            two-input logic
+``NOR2x1``     2            1            two-input logic
+``NAND4xp75``  2            3            wide detects
+``NOR4xp75``   2            4            wide detects
+``AOI22x1``    1            1            and-or logic
+``OAI22x1``    1            1            or-and logic
+``AO22x1``     1            1            two-way multiplexer
+``XOR2x1``     1            1            compare, parity
+``SDFHx1``     1            1            register
+``TIEHIx1``    1            1            the cluster's high inputs
+``TIELOx1``    1            1            the cluster's low inputs
+Cells          18           18
+============== ============ ============ ============================
+
+The lane has 19 clusters (342 cells), so each of the eight instances carries
+its own, and the spine has 11 clusters (198 cells). The spine's clusters are
+richer in 4-input gates because the planned saturation of ``UOP_COUNT`` and
+``CREDIT_COUNT`` needs an all-ones detect of 32 bits for each counter in the
+north band. The clusters stand on a grid over the standard-cell area, denser
+where registers are dense, and never over a macro, in a channel or in the
+keep-out. In the spine at least 7 clusters cover the north band around
+``csr_core``, ``uop_seq`` and ``credit_track``, and the rest the spine column
+and the monitor row. Spares are inserted after global placement and before
+the clock tree, and every table counts them apart from the function's cells.
+

@@ -203,7 +203,7 @@ proc scan_successor {net index} {
         if {[regexp {^scan_in\[(\d+)\]$} $pin -> lane_chain] && [[[$iterm getInst] getMaster] isBlock]} {
           return [list block [list [$iterm getInst] $lane_chain]]
         }
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
           lappend buffers [$iterm getInst]
         }
       }

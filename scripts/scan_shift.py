@@ -15,7 +15,7 @@ import sys
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_\w+$")
 STATE_CELL = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_\w+$")
 # Spare flops join no chain; their instances carry this prefix.
 SPARE_PREFIX = "spare_"
 KIT_SUFFIXES = ("R", "L", "SL")
