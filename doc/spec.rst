@@ -832,10 +832,30 @@ The lane has 19 clusters (342 cells), so each of the eight instances carries
 its own, and the spine has 11 clusters (198 cells). The spine's clusters are
 richer in 4-input gates because the planned saturation of ``UOP_COUNT`` and
 ``CREDIT_COUNT`` needs an all-ones detect of 32 bits for each counter in the
-north band. The clusters stand on a grid over the standard-cell area, denser
-where registers are dense, and never over a macro, in a channel or in the
-keep-out. In the spine at least 7 clusters cover the north band around
-``csr_core``, ``uop_seq`` and ``credit_track``, and the rest the spine column
-and the monitor row. Spares are inserted after global placement and before
-the clock tree, and every table counts them apart from the function's cells.
+north band.
+
+The cluster sites are the centres of a register-weighted grid. The
+standard-cell area is cut into 5 um bins, each bin is weighted by the
+registers that global placement put in it, and the sites are the weighted
+means of as many groups as there are clusters, so the clusters stand denser
+where registers are dense. No site lies over a macro or hardened lane with
+its halo, in a channel, under a blockage or in the keep-out. In the spine, 7
+clusters cover the north band around ``csr_core``, ``uop_seq`` and
+``credit_track``, whose registers weigh four times, and the other 4 cover the
+spine column and the middle of the monitor row. The sides of the monitor row
+hold no registers and get no cluster. The cells of a cluster stand in two
+rows at their site.
+
+The reach rule bounds the distance from every register to the nearest
+cluster: 25 um in the lane and in the north band, which is the reach that a
+metal fix may route, and 46.5 um in the rest of the spine, which is half a
+lane pitch of the spine column (284.24 um / 8) plus half the column's width
+(22 um / 2). The floorplan check holds the counts, the mix, the places and
+the reach at both levels.
+
+Spares are inserted after global placement and scan stitching, before
+detailed placement and the clock tree. They are placed by detailed placement
+and held FIRM from the clock tree on, since timing repair there places a
+crowded area again and would otherwise move whole clusters. Every table
+counts them apart from the function's cells.
 
