@@ -63,9 +63,9 @@ M3 and M5 cut by half under the straps               103   60.7     -4.4
 M3 and M5 cut by 0.7 under the straps                91    54.2     -2.2
 M5 alone closed                                      21    47.4     -2.1
 M3 alone closed                                      8     40.7     -3.6
-Kept fix, 100 congestion rounds                      9     60.8     -4.5
-Kept fix, M2 and M3 keep back 0.15                   8     59.9     -1.5
-Kept fix, M4 and M6 keep back 0.10                   6     49.6     -0.5
+Chosen fix, 100 congestion rounds                    9     60.8     -4.5
+Chosen fix, M2 and M3 keep back 0.15                 8     59.9     -1.5
+Chosen fix, M4 and M6 keep back 0.10                 6     49.6     -0.5
 ==================================================== ===== ======== ========
 
 M3 alone was not chosen, since SS setup fell by 19 ps. The changes of the
