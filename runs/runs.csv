@@ -52,3 +52,4 @@ spares_01_top,noyon_vsu,route,0.0909,0.0,0.0040,30,0,1661.6,12411,"spare cells: 
 route_hold_01_lane,vsu_lane,route,0.0404,0.0,0.0041,0,0,4455.2,,read stage gates grouped with their registers and the band's west end thinned; hold-cell recovery after the port buffers are freed: 1319 hold cells against 1643; the flow's own extraction
 route_hold_01_top,noyon_vsu,route,0.0649,0.0,0.0053,2,0,1545.6,,release 1.1 top netlist on the new lane; route-stage hold recovery on global-route estimates with a 0.5 ps guard: 155 hold cells against 257 and none added after detailed routing; 2 edges remain; the flow's own extraction
 route_grt_01,noyon_vsu,global route,0.0608,,-0.0045,9,,,,trial not in the release 2.0 flow: M3 and M5 closed under the spine column's M7 straps; 20 edges before; SS setup and FF hold on global routes
+release_05,both,signoff,0.0788,0.0,0.0044,20,0,92937,195610,"release 2.0 candidate, make signoff from a clean checkout of 7533e7b with --record: lane SIGNOFF PASS; top SIGNOFF OPEN (ir tool row); own checks fail on the top revision-cell distance (6.8 um, limit 5) and on flat budgets (2 ring hold guarantees, 4 port hold budgets at SS); figures are the top's (wns and hold) and all routed cells with spares"
