@@ -461,7 +461,8 @@ The register map is given in the Noyon-VSU interface, section 6. The
 registers live in the core domain and are reached through the crossing of
 section 6.3. Release 1.2 adds ``ERR_INFO`` at offset 0x18, so the fabric side
 accepts word indices 0 to 6 (0 to 5 in release 1.1), and raises ``ID`` from
-0x5653_5501 to 0x5653_5502 (section 13).
+0x5653_5501 to 0x5653_5502 (section 13). From release 2.0 ``ID`` holds the
+design identifier and a revision, and reads 0x5653_5520 (section 14).
 
 8 Floorplan
 ===========
