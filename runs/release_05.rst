@@ -208,3 +208,24 @@ the placed views was not run on this build.
 ==============
 
 The lane's release run was started on the same build at 18:28 UTC.
+
+9 Slew correlation
+==================
+
+``make slew-correlation`` ran on this build after the sign-off. With the
+scan ports free during repair, the layout timer's extracted slew lies
+within 0.949 to 1.107 of the sign-off's on 356 lane nets and 0.937 to 1.095
+on 84 top nets. The script's 8% tolerance fails on three nets, all read
+higher by the layout timer than by the sign-off:
+
+.. code-block:: text
+
+   slew_correlation: lane _00755_ extracted_free at 1.107 of the sign-off's slew
+   FAIL slew_correlation lane: 1 of 356 nets beyond 8.0%
+   slew_correlation: top net5283 extracted_free at 1.095 of the sign-off's slew
+   slew_correlation: top net5271 extracted_free at 1.085 of the sign-off's slew
+   FAIL slew_correlation top: 2 of 84 nets beyond 8.0%
+
+The lane net reads 200.4 ps against the sign-off's 181.1 ps, so the flow
+repairs it earlier than the sign-off would. With the ports held, as before
+the fix, the lane's loaded nets read down to 0.028 of the sign-off's.
