@@ -199,15 +199,22 @@ paths were not timed, and nothing was routed.
 7 Not run
 =========
 
-``signoff run --release`` ran at the lane on this build after the record
-(section 8). The top's release run was not started in this session. The
-placed pictures in ``runs/`` are release 1.1's, since the picture step of
-the placed views was not run on this build.
+The placed pictures in ``runs/`` are release 1.1's, since the picture step
+of the placed views was not run on this build.
 
 8 Release runs
 ==============
 
-The lane's release run was started on the same build at 18:28 UTC.
+``signoff run --release`` ran at each level on the same build after the
+record, with the recorded figures of 8a64f33 in the working tree, one level
+after the other. The lane passes:
+
+.. code-block:: text
+
+   PASS  record       63 of 63 items passed, 0 s
+   SIGNOFF PASS vsu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was started at 18:52 UTC.
 
 9 Slew correlation
 ==================
