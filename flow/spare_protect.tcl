@@ -59,9 +59,35 @@ proc protect_spares {clock_tree_built} {
     if {$revision != 2 * $::revision_bits} {
       error "spares: $revision revision cells, [expr {2 * $::revision_bits}] expected"
     }
+    hold_revision_loads
     pad_revision_cells
   }
   puts "spares: $spares spare cells and $revision revision cells dont_touch"
+}
+
+# The gates that read a revision bit are FIRM as well, because a pair placed beside its gate is of no
+# use once repair behind the clock tree places the gate again (6.8 um away on release 2.0's candidate).
+proc hold_revision_loads {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::revision_pattern [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {$gate eq $inst || [string match $::revision_pattern [$gate getName]]} continue
+        if {[$gate getPlacementStatus] eq "PLACED"} {
+          $gate setPlacementStatus FIRM
+        }
+        incr held
+      }
+    }
+  }
+  if {$held < $::revision_bits} {
+    error "spares: $held gates read the $::revision_bits revision bits"
+  }
+  return $held
 }
 
 # Each revision pair keeps its two cells abutted, with the padding on its outer sides only.

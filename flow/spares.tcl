@@ -483,5 +483,5 @@ if {$revision_pattern ne ""} {
     }
   }
   pad_revision_cells
-  puts "spares: [llength $names] revision cells beside their read multiplexer gates"
+  puts "spares: [llength $names] revision cells beside their read multiplexer gates, [hold_revision_loads] gates held"
 }
