@@ -308,12 +308,15 @@ The top's tree balances the spine's registers against the latest insertion
 that the lane's timing view gives, and that insertion can lie well behind the
 mean arrival at the lane's registers. Every port budget between a lane and
 the spine counts from these two means, so after the tree is built each
-lane's clock pin gets its own ``BUFx4`` buffers, one after another, until the
-mean late arrival at the lane's registers at SS (the pin's arrival plus the
-lane's mean insertion, which the lane's abstract step writes beside its SS
-view) is nearest the mean late arrival at the spine's registers. One buffer
-moves a lane by about 30 ps at SS, so the two means can stand up to about
-15 ps apart, which the minimum delays of section 2.2 allow for.
+lane's clock pin gets up to three buffers of its own (``BUFx2`` to ``BUFx8``),
+chosen on that pin alone, until the mean late arrival at the lane's registers
+at SS (the pin's arrival plus the lane's mean insertion, which the lane's
+abstract step writes beside its SS view) is nearest the mean late arrival at
+the spine's registers. The pin's early arrival at FF counts as well, scaled
+to SS. The tree itself leaves the pins up to 28 ps apart at SS, and the
+ring's hold guarantee takes the spread between two neighbouring pins as
+skew, so a buffer count shared by all lanes is not enough. A lane whose pin
+already lies near its target takes no buffer.
 
 5 Top pin placement
 ===================

@@ -571,9 +571,10 @@ balanced tree reaches the eight lane clock pins on the lanes' inner edges and
 the spine's registers. The lanes are identical, so their internal insertion
 is equal. The tree balances the spine's registers against the latest
 insertion that the lane's timing view gives, and each lane's clock pin then
-gets its own buffers until the mean arrival at the lane's registers is
-nearest that at the spine's registers at SS, since the port budgets of
-section 11 count from these means. Clock wires are estimated and routed on M5 and
+gets buffers of its own, chosen on that pin alone, until the mean arrival at
+the lane's registers is nearest that at the spine's registers at SS, since
+the port budgets of section 11 count from these means. The pins thereby also
+arrive close together, which the ring's hold guarantee needs. Clock wires are estimated and routed on M5 and
 above. ``hclk`` drives only the register slave through a small local tree.
 
 10 Power grid

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. hold_recovery.tcl]
 source [file join [file dirname [info script]] .. spare_protect.tcl]
+source [file join [file dirname [info script]] lane_clock.tcl]
 
 read_corner_stage 5_place
 set_dont_use $dont_use_cells
@@ -108,96 +109,8 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Lane clock delay
 # ---------------------------------------------------------------------------
-# The tree balances the spine's flops against the latest insertion that the lane's view gives, which
-# can lie far behind the lane's mean. Every port budget between a lane and the spine counts from the two
-# means, so the lanes' clock pins get the buffers of their own that bring the mean late arrival at the
-# lanes' flops, the pins' arrival and the lane's mean insertion, nearest the spine's at SS.
-set insertion_file [file join [file dirname $lane_lib] vsu_lane_insertion_ss.txt]
-set insertion_in [open $insertion_file]
-if {![regexp {mean_late_insertion_ps ([0-9.]+)} [read $insertion_in] -> lane_insertion]} {
-  error "cts: $insertion_file gives no mean insertion"
-}
-close $insertion_in
-
-proc spine_late_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {[get_property [get_property $pin instance] ref_name] eq $::lane_master} continue
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set spine_mean [spine_late_mean]
-
-# The ring's budgets need the same arrival at every lane's clock pin, so all lanes take the same number
-# of buffers, chosen on their average.
-proc lane_late_mean {} {
-  set total 0.0
-  foreach pin $::lane_pins {
-    set total [expr {$total + [get_property [get_pins [[$pin getInst] getName]/clk] arrival_max_rise]}]
-  }
-  return [expr {$total / [llength $::lane_pins] + $::lane_insertion}]
-}
-
-proc lane_clock_stage {cell stage} {
-  set names {}
-  foreach pin $::lane_pins {
-    set lane [[$pin getInst] getName]
-    lassign [centre $pin] x y
-    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $lane/clk] \
-      -location [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]] \
-      -buffer_name clkbuf_${lane}_$stage -net_name clknet_${lane}_$stage]
-    if {[catch {get_full_name $buffer} name]} {
-      set name [$buffer getName]
-    }
-    lappend names $name
-  }
-  # remove_buffers with a name that matches nothing would strip every buffer, the clock tree's too.
-  foreach name $names {
-    if {![llength [get_cells -quiet $name]]} {
-      error "cts: lane clock buffer $name not found"
-    }
-  }
-  estimate_parasitics -placement
-  return $names
-}
-
-# Each stage puts a buffer at every lane's clock pin, tries each cell of the list there, and keeps the
-# one that leaves the lanes' mean nearest the spine's; a stage that brings it no nearer is taken out.
-set stages {}
-for {set count 0} {$count < $lane_clock_buffers_max} {incr count} {
-  set best_gap [expr {abs($spine_mean - [lane_late_mean])}]
-  set best_cell ""
-  set names [lane_clock_stage [lindex $lane_clock_buffers 0] $count]
-  foreach cell $lane_clock_buffers {
-    foreach name $names {
-      replace_cell $name $cell
-    }
-    estimate_parasitics -placement
-    set gap [expr {abs($spine_mean - [lane_late_mean])}]
-    if {$gap < $best_gap} {
-      set best_gap $gap
-      set best_cell $cell
-    }
-  }
-  if {$best_cell eq ""} {
-    remove_buffers {*}$names
-    estimate_parasitics -placement
-    break
-  }
-  foreach name $names {
-    replace_cell $name $best_cell
-  }
-  estimate_parasitics -placement
-  lappend stages $best_cell
-}
-puts [format "cts: lane clock pins behind %s, lanes' mean %.1f ps against the spine's %.1f ps at SS" \
-  [expr {[llength $stages] ? [join $stages {, }] : "no buffer"}] [lane_late_mean] $spine_mean]
+balance_lane_clocks cts {estimate_parasitics -placement}
 regroup
 detailed_placement
 
