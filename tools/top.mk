@@ -98,7 +98,7 @@ top-route: $(TOP_BUILD)/7_route.odb
 top-gds:   $(TOP_BUILD)/6_final.gds
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/top_routed.png
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/lane_clock.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
                       $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 	$(call top_run,6_cts,$(LAYPNR) -exit flow/top/cts.tcl)
 	@grep "^cts:" $(TOP_BUILD)/logs/6_cts.log
