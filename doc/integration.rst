@@ -316,7 +316,10 @@ the spine's registers. The pin's early arrival at FF counts as well, scaled
 to SS. The tree itself leaves the pins up to 28 ps apart at SS, and the
 ring's hold guarantee takes the spread between two neighbouring pins as
 skew, so a buffer count shared by all lanes is not enough. A lane whose pin
-already lies near its target takes no buffer.
+already lies near its target takes no buffer. Routing moves the pins again
+by up to 7 ps, most where a pin hangs on one of the tree's own nets, so after
+detailed routing the buffers are chosen once more on the extracted wires,
+and the routes of the nets they touch are updated.
 
 5 Top pin placement
 ===================

@@ -574,7 +574,8 @@ insertion that the lane's timing view gives, and each lane's clock pin then
 gets buffers of its own, chosen on that pin alone, until the mean arrival at
 the lane's registers is nearest that at the spine's registers at SS, since
 the port budgets of section 11 count from these means. The pins thereby also
-arrive close together, which the ring's hold guarantee needs. Clock wires are estimated and routed on M5 and
+arrive close together, which the ring's hold guarantee needs. The choice is
+made again on the extracted wires after detailed routing. Clock wires are estimated and routed on M5 and
 above. ``hclk`` drives only the register slave through a small local tree.
 
 10 Power grid

@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. hold_recovery.tcl]
 source [file join [file dirname [info script]] .. spare_protect.tcl]
+source [file join [file dirname [info script]] lane_clock.tcl]
 
 set ::clock_tree_built 1
 read_corner_stage 6_cts
@@ -95,6 +96,24 @@ puts "route: $overflow global route edges over capacity"
 # ---------------------------------------------------------------------------
 # Detailed route
 # ---------------------------------------------------------------------------
+detailed_route \
+  -bottom_routing_layer $route_bottom_layer \
+  -top_routing_layer    $route_top_layer \
+  -output_drc           $reports/7_route_drc.rpt
+
+# ---------------------------------------------------------------------------
+# Lane clock delay on extracted wires
+# ---------------------------------------------------------------------------
+# Routing moved the lanes' clock pins by up to 7 ps against the placement estimate at the clock tree
+# stage, so the lanes' own buffers are chosen again on the extracted wires and their routes updated.
+extract_parasitics -for_timing
+write_spef $build_dir/7_route_lanes.spef
+read_spef $build_dir/7_route_lanes.spef
+global_route -start_incremental
+balance_lane_clocks route {}
+regroup
+detailed_placement
+global_route -end_incremental
 detailed_route \
   -bottom_routing_layer $route_bottom_layer \
   -top_routing_layer    $route_top_layer \
