@@ -76,11 +76,12 @@ and at FF from 17.4 to 6.2 ps. The means stay 2.6 ps apart (4.1 ps on the
 candidate). The cell steps are coarse, so lane 3 stays 6 ps early and lane 4
 7 ps late, where one buffer more or a cell size less would land farther off.
 
-3.3 Result after routing
-------------------------
+3.3 Routing moves the pins
+--------------------------
 
 On the extracted top the pins moved again by up to 7 ps, lane 3 the most,
-whose pin hangs on one of the tree's own nets:
+whose pin hangs on one of the tree's own nets. With the choice of section 3.2
+alone (first run of this record) the routed pins and the flat timing were:
 
 ============  ==================  ==================
 Lane          SS late, cts (ps)   SS late, routed (ps)
@@ -95,57 +96,80 @@ u_lane6       290.7               295.7
 u_lane7       294.0               298.8
 ============  ==================  ==================
 
-The flat timing then gives the figures below, against release_05's.
+.. code-block:: text
+
+   flat func ff: hop 3: ring minimum input delay 15 ps above the 13.5 ps guaranteed
+   flat func ss: hop 3: ring minimum input delay 15 ps above the 6.3 ps guaranteed
+   flat func tt: hop 3: ring minimum input delay 15 ps above the 9.6 ps guaranteed
+
+Two trials chose the buffers once more in the route stage before detailed
+routing. On the global routes, after their repair, the estimate lay 15 ps
+apart from the extracted arrivals and the pins ended at 289.2 to 313.9 ps
+at SS. On placement estimates after that repair, lane 3 still routed 5 ps
+early, hop 3 missed (7.0 ps at SS, 14.0 ps at FF), and lanes 1 and 6 lost
+their status hold budgets by 6.4 and 5.4 ps at SS. Neither was kept.
+
+3.4 Choice on extracted wires
+-----------------------------
+
+The route stage now extracts the detailed routes, chooses each lane's last
+buffer again, adds or removes one where that brings the pin nearer, and
+updates the touched routes incrementally before the repair on extracted
+wires. Lane 3 took a ``BUFx6f``, lane 4 a ``BUFx8`` and lane 5 a ``BUFx4``:
+
+.. code-block:: text
+
+   route: lane clock pins 291.8 to 301.6 ps at SS late (target 295.1), 158.5 to 167.1 ps at FF early (target 162.7)
+   route: lane clock lanes' mean 496.9 ps against the spine's 495.7 ps at SS
+   route: 0 router violations, 0 wiring faults, 0 supply pins without a net
+   route: ss_wns_ps 63.7, ss_hold_ps 23.7, ff_wns_ps 256.7, ff_hold_ps 4.7, tns_ps 0.0, cell_area_um2 1646.9, overflow 35, drc 0
+
+Read from the final SPEF, the pins lie at 291.8 to 301.6 ps at SS late, and
+the floorplan check passes again on this route (20 passed, 0 failed). The
+flat timing gives the figures below, against release_05's.
 
 ==================================  ===================  ===================
 Figure                              release_05           top_fix_01
 ==================================  ===================  ===================
-Ring hold guarantee, misses         hops 2, 7            hop 3
-Hop 2 / 3 / 7 allowed at FF (ps)    10.0 / 21.8 / 10.1   27.4 / 13.5 / 19.6
-Hop 2 / 3 / 7 allowed at SS (ps)    5.7 / 23.3 / 5.4     41.4 / 6.3 / 25.6
-Hop 3 allowed at TT (ps)            not read             9.6
+Lane pins, SS late (ps)             280.9 to 308.6 (cts) 291.8 to 301.6
+Ring hold guarantee, misses         hops 2, 7            none
+Least ring allowance, FF (ps)       10.0 (hop 2)         17.6 (hop 2)
+Least ring allowance, SS (ps)       5.4 (hop 7)          18.4 (hop 0)
+Least ring allowance, TT (ps)       6.8 (hops 2, 7)      16.7 (hop 3)
 Lane budgets missed, SS / TT        4 / 3                2 / 0
 Worst budget at SS (ps)             -6.0 (u_lane0)       -1.8 (u_lane1)
-Flat setup SS / hold FF (ps)        +75.1 / +4.1         +68.9 / +1.8
+Flat setup SS / hold FF (ps)        +75.1 / +4.1         +68.4 / +1.8
 Route setup SS / hold FF (ps)       +80.1 / +4.2         +63.7 / +4.7
 Global route edges over capacity    20                   35
 ==================================  ===================  ===================
 
-The two budgets that still miss are output hold budgets of the status
-interface at SS:
+Every flat run (func and shift at SS and FF, func at TT) prints PASS, with
+no slew or load over its limit, and ``make top-flat`` printed no error. Two
+status output hold budgets still miss at SS, in both modes:
 
 .. code-block:: text
 
    func,ss,u_lane1,status,hold,sts_wr_reg[0],output,-10,486.8,563.4,488.6,80.0,-1.8,no
    func,ss,u_lane6,status,hold,sts_wr_tag[5],output,-10,486.1,565.0,487.7,82.4,-1.6,no
-   flat func ff: hop 3: ring minimum input delay 15 ps above the 13.5 ps guaranteed
-   flat func ss: hop 3: ring minimum input delay 15 ps above the 6.3 ps guaranteed
 
-Hop 3 runs from lane 3, now the earliest pin, to lane 4. The flat setup and
-hold hold at every corner, in both modes, with no slew or load over its
-limit.
-
-3.4 Trials not kept
--------------------
-
-Two trials chose the lanes' buffers once more in the route stage. On the
-global routes, after their repair, they moved the pins 15 ps apart from the
-extracted arrivals and left 289.2 to 313.9 ps at SS. On placement estimates
-after that repair, which came within 3 ps of the extracted arrivals on a
-routed top at the buffered pins, lane 3 still routed 5 ps early, and the
-flat timing missed hop 3 (7.0 ps at SS, 14.0 ps at FF) and the same two
-status budgets by 6.4 and 5.4 ps at SS. Neither was kept.
+They miss on the spine's side, by the same figures with and without the
+choice on extracted wires, whose buffers at lanes 1 and 6 stayed as they
+were. The pins of lanes 1 and 6 lie 1.6 and 0.6 ps behind their target, so
+these two are no longer a matter of the lane pins' spread. The hold repair of the top times
+the real paths and meets them (+4.7 ps at FF), but does not know the
+budget's edge.
 
 4 Open
 ======
 
-* Hop 3 of the ring's hold guarantee misses at every corner, and the
-  status output hold budgets of lanes 1 and 6 miss at SS by 1.8 and 1.6 ps.
-  Flat timing therefore still fails.
-* A lane pin left on the tree's net (lane 3) moves by 7 ps between the
-  placement estimate and the extracted wires. A choice made on the routed
-  top, or a buffer at every pin, was not tried to the end.
-* Global route overflow rose from 20 to 35 edges.
+* The status output hold budgets of lanes 1 and 6 miss at SS by 1.8 and
+  1.6 ps (``sts_wr_reg[0]``, ``sts_wr_tag[5]``), on the spine's side. The
+  flat hold margin at FF fell from 4.1 to 1.8 ps and is still met.
+* Global route overflow rose from 20 to 35 edges. Detailed routing ended
+  with no violation.
+* The buffers chosen on extracted wires are judged with the wires of the
+  detailed route before their own routes were updated. The pins were read
+  again from the final SPEF (section 3.4) and agreed within 1 ps.
 
 5 Not run
 =========
