@@ -391,6 +391,7 @@ foreach lane $lanes {
       set holds [expr {$margin >= 0 ? "yes" : "no"}]
       if {$margin < 0} {
         incr budget_misses
+        lappend misses "$lane $interface $check budget at $port: [ps $margin] ps"
       }
       puts $csv [join [list $mode $corner $lane $interface $check $port $direction $budget [ps $edge] [ps $arrival] \
         [ps $required] [ps $arrival_margin] [ps $required_margin] $holds] ,]
