@@ -143,9 +143,12 @@ Route setup SS / hold FF (ps)       +80.1 / +4.2         +63.7 / +4.7
 Global route edges over capacity    20                   35
 ==================================  ===================  ===================
 
-Every flat run (func and shift at SS and FF, func at TT) prints PASS, with
-no slew or load over its limit, and ``make top-flat`` printed no error. Two
-status output hold budgets still miss at SS, in both modes:
+Every flat run (func and shift at SS and FF, func at TT) has no slew or
+load over its limit, and in this run ``make top-flat`` printed no error,
+because the flat script then counted a missed budget without failing on
+it. Since this record the script fails on a missed budget, and it fails
+func SS of this build on the two status output hold budgets that still
+miss at SS, in both modes:
 
 .. code-block:: text
 
