@@ -214,7 +214,12 @@ after the other. The lane passes:
    PASS  record       63 of 63 items passed, 0 s
    SIGNOFF PASS vsu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The top's release run was started at 18:52 UTC.
+The top's release run started at 18:52 UTC, beside a helper build and a
+landing run. By 20:06 UTC 29 of its groups had reported, and every one had
+passed except ir, which fails under ``--release`` as the tool row that it
+is (4.4441 / 4.908 % again). Its routing check, the record and the verdict
+had not reported when this record was written, so the top's release
+verdict is not recorded.
 
 9 Slew correlation
 ==================
