@@ -483,5 +483,7 @@ if {$revision_pattern ne ""} {
     }
   }
   pad_revision_cells
-  puts "spares: [llength $names] revision cells beside their read multiplexer gates, [hold_revision_loads] gates held"
+  # The gates that read the bits are still where global placement left them, off the sites, so they
+  # are held only once legalized (the level's place stage calls hold_revision_loads after it).
+  puts "spares: [llength $names] revision cells beside their read multiplexer gates"
 }

@@ -184,6 +184,9 @@ regroup
 align_edge_buffers
 detailed_placement
 
+# Once legal, the gates that read the revision bits stay beside their tie pairs.
+puts "place: [hold_revision_loads] revision bit loads held"
+
 # ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
