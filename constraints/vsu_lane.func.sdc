@@ -49,8 +49,8 @@ set_load 2.0 $outer_outputs
 # Inner edge: ring
 # ---------------------------------------------------------------------------
 # A ring input comes from the previous lane's ring register through a top-level wire. That lane's
-# outputs hold 15 ps past its reference clock, which covers the 15 ps minimum taken here against the
-# skew and variation between lane clock pins (Noyon-VSU specification, section 11).
+# outputs hold 20 ps past its reference clock, which covers the 15 ps minimum taken here against the
+# skew and variation between lane clock pins (Noyon-VSU specification, section 11.3).
 set outside [at_mean_arrival clk]
 
 set ring_inputs  [get_ports {ring_in_*}]
@@ -59,13 +59,13 @@ set ring_outputs [get_ports {ring_out_*}]
 set_input_delay  {*}$outside -max 520 $ring_inputs
 set_input_delay  {*}$outside -min 15  $ring_inputs
 set_output_delay {*}$outside -max 600 $ring_outputs
-set_output_delay {*}$outside -min -15 $ring_outputs
+set_output_delay {*}$outside -min -20 $ring_outputs
 
 # ---------------------------------------------------------------------------
 # Inner edge: control, status, reset and scan
 # ---------------------------------------------------------------------------
 # The spine's status registers are clocked after the lane's, by up to the variation of the top's tree,
-# so the status outputs hold 10 ps past the reference clock. In functional mode the scan outputs carry
+# so the status outputs hold 20 ps past the reference clock. In functional mode the scan outputs carry
 # no data, and the southern lanes' chains cross the die to the top's scan ports, so they take 650 ps.
 set spine_inputs [get_ports {rst_n lane_id[*] ctl_*}]
 set status       [get_ports {sts_*}]
@@ -74,7 +74,7 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max 600 $spine_inputs
 set_input_delay  {*}$outside -min 0   $spine_inputs
 set_output_delay {*}$outside -max 600 $status
-set_output_delay {*}$outside -min -10 $status
+set_output_delay {*}$outside -min -20 $status
 set_output_delay {*}$outside -max 650 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs
 

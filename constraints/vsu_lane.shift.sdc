@@ -63,6 +63,6 @@ set_input_delay  {*}$outside -min 0    $all_inputs
 set_output_delay {*}$outside -max 6000 $all_outputs
 set_output_delay {*}$outside -min 0    $all_outputs
 set_input_delay  {*}$outside -min 15   $ring_inputs
-set_output_delay {*}$outside -min -15  $ring_outputs
-set_output_delay {*}$outside -min -10  [get_ports {sts_*}]
+set_output_delay {*}$outside -min -20  $ring_outputs
+set_output_delay {*}$outside -min -20  [get_ports {sts_*}]
 set_input_delay  {*}$outside -min -30  [concat $outer_inputs [get_ports {scan_in[*]}]]

@@ -61,9 +61,9 @@ Interface        Ports                        Dir   Outside, max  Outside, min  
                                                     (ps)          (ps)          (ps)
 ================ ============================ ===== ============= ============= ==========
 Ring             ``ring_in_*``                in    520           15            389
-Ring             ``ring_out_*``               out   600           -15           309
+Ring             ``ring_out_*``               out   600           -20           309
 Control          ``ctl_*``, ``lane_id``       in    600           0             309
-Status           ``sts_*``                    out   600           -10           309
+Status           ``sts_*``                    out   600           -20           309
 Scan             ``scan_in``                  in    600           -30           309
 Scan             ``scan_out``                 out   650           0             259
 Scan             ``scan_en``                  in    held at 0     held at 0     untimed
@@ -91,13 +91,13 @@ die edge and the variation of its tree between its registers and the lane's
 clock pin.
 
 The hold budgets follow what each driving side guarantees. A ring input is
-driven by the previous lane's ring register, whose outputs hold 15 ps, so
+driven by the previous lane's ring register, whose outputs hold 20 ps, so
 the ring's inputs take a minimum delay of 15 ps. For a hop from lane A to
 lane B this stands while
 
     I <= H + u + w + D - S
 
-with the guarantee H = 15 ps, the hold uncertainty u = 8 ps, the least ring
+with the guarantee H = 20 ps, the hold uncertainty u = 8 ps, the least ring
 wire delay w, the spread D between the reference register's late and early
 arrival behind a lane's clock pin, and the largest difference S between a
 receiving lane's late and its sender's early clock pin arrival, all at FF.
@@ -108,7 +108,10 @@ lead a lane's by the variation of its tree and by up to half the step of the
 buffers that set each lane's clock pin (section 4.3), so the operand, result
 and scan inputs, which come from the top's ports, may change 30 ps before the
 lane's reference clock. The status outputs feed spine registers that the
-tree can clock behind the lane's, so they hold 10 ps.
+tree can clock behind the lane's, so they hold 20 ps. Release 2.0 raised
+both guarantees, the ring's from 15 and the status outputs' from 10 ps,
+since the top's side missed them on the 2.0 builds (specification, section
+11.3) and the lane's outputs held far longer.
 
 The lane's constraints model the top's side of each port as listed below.
 Cell and net delays carry an on-chip variation derate of 5% either way, and

@@ -673,11 +673,14 @@ where w is the least delay of the top-level ring wire, D is the spread
 between a lane's reference register's late and early arrival behind its
 clock pin, and S is the largest difference between the late clock pin
 arrival of a receiving lane and the early arrival of its sender, all at FF.
-The ring takes H = I = 15 ps. With u = 8 ps, and D = 19.5 ps and
-S = 27.7 ps as flat timing of release 1.1 at FF read them on its tightest
-hop, the condition holds for any w above 0.2 ps; the least w of any hop is
-2.1 ps. The integration notes, section 2, give the
-figures of each release.
+The ring takes I = 15 ps. Its outputs hold H = 20 ps from release 2.0 on
+(15 ps before): flat timing of the 2.0 builds read S up to 28.6 ps at FF on
+hop 2, where a 15 ps guarantee allowed 14.6 ps, while the lane's ring outputs
+held 29.5 ps or more at FF, so the lane can give the larger guarantee
+without a hold cell. With u = 8 ps, and D = 19.5 ps and S = 27.7 ps as flat
+timing of release 1.1 at FF read them on its tightest hop, the condition
+holds for any w above 0 ps; the least w of any hop is 2.1 ps. The
+integration notes, section 2, give the figures of each release.
 
 The other inputs are driven by the spine's registers or the die edge, which
 state no minimum delay, so they take none. Where the top's registers are
@@ -686,7 +689,10 @@ takes the difference. The spine's registers can lead a lane's by the
 variation of the top's tree and by up to half the step of the buffers that
 set each lane's clock pin, so the operand, result and scan inputs, which come
 from the top's ports, may change 30 ps before the lane's reference clock. The status outputs, which the spine's registers
-capture behind the lane's clock, hold 10 ps past it.
+capture behind the lane's clock, hold 20 ps past it (10 ps before release
+2.0: flat timing of the 2.0 builds missed that budget on the spine's side by
+up to 6.0 ps at SS, while the lane's status outputs held 33.7 ps or more at
+FF).
 
 11.4 Scan shift
 ---------------

@@ -33,7 +33,7 @@ input_ns  = [0.015, 0.520]
 [[timing.port]]
 name      = ["ring_out_*"]
 modes     = ["func"]
-output_ns = [-0.015, 0.600]
+output_ns = [-0.020, 0.600]
 
 [[timing.port]]
 name      = ["ctl_*", "rst_n", "lane_id*", "scan_en"]
@@ -43,7 +43,7 @@ input_ns  = [0.0, 0.600]
 [[timing.port]]
 name      = ["sts_*"]
 modes     = ["func"]
-output_ns = [-0.010, 0.600]
+output_ns = [-0.020, 0.600]
 
 [[timing.port]]
 name      = ["scan_out*"]
@@ -68,7 +68,7 @@ input_ns  = [0.015, 6.0]
 [[timing.port]]
 name      = ["ring_out_*"]
 modes     = ["shift"]
-output_ns = [-0.015, 6.0]
+output_ns = [-0.020, 6.0]
 
 [[timing.port]]
 name      = ["ctl_*", "rst_n", "lane_id*", "scan_en"]
@@ -78,7 +78,7 @@ input_ns  = [0.0, 6.0]
 [[timing.port]]
 name      = ["sts_*"]
 modes     = ["shift"]
-output_ns = [-0.010, 6.0]
+output_ns = [-0.020, 6.0]
 
 [[timing.port]]
 name      = ["scan_out*"]
