@@ -70,6 +70,38 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $cover -layer $layer -adjustment 1.0
   }
 }
+# In the spine column between the lanes, each M7 strap's via stacks to the rails leave three or four
+# vertical tracks on M3 and M5 in its gcell column, which global routing counted as free and overflowed
+# (run route_grt_01). M3 and M5 are closed there. The router cuts only gcells that lie wholly inside a
+# region, so each strap's region is widened on both sides.
+set lane_east {}
+set lane_west {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} continue
+  set box [$inst getBBox]
+  lappend lane_east [$box xMax]
+  lappend lane_west [$box xMin]
+}
+set column_west [tcl::mathfunc::min {*}$lane_east]
+set column_east [tcl::mathfunc::max {*}$lane_west]
+set straps 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M7"} continue
+      if {[$sbox xMin] < $column_west || [$sbox xMax] > $column_east} continue
+      if {[$sbox getDY] < [$sbox getDX]} continue
+      set region [list [expr {double([$sbox xMin]) / $units - $strap_route_widening}] [expr {double([$sbox yMin]) / $units}] \
+                       [expr {double([$sbox xMax]) / $units + $strap_route_widening}] [expr {double([$sbox yMax]) / $units}]]
+      foreach layer $strap_closed_layers {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+      }
+      incr straps
+    }
+  }
+}
+puts "route: $straps M7 strap pieces in the spine column close [join $strap_closed_layers { and }] beneath them"
 global_route -allow_congestion -congestion_report_file $reports/7_route_congestion.rpt
 
 # ---------------------------------------------------------------------------

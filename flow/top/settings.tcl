@@ -189,6 +189,8 @@ set route_adjustments {
 }
 set lane_cover_layers  {M2 M3 M4 M5 M6}
 set lane_pin_strip     2.0      ;# um along each lane's pin edges left open to global routing
+set strap_closed_layers {M3 M5}  ;# closed to global routing under the spine column's M7 straps
+set strap_route_widening 0.3     ;# um added on each side of a strap, so that its gcell column is closed
 set route_bottom_layer M2
 set route_top_layer    M7
 set route_setup_margin 5
