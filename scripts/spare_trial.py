@@ -493,6 +493,16 @@ def bind_step(args):
             return driver[1], ports[port][1], ports[port][2]
         return driver[0], cells[driver[0]][1], cells[driver[0]][2]
 
+    moved = {(instance, pin) for item in replaced.values() for instance, pin in item["loads"]}
+
+    def nearest(kind_places, x, y):
+        kind, places = kind_places[0], kind_places[1:]
+        if kind == "driver":
+            places = places[0]
+        else:
+            places = [places]
+        return min(((abs(px - x) + abs(py - y), label) for label, px, py in places), key=lambda item: item[0])
+
     fixed = {}
     links = defaultdict(set)
     for name, (master, pins) in base.instances.items():
@@ -513,8 +523,14 @@ def bind_step(args):
                 if driver and driver[0] in gates:
                     links[name].add(driver[0])
                 else:
-                    source, x, y = place_of_driver(net)
-                    points.append(("driver", source, x, y))
+                    # A fix on the metal layers taps a net where its wire already runs, so a read net
+                    # reaches the spare from the nearest of its driver and its loads that stay on it.
+                    places = [place_of_driver(net)]
+                    for reader, reader_pin in base_model.loads.get(net, []):
+                        if reader in gates or reader not in cells or (reader, reader_pin) in moved:
+                            continue
+                        places.append((reader, cells[reader][1], cells[reader][2]))
+                    points.append(("driver", places))
         fixed[name] = points
     for name in list(links):
         for other in links[name]:
@@ -525,8 +541,8 @@ def bind_step(args):
     def cost(name, spare, binding):
         x, y = spares[spare]["x"], spares[spare]["y"]
         worst = 0.0
-        for _, _, px, py in fixed[name]:
-            worst = max(worst, abs(px - x) + abs(py - y))
+        for point in fixed[name]:
+            worst = max(worst, nearest(point, x, y)[0])
         for other in links[name]:
             if other in binding:
                 worst = max(worst, abs(spares[binding[other]]["x"] - x) + abs(spares[binding[other]]["y"] - y))
@@ -574,10 +590,10 @@ def bind_step(args):
                 reads.append(net)
         x, y = spares[spare]["x"], spares[spare]["y"]
         distances = {"driver": (0.0, ""), "load": (0.0, "")}
-        for kind, point, px, py in fixed[name]:
-            distance = abs(px - x) + abs(py - y)
-            if distance >= distances[kind][0]:
-                distances[kind] = (distance, point)
+        for point in fixed[name]:
+            distance, label = nearest(point, x, y)
+            if distance >= distances[point[0]][0]:
+                distances[point[0]] = (distance, label)
         for other in links[name]:
             distance = abs(spares[binding[other]]["x"] - x) + abs(spares[binding[other]]["y"] - y)
             own_outputs = {net for pin, net in pins.items() if base.pin_direction(name, pin) == "output"}
@@ -585,7 +601,9 @@ def bind_step(args):
             if distance >= distances[kind][0]:
                 distances[kind] = (distance, binding[other])
         records.append({"gate": name, "master": master, "spare": spare, "x": x, "y": y,
-                        "points": [[kind, point, px, py] for kind, point, px, py in fixed[name]],
+                        "points": [["driver", label, px, py] for point in fixed[name] if point[0] == "driver"
+                                   for label, px, py in point[1]] +
+                                  [list(point) for point in fixed[name] if point[0] == "load"],
                         "north": spares[spare]["north"], "reads": reads,
                         "driver_um": round(distances["driver"][0], 2), "driver": distances["driver"][1],
                         "load_um": round(distances["load"][0], 2), "load": distances["load"][1],
@@ -610,8 +628,8 @@ def bind_step(args):
               "gates": records, "north": counts, "groups": plan["groups"]}
     Path(args.result).write_text(json.dumps(result, indent=1) + "\n")
     for record in records:
-        print("spare_trial: %s %s -> %s, farthest driver %.1f um, farthest load %.1f um" % (
-            record["gate"], record["master"], record["spare"], record["driver_um"], record["load_um"]))
+        print("spare_trial: %s %s -> %s, farthest read net %.1f um (at %s), farthest load %.1f um" % (
+            record["gate"], record["master"], record["spare"], record["driver_um"], record["driver"], record["load_um"]))
     return 0
 
 
@@ -659,7 +677,7 @@ def report_step(args):
         if master not in result["north"]:
             failures.append("the north band holds no %s spare" % master)
 
-    header = ("Gate", "Cell", "Spare", "Driver (um)", "Input wire (um)", "Load (um)", "Output wire (um)",
+    header = ("Gate", "Cell", "Spare", "Read net (um)", "Input wire (um)", "Load (um)", "Output wire (um)",
               "Loads", "Slew (ps)")
     widths = [max(len(header[column]), *(len(row[column]) for row in rows)) for column in range(len(header))] \
         if rows else [len(item) for item in header]
@@ -676,8 +694,8 @@ def report_step(args):
     north_table += ["  ".join(item.ljust(width) for item, width in zip(row, north_widths)) for row in north[1:]]
     north_table.append(north_rule)
     text = ["Spare mapping of database %s" % result["database"], "",
-            "Distances are Manhattan from the spare's centre to the farthest driver it reads and the farthest "
-            "load it drives. Wires are the placement estimate at SS after the spares were connected in memory.",
+            "Distances are Manhattan from the spare's centre to the nearest pin (driver or load) of each net "
+            "it reads, the farthest of them, and to the farthest load it drives. Wires are the placement estimate at SS after the spares were connected in memory.",
             "", *table, "", *north_table, ""]
     Path(args.out).write_text("\n".join(text))
     print("\n".join(text))
