@@ -186,7 +186,7 @@ S2   moderate A NOR4xp25 spare driving 50 um of wire rises in  Spare gates of a 
               resize it.                                       and the reach counted to the loads.              NOR4xp75 at 253.9 ps; with NAND4xp25 and
                                                                                                                 NOR4xp25 added it fails on those two (393.9
                                                                                                                 and 576.6 ps). The mapping trial's slew of
-                                                                                                                every bound spare (run release_05). Release
+                                                                                                                every bound spare (run release_06). Release
                                                                                                                 2.1's electrical check is not run here.
 S3   moderate Moving a revision bit from its tie-low to its    Each revision cell's idle tie drives a net of    Floorplan check, revision item: eight pairs,
               tie-high leaves a tie without a net, which the   its own, and a fix exchanges the two nets.       each bit's net into the read multiplexer and
@@ -197,14 +197,14 @@ S4   moderate An incremental route leaves the named layers     The changed nets 
               and reroutes other nets.                         session from the DEF with every other net        metal change. Release 2.1's frozen layer
                                                                special, and their wiring is spliced in.         items and goals will cover it.
 S5   minor    Spare flops have the chained flops' master and   Spare flops carry the ``spare_`` prefix, which   Scan shift simulation and floorplan check of
-              fail the scan checks that exempt by master.      both checks and the scan section exempt.         release 2.0 (run release_05); the former
+              fail the scan checks that exempt by master.      both checks and the scan section exempt.         release 2.0 (run release_06); the former
                                                                                                                 script fails the same lane netlist on every
                                                                                                                 spare flop (spares_01).
 S6   minor    The kit has no multiplexer cell.                 ``AO22x1`` in the mix.                           Spare mix table (specification, 14.2).
 S7   minor    Synthesis maps the all-ones detect to cells      The change's new logic is mapped with every      The mapping trial (``make spare-trial``):
-              that the mix lacks (AND4, NAND3, AOI21).         cell outside the mix barred.                     synthesis with ``-gates`` set to the mix
-                                                                                                                (spare_trial_01, release_05).
+              that the mix lacks (AND4, NAND3, AOI21).         cell outside the mix barred.                     synthesis with every cell outside the mix
+                                                                                                                barred (spare_trial_01, release_06).
 S8   minor    The router has no shielding.                     A ring hop that loses its margin to coupling is  Ring coupling estimate (``make
                                                                spaced by a non-default rule.                    top-ring-coupling``): coupling_01 on release
-                                                                                                                1.1's top and release_05 on release 2.0's.
+                                                                                                                1.1's top and release_06 on release 2.0's.
 ==== ======== ================================================ ================================================ ==============================================

@@ -154,7 +154,9 @@ Flat timing checks the ring condition of section 2.2 at every hop (``make
 top-flat``, ``flat_*_ring_hold.csv``). The table below gives the hop with the
 least allowed minimum at FF for each release build. The 1.0 row was read
 from the release_01 build by the same script, with that release's budgets;
-the 1.2 row is the changed top's (``make eco-flat``).
+the 1.2 row is the changed top's (``make eco-flat`` at release 1.2's
+commit). Release 2.0 raised the guarantee H to 20 ps; its candidate
+(release_05), with H = 15 ps, allowed only 10.0 ps at hop 2.
 
 ======= ========== ==== ====== ====== ====== ====== ============ ==========
 Release Run        Hop  H (ps) D (ps) S (ps) w (ps) Allowed (ps) Taken (ps)
@@ -162,6 +164,7 @@ Release Run        Hop  H (ps) D (ps) S (ps) w (ps) Allowed (ps) Taken (ps)
 1.0     release_01 2    0      18.9   27.6   3.7    3.0          0
 1.1     release_02 2    15     19.5   27.7   2.9    17.7         15
 1.2     release_04 2    15     19.5   27.8   3.0    17.7         15
+2.0     release_06 7    20     17.5   25.0   2.3    22.8         15
 ======= ========== ==== ====== ====== ====== ====== ============ ==========
 
 3 Lane pin placement

@@ -818,24 +818,24 @@ kit has no multiplexer cell, so ``AO22x1`` stands in for one. The 4-input
 gates are of the xp75 drive, since a metal-only fix cannot resize a spare and
 each spare must keep the 320 ps slew limit at SS over 50 um of routed wire.
 
-============== ============ ============ ============================
+============== ============ ============= ============================
 Cell           Lane cluster Spine cluster Use
-============== ============ ============ ============================
-``INVx2``      2            1            inversion
-``BUFx2``      1            1            buffering, delay
-``NAND2x1``    2            1            two-input logic
-``NOR2x1``     2            1            two-input logic
-``NAND4xp75``  2            3            wide detects
-``NOR4xp75``   2            4            wide detects
-``AOI22x1``    1            1            and-or logic
-``OAI22x1``    1            1            or-and logic
-``AO22x1``     1            1            two-way multiplexer
-``XOR2x1``     1            1            compare, parity
-``SDFHx1``     1            1            register
-``TIEHIx1``    1            1            the cluster's high inputs
-``TIELOx1``    1            1            the cluster's low inputs
+============== ============ ============= ============================
+``INVx2``      2            1             inversion
+``BUFx2``      1            1             buffering, delay
+``NAND2x1``    2            1             two-input logic
+``NOR2x1``     2            1             two-input logic
+``NAND4xp75``  2            3             wide detects
+``NOR4xp75``   2            4             wide detects
+``AOI22x1``    1            1             and-or logic
+``OAI22x1``    1            1             or-and logic
+``AO22x1``     1            1             two-way multiplexer
+``XOR2x1``     1            1             compare, parity
+``SDFHx1``     1            1             register
+``TIEHIx1``    1            1             the cluster's high inputs
+``TIELOx1``    1            1             the cluster's low inputs
 Cells          18           18
-============== ============ ============ ============================
+============== ============ ============= ============================
 
 The lane has 19 clusters (342 cells), so each of the eight instances carries
 its own, and the spine has 11 clusters (198 cells). The spine's clusters are
@@ -868,3 +868,12 @@ and held FIRM from the clock tree on, since timing repair there places a
 crowded area again and would otherwise move whole clusters. Every table
 counts them apart from the function's cells.
 
+
+A change that uses the spares is first tried on the released layout by a
+mapping trial: its new logic is mapped onto the spare mix alone and each gate
+is bound to a free spare. A gate is measured from the nearest pin that stays
+on each net it reads, the net's driver or one of its loads, since a metal
+fix taps a net where its wire already runs, and to each load that it drives.
+Every gate must lie within the 25 um reach, and at least half of each spare
+type must stay free in the north band (release 2.0; the trial of release
+2.0's candidate measured a read net from its driver alone).

@@ -20,12 +20,12 @@ starting utilization.
 ========
 
 Synthesis reported the clock missed by 5 ps, while placement missed it by
-188 ps:
+188 ps (synthesis's note paraphrased, the placement line as printed):
 
 .. code-block:: text
 
-   Note: [FLOW-040] 15031 cells, 2889 of them registers, area 3217.0; the clock
-         of 937 ps is missed by 5 ps, by an estimate of the layout
+   synthesis: 15031 cells, 2889 of them registers, area 3217.0; the clock
+              of 937 ps missed by 5 ps, by an estimate of the layout
    place: wns_ps -188.1, tns_ps -209300.7, hold_ps 9.8, area_um2 3645.7
 
 All 1,370 failing endpoints but 51 start at ``ring_in_*``. The other 51 are

@@ -53,3 +53,8 @@ route_hold_01_lane,vsu_lane,route,0.0404,0.0,0.0041,0,0,4455.2,,read stage gates
 route_hold_01_top,noyon_vsu,route,0.0649,0.0,0.0053,2,0,1545.6,,release 1.1 top netlist on the new lane; route-stage hold recovery on global-route estimates with a 0.5 ps guard: 155 hold cells against 257 and none added after detailed routing; 2 edges remain; the flow's own extraction
 route_grt_01,noyon_vsu,global route,0.0608,,-0.0045,9,,,,trial not in the release 2.0 flow: M3 and M5 closed under the spine column's M7 straps; 20 edges before; SS setup and FF hold on global routes
 release_05,both,signoff,0.0788,0.0,0.0044,20,0,92937,195610,"release 2.0 candidate, make signoff from a clean checkout of 7533e7b with --record: lane SIGNOFF PASS; top SIGNOFF OPEN (ir tool row); own checks fail on the top revision-cell distance (6.8 um, limit 5) and on flat budgets (2 ring hold guarantees, 4 port hold budgets at SS); figures are the top's (wns and hold) and all routed cells with spares"
+release_06_rebuild_1,noyon_vsu,route,0.0802,0.0,0.0042,28,0,1612.4,,"rebuild of both levels from synthesis at 918ab16 (revision gates held once legalized): floorplan check 20 of 20; flat timing misses lane 6's status hold budget by 5.7 ps at SS and hop 2's ring guarantee (14.6 against 15 ps at FF); lane route 1 edge"
+release_06_rebuild_2,noyon_vsu,route,0.1166,0.0,0.0049,16,0,1657.4,,"rebuild at 1320b96 (ring and status outputs guarantee 20 ps): flat timing meets every lane budget; lane route 5 edges and 1624 hold cells, the routed repair set off by one end point at 3.991 ps"
+release_06_rebuild_3,noyon_vsu,route,0.0869,0.0,0.0045,6,0,1665.9,,"rebuild at a983b9b (M3 and M5 closed under the spine column's M7 straps): 16 to 6 global route edges; same final DEFs as release_06"
+route_hold_02_lane,vsu_lane,route,0.0342,0.0,0.0037,5,0,4485.8,,"trial not in the release 2.0 flow: the lane's repair on extracted wires at a 3 ps hold margin (4 ps before it): 1161 hold cells against 1624; the flow's own extraction"
+release_06,both,signoff,0.0947,0.0,0.0035,6,0,92937,199297,"release 2.0, make signoff from a clean clone of add4404 with --record: lane SIGNOFF PASS (+29.6 / +6.5 ps); top SIGNOFF OPEN (ir tool row); every own check passes; figures are the top's (wns, hold, overflow) and all routed cells with spares"

@@ -28,7 +28,7 @@ and takes these steps:
    alone. The detect reuses the incrementer's carry where a base net holds
    the AND of the low bits, proved by ABC's equivalence check.
 #. That new logic is written as one module and mapped by synthesis with
-   every gate outside the spare mix barred (``-gates``). The base netlist
+   every gate outside the spare mix barred. The base netlist
    with the mapped gates is then compared with the patched synthesis at all
    7,043 sinks over 49,152 values, and must be equal.
 #. Each gate is bound to the free spare of its own type whose farthest
@@ -46,15 +46,15 @@ left free in the north band (above the lane columns, y > 287.352 um).
 The change takes 7 gates, 4 for ``CREDIT_COUNT`` and 3 for ``UOP_COUNT``,
 of three spare types. The table lists them.
 
-=============== ====================================== ===========================================
-Counter         Gated net (loads moved)                New gates
-=============== ====================================== ===========================================
-``CREDIT_COUNT`` ``net3324`` (2), the counter's step   NOR2 (bits 30, 31 complements), NAND2 with
-                                                       the carry of bits 0 to 29, NAND2 with the
-                                                       step, INV
-``UOP_COUNT``   ``uop_accepted`` flop's ``QN`` (6)     NOR2 (bit 31 complement, complemented carry
-                                                       of bits 0 to 30), NOR2 with ``QN``, INV
-=============== ====================================== ===========================================
+================ ====================================== ===========================================
+Counter          Gated net (loads moved)                New gates
+================ ====================================== ===========================================
+``CREDIT_COUNT`` ``net3324`` (2), the counter's step    NOR2 (bits 30, 31 complements), NAND2 with
+                                                        the carry of bits 0 to 29, NAND2 with the
+                                                        step, INV
+``UOP_COUNT``    ``uop_accepted`` flop's ``QN`` (6)     NOR2 (bit 31 complement, complemented carry
+                                                        of bits 0 to 30), NOR2 with ``QN``, INV
+================ ====================================== ===========================================
 
 3 Results
 =========

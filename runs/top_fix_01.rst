@@ -12,7 +12,7 @@ top_fix_01 : revision gates and lane clock pins of the 2.0 candidate
 The lane products and the top's placed stage (``5_place.odb``) of release
 2.0's candidate (run release_05) were copied into a build folder of their
 own. The top's clock tree and route stages were run there with
-``laypnr -exit flow/top/cts.tcl`` and ``flow/top/route.tcl`` on 6 threads,
+the place-and-route tool on ``flow/top/cts.tcl`` and ``flow/top/route.tcl``, 6 threads,
 then ``make top-check-final`` and ``make top-flat`` with the copied stages
 held old (``make -o``), so that nothing was rebuilt from synthesis. The
 flat runs reuse the candidate's lane netlist and extracted lane parasitics,
@@ -128,20 +128,20 @@ Read from the final SPEF, the pins lie at 291.8 to 301.6 ps at SS late, and
 the floorplan check passes again on this route (20 passed, 0 failed). The
 flat timing gives the figures below, against release_05's.
 
-==================================  ===================  ===================
-Figure                              release_05           top_fix_01
-==================================  ===================  ===================
-Lane pins, SS late (ps)             280.9 to 308.6 (cts) 291.8 to 301.6
-Ring hold guarantee, misses         hops 2, 7            none
-Least ring allowance, FF (ps)       10.0 (hop 2)         17.6 (hop 2)
-Least ring allowance, SS (ps)       5.4 (hop 7)          18.4 (hop 0)
-Least ring allowance, TT (ps)       6.8 (hops 2, 7)      16.7 (hop 3)
-Lane budgets missed, SS / TT        4 / 3                2 / 0
-Worst budget at SS (ps)             -6.0 (u_lane0)       -1.8 (u_lane1)
-Flat setup SS / hold FF (ps)        +75.1 / +4.1         +68.4 / +1.8
-Route setup SS / hold FF (ps)       +80.1 / +4.2         +63.7 / +4.7
-Global route edges over capacity    20                   35
-==================================  ===================  ===================
+==================================  ====================  ===================
+Figure                              release_05            top_fix_01
+==================================  ====================  ===================
+Lane pins, SS late (ps)             280.9 to 308.6 (cts)  291.8 to 301.6
+Ring hold guarantee, misses         hops 2, 7             none
+Least ring allowance, FF (ps)       10.0 (hop 2)          17.6 (hop 2)
+Least ring allowance, SS (ps)       5.4 (hop 7)           18.4 (hop 0)
+Least ring allowance, TT (ps)       6.8 (hops 2, 7)       16.7 (hop 3)
+Lane budgets missed, SS / TT        4 / 3                 2 / 0
+Worst budget at SS (ps)             -6.0 (u_lane0)        -1.8 (u_lane1)
+Flat setup SS / hold FF (ps)        +75.1 / +4.1          +68.4 / +1.8
+Route setup SS / hold FF (ps)       +80.1 / +4.2          +63.7 / +4.7
+Global route edges over capacity    20                    35
+==================================  ====================  ===================
 
 Every flat run (func and shift at SS and FF, func at TT) has no slew or
 load over its limit, and in this run ``make top-flat`` printed no error,
