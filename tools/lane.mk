@@ -14,7 +14,10 @@ LANE_RTL           := $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/co
 LANE_SDC           := constraints/vsu_lane.func.sdc
 LANE_SETTINGS      := flow/lane/settings.tcl
 
-export PLATFORM_DIR LANE_BUILD LANE_THREADS
+# The route stages' repair on extracted wires and wiring check use the tool's own commands.
+ROUTE_HOOK := tools/hooks/routed_repair.tcl
+
+export PLATFORM_DIR LANE_BUILD LANE_THREADS ROUTE_HOOK
 
 # The project's own layout checks outside the flow run on the place-and-route tool too.
 LAYOUT_SHELL := $(LAYPNR) -exit
@@ -85,11 +88,11 @@ $(LANE_BUILD)/6_cts.odb: $(LANE_BUILD)/5_place.odb flow/lane/cts.tcl flow/hold_r
 	$(call lane_run,6_cts,$(LAYPNR) -exit flow/lane/cts.tcl)
 	@grep "^cts:" $(LANE_BUILD)/logs/6_cts.log | tail -1
 
-$(LANE_BUILD)/7_route.odb: $(LANE_BUILD)/6_cts.odb flow/lane/route.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(LANE_SETTINGS) $(LANE_SDC)
+$(LANE_BUILD)/7_route.odb: $(LANE_BUILD)/6_cts.odb flow/lane/route.tcl $(ROUTE_HOOK) flow/hold_recovery.tcl flow/spare_protect.tcl $(LANE_SETTINGS) $(LANE_SDC)
 	$(call lane_run,7_route,$(LAYPNR) -exit flow/lane/route.tcl)
 	@grep "^route:" $(LANE_BUILD)/logs/7_route.log
 
-$(LANE_BUILD)/6_final.def: $(LANE_BUILD)/7_route.odb flow/lane/final.tcl
+$(LANE_BUILD)/6_final.def: $(LANE_BUILD)/7_route.odb flow/lane/final.tcl $(ROUTE_HOOK)
 	$(call lane_run,6_final,$(LAYPNR) -exit flow/lane/final.tcl)
 	@grep "^final:" $(LANE_BUILD)/logs/6_final.log
 

@@ -104,7 +104,7 @@ $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/lane_
 	@grep "^cts:" $(TOP_BUILD)/logs/6_cts.log
 
 # The route stage also writes the final DEF, netlist and SPEF.
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl flow/top/lane_clock.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(ROUTE_HOOK) flow/top/lane_clock.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
                         $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 	$(call top_run,7_route,$(LAYPNR) -exit flow/top/route.tcl)
 	@grep "^route:" $(TOP_BUILD)/logs/7_route.log
