@@ -2,6 +2,11 @@
 # final.tcl : lane final checks, DEF and netlist
 # ===========================================================================
 source flow/lane/settings.tcl
+# The place-and-route tool's own repair and wiring commands come from the hook that ROUTE_HOOK names.
+if {![info exists ::env(ROUTE_HOOK)]} {
+  error "ROUTE_HOOK names no file with the route stage's repair and wiring procedures"
+}
+source $::env(ROUTE_HOOK)
 set_thread_count $threads
 
 # ---------------------------------------------------------------------------
@@ -20,7 +25,7 @@ read_db $build/7_route.odb
 # Checks
 # ---------------------------------------------------------------------------
 check_placement -verbose
-set wiring [check_wiring]
+set wiring [wiring_faults]
 set reports $build/reports
 detailed_route -check_only -output_drc $reports/final_drc.rpt
 set violations 0

@@ -4,6 +4,11 @@
 source flow/lane/settings.tcl
 source flow/hold_recovery.tcl
 source flow/spare_protect.tcl
+# The place-and-route tool's own repair and wiring commands come from the hook that ROUTE_HOOK names.
+if {![info exists ::env(ROUTE_HOOK)]} {
+  error "ROUTE_HOOK names no file with the route stage's repair and wiring procedures"
+}
+source $::env(ROUTE_HOOK)
 set_thread_count $threads
 
 # ---------------------------------------------------------------------------
@@ -99,10 +104,8 @@ detailed_route \
 set_dont_touch $port_cells
 set_dont_touch $port_nets
 unset_dont_use $hold_cells
-repair_routed_timing \
-  -setup_margin $route_setup_margin \
-  -hold_margin  $route_hold_margin \
-  -route_args   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+repair_on_extracted_wires $route_setup_margin $route_hold_margin {} \
+  [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 set_dont_use $hold_cells
 unset_dont_touch $port_cells
 unset_dont_touch $port_nets
@@ -122,7 +125,7 @@ foreach line [split [read $markers] \n] {
   }
 }
 close $markers
-set wiring [check_wiring]
+set wiring [wiring_faults]
 puts "route: $violations router violations, $wiring wiring faults"
 
 # ---------------------------------------------------------------------------

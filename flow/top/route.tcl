@@ -5,6 +5,11 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. hold_recovery.tcl]
 source [file join [file dirname [info script]] .. spare_protect.tcl]
 source [file join [file dirname [info script]] lane_clock.tcl]
+# The place-and-route tool's own repair and wiring commands come from the hook that ROUTE_HOOK names.
+if {![info exists ::env(ROUTE_HOOK)]} {
+  error "ROUTE_HOOK names no file with the route stage's repair and wiring procedures"
+}
+source $::env(ROUTE_HOOK)
 
 set ::clock_tree_built 1
 read_corner_stage 6_cts
@@ -155,11 +160,8 @@ detailed_route \
 # Repair on extracted wires
 # ---------------------------------------------------------------------------
 unset_dont_use $hold_cells
-repair_routed_timing \
-  -setup_margin $route_setup_margin \
-  -hold_margin  $route_hold_margin \
-  -repair_args  {-skip_buffer_removal} \
-  -route_args   [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+repair_on_extracted_wires $route_setup_margin $route_hold_margin {-skip_buffer_removal} \
+  [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 set_dont_use $hold_cells
 
 # ---------------------------------------------------------------------------
@@ -170,7 +172,7 @@ global_connect
 check_placement -verbose
 detailed_route -check_only -output_drc $reports/7_route_drc.rpt
 set violations [count_markers $reports/7_route_drc.rpt]
-set wiring [check_wiring]
+set wiring [wiring_faults]
 
 set unpowered 0
 foreach inst [$block getInsts] {
