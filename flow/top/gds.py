@@ -112,5 +112,8 @@ else:
 # ---------------------------------------------------------------------------
 # Write
 # ---------------------------------------------------------------------------
-layout.write(gds_file)
+# Without timestamps, so that a rebuild gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print(f"gds: {gds_file}, top cell {top.name}, {layout.cells()} cells")
