@@ -54,16 +54,16 @@ differ a little from row to row: the die shrank from 125.28 x 62.64 um to
 123.12 x 61.56 um before the fourth step, after a change in the floorplan's
 rounding, which made that step harder.
 
-============================== =========== =========== =========== ===========
-Step                           M6 at 0.25  All at 0.25 M6, tuned   All, tuned
-============================== =========== =========== =========== ===========
-as placed                      460         580         16 (0.15)   19 (0.15)
+============================== =========== =========== ============= =============
+Step                           M6 at 0.25  All at 0.25 M6, tuned     All, tuned
+============================== =========== =========== ============= =============
+as placed                      460         580         16 (0.15)     19 (0.15)
 channel blockage               378         498
-read stage region              301         447         19 (0.15)   28 (0.15)
-M6 straps at 10.8 um           146         227         17 (0.20)   39 (0.20)
+read stage region              301         447         19 (0.15)     28 (0.15)
+M6 straps at 10.8 um           146         227         17 (0.20)     39 (0.20)
 west pins above the macro row  47          97          4 (0.20/0.15) 8 (0.20/0.15)
-adjustments 0.20/0.15/0.10                             0           0
-============================== =========== =========== =========== ===========
+adjustments 0.20/0.15/0.10                             0             0
+============================== =========== =========== ============= =============
 
 After the repair on global routes added its hold buffers, the second global
 route left one edge of the west pair's pin column one track over (capacity 8,

@@ -40,13 +40,13 @@ least common multiple of the site (0.054), M3 (0.036) and M5 (0.048) pitches,
 which is the phase that routed clean. Every pin edge then keeps its place
 against the tracks for any die size.
 
-============================ ============= =========== ===========
+============================ ============== =========== =============
 Die (um)                     Row start (um) Violations  Wiring faults
-============================ ============= =========== ===========
-125.28 x 62.64               39.906        0           0
-123.12 x 61.56               38.826        311         0
-123.12 x 61.56, on phase     39.042        0           0
-============================ ============= =========== ===========
+============================ ============== =========== =============
+125.28 x 62.64               39.906         0           0
+123.12 x 61.56               38.826         311         0
+123.12 x 61.56, on phase     39.042         0           0
+============================ ============== =========== =============
 
 4 Not checked
 =============

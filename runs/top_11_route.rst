@@ -50,16 +50,16 @@ went with it:
 
 The following table compares the two routes.
 
-====================== ============== ==============
-Figure                 top_11         top_12
-====================== ============== ==============
-Spine cells, placed    15,289         11,190
-Cell area, routed (um2) 2,600.5       1,684.9
-Overflow (edges)       54             7
-Router markers         298            288
-Setup WNS, SS (ps)     25.9           41.4
-Hold WNS, FF (ps)      5.3            4.4
-====================== ============== ==============
+======================= ============== ==============
+Figure                  top_11         top_12
+======================= ============== ==============
+Spine cells, placed     15,289         11,190
+Cell area, routed (um2) 2,600.5        1,684.9
+Overflow (edges)        54             7
+Router markers          298            288
+Setup WNS, SS (ps)      25.9           41.4
+Hold WNS, FF (ps)       5.3            4.4
+======================= ============== ==============
 
 4 Not checked
 =============

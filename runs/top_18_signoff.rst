@@ -87,19 +87,19 @@ current. signoff/pending holds the item as a tool row.
 3 Figures
 =========
 
-=============================== ============ =========================
-Figure                          Value        Source
-=============================== ============ =========================
-setup slack, SS (level views)   +38.1 ps     this run
-hold slack, FF (level views)    +6.3 ps      this run
-flat setup, SS                  +42.0 ps     make top-flat
-flat hold, FF                   +4.4 ps      make top-flat
-ring hop hold, FF (flat)        +70.9 ps     make top-flat
+=============================== ============= =========================
+Figure                          Value         Source
+=============================== ============= =========================
+setup slack, SS (level views)   +38.1 ps      this run
+hold slack, FF (level views)    +6.3 ps       this run
+flat setup, SS                  +42.0 ps      make top-flat
+flat hold, FF                   +4.4 ps       make top-flat
+ring hop hold, FF (flat)        +70.9 ps      make top-flat
 static drop, own estimate       1.47 / 1.18 % make top-power
-power (TT workload)             367.4 mW     this run
-synthesized spine cells         7,119        this run
-die area                        92,937 um2   this run
-=============================== ============ =========================
+power (TT workload)             367.4 mW      this run
+synthesized spine cells         7,119         this run
+die area                        92,937 um2    this run
+=============================== ============= =========================
 
 4 Not checked
 =============
