@@ -161,50 +161,49 @@ the lanes' own netlists. The ECO's patched testbench, ``test=err_info``
 among its runs, passed in the sign-off's bench group of the same run (16 of
 16 items).
 
-5 Review of release 2.0
-=======================
+5 Review of release 2.0 and the release 2.1 change
+==================================================
 
-Release 2.0 and the planned release 2.1 (Noyon-VSU specification, section
+Release 2.0 and the release 2.1 change (Noyon-VSU specification, section
 14) were reviewed against the interface, the spine's RTL, the kit's cells and
 the sign-off's rules for a metal-only change. The fixes are part of the
-specification and of the flow. Release 2.1 is not built here, so rows S1 to
-S4 are covered on the release 2.0 base only as far as the table says. The
-findings are listed below.
+specification and of the flow. Each row names the check or run of release
+2.1 that covers it: the landing checks in CI, the ECO run eco_03 and the
+release's whole sign-off run release_07. Their outcomes belong to those
+runs' records. The findings are listed below.
 
 ==== ======== ================================================ ================================================ ==============================================
 Id   Severity Failing case                                     Fix                                              Covered by
 ==== ======== ================================================ ================================================ ==============================================
-S1   serious  A bench that deposits 0xFFFF_FFFD into           The saturation of release 2.1 is shown by a      ``make saturation-proof`` (in CI): induction
-              ``uop_count`` reaches inside the design, and no  property proof on ``csr_core``: all ones holds   closes on ``csr_core`` with the change of
-              run without it comes near 2^32 micro-ops.        with the increment enabled, below it the         ``eco/rtl.patch``, and on release 2.0's
-                                                               counter steps by one, and core reset gives 0.    ``csr_core`` the base case fails with both
-                                                               The bench checks ``ID`` at the ports.            counters wrapping from 0xFFFF_FFFF to 0. The
-                                                                                                                bench reads ``ID`` 0x5653_5520 at the ports
-                                                                                                                (``test=ahb``, ``test=reset_fabric``).
-S2   moderate A NOR4xp25 spare driving 50 um of wire rises in  Spare gates of a drive that holds 320 ps over    ``make spare-slew`` (in CI): every spare type
-              about 560 ps at SS, and a metal fix cannot       50 um of routed wire (NOR4xp75, NAND4xp75),      over 50 um of wire and two loads at SS, worst
-              resize it.                                       and the reach counted to the loads.              NOR4xp75 at 253.9 ps; with NAND4xp25 and
-                                                                                                                NOR4xp25 added it fails on those two (393.9
-                                                                                                                and 576.6 ps). The mapping trial's slew of
-                                                                                                                every bound spare (run release_06). Release
-                                                                                                                2.1's electrical check is not run here.
-S3   moderate Moving a revision bit from its tie-low to its    Each revision cell's idle tie drives a net of    Floorplan check, revision item: eight pairs,
-              tie-high leaves a tie without a net, which the   its own, and a fix exchanges the two nets.       each bit's net into the read multiplexer and
-              frozen check counts as a removed cell.           Spare inputs share their cluster's ties.         each idle net present; spare item: every tie
-                                                                                                                keeps a load. Release 2.1's frozen figures
-                                                                                                                are not run here.
-S4   moderate An incremental route leaves the named layers     The changed nets alone are routed in a scratch   Not covered in release 2.0, which makes no
-              and reroutes other nets.                         session from the DEF with every other net        metal change. Release 2.1's frozen layer
-                                                               special, and their wiring is spliced in.         items and goals will cover it.
-S5   minor    Spare flops have the chained flops' master and   Spare flops carry the ``spare_`` prefix, which   Scan shift simulation and floorplan check of
-              fail the scan checks that exempt by master.      both checks and the scan section exempt.         release 2.0 (run release_06); the former
-                                                                                                                script fails the same lane netlist on every
-                                                                                                                spare flop (spares_01).
+S1   serious  A bench that deposits 0xFFFF_FFFD into           The saturation of release 2.1 is shown by a      ``make saturation-proof`` in CI: the proof on
+              ``uop_count`` reaches inside the design, and no  property proof on ``csr_core``: all ones holds   the patched ``csr_core``, and its run on
+              run without it comes near 2^32 micro-ops.        with the increment enabled, below it the         release 2.0's ``csr_core``, which must fail.
+                                                               counter steps by one, and core reset gives 0.    The patched testbench's check of ``ID``
+                                                               The bench checks ``ID`` at the ports.            0x5653_5521 at the AHB-Lite port
+                                                                                                                (``test=ahb``, ``test=reset_fabric``) and the
+                                                                                                                sign-off's equivalence, in release_07.
+S2   moderate A NOR4xp25 spare driving 50 um of wire rises in  Spare gates of a drive that holds 320 ps over    The slew of every bound spare in eco_03, and
+              about 560 ps at SS, and a metal fix cannot       50 um of routed wire (NOR4xp75, NAND4xp75),      the sign-off's electrical check in
+              resize it.                                       and the reach counted to the loads.              release_07.
+S3   moderate Moving a revision bit from its tie-low to its    Each revision cell's idle tie drives a net of    The frozen figures of release_07:
+              tie-high leaves a tie without a net, which the   its own, and a fix exchanges the two nets.       ``cells_removed`` and ``cells_added``
+              frozen check counts as a removed cell.           Spare inputs share their cluster's ties.         against goals of 0.
+S4   moderate An incremental route leaves the named layers     The changed nets alone are routed in a scratch   The frozen layer items (V4 to M9) and the
+              and reroutes other nets.                         session from the DEF with every other net        ``nets_rerouted`` goal (the mapping's changed
+                                                               special, and their wiring is spliced in.         nets) in release_07.
+S5   minor    Spare flops have the chained flops' master and   Spare flops carry the ``spare_`` prefix, which   The scan shift simulation and the floorplan
+              fail the scan checks that exempt by master.      both checks and the scan section exempt.         check of release_07.
 S6   minor    The kit has no multiplexer cell.                 ``AO22x1`` in the mix.                           Spare mix table (specification, 14.2).
-S7   minor    Synthesis maps the all-ones detect to cells      The change's new logic is mapped with every      The mapping trial (``make spare-trial``):
-              that the mix lacks (AND4, NAND3, AOI21).         cell outside the mix barred.                     synthesis with every cell outside the mix
-                                                                                                                barred (spare_trial_01, release_06).
-S8   minor    The router has no shielding.                     A ring hop that loses its margin to coupling is  Ring coupling estimate (``make
-                                                               spaced by a non-default rule.                    top-ring-coupling``): coupling_01 on release
-                                                                                                                1.1's top and release_06 on release 2.0's.
+S7   minor    Synthesis maps the all-ones detect to cells      The change's new logic is mapped with every      The patch netlist of eco_03, which may hold
+              that the mix lacks (AND4, NAND3, AOI21).         cell outside the mix barred.                     cells of the mix only.
+S8   minor    The router has no shielding.                     A ring hop that loses its margin to coupling is  Ring coupling estimate of release_07 (``make
+                                                               spaced by a non-default rule.                    top-ring-coupling``).
 ==== ======== ================================================ ================================================ ==============================================
+
+Release 2.0 covered the same findings as far as a base without the change
+allows. The spare drive check (``make spare-slew``, in CI) holds every spare
+type within 320 ps over 50 um of wire and two loads at SS, worst NOR4xp75 at
+253.9 ps (spares_01), and fails as it must with NAND4xp25 and NOR4xp25
+added. The floorplan check's revision and spare items, the scan shift
+simulation, the ring coupling estimate and the mapping trial, which bound
+the change's 7 gates to spares of the mix alone, passed in release_06.

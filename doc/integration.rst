@@ -573,3 +573,32 @@ Outside the resets the views agree with the layout to within a few
 picoseconds on every arc. The reset inputs are optimistic under the bound,
 as section 6 states.
 
+11 Release 2.1 at the ports and registers
+=========================================
+
+Release 2.1 is a change of the top on the metal and via layers alone
+(Noyon-VSU specification, section 14.5). No port is added, removed or moved,
+and the lane is not changed, so the pin placement of sections 3 to 5, the
+lane's hand-off views and the handshakes and reset behaviour at the ports are
+those of release 2.0. The tables and figures of sections 2.4 and 7 to 10
+come from the runs that they name, none of which is of release 2.1. Release
+2.1 is timed in its own sign-off run (release_07).
+
+The registers that differ from release 2.0 are listed below.
+
+================ ============================== ==============================
+Register         Release 2.0                    Release 2.1
+================ ============================== ==============================
+``ID``           0x5653_5520 (revision 0x20)    0x5653_5521 (revision 0x21)
+``UOP_COUNT``    wraps from 0xFFFF_FFFF to 0    stops at 0xFFFF_FFFF until a
+                                                core reset
+``CREDIT_COUNT`` wraps from 0xFFFF_FFFF to 0    stops at 0xFFFF_FFFF until a
+                                                core reset
+================ ============================== ==============================
+
+Software that tells the two releases apart reads ``ID`` bits 7:0. Software
+that takes the difference of two counter readings must treat a reading of
+0xFFFF_FFFF as a stopped counter, because a difference across the stop no
+longer counts the events between the readings. In release 2.0 such a
+difference taken modulo 2^32 was exact across one wrap. Every other register
+and every reset value is unchanged (Noyon-VSU interface, section 6).

@@ -463,6 +463,9 @@ section 6.3. Release 1.2 adds ``ERR_INFO`` at offset 0x18, so the fabric side
 accepts word indices 0 to 6 (0 to 5 in release 1.1), and raises ``ID`` from
 0x5653_5501 to 0x5653_5502 (section 13). From release 2.0 ``ID`` holds the
 design identifier and a revision, and reads 0x5653_5520 (section 14).
+Release 2.1 raises the revision to 0x21, so ``ID`` reads 0x5653_5521, and
+``UOP_COUNT`` and ``CREDIT_COUNT`` stop at 0xFFFF_FFFF instead of wrapping
+(section 14.4).
 
 8 Floorplan
 ===========
@@ -561,7 +564,8 @@ top_18: open items in the pending list). Release 1.2 changed it only by
 patches applied to a copy. For release 2.0 the RTL takes release 1.2's change
 and the split ``ID`` of section 14, and it is frozen at commit 75d0b2d. From
 that commit on, every RTL change cites the report, review finding or failing
-test that needs it.
+test that needs it. Release 2.1 changes it only by patches applied to a copy
+(section 14.5).
 
 9 Clocks
 ========
@@ -778,8 +782,8 @@ segments of chains 0 to 31, each to the shortest segment at the time, so that
 those segments stay within 4 flops of each other. None of them joins chain
 32, which holds only fabric-domain flops.
 
-14 Release 2.0
-==============
+14 Releases 2.0 and 2.1
+=======================
 
 14.1 Revision
 -------------
@@ -798,6 +802,12 @@ A metal change raises the revision by exchanging a bit's two nets at the
 ties' output pins, so that every tie keeps a connected pin and no cell is
 added or removed. The cells stand beside the read multiplexer with free
 tracks on the low metal layers for that exchange.
+
+Release 2.1 sets the revision to 0x21, so ``ID`` reads 0x5653_5521. Bit 0's
+read gate is moved from the net of its revision cell's tie-low to the net of
+its tie-high, which had no load. The tie-low then drives a net with no load,
+as the tie-high did before, so both cells keep a connected pin. The other
+seven bits are not touched.
 
 14.2 Spare cells
 ----------------
@@ -868,6 +878,8 @@ and held FIRM from the clock tree on, since timing repair there places a
 crowded area again and would otherwise move whole clusters. Every table
 counts them apart from the function's cells.
 
+14.3 Mapping trial
+------------------
 
 A change that uses the spares is first tried on the released layout by a
 mapping trial: its new logic is mapped onto the spare mix alone and each gate
@@ -877,3 +889,116 @@ fix taps a net where its wire already runs, and to each load that it drives.
 Every gate must lie within the 25 um reach, and at least half of each spare
 type must stay free in the north band (release 2.0; the trial of release
 2.0's candidate measured a read net from its driver alone).
+
+The trial of release 2.1's change on release 2.0's routed top (run
+release_06) maps the saturation of both counters onto 7 gates of three spare
+types, listed below. The base netlist already holds the AND of a counter's
+low bits as the incrementer's carry, so the all-ones detect reuses it and
+needs no 4-input gate. The revision takes no gate.
+
+================ =================================== ========== =========== =========
+Counter          Logic                               ``NOR2x1`` ``NAND2x1`` ``INVx2``
+================ =================================== ========== =========== =========
+``CREDIT_COUNT`` detect of bits 30 and 31 with the   1          2           1
+                 carry of bits 0 to 29, gating the
+                 counter's step
+``UOP_COUNT``    detect of bit 31 with the carry of  2          0           1
+                 bits 0 to 30, gating the accepted
+                 micro-op
+================ =================================== ========== =========== =========
+
+In that trial every gate lies within 10.7 um of its nets, against the 25 um
+reach, the worst slew at SS with placement-estimated wires is 50.0 ps,
+against 320 ps, and the north band keeps 4 of its 7 ``NOR2x1``, 5 of its 7
+``NAND2x1`` and 5 of its 7 ``INVx2`` free. The trial neither routes nor times
+the changed paths.
+
+14.4 Release 2.1 function
+-------------------------
+
+Release 2.1 changes three registers of the top and nothing at the ports. The
+lane is not changed, so the hardened lane, its abstract and its views are
+those of release 2.0.
+
+``UOP_COUNT`` and ``CREDIT_COUNT`` stop at 0xFFFF_FFFF instead of wrapping.
+Each counter takes an all-ones detect of its 32 bits, and the detect gates
+the counter's increment term, never its reset term. A counter at all ones
+therefore keeps that value while micro-ops are accepted or credits are sent,
+and a core reset still clears it. A fabric reset alone leaves both counters
+as they are, as it leaves every register of the core domain. Below all ones
+each counter steps by one as in release 2.0.
+
+``ID`` reads 0x5653_5521 (section 14.1).
+
+14.5 Release 2.1 implementation
+-------------------------------
+
+Release 2.1 is made on release 2.0's routed top with the metal and via
+layers alone. The RTL and testbench changes are patches on release 2.0's
+(``eco/rtl.patch`` and ``eco/tb.patch``) that make applies to a copy, so
+that make still builds release 2.0 from its frozen RTL. The change must
+start from a rebuild of release 2.0's top whose products have the SHA-256
+sums that release 2.0 recorded (run release_06).
+
+The patch's new logic is mapped by synthesis with every cell outside the
+spare mix set dont_use, so that each of its gates has a spare type. Each gate
+is bound to the free spare of its own type nearest its cone, measured as in
+section 14.3, and each spare is used once. The binding cuts the spare's
+inputs from its cluster's tie nets and joins them, and its output, to the
+gate's nets. The tie cells of every cluster must keep at least one load,
+because the sign-off counts a cell that has no connected signal pin as
+removed. No spare
+flop is used.
+
+Only the changed nets are routed: the output nets of the bound spares, the
+base nets that a spare reads or whose loads it takes over, and bit 0's two
+revision nets. They are routed in a scratch session from release 2.0's DEF
+in which every other net is special wiring, and their wiring is spliced into
+the patched DEF, because the router's incremental run moves neighbouring
+nets and clock trunks. The changed nets may use metal M1 to M4 and vias V1
+to V3 only. V4 and every layer above it, up to M9, stay as released.
+
+No cell is added, removed, resized or moved. Every instance keeps its master
+and its place, fill included, and the ports, pins, pin order, outline, scan
+chains and clock tree are those of release 2.0. Timing is repaired only with
+spares and rerouting.
+
+The change has a sign-off configuration of its own, which includes the top's
+locked limits unchanged. Its frozen table starts from the rebuilt release 2.0
+top and holds the items below, and its goals are set from the mapping before
+the first run.
+
+========================= ==================================================
+Item                      Rule
+========================= ==================================================
+ports, pins, pin order    as release 2.0
+outline                   as release 2.0
+placement, base layers    every instance's master and place as release 2.0,
+                          fill included
+clock tree                its cells, places and sinks as release 2.0
+layers V4 to M9           wires, vias and fill as release 2.0
+``cells_added``           0
+``cells_removed``         0
+``cells_resized``         0
+``cells_moved``           0
+``nets_rerouted``         at most the changed nets of the mapping
+========================= ==================================================
+
+14.6 Release 2.1 verification
+-----------------------------
+
+No simulation comes near 2^32 micro-ops, which take about 4.0 s of issue at
+1.067 GHz, and the sign-off's testbench may not reach inside the design. The
+saturation is therefore shown by a property proof on ``csr_core`` (``make
+saturation-proof``, in CI). For both counters it proves by induction that the
+next state is 0 under core reset, that a counter at all ones stays there with
+its increment enabled, that below all ones it steps by one, and that it holds
+without an increment. The target passes only when the proof closes on the
+patched ``csr_core`` and finds a counterexample on release 2.0's, whose
+counters wrap from 0xFFFF_FFFF to 0. The sign-off's equivalence check of
+release 2.1 must prove the final netlist equal to the patched RTL, which
+carries the proof to the layout.
+
+The testbench checks ``ID`` 0x5653_5521 at the AHB-Lite port after reset,
+after a write to ``ID`` and after a fabric reset (``test=ahb`` and
+``test=reset_fabric``).
