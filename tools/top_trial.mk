@@ -8,6 +8,9 @@ SPARE_TRIAL_PATCHED := $(SPARE_TRIAL_DIR)/patched.v
 SPARE_TRIAL_RUN     ?= $(SPARE_TRIAL_DIR)/run
 SPARE_TRIAL_TOP_RTL  = $(addprefix $(SPARE_TRIAL_SRC)/,$(LANE_DECLARATION) $(TOP_RTL))
 
+# Cone proofs of the trial and of the cone comparison, one equivalence run each
+export CONE_EQUIV ?= python3 tools/eqcheck/cone_equiv.py
+
 # Typical Liberty gives each cell's function.
 SPARE_TRIAL_LIBERTY = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
                         $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib.gz)))) \
@@ -39,7 +42,8 @@ define spare_trial_step
 endef
 
 .PHONY: spare-trial spare-trial-faults
-spare-trial: $(SPARE_TRIAL_PATCHED) $(TOP_TOOL_SETTINGS) scripts/spare_trial.py scripts/spare_trial.tcl scripts/eco_cones.py
+spare-trial: $(SPARE_TRIAL_PATCHED) $(TOP_TOOL_SETTINGS) scripts/spare_trial.py scripts/spare_trial.tcl scripts/eco_cones.py \
+             tools/eqcheck/cone_equiv.py tools/eqcheck/cone.yaml
 	@test -n "$(SPARE_TRIAL_DB)" || { echo "spare-trial: FAIL SPARE_TRIAL_DB names no database"; exit 1; }
 	@test -f "$(SPARE_TRIAL_DB)" || { echo "spare-trial: FAIL no database $(SPARE_TRIAL_DB)"; exit 1; }
 	@rm -rf $(SPARE_TRIAL_RUN)
