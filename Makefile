@@ -249,25 +249,7 @@ ci-signoff-lane:
 ci-signoff-top:
 	+@$(MAKE) --no-print-directory signoff-bench-top THREADS=$(CI_TOP_SIGNOFF_THREADS)
 
-# Top mutant 26 changes only the tag of a slide report in bank 0. This proof shows that such tags reach
-# no output of the credit tracker, and it runs once more with bank 1 masked, which must fail, so that a
-# proof which passes on anything is seen.
 PROOF_DIR := $(BUILD)/proof
-
-.PHONY: slide-tag-proof
-slide-tag-proof: tb/proof/slide_tag.ys tb/proof/slide_tag_wrap.sv rtl/spine/credit_track.sv
-	@mkdir -p $(PROOF_DIR)
-	@sed "s/MASK_BANKS=2'b01/MASK_BANKS=2'b10/" tb/proof/slide_tag.ys > $(PROOF_DIR)/slide_tag_fault.ys
-	@grep -q "MASK_BANKS=2'b10" $(PROOF_DIR)/slide_tag_fault.ys || { echo "slide-tag-proof: FAIL the fault script was not written"; exit 1; }
-	@status=0; log=$(PROOF_DIR)/slide_tag.log; \
-	if yosys -q -l $$log -s tb/proof/slide_tag.ys > /dev/null 2>&1 && grep -q "Equivalence successfully proven" $$log; then \
-	  echo "slide-tag-proof: PASS tb/proof/slide_tag.ys, $$(grep -o '[0-9]* are proven' $$log | tail -1)"; \
-	else echo "slide-tag-proof: FAIL tb/proof/slide_tag.ys (see $$log)"; status=1; fi; \
-	log=$(PROOF_DIR)/slide_tag_fault.log; \
-	if ! yosys -q -l $$log -s $(PROOF_DIR)/slide_tag_fault.ys > /dev/null 2>&1 && grep -q "unproven .equiv cells in 'equiv_status -assert'" $$log; then \
-	  echo "slide-tag-proof: PASS slide_tag_fault.ys fails as it must, $$(grep -o 'Found [0-9]* unproven' $$log | tail -1)"; \
-	else echo "slide-tag-proof: FAIL slide_tag_fault.ys did not fail on its unproven points (see $$log)"; status=1; fi; \
-	exit $$status
 
 # Release 2.1's counters stop at all ones. The proof runs on the patched csr_core, where induction must
 # close, and on the frozen one, which wraps and must give a counterexample in the base case.

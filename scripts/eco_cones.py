@@ -16,6 +16,7 @@ import gzip
 import os
 import random
 import re
+import shlex
 import subprocess
 import tempfile
 import sys
@@ -374,8 +375,8 @@ class Model:
 # ---------------------------------------------------------------------------
 
 
-def blif_of(model, gates, output, sources, complement):
-    """The cone of output over the given sources as a BLIF model, its output inverted if asked."""
+def verilog_of(model, gates, output, sources, complement):
+    """The cone of output over the given sources as a gate-level module, its output inverted if asked."""
     netlist = model.netlist
     inputs = {}
     for index, source in enumerate(sources):
@@ -383,49 +384,51 @@ def blif_of(model, gates, output, sources, complement):
     names = {}
 
     def name(net):
+        if net in ("1'b0", "1'b1"):
+            return net
         if net in inputs:
             return inputs[net]
         if net not in names:
             names[net] = "n%d" % len(names)
         return names[net]
 
-    lines = [".model cone", ".inputs " + " ".join("i%d" % index for index in range(len(sources))), ".outputs out"]
-    lines += [".names one", "1", ".names zero"]
-    for gate in gates:
+    instances = []
+    for index, gate in enumerate(gates):
         master, pins = netlist.instances[gate]
-        input_pins = sorted(pin for pin in pins if netlist.pin_direction(gate, pin) != "output")
-        for pin, net in pins.items():
-            if netlist.pin_direction(gate, pin) != "output" or net is None:
-                continue
-            function = model.functions[(master, pin)]
-            operands = [{"1'b1": "one", "1'b0": "zero"}.get(pins[input_pin]) or name(pins[input_pin])
-                        for input_pin in input_pins]
-            lines.append(".names " + " ".join(operands + [name(net)]))
-            for row in range(1 << len(input_pins)):
-                values = {input_pin: (row >> index) & 1 for index, input_pin in enumerate(input_pins)}
-                if eval(function, {"P": values, "MASK": 1}):
-                    bits = "".join(str(values[input_pin]) for input_pin in input_pins)
-                    lines.append(bits + " 1" if input_pins else "1")
-    top = inputs.get(output) or name(output)
-    lines += [".names %s out" % top, "0 1" if complement else "1 1", ".end"]
+        connections = ", ".join(".%s(%s)" % (pin, name(net)) for pin, net in sorted(pins.items()) if net is not None)
+        instances.append("  %s g%d (%s);" % (master, index, connections))
+    top = name(output)
+    ports = ["i%d" % index for index in range(len(sources))] + ["out"]
+    lines = ["module cone (%s);" % ", ".join(ports)]
+    lines += ["  input i%d;" % index for index in range(len(sources))]
+    lines += ["  output out;"]
+    lines += ["  wire %s;" % wire for wire in names.values()]
+    lines += instances
+    lines += ["  assign out = %s%s;" % ("~" if complement else "", top), "endmodule"]
     return "\n".join(lines) + "\n"
 
 
-def proved_by_abc(new_model, new_gates, net, old_model, old_gates, match, complement, sources):
-    """ABC's combinational equivalence check of two cones over the same sources."""
+def equivalent(golden, candidate, libraries):
+    """The equivalence checker on two cone modules: True or False, or None with the reason there is no verdict."""
+    command = os.environ.get("CONE_EQUIV")
+    if not command:
+        return None, "no equivalence command is set (CONE_EQUIV)"
     with tempfile.TemporaryDirectory() as folder:
-        new_file = os.path.join(folder, "new.blif")
-        old_file = os.path.join(folder, "old.blif")
-        Path(new_file).write_text(blif_of(new_model, new_gates, net, sources, False))
-        Path(old_file).write_text(blif_of(old_model, old_gates, match, sources, complement))
-        result = subprocess.run(["yosys-abc", "-c", "cec %s %s" % (new_file, old_file)],
-                                capture_output=True, text=True, timeout=120)
-    text = result.stdout + result.stderr
-    if "Networks are equivalent" in text:
-        return True
-    if "NOT EQUIVALENT" in text:
-        return False
-    raise SystemExit("eco_cones: the equivalence check of %s and %s ended without a verdict: %s" % (net, match, text[-400:]))
+        golden_file = os.path.join(folder, "golden.v")
+        candidate_file = os.path.join(folder, "candidate.v")
+        Path(golden_file).write_text(golden)
+        Path(candidate_file).write_text(candidate)
+        arguments = shlex.split(command) + ["--golden", golden_file, "--candidate", candidate_file,
+                                            "--work", os.path.join(folder, "run")]
+        for library in libraries:
+            arguments += ["--lib", library]
+        try:
+            result = subprocess.run(arguments, capture_output=True, text=True, timeout=300)
+        except subprocess.TimeoutExpired:
+            return None, "the check ran past 300 s"
+    if result.returncode in (0, 1):
+        return result.returncode == 0, None
+    return None, (result.stdout + result.stderr)[-400:]
 
 
 def scan_sink(key):
@@ -574,7 +577,7 @@ def main():
 
     # Random values match a rarely set net, a decode of a wide field say, with any other such net, so
     # a match is taken only where it is proved: over every input combination where the two cones read
-    # few enough sources, else by ABC's combinational equivalence check of the two cones. Matches by
+    # few enough sources, else by the equivalence checker on the two cones. Matches by
     # random values alone let the staging register differ from the RTL in states that no test reaches.
     def same_function(net, match, complement):
         new_gates = new_model.cone([net])
@@ -587,7 +590,11 @@ def main():
             new_value = new_model.evaluate_cone(new_gates, lambda driver: patterns[driver], full).get(net)
             old_value = old_model.evaluate_cone(old_gates, lambda driver: patterns[driver], full).get(match)
             return new_value == (old_value ^ full if complement else old_value)
-        return proved_by_abc(new_model, new_gates, net, old_model, old_gates, match, complement, sources)
+        verdict, reason = equivalent(verilog_of(old_model, old_gates, match, sources, complement),
+                                     verilog_of(new_model, new_gates, net, sources, False), args.lib)
+        if verdict is None:
+            raise SystemExit("eco_cones: the equivalence check of %s and %s ended without a verdict: %s" % (net, match, reason))
+        return verdict
 
     def stop(net):
         if net in reused:

@@ -8,14 +8,13 @@ import argparse
 import json
 import random
 import re
-import subprocess
 import sys
-import tempfile
 from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_cones import Model, Netlist, blif_of, exhaustive_pattern, lane_directions, read_liberty, scan_sink  # noqa: E402
+from eco_cones import (Model, Netlist, equivalent, exhaustive_pattern, lane_directions, read_liberty,  # noqa: E402
+                       scan_sink, verilog_of)
 
 SPARE_NAME = re.compile(r"^spare_(\w+?)_(inv|buf|nand2|nor2|nand4|nor4|aoi22|oai22|ao22|xor2|flop)_?(\d+)$")
 REGISTER_BIT = re.compile(r"^(.*)\[(\d+)\]([^\[\]]*)$")
@@ -125,7 +124,7 @@ def all_ones(bits, value_of, mask):
     return full
 
 
-def carry_net(model, bits, rounds, base_values_of):
+def carry_net(model, bits, rounds, base_values_of, libraries):
     """The released net that equals the AND of the most low bits of the register, or its complement."""
     signature = defaultdict(int)
     targets = {}
@@ -150,39 +149,27 @@ def carry_net(model, bits, rounds, base_values_of):
             break
         for complement, target in ((False, targets[index][0]), (True, targets[index][1])):
             net = by_signature.get(target)
-            if net and proved_and(model, net, bits[:index + 1], complement):
+            if net and proved_and(model, net, bits[:index + 1], complement, libraries):
                 return net, index, complement
     return None
 
 
-def proved_and(model, net, bits, complement):
-    """ABC's proof that the cone of net is the AND of the given bits, or its complement."""
+def proved_and(model, net, bits, complement, libraries):
+    """The equivalence checker's proof that the cone of net is the AND of the given bits, or its complement."""
     gates = model.cone([net])
     support = model.support(gates, [net])
     keys = [key for key, _ in bits]
     if support != set(keys):
         return False
-    reference = [".model cone", ".inputs " + " ".join("i%d" % index for index in range(len(keys))), ".outputs out"]
-    row = "".join("0" if inverted else "1" for _, inverted in bits)
-    reference += [".names " + " ".join("i%d" % index for index in range(len(keys))) + " out",
-                  row + (" 0" if complement else " 1")]
-    if complement:
-        reference = reference[:-2] + [".names " + " ".join("i%d" % index for index in range(len(keys))) + " and",
-                                      row + " 1", ".names and out", "0 1"]
-    reference.append(".end")
-    with tempfile.TemporaryDirectory() as folder:
-        cone_file = Path(folder) / "cone.blif"
-        reference_file = Path(folder) / "reference.blif"
-        cone_file.write_text(blif_of(model, gates, net, keys, False))
-        reference_file.write_text("\n".join(reference) + "\n")
-        result = subprocess.run(["yosys-abc", "-c", "cec %s %s" % (cone_file, reference_file)],
-                                capture_output=True, text=True, timeout=120)
-    text = result.stdout + result.stderr
-    if "Networks are equivalent" in text:
-        return True
-    if "NOT EQUIVALENT" in text:
-        return False
-    fail("the proof of carry net %s ended without a verdict: %s" % (net, text[-300:]))
+    terms = " & ".join(("~i%d" if inverted else "i%d") % index for index, (_, inverted) in enumerate(bits))
+    ports = ["i%d" % index for index in range(len(keys))] + ["out"]
+    reference = ["module cone (%s);" % ", ".join(ports)]
+    reference += ["  input i%d;" % index for index in range(len(keys))]
+    reference += ["  output out;", "  assign out = %s(%s);" % ("~" if complement else "", terms), "endmodule"]
+    verdict, reason = equivalent("\n".join(reference) + "\n", verilog_of(model, gates, net, keys, False), libraries)
+    if verdict is None:
+        fail("the proof of carry net %s ended without a verdict: %s" % (net, reason))
+    return verdict
 
 
 def net_support(model, net):
@@ -297,7 +284,7 @@ def logic_step(args):
             group, enable_key[0], enable_key[1], "and-not" if operation == "and" else "or"))
 
         # The all-ones detect, from the incrementer's carry where the base holds it
-        carry = carry_net(base_model, bits, rounds, base_values_of) if not args.no_carry else None
+        carry = carry_net(base_model, bits, rounds, base_values_of, args.lib) if not args.no_carry else None
         prefix = re.sub(r"\W", "_", group.split(".")[-1])
         terms = []
         first_bit = 0

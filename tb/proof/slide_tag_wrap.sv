@@ -1,12 +1,12 @@
 // ===========================================================================
 // slide_tag_wrap.sv : credit tracking with slide report tags masked
 // ===========================================================================
-// Both wrappers hold the same credit_track instance, so that the equivalence
-// pass can pair their registers by name. The masked one clears the tag of
-// every report whose slide bit equals MASK_WHEN, in the banks that
-// MASK_BANKS names. The staging register of ERR_INFO is an output, and it
-// takes bank 1's tag whenever bank 0 holds no result, so only bank 0's slide
-// tags can be masked without effect.
+// Both wrappers hold the same credit_track instance behind the same ports, so
+// that the equivalence checker compares them port by port. The masked one
+// clears the tag of every report whose slide bit equals MASK_WHEN, in the
+// banks that MASK_BANKS names. The staging register of ERR_INFO is an output,
+// and it takes bank 1's tag whenever bank 0 holds no result, so only bank 0's
+// slide tags can be masked without effect.
 module slide_tag_plain (
   input  logic                   clk,
   input  logic                   core_rst_n,
