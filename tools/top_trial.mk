@@ -51,7 +51,7 @@ spare-trial: $(SPARE_TRIAL_PATCHED) $(TOP_TOOL_SETTINGS) scripts/spare_trial.py 
 	$(call spare_trial_step,read,SPARE_TRIAL_STEP=read SPARE_TRIAL_DB=$(SPARE_TRIAL_DB) SPARE_TRIAL_DIR=$(SPARE_TRIAL_RUN) \
 	  $(LAYPNR) -exit scripts/spare_trial.tcl)
 	$(call spare_trial_step,logic,python3 scripts/spare_trial.py logic $(SPARE_TRIAL_COMMON) \
-	  --module $(SPARE_TRIAL_RUN)/spare_patch.v)
+	  $(if $(SPARE_CARRY_LIMIT),--carry-limit $(SPARE_CARRY_LIMIT)) --module $(SPARE_TRIAL_RUN)/spare_patch.v)
 	@grep "^spare_trial:" $(SPARE_TRIAL_RUN)/logic.log
 	@: > $(SPARE_TRIAL_RUN)/unclocked.sdc
 	$(call spare_trial_step,map,$(GATESYN) tools/synth.tcl -top spare_patch -sdc $(SPARE_TRIAL_RUN)/unclocked.sdc \

@@ -18,3 +18,8 @@ proc repair_on_extracted_wires {setup_margin hold_margin repair_args route_args}
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# Routing layers that the router keeps the given nets to where it can.
+proc keep_route_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
