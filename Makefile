@@ -7,6 +7,10 @@ THREADS  ?= 8
 SIGNOFF  ?= signoff
 OPENROAD ?= openroad
 
+# Release 2.1 change: patched sources and the changed top
+ECO_DIR  := $(BUILD)/eco
+ECO_SRC  := $(ECO_DIR)/src
+
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
@@ -204,15 +208,51 @@ signoff:
 	echo "signoff summary:"; cat $(SIGNOFF_SUMMARY); exit $$failed
 
 # ---------------------------------------------------------------------------
+# Release 2.1 change: patched sources
+# ---------------------------------------------------------------------------
+# Release 2.0's RTL and testbench stay as they are; the change is made on a copy, patch by patch, and the
+# copy is made again whenever a patch or a frozen file changes. A patch that does not apply exactly stops it.
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_FROZEN  := $(shell find rtl tb -type f 2>/dev/null)
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/applied
+
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN)
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	  echo "eco-src: applied $$patch"; \
+	done
+	@touch $@
+
+# ---------------------------------------------------------------------------
+# Release 2.1 change: settings of the change on release 2.0's routed top
+# ---------------------------------------------------------------------------
+# The new wires keep to M2 to M5 and their vias, with M1 only inside pins. A changed net that already runs
+# above M5 keeps those wires, so detailed routing may see up to M6 while the new wiring is held to M5.
+ECO_NET_PREFIX    := eco_
+ECO_REVISION_CELL := u_csr_ahb.u_core.g_revision[0].u_cell
+ECO_ROUTE_LAYERS  := M2-M5
+ECO_ROUTE_CEILING := M6
+ECO_FROZEN_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+ECO_REGISTERS     := u_csr_ahb.u_core.uop_count*/D u_csr_ahb.u_core.credit_count*/D u_csr_ahb.u_core.read_data*/D
+
 # ---------------------------------------------------------------------------
 # Release 2.1 change: spare mapping trial on release 2.0's top
 # ---------------------------------------------------------------------------
 # The trial reads a database of the base and writes nothing back. SPARE_TRIAL_DB names it (placed or
 # routed top). The revision moves by exchanging the nets of bit 0's two tie cells, so no gate serves it.
-SPARE_MIX        ?= INVx2 BUFx2 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 AOI22x1 OAI22x1 AO22x1 XOR2x1
-SPARE_EXCHANGE   ?= u_csr_ahb.u_core.g_revision[0].u_cell.u_high u_csr_ahb.u_core.g_revision[0].u_cell.u_low
-SPARE_REACH      ?= 25
-SPARE_SLEW_LIMIT ?= 320
+SPARE_MIX         ?= INVx2 BUFx2 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 AOI22x1 OAI22x1 AO22x1 XOR2x1
+SPARE_EXCHANGE    ?= u_csr_ahb.u_core.g_revision[0].u_cell.u_high u_csr_ahb.u_core.g_revision[0].u_cell.u_low
+SPARE_REACH       ?= 25
+# A counter's detect reuses the incrementer's carry of its bits 0 to 21 at most. The carry of bits 0 to 29
+# arrives so late that gating the increment with it left -68.5 ps of setup at SS, and bits 0 to 25 left
+# -44.5 ps; the bits above 21 are read by the detect's own gates.
+SPARE_CARRY_LIMIT ?= 21
+SPARE_SLEW_LIMIT  ?= 320
 
 # Only the RTL patch is applied to a copy of the RTL.
 TRIAL_RTL := $(shell find rtl -type f 2>/dev/null)
@@ -225,6 +265,7 @@ $(SPARE_TRIAL_SRC)/applied: eco/rtl.patch $(TRIAL_RTL)
 	  || { echo "spare-trial: eco/rtl.patch does not apply"; exit 1; }
 	@touch $@
 
+# ---------------------------------------------------------------------------
 # Landing checks
 # ---------------------------------------------------------------------------
 # The two levels' sign-off groups and the lane flow run side by side. Each

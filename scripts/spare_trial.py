@@ -124,7 +124,7 @@ def all_ones(bits, value_of, mask):
     return full
 
 
-def carry_net(model, bits, rounds, base_values_of, libraries):
+def carry_net(model, bits, rounds, base_values_of, libraries, limit=None):
     """The released net that equals the AND of the most low bits of the register, or its complement."""
     signature = defaultdict(int)
     targets = {}
@@ -147,6 +147,8 @@ def carry_net(model, bits, rounds, base_values_of, libraries):
     for index in sorted(targets, reverse=True):
         if index < 1:
             break
+        if limit is not None and index > limit:
+            continue
         for complement, target in ((False, targets[index][0]), (True, targets[index][1])):
             net = by_signature.get(target)
             if net and proved_and(model, net, bits[:index + 1], complement, libraries):
@@ -284,7 +286,7 @@ def logic_step(args):
             group, enable_key[0], enable_key[1], "and-not" if operation == "and" else "or"))
 
         # The all-ones detect, from the incrementer's carry where the base holds it
-        carry = carry_net(base_model, bits, rounds, base_values_of, args.lib) if not args.no_carry else None
+        carry = carry_net(base_model, bits, rounds, base_values_of, args.lib, args.carry_limit) if not args.no_carry else None
         prefix = re.sub(r"\W", "_", group.split(".")[-1])
         terms = []
         first_bit = 0
@@ -400,6 +402,33 @@ def read_places(path):
     return cells, ports
 
 
+# Two-input gates and the four-input spares that serve for them, with the inputs left on the tie
+WIDER = {"NOR2x1_ASAP7_75t_L": ("NOR4xp75_ASAP7_75t_L", "1'b0"),
+         "NAND2x1_ASAP7_75t_L": ("NAND4xp75_ASAP7_75t_L", "1'b1")}
+
+
+def widen(gates, places, north_band):
+    """Two-input gates beyond what keeps half of their type free in the north band take four-input spares."""
+    cells, _ = read_places(places)
+    north = float(Path(north_band).read_text().split()[0])
+    total = defaultdict(int)
+    free = defaultdict(int)
+    for name, (master, _, y, state) in cells.items():
+        if SPARE_NAME.match(name) and y > north:
+            total[master] += 1
+            free[master] += state == "free"
+    used = defaultdict(int)
+    for name in sorted(gates):
+        master, pins = gates[name]
+        if master in WIDER and used[master] >= free[master] - (total[master] + 1) // 2:
+            wide, tie = WIDER[master]
+            gates[name] = (wide, dict(pins, C=tie, D=tie))
+            used[wide] += 1
+            print("spare_trial: %s, a %s, takes a %s with inputs C and D tied" % (name, master, wide))
+        else:
+            used[master] += 1
+
+
 def bind_step(args):
     library = read_liberty(args.lib)
     plan = json.loads(Path(args.plan).read_text())
@@ -418,6 +447,7 @@ def bind_step(args):
         if master not in mix:
             fail("mapped gate %s is a %s, which is not in the spare mix" % (name, master))
         gates["spare_trial_" + name.strip("_")] = (master, pins)
+    widen(gates, args.places, args.north_band)
 
     # Mapped nets as base nets (inputs), new nets that replace base nets (outputs), or internal
     replaced = {item["port"]: item for item in plan["outputs"]}
@@ -711,6 +741,7 @@ def main():
         step.add_argument("--exchange", nargs=2, action="append", metavar=("TIE", "TIE"))
     logic.add_argument("--module", required=True)
     logic.add_argument("--no-carry", action="store_true")
+    logic.add_argument("--carry-limit", type=int, help="highest register bit that a reused carry may cover")
     bind.add_argument("--mapped", required=True)
     bind.add_argument("--mix", required=True)
     bind.add_argument("--places", required=True)
