@@ -22,7 +22,8 @@ help:
 	@echo "simulation:  sim sim-four-state reset-x lane-scan-sim"
 	@echo "layout:      lane-synth lane-place lane-route top-synth top-place top-route"
 	@echo "checks:      lane-check-floorplan top-check-floorplan lane-equiv hold-cells"
-	@echo "change:      spare-trial spare-trial-faults (SPARE_TRIAL_DB=database)"
+	@echo "change:      spare-trial spare-trial-faults (SPARE_TRIAL_DB=database) eco-src eco-base eco-map eco-final eco-gds"
+	@echo "             eco-check-final eco-scan-final eco-flat eco-flat-drop eco-ring-coupling signoff-eco"
 	@echo "sign-off:    signoff-bench signoff-early signoff model"
 	@echo "landing:     ci"
 
@@ -147,10 +148,15 @@ signoff-early: $(BUILD)/lane/5_place.odb $(BUILD)/top/1_synth.v lane-abstract
 SIGNOFF_ARGS   ?=
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 
-SIGNOFF_BUILD_STEPS := lane-final top-final top-power
-SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
-SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop \
-                       latency-table top-ring-coupling top-spare-trial
+# Release 2.1 is release 2.0's lane and the change made on release 2.0's rebuilt top: both levels of
+# release 2.0 are built and checked against their recorded sums, and the lane and the changed top are signed
+# off and checked.
+SIGNOFF_BUILD_STEPS := lane-final top-final top-power eco-base eco-final eco-gds eco-views
+SIGNOFF_LEVEL_STEPS := signoff-lane signoff-eco
+SIGNOFF_OWN_STEPS   := lane-check-final eco-check-final lane-scan-final eco-scan-final eco-reset-x eco-flat eco-flat-drop \
+                       eco-latency-table eco-ring-coupling eco-sim eco-sim-frozen-fault eco-base-fault saturation-proof \
+                       saturation-proof-mutants
+SIGNOFF_LEVELS      := vsu_lane noyon_vsu_eco
 
 .PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final
 # Each level's log stands beside its output folder, which every run empties.
@@ -202,7 +208,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(SIGNOFF_SUMMARY); \
 	  else echo "FAIL $$step" >> $(SIGNOFF_SUMMARY); failed=1; fi; \
 	done; \
-	for level in vsu_lane noyon_vsu; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  echo "$$level: $$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log 2>/dev/null | tail -n 1 || true)" >> $(SIGNOFF_SUMMARY); \
 	done; \
 	echo "signoff summary:"; cat $(SIGNOFF_SUMMARY); exit $$failed
@@ -227,6 +233,46 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN)
 	  echo "eco-src: applied $$patch"; \
 	done
 	@touch $@
+
+# ---------------------------------------------------------------------------
+# Release 2.1 change: sign-off and own checks on the changed top
+# ---------------------------------------------------------------------------
+# The changed top's folder mirrors the released top's, so each check of the top runs there unchanged, with
+# release 2.0's lane. These targets never rebuild the layout: make takes it as it stands.
+ECO_TOP_DIR := $(ECO_DIR)/top
+ECO_AS_TOP  := TOP_BUILD=$(ECO_TOP_DIR) -o $(ECO_TOP_DIR)/7_route.odb -o $(ECO_TOP_DIR)/6_final.def \
+               -o $(ECO_TOP_DIR)/6_final.v -o $(ECO_TOP_DIR)/6_final.spef
+
+.PHONY: eco-gds eco-views signoff-eco eco-check-final eco-scan-final eco-flat eco-flat-drop eco-ring-coupling
+eco-gds: eco-final
+	+@$(MAKE) --no-print-directory $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/top_routed.png $(ECO_AS_TOP)
+
+eco-views: eco-final
+	+@$(MAKE) --no-print-directory top-views $(ECO_AS_TOP)
+
+signoff-eco: eco-src
+	$(call signoff_level,noyon_vsu_eco)
+
+eco-check-final: $(ECO_TOP_DIR)/6_final.def
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(ECO_TOP_DIR)/6_final.def \
+	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(ECO_TOP_DIR)/logs/check_final.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(ECO_TOP_DIR)/logs/check_final.log; exit $$status
+
+eco-scan-final:
+	+@$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_DEF=$(ECO_TOP_DIR)/6_final.def \
+	  TOP_SCAN_LANE_NETLIST=$(BUILD)/lane/6_final.v NETSIM_BUILD=$(ECO_DIR)/netsim
+
+eco-flat: eco-views
+	+@$(MAKE) --no-print-directory top-flat $(ECO_AS_TOP)
+
+eco-flat-drop:
+	+@$(MAKE) --no-print-directory top-flat-drop $(ECO_AS_TOP) \
+	  FLAT_DROP_TOP_POWER=$(BUILD)/signoff/noyon_vsu_eco/power/instances.tsv
+
+eco-ring-coupling:
+	+@$(MAKE) --no-print-directory top-ring-coupling $(ECO_AS_TOP)
 
 # ---------------------------------------------------------------------------
 # Release 2.1 change: settings of the change on release 2.0's routed top
@@ -274,11 +320,12 @@ $(SPARE_TRIAL_SRC)/applied: eco/rtl.patch $(TRIAL_RTL)
 CI_LANE_SIGNOFF_THREADS ?= 3
 CI_TOP_SIGNOFF_THREADS  ?= 4
 CI_FLOW_THREADS         ?= 4
+CI_ECO_SIGNOFF_THREADS  ?= 4
 
-.PHONY: ci ci-signoff-lane ci-signoff-top ci-flow
+.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-flow
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) -j 3 --output-sync=target --no-print-directory ci-signoff-lane ci-signoff-top ci-flow; \
+	$(MAKE) -j 4 --output-sync=target --no-print-directory ci-signoff-lane ci-signoff-top ci-signoff-eco ci-flow; \
 	status=$$?; \
 	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then echo "ci: a step failed"; exit $$status; fi; \
@@ -289,6 +336,11 @@ ci-signoff-lane:
 
 ci-signoff-top:
 	+@$(MAKE) --no-print-directory signoff-bench-top THREADS=$(CI_TOP_SIGNOFF_THREADS)
+
+# The changed top's bench, design and mutant groups read the patched copy.
+ci-signoff-eco: eco-src
+	$(SIGNOFF) run signoff/noyon_vsu_eco.toml --only $(CI_CHECKS) -j $(CI_ECO_SIGNOFF_THREADS) \
+	  --out $(BUILD)/signoff/bench_noyon_vsu_eco
 
 PROOF_DIR := $(BUILD)/proof
 
@@ -312,6 +364,35 @@ saturation-proof: $(SPARE_TRIAL_SRC)/applied tb/proof/csr_saturation.ys tb/proof
 	else echo "saturation-proof: FAIL frozen csr_core gave no counterexample (see $(PROOF_DIR)/csr_saturation_frozen.log)"; status=1; fi; \
 	exit $$status
 
+# Each counter mutant of tb/proof/mutants, applied to a copy of the patched csr_core, must give the
+# saturation proof a counterexample in its base case. The bench cannot kill them, since 2^32 micro-ops
+# cannot be simulated.
+SATURATION_MUTANTS ?= $(wildcard tb/proof/mutants/*.patch)
+
+.PHONY: saturation-proof-mutants
+saturation-proof-mutants: $(ECO_SRC)/applied tb/proof/csr_saturation.ys tb/proof/csr_saturation.sv $(SATURATION_MUTANTS)
+	@test -n "$(SATURATION_MUTANTS)" || { echo "saturation-proof-mutants: FAIL no mutant in tb/proof/mutants"; exit 1; }
+	@status=0; \
+	for patch in $(SATURATION_MUTANTS); do \
+	  name=$$(basename $$patch .patch); dir=$(PROOF_DIR)/mutants/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir/src; cp -r $(ECO_SRC)/rtl $$dir/src/; \
+	  if ! patch -d $$dir/src -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch; then \
+	    echo "saturation-proof-mutants: FAIL $$name does not apply"; status=1; continue; \
+	  fi; \
+	  sed "s|rtl/spine/csr_core.sv|$$dir/src/rtl/spine/csr_core.sv|" tb/proof/csr_saturation.ys > $$dir/csr_saturation.ys; \
+	  if ! grep -q "$$dir/src/rtl/spine/csr_core.sv" $$dir/csr_saturation.ys; then \
+	    echo "saturation-proof-mutants: FAIL the script of $$name was not written"; status=1; continue; \
+	  fi; \
+	  if ! yosys -q -l $$dir/proof.log -s $$dir/csr_saturation.ys > /dev/null 2>&1 \
+	     && grep -q "model found for base case: FAIL!" $$dir/proof.log; then \
+	    length=$$(grep -o 'Trying induction with length [0-9]*' $$dir/proof.log | tail -1 | awk '{print $$NF}'); \
+	    echo "saturation-proof-mutants: PASS $$name killed, counterexample in the base case of length $$length"; \
+	  else \
+	    echo "saturation-proof-mutants: FAIL $$name gave no counterexample (see $$dir/proof.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 CI_FLOW_SETTINGS := THREADS=$(CI_FLOW_THREADS) LANE_THREADS=$(CI_FLOW_THREADS) \
                     TOP_THREADS=$(CI_FLOW_THREADS) EQUIV_THREADS=$(CI_FLOW_THREADS)
 
@@ -324,6 +405,8 @@ ci-flow:
 	$(MAKE) signoff-early $(CI_FLOW_SETTINGS)
 	$(MAKE) slide-tag-proof
 	$(MAKE) saturation-proof
+	$(MAKE) saturation-proof-mutants
+	$(MAKE) eco-sim-frozen-fault $(CI_FLOW_SETTINGS)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
