@@ -87,3 +87,13 @@ $(ECO_TOP)/7_route.odb: $(ECO_TOP)/6_final.def flow/top/eco.tcl $(ROUTE_HOOK) fl
 	@grep "^eco:" $(ECO_WORK)/logs/final.log
 
 $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef: $(ECO_TOP)/7_route.odb
+
+# ---------------------------------------------------------------------------
+# Picture of the north band
+# ---------------------------------------------------------------------------
+.PHONY: eco-picture
+eco-picture: $(ECO_TOP)/north_band.png
+
+$(ECO_TOP)/north_band.png: $(ECO_TOP)/6_final.def flow/top/eco_image.tcl scripts/unit_picture.tcl
+	$(call eco_run,north_band,QT_QPA_PLATFORM=offscreen ECO_IMAGE_DEF=$< ECO_IMAGE_BINDING=$(ECO_BINDING) \
+	  ECO_IMAGE_NETS=$(ECO_WORK)/changed_nets.tsv ECO_IMAGE=$@ $(OPENROAD) -no_init -gui -exit flow/top/eco_image.tcl)
