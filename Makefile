@@ -153,7 +153,7 @@ SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 # off and checked.
 SIGNOFF_BUILD_STEPS := lane-final top-final top-power eco-base eco-final eco-gds eco-views
 SIGNOFF_LEVEL_STEPS := signoff-lane signoff-eco
-SIGNOFF_OWN_STEPS   := lane-check-final eco-check-final lane-scan-final eco-scan-final eco-reset-x eco-flat eco-flat-drop \
+SIGNOFF_OWN_STEPS   := lane-check-final eco-check-final eco-check-final-fault lane-scan-final eco-scan-final eco-reset-x eco-flat eco-flat-drop \
                        eco-latency-table eco-ring-coupling eco-sim eco-sim-frozen-fault eco-base-fault saturation-proof \
                        saturation-proof-mutants
 SIGNOFF_LEVELS      := vsu_lane noyon_vsu_eco
@@ -257,8 +257,24 @@ eco-check-final: $(ECO_TOP_DIR)/6_final.def
 	@mkdir -p $(ECO_TOP_DIR)/logs
 	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(ECO_TOP_DIR)/6_final.def \
 	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
+	  CHECK_SPARE_BINDING=$(ECO_DIR)/map/run/binding.tsv CHECK_SPARE_NET_PREFIX=$(ECO_NET_PREFIX) \
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(ECO_TOP_DIR)/logs/check_final.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(ECO_TOP_DIR)/logs/check_final.log; exit $$status
+
+# Release 2.0's top with the change's binding must fail on the spare tie item alone.
+.PHONY: eco-check-final-fault
+eco-check-final-fault: $(ECO_TOP_DIR)/6_final.def
+	@mkdir -p $(ECO_TOP_DIR)/logs
+	@CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/top/6_final.def \
+	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
+	  CHECK_SPARE_BINDING=$(ECO_DIR)/map/run/binding.tsv CHECK_SPARE_NET_PREFIX=$(ECO_NET_PREFIX) \
+	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(ECO_TOP_DIR)/logs/check_final_fault.log 2>&1; \
+	  status=$$?; failed=$$(grep -E "^FAIL " $(ECO_TOP_DIR)/logs/check_final_fault.log | awk '{print $$2}' | tr -d : | tr '\n' ' '); \
+	  if [ $$status -ne 0 ] && [ "$$failed" = "top_spare_ties " ]; then \
+	    echo "floorplan check on release 2.0's top with the change's binding: failed as it must"; \
+	  else \
+	    echo "floorplan check on release 2.0's top with the change's binding: exit $$status, failed items '$$failed', expected top_spare_ties"; exit 1; \
+	  fi
 
 eco-scan-final:
 	+@$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_DEF=$(ECO_TOP_DIR)/6_final.def \
