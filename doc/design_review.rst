@@ -188,7 +188,7 @@ S2   moderate A NOR4xp25 spare driving 50 um of wire rises in  Spare gates of a 
 S3   moderate Moving a revision bit from its tie-low to its    Each revision cell's idle tie drives a net of    The frozen figures of release_07:
               tie-high leaves a tie without a net, which the   its own, and a fix exchanges the two nets.       ``cells_removed`` and ``cells_added``
               frozen check counts as a removed cell.           Spare inputs share their cluster's ties.         against goals of 0.
-S4   moderate An incremental route leaves the named layers     The changed nets alone are routed in a scratch   The frozen layer items (V4 to M9) and the
+S4   moderate An incremental route leaves the named layers     The changed nets alone are routed in a scratch   The frozen layer items (V5 to Pad) and the
               and reroutes other nets.                         session from the DEF with every other net        ``nets_rerouted`` goal (the mapping's changed
                                                                special, and their wiring is spliced in.         nets) in release_07.
 S5   minor    Spare flops have the chained flops' master and   Spare flops carry the ``spare_`` prefix, which   The scan shift simulation and the floorplan
@@ -197,7 +197,7 @@ S6   minor    The kit has no multiplexer cell.                 ``AO22x1`` in the
 S7   minor    Synthesis maps the all-ones detect to cells      The change's new logic is mapped with every      The patch netlist of eco_03, which may hold
               that the mix lacks (AND4, NAND3, AOI21).         cell outside the mix barred.                     cells of the mix only.
 S8   minor    The router has no shielding.                     A ring hop that loses its margin to coupling is  Ring coupling estimate of release_07 (``make
-                                                               spaced by a non-default rule.                    top-ring-coupling``).
+                                                               spaced by a non-default rule.                    eco-ring-coupling``).
 ==== ======== ================================================ ================================================ ==============================================
 
 Release 2.0 covered the same findings as far as a base without the change

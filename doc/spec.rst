@@ -913,6 +913,16 @@ against 320 ps, and the north band keeps 4 of its 7 ``NOR2x1``, 5 of its 7
 ``NAND2x1`` and 5 of its 7 ``INVx2`` free. The trial neither routes nor times
 the changed paths.
 
+Routed and timed, that mapping missed setup at SS by 68.5 ps, because the
+carry of bits 0 to 29 is the end of the incrementer's ripple and now gates
+the step of all 32 bits. A reused carry therefore covers bits 0 to 21 at
+most, and the detect reads the bits above it with gates of its own. Where a
+mapping would leave fewer than half of a two-input type free in the north
+band, the gate takes a four-input spare of the same function (``NOR4xp75``
+for ``NOR2x1``, ``NAND4xp75`` for ``NAND2x1``) whose two other inputs stay
+on the cluster's tie. Release 2.1's mapping under these rules is given in
+section 14.5.
+
 14.4 Release 2.1 function
 -------------------------
 
@@ -955,8 +965,26 @@ base nets that a spare reads or whose loads it takes over, and bit 0's two
 revision nets. They are routed in a scratch session from release 2.0's DEF
 in which every other net is special wiring, and their wiring is spliced into
 the patched DEF, because the router's incremental run moves neighbouring
-nets and clock trunks. The changed nets may use metal M1 to M4 and vias V1
-to V3 only. V4 and every layer above it, up to M9, stay as released.
+nets and clock trunks. Each changed net keeps the part of its old wiring
+that still joins its pins, and the wire to a pin that left it is cut back
+to the nearest branch. New wiring may use metal M1 to M5 and vias V1 to V4
+only, which the mapping's gates need, since each lies within 25 um of its
+nets. V5 and every layer above it, up to the bump layer, stay as released,
+so a read net that already runs on M6 keeps that wire.
+
+Release 2.1's mapping on release 2.0's rebuilt top binds the 13 gates below.
+Every gate lies within 7.5 um of the nets it reads and within 10.0 um of
+its loads. The carry reused is that of bits 0 to 21 of ``CREDIT_COUNT`` and
+of bits 0 to 20 of ``UOP_COUNT``. One ``NOR2x1`` of the mapping takes a
+``NOR4xp75``. The north band keeps 4 of its 7 ``NOR2x1``, 6 of its 7
+``NAND2x1``, 5 of its 7 ``INVx2``, 19 of its 21 ``NAND4xp75`` and 23 of its
+28 ``NOR4xp75`` free.
+
+============ ============= ========== =========== =========
+``NOR4xp75`` ``NAND4xp75`` ``NOR2x1`` ``NAND2x1`` ``INVx2``
+============ ============= ========== =========== =========
+5            2             3          1           2
+============ ============= ========== =========== =========
 
 No cell is added, removed, resized or moved. Every instance keeps its master
 and its place, fill included, and the ports, pins, pin order, outline, scan
@@ -976,7 +1004,7 @@ outline                   as release 2.0
 placement, base layers    every instance's master and place as release 2.0,
                           fill included
 clock tree                its cells, places and sinks as release 2.0
-layers V4 to M9           wires, vias and fill as release 2.0
+layers V5 to Pad          wires, vias and fill as release 2.0
 ``cells_added``           0
 ``cells_removed``         0
 ``cells_resized``         0
