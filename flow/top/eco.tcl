@@ -332,17 +332,21 @@ proc worst {paths} {
 
 proc report_changed_paths {file} {
   set handle [open $file w]
-  puts $handle "kind	name	setup_ss_ps	hold_ff_ps"
+  puts $handle "kind\tname\tsetup_ss_ps\thold_ff_ps\tslew_ss_ps"
   foreach line [lrange [read_lines $::eco_dir/changed_nets.tsv] 1 end] {
     set name [lindex $line 0]
     set nets [get_nets -quiet $name]
     if {![llength $nets]} {
-      puts $handle "net	$name	-	-"
+      puts $handle "net\t$name\t-\t-\t-"
       continue
     }
     set setup [find_timing_paths -through $nets -path_delay max -corner ss]
     set hold  [find_timing_paths -through $nets -path_delay min -corner ff]
-    puts $handle "net	$name	[worst $setup]	[worst $hold]"
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects $nets] {
+      set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    puts $handle [format "net\t%s\t%s\t%s\t%.1f" $name [worst $setup] [worst $hold] $slew]
   }
   foreach pattern $::env(ECO_REGISTERS) {
     set pins [get_pins -quiet $pattern]
@@ -351,7 +355,7 @@ proc report_changed_paths {file} {
     }
     set setup [find_timing_paths -to $pins -path_delay max -corner ss]
     set hold  [find_timing_paths -to $pins -path_delay min -corner ff]
-    puts $handle "registers	$pattern	[worst $setup]	[worst $hold]"
+    puts $handle "registers\t$pattern\t[worst $setup]\t[worst $hold]\t-"
   }
   close $handle
 }
