@@ -6,8 +6,11 @@
 # folders moved to the patched copy. These lists are expanded in recipes only,
 # because sim.mk and netsim.mk are read after this file.
 ECO_SIM_DIR   := $(ECO_DIR)/tb
+# The ahb run also takes the ERR_INFO cases, which release 2.0's run list left out.
 ECO_SIM_FILES  = SIM_DIR=$(ECO_SIM_DIR) SIM_RTL="$(addprefix $(ECO_SRC)/,$(SIM_RTL))" \
-                 SIM_BENCH="$(addprefix $(ECO_SRC)/,$(SIM_BENCH))"
+                 SIM_BENCH="$(addprefix $(ECO_SRC)/,$(SIM_BENCH))" \
+                 SIM_RUNS="$(patsubst test=ahb,test=ahb$(comma)err_info,$(SIM_RUNS))"
+comma := ,
 
 .PHONY: eco-sim eco-sim-four-state eco-sim-frozen-fault eco-reset-x eco-latency-table eco-sim-mutant
 
