@@ -508,6 +508,12 @@ pictures: $(BUILD)/top/top_routed.png $(BUILD)/lane/lane_routed.png $(BUILD)/top
 	cp $(BUILD)/lane/lane_placed.png runs/lane_placed.png
 	cp $(BUILD)/top/top_placed.png runs/top_placed.png
 
+# The changed top's pictures for its run record
+.PHONY: eco-pictures
+eco-pictures: eco-picture eco-gds
+	convert $(ECO_TOP_DIR)/north_band.png -resize 1000x1140 runs/eco_03_north_band.png
+	convert $(ECO_TOP_DIR)/top_routed.png -resize 800x950 runs/eco_03_top_routed.png
+
 # ---------------------------------------------------------------------------
 # Generated tables of the integration notes
 # ---------------------------------------------------------------------------
