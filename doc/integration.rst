@@ -154,8 +154,8 @@ Flat timing checks the ring condition of section 2.2 at every hop (``make
 top-flat``, ``flat_*_ring_hold.csv``). The table below gives the hop with the
 least allowed minimum at FF for each release build. The 1.0 row was read
 from the release_01 build by the same script, with that release's budgets;
-the 1.2 row is the changed top's (``make eco-flat`` at release 1.2's
-commit). Release 2.0 raised the guarantee H to 20 ps; its candidate
+the 1.2 and 2.1 rows are the changed tops' (``make eco-flat`` at each
+release's commit). Release 2.0 raised the guarantee H to 20 ps; its candidate
 (release_05), with H = 15 ps, allowed only 10.0 ps at hop 2.
 
 ======= ========== ==== ====== ====== ====== ====== ============ ==========
@@ -165,6 +165,7 @@ Release Run        Hop  H (ps) D (ps) S (ps) w (ps) Allowed (ps) Taken (ps)
 1.1     release_02 2    15     19.5   27.7   2.9    17.7         15
 1.2     release_04 2    15     19.5   27.8   3.0    17.7         15
 2.0     release_06 7    20     17.5   25.0   2.3    22.8         15
+2.1     release_07 7    20     17.5   25.0   2.3    22.8         15
 ======= ========== ==== ====== ====== ====== ====== ============ ==========
 
 3 Lane pin placement
@@ -580,9 +581,10 @@ Release 2.1 is a change of the top on the metal and via layers alone
 (Noyon-VSU specification, section 14.5). No port is added, removed or moved,
 and the lane is not changed, so the pin placement of sections 3 to 5, the
 lane's hand-off views and the handshakes and reset behaviour at the ports are
-those of release 2.0. The tables and figures of sections 2.4 and 7 to 10
-come from the runs that they name, none of which is of release 2.1. Release
-2.1 is timed in its own sign-off run (release_07).
+those of release 2.0. The generated tables of sections 7 to 10 are those of
+release 2.1's changed top (run release_07), whose port margins differ from
+release 2.0's by 0.2 ps at most; the figures given in their text name the
+runs that made them.
 
 The registers that differ from release 2.0 are listed below.
 

@@ -58,3 +58,5 @@ release_06_rebuild_2,noyon_vsu,route,0.1166,0.0,0.0049,16,0,1657.4,,"rebuild at 
 release_06_rebuild_3,noyon_vsu,route,0.0869,0.0,0.0045,6,0,1665.9,,"rebuild at a983b9b (M3 and M5 closed under the spine column's M7 straps): 16 to 6 global route edges; same final DEFs as release_06"
 route_hold_02_lane,vsu_lane,route,0.0342,0.0,0.0037,5,0,4485.8,,"trial not in the release 2.0 flow: the lane's repair on extracted wires at a 3 ps hold margin (4 ps before it): 1161 hold cells against 1624; the flow's own extraction"
 release_06,both,signoff,0.0947,0.0,0.0035,6,0,92937,199297,"release 2.0, make signoff from a clean clone of add4404 with --record: lane SIGNOFF PASS (+29.6 / +6.5 ps); top SIGNOFF OPEN (ir tool row); every own check passes; figures are the top's (wns, hold, overflow) and all routed cells with spares"
+eco_03,noyon_vsu_eco,eco,0.0582,0.0,0.0045,,0,1668.9,12441,"release 2.1 change on release 2.0's rebuilt top: 13 gates on spares within 10.0 um, 46 nets routed on M1 to M5, no cell added, removed, resized or moved; the stage's own extraction (the first mapping with the carry of bits 0 to 29 read -68.5 ps)"
+release_07,both,signoff,0.0696,0.0,0.0035,,0,92937,199297,"release 2.1, make signoff from a clean clone of a5087f1 with --record: lane SIGNOFF PASS (+29.6 / +6.5 ps); changed top SIGNOFF OPEN (ir tool row); every own check passes; figures are the changed top's (wns, hold) and all routed cells with spares"

@@ -10,7 +10,7 @@ spare_trial_01 : release 2.1's saturation mapped onto the spare cells
 ===================
 
 Release 2.1 stops ``UOP_COUNT`` and ``CREDIT_COUNT`` at 0xFFFF_FFFF and
-raises the revision to 0x21 (Noyon-VSU specification, section 13.2). The
+raises the revision to 0x21 (Noyon-VSU specification, section 14.4). The
 RTL change is ``eco/rtl.patch``. The trial is ``make spare-trial
 SPARE_TRIAL_DB=DATABASE`` (``scripts/spare_trial.py``,
 ``scripts/spare_trial.tcl``). It reads the base database, never writes it,
