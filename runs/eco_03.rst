@@ -149,8 +149,7 @@ that gain a spare input or lose loads to one, 6 cluster tie nets that lose
 spare inputs, and bit 0's two revision nets. Every tie keeps a net with at
 least one other load, and the revision cell's tie-low keeps its own net
 with no load. The table below gives, for each kind, the layers of the
-routed nets and their wire lengths (``build/eco/work/routes.tsv`` lists
-every net).
+routed nets and their wire lengths.
 
 ====================== ==== ====================== ======================
 Kind                   Nets Layers                 Wire (um)
@@ -162,6 +161,61 @@ read nets              25   M1 to M5, V1 to V4;    3.78 to 13.72; 65.88
 cluster tie nets       6    M1 to M4, V1 to V3     2.31 to 10.17
 revision nets          2    M1, M2, V1             0 (tie-low), 0.54
 ====================== ==== ====================== ======================
+
+Every changed net is listed below, as the splice step reports it
+(``build/eco/work/routes.tsv``, run release_07). Wire counts the routed
+segments' lengths, without vias and patches.
+
+============================================== ============ ==== ================== =========
+Net                                            Kind         Pins Layers             Wire (um)
+============================================== ============ ==== ================== =========
+``eco_01``                                     spare output 2    M1 to M2, V1       1.35
+``eco_02``                                     spare output 2    M1 to M3, V1 to V2 2.36
+``eco_03``                                     spare output 2    M1 to M2, V1       1.94
+``eco_04``                                     spare output 2    M1 to M3, V1 to V2 2.59
+``eco_05``                                     spare output 2    M1 to M3, V1 to V2 4.63
+``eco_out_0``                                  spare output 2    M1 to M4, V1 to V3 4.95
+``eco_06``                                     spare output 2    M1 to M3, V1 to V2 0.77
+``eco_07``                                     spare output 2    M1 to M3, V1 to V2 0.35
+``eco_08``                                     spare output 2    M1 to M4, V1 to V3 5.99
+``eco_09``                                     spare output 2    M1 to M4, V1 to V3 3.37
+``eco_10``                                     spare output 2    M1 to M4, V1 to V3 7.65
+``eco_11``                                     spare output 2    M1 to M4, V1 to V3 1.48
+``eco_out_1``                                  spare output 6    M1 to M4, V1 to V3 18.89
+``spare_6_low``                                tie          30   M1 to M3, V1 to V2 6.26
+``_00127_``                                    read         6    M1 to M3, V1 to V2 8.28
+``_00126_``                                    read         6    M1 to M4, V1 to V3 9.10
+``_00125_``                                    read         5    M1 to M4, V1 to V3 6.79
+``_00124_``                                    read         5    M1 to M4, V1 to V3 4.48
+``_00131_``                                    read         7    M1 to M4, V1 to V3 8.77
+``_00130_``                                    read         4    M1 to M3, V1 to V2 10.36
+``_00129_``                                    read         4    M1 to M4, V1 to V3 11.27
+``_00128_``                                    read         4    M1 to M3, V1 to V2 6.32
+``spare_1_low``                                tie          35   M1 to M3, V1 to V2 8.15
+``_00122_``                                    read         6    M1 to M3, V1 to V2 6.70
+``_00123_``                                    read         7    M1 to M5, V1 to V4 13.72
+``spare_6_high``                               tie          9    M1 to M4, V1 to V3 2.31
+``_05711_``                                    read         3    M1 to M5, V1 to V4 5.26
+``net4797``                                    read         3    M1 to M6, V1 to V5 65.88
+``spare_0_low``                                tie          28   M1 to M3, V1 to V2 7.04
+``_00095_``                                    read         6    M1 to M4, V1 to V3 6.10
+``_00094_``                                    read         7    M1 to M5, V1 to V4 8.35
+``_00093_``                                    read         7    M1 to M3, V1 to V2 3.78
+``_00092_``                                    read         5    M1 to M4, V1 to V3 9.51
+``_00099_``                                    read         6    M1 to M4, V1 to V3 8.09
+``_00098_``                                    read         4    M1 to M3, V1 to V2 6.75
+``_00097_``                                    read         6    M1 to M4, V1 to V3 7.30
+``_00096_``                                    read         5    M1 to M3, V1 to V2 6.14
+``spare_4_low``                                tie          33   M1 to M3, V1 to V2 10.17
+``_00089_``                                    read         7    M1 to M4, V1 to V3 8.22
+``_00090_``                                    read         5    M1 to M4, V1 to V3 6.81
+``spare_0_high``                               tie          11   M1 to M3, V1 to V2 3.26
+``_05587_``                                    read         3    M1 to M4, V1 to V3 4.84
+``_00091_``                                    read         8    M1 to M4, V1 to V3 11.33
+``_01822_``                                    read         3    M1 to M5, V1 to V4 13.19
+``u_csr_ahb.u_core.g_revision[0].u_cell.low``  revision     1    none               0.00
+``u_csr_ahb.u_core.g_revision[0].u_cell.high`` revision     2    M1 to M2, V1       0.54
+============================================== ============ ==== ================== =========
 
 ``net4797`` (the credit enable to ``_10976_`` and the ``credit_sent``
 port buffer) runs 60 um up the spine column on M5 with a jog on M6. It
