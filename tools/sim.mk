@@ -15,7 +15,7 @@ SIM_FILES   := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_TOP     := noyon_vsu_tb
 
 # One entry per run; commas separate plusargs
-SIM_RUNS    := test=latency test=operands test=hazard test=credit_pair test=ahb test=status_race \
+SIM_RUNS    := test=latency test=operands test=hazard test=credit_pair test=ahb,err_info test=status_race \
                test=reset_core test=reset_fabric test=back_to_back test=workload test=random,seed=1 \
                test=random,seed=2
 
