@@ -73,6 +73,7 @@ proc signal_terms {inst direction} {
 
 set hops {}
 set hop_nets {}
+set net_loads {}
 set ring_in_count 0
 foreach index {0 1 2 3 4 5 6 7} {
   set source [$block findInst u_lane$index]
@@ -104,6 +105,7 @@ foreach index {0 1 2 3 4 5 6 7} {
       }
       set load [lindex $loads 0]
       set cell [$load getInst]
+      dict set net_loads [$net getName] [$cell getName]/[[$load getMTerm] getName]
       if {[$cell getName] eq $target_name} {
         if {[[$load getMTerm] getName] ne $expected} {
           error "ring coupling: u_lane$index/$port reaches $target_name/[[$load getMTerm] getName], not $expected"
@@ -369,6 +371,62 @@ foreach {scaled grounded} {ss_miller ss ff_quiet ff} {
 }
 
 # ---------------------------------------------------------------------------
+# Slew at the hop loads
+# ---------------------------------------------------------------------------
+# The slew at the load of every hop net is read at SS, grounded and with the setup factor, and held
+# to the specification's 320 ps. RING_SLEW_LIMIT replaces the limit for the fault case. A pin's slew
+# at its worst scene must equal the largest of the four corners' figures, so that a figure read from
+# the wrong scene or in other units stops the estimate.
+set slew_limit [expr {[info exists ::env(RING_SLEW_LIMIT)] ? $::env(RING_SLEW_LIMIT) : 320.0}]
+if {![string is double -strict $slew_limit] || $slew_limit <= 0} {
+  error "ring coupling: slew limit '$slew_limit' is not a time in ps"
+}
+set slew_limit [format %.1f $slew_limit]
+
+proc scene_slew {vertex corner rf} {
+  set text [sta::Vertex_slew_scenes_string $vertex $rf [list [sta::find_scene $corner]] max 0 3]
+  if {![string is double -strict $text] || $text <= 0 || $text >= 1e6} {
+    return ""
+  }
+  return $text
+}
+
+set load_slews [dict create]
+dict for {name driver} $hop_nets {
+  if {![dict exists $net_loads $name]} {
+    error "ring coupling: hop net $name from $driver has no load"
+  }
+  set load [dict get $net_loads $name]
+  set pin [get_pins -quiet $load]
+  if {[llength $pin] != 1} {
+    error "ring coupling: the timer has no pin $load, the load of hop net $name"
+  }
+  set vertex [lindex [$pin vertices] 0]
+  if {$vertex eq ""} {
+    error "ring coupling: the timer has no vertex at $load, the load of hop net $name"
+  }
+  set figures [dict create]
+  foreach rf {rise fall} {
+    set seen {}
+    foreach corner [dict keys $corners] {
+      set value [scene_slew $vertex $corner $rf]
+      if {$value eq ""} {
+        error "ring coupling: no $rf slew can be read at $load (hop net $name) in corner $corner"
+      }
+      dict set figures $corner $rf $value
+      lappend seen $value
+    }
+    set worst [expr {[$pin slew $rf max] * 1e12}]
+    if {abs($worst - [tcl::mathfunc::max {*}$seen]) > 0.01} {
+      error "ring coupling: $rf slew at $load reads [format %.3f $worst] ps at its worst scene, against [tcl::mathfunc::max {*}$seen] ps in the corners"
+    }
+  }
+  dict set load_slews $name [list $load \
+    [expr {max([dict get $figures ss rise], [dict get $figures ss fall])}] \
+    [expr {max([dict get $figures ss_miller rise], [dict get $figures ss_miller fall])}]]
+}
+
+# ---------------------------------------------------------------------------
 # Table and verdict
 # ---------------------------------------------------------------------------
 set rows {}
@@ -391,73 +449,109 @@ dict for {pin hop} $hops {
   lassign [dict get $timing ss_miller $sink] miller_arrival miller_slack
   lassign [dict get $timing ff $sink]        ff_arrival ff_slack
   lassign [dict get $timing ff_quiet $sink]  quiet_arrival quiet_slack
+
+  # Worst load slew along the connection
+  set slew_ss 0.0
+  set slew_miller 0.0
+  set slew_load ""
+  foreach net $chain {
+    lassign [dict get $load_slews $net] load grounded scaled
+    set slew_ss [expr {max($slew_ss, $grounded)}]
+    if {$scaled >= $slew_miller} {
+      set slew_miller $scaled
+      set slew_load $load
+    }
+  }
   lappend rows [list $name $pin [join $chain " "] $coupled $total [expr {$miller_arrival - $ss_arrival}] \
-    [expr {$quiet_arrival - $ff_arrival}] $ss_slack $miller_slack $ff_slack $quiet_slack $partner]
+    [expr {$quiet_arrival - $ff_arrival}] $ss_slack $miller_slack $ff_slack $quiet_slack $partner \
+    $slew_ss $slew_miller $slew_load]
 }
 
 set csv [open $reports/ring_coupling.csv w]
-puts $csv "hop,driver_pin,nets,coupling_ff,total_ff,setup_change_ps,hold_change_ps,setup_slack_ss_ps,setup_slack_ss_miller_ps,hold_slack_ff_ps,hold_slack_ff_quiet_ps,first_net_neighbour"
+puts $csv "hop,driver_pin,nets,coupling_ff,total_ff,setup_change_ps,hold_change_ps,setup_slack_ss_ps,setup_slack_ss_miller_ps,hold_slack_ff_ps,hold_slack_ff_quiet_ps,first_net_neighbour,slew_ss_ps,slew_ss_miller_ps,slew_ss_miller_load"
 foreach row $rows {
-  lassign $row hop pin chain coupled total setup_change hold_change ss miller ff quiet partner
+  lassign $row hop pin chain coupled total setup_change hold_change ss miller ff quiet partner slew_ss slew_miller slew_load
   puts $csv [join [list $hop $pin $chain [format %.3f $coupled] [format %.3f $total] [ps $setup_change] \
-    [ps $hold_change] [ps $ss] [ps $miller] [ps $ff] [ps $quiet] $partner] ,]
+    [ps $hold_change] [ps $ss] [ps $miller] [ps $ff] [ps $quiet] $partner [ps $slew_ss] [ps $slew_miller] $slew_load] ,]
 }
 close $csv
 
-# Paths of the worst hop at each corner
+# Paths of the worst hop at each corner, and of the worst slew
 set worst_setup [lindex [lsort -real -index 8 $rows] 0]
 set worst_hold  [lindex [lsort -real -index 10 $rows] 0]
-foreach {corner side row} [list ss max $worst_setup ss_miller max $worst_setup ff min $worst_hold ff_quiet min $worst_hold] {
+set worst_slew  [lindex [lsort -real -decreasing -index 13 $rows] 0]
+foreach {report corner side row} [list ss ss max $worst_setup ss_miller ss_miller max $worst_setup ff ff min $worst_hold \
+    ff_quiet ff_quiet min $worst_hold slew ss_miller max $worst_slew] {
   set sink [lindex [dict get $hops [lindex $row 1]] 1]
   report_checks -scenes $corner -path_delay $side -to [get_pins $sink] -fields {capacitance slew} \
-    -format full_clock_expanded -digits 1 > $reports/ring_worst_$corner.rpt
+    -format full_clock_expanded -digits 1 > $reports/ring_worst_$report.rpt
 }
 
 set failures {}
 set table [open $reports/ring_coupling.rpt w]
-puts $table [format "%-15s %-5s %-28s %8s %8s %8s %9s %-28s %9s %9s" hop nets "worst setup net (driver)" \
-  "Cc fF" "Ctot fF" "dD ps" "setup ps" "worst hold net (driver)" "dD ps" "hold ps"]
+puts $table [format "%-15s %-5s %-28s %8s %8s %8s %9s %-28s %9s %9s %-28s %9s %6s" hop nets \
+  "worst setup net (driver)" "Cc fF" "Ctot fF" "dD ps" "setup ps" "worst hold net (driver)" "dD ps" "hold ps" \
+  "worst slew net (driver)" "slew ps" "over"]
 foreach index {0 1 2 3 4 5 6 7} {
   set hop "u_lane$index-u_lane[expr {($index + 1) % 8}]"
   set members [lsearch -all -inline -index 0 $rows $hop]
   set setup [lindex [lsort -real -index 8 $members] 0]
   set hold  [lindex [lsort -real -index 10 $members] 0]
+  set slew  [lindex [lsort -real -decreasing -index 13 $members] 0]
+  set over 0
+  foreach row $members {
+    if {[lindex $row 13] > $slew_limit} {
+      incr over
+    }
+  }
   set coupled_max [tcl::mathfunc::max {*}[lmap row $members { lindex $row 3 }]]
   set change_max  [tcl::mathfunc::max {*}[lmap row $members { lindex $row 5 }]]
-  puts $table [format "%-15s %-5d %-28s %8.2f %8.2f %8s %9s %-28s %9s %9s" $hop [llength $members] \
+  puts $table [format "%-15s %-5d %-28s %8.2f %8.2f %8s %9s %-28s %9s %9s %-28s %9s %6d" $hop [llength $members] \
     [lindex $setup 1] [lindex $setup 3] [lindex $setup 4] [ps [lindex $setup 5]] [ps [lindex $setup 8]] \
-    [lindex $hold 1] [ps [lindex $hold 6]] [ps [lindex $hold 10]]]
+    [lindex $hold 1] [ps [lindex $hold 6]] [ps [lindex $hold 10]] [lindex $slew 1] [ps [lindex $slew 13]] $over]
   puts "ring coupling: $hop [llength $members] nets, coupling up to [format %.2f $coupled_max] fF,\
     setup change up to [ps $change_max] ps, setup at SS x$ring_setup_factor [ps [lindex $setup 8]] ps ([lindex $setup 1]),\
-    hold at FF x$ring_hold_factor [ps [lindex $hold 10]] ps ([lindex $hold 1])"
+    hold at FF x$ring_hold_factor [ps [lindex $hold 10]] ps ([lindex $hold 1]),\
+    slew at SS x$ring_setup_factor up to [ps [lindex $slew 13]] ps at [lindex $slew 14] ([lindex $slew 1]), $over over $slew_limit ps"
   if {[lindex $setup 8] < $ring_margin} {
-    lappend failures "$hop setup [ps [lindex $setup 8]] ps at [lindex $setup 1]"
+    lappend failures "$hop setup [ps [lindex $setup 8]] ps at [lindex $setup 1] below the margin of $ring_margin ps"
   }
   if {[lindex $hold 10] < $ring_margin} {
-    lappend failures "$hop hold [ps [lindex $hold 10]] ps at [lindex $hold 1]"
+    lappend failures "$hop hold [ps [lindex $hold 10]] ps at [lindex $hold 1] below the margin of $ring_margin ps"
+  }
+  if {$over} {
+    lappend failures "$hop slew [ps [lindex $slew 13]] ps at [lindex $slew 14] ([lindex $slew 1]) above the limit of\
+      $slew_limit ps, on $over of [llength $members] connections"
   }
 }
 
 set all_change [lmap row $rows { lindex $row 5 }]
 set all_hold   [lmap row $rows { lindex $row 6 }]
+set all_slew   [lmap row $rows { lindex $row 13 }]
 set summary [format "%d nets, coupling %.2f to %.2f fF, setup change %s to %s ps, hold change %s to %s ps" \
   [llength $rows] [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 3 }]] \
   [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 3 }]] \
   [ps [tcl::mathfunc::min {*}$all_change]] [ps [tcl::mathfunc::max {*}$all_change]] \
   [ps [tcl::mathfunc::min {*}$all_hold]] [ps [tcl::mathfunc::max {*}$all_hold]]]
-puts $table "\n$summary"
+set slew_summary [format "worst slew of a connection at SS x%s %s to %s ps (%d loads read), least margin %s ps to the %s ps limit at %s (%s)" \
+  $ring_setup_factor [ps [tcl::mathfunc::min {*}$all_slew]] [ps [tcl::mathfunc::max {*}$all_slew]] \
+  [dict size $load_slews] [ps [expr {$slew_limit - [lindex $worst_slew 13]}]] $slew_limit \
+  [lindex $worst_slew 14] [lindex $worst_slew 1]]
+puts $table "\n$summary\n$slew_summary"
 if {[llength $failures]} {
   puts $table "FAIL: [join $failures {; }]"
 } else {
-  puts $table "PASS: every hop keeps a slack of $ring_margin ps or more"
+  puts $table "PASS: every hop keeps a slack of $ring_margin ps or more and a slew of $slew_limit ps or less"
 }
 close $table
 puts "ring coupling: $summary"
+puts "ring coupling: $slew_summary"
 
 if {[llength $failures]} {
   foreach failure $failures {
-    puts "ring coupling: FAIL $failure below the margin of $ring_margin ps"
+    puts "ring coupling: FAIL $failure"
   }
   exit 1
 }
-puts "ring coupling: PASS, every hop keeps a slack of $ring_margin ps or more at SS x$ring_setup_factor and FF x$ring_hold_factor"
+puts "ring coupling: PASS, every hop keeps a slack of $ring_margin ps or more at SS x$ring_setup_factor and FF x$ring_hold_factor,\
+  and a slew of $slew_limit ps or less at SS x$ring_setup_factor"
