@@ -241,12 +241,13 @@ top-flat-drop-faults: $(TOP_BUILD)/6_final.def $(FLAT_LANE_DEF) $(FLAT_DROP_SCRI
 # ---------------------------------------------------------------------------
 # Any routed top can be estimated (RING_TOP_DB, with the lane views of LANE_ABSTRACT_DIR); reports go
 # to RING_REPORTS.
-RING_TOP_DB    ?= $(TOP_BUILD)/7_route.odb
-RING_REPORTS   ?= $(TOP_BUILD)/ring
-RING_FAULT_PIN ?= u_lane5/ring_out_tag[14]
-RING_FAULT_FF  ?= 100
-RING_SCRIPTS   := scripts/ring_coupling.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
-                  $(LANE_ABSTRACT_DIR)/vsu_lane_ss.lib $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
+RING_TOP_DB     ?= $(TOP_BUILD)/7_route.odb
+RING_REPORTS    ?= $(TOP_BUILD)/ring
+RING_FAULT_PIN  ?= u_lane5/ring_out_tag[14]
+RING_FAULT_FF   ?= 100
+RING_FAULT_SLEW ?= 100
+RING_SCRIPTS    := scripts/ring_coupling.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+                   $(LANE_ABSTRACT_DIR)/vsu_lane_ss.lib $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 
 # Runs the estimate with extra settings $(2) into folder $(1), and leaves the status in $(1)/status.
 define ring_coupling
@@ -275,6 +276,8 @@ top-ring-coupling: $(RING_TOP_DB) $(RING_SCRIPTS)
 	@exit $$(cat $(RING_REPORTS)/status)
 
 # One hop gets a large added coupling, one coupling line is cut short, and the file is named wrongly.
+# The slew limit is then lowered below every hop's worst slew, so that the least loaded hop, lane 7 to
+# lane 0, fails on slew too.
 top-ring-coupling-faults: top-ring-coupling tests/cases/ring_coupling_faults.py
 	@mkdir -p $(RING_REPORTS)/faults
 	python3 tests/cases/ring_coupling_faults.py $(RING_REPORTS)/ring_coupling.spef $(RING_REPORTS)/ring_coupling.csv \
@@ -282,3 +285,4 @@ top-ring-coupling-faults: top-ring-coupling tests/cases/ring_coupling_faults.py
 	$(call ring_fault,coupled,$(RING_REPORTS)/faults/coupled.spef,ps at $(RING_FAULT_PIN) below the margin)
 	$(call ring_fault,unparsed,$(RING_REPORTS)/faults/unparsed.spef,unparsed line)
 	$(call ring_fault,missing,$(RING_REPORTS)/faults/missing.spef,faults/missing.spef is missing)
+	$(call ring_fault,slew_limit,$(RING_REPORTS)/ring_coupling.spef RING_SLEW_LIMIT=$(RING_FAULT_SLEW),FAIL u_lane7-u_lane0 slew)
