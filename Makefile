@@ -360,38 +360,28 @@ ci-signoff-eco: eco-src
 
 PROOF_DIR := $(BUILD)/proof
 
-# Release 2.1's counters stop at all ones. The proof runs on the patched csr_core, where induction must
-# close, and on the frozen one, which wraps and must give a counterexample in the base case.
+# The counters stop at all ones, so induction on csr_core must close.
 .PHONY: saturation-proof
-saturation-proof: $(SPARE_TRIAL_SRC)/applied tb/proof/csr_saturation.ys tb/proof/csr_saturation.sv
+saturation-proof: tb/proof/csr_saturation.ys tb/proof/csr_saturation.sv rtl/spine/csr_core.sv
 	@mkdir -p $(PROOF_DIR)
-	@sed 's|rtl/spine/csr_core.sv|$(SPARE_TRIAL_SRC)/rtl/spine/csr_core.sv|' tb/proof/csr_saturation.ys \
-	  > $(PROOF_DIR)/csr_saturation_patched.ys
-	@grep -q "$(SPARE_TRIAL_SRC)/rtl/spine/csr_core.sv" $(PROOF_DIR)/csr_saturation_patched.ys \
-	  || { echo "saturation-proof: FAIL the patched script was not written"; exit 1; }
-	@status=0; \
-	if yosys -q -l $(PROOF_DIR)/csr_saturation_patched.log -s $(PROOF_DIR)/csr_saturation_patched.ys > /dev/null 2>&1 \
-	   && grep -q "Induction step proven: SUCCESS!" $(PROOF_DIR)/csr_saturation_patched.log; then \
-	  echo "saturation-proof: PASS patched csr_core, $$(grep -o 'Base case for induction length [0-9]* proven' $(PROOF_DIR)/csr_saturation_patched.log | tail -1)"; \
-	else echo "saturation-proof: FAIL patched csr_core (see $(PROOF_DIR)/csr_saturation_patched.log)"; status=1; fi; \
-	if ! yosys -q -l $(PROOF_DIR)/csr_saturation_frozen.log -s tb/proof/csr_saturation.ys > /dev/null 2>&1 \
-	   && grep -q "model found for base case: FAIL!" $(PROOF_DIR)/csr_saturation_frozen.log; then \
-	  echo "saturation-proof: PASS frozen csr_core wraps and fails as it must"; \
-	else echo "saturation-proof: FAIL frozen csr_core gave no counterexample (see $(PROOF_DIR)/csr_saturation_frozen.log)"; status=1; fi; \
-	exit $$status
+	@log=$(PROOF_DIR)/csr_saturation.log; \
+	if yosys -q -l $$log -s tb/proof/csr_saturation.ys > /dev/null 2>&1 \
+	   && grep -q "Induction step proven: SUCCESS!" $$log; then \
+	  echo "saturation-proof: PASS csr_core, $$(grep -o 'Base case for induction length [0-9]* proven' $$log | tail -1)"; \
+	else echo "saturation-proof: FAIL csr_core (see $$log)"; exit 1; fi
 
-# Each counter mutant of tb/proof/mutants, applied to a copy of the patched csr_core, must give the
-# saturation proof a counterexample in its base case. The bench cannot kill them, since 2^32 micro-ops
-# cannot be simulated.
+# Each case of tb/proof/mutants, applied to a copy of the RTL, must give the saturation proof a
+# counterexample in its base case: three counter mutants, and release 2.0's counters, which wrap. The
+# bench cannot kill them, since 2^32 micro-ops cannot be simulated.
 SATURATION_MUTANTS ?= $(wildcard tb/proof/mutants/*.patch)
 
 .PHONY: saturation-proof-mutants
-saturation-proof-mutants: $(ECO_SRC)/applied tb/proof/csr_saturation.ys tb/proof/csr_saturation.sv $(SATURATION_MUTANTS)
-	@test -n "$(SATURATION_MUTANTS)" || { echo "saturation-proof-mutants: FAIL no mutant in tb/proof/mutants"; exit 1; }
+saturation-proof-mutants: tb/proof/csr_saturation.ys tb/proof/csr_saturation.sv $(SATURATION_MUTANTS) $(TRIAL_RTL)
+	@test -n "$(SATURATION_MUTANTS)" || { echo "saturation-proof-mutants: FAIL no case in tb/proof/mutants"; exit 1; }
 	@status=0; \
 	for patch in $(SATURATION_MUTANTS); do \
 	  name=$$(basename $$patch .patch); dir=$(PROOF_DIR)/mutants/$$name; \
-	  rm -rf $$dir; mkdir -p $$dir/src; cp -r $(ECO_SRC)/rtl $$dir/src/; \
+	  rm -rf $$dir; mkdir -p $$dir/src; cp -r rtl $$dir/src/; \
 	  if ! patch -d $$dir/src -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch; then \
 	    echo "saturation-proof-mutants: FAIL $$name does not apply"; status=1; continue; \
 	  fi; \

@@ -1,140 +1,0 @@
-# ===========================================================================
-# noyon_vsu_eco.toml : sign-off of the release 2.1 change
-# ===========================================================================
-include  = ["signoff/noyon_vsu.limits.toml", "signoff/noyon_vsu.power.toml"]
-design   = "designs/noyon_vsu_eco.json"
-patience = 4
-
-[files]
-synth = "build/eco/map/patched.v"
-def   = "build/eco/top/6_final.def"
-gds   = "build/eco/top/6_final.gds"
-
-# ---------------------------------------------------------------------------
-# Modes
-# ---------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/noyon_vsu.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/noyon_vsu.shift.sdc"]
-
-# ---------------------------------------------------------------------------
-# Scan ports in functional mode
-# ---------------------------------------------------------------------------
-# The specification budgets them only in shift mode; in functional mode they
-# still reach flop pins, so they get a delay of their own.
-[[timing.port]]
-name      = ["scan_*"]
-modes     = ["func"]
-input_ns  = [0.0, 0.250]
-output_ns = [0.0, 0.250]
-
-# ---------------------------------------------------------------------------
-# Macros and the hardened lane
-# ---------------------------------------------------------------------------
-[[macro]]
-name  = "fakeregfile_128x64"
-model = ["tests/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "vsu_lane"
-lef  = "build/lane/abstract/vsu_lane.lef"
-gds  = "build/lane/6_final.gds"
-lib  = { slow = "build/lane/abstract/vsu_lane_ss.lib", fast = "build/lane/abstract/vsu_lane_ff.lib", typical = "build/lane/abstract/vsu_lane_tt.lib" }
-
-# ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["ahb_haddr[8]", "ahb_haddr[9]", "ahb_haddr[10]", "ahb_haddr[11]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]",
-          "ahb_htrans[0]", "ahb_hburst", "ahb_hprot", "ahb_hmastlock"]
-reason = "the register slave decodes the low address byte only, treats SEQ as NONSEQ and needs no burst, protection or lock information"
-
-# ---------------------------------------------------------------------------
-# Crossings
-# ---------------------------------------------------------------------------
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_csr_ahb.u_core.acknowledge", "u_csr_ahb.u_fabric.request"]
-modes  = ["func"]
-reason = "request and acknowledge toggles of the register crossing, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_csr_ahb.u_fabric.held_data", "u_csr_ahb.u_fabric.held_index", "u_csr_ahb.u_fabric.held_write"]
-modes  = ["func"]
-reason = "held address, write flag and data change only while no request is open, and the core samples them when the synchronized request toggles"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_csr_ahb.u_core.read_data"]
-modes  = ["func"]
-reason = "read data is held in the core domain until the fabric side sees the synchronized acknowledge toggle"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "core reset, asserted asynchronously by its reset synchronizer and released on the second clk edge"
-
-[[crossing]]
-scheme = "reset"
-from   = ["hresetn"]
-modes  = ["func"]
-reason = "fabric reset, asserted asynchronously by its reset synchronizer and released on the second hclk edge"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_core_reset.spine_rst_n"]
-modes  = ["func"]
-reason = "the core domain's reset enters the fabric side through a reset synchronizer on hclk, which clears the request toggle"
-
-# ---------------------------------------------------------------------------
-# Scan
-# ---------------------------------------------------------------------------
-[[inserted]]
-hold   = { scan_en = 0, scan_mode = 0, "u_lane*/scan_in*" = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops are swapped in and stitched after placement; the stitched chains drive the lanes' scan inputs, which reach only scan-input pins that functional mode does not read"
-
-# ---------------------------------------------------------------------------
-# Change against release 2.0
-# ---------------------------------------------------------------------------
-# The start is release 2.0's routed top, rebuilt with the sums of run release_06. The change binds spare
-# cells that are already placed, so every cell, its place, the clock tree and the base layers stay. Its new
-# wiring keeps to M1 to M5 and V1 to V4, the only layers that the mapping's nets need: every gate lies
-# within 25 um of what it reads and drives (10.7 um at most in the mapping trial on release 2.0), and the
-# read nets that reach V5 and above keep those wires.
-[frozen]
-start  = "build/top/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "a metal-only change on release 2.0's spares: no cell is added, removed, resized or moved, and the masks of V5 and above are those of release 2.0"
-
-# The mapping on release 2.0's routed top changes 46 nets: 13 driven by the bound spares, 25 read nets that
-# gain a spare pin or lose loads to one, 6 cluster tie nets that lose spare inputs, and bit 0's two revision
-# tie nets. No other net may be routed again.
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "cells_resized"
-max    = 0
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 46
