@@ -303,28 +303,30 @@ ECO_FROZEN_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
 ECO_REGISTERS     := u_csr_ahb.u_core.uop_count*/D u_csr_ahb.u_core.credit_count*/D u_csr_ahb.u_core.read_data*/D
 
 # ---------------------------------------------------------------------------
-# Release 2.1 change: spare mapping trial on release 2.0's top
+# Spare mapping trial
 # ---------------------------------------------------------------------------
 # The trial reads a database of the base and writes nothing back. SPARE_TRIAL_DB names it (placed or
-# routed top). The revision moves by exchanging the nets of bit 0's two tie cells, so no gate serves it.
+# routed top). Its change is a sample written against the RTL and applied to a copy: SCRATCH ignores
+# writes once it holds all ones, and the revision becomes 0x31. The revision moves by exchanging the nets
+# of bit 0's two tie cells, so no gate serves it.
+SPARE_TRIAL_PATCH ?= trial/sample_change.patch
 SPARE_MIX         ?= INVx2 BUFx2 NAND2x1 NOR2x1 NAND4xp75 NOR4xp75 AOI22x1 OAI22x1 AO22x1 XOR2x1
 SPARE_EXCHANGE    ?= u_csr_ahb.u_core.g_revision[0].u_cell.u_high u_csr_ahb.u_core.g_revision[0].u_cell.u_low
 SPARE_REACH       ?= 25
-# A counter's detect reuses the incrementer's carry of its bits 0 to 21 at most. The carry of bits 0 to 29
-# arrives so late that gating the increment with it left -68.5 ps of setup at SS, and bits 0 to 25 left
-# -44.5 ps; the bits above 21 are read by the detect's own gates.
+# A counter's detect reuses the incrementer's carry of its bits 0 to 21 at most. On release 2.0's top the
+# carry of bits 0 to 29 arrived so late that gating the increment with it left -68.5 ps of setup at SS, and
+# bits 0 to 25 left -44.5 ps; the bits above 21 are read by the detect's own gates.
 SPARE_CARRY_LIMIT ?= 21
 SPARE_SLEW_LIMIT  ?= 320
 
-# Only the RTL patch is applied to a copy of the RTL.
 TRIAL_RTL := $(shell find rtl -type f 2>/dev/null)
 
-$(SPARE_TRIAL_SRC)/applied: eco/rtl.patch $(TRIAL_RTL)
+$(SPARE_TRIAL_SRC)/applied: $(SPARE_TRIAL_PATCH) $(TRIAL_RTL)
 	@rm -rf $(SPARE_TRIAL_SRC)
 	@mkdir -p $(SPARE_TRIAL_SRC)
 	@cp -r rtl $(SPARE_TRIAL_SRC)/
-	@patch -d $(SPARE_TRIAL_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < eco/rtl.patch \
-	  || { echo "spare-trial: eco/rtl.patch does not apply"; exit 1; }
+	@patch -d $(SPARE_TRIAL_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $(SPARE_TRIAL_PATCH) \
+	  || { echo "spare-trial: $(SPARE_TRIAL_PATCH) does not apply"; exit 1; }
 	@touch $@
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # ===========================================================================
 # spare_trial.py : metal-only change mapped onto spare cells
 # ===========================================================================
-"""Map a counter saturation change onto the base layout's spare cells."""
+"""Map a change that stops a register at all ones onto the base layout's spare cells."""
 
 import argparse
 import json
@@ -116,6 +116,33 @@ def register_bits(netlist, model, sinks):
     return result
 
 
+def whole_registers(netlist, patched_model, base_model, sinks):
+    """Every bit of a register that changes on some bits, since random values can miss the rest.
+
+    A register that loads data changes a bit only where the data differs from its all-ones state, which
+    random values rarely meet on every bit. The enable found later is then held to the patched next state
+    on every bit, over the same random values."""
+    registers = defaultdict(list)
+    for name in netlist.instances:
+        match = REGISTER_BIT.match(name)
+        if match and netlist.kind(name) == "sequential":
+            registers[(match.group(1), match.group(3))].append(name)
+    seen = defaultdict(set)
+    for name, pin in sinks:
+        match = REGISTER_BIT.match(name)
+        if name != "port" and match and netlist.kind(name) == "sequential":
+            seen[(match.group(1), match.group(3), pin)].add(name)
+    whole = set(sinks)
+    for (group, suffix, pin), names in sorted(seen.items()):
+        keys = [(name, pin) for name in registers[(group, suffix)]
+                if (name, pin) in base_model.sinks and (name, pin) in patched_model.sinks]
+        whole.update(keys)
+        if len(keys) > len(names):
+            print("spare_trial: %s changed on %d of its %d bits in random values, taken whole" % (
+                group, len(names), len(keys)))
+    return whole
+
+
 def all_ones(bits, value_of, mask):
     full = mask
     for key, inverted in bits:
@@ -207,6 +234,7 @@ def logic_step(args):
     changed = changed_sinks(base_model, patched_model, rounds)
     if not changed:
         fail("the patched synthesis has no changed sink against %s" % args.base)
+    changed = whole_registers(base, patched_model, base_model, changed)
     groups = register_bits(base, base_model, changed)
     print("spare_trial: %d changed sinks in %d registers: %s" % (
         len(changed), len(groups), " ".join("%s[%d]" % (group, len(bits)) for group, bits in sorted(groups.items()))))
