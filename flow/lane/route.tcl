@@ -101,11 +101,13 @@ detailed_route \
 # ---------------------------------------------------------------------------
 # Repair on extracted wires
 # ---------------------------------------------------------------------------
+# Only end points under the hold margin get cells here. Padding the ones that
+# meet it narrowly as well had added hundreds of cells for a single miss.
+set route_args [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
 set_dont_touch $port_cells
 set_dont_touch $port_nets
 unset_dont_use $hold_cells
-repair_on_extracted_wires $route_setup_margin $route_hold_margin {} \
-  [list -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer]
+repair_on_extracted_wires $route_setup_margin $route_hold_margin {} $route_args 1
 set_dont_use $hold_cells
 unset_dont_touch $port_cells
 unset_dont_touch $port_nets
