@@ -110,6 +110,12 @@ unset_dont_use $hold_cells
 repair_on_extracted_wires $route_setup_margin $route_hold_margin {} $route_args 1
 set_dont_use $hold_cells
 unset_dont_touch $port_cells
+
+# ---------------------------------------------------------------------------
+# Hold recovery on extracted wires
+# ---------------------------------------------------------------------------
+puts "route: [recover_routed_hold_cells $repair_corners $route_hold_margin $hold_recovery_guard \
+  $hold_cells hold* $route_args] hold cells taken out on extracted wires"
 unset_dont_touch $port_nets
 
 # ---------------------------------------------------------------------------
@@ -158,6 +164,7 @@ foreach corner $repair_corners {
 }
 lappend figures [format "tns_ps %.1f" [total_negative_slack -max]]
 lappend figures [format "area_um2 %.1f" [expr {[rsz::design_area] * 1e12}]]
+lappend figures "hold_cells [llength [hold_cell_names $hold_cells hold*]]"
 lappend figures "overflow $overflow"
 lappend figures "drc $violations"
 set metrics [open $reports/7_route.metrics w]
