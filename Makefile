@@ -7,10 +7,6 @@ THREADS  ?= 8
 SIGNOFF  ?= signoff
 OPENROAD ?= openroad
 
-# Release 2.1 change: patched sources and the changed top
-ECO_DIR  := $(BUILD)/eco
-ECO_SRC  := $(ECO_DIR)/src
-
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
@@ -22,8 +18,8 @@ help:
 	@echo "simulation:  sim sim-four-state reset-x lane-scan-sim"
 	@echo "layout:      lane-synth lane-place lane-route top-synth top-place top-route"
 	@echo "checks:      lane-check-floorplan top-check-floorplan lane-equiv hold-cells"
-	@echo "change:      spare-trial spare-trial-faults (SPARE_TRIAL_DB=database) eco-src eco-base eco-map eco-final eco-gds"
-	@echo "             eco-check-final eco-scan-final eco-flat eco-flat-drop eco-ring-coupling signoff-eco"
+	@echo "proofs:      saturation-proof saturation-proof-mutants slide-tag-proof"
+	@echo "change:      spare-trial spare-trial-faults (SPARE_TRIAL_DB=database)"
 	@echo "sign-off:    signoff-bench signoff-early signoff model"
 	@echo "landing:     ci"
 
@@ -148,15 +144,11 @@ signoff-early: $(BUILD)/lane/5_place.odb $(BUILD)/top/1_synth.v lane-abstract
 SIGNOFF_ARGS   ?=
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 
-# Release 2.1 is release 2.0's lane and the change made on release 2.0's rebuilt top: both levels of
-# release 2.0 are built and checked against their recorded sums, and the lane and the changed top are signed
-# off and checked.
-SIGNOFF_BUILD_STEPS := lane-final top-final top-power eco-base eco-final eco-gds eco-views
-SIGNOFF_LEVEL_STEPS := signoff-lane signoff-eco
-SIGNOFF_OWN_STEPS   := lane-check-final eco-check-final eco-check-final-fault lane-scan-final eco-scan-final eco-reset-x eco-flat eco-flat-drop \
-                       eco-latency-table eco-ring-coupling eco-sim eco-sim-frozen-fault eco-base-fault saturation-proof \
-                       saturation-proof-mutants
-SIGNOFF_LEVELS      := vsu_lane noyon_vsu_eco
+SIGNOFF_BUILD_STEPS := lane-final top-final top-power
+SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
+SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop \
+                       latency-table top-ring-coupling top-spare-trial saturation-proof saturation-proof-mutants
+SIGNOFF_LEVELS      := vsu_lane noyon_vsu
 
 .PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final
 # Each level's log stands beside its output folder, which every run empties.
@@ -214,95 +206,6 @@ signoff:
 	echo "signoff summary:"; cat $(SIGNOFF_SUMMARY); exit $$failed
 
 # ---------------------------------------------------------------------------
-# Release 2.1 change: patched sources
-# ---------------------------------------------------------------------------
-# Release 2.0's RTL and testbench stay as they are; the change is made on a copy, patch by patch, and the
-# copy is made again whenever a patch or a frozen file changes. A patch that does not apply exactly stops it.
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_FROZEN  := $(shell find rtl tb -type f 2>/dev/null)
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_FROZEN)
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@cp -r rtl tb $(ECO_SRC)/
-	@for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	  echo "eco-src: applied $$patch"; \
-	done
-	@touch $@
-
-# ---------------------------------------------------------------------------
-# Release 2.1 change: sign-off and own checks on the changed top
-# ---------------------------------------------------------------------------
-# The changed top's folder mirrors the released top's, so each check of the top runs there unchanged, with
-# release 2.0's lane. These targets never rebuild the layout: make takes it as it stands.
-ECO_TOP_DIR := $(ECO_DIR)/top
-ECO_AS_TOP  := TOP_BUILD=$(ECO_TOP_DIR) -o $(ECO_TOP_DIR)/7_route.odb -o $(ECO_TOP_DIR)/6_final.def \
-               -o $(ECO_TOP_DIR)/6_final.v -o $(ECO_TOP_DIR)/6_final.spef
-
-.PHONY: eco-gds eco-views signoff-eco eco-check-final eco-scan-final eco-flat eco-flat-drop eco-ring-coupling
-eco-gds: eco-final
-	+@$(MAKE) --no-print-directory $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/top_routed.png $(ECO_AS_TOP)
-
-eco-views: eco-final
-	+@$(MAKE) --no-print-directory top-views $(ECO_AS_TOP)
-
-signoff-eco: eco-src
-	$(call signoff_level,noyon_vsu_eco)
-
-eco-check-final: $(ECO_TOP_DIR)/6_final.def
-	@mkdir -p $(ECO_TOP_DIR)/logs
-	CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(ECO_TOP_DIR)/6_final.def \
-	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
-	  CHECK_SPARE_BINDING=$(ECO_DIR)/map/run/binding.tsv CHECK_SPARE_NET_PREFIX=$(ECO_NET_PREFIX) \
-	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(ECO_TOP_DIR)/logs/check_final.log 2>&1; \
-	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(ECO_TOP_DIR)/logs/check_final.log; exit $$status
-
-# Release 2.0's top with the change's binding must fail on the spare tie item alone.
-.PHONY: eco-check-final-fault
-eco-check-final-fault: $(ECO_TOP_DIR)/6_final.def
-	@mkdir -p $(ECO_TOP_DIR)/logs
-	@CHECK_LEVEL=top CHECK_FLOORPLAN_DEF=$(BUILD)/top/2_floorplan.def CHECK_PLACED_DEF=$(BUILD)/top/6_final.def \
-	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
-	  CHECK_SPARE_BINDING=$(ECO_DIR)/map/run/binding.tsv CHECK_SPARE_NET_PREFIX=$(ECO_NET_PREFIX) \
-	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(ECO_TOP_DIR)/logs/check_final_fault.log 2>&1; \
-	  status=$$?; failed=$$(grep -E "^FAIL " $(ECO_TOP_DIR)/logs/check_final_fault.log | awk '{print $$2}' | tr -d : | tr '\n' ' '); \
-	  if [ $$status -ne 0 ] && [ "$$failed" = "top_spare_ties " ]; then \
-	    echo "floorplan check on release 2.0's top with the change's binding: failed as it must"; \
-	  else \
-	    echo "floorplan check on release 2.0's top with the change's binding: exit $$status, failed items '$$failed', expected top_spare_ties"; exit 1; \
-	  fi
-
-eco-scan-final:
-	+@$(MAKE) --no-print-directory top-scan-sim TOP_SCAN_DEF=$(ECO_TOP_DIR)/6_final.def \
-	  TOP_SCAN_LANE_NETLIST=$(BUILD)/lane/6_final.v NETSIM_BUILD=$(ECO_DIR)/netsim
-
-eco-flat: eco-views
-	+@$(MAKE) --no-print-directory top-flat $(ECO_AS_TOP)
-
-eco-flat-drop:
-	+@$(MAKE) --no-print-directory top-flat-drop $(ECO_AS_TOP) \
-	  FLAT_DROP_TOP_POWER=$(BUILD)/signoff/noyon_vsu_eco/power/instances.tsv
-
-eco-ring-coupling:
-	+@$(MAKE) --no-print-directory top-ring-coupling $(ECO_AS_TOP)
-
-# ---------------------------------------------------------------------------
-# Release 2.1 change: settings of the change on release 2.0's routed top
-# ---------------------------------------------------------------------------
-# The new wires keep to M2 to M5 and their vias, with M1 only inside pins. A changed net that already runs
-# above M5 keeps those wires, so detailed routing may see up to M6 while the new wiring is held to M5.
-ECO_NET_PREFIX    := eco_
-ECO_REVISION_CELL := u_csr_ahb.u_core.g_revision[0].u_cell
-ECO_ROUTE_LAYERS  := M2-M5
-ECO_ROUTE_CEILING := M6
-ECO_FROZEN_LAYERS := V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
-ECO_REGISTERS     := u_csr_ahb.u_core.uop_count*/D u_csr_ahb.u_core.credit_count*/D u_csr_ahb.u_core.read_data*/D
-
-# ---------------------------------------------------------------------------
 # Spare mapping trial
 # ---------------------------------------------------------------------------
 # The trial reads a database of the base and writes nothing back. SPARE_TRIAL_DB names it (placed or
@@ -338,12 +241,11 @@ $(SPARE_TRIAL_SRC)/applied: $(SPARE_TRIAL_PATCH) $(TRIAL_RTL)
 CI_LANE_SIGNOFF_THREADS ?= 3
 CI_TOP_SIGNOFF_THREADS  ?= 4
 CI_FLOW_THREADS         ?= 4
-CI_ECO_SIGNOFF_THREADS  ?= 4
 
-.PHONY: ci ci-signoff-lane ci-signoff-top ci-signoff-eco ci-flow
+.PHONY: ci ci-signoff-lane ci-signoff-top ci-flow
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) -j 4 --output-sync=target --no-print-directory ci-signoff-lane ci-signoff-top ci-signoff-eco ci-flow; \
+	$(MAKE) -j 3 --output-sync=target --no-print-directory ci-signoff-lane ci-signoff-top ci-flow; \
 	status=$$?; \
 	echo "ci: wall time $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -ne 0 ]; then echo "ci: a step failed"; exit $$status; fi; \
@@ -354,11 +256,6 @@ ci-signoff-lane:
 
 ci-signoff-top:
 	+@$(MAKE) --no-print-directory signoff-bench-top THREADS=$(CI_TOP_SIGNOFF_THREADS)
-
-# The changed top's bench, design and mutant groups read the patched copy.
-ci-signoff-eco: eco-src
-	$(SIGNOFF) run signoff/noyon_vsu_eco.toml --only $(CI_CHECKS) -j $(CI_ECO_SIGNOFF_THREADS) \
-	  --out $(BUILD)/signoff/bench_noyon_vsu_eco
 
 PROOF_DIR := $(BUILD)/proof
 
@@ -414,7 +311,6 @@ ci-flow:
 	$(MAKE) slide-tag-proof
 	$(MAKE) saturation-proof
 	$(MAKE) saturation-proof-mutants
-	$(MAKE) eco-sim-frozen-fault $(CI_FLOW_SETTINGS)
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -499,12 +395,6 @@ pictures: $(BUILD)/top/top_routed.png $(BUILD)/lane/lane_routed.png $(BUILD)/top
 	convert $(BUILD)/lane/lane_routed.png -resize 1000x510 runs/lane_routed.png
 	cp $(BUILD)/lane/lane_placed.png runs/lane_placed.png
 	cp $(BUILD)/top/top_placed.png runs/top_placed.png
-
-# The changed top's pictures for its run record
-.PHONY: eco-pictures
-eco-pictures: eco-picture eco-gds
-	convert $(ECO_TOP_DIR)/north_band.png -resize 1000x1140 runs/eco_03_north_band.png
-	convert $(ECO_TOP_DIR)/top_routed.png -resize 800x950 runs/eco_03_top_routed.png
 
 # ---------------------------------------------------------------------------
 # Generated tables of the integration notes

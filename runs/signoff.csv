@@ -61,68 +61,6 @@ noyon_vsu,setup_slack_ns,0.094684
 noyon_vsu,synth_cells,7327
 noyon_vsu,timed_endpoints,18918
 noyon_vsu,wire_length_um,339061
-noyon_vsu_eco,bench_cycles,3021
-noyon_vsu_eco,bench_slide_first_down_h0,9
-noyon_vsu_eco,bench_slide_first_down_h1,10
-noyon_vsu_eco,bench_slide_first_down_h2,11
-noyon_vsu_eco,bench_slide_first_down_h3,12
-noyon_vsu_eco,bench_slide_first_down_h4,13
-noyon_vsu_eco,bench_slide_first_down_h5,14
-noyon_vsu_eco,bench_slide_first_down_h6,15
-noyon_vsu_eco,bench_slide_first_down_h7,16
-noyon_vsu_eco,bench_slide_first_h0,9
-noyon_vsu_eco,bench_slide_first_h1,10
-noyon_vsu_eco,bench_slide_first_h2,11
-noyon_vsu_eco,bench_slide_first_h3,12
-noyon_vsu_eco,bench_slide_first_h4,13
-noyon_vsu_eco,bench_slide_first_h5,14
-noyon_vsu_eco,bench_slide_first_h6,15
-noyon_vsu_eco,bench_slide_first_h7,16
-noyon_vsu_eco,bench_slide_first_up_h0,9
-noyon_vsu_eco,bench_slide_first_up_h1,10
-noyon_vsu_eco,bench_slide_first_up_h2,11
-noyon_vsu_eco,bench_slide_first_up_h3,12
-noyon_vsu_eco,bench_slide_first_up_h4,13
-noyon_vsu_eco,bench_slide_first_up_h5,14
-noyon_vsu_eco,bench_slide_first_up_h6,15
-noyon_vsu_eco,bench_slide_first_up_h7,16
-noyon_vsu_eco,bench_slide_stream_down_h0,7
-noyon_vsu_eco,bench_slide_stream_down_h1,7
-noyon_vsu_eco,bench_slide_stream_down_h2,7
-noyon_vsu_eco,bench_slide_stream_down_h3,10
-noyon_vsu_eco,bench_slide_stream_down_h4,13
-noyon_vsu_eco,bench_slide_stream_down_h5,16
-noyon_vsu_eco,bench_slide_stream_down_h6,19
-noyon_vsu_eco,bench_slide_stream_down_h7,22
-noyon_vsu_eco,bench_slide_stream_h0,7
-noyon_vsu_eco,bench_slide_stream_h1,8
-noyon_vsu_eco,bench_slide_stream_h2,8
-noyon_vsu_eco,bench_slide_stream_h3,11
-noyon_vsu_eco,bench_slide_stream_h4,13
-noyon_vsu_eco,bench_slide_stream_h5,17
-noyon_vsu_eco,bench_slide_stream_h6,19
-noyon_vsu_eco,bench_slide_stream_h7,23
-noyon_vsu_eco,bench_slide_stream_up_h0,7
-noyon_vsu_eco,bench_slide_stream_up_h1,8
-noyon_vsu_eco,bench_slide_stream_up_h2,8
-noyon_vsu_eco,bench_slide_stream_up_h3,11
-noyon_vsu_eco,bench_slide_stream_up_h4,13
-noyon_vsu_eco,bench_slide_stream_up_h5,17
-noyon_vsu_eco,bench_slide_stream_up_h6,19
-noyon_vsu_eco,bench_slide_stream_up_h7,23
-noyon_vsu_eco,cell_area_um2,1668.89
-noyon_vsu_eco,core_area_um2,92786.5
-noyon_vsu_eco,die_area_um2,92936.7
-noyon_vsu_eco,excepted_endpoints,608
-noyon_vsu_eco,exceptions,16
-noyon_vsu_eco,hold_slack_ns,0.003514
-noyon_vsu_eco,max_delays_ns,10.937
-noyon_vsu_eco,period_ns,0.937
-noyon_vsu_eco,power_mw,366.508
-noyon_vsu_eco,setup_slack_ns,0.069572
-noyon_vsu_eco,synth_cells,7372
-noyon_vsu_eco,timed_endpoints,18918
-noyon_vsu_eco,wire_length_um,339177
 vsu_lane,bench_cycles,3021
 vsu_lane,bench_slide_first_down_h0,9
 vsu_lane,bench_slide_first_down_h1,10

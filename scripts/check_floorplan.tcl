@@ -407,36 +407,9 @@ proc check_spare_mix {name count mix} {
 
 # Gate inputs on the cluster's tie nets, outputs open; the flop's data, scan input and enable on the
 # tie-low net, its clock on a driven net and its output open
-# A metal-only change names the spare pins that it bound and their nets (CHECK_SPARE_BINDING, with the
-# prefix that its new nets take); every other spare pin stays on its tie.
-proc spare_binding {} {
-  set bound [dict create]
-  if {![info exists ::env(CHECK_SPARE_BINDING)]} {
-    return $bound
-  }
-  set handle [open $::env(CHECK_SPARE_BINDING)]
-  while {[gets $handle line] >= 0} {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign [split $line "\t"] action instance pin net
-    if {$action eq "move"} continue
-    if {$action ni {output connect}} {
-      error "check: unknown binding line $line"
-    }
-    regsub {^(new:)?spare_trial_} $net $::env(CHECK_SPARE_NET_PREFIX) net
-    dict set bound $instance/$pin [string map {\\ {}} $net]
-  }
-  close $handle
-  if {![dict size $bound]} {
-    error "check: $::env(CHECK_SPARE_BINDING) binds no spare pin"
-  }
-  return $bound
-}
-
 proc check_spare_ties {name} {
   set wrong {}
   set flops 0
-  set bound [spare_binding]
-  set kept 0
   dict for {cluster members} [spare_clusters] {
     set high "NULL"
     set low  "NULL"
@@ -458,15 +431,6 @@ proc check_spare_ties {name} {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        if {[dict exists $bound [$inst getName]/$pin]} {
-          set want [dict get $bound [$inst getName]/$pin]
-          if {$net eq "NULL" || [string map {\\ {}} [$net getName]] ne $want} {
-            lappend wrong "[$inst getName]/$pin not on the bound net $want"
-          } else {
-            incr kept
-          }
-          continue
-        }
         if {$kind eq $::spare_flop_kind} {
           if {$pin in $::spare_flop_tied} {
             set want $low
@@ -499,11 +463,8 @@ proc check_spare_ties {name} {
       }
     }
   }
-  if {$kept != [dict size $bound]} {
-    lappend wrong "[expr {[dict size $bound] - $kept}] bound pins not found on a spare"
-  }
   result [expr {[llength $wrong] == 0}] $name \
-    "$flops spare flops clocked, $kept pins on the change's nets, [llength $wrong] pins off their ties [lrange $wrong 0 4]"
+    "$flops spare flops clocked, [llength $wrong] pins off their ties [lrange $wrong 0 4]"
 }
 
 # Each spare inside one of the open boxes and clear of every closed one
