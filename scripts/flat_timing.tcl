@@ -592,10 +592,21 @@ foreach lane $lanes {
 lappend figures [list budget_misses $budget_misses]
 
 # ---------------------------------------------------------------------------
+# Reset inputs against their clocks
+# ---------------------------------------------------------------------------
+# Read for the top views' recovery and removal arcs. This takes the reset exceptions off, so it comes last.
+if {$mode eq "func"} {
+  write_top_reset_times ${prefix}_top_resets.csv
+}
+
+# ---------------------------------------------------------------------------
 # Metrics and summary
 # ---------------------------------------------------------------------------
 set written [list ${prefix}_setup.rpt ${prefix}_hold.rpt ${prefix}_electrical.rpt $ring_report $port_report \
   $crossing_report ${prefix}_ports.csv ${prefix}_budgets.csv ${prefix}_top_ports.csv]
+if {$mode eq "func"} {
+  lappend written ${prefix}_top_resets.csv
+}
 foreach file $written {
   if {![file exists $file] || [file size $file] == 0} {
     lappend misses "report [file tail $file] is missing or empty"

@@ -15,11 +15,18 @@ INTERFACE_NAMES = {
     "ahb": "AHB-Lite", "scan": "scan", "reset": "reset",
 }
 ARCS = ["clock_to_output_max", "clock_to_output_min", "setup", "hold"]
+RESET_ARCS = ["recovery", "removal"]
+RESET_PORTS = {"rst_n": "clk", "hresetn": "hclk"}
+# Chip integration times the reset inputs on the views' recovery and removal arcs alone, so these must
+# not promise more than the layout gives beyond rounding and the lanes' load on the top's clock tree.
+RESET_OPTIMISM_PS = 1.0
 ARC_NAMES = {
     "clock_to_output_max": "Clock to output, late",
     "clock_to_output_min": "Clock to output, early",
     "setup": "Setup",
     "hold": "Hold",
+    "recovery": "Recovery",
+    "removal": "Removal",
 }
 
 
@@ -60,8 +67,8 @@ def number(row, column, path):
         fail(f"unreadable {column} '{value}' at {row['port']} in {path}")
 
 
-# Each arc is measured from the clock at its own port, on the edge that the check uses. The setup and
-# hold values leave out the period and the uncertainty, which both sessions share.
+# Each arc is measured from the clock at its own port, on the edge that the check uses. The setup,
+# hold, recovery and removal values leave out the period and the uncertainty, which both sessions share.
 def arcs(row, path):
     early = number(row, "clock_early_ps", path)
     late = number(row, "clock_late_ps", path)
@@ -76,9 +83,10 @@ def arcs(row, path):
         }
     required_max = number(row, "required_max_ps", path)
     required_min = number(row, "required_min_ps", path)
+    late_arc, early_arc = RESET_ARCS if row["interface"] == "reset" else ("setup", "hold")
     return {
-        "setup": None if required_max is None else early - required_max,
-        "hold": None if required_min is None else required_min - late,
+        late_arc: None if required_max is None else early - required_max,
+        early_arc: None if required_min is None else required_min - late,
     }
 
 
@@ -103,21 +111,32 @@ def main():
     parser.add_argument("--csv", required=True)
     parser.add_argument("--rst", required=True)
     parser.add_argument("--run", help="name of the build that the runs timed, for the table's first line")
-    parser.add_argument("pairs", nargs="+", metavar="CORNER:VIEW_CSV:FLAT_CSV")
+    parser.add_argument("pairs", nargs="+", metavar="CORNER:VIEW_CSV:FLAT_CSV:VIEW_RESETS:FLAT_RESETS")
     arguments = parser.parse_args()
 
     entries = []
     untimed = {}
     for pair in arguments.pairs:
         parts = pair.split(":")
-        if len(parts) != 3:
-            fail(f"'{pair}' is not CORNER:VIEW_CSV:FLAT_CSV")
-        corner, view_path, flat_path = parts
+        if len(parts) != 5:
+            fail(f"'{pair}' is not CORNER:VIEW_CSV:FLAT_CSV:VIEW_RESETS:FLAT_RESETS")
+        corner, view_path, flat_path, view_resets, flat_resets = parts
         view_ports = read_ports(view_path)
         flat_ports = read_ports(flat_path)
         if view_ports.keys() != flat_ports.keys():
             only = sorted(view_ports.keys() ^ flat_ports.keys())[:5]
             fail(f"{corner}: the view and flat runs list different ports, such as {only}")
+        for path, ports in ((view_path, view_ports), (flat_path, flat_ports)):
+            if any(row["interface"] == "reset" for row in ports.values()):
+                fail(f"{path} times a reset input with the port times, not against its clock")
+
+        # The reset inputs are timed against their clocks in files of their own.
+        for path, ports in ((view_resets, view_ports), (flat_resets, flat_ports)):
+            resets = read_ports(path)
+            found = {port: row["clock"] for port, row in resets.items() if row["interface"] == "reset"}
+            if found != RESET_PORTS or len(resets) != len(RESET_PORTS):
+                fail(f"{path} lists {sorted(resets)}, expected the reset inputs {sorted(RESET_PORTS)} alone")
+            ports.update(resets)
 
         # An arc that one run times and the other does not is a fault of the view, never a skip.
         one_sided = []
@@ -174,8 +193,10 @@ def main():
         "at that clock's own port (``clk`` or ``hclk``). Clock to output is the arrival at an output, and",
         "setup and hold follow from the required times at an input, whose period and uncertainty both",
         "sessions share, so they are compared as differences. Optimism is the amount by which the view",
-        "promises better timing than the layout gives. The reset inputs are timed under their bound of one",
-        "core period without clock latency, which the view cannot hold, so they are listed apart.",
+        "promises better timing than the layout gives. The reset inputs are timed against their clocks, with",
+        "the bound and the hold exception of the constraints taken off and each input launched at its clock's",
+        "edge, so that the view's recovery and removal arcs meet the synchronizers' own checks. They are",
+        "listed apart.",
         "",
         f"Outside the resets the largest optimism is {worst['optimism']:.1f} ps "
         f"({ARC_NAMES[worst['arc']].lower()}, {worst['corner'].upper()}, ``{worst['port']}``) and the largest "
@@ -225,28 +246,37 @@ def main():
     section += 1
     title = f"{section} Reset inputs"
     lines += [title, "=" * len(title), "",
-              "The following table gives the setup arc of each reset input in the view and in flat timing. The "
-              "view counts the top's clock insertion against the arc, while the bound ignores it, so the view "
-              "is optimistic here by about that insertion.", ""]
+              "The following table gives the recovery and removal arcs of each reset input in the view and in "
+              "flat timing, both timed against the input's own clock.", ""]
     rows = []
     for corner in corners:
         for entry in entries:
             if entry["corner"] == corner and entry["interface"] == "reset":
                 rows.append([corner.upper(), f"``{entry['port']}``", ARC_NAMES[entry["arc"]], f"{entry['view']:.1f}",
                              f"{entry['flat']:.1f}", f"{entry['optimism']:.1f}"])
-    if not rows:
-        fail("no reset input is compared")
+    for corner in corners:
+        for port in RESET_PORTS:
+            for arc in RESET_ARCS:
+                if not any(entry["corner"] == corner and entry["port"] == port and entry["arc"] == arc
+                           for entry in entries):
+                    fail(f"{corner}: no {arc} arc of {port} compared")
     lines += grid(["Corner", "Port", "Arc", "View (ps)", "Flat (ps)", "Optimism (ps)"], rows)
     lines.append("")
 
     counts = ", ".join(f"{untimed[corner]} at {corner.upper()}" for corner in corners)
-    lines += [f"Arcs that neither session times (ports with no load, and the reset inputs' hold) are left out: "
-              f"{counts}.", ""]
+    lines += [f"Arcs that neither session times (ports with no load) are left out: {counts}.", ""]
 
     Path(arguments.rst).write_text("\n".join(lines))
+    resets = [entry for entry in entries if entry["interface"] == "reset"]
+    reset_worst = max(resets, key=lambda entry: entry["optimism"])
     print(f"top_view_compare: {len(entries)} arcs at {', '.join(corners)}; outside the resets largest optimism "
           f"{worst['optimism']:.1f} ps at {worst['corner']} {worst['arc']} {worst['port']}, largest pessimism "
-          f"{-best['optimism']:.1f} ps at {best['corner']} {best['arc']} {best['port']}")
+          f"{-best['optimism']:.1f} ps at {best['corner']} {best['arc']} {best['port']}; reset inputs' largest "
+          f"optimism {reset_worst['optimism']:.1f} ps at {reset_worst['corner']} {reset_worst['arc']} "
+          f"{reset_worst['port']}")
+    if reset_worst["optimism"] > RESET_OPTIMISM_PS:
+        fail(f"the view's {reset_worst['arc']} arc of {reset_worst['port']} at {reset_worst['corner'].upper()} is "
+             f"{reset_worst['optimism']:.1f} ps optimistic, above {RESET_OPTIMISM_PS} ps")
 
 
 if __name__ == "__main__":

@@ -100,4 +100,7 @@ set_propagated_clock [all_clocks]
 
 set csv $reports/top_view_func_${corner}_ports.csv
 set rows [write_top_port_times $csv]
-puts "top view func $corner: [file tail $view], [dict size $pins] pins, $rows ports written to [file tail $csv]"
+set reset_csv $reports/top_view_func_${corner}_resets.csv
+set resets [write_top_reset_times $reset_csv]
+puts "top view func $corner: [file tail $view], [dict size $pins] pins, $rows ports written to [file tail $csv],\
+  $resets reset inputs to [file tail $reset_csv]"
