@@ -180,7 +180,7 @@ top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_ti
 	  $(foreach corner,$(VIEW_CORNERS),$(corner):$(FLAT_REPORTS)/view_func_$(corner)_ports.csv:$(FLAT_REPORTS)/flat_func_$(corner)_ports.csv) \
 	  || status=1; \
 	python3 scripts/top_view_compare.py --csv $(FLAT_REPORTS)/top_views.csv --rst $(FLAT_REPORTS)/top_views.rst \
-	  $(foreach corner,$(VIEW_CORNERS),$(corner):$(FLAT_REPORTS)/top_view_func_$(corner)_ports.csv:$(FLAT_REPORTS)/flat_func_$(corner)_top_ports.csv) \
+	  $(foreach corner,$(VIEW_CORNERS),$(corner):$(FLAT_REPORTS)/top_view_func_$(corner)_ports.csv:$(FLAT_REPORTS)/flat_func_$(corner)_top_ports.csv:$(FLAT_REPORTS)/top_view_func_$(corner)_resets.csv:$(FLAT_REPORTS)/flat_func_$(corner)_top_resets.csv) \
 	  || status=1; \
 	exit $$status
 
