@@ -459,12 +459,12 @@ Exception                      Paths at the top's ports  In the timing views
 ``scan_en`` and ``scan_mode``  the two ports themselves  held: the two pins have no arcs,
 held at 0                                                and every other arc is that of
                                                          functional mode
-Bound of 937 ps without clock  from ``rst_n`` and        turned into a setup arc against
-latency from ``rst_n`` and     ``hresetn``               ``clk`` or ``hclk`` at the view's
-``hresetn``                                              clock pin, with the clock
-                                                         insertion counted
-No hold from ``rst_n`` and     from ``rst_n`` and        held: the two pins have no hold
-``hresetn``                    ``hresetn``               arc
+Bound of 937 ps without clock  from ``rst_n`` and        replaced: each of the two pins has
+latency from ``rst_n`` and     ``hresetn``               recovery and removal arcs against
+``hresetn``                                              ``clk`` or ``hclk``, read from its
+                                                         synchronizer's checks
+No hold from ``rst_n`` and     from ``rst_n`` and        replaced by the removal arcs, as
+``hresetn``                    ``hresetn``               above
 Bounds of 937 ps between       none                      not needed: the views are the
 ``clk`` and ``hclk``                                     same with and without them
 No hold between ``clk`` and    none                      not needed, as above
@@ -473,19 +473,47 @@ No hold between ``clk`` and    none                      not needed, as above
 
 No input is timed against one clock and captured by the other, and no output
 is launched by the other clock, so the crossing exceptions lie wholly inside
-the top. The reset bound is the one exception that the views do not keep. It
-limits the reset nets from the port to the reset synchronizers and their
-gating to one core period, and hold has no meaning on them. In the views the
-same paths become an ordinary setup check against the clock at the view's
-clock pin. Where chip integration applies the bound to the view's reset
-pins, the check is looser than the design's by about the top's clock
-insertion (section 10), because that insertion is already taken off the arc.
-The chip's reset nets must therefore be bounded to the flat figures of
-section 10, which leave them 800.4 ps of the 937 ps up to ``rst_n`` and
-902.5 ps up to ``hresetn`` at SS in the release 1.1 build, or be timed
-against the clock with the views' arcs. The views
-are of functional mode alone. Scan shift has no view, and its constraints
-are in ``noyon_vsu.shift.sdc``.
+the top. The two reset exceptions do not pass into the views. The bound
+limits the reset nets from each port to its synchronizer to one core period
+without clock latency, for the top's own sign-off. A view cannot hold a
+bound that ignores the clock, and written as a setup arc it would promise
+about the top's clock insertion more than the layout gives. Each reset input
+therefore carries recovery and removal arcs against its own clock, on the
+release of the reset, as listed below. The assertion is asynchronous and has
+no arc.
+
+The following table gives the reset arcs of the views and the checks that
+they are read from.
+
+=========== ======== ======================================= ===============================================
+Input       Clock    Arcs                                    Checks
+=========== ======== ======================================= ===============================================
+``rst_n``   ``clk``  ``recovery_rising``, ``removal_rising`` both stages of ``u_core_reset.u_reset_sync``
+``hresetn`` ``hclk`` ``recovery_rising``, ``removal_rising`` both stages of
+                                                             ``u_csr_ahb.u_fabric.u_fabric_reset_sync``
+=========== ======== ======================================= ===============================================
+
+The arcs are read from the layout timer's recovery and removal checks at the
+asynchronous reset pins of those flops, with both exceptions taken off, the
+input launched at its clock's edge and no uncertainty, at every pair of
+transitions that the view's tables index. ``rst_n`` also reaches the register
+behind its synchronizer through the synchronizer's test-mode multiplexer.
+The mapped cell keeps a redundant term on the reset input, so the timer
+finds a path there. With ``scan_mode`` at 0 that register's data is the
+synchronizer's second stage alone, so the path has no function in this mode
+and the views leave it out. Any other endpoint of a reset input stops the
+views.
+
+Chip integration times both inputs against their clocks on these arcs, with
+the launch at the clock's edge. A chip that releases a reset from a register
+on the same clock thereby gets a known release edge. Where a reset is
+released asynchronously, the arcs can be set false, and the synchronizer
+then takes the release at one edge or the next. The top's bound must not be
+applied to the view's reset pins in place of the arcs, because without clock
+latency it is again looser than the design by about the insertion. Section
+10 compares the arcs with flat timing, and that comparison fails when a reset
+arc is more than 1.0 ps optimistic. The views are of functional mode alone.
+Scan shift has no view, and its constraints are in ``noyon_vsu.shift.sdc``.
 
 The kit has one set of extraction rules, which the flow uses at every corner.
 Each level therefore has one SPEF, which serves the SS, TT and FF corners
