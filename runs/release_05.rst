@@ -2,9 +2,9 @@
 .. release_05.rst : release 2.0 candidate, one make signoff
 .. ===========================================================================
 
-==============================================
+===============================================
 release_05 : release 2.0 candidate, both levels
-==============================================
+===============================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. top_10_cts.rst : core clock trunk and the lanes' insertion
 .. ===========================================================================
 
-=====================================================
+======================================================
 top_10_cts : core clock trunk and the lanes' insertion
-=====================================================
+======================================================
 
 1 Run
 =====

@@ -2,9 +2,9 @@
 .. top_13_route.rst : the lanes' outer pins crowd the edge channels
 .. ===========================================================================
 
-=====================================================
+======================================================
 top_13_route : crowded outer pins in the edge channels
-=====================================================
+======================================================
 
 1 Run
 =====
