@@ -87,9 +87,9 @@ set strap_m5_width     0.120
 set strap_m6_width     0.288
 set strap_spacing      0.096
 set strap_pitch        5.400
-# M6 is the only layer that crosses the macros east and west, so its straps
-# stand at twice the M5 pitch to leave it more tracks there.
-set strap_m6_pitch     10.800
+# The top's drop check shares the lane's current among its M6 stripes and enters each at the lane's
+# centre column, so the stripes stand at the M5 pitch to halve each entry's current.
+set strap_m6_pitch     5.400
 set strap_m5_offset    0.300
 set strap_m6_offset    0.513
 # Macro M5 straps carry each macro's 4 mW up to the M6 straps; at 2.7 um the

@@ -35,11 +35,16 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # ---------------------------------------------------------------------------
 # Lanes
 # ---------------------------------------------------------------------------
-# Each lane gets M7 straps of its own, which land on its M6 supply stripes and replace the core
-# straps over it. Each landing holds six V6 cuts at most, so its current falls only with more straps.
+# Each lane gets M7 straps of its own, which land on its M6 supply stripes and replace the core straps
+# over it. The drop check enters each stripe's share of the lane's current at the lane's centre column, so
+# a VDD and a VSS strap straddle that line and the landings take V6 cuts at the least pitch. VDD goes
+# west of the line, where the rail's next strap is 5.76 um away, so the node's current splits both ways.
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -halo 0
 add_pdn_stripe -grid lanes -layer M7 -width $m7_width -pitch $lane_m7_pitch -offset [expr {$lane_m7_pitch / 4}]
-add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+set centre_offset [expr {$lane_width / 2 - $centre_m7_gap / 2 - $m7_width / 2}]
+add_pdn_stripe -grid lanes -layer M7 -width $m7_width -spacing $centre_m7_gap -pitch $lane_width \
+  -offset $centre_offset -number_of_straps 1 -starts_with POWER
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $lane_cut_pitch
 add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen

@@ -82,6 +82,10 @@ set m8_pitch        5.4
 set m9_width        2.0
 set m9_pitch        10.8
 set m6_m7_cut_pitch {0.34 0.08}
+# Landings on the lanes' M6 stripes take V6 cuts at the least pitch that keeps the rules' 45 nm apart.
+set lane_cut_pitch  {0.08 0.08}
+set lane_width      123.12
+set centre_m7_gap   0.072    ;# least M7 spacing beside a strap this wide
 set m8_m9_cut_pitch 0.114
 
 # Micro-bumps above the block, each rail's bumps two M9 pitches apart each way and the VSS array shifted by
