@@ -45,6 +45,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $inner_inputs $outer
 set_load 4.0 $inner_outputs
 set_load 2.0 $outer_outputs
 
+# A ring output drives a hop across the top, up to 27 fF grounded and 41 fF with its coupling doubled
+# on release 2.0's top, and the top's coupling estimate judges that slew against 320 ps. Sized for 4 fF,
+# the outputs' buffers gave up to 456 ps there, so they are sized for the doubled load.
+set_load 45.0 [get_ports {ring_out_*}]
+
 # ---------------------------------------------------------------------------
 # Inner edge: ring
 # ---------------------------------------------------------------------------

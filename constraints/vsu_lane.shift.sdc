@@ -44,6 +44,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $inner_inputs $outer_inputs]
 set_load 4.0 $inner_outputs
 set_load 2.0 $outer_outputs
+set_load 45.0 [get_ports {ring_out_*}]   ;# as in functional mode
 
 # ---------------------------------------------------------------------------
 # All ports: the shift budget
