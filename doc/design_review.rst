@@ -175,9 +175,9 @@ runs' records. The findings are listed below.
 ==== ======== ================================================ ================================================ ==============================================
 Id   Severity Failing case                                     Fix                                              Covered by
 ==== ======== ================================================ ================================================ ==============================================
-S1   serious  A bench that deposits 0xFFFF_FFFD into           The saturation of release 2.1 is shown by a      ``make saturation-proof`` in CI: the proof on
-              ``uop_count`` reaches inside the design, and no  property proof on ``csr_core``: all ones holds   the patched ``csr_core``, and its run on
-              run without it comes near 2^32 micro-ops.        with the increment enabled, below it the         release 2.0's ``csr_core``, which must fail.
+S1   serious  A bench that deposits 0xFFFF_FFFD into           The saturation of release 2.1 is shown by a      The saturation proof in CI at release 2.1's
+              ``uop_count`` reaches inside the design, and no  property proof on ``csr_core``: all ones holds   commit: the proof on the patched ``csr_core``,
+              run without it comes near 2^32 micro-ops.        with the increment enabled, below it the         and its run on release 2.0's, which must fail.
                                                                counter steps by one, and core reset gives 0.    The patched testbench's check of ``ID``
                                                                The bench checks ``ID`` at the ports.            0x5653_5521 at the AHB-Lite port
                                                                                                                 (``test=ahb``, ``test=reset_fabric``) and the
@@ -196,8 +196,8 @@ S5   minor    Spare flops have the chained flops' master and   Spare flops carry
 S6   minor    The kit has no multiplexer cell.                 ``AO22x1`` in the mix.                           Spare mix table (specification, 14.2).
 S7   minor    Synthesis maps the all-ones detect to cells      The change's new logic is mapped with every      The patch netlist of eco_03, which may hold
               that the mix lacks (AND4, NAND3, AOI21).         cell outside the mix barred.                     cells of the mix only.
-S8   minor    The router has no shielding.                     A ring hop that loses its margin to coupling is  Ring coupling estimate of release_07 (``make
-                                                               spaced by a non-default rule.                    eco-ring-coupling``).
+S8   minor    The router has no shielding.                     A ring hop that loses its margin to coupling is  Ring coupling estimate of the changed top in
+                                                               spaced by a non-default rule.                    release_07.
 ==== ======== ================================================ ================================================ ==============================================
 
 Release 2.0 covered the same findings as far as a base without the change
@@ -207,3 +207,61 @@ type within 320 ps over 50 um of wire and two loads at SS, worst NOR4xp75 at
 added. The floorplan check's revision and spare items, the scan shift
 simulation, the ring coupling estimate and the mapping trial, which bound
 the change's 7 gates to spares of the mix alone, passed in release_06.
+
+6 Review of the release 3.0 base
+================================
+
+The release 3.0 base (Noyon-VSU specification, section 15) was reviewed
+against the requirements, the built design, the kit's resistances and the
+sign-off's rules, with a small model of one lane M6 stripe that matched the
+drop check's own landing current (7.07 against 7.087 mA). The fixes are
+part of the specification and of the flow. Each row names the check or run
+of release 3.0 that covers it: grid_01 (the grid estimate), grid_02 (the
+judged grid), spare_trial_02 (the mapping trial) and the release's whole
+sign-off run release_08. Their outcomes belong to those runs' records, and
+this table claims none of them. The findings are listed below.
+
+==== ======== ================================================ ================================================ ==============================================
+Id   Severity Failing case                                     Fix                                              Covered by
+==== ======== ================================================ ================================================ ==============================================
+T1   serious  The drop check puts the VDD and the VSS node of  A VDD and a VSS M7 strap straddle each lane's    grid_01 (estimate of both rails, both orders
+              every lane stripe at the same x (64.56 um,       centre column, 0.072 um apart with VDD on the    of the pair); grid_02 and release_08: the
+              213.702 um). One strap there serves one rail,    west, and both rails were estimated before the   sign-off's ir group on release 3.0's top.
+              and with the other straps on the 7.2 um pitch    grid was chosen (spec 10, 15.2).
+              the other rail's nodes lie 3.6 um from a
+              landing, 32.2 mV (4.6%) in M6 and V6 alone.
+T2   serious  Of 31.1 mV on VDD about 15.5 mV falls in the     The lane's M6 stripes stand at 5.4 um, eleven a  grid_01 (drop by layer and estimate); grid_02
+              lane's 0.288 um M6 between node and strap and    rail, and each landing holds 21 V6 cuts at       and release_08: the sign-off's ir, routing and
+              about 9.7 mV in the six V6 cuts of one landing.  0.08 um, designed with the top's M7 (spec 10,    drc groups over the whole die, the top's global
+              With a strap on the node the six-cut landing     15.2).                                           route and the lane's global route at the
+              still leaves about 2.5%, and M7 is already at                                                     register files' pin edges.
+              its widest (0.544 um).
+T3   serious  Straps every 3.6 um from a 123.12 um lane's      Only the centre pair is added. The other M7      grid_01 (estimate with release 2.0's pattern
+              centre sit 0.36 um from each edge, where         straps over the lanes stand at 7.2 um, and the   elsewhere); grid_02 and release_08: the top's
+              release 2.0's grid leaves 1.5 to 2.25 um of M7   inner-edge strip is at least as wide as in       global route and the ring coupling estimate.
+              free for the ring hops and where the top's last  release 2.0. No hop is spaced (spec 15.4).
+              overflow lies.
+T4   serious  ``make saturation-proof`` applied release 2.1's  The proof runs on ``rtl/``. Release 2.0's        ``make saturation-proof`` and ``make
+              patch to a copy of ``rtl/``, which no longer     wrapping counters are a named counterexample     saturation-proof-mutants`` in CI; the mapping
+              applies once ``rtl/`` holds it, and its failing  case beside the three counter mutants. The       trial on release 3.0's routed top
+              side read ``rtl/``, which no longer wraps. The   mapping trial maps a sample change written       (spare_trial_02).
+              mapping trial of release 2.1's gates finds them  against release 3.0's RTL, of release 2.1's
+              already built.                                   size (spec 15.5).
+T5   serious  The top's design file runs ``test=ahb`` without  The reference ``ID`` is 0x5653_5530 in the       The sign-off's bench group of release 3.0's
+              ``+err_info``, as release 2.0's did, while       reference package, its only change in the        top in release_08.
+              release 2.1's ran both. The reference ``ID``     bench, and the design file's ``ahb`` run takes
+              lives in the bench's reference package, which    ``+err_info`` (spec 15.5).
+              the RTL patch does not touch.
+==== ======== ================================================ ================================================ ==============================================
+
+The review also checked the following and found them sound: the keep-out
+(the left centre line crosses it, lane straps end at the lane outline and
+M7 stops at the keep-out), no signal above M7, the 4 ps hold margin and the
+lane outputs' 20 ps guarantees under the recovery, a 1 um halo at the
+register files' pin edges within the lane's outline, revision 0x30 on the
+same cells, scan chains unchanged (33 and 4), port budgets unchanged with
+the least ring allowance of 20.1 ps, the locked limits, and the reset arcs
+of the top's timing views against the integration notes, section 6. It
+found that the specification's section 10 gave the lane's M6 pitch as
+5.4 um where the lane's settings used 10.8 um. Section 10 now gives both
+releases' pitches.

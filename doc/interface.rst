@@ -171,9 +171,9 @@ Core reset with ``ERR_INFO`` loaded (release 1.2)      ``ERR_INFO`` and ``RESULT
 Fabric reset alone with ``ERR_INFO`` loaded (release   ``ERR_INFO`` and ``RESULT_ERR`` keep their values, and
 1.2)                                                   results go on setting and loading them as usual.
 Micro-op accepted, or credit sent, while its counter   The counter stays at 0xFFFF_FFFF, and the micro-op or
-reads 0xFFFF_FFFF (release 2.1)                        credit is handled as usual. Release 2.0 wrapped to 0.
+reads 0xFFFF_FFFF (release 2.1 and 3.0)                credit is handled as usual. Release 2.0 wrapped to 0.
 Core reset with a counter at 0xFFFF_FFFF (release      ``UOP_COUNT`` and ``CREDIT_COUNT`` are 0 from edge E4
-2.1)                                                   and count again from the release. A fabric reset alone
+2.1 and 3.0)                                           and count again from the release. A fabric reset alone
                                                        leaves them.
 AHB access while the core domain is in reset           ERROR response after one wait state.
 AHB access open when the core reset asserts            ERROR response. A write may or may not have taken
@@ -233,19 +233,19 @@ The registers are listed below.
 ======= ================ ====== ============ ==============================================
 Offset  Name             Access Reset        Meaning
 ======= ================ ====== ============ ==============================================
-0x00    ``ID``           RO     0x5653_5521  bits 31:8 design identifier 0x56_53_55,
-                                             bits 7:0 revision (release 2.1: 0x21;
-                                             0x5653_5520 in 2.0, 0x5653_5502 in 1.2,
-                                             0x5653_5501 in 1.1)
+0x00    ``ID``           RO     0x5653_5530  bits 31:8 design identifier 0x56_53_55,
+                                             bits 7:0 revision (release 3.0: 0x30;
+                                             0x5653_5521 in 2.1, 0x5653_5520 in 2.0,
+                                             0x5653_5502 in 1.2, 0x5653_5501 in 1.1)
 0x04    ``CTRL``         RW     0x0000_0001  bit 0 ``ISSUE_EN``: when 0, ``issue_ready`` is 0
 0x08    ``STATUS``       RW1C   0x0000_0000  bit 0 ``ILLEGAL``, bit 1 ``OVERLAP``,
                                              bit 2 ``RESULT_ERR`` (write 1 to clear);
                                              bit 8 ``BUSY`` (read only)
 0x0C    ``UOP_COUNT``    RO     0            micro-ops accepted, rejected ones included;
-                                             stops at 0xFFFF_FFFF (release 2.1; wraps
-                                             in 2.0 and earlier)
+                                             stops at 0xFFFF_FFFF (release 2.1 and 3.0;
+                                             wraps in 2.0 and earlier)
 0x10    ``CREDIT_COUNT`` RO     0            credits sent; stops at 0xFFFF_FFFF (release
-                                             2.1; wraps in 2.0 and earlier)
+                                             2.1 and 3.0; wraps in 2.0 and earlier)
 0x14    ``SCRATCH``      RW     0            no effect
 0x18    ``ERR_INFO``     RO     0            first result that set ``RESULT_ERR`` since
                                              the last clear (release 1.2)
@@ -257,12 +257,14 @@ From release 2.1 a counter that reads 0xFFFF_FFFF has stopped there. An
 accepted micro-op or a sent credit then leaves it at all ones, and only a
 core reset clears it, so a reading of all ones means at least 2^32 - 1
 events since the last core reset. Below all ones each counter steps by one,
-as in release 2.0.
+as in release 2.0. Release 3.0 counts exactly as release 2.1 does.
 
 From release 2.0 the revision in ``ID`` bits 7:0 is read from eight tie
 pairs in the layout, one a bit, and is raised by a metal change that
 exchanges a bit's two tie nets (Noyon-VSU specification, section 14).
-Release 2.1 raises it from 0x20 to 0x21 by bit 0 alone.
+Release 2.1 raises it from 0x20 to 0x21 by bit 0 alone. Release 3.0 is a new
+base whose revision cells give 0x30 (specification, section 15.1), so
+software tells the releases apart by ``ID`` bits 7:0 alone.
 
 The fields of ``ERR_INFO`` (release 1.2) are listed below. The other bits
 read 0, and the whole register reads 0 while ``VALID`` is 0. Section 6.1

@@ -465,7 +465,8 @@ accepts word indices 0 to 6 (0 to 5 in release 1.1), and raises ``ID`` from
 design identifier and a revision, and reads 0x5653_5520 (section 14).
 Release 2.1 raises the revision to 0x21, so ``ID`` reads 0x5653_5521, and
 ``UOP_COUNT`` and ``CREDIT_COUNT`` stop at 0xFFFF_FFFF instead of wrapping
-(section 14.4).
+(section 14.4). Release 3.0 keeps those counters, now built from the RTL,
+and its revision is 0x30, so ``ID`` reads 0x5653_5530 (section 15.1).
 
 8 Floorplan
 ===========
@@ -564,8 +565,9 @@ top_18: open items in the pending list). Release 1.2 changed it only by
 patches applied to a copy. For release 2.0 the RTL takes release 1.2's change
 and the split ``ID`` of section 14, and it is frozen at commit 75d0b2d. From
 that commit on, every RTL change cites the report, review finding or failing
-test that needs it. Release 2.1 changes it only by patches applied to a copy
-(section 14.5).
+test that needs it. Release 2.1 changed it only by patches applied to a copy
+(section 14.5). Release 3.0 takes release 2.1's function into the RTL with
+the revision at 0x30, and its RTL is frozen at commit 8b5c41c (section 15.1).
 
 9 Clocks
 ========
@@ -586,18 +588,28 @@ above. ``hclk`` drives only the register slave through a small local tree.
 10 Power grid
 =============
 
-The lane's grid has M1 rails, M2 follow-pins and M5 and M6 straps at a pitch
-of 5.4 um, with its supply pins on M6. M5 straps at 2.7 um cross the macros,
-whose supply pins are M4 stripes. The top's grid has M7 straps of 0.544 um,
-at 10.8 um over the spine's rows and at 7.2 um over each lane, where they
-land on the lane's M6 pins. The closer straps over the lanes serve the
-register files, which draw 39.6 of a lane's 45.4 mW from the few M6 stripes
-above them. M8 straps of 1.6 um at 5.4 um and M9 straps of 2.0 um at
-10.8 um form the mesh above. The mesh is fed from micro-bumps above the block
-with 16 um pads, each rail's bumps 21.6 um apart in both directions and the
-VSS array offset from the VDD array by half that pitch, and each pad feeds
-the M9 straps of its rail under it. M7 stops at the
-keep-out, and M8 and M9 cross it. The static drop limit of 3% is shared as
+The lane's grid has M1 rails, M2 follow-pins, M5 straps at a pitch of
+5.4 um and M6 straps of 0.288 um, with its supply pins on M6. From release
+3.0 the M6 straps stand at 5.4 um too, eleven for each rail. Up to release
+2.0, whose lane release 2.1 keeps, they stood at 10.8 um, six for each rail.
+M5 straps at 1.35 um cross the macros, whose supply pins are M4 stripes.
+
+The top's grid has M7 straps of 0.544 um, at 10.8 um over the spine's rows
+and at 7.2 um over each lane, where they land on the lane's M6 pins. The
+closer straps over the lanes serve the register files, which draw 39.6 of a
+lane's 45.4 mW from the few M6 stripes above them. From release 3.0 a VDD
+and a VSS strap also straddle each lane's centre column, 0.072 um apart with
+VDD on the west, and every landing on a lane's M6 stripe holds 21 V6 cuts at
+a pitch of 0.08 um, 3 x 7 on the 0.288 x 0.544 um landing. Up to release 2.1
+a landing held 6 cuts at a pitch of 0.34 by 0.08 um. Section 15.2 gives the
+reason for both changes.
+
+M8 straps of 1.6 um at 5.4 um and M9 straps of 2.0 um at 10.8 um form the
+mesh above. The mesh is fed from micro-bumps above the block with 16 um
+pads, each rail's bumps 21.6 um apart in both directions and the VSS array
+offset from the VDD array by half that pitch, and each pad feeds the M9
+straps of its rail under it. M7 stops at the keep-out, and M8 and M9 cross
+it. The static drop limit of 3% is shared as
 1.0% inside the lane and 2.0% at the top, with 4 mW added for each SRAM
 macro. The top's share is judged at the lanes' M6 pins and the whole at
 every cell by the project's flat drop analysis of the assembled design.
@@ -944,11 +956,14 @@ each counter steps by one as in release 2.0.
 -------------------------------
 
 Release 2.1 is made on release 2.0's routed top with the metal and via
-layers alone. The RTL and testbench changes are patches on release 2.0's
-(``eco/rtl.patch`` and ``eco/tb.patch``) that make applies to a copy, so
-that make still builds release 2.0 from its frozen RTL. The change must
-start from a rebuild of release 2.0's top whose products have the SHA-256
-sums that release 2.0 recorded (run release_06).
+layers alone. Its RTL and testbench changes are patches on release 2.0's
+that make applies to a copy, so that make still builds release 2.0 from its
+frozen RTL. The change must start from a rebuild of release 2.0's top whose
+products have the SHA-256 sums that release 2.0 recorded (run release_06).
+The patches, the change's stage and its sign-off configuration stand at
+release 2.1's commit 593fceb, from which release 2.1 is built. They are not
+part of later commits, since release 3.0 holds the function in its RTL
+(section 15.1).
 
 The patch's new logic is mapped by synthesis with every cell outside the
 spare mix set dont_use, so that each of its gates has a spare type. Each gate
@@ -1017,16 +1032,163 @@ layers V5 to Pad          wires, vias and fill as release 2.0
 
 No simulation comes near 2^32 micro-ops, which take about 4.0 s of issue at
 1.067 GHz, and the sign-off's testbench may not reach inside the design. The
-saturation is therefore shown by a property proof on ``csr_core`` (``make
-saturation-proof``, in CI). For both counters it proves by induction that the
-next state is 0 under core reset, that a counter at all ones stays there with
-its increment enabled, that below all ones it steps by one, and that it holds
-without an increment. The target passes only when the proof closes on the
+saturation is therefore shown by a property proof on ``csr_core``. For both
+counters it proves by induction that the next state is 0 under core reset,
+that a counter at all ones stays there with its increment enabled, that below
+all ones it steps by one, and that it holds without an increment. At release
+2.1's commit the proof target passes only when the proof closes on the
 patched ``csr_core`` and finds a counterexample on release 2.0's, whose
-counters wrap from 0xFFFF_FFFF to 0. The sign-off's equivalence check of
-release 2.1 must prove the final netlist equal to the patched RTL, which
-carries the proof to the layout.
+counters wrap from 0xFFFF_FFFF to 0. Section 15.5 gives the proof as it runs
+from release 3.0 on. The sign-off's equivalence check of release 2.1 must
+prove the final netlist equal to the patched RTL, which carries the proof to
+the layout.
 
-The testbench checks ``ID`` 0x5653_5521 at the AHB-Lite port after reset,
-after a write to ``ID`` and after a fabric reset (``test=ahb`` and
+The testbench of release 2.1 checks ``ID`` 0x5653_5521 at the AHB-Lite port
+after reset, after a write to ``ID`` and after a fabric reset (``test=ahb``
+and ``test=reset_fabric``).
+
+15 Release 3.0
+==============
+
+15.1 Function and revision
+--------------------------
+
+Release 3.0 is a new base of both levels. It takes release 2.1's function
+into the RTL and changes the layout where release 2.1 left items open that
+no metal change could mend (sections 15.2 and 15.3). Outlines, signal pins and their order, partition budgets, clocks,
+modes, level and port names, spares and revision cells are those of release
+2.0, and the limits do not change. The lane's supply pins change (section
+15.2), and so does the load for which the lane's ring outputs are sized
+(section 15.4).
+
+``UOP_COUNT`` and ``CREDIT_COUNT`` stop at 0xFFFF_FFFF as in release 2.1
+(section 14.4). The all-ones detect of each counter gates its increment term
+only, so a core reset still clears a stopped counter. The function is now
+written in the RTL and synthesized with the rest of the spine, not mapped
+onto spares, so every spare of both levels is free. The revision is 0x30, so
+``ID`` reads 0x5653_5530. The revision cells keep the form of section 14.1,
+and bit 4 now reads the net of its tie-high. The RTL of release 3.0 is
+frozen at commit 8b5c41c, which changes only ``csr_core``. Any later RTL
+change needs a reason from a report, a review finding or a failing test.
+
+Release 2.1's change flow (its patches applied to a copy, the change's stage
+on release 2.0's top and its own sign-off configuration) is not part of
+release 3.0, and release 2.1 is built from its commit 593fceb.
+
+15.2 Supply grid
+----------------
+
+The sign-off's static drop check of the top loads each hardened lane with
+its whole power, shares it equally among the lane's M6 supply stripes and
+enters each stripe's share at one node on the lane's centre column (x
+64.56 um in the R0 lanes and 213.702 um in the MY lanes), with the VDD and
+VSS nodes at the same x. This is harsher than the lane's real current, which
+the flat drop analysis puts on its cells and macros, but a grid that holds
+it holds any spread of that current. On release 2.0's grid about 10.8 mA
+enters each node. Run grid_01 split the drop of the worst node of each rail
+by layer, from the check's own outputs in run release_07. The lane's M6
+between the node and the nearest strap and the six V6 cuts of one landing
+carry 75% of the drop on VDD and 81% on VSS, and the layers above M7 only
+10% and 8%, so the top's grid alone cannot meet the top's 2.0%.
+
+The lane's stripes and the top's M7 are therefore designed together (section
+10). Stripes at the M5 pitch, eleven a rail, bring each node's current down
+to about 5.9 mA. The centre pair of M7 straps puts a landing of each rail
+0.308 um from its nodes, and a landing of 21 cuts has less than a third of
+the six-cut landing's resistance. VDD takes the west side of the pair
+because grid_01 found that order 0.2 to 0.6% better than the reverse. The
+other M7 straps over the lanes stand at 7.2 um as in release 2.0, and the
+strap-free strip along each lane's inner edge, which the ring hops use, is
+at least as wide as in release 2.0. M7 still stops at the keep-out, the
+spine's straps are unchanged, and no signal runs above M7.
+
+The drop of each rail's worst node is listed below, as the check read it on
+release 2.0's grid and as grid_01's per-node model estimates the two grids.
+
+============================== ======= ======= ============
+Grid                           VDD (%) VSS (%) Run
+============================== ======= ======= ============
+release 2.0, sign-off check    4.45    4.91    release_07
+release 2.0, model             4.71    5.24    grid_01
+release 3.0, model             0.95    1.05    grid_01
+============================== ======= ======= ============
+
+The model reads release 2.0's drops 1.06 to 1.07 times as high as the check
+does, so it errs on the safe side, but it is no drop analysis. It counts twelve stripes a rail
+(5.39 mA a node), where the lane holds eleven, so each node of the built
+grid carries about 9% more current than the model assumed. The judged
+figures of release 3.0's grid, from the sign-off's drop check and the flat
+drop analysis of the rebuilt top, with the routing and DRC results of its
+landings, are those of run grid_02.
+
+15.3 Hold repair and recovery
+-----------------------------
+
+Hold is repaired against the margins of release 2.0, 4 ps at FF in the
+lane, with the lane outputs' guarantees of 20 ps (section 11.3). No margin
+is lowered to save cells. In release 2.0 the lane's repair on extracted
+wires after detailed routing also padded the end points that met the margin
+narrowly. One end point 0.009 ps short set it off, and it added 459 cells
+(run release_06). From release 3.0 that repair gives hold cells only to the
+end points under the margin.
+
+A scripted recovery on extracted wires then takes out the hold cells that
+timing does not need, in rounds. Each round removes a set of cells, routes
+the changed nets again, extracts again and times every end point behind the
+removed cells and their drivers. The round is taken back when any of those
+end points ends under the margin plus a guard of 2 ps (or under its own
+slack before the round, where that was lower), when the lane's worst setup
+or hold slack gets worse, or when a slew or load limit is broken.
+
+With the margins unchanged, the release 3.0 candidate's lane held 1,126 hold
+cells after routing with release 2.0's ring output load, and 1,067 once its
+ring outputs were sized for 45 fF (section 15.4), against 1,624 in release
+2.0 (run release_06). The released lane's count is that of run release_08.
+
+15.4 Ring outputs
+-----------------
+
+From release 3.0 the ring coupling estimate judges slew under coupling at
+every hop as well as timing. It reads every hop net's load at SS with its
+coupling capacitance grounded and with it doubled, and holds the slew
+against the 320 ps limit. On release 2.0's top, whose lanes' ring outputs
+were sized for a load of 4 fF, 94 of the 2,496 connections on four hops
+exceeded the limit with the coupling doubled, the worst at 456.1 ps at lane
+6 (304.5 ps grounded). Spacing those four hops by the route stage's
+non-default rule of double spacing was tried and left 450 ps.
+
+The lane's constraints therefore load every ``ring_out_*`` port with 45 fF
+in both modes, above the 41 fF that the first net of a hop carried on
+release 2.0's top with its coupling doubled (27 fF grounded), so the ring
+outputs' buffers are sized for it. No hop is spaced, and the route stage's
+list of spaced hops is empty. The coupling estimate of release 3.0's top
+judges every hop in run release_08.
+
+15.5 Verification
+-----------------
+
+The saturation proof runs on ``csr_core`` of the RTL (``make
+saturation-proof``, in CI). It proves the four properties of section 14.6
+by induction and fails unless the induction closes. ``make
+saturation-proof-mutants``, also in CI, applies each case in
+``tb/proof/mutants`` to a copy of the RTL and fails unless the proof finds a
+counterexample for every case. The cases are three counter mutants and
+release 2.0's wrapping counters (``release_2_0_wrapping``). No simulation
+comes near 2^32 events, so these cases are left to the proof. The
+sign-off's equivalence check carries the proof to the final netlist.
+
+The testbench's checks are those of release 2.1. Its reference package's
+``ID_VALUE`` is 0x5653_5530, the package's only change. The top's design
+file for the sign-off runs ``test=ahb`` with ``+err_info``, so that the
+sign-off's bench reads ``ERR_INFO``, which release 2.0's run list had
+dropped. The bench checks ``ID`` at the AHB-Lite port after reset, after a
+write to ``ID`` and after a fabric reset (``test=ahb`` and
 ``test=reset_fabric``).
+
+The mapping trial of section 14.3 shows that the spares of release 3.0's
+routed top still serve a metal change. Its change is a sample written
+against release 3.0's RTL, of release 2.1's size, and applied to a copy
+(``trial/sample_change.patch``). In it ``SCRATCH`` ignores writes once it
+holds all ones, and the revision becomes 0x31. The trial is a step of
+``make signoff``, and its result on release 3.0's top is that of run
+spare_trial_02.
