@@ -39,6 +39,26 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # over it. The drop check enters each stripe's share of the lane's current at the lane's centre column, so
 # a VDD and a VSS strap straddle that line and the landings take V6 cuts at the least pitch. VDD goes
 # west of the line, where the rail's next strap is 5.76 um away, so the node's current splits both ways.
+# The strip along each lane's inner edge is closed on M7 while the grid is built, and opened again after.
+set block    [ord::get_db_block]
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set strip_obstructions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $lane_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set strip [expr {round($inner_strip * [$block getDbUnitsPerMicron])}]
+  if {[$inst getOrient] eq "R0"} {
+    set x1 [expr {[$box xMax] - $strip}]
+    set x2 [$box xMax]
+  } else {
+    set x1 [$box xMin]
+    set x2 [expr {[$box xMin] + $strip}]
+  }
+  lappend strip_obstructions [odb::dbObstruction_create $block $m7_layer $x1 [$box yMin] $x2 [$box yMax]]
+}
+
 define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE -halo 0
 add_pdn_stripe -grid lanes -layer M7 -width $m7_width -pitch $lane_m7_pitch -offset [expr {$lane_m7_pitch / 4}]
 set centre_offset [expr {$lane_width / 2 - $centre_m7_gap / 2 - $m7_width / 2}]
@@ -48,6 +68,11 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $lane_cut_pitch
 add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
+
+foreach obstruction $strip_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "pdn: M7 strip of $inner_strip um kept free along [llength $strip_obstructions] lanes' inner edges"
 
 # ---------------------------------------------------------------------------
 # Save

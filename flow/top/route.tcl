@@ -49,17 +49,28 @@ foreach {layers adjustment} $route_adjustments {
 }
 
 # The router has no shielding, so a ring hop that loses its margin to coupling is routed at double
-# spacing instead. Repairs may later split such a net, and the new part is not spaced.
-if {[llength $ring_spaced_pins]} {
+# spacing instead, every net that its lane drives from ring_out. Repairs may later split such a net, and
+# the new part is not spaced.
+if {[llength $ring_spaced_hops]} {
   create_ndr -name $ring_spacing_rule -spacing *2 -width *1
-  foreach pin $ring_spaced_pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "route: ring pin $pin has no net to space"
+  set spaced 0
+  foreach lane $ring_spaced_hops {
+    set inst [$block findInst $lane]
+    if {$inst eq "NULL"} {
+      error "route: ring hop driver $lane is not in the design"
     }
-    assign_ndr -ndr $ring_spacing_rule -net [[$iterm getNet] getName]
+    foreach iterm [$inst getITerms] {
+      if {![string match ring_out_* [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        error "route: ring pin $lane/[[$iterm getMTerm] getName] has no net to space"
+      }
+      assign_ndr -ndr $ring_spacing_rule -net [[$iterm getNet] getName]
+      incr spaced
+    }
   }
-  puts "route: [llength $ring_spaced_pins] ring hop nets at double spacing"
+  puts "route: $spaced ring hop nets of [llength $ring_spaced_hops] hops at double spacing"
 }
 
 # The lane's abstract obstructs only the lane's own wires, so global routes could pass through the lanes'
@@ -75,6 +86,7 @@ foreach inst [$block getInsts] {
     set_global_routing_region_adjustment $cover -layer $layer -adjustment 1.0
   }
 }
+
 # In the spine column between the lanes, each M7 strap's via stacks to the rails leave three or four
 # vertical tracks on M3 and M5 in its gcell column, which global routing counted as free and overflowed
 # (run route_grt_01). M3 and M5 are closed there. The router cuts only gcells that lie wholly inside a

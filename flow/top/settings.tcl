@@ -86,6 +86,9 @@ set m6_m7_cut_pitch {0.34 0.08}
 set lane_cut_pitch  {0.08 0.08}
 set lane_width      123.12
 set centre_m7_gap   0.072    ;# least M7 spacing beside a strap this wide
+# The strap nearest each lane's inner edge is left out, so the ring hops that leave the lanes' inner pins
+# get a strip of M7 5.9 um wide (R0) and 5.1 um (MY) in place of 2.3 and 1.5 um.
+set inner_strip     3.0
 set m8_m9_cut_pitch 0.114
 
 # Micro-bumps above the block, each rail's bumps two M9 pitches apart each way and the VSS array shifted by
@@ -202,9 +205,10 @@ set route_hold_margin  4
 set route_recovery_guard 0.5 ;# ps above the margin that a removal must leave on global routes
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# Ring hops spaced by a non-default rule of double spacing, each named by the lane pin that drives it
-# (u_laneN/ring_out_*). Release 1.1's coupling estimate left every hop its margin, so none is listed.
-set ring_spaced_pins   {}
+# Ring hops spaced by a non-default rule of double spacing, each named by the lane that drives it. None
+# is listed: with hop 5 to 6 spaced its worst connection read 408 ps with the coupling doubled, against
+# 322 ps unspaced, and spacing four hops of release 2.0's top left 450 ps (run coupling_02).
+set ring_spaced_hops   {}
 set ring_spacing_rule  ring_spaced
 
 # The kit gives M8 and M9 no resistance. They take M7's sheet resistance, 0.401 ohm/sq (the platform's
@@ -235,10 +239,15 @@ set ring_margin             0.0      ;# ps
 # constraints' value is put back after.
 set case_held_ports {scan_en scan_mode}
 
+# The ring coupling estimate judges a hop's slew with its coupling doubled. Hops of 130 to 176 um left
+# whole read up to 408 ps at the far lane that way, from 141 ps at the sending lane's pin, so the repairs
+# split every net longer than this (run coupling_02).
+set max_wire_um 60
+
 proc repair_electrical {args} {
   set held [get_ports $::case_held_ports]
   unset_case_analysis $held
-  repair_design {*}$args
+  repair_design -max_wire_length $::max_wire_um {*}$args
   set_case_analysis 0 $held
 }
 
