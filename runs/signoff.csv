@@ -48,19 +48,19 @@ noyon_vsu,bench_slide_stream_up_h4,13
 noyon_vsu,bench_slide_stream_up_h5,17
 noyon_vsu,bench_slide_stream_up_h6,19
 noyon_vsu,bench_slide_stream_up_h7,23
-noyon_vsu,cell_area_um2,1668.89
+noyon_vsu,cell_area_um2,1724.62
 noyon_vsu,core_area_um2,92786.5
 noyon_vsu,die_area_um2,92936.7
 noyon_vsu,excepted_endpoints,608
 noyon_vsu,exceptions,16
-noyon_vsu,hold_slack_ns,0.003514
+noyon_vsu,hold_slack_ns,0.002221
 noyon_vsu,max_delays_ns,10.937
 noyon_vsu,period_ns,0.937
-noyon_vsu,power_mw,366.508
-noyon_vsu,setup_slack_ns,0.094684
-noyon_vsu,synth_cells,7327
+noyon_vsu,power_mw,369.845
+noyon_vsu,setup_slack_ns,0.086824
+noyon_vsu,synth_cells,7373
 noyon_vsu,timed_endpoints,18918
-noyon_vsu,wire_length_um,339061
+noyon_vsu,wire_length_um,333488
 vsu_lane,bench_cycles,3021
 vsu_lane,bench_slide_first_down_h0,9
 vsu_lane,bench_slide_first_down_h1,10
@@ -110,15 +110,15 @@ vsu_lane,bench_slide_stream_up_h4,13
 vsu_lane,bench_slide_stream_up_h5,17
 vsu_lane,bench_slide_stream_up_h6,19
 vsu_lane,bench_slide_stream_up_h7,23
-vsu_lane,cell_area_um2,3351.9
+vsu_lane,cell_area_um2,3342.73
 vsu_lane,core_area_um2,7185.02
 vsu_lane,die_area_um2,7579.27
 vsu_lane,excepted_endpoints,0
 vsu_lane,exceptions,2
-vsu_lane,hold_slack_ns,0.006535
+vsu_lane,hold_slack_ns,0.002483
 vsu_lane,period_ns,0.937
-vsu_lane,power_mw,45.256
-vsu_lane,setup_slack_ns,0.029629
-vsu_lane,synth_cells,18728
+vsu_lane,power_mw,45.6392
+vsu_lane,setup_slack_ns,0.037674
+vsu_lane,synth_cells,18811
 vsu_lane,timed_endpoints,17778
-vsu_lane,wire_length_um,210694
+vsu_lane,wire_length_um,213367
