@@ -217,7 +217,7 @@ sign-off's rules, with a small model of one lane M6 stripe that matched the
 drop check's own landing current (7.07 against 7.087 mA). The fixes are
 part of the specification and of the flow. Each row names the check or run
 of release 3.0 that covers it: grid_01 (the grid estimate), grid_02 (the
-judged grid), spare_trial_02 (the mapping trial) and the release's whole
+judged grid), release_08 (the mapping trial) and the release's whole
 sign-off run release_08. Their outcomes belong to those runs' records, and
 this table claims none of them. The findings are listed below.
 
@@ -244,7 +244,7 @@ T3   serious  Straps every 3.6 um from a 123.12 um lane's      Only the centre p
 T4   serious  ``make saturation-proof`` applied release 2.1's  The proof runs on ``rtl/``. Release 2.0's        ``make saturation-proof`` and ``make
               patch to a copy of ``rtl/``, which no longer     wrapping counters are a named counterexample     saturation-proof-mutants`` in CI; the mapping
               applies once ``rtl/`` holds it, and its failing  case beside the three counter mutants. The       trial on release 3.0's routed top
-              side read ``rtl/``, which no longer wraps. The   mapping trial maps a sample change written       (spare_trial_02).
+              side read ``rtl/``, which no longer wraps. The   mapping trial maps a sample change written       (release_08).  
               mapping trial of release 2.1's gates finds them  against release 3.0's RTL, of release 2.1's
               already built.                                   size (spec 15.5).
 T5   serious  The top's design file runs ``test=ahb`` without  The reference ``ID`` is 0x5653_5530 in the       The sign-off's bench group of release 3.0's

@@ -1119,7 +1119,10 @@ does, so it errs on the safe side, but it is no drop analysis. It counts twelve 
 grid carries about 9% more current than the model assumed. The judged
 figures of release 3.0's grid, from the sign-off's drop check and the flat
 drop analysis of the rebuilt top, with the routing and DRC results of its
-landings, are those of run grid_02.
+landings, are those of run grid_02: the check reads 0.951 % (VDD) and
+1.062 % (VSS) on the candidate top and the same on the released top (run
+release_08), whose flat drop reads 0.806 / 0.597 % at the lanes' pins and
+1.180 / 1.171 % at every cell.
 
 15.3 Hold repair and recovery
 -----------------------------
@@ -1143,7 +1146,8 @@ or hold slack gets worse, or when a slew or load limit is broken.
 With the margins unchanged, the release 3.0 candidate's lane held 1,126 hold
 cells after routing with release 2.0's ring output load, and 1,067 once its
 ring outputs were sized for 45 fF (section 15.4), against 1,624 in release
-2.0 (run release_06). The released lane's count is that of run release_08.
+2.0 (run release_06). The released lane holds 1,067 (runs release_08 and
+rerun_30), and the top 75 against 123.
 
 15.4 Ring outputs
 -----------------
@@ -1161,8 +1165,11 @@ The lane's constraints therefore load every ``ring_out_*`` port with 45 fF
 in both modes, above the 41 fF that the first net of a hop carried on
 release 2.0's top with its coupling doubled (27 fF grounded), so the ring
 outputs' buffers are sized for it. No hop is spaced, and the route stage's
-list of spaced hops is empty. The coupling estimate of release 3.0's top
-judges every hop in run release_08.
+list of spaced hops is empty. The top's repairs also split every net longer
+than 60 um, since hops of 130 to 176 um left whole read up to 408 ps at the
+far lane. On the released top one connection of hop 5 to 6 still reads
+321.7 ps with its coupling doubled, a listed miss (runs coupling_02 and
+release_08).
 
 15.5 Verification
 -----------------
@@ -1190,5 +1197,6 @@ routed top still serve a metal change. Its change is a sample written
 against release 3.0's RTL, of release 2.1's size, and applied to a copy
 (``trial/sample_change.patch``). In it ``SCRATCH`` ignores writes once it
 holds all ones, and the revision becomes 0x31. The trial is a step of
-``make signoff``, and its result on release 3.0's top is that of run
-spare_trial_02.
+``make signoff``, and on release 3.0's top it binds the 13 gates within
+25 um, with slews of 320 ps at most and half of each spare type free in the
+north band (run release_08).
