@@ -115,8 +115,16 @@ with 19 (run route_grt_02). The lane holds 1,067 hold cells and the top 75
 ==============
 
 Commit aa658cc was pulled into the run's clone, and each level was run
-once more with ``signoff run ... -j 8 --release``, one after the other.
-The results are given in section 6 when the runs end.
+once more with ``signoff run ... -j 8 --release``, one after the other,
+from 09:15 to 10:01 UTC.
+
+.. code-block:: text
+
+   SIGNOFF PASS vsu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS noyon_vsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's record check passed 63 of 63 items and the top's 64 of 64, and
+the top's levels check passed against the lane's run.
 
 5 Not run or not judged
 =======================
