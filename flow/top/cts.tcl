@@ -4,9 +4,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. hold_recovery.tcl]
 source [file join [file dirname [info script]] .. spare_protect.tcl]
-source [file join [file dirname [info script]] lane_clock.tcl]
+source [file join [file dirname [info script]] lane_tree.tcl]
 
 read_corner_stage 5_place
+time_lane_budgets
 set_dont_use $dont_use_cells
 set_wire_rc -clock -layer $clock_wire_layer
 protect_spares 0
@@ -51,7 +52,8 @@ foreach lane $lanes {
   }
 }
 set tap_x [expr {($left_edge + $right_edge) / 2}]
-set tap_y [expr {round([::tcl::mathop::+ {*}[lmap pin $lane_pins { lindex [centre $pin] 1 }]] / double([llength $lane_pins]))}]
+set tree_points [lane_tree_points]
+set tap_y [dict get $tree_points tap]
 
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
@@ -62,8 +64,17 @@ set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 set sinks        [$clock_net getITerms]
 set feed         $clock_net
 set trunk        {}
+# A trunk cell must not take the place of a branch point of the lanes' tree.
+set tree_ys [concat [lmap point [dict get $tree_points rows] { lindex $point 1 }] \
+                    [dict get $tree_points south] [dict get $tree_points north]]
+set clearance [expr {round($lane_tree_clearance * $units)}]
 for {set stage 0} {$stage <= $stages} {incr stage} {
   set y [expr {round($port_y - double($stage) / $stages * ($port_y - $tap_y))}]
+  foreach point $tree_ys {
+    if {$stage < $stages && abs($y - $point) < $clearance} {
+      set y [expr {$y < $point ? $point - $clearance : $point + $clearance}]
+    }
+  }
   set buffer [odb::dbInst_create $block $trunk_master clkbuf_trunk_$stage]
   set net    [odb::dbNet_create $block [expr {$stage == $stages ? "clknet_tap" : "clknet_trunk_$stage"}]]
   $net setSigType CLOCK
@@ -90,6 +101,23 @@ puts [format "cts: trunk of %d buffers from y %.1f to the tap at %.1f, %.1f um; 
         [expr {double($tap_y) / $units}] [llength $sinks]]
 
 # ---------------------------------------------------------------------------
+# Lane clock tree
+# ---------------------------------------------------------------------------
+# The eight lane clock pins are fed by a tree of their own from the tap, matched by its geometry,
+# which the tree builder and the repairs leave alone. Its nets are spaced by a rule of their own.
+build_lane_tree $tap_net [lindex $trunk end]
+set tree_cells [lane_tree_cells]
+set_dont_touch [lmap inst $tree_cells { $inst getName }]
+set_dont_touch [lane_tree_nets]
+create_ndr -name $lane_tree_rule -spacing *2 -width *1
+foreach net [lane_tree_nets] {
+  assign_ndr -ndr $lane_tree_rule -net $net
+}
+regroup
+detailed_placement
+puts "cts: lane tree of [llength $tree_cells] cells, [join [lmap inst $tree_cells { [$inst getMaster] getName }] {, }]"
+
+# ---------------------------------------------------------------------------
 # Clock trees
 # ---------------------------------------------------------------------------
 # Below the tap one tree reaches the lanes' clock pins, the clock gates and the spine's flops. The builder
@@ -107,10 +135,11 @@ regroup
 detailed_placement
 
 # ---------------------------------------------------------------------------
-# Lane clock delay
+# Lanes' mean against the spine's
 # ---------------------------------------------------------------------------
 set_propagated_clock [all_clocks]
-balance_lane_clocks cts {estimate_parasitics -placement}
+puts "cts: lane tree takes [match_lane_mean {estimate_parasitics -placement}]"
+report_lane_tree cts
 regroup
 detailed_placement
 
@@ -122,6 +151,7 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $sdc_file
+time_lane_budgets
 set_propagated_clock [all_clocks]
 
 # ---------------------------------------------------------------------------

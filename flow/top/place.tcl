@@ -2,6 +2,7 @@
 # place.tcl : spine placement, scan stitching and timing repair at SS
 # ===========================================================================
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stations.tcl]
 
 read_stage 4_scan
 set_dont_use $dont_use_cells
@@ -169,6 +170,15 @@ puts "place: [align_edge_buffers] edge buffers in line with their ports"
 # Spare cells and revision cells
 # ---------------------------------------------------------------------------
 source [file join [file dirname [info script]] .. spares.tcl]
+
+# ---------------------------------------------------------------------------
+# Ring repeater stations
+# ---------------------------------------------------------------------------
+lassign [place_ring_stations] stations station_nets removed
+regroup
+detailed_placement
+hold_ring_stations $stations $station_nets
+puts "place: [llength $stations] ring stations of $station_cell beside lanes [join $station_lanes {, }], in place of $removed placement buffers"
 
 # ---------------------------------------------------------------------------
 # Electrical repair

@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] .. hold_recovery.tcl]
 source [file join [file dirname [info script]] .. spare_protect.tcl]
-source [file join [file dirname [info script]] lane_clock.tcl]
+source [file join [file dirname [info script]] lane_tree.tcl]
 # The place-and-route tool's own repair and wiring commands come from the hook that ROUTE_HOOK names.
 if {![info exists ::env(ROUTE_HOOK)]} {
   error "ROUTE_HOOK names no file with the route stage's repair and wiring procedures"
@@ -13,6 +13,7 @@ source $::env(ROUTE_HOOK)
 
 set ::clock_tree_built 1
 read_corner_stage 6_cts
+time_lane_budgets
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -151,15 +152,16 @@ detailed_route \
   -output_drc           $reports/7_route_drc.rpt
 
 # ---------------------------------------------------------------------------
-# Lane clock delay on extracted wires
+# Lanes' mean on extracted wires
 # ---------------------------------------------------------------------------
-# Routing moved the lanes' clock pins by up to 7 ps against the placement estimate at the clock tree
-# stage, so the lanes' own buffers are chosen again on the extracted wires and their routes updated.
+# Routing moves the lanes' and the spine's arrivals against the placement estimate, so the lane
+# tree's row cell is chosen again on the extracted wires, one cell for all rows.
 extract_parasitics -for_timing
 write_spef $build_dir/7_route_lanes.spef
 read_spef $build_dir/7_route_lanes.spef
 global_route -start_incremental
-balance_lane_clocks route {}
+report_lane_tree route_before
+puts "route: lane tree takes [match_lane_mean {}]"
 regroup
 detailed_placement
 global_route -end_incremental
@@ -217,6 +219,7 @@ foreach corner $repair_corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_route_electrical.rpt
 report_clock_latency -include_internal_latency -digits 1 > $reports/7_route_latency.rpt
+report_lane_tree route
 report_clock_skew -include_internal_latency -digits 1 > $reports/7_route_skew.rpt
 
 set cell_area 0.0

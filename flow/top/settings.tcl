@@ -169,6 +169,19 @@ set revision_bits    8
 set revision_padding 4
 
 # ---------------------------------------------------------------------------
+# Ring repeater stations
+# ---------------------------------------------------------------------------
+# Hops over 60 um, each named by its sending lane (Noyon-VSU specification, section 16.2)
+set station_lanes    {u_lane1 u_lane4 u_lane5 u_lane6}
+set station_cell     BUFx12f_ASAP7_75t_L
+set station_edge_gap 3.0      ;# um from the lane channel's inner side to the first station
+# Hop 5 to 6 takes a second station on every bit whose pins lie further apart than every bit that
+# had a single buffer in release 3.0 (113.7 um pin to pin), so that no bit has more buffers than then.
+set station_split_lanes {u_lane5}
+set station_split_um 114.0
+set ring_bits        312
+
+# ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
 set clock_wire_layer M5
@@ -178,8 +191,14 @@ set clock_buffers    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root       BUFx16f_ASAP7_75t_L
 set clock_max_skew   25
 set clock_sink_slew  45
-set lane_clock_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set lane_clock_buffers_max 3
+# Lane tree: the buffer ahead of the root, root, pair and row cells. The last three are chosen again
+# from the lists for the lanes' mean; the rows' list keeps the lane pins' slews near the lane view's.
+set lane_tree_cells  {BUFx4_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set lane_root_cells  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set lane_pair_cells  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set lane_row_cells   {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set lane_tree_clearance 5.0   ;# um between a trunk cell and a branch point of the lane tree
+set lane_tree_rule   lane_tree
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set repair_corners   {ss ff}
 set cts_setup_margin 10
@@ -249,6 +268,28 @@ proc repair_electrical {args} {
   unset_case_analysis $held
   repair_design -max_wire_length $::max_wire_um {*}$args
   set_case_analysis 0 $held
+}
+
+# The lane's timing view asks less of some lane inputs than their port budgets (Noyon-VSU
+# specification, section 11.2): rst_n needs 71 ps before the clock at SS where its budget leaves the
+# top 600 ps, so repairs let the reset chain to the far lanes run past the edge that flat timing
+# checks. The layout stages bound these paths by their budgets, less a guard for the spine's skew
+# against its mean. The bounds are the layout's own; the constraints that sign-off reads hold none.
+set lane_input_budgets {
+  rst_n     600
+  ctl_*     600
+  scan_in*  650
+}
+set lane_budget_guard 30   ;# ps
+
+proc time_lane_budgets {} {
+  foreach {pattern budget} $::lane_input_budgets {
+    set pins [get_pins -quiet u_lane*/$pattern]
+    if {![llength $pins]} {
+      error "no lane input matches $pattern"
+    }
+    set_max_delay [expr {$budget - $::lane_budget_guard}] -ignore_clock_latency -to $pins
+  }
 }
 
 # ---------------------------------------------------------------------------
