@@ -77,7 +77,7 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/3_pdn.odb flow/top/scan.tcl $(TOP_SETTINGS
 .PHONY: top-place
 top-place: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/top_placed.png
 
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/spares.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/place.tcl flow/top/stations.tcl flow/spares.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS)
 	$(call top_run,5_place,$(LAYPNR) -exit flow/top/place.tcl)
 	@grep -E "^(scan|place|spares):" $(TOP_BUILD)/logs/5_place.log
 
@@ -98,13 +98,13 @@ top-route: $(TOP_BUILD)/7_route.odb
 top-gds:   $(TOP_BUILD)/6_final.gds
 top-final: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/top_routed.png
 
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/lane_clock.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb flow/top/cts.tcl flow/top/lane_tree.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
                       $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 	$(call top_run,6_cts,$(LAYPNR) -exit flow/top/cts.tcl)
 	@grep "^cts:" $(TOP_BUILD)/logs/6_cts.log
 
 # The route stage also writes the final DEF, netlist and SPEF.
-$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(ROUTE_HOOK) flow/top/lane_clock.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
+$(TOP_BUILD)/7_route.odb: $(TOP_BUILD)/6_cts.odb flow/top/route.tcl $(ROUTE_HOOK) flow/top/lane_tree.tcl flow/hold_recovery.tcl flow/spare_protect.tcl $(TOP_SETTINGS) $(TOP_SDC) $(TOP_TOOL_SETTINGS) \
                         $(LANE_ABSTRACT_DIR)/vsu_lane_ff.lib
 	$(call top_run,7_route,$(LAYPNR) -exit flow/top/route.tcl)
 	@grep "^route:" $(TOP_BUILD)/logs/7_route.log
