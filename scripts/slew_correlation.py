@@ -8,6 +8,8 @@ import statistics
 import sys
 from pathlib import Path
 
+NET_CLASSES = ("signal", "spare_tie")
+
 
 def read_nets(path):
     if not path.is_file():
@@ -15,7 +17,7 @@ def read_nets(path):
     nets = {}
     with path.open() as table:
         rows = csv.DictReader(table, delimiter="\t")
-        if rows.fieldnames != ["net", "pin", "role", "fanout", "slew_ps"]:
+        if rows.fieldnames != ["net", "pin", "role", "fanout", "slew_ps", "class"]:
             sys.exit(f"slew_correlation: {path} has no pin table header")
         for row in rows:
             try:
@@ -23,7 +25,9 @@ def read_nets(path):
                 fanout = int(row["fanout"])
             except (TypeError, ValueError):
                 sys.exit(f"slew_correlation: {path}: unparsed line {row}")
-            net = nets.setdefault(row["net"], {"fanout": fanout, "slew": 0.0, "far": ""})
+            if row["class"] not in NET_CLASSES:
+                sys.exit(f"slew_correlation: {path}: unparsed line {row}")
+            net = nets.setdefault(row["net"], {"fanout": fanout, "slew": 0.0, "far": "", "class": row["class"]})
             if slew >= net["slew"]:
                 net["slew"] = slew
                 net["far"] = row["pin"]
@@ -54,8 +58,15 @@ def main():
     if args.judge and args.judge not in [name for name, _ in columns]:
         sys.exit(f"slew_correlation: no column {args.judge} to judge")
 
-    # Nets compared: the worst by the sign-off, and every heavily loaded one
+    # Spare tie nets are left out. Their tie cell drives only the inputs of spare cells whose outputs
+    # drive nothing, so no timed path runs through them, and their slew is the bare wire's ramp.
     ranked = sorted(reference, key=lambda net: -reference[net]["slew"])
+    worst = set(ranked[: args.worst])
+    left_out = [net for net in ranked if reference[net]["class"] == "spare_tie"
+                and (net in worst or reference[net]["fanout"] >= args.loaded)]
+    ranked = [net for net in ranked if reference[net]["class"] != "spare_tie"]
+
+    # Nets compared: the worst by the sign-off, and every heavily loaded one
     chosen = ranked[: args.worst]
     loaded = [net for net in ranked if reference[net]["fanout"] >= args.loaded and net not in chosen]
     listed = chosen + loaded
@@ -84,7 +95,8 @@ def main():
                 misses.append((net, ratio))
     args.out.write_text("\n".join(lines) + "\n")
 
-    print(f"slew_correlation: {args.level}, {len(chosen)} worst nets and {len(loaded)} nets of fanout {args.loaded} or more")
+    print(f"slew_correlation: {args.level}, {len(chosen)} worst nets and {len(loaded)} nets of fanout {args.loaded} or more, "
+          f"{len(left_out)} spare tie nets left out")
     for index, (name, table) in enumerate(columns):
         for label, group in (("worst", chosen), ("loaded", loaded)):
             ratios = [table[net]["slew"] / reference[net]["slew"] for net in group if reference[net]["slew"] > 0]
@@ -96,9 +108,11 @@ def main():
         if misses:
             for net, ratio in misses:
                 print(f"slew_correlation: {args.level} {net} {args.judge} at {ratio:.3f} of the sign-off's slew")
-            print(f"FAIL slew_correlation {args.level}: {len(misses)} of {len(listed)} nets beyond {args.tolerance}%")
+            print(f"FAIL slew_correlation {args.level}: {len(misses)} of {len(listed)} nets beyond {args.tolerance}%, "
+                  f"{len(left_out)} spare tie nets left out")
             return 1
-        print(f"PASS slew_correlation {args.level}: {len(listed)} nets within {args.tolerance}% in {args.judge}")
+        print(f"PASS slew_correlation {args.level}: {len(listed)} nets within {args.tolerance}% in {args.judge}, "
+              f"{len(left_out)} spare tie nets left out")
     return 0
 
 

@@ -119,12 +119,46 @@ switch -- $source {
 }
 
 # ---------------------------------------------------------------------------
+# Net classes
+# ---------------------------------------------------------------------------
+# A spare tie net is driven by a tie cell and loads only spare cells, none of whose outputs drives a pin.
+proc net_class {net} {
+  if {[llength [$net getBTerms]]} {
+    return signal
+  }
+  set drivers 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      if {[[$inst getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+        return signal
+      }
+      incr drivers
+      continue
+    }
+    if {![string match ${::spare_prefix}* [$inst getName]]} {
+      return signal
+    }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal]} continue
+      set driven [$output getNet]
+      if {$driven ne "NULL" && [llength [$driven getITerms]] + [llength [$driven getBTerms]] > 1} {
+        return signal
+      }
+    }
+    incr loads
+  }
+  expr {$drivers == 1 && $loads > 0 ? "spare_tie" : "signal"}
+}
+
+# ---------------------------------------------------------------------------
 # Slew at every signal pin
 # ---------------------------------------------------------------------------
 report_check_types -max_slew -max_count 5 -digits 2
 set block [ord::get_db_block]
 set table [open $out w]
-puts $table "net\tpin\trole\tfanout\tslew_ps"
+puts $table "net\tpin\trole\tfanout\tslew_ps\tclass"
 set pins 0
 if {![llength [$block getNets]]} {
   error "slew_correlation: $::env(SLEW_DB) holds no nets"
@@ -133,13 +167,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set iterms [$net getITerms]
   set fanout [expr {[llength $iterms] + [llength [$net getBTerms]] - 1}]
+  set class [net_class $net]
   foreach iterm $iterms {
     set inst [$iterm getInst]
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
     set pin [sta::find_pin $name]
     if {$pin eq "NULL" || $pin eq ""} continue
     set role [expr {[$iterm isOutputSignal] ? "driver" : "load"}]
-    puts $table [format "%s\t%s\t%s\t%d\t%.2f" [$net getName] $name $role $fanout [get_property $pin slew_max]]
+    puts $table [format "%s\t%s\t%s\t%d\t%.2f\t%s" [$net getName] $name $role $fanout [get_property $pin slew_max] $class]
     incr pins
   }
 }
