@@ -16,6 +16,10 @@ SLEW_LANE_VIEWS   ?= $(BUILD)/lane/abstract
 SLEW_OUT          ?= $(BUILD)/slew_correlation
 SLEW_SOURCES      := placement global_route extracted
 
+# level
+slew_columns = $(foreach source,$(SLEW_SOURCES),--column $(source)_held=$(SLEW_OUT)/$(1)/$(source)_held.tsv \
+  --column $(source)_free=$(SLEW_OUT)/$(1)/$(source)_free.tsv)
+
 # level, routed database, sign-off folder
 define slew_level
 	@mkdir -p $(SLEW_OUT)/$(1)
@@ -33,9 +37,7 @@ define slew_level
 	  SLEW_OUT=$(SLEW_OUT)/$(1)/signoff.tsv $(OPENROAD) -no_init -exit scripts/slew_correlation.tcl \
 	  > $(SLEW_OUT)/$(1)/signoff.log 2>&1 || { tail -20 $(SLEW_OUT)/$(1)/signoff.log; exit 1; }; \
 	grep -q "^slew_correlation: $(1) spef held" $(SLEW_OUT)/$(1)/signoff.log
-	python3 scripts/slew_correlation.py --level $(1) --reference $(SLEW_OUT)/$(1)/signoff.tsv \
-	  $(foreach source,$(SLEW_SOURCES),--column $(source)_held=$(SLEW_OUT)/$(1)/$(source)_held.tsv \
-	  --column $(source)_free=$(SLEW_OUT)/$(1)/$(source)_free.tsv) \
+	python3 scripts/slew_correlation.py --level $(1) --reference $(SLEW_OUT)/$(1)/signoff.tsv $(call slew_columns,$(1)) \
 	  --judge $(SLEW_JUDGE) --tolerance $(SLEW_TOLERANCE) --out $(SLEW_OUT)/$(1)/nets.tsv
 endef
 
@@ -47,3 +49,30 @@ slew-correlation-lane:
 
 slew-correlation-top:
 	$(call slew_level,top,$(SLEW_TOP_DB),$(SLEW_TOP_SIGNOFF))
+
+# ---------------------------------------------------------------------------
+# Fault case
+# ---------------------------------------------------------------------------
+# On a copy of the lane's tables from slew-correlation-lane, with the sign-off's slew of the worst signal
+# net raised by a fifth and one spare tie net marked as a signal net, the check must fail on exactly those
+# two nets: the filter leaves out only the spare tie class.
+SLEW_FAULT_TIE    ?= spare_11_low
+SLEW_FAULTS       := $(SLEW_OUT)/lane/faults
+
+.PHONY: slew-correlation-lane-faults
+slew-correlation-lane-faults:
+	@mkdir -p $(SLEW_FAULTS)
+	@worst=$$(awk -F'\t' 'NR > 1 && $$6 == "signal" {print $$5, $$1}' $(SLEW_OUT)/lane/signoff.tsv | sort -g -r | head -1 | cut -d' ' -f2); \
+	awk -F'\t' -v OFS='\t' -v worst="$$worst" -v tie=$(SLEW_FAULT_TIE) \
+	  'NR > 1 && $$1 == worst {$$5 = sprintf("%.2f", $$5 * 1.2)} NR > 1 && $$1 == tie {$$6 = "signal"} {print}' \
+	  $(SLEW_OUT)/lane/signoff.tsv > $(SLEW_FAULTS)/signoff.tsv; \
+	python3 scripts/slew_correlation.py --level lane --reference $(SLEW_FAULTS)/signoff.tsv $(call slew_columns,lane) \
+	  --judge $(SLEW_JUDGE) --tolerance $(SLEW_TOLERANCE) --out $(SLEW_FAULTS)/nets.tsv > $(SLEW_FAULTS)/check.log 2>&1; \
+	status=$$?; grep -E "^(FAIL|PASS)|of the sign-off's slew|missing" $(SLEW_FAULTS)/check.log; \
+	failed=$$(grep "of the sign-off's slew$$" $(SLEW_FAULTS)/check.log | awk '{print $$3}' | sort | tr '\n' ' '); \
+	expected=$$(printf '%s\n' $$worst $(SLEW_FAULT_TIE) | sort | tr '\n' ' '); \
+	if [ $$status -ne 0 ] && [ -n "$$worst" ] && [ "$$failed" = "$$expected" ]; then \
+	  echo "slew correlation on the faulty lane tables: failed as it must"; \
+	else \
+	  echo "slew correlation on the faulty lane tables: exit $$status, failed nets '$$failed', expected '$$expected'"; exit 1; \
+	fi
