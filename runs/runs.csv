@@ -62,3 +62,4 @@ eco_03,noyon_vsu_eco,eco,0.0582,0.0,0.0045,,0,1668.9,12441,"release 2.1 change o
 release_07,both,signoff,0.0696,0.0,0.0035,,0,92937,199297,"release 2.1, make signoff from a clean clone of a5087f1 with --record: lane SIGNOFF PASS (+29.6 / +6.5 ps); changed top SIGNOFF OPEN (ir tool row); every own check passes; figures are the changed top's (wns, hold) and all routed cells with spares"
 release_08,both,signoff,0.0868,0.0,0.0022,19,0,92937,157810,"release 3.0, make signoff from a clean clone of 804e1dd with --record: lane and top SIGNOFF PASS (drop check 0.951 / 1.062 %); own checks pass but flat timing (hop 3 ring guarantee 14.8 against 15 ps at SS) and the ring coupling slew (321.7 ps on one connection); figures are the top's (wns, hold, overflow) and all levels' cells"
 lane_hold_02,vsu_lane,signoff,,,0.0025,,,,,"re-timing of release_08's routed lane: the sign-off's worst hold end point (ring_in_data[67] into u_wcb.gen_land[0].data_q[67], SS) reads +6.10 ps at the route stage and +2.48 ps at sign-off: reference register -2.32, parasitics -1.36, timer +0.07 ps; FF scan input +5.88 against +2.72 ps; a later release sets the route stage's hold margin from the sign-off's figure (7.6 ps for 4 ps at sign-off); nothing changed"
+slew_correlation_02,both,route,,,,,,,,"slew correlation on release_08's layouts with spare tie nets left out (no timed path through them in either timer at SS): lane PASS on 364 nets, 0.977 to 1.054, 19 left out (FAIL before: spare_11_low at 0.824, 1 of 383); top PASS on 86 nets, 0.948 to 1.061, 11 left out (97 before); the fault case fails on exactly its two nets"
