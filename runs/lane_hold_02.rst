@@ -152,7 +152,7 @@ Sign-off's choice                     ``gen_entry[9].data_q[76]``  222.25   203.
 Reading the constraints after extraction does not remove the term. The four
 registers nearest the mean lie within 0.84 ps of each other midway and
 2.17 ps apart early, so the end point's slack follows the pick. On the
-sign-off's own parasitics the place-and-route tool's copy of the helper takes
+sign-off's own parasitics the place-and-route tool's version of ``at_mean_arrival`` takes
 ``gen_entry[10].data_q[96]`` (222.25 ps midway, 204.03 ps early), where the
 sign-off's timer takes ``gen_entry[9].data_q[76]``, which gives +2.80 against
 +2.41 ps on identical inputs.
