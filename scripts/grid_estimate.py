@@ -31,6 +31,11 @@ LANE_ROW = re.compile(r"^u_lane\d+$")
 BALANCE = 1.5e-3
 MOST_STEPS = 500
 
+# Release 2.0's check enters a lane's current on each stripe at the lane's centre column, release 3.0's
+# at the centre pair's strap of the rail (0.308 um off the column) or at the column with the landing
+# drawn from there, so an entry node is looked for within this distance of the column.
+ENTRY_REACH = 1.0
+
 
 class Failure(Exception):
     pass
@@ -343,17 +348,28 @@ def stripe_landings(neighbours, start):
     return found
 
 
+def entry_nodes(neighbours, worst, lane_height, rail):
+    # A node where the lane's current enters has no balanced split of its segments.
+    nodes = sorted(node for node in neighbours
+                   if node[0] == "M6" and abs(node[1] - worst["x"]) <= ENTRY_REACH
+                   and abs(node[2] - worst["y"]) < lane_height / 2
+                   and not inflows(neighbours, node, None))
+    if not nodes:
+        raise Failure(f"{rail}: no M6 entry node of {worst['instance']} within {ENTRY_REACH} um of x {worst['x']}")
+    heights = collections.Counter(node[2] for node in nodes)
+    crowded = sorted(y for y, count in heights.items() if count > 1)
+    if crowded:
+        raise Failure(f"{rail}: {worst['instance']} has several entry nodes on the stripe at y {crowded[0]}")
+    return nodes
+
+
 def decompose(rail, files, layout, lane, sheet, cut, supply):
     figures = read_log(files["log"][rail])
     node_supply = figures["Supply voltage"]
     worst = read_worst_lane(files["voltage"][rail], node_supply)
     neighbours = read_segments(files["current"][rail])
     lane_height, stripe_width = lane
-    stripes = sorted(node for node in neighbours
-                     if node[0] == "M6" and abs(node[1] - worst["x"]) < 1e-3
-                     and abs(node[2] - worst["y"]) < lane_height / 2)
-    if not stripes:
-        raise Failure(f"{rail}: no M6 stripe node of {worst['instance']} at x {worst['x']}")
+    stripes = entry_nodes(neighbours, worst, lane_height, rail)
     node_current = {node: sum(current for _, current in neighbours[node]) for node in stripes}
     start = max(stripes, key=lambda node: node_current[node])
     widths = {"M6": stripe_width[rail], "M7": layout.strap_width(rail, "M7"),
@@ -377,9 +393,27 @@ def decompose(rail, files, layout, lane, sheet, cut, supply):
         other_path, _, _ = largest_current_path(neighbours, node)
         others.append(sum(current * segment_resistance(layout, rail, sheet, cut, widths, a, b)[1]
                           for a, b, current in other_path) * 1e3)
+    if rows["V6"]["segments"] != 1:
+        raise Failure(f"{rail}: path crosses {rows['V6']['segments']} V6 landings, expected one")
+    return {
+        "rail": rail, "worst": worst, "figures": figures, "supply": supply,
+        "start": start, "stripes": len(stripes), "node_current": node_current[start],
+        "lane_current": sum(node_current.values()), "path": path, "end": end, "unclear": unclear,
+        "rows": rows, "others": others, "widths": widths, "neighbours": neighbours,
+        "landing_cuts": round(cut["V6"] / rows["V6"]["ohms"]),
+    }
 
-    # Release 2.0's landings of this rail on the worst stripe
-    landings = sorted(other[1] for other, _ in stripe_landings(neighbours, start))
+
+def model_terms(result, layout, sheet):
+    # The candidate grids are modelled from release 2.0's stripe, whose node reaches a landing of its
+    # rail on each side through the lane's M6.
+    rail = result["rail"]
+    start = result["start"]
+    rows = result["rows"]
+    if rows["M6"]["segments"] == 0:
+        raise Failure(f"{rail}: the lane node's path starts at its landing, not on release 2.0's M6 "
+                      "node-to-strap segment, so the candidate grids cannot be estimated (run with --split-only)")
+    landings = sorted(other[1] for other, _ in stripe_landings(result["neighbours"], start))
     west = [x for x in landings if x < start[1]]
     east = [x for x in landings if x > start[1]]
     if not west or not east:
@@ -392,14 +426,17 @@ def decompose(rail, files, layout, lane, sheet, cut, supply):
     near_x = min(west[-1], east[0], key=lambda x: abs(x - start[1]))
     v7, _, _ = layout.via_at(rail, "M7", near_x, above[0])
     half_span = (v7["rows"] - 1) * v7["pitch_y"] / 2
-    return {
-        "rail": rail, "worst": worst, "figures": figures, "supply": supply,
-        "start": start, "stripes": len(stripes), "node_current": node_current[start],
-        "lane_current": sum(node_current.values()), "path": path, "end": end, "unclear": unclear,
-        "rows": rows, "others": others, "west": west[-1], "east": east[0],
-        "m7_up": above[0] - half_span - start[2], "m7_down": start[2] - (below[-1] + half_span),
-        "widths": widths,
-    }
+    result["west"] = west[-1]
+    result["east"] = east[0]
+    result["m7_up"] = above[0] - half_span - start[2]
+    result["m7_down"] = start[2] - (below[-1] + half_span)
+    result["m7_ohms"] = parallel(sheet["M7"] / result["widths"]["M7"] * result["m7_up"],
+                                 sheet["M7"] / result["widths"]["M7"] * result["m7_down"])
+    upper = sum(rows[key]["millivolts"] for key in ("V7", "M8", "V8", "M9")) * 1e-3
+    result["upper_ohms"] = upper / rows["V6"]["current"]
+    print(f"  model terms: M7 runs {result['m7_up']:.3f} and {result['m7_down']:.3f} um to the V7 landings "
+          f"({result['m7_ohms']:.4f} ohm in parallel), above M7 {result['upper_ohms']:.4f} ohm "
+          f"({upper * 1e3:.3f} mV at the path's landing current)")
 
 
 # ---------------------------------------------------------------------------
@@ -467,7 +504,8 @@ def print_decomposition(result, supply_volts):
     for key in PATH_ROWS:
         row = rows[key]
         current = f"{row['current'] * 1e3:.3f}" if row["segments"] else "-"
-        print(f"  {ROW_TITLES[key]:<24} {row['segments']:>8} {current:>9} {row['ohms']:>8.4f} "
+        title = f"{ROW_TITLES[key]}, {result['landing_cuts']} cuts" if key == "V6" else ROW_TITLES[key]
+        print(f"  {title:<24} {row['segments']:>8} {current:>9} {row['ohms']:>8.4f} "
               f"{row['millivolts']:>8.3f} {row['millivolts'] / check * 100:>8.1f}")
     print(f"  {'bump (ideal source)':<24} {0:>8} {'-':>9} {0:>8.4f} {0:>8.3f} {0:>8.1f}")
     print(f"  {'sum along path':<24} {'':>8} {'':>9} {'':>8} {total:>8.3f} {total / check * 100:>8.1f}")
@@ -538,6 +576,7 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lane-power", type=float, default=45.3, help="mW a lane")
     parser.add_argument("--centre-gap", type=float, default=0.072, help="um between the centre pair's straps")
+    parser.add_argument("--split-only", action="store_true", help="split the worst nodes by layer, no grid estimates")
     args = parser.parse_args()
     try:
         files = {kind: rail_files(getattr(args, kind), kind) for kind in ("current", "voltage", "log")}
@@ -554,20 +593,13 @@ def main():
         results = []
         for rail in rails:
             result = decompose(rail, files, layout, (lane_height, stripe_width), sheet, cut, supply_volts)
-            rows = result["rows"]
-            result["landing_cuts"] = round(cut["V6"] / rows["V6"]["ohms"]) if rows["V6"]["segments"] == 1 else None
-            if not result["landing_cuts"]:
-                raise Failure(f"{rail}: path crosses {rows['V6']['segments']} V6 landings, expected one")
-            result["m7_ohms"] = parallel(sheet["M7"] / result["widths"]["M7"] * result["m7_up"],
-                                         sheet["M7"] / result["widths"]["M7"] * result["m7_down"])
-            upper = sum(rows[key]["millivolts"] for key in ("V7", "M8", "V8", "M9")) * 1e-3
-            result["upper_ohms"] = upper / rows["V6"]["current"]
             results.append(result)
             print_decomposition(result, supply_volts)
-            print(f"  model terms: M7 runs {result['m7_up']:.3f} and {result['m7_down']:.3f} um to the V7 landings "
-                  f"({result['m7_ohms']:.4f} ohm in parallel), above M7 {result['upper_ohms']:.4f} ohm "
-                  f"({upper * 1e3:.3f} mV at the path's landing current)")
+            if not args.split_only:
+                model_terms(result, layout, sheet)
             print()
+        if args.split_only:
+            return 0
         centre_offset = (results[0]["widths"]["M7"] + args.centre_gap) / 2
         print_estimates(results, sheet, cut, args.lane_power * 1e-3, centre_offset, supply_volts)
     except Failure as failure:
