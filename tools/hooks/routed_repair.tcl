@@ -45,8 +45,3 @@ proc end_routed_edit {keep} {
 proc wiring_faults {} {
   return [check_wiring]
 }
-
-# Routing layers that the router keeps the given nets to where it can.
-proc keep_route_layers {nets layers} {
-  set_net_routing -layers $layers $nets
-}
