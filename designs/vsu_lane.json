@@ -59,7 +59,7 @@
       "+test=operands",
       "+test=hazard",
       "+test=credit_pair",
-      "+test=ahb",
+      "+test=ahb +err_info",
       "+test=status_race",
       "+test=reset_core",
       "+test=reset_fabric",
