@@ -63,3 +63,4 @@ release_07,both,signoff,0.0696,0.0,0.0035,,0,92937,199297,"release 2.1, make sig
 release_08,both,signoff,0.0868,0.0,0.0022,19,0,92937,157810,"release 3.0, make signoff from a clean clone of 804e1dd with --record: lane and top SIGNOFF PASS (drop check 0.951 / 1.062 %); own checks pass but flat timing (hop 3 ring guarantee 14.8 against 15 ps at SS) and the ring coupling slew (321.7 ps on one connection); figures are the top's (wns, hold, overflow) and all levels' cells"
 lane_hold_02,vsu_lane,signoff,,,0.0025,,,,,"re-timing of release_08's routed lane: the sign-off's worst hold end point (ring_in_data[67] into u_wcb.gen_land[0].data_q[67], SS) reads +6.10 ps at the route stage and +2.48 ps at sign-off: reference register -2.32, parasitics -1.36, timer +0.07 ps; FF scan input +5.88 against +2.72 ps; a later release sets the route stage's hold margin from the sign-off's figure (7.6 ps for 4 ps at sign-off); nothing changed"
 slew_correlation_02,both,route,,,,,,,,"slew correlation on release_08's layouts with spare tie nets left out (no timed path through them in either timer at SS): lane PASS on 364 nets, 0.977 to 1.054, 19 left out (FAIL before: spare_11_low at 0.824, 1 of 383); top PASS on 86 nets, 0.948 to 1.061, 11 left out (97 before); the fault case fails on exactly its two nets"
+repeat_01,both,gds,,,,,,,,"top GDS step run twice on release_08's inputs: c3d900a944dd1af1 both times, equal to release_08's, so the step repeats and is unchanged; g5's differing GDS was g4's, left by the copy and never rebuilt; every other product of both levels equal between release_08 and g5, and the lane's with b30"
