@@ -183,6 +183,17 @@ foreach lane $lanes {
 # register, from the lane's clock pin down to where they part. Flat timing reads the two at pin
 # arrivals, so the same credit is given to the lane's side here: the early to late spread that
 # the shared path adds inside the lane.
+proc clock_input {driver} {
+  set cell [get_full_name [get_cells -of_objects $driver]]
+  foreach name {A CLK} {
+    set input [get_pins -quiet $cell/$name]
+    if {[llength $input]} {
+      return $input
+    }
+  }
+  error "flat: clock cell $cell has no A or CLK pin"
+}
+
 proc clock_drivers {lane pin} {
   set drivers {}
   set net [get_nets -of_objects $pin]
@@ -192,15 +203,7 @@ proc clock_drivers {lane pin} {
       error "flat: clock net [get_full_name $net] has [llength $driver] drivers"
     }
     lappend drivers $driver
-    set cell [get_full_name [get_cells -of_objects $driver]]
-    set input [get_pins -quiet $cell/A]
-    if {![llength $input]} {
-      set input [get_pins -quiet $cell/CLK]
-    }
-    if {![llength $input]} {
-      error "flat: clock cell $cell has no A or CLK pin"
-    }
-    set net [get_nets -of_objects $input]
+    set net [get_nets -of_objects [clock_input $driver]]
   }
   return $drivers
 }
@@ -472,6 +475,40 @@ foreach source {0 1 2 3 4 5 6 7} {
 # while I <= H + u + w + D - S, with w the least delay from a sender's ring output to the receiver's
 # first cells on the same bit, D the sender's late reference offset behind its clock pin less the
 # receiver's early one, and S the receiver's late clock pin arrival less the sender's early one.
+#
+# The two clock pins share the top's tree down to a common point, the output of the last cell that both
+# pins' driver chains pass through (or the clock port). Its early to late spread is pessimism that no
+# real path sees, so it is removed from S as the sign-off's timer removes it (crpr). What is left of S
+# is the pins' skew, their difference in mean arrival midway between early and late, and the OCV term
+# ocv = S - crpr - skew. That term is half the early to late spread that each branch adds below the
+# common point, summed over the two branches. The spare is the allowed minimum less I.
+proc tree_drivers {lane} {
+  set drivers {}
+  set net [get_nets -of_objects [get_pins $lane/clk]]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      break
+    }
+    if {[llength $driver] != 1} {
+      error "flat: clock net [get_full_name $net] has [llength $driver] drivers"
+    }
+    lappend drivers $driver
+    set net [get_nets -of_objects [clock_input $driver]]
+  }
+  set port [get_ports -quiet -of_objects $net]
+  if {[llength $port] != 1} {
+    error "flat: $lane's clock reaches net [get_full_name $net], which has no driver and no port"
+  }
+  lappend drivers $port
+  return $drivers
+}
+
+set tree {}
+foreach lane $lanes {
+  dict set tree $lane [lreverse [tree_drivers $lane]]
+}
+
 set ring_guarantee [expr {-[lane_delay $lane_delays output min ring_out_data\[0\]]}]
 set ring_minimum   [lane_delay $lane_delays input min ring_in_data\[0\]]
 set port_min {}
@@ -480,7 +517,8 @@ foreach row $port_rows {
   dict set port_min $lane,$port $arrival_min
 }
 set csv [open ${prefix}_ring_hold.csv w]
-puts $csv "mode,corner,hop,sender,receiver,guarantee_ps,uncertainty_ps,wire_ps,reference_spread_ps,clock_spread_ps,allowed_ps,minimum_ps,holds"
+puts $csv "mode,corner,hop,sender,receiver,guarantee_ps,uncertainty_ps,wire_ps,reference_spread_ps,clock_spread_ps,common_point,crpr_ps,skew_ps,ocv_ps,allowed_ps,minimum_ps,spare_ps,holds"
+set least_spare {}
 foreach source {0 1 2 3 4 5 6 7} {
   set sender   u_lane$source
   set receiver u_lane[expr {($source + 1) % 8}]
@@ -507,18 +545,48 @@ foreach source {0 1 2 3 4 5 6 7} {
   lassign [dict get $reference $receiver] - receiver_early receiver_late
   lassign [dict get $clock_pin $sender] sender_pin_early sender_pin_late
   lassign [dict get $clock_pin $receiver] receiver_pin_early receiver_pin_late
-  set spread [expr {($sender_late - $sender_pin_late) - ($receiver_early - $receiver_pin_early)}]
-  set skew   [expr {$receiver_pin_late - $sender_pin_early}]
-  set allowed [expr {$ring_guarantee + [dict get $lane_uncertainty hold] + $wire + $spread - $skew}]
+  set spread       [expr {($sender_late - $sender_pin_late) - ($receiver_early - $receiver_pin_early)}]
+  set clock_spread [expr {$receiver_pin_late - $sender_pin_early}]
+
+  set common ""
+  foreach up [dict get $tree $sender] down [dict get $tree $receiver] {
+    if {$up eq "" || $down eq "" || [get_full_name $up] ne [get_full_name $down]} {
+      break
+    }
+    set common $up
+  }
+  if {$common eq ""} {
+    error "flat: $sender and $receiver have no clock point in common"
+  }
+  set common_late  [get_property $common arrival_max_rise]
+  set common_early [get_property $common arrival_min_rise]
+  if {[ps $common_late] eq "none" || [ps $common_early] eq "none"} {
+    error "flat: no clock arrival at [get_full_name $common]"
+  }
+  set crpr [expr {$common_late - $common_early}]
+  set skew [expr {($receiver_pin_late + $receiver_pin_early - $sender_pin_late - $sender_pin_early) / 2.0}]
+  set ocv  [expr {$clock_spread - $crpr - $skew}]
+
+  set allowed [expr {$ring_guarantee + [dict get $lane_uncertainty hold] + $wire + $spread - ($clock_spread - $crpr)}]
+  set spare   [expr {$allowed - $ring_minimum}]
   set holds [expr {$ring_minimum <= $allowed ? "yes" : "no"}]
   if {$holds eq "no"} {
     lappend misses "hop $source: ring minimum input delay $ring_minimum ps above the [ps $allowed] ps guaranteed"
   }
+  if {![llength $least_spare] || $spare < [lindex $least_spare 0]} {
+    set least_spare [list $spare $source]
+  }
   puts $csv [join [list $mode $corner $source $sender $receiver [ps $ring_guarantee] [dict get $lane_uncertainty hold] \
-    [ps $wire] [ps $spread] [ps $skew] [ps $allowed] $ring_minimum $holds] ,]
+    [ps $wire] [ps $spread] [ps $clock_spread] [get_full_name $common] [ps $crpr] [ps $skew] [ps $ocv] [ps $allowed] \
+    $ring_minimum [ps $spare] $holds] ,]
   lappend figures [list hop${source}_ring_allowed_ps [ps $allowed]]
 }
 close $csv
+if {[llength $least_spare]} {
+  lappend figures [list ring_hold_spare_ps [ps [lindex $least_spare 0]]] [list ring_hold_spare_hop [lindex $least_spare 1]]
+} else {
+  lappend figures [list ring_hold_spare_ps none] [list ring_hold_spare_hop none]
+}
 
 # ---------------------------------------------------------------------------
 # Lane ports by interface
@@ -603,7 +671,7 @@ if {$mode eq "func"} {
 # Metrics and summary
 # ---------------------------------------------------------------------------
 set written [list ${prefix}_setup.rpt ${prefix}_hold.rpt ${prefix}_electrical.rpt $ring_report $port_report \
-  $crossing_report ${prefix}_ports.csv ${prefix}_budgets.csv ${prefix}_top_ports.csv]
+  $crossing_report ${prefix}_ports.csv ${prefix}_budgets.csv ${prefix}_top_ports.csv ${prefix}_ring_hold.csv]
 if {$mode eq "func"} {
   lappend written ${prefix}_top_resets.csv
 }
@@ -630,9 +698,10 @@ close $metrics
 set value [dict create {*}[join $figures]]
 set hop_setup [lmap source {0 1 2 3 4 5 6 7} { dict get $value hop${source}_setup_ps }]
 set hop_hold  [lmap source {0 1 2 3 4 5 6 7} { dict get $value hop${source}_hold_ps }]
-puts [format "flat %s: setup %s ps, hold %s ps, slew %s, cap %s, hops setup %s, hops hold %s, budgets missed %d, %s" \
+puts [format "flat %s: setup %s ps, hold %s ps, slew %s, cap %s, hops setup %s, hops hold %s, ring hold spare %s ps (hop %s), budgets missed %d, %s" \
   $run [dict get $value setup_wns_ps] [dict get $value hold_wns_ps] [dict get $value max_slew_violations] \
-  [dict get $value max_capacitance_violations] [join $hop_setup /] [join $hop_hold /] $budget_misses \
+  [dict get $value max_capacitance_violations] [join $hop_setup /] [join $hop_hold /] \
+  [dict get $value ring_hold_spare_ps] [dict get $value ring_hold_spare_hop] $budget_misses \
   [expr {[llength $misses] ? "FAIL" : "PASS"}]]
 
 if {[llength $misses]} {
