@@ -184,6 +184,31 @@ top-flat: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_ti
 	  || status=1; \
 	exit $$status
 
+# The ring hold guarantee must fail at every hop when the lane's ring inputs ask for a minimum delay that
+# no hop gives. A copy of the constraints takes that minimum, and one functional run at SS is made on it.
+FLAT_FAULTS         := $(FLAT_REPORTS)/faults
+FLAT_FAULT_RING_MIN ?= 250
+
+.PHONY: top-flat-faults
+top-flat-faults: $(FLAT_REPORTS)/vsu_lane.spef $(TOP_BUILD)/7_route.odb scripts/flat_timing.tcl constraints/vsu_lane.func.sdc
+	@rm -rf $(FLAT_FAULTS)
+	@mkdir -p $(FLAT_FAULTS)
+	@cp -r constraints $(FLAT_FAULTS)/constraints
+	@sed -i -E 's/^(set_input_delay +\{\*\}\$$outside +-min +)15( +\$$ring_inputs)$$/\1$(FLAT_FAULT_RING_MIN)\2/' \
+	  $(FLAT_FAULTS)/constraints/vsu_lane.func.sdc
+	@grep -qE '^set_input_delay +\{\*\}\$$outside +-min +$(FLAT_FAULT_RING_MIN) +\$$ring_inputs$$' \
+	  $(FLAT_FAULTS)/constraints/vsu_lane.func.sdc || { echo "flat faults: no ring input minimum of 15 ps to raise"; exit 1; }
+	@FLAT_MODE=func FLAT_CORNER=ss $(FLAT_INPUTS) FLAT_REPORTS=$(FLAT_FAULTS) FLAT_CONSTRAINTS=$(FLAT_FAULTS)/constraints \
+	  $(LAYPNR) -threads $(TOP_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_FAULTS)/flat_func_ss.log 2>&1; status=$$?; \
+	  seen=$$(grep -cE '^flat func ss: hop [0-7]: ring minimum input delay $(FLAT_FAULT_RING_MIN) ps above' \
+	    $(FLAT_FAULTS)/flat_func_ss.log); \
+	  grep -E '^flat func ss: (setup|hop [0-7]: ring)' $(FLAT_FAULTS)/flat_func_ss.log; \
+	  if [ $$status -ne 0 ] && [ $$seen -eq 8 ]; then \
+	    echo "flat timing with a ring input minimum of $(FLAT_FAULT_RING_MIN) ps: failed at all 8 hops as it must"; \
+	  else \
+	    echo "flat timing with a ring input minimum of $(FLAT_FAULT_RING_MIN) ps: exit $$status, $$seen of 8 hops failed"; exit 1; \
+	  fi
+
 $(FLAT_REPORTS)/vsu_lane.spef: $(FLAT_LANE_DEF) flow/top/lane_extract.tcl
 	@mkdir -p $(FLAT_REPORTS)
 	$(call top_run,lane_extract,FLAT_LANE_DEF=$< FLAT_REPORTS=$(FLAT_REPORTS) $(LAYPNR) -exit flow/top/lane_extract.tcl)
