@@ -150,9 +150,11 @@ if {$lane_period eq "" || ![dict exists $lane_uncertainty setup] || ![dict exist
 # takes it. The same register is found here in every lane copy. The register files are no sinks of
 # the tree.
 set clock_times {}
+set spine_late {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set name [get_full_name $pin]
   if {![regexp {^(u_lane[0-7])/} $name -> lane]} {
+    lappend spine_late [get_property $pin arrival_max_rise]
     continue
   }
   if {[get_property [get_property $pin instance] ref_name] eq "fakeregfile_128x64"} {
@@ -659,6 +661,23 @@ foreach lane $lanes {
 }
 lappend figures [list budget_misses $budget_misses]
 
+# Clock pins as the ring guarantee reads them, and the mean late arrival at each part's registers. A
+# lane's pin is read at its first clock cell, so it includes the lane's own wire behind the pin.
+if {![llength $spine_late]} {
+  error "flat: no clocked register found outside the lanes"
+}
+set csv [open ${prefix}_clocks.csv w]
+puts $csv "mode,corner,part,pin_early_ps,pin_late_ps,registers,late_mean_ps"
+foreach lane $lanes {
+  lassign [dict get $clock_pin $lane] early late
+  set lates [lmap sink [dict get $clock_times $lane] { lindex $sink 2 }]
+  puts $csv [join [list $mode $corner $lane [ps $early] [ps $late] [llength $lates] \
+    [ps [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]]] ,]
+}
+puts $csv [join [list $mode $corner spine none none [llength $spine_late] \
+  [ps [expr {[tcl::mathop::+ {*}$spine_late] / [llength $spine_late]}]]] ,]
+close $csv
+
 # ---------------------------------------------------------------------------
 # Reset inputs against their clocks
 # ---------------------------------------------------------------------------
@@ -671,7 +690,8 @@ if {$mode eq "func"} {
 # Metrics and summary
 # ---------------------------------------------------------------------------
 set written [list ${prefix}_setup.rpt ${prefix}_hold.rpt ${prefix}_electrical.rpt $ring_report $port_report \
-  $crossing_report ${prefix}_ports.csv ${prefix}_budgets.csv ${prefix}_top_ports.csv ${prefix}_ring_hold.csv]
+  $crossing_report ${prefix}_ports.csv ${prefix}_budgets.csv ${prefix}_top_ports.csv ${prefix}_ring_hold.csv \
+  ${prefix}_clocks.csv]
 if {$mode eq "func"} {
   lappend written ${prefix}_top_resets.csv
 }
