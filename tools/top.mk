@@ -311,3 +311,16 @@ top-ring-coupling-faults: top-ring-coupling tests/cases/ring_coupling_faults.py
 	$(call ring_fault,unparsed,$(RING_REPORTS)/faults/unparsed.spef,unparsed line)
 	$(call ring_fault,missing,$(RING_REPORTS)/faults/missing.spef,faults/missing.spef is missing)
 	$(call ring_fault,slew_limit,$(RING_REPORTS)/ring_coupling.spef RING_SLEW_LIMIT=$(RING_FAULT_SLEW),FAIL u_lane7-u_lane0 slew)
+
+# ---------------------------------------------------------------------------
+# Ring hop table
+# ---------------------------------------------------------------------------
+# The table reads the outputs of top-flat and top-ring-coupling, which must have run on the same top.
+HOP_TABLE := $(TOP_BUILD)/hop_table.rst
+
+.PHONY: hop-table
+hop-table: $(TOP_BUILD)/6_final.def $(TOP_LANE_LEF) scripts/hop_table.py
+	@rm -f $(HOP_TABLE)
+	python3 scripts/hop_table.py --top-def $(TOP_BUILD)/6_final.def --top-netlist $(TOP_BUILD)/6_final.v \
+	  --lane-lef $(TOP_LANE_LEF) --insertion $(LANE_ABSTRACT_DIR)/vsu_lane_insertion_ss.txt \
+	  --flat $(FLAT_REPORTS) --coupling $(RING_REPORTS)/ring_coupling.csv --out $(HOP_TABLE)
