@@ -1200,3 +1200,111 @@ holds all ones, and the revision becomes 0x31. The trial is a step of
 ``make signoff``, and on release 3.0's top it binds the 13 gates within
 25 um, with slews of 320 ps at most and half of each spare type free in the
 north band (run release_08).
+
+16 Release 3.1
+==============
+
+16.1 Lane clock distribution
+----------------------------
+
+This section gives the matched tree that feeds the eight lane clock pins
+from the trunk's tap.
+
+16.2 Ring repeater stations
+---------------------------
+
+Every bit of the four hops longer than 60 um pin to pin (1 to 2, 4 to 5, 5
+to 6 and 6 to 7) has a pin station, a ``BUFx12f_ASAP7_75t_L`` placed within
+a few um of the sending lane's ``ring_out_*`` pin, in the spine column beside
+the lane's pin edge and in bit order. It takes the place of the repair's
+first buffer. Hop 5 to 6 has a second ``BUFx12f_ASAP7_75t_L`` on the 117
+bits where it lowers the bit's delay, 24 to 60% of the way along the route
+by wire resistance (40% on the median bit). The station nets are kept out of
+the repair's 60 um split, and no bit carries more buffers than in release
+3.0. Each station drives its whole segment, whose slew with coupling doubled
+must stay under 280 ps in layout timing to leave room under the 320 ps limit
+for the sign-off's own reading.
+
+In run release_08 hop 1 to 2 spans 62.3 to 92.0 um pin to pin, hops 4 to 5
+and 6 to 7 span 67.8 to 98.2 um and hop 5 to 6 spans 99.8 to 130.3 um. The
+ten longest bits of each hop are routed 120 to 131 um, 132 to 155 um, 207 to
+245 um and 142 to 154 um in that order. The repair gave each bit of hops 1 to
+2, 4 to 5 and 6 to 7 one buffer, or two on 1, 9 and 48 bits. Each bit of hop
+5 to 6 carries one to four cells (one on 128 bits, two on 128, three on 55
+and four on one), most of them pairs of ``INVx1`` and ``INVx2``.
+
+The stations were timed by the layout timer at SS with the 5% derate of the
+constraints, on each bit's extracted wires from run release_08's ring
+coupling estimate. The nets of a bit are joined where its repair cells
+stood, every coupling capacitance is doubled to ground, and the far end
+carries the receiving lane's ``ring_in_*`` pin (0.92 fF). Timed the same
+way, release 3.0's own repair chains read from 4.9 ps more to 13.4 ps less
+than the routed top on the same wires at SS, and within 2.5 ps of it at FF.
+The difference lies in the first repair cell, whose input slew comes from
+the lane driving the whole first net. A pin station sees the lane pin at
+about 3 fF instead.
+
+``BUFx12f_ASAP7_75t_L`` is the fastest of the four candidate cells
+(``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``, all LVT) on every hop. On
+the longest bit of hops 1 to 2, 4 to 5, 5 to 6 and 6 to 7 it takes 61.5,
+82.3, 164.4 and 111.9 ps from pin to pin, 10 to 14 ps less than
+``BUFx6f_ASAP7_75t_L``, the next best. Its own delay is 24 to 29 ps. The
+larger ``BUFx16f`` and ``BUFx24`` are no faster, because the wire's
+resistance dominates. A second station pays only on hop 5 to 6, where it
+costs 29 to 43 ps and lowers the longest bit from 164.4 to 141.1 ps. On the
+longest bits of hops 1 to 2 and 4 to 5 it would add 16.5 and 13.4 ps. On hop
+6 to 7 it would save 3.3 ps on the longest bit, which carries one repair
+buffer in release 3.0 and therefore keeps one station.
+
+The top's share of each long hop at SS is summed below against the 0.211 ns
+of section 11.2. It adds the slowest bit's stations and wire with coupling
+doubled, the clock term and the 3 ps pin spread. The clock term is the
+on-chip variation between the sending lane's late and the receiving lane's
+early clock pin arrival beyond their common path, as run release_08's flat
+timing reads it with 22.8 ps of common path pessimism on each of these hops.
+The floor is release 3.0's least ring setup margin, 48.9 ps at lane 6
+``ring_in_tag[21]`` in run release_08's flat timing, which lies on the
+lane's side of that port.
+
+====== ======== ============================== ======== ===== ====== ===== ====== =====
+Hop    Stations Slowest bit, routed            Stations Clock Pin    Sum   Margin Over
+       per bit                                 and wire (ps)  spread (ps)  (ps)   floor
+                                               (ps)           (ps)                (ps)
+====== ======== ============================== ======== ===== ====== ===== ====== =====
+1 to 2 1        ``ring_out_be[0]``, 120 um     82.1     13.1  3.0    98.2  112.8  63.9
+4 to 5 1        ``ring_out_data[238]``, 132 um 94.6     13.2  3.0    110.8 100.2  51.3
+5 to 6 1 or 2   ``ring_out_data[249]``, 202 um 146.3    13.0  3.0    162.3 48.7   -0.2
+6 to 7 1        ``ring_out_data[242]``, 154 um 111.9    13.2  3.0    128.1 82.9   34.0
+====== ======== ============================== ======== ===== ====== ===== ====== =====
+
+Hops 1 to 2, 4 to 5 and 6 to 7 keep 34.0 ps or more above the floor. Hop 5
+to 6 ends 0.2 ps under it on release 3.0's routes. Its sum is set by the 76
+bits routed over 176 um, up to 245 um against 125 um pin to pin. Among the
+bits routed within 200 um the slowest reads 139.5 ps, which gives a sum of
+155.5 ps and a margin of 55.5 ps, 6.6 ps over the floor. The track plan of
+section 16.3 must therefore keep every route of hop 5 to 6 within 200 um.
+
+With coupling doubled the slowest segment reads 175, 216 and 264 ps on hops
+1 to 2, 4 to 5 and 6 to 7, and 248 ps on the bits of hop 5 to 6 that carry
+two or more repair cells in release 3.0. Five bits of hop 5 to 6 with one
+repair buffer in release 3.0 (``ring_out_data[19]``, ``[22]``, ``[61]``,
+``[78]`` and ``[82]``, routed 142 to 167 um) read 282 to 297 ps with one
+station. That is under the 320 ps limit but above the 280 ps target, and a
+larger cell does not help (286 ps with ``BUFx24_ASAP7_75t_L``). A second
+station would bring them to 96 to 136 ps and lower their delay by 3.6 to
+6.2 ps, but it would exceed their release 3.0 buffer count, so they stay an
+open item of this section.
+
+The stations do not endanger hold. A station is faster than the repair's
+``BUFx2``, ``INVx1`` and ``INVx2`` cells, so the least wire delay w of
+section 11.3 falls on these hops from 30.4 to 44.0 ps to 20.1 to 30.4 ps at
+FF, and from 56.5 to 78.1 ps to 30.4 to 42.1 ps at SS. With release 3.0's
+other terms the ring hold guarantee then allows 41.9 ps or more at FF and
+53.9 ps or more at SS, against the ring inputs' 15 ps minimum delay. The
+matched tree of section 16.1 changes D and S.
+
+16.3 Top routing
+----------------
+
+This section gives the track plan of the spine column and of row 1, by hop,
+with the crossings of the lane clock tree.
