@@ -142,7 +142,7 @@ proc hold_recovery_choice {corners margin guard masters names fixed {share 1}} {
     set ends {}
     set on_path {}
     foreach corner $corners {
-      set path [find_timing_paths -through $output -path_delay min -corner $corner]
+      set path [lindex [find_timing_paths -through $output -path_delay min -corner $corner -sort_by_slack] 0]
       if {$path eq ""} {
         set keep 1
         break

@@ -223,6 +223,38 @@ proc match_lane_mean {estimate} {
   return "[join [lrange $best 0 2] {, }] at the root, pair and row points"
 }
 
+proc lane_spread {} {
+  set late  [lmap arrival [lane_pin_arrivals] { lindex $arrival 1 }]
+  set early [lmap arrival [lane_pin_arrivals] { lindex $arrival 2 }]
+  list [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
+       [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]
+}
+
+# On the extracted wires the north and south pair points may each take their own cell: the two that
+# give the smallest spread of the pins, at SS late and FF early alike, with the lanes' mean still
+# within the limit of the spine's, are kept.
+proc trim_lane_branches {} {
+  set block [ord::get_db_block]
+  set pairs [list [$block findInst clkbuf_lane_north] [$block findInst clkbuf_lane_south]]
+  set names [lmap inst $pairs { $inst getName }]
+  unset_dont_touch $names
+  set best [concat [lmap inst $pairs { [$inst getMaster] getName }] [tcl::mathfunc::max {*}[lane_spread]]]
+  foreach north $::lane_pair_cells {
+    foreach south $::lane_pair_cells {
+      replace_cell [lindex $names 0] $north
+      replace_cell [lindex $names 1] $south
+      set spread [tcl::mathfunc::max {*}[lane_spread]]
+      if {abs([lane_mean_gap]) <= $::lane_mean_limit && $spread < [lindex $best 2]} {
+        set best [list $north $south $spread]
+      }
+    }
+  }
+  replace_cell [lindex $names 0] [lindex $best 0]
+  replace_cell [lindex $names 1] [lindex $best 1]
+  set_dont_touch $names
+  return "[lindex $best 0] north and [lindex $best 1] south"
+}
+
 proc report_lane_tree {stage} {
   set late  {}
   set early {}

@@ -120,6 +120,31 @@ foreach net [$block getNets] {
   }
 }
 puts "route: $straps M7 strap pieces in the spine column close [join $strap_closed_layers { and }] beneath them"
+
+# The lane tree and the listed hops' station nets are routed first and give way last, each bounded by its
+# pins' span with some slack, so that the signal nets route round them and the tree's crossings of the
+# hops are taken before the hops' own.
+set led 0
+set lead_nets [lane_tree_nets]
+foreach inst [$block getInsts] {
+  if {[regexp {^station_(u_lane[0-7])_} [$inst getName] -> lane] && $lane in $lead_route_lanes} {
+    lappend lead_nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
+  }
+}
+foreach name [lsort -unique $lead_nets] {
+  set net [$block findNet $name]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
+  lead_route $name [expr {$lead_route_stretch * $span + $lead_route_slack}]
+  incr led
+}
+puts "route: $led lane tree and station nets of [join $lead_route_lanes {, }] routed first"
 global_route -allow_congestion -congestion_report_file $reports/7_route_congestion.rpt
 
 # ---------------------------------------------------------------------------
@@ -162,6 +187,7 @@ read_spef $build_dir/7_route_lanes.spef
 global_route -start_incremental
 report_lane_tree route_before
 puts "route: lane tree takes [match_lane_mean {}]"
+puts "route: lane tree pair points take [trim_lane_branches]"
 regroup
 detailed_placement
 global_route -end_incremental

@@ -197,6 +197,7 @@ set lane_tree_cells  {BUFx4_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L 
 set lane_root_cells  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set lane_pair_cells  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set lane_row_cells   {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set lane_mean_limit  2.0      ;# ps between the lanes' and the spine's mean late insertion at SS
 set lane_tree_clearance 5.0   ;# um between a trunk cell and a branch point of the lane tree
 set lane_tree_rule   lane_tree
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -223,6 +224,9 @@ set route_setup_margin 5
 set route_hold_margin  4
 set route_recovery_guard 0.5 ;# ps above the margin that a removal must leave on global routes
 set filler_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set lead_route_stretch 1.2      ;# longest route of a net routed first, against its pins' span
+set lead_route_slack   5.0      ;# um added to it
+set lead_route_lanes   {}       ;# hops whose station nets are routed first, by sending lane
 
 # Ring hops spaced by a non-default rule of double spacing, each named by the lane that drives it. None
 # is listed: with hop 5 to 6 spaced its worst connection read 408 ps with the coupling doubled, against
@@ -270,25 +274,30 @@ proc repair_electrical {args} {
   set_case_analysis 0 $held
 }
 
-# The lane's timing view asks less of some lane inputs than their port budgets (Noyon-VSU
-# specification, section 11.2): rst_n needs 71 ps before the clock at SS where its budget leaves the
-# top 600 ps, so repairs let the reset chain to the far lanes run past the edge that flat timing
-# checks. The layout stages bound these paths by their budgets, less a guard for the spine's skew
-# against its mean. The bounds are the layout's own; the constraints that sign-off reads hold none.
-set lane_input_budgets {
-  rst_n     600
-  ctl_*     600
-  scan_in*  650
+# The lane's timing view asks less of the lane's control, status, reset and scan ports than their
+# port budgets (Noyon-VSU specification, section 11): rst_n needs 71 ps before the clock at SS where
+# its budget leaves the top 600 ps, and a status output that the view gives late still owes the top
+# its budget's hold. The repairs then let such paths run past the edges that flat timing checks, as
+# the reset chain to lane 3 did by 21 ps. The layout stages bound each such path: a longest delay into
+# or out of the lane ports of its budget less 30 ps for the spine's skew against its mean, and a least
+# delay of 10 ps out of the status ports, which covers their -20 ps hold budget against the capturing
+# flops' skew. These bounds are the layout's own; the constraints that sign-off reads hold none.
+set lane_budget_bounds {
+  to   rst_n      max 570
+  to   ctl_*      max 570
+  to   scan_in*   max 620
+  from sts_*      max 570
+  from scan_out*  max 620
+  from sts_*      min 10
 }
-set lane_budget_guard 30   ;# ps
 
 proc time_lane_budgets {} {
-  foreach {pattern budget} $::lane_input_budgets {
+  foreach {side pattern kind bound} $::lane_budget_bounds {
     set pins [get_pins -quiet u_lane*/$pattern]
     if {![llength $pins]} {
-      error "no lane input matches $pattern"
+      error "no lane port matches $pattern"
     }
-    set_max_delay [expr {$budget - $::lane_budget_guard}] -ignore_clock_latency -to $pins
+    set_${kind}_delay $bound -ignore_clock_latency -$side $pins
   }
 }
 
