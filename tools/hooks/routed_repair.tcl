@@ -45,3 +45,8 @@ proc end_routed_edit {keep} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# A net that the router takes first and that gives way last, routed no longer than the given length.
+proc lead_route {net length} {
+  set_net_routing -max_length $length [get_nets $net]
+}
