@@ -147,7 +147,7 @@ SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 SIGNOFF_BUILD_STEPS := lane-final top-final top-power
 SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
 SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop \
-                       latency-table top-ring-coupling top-spare-trial saturation-proof saturation-proof-mutants
+                       latency-table top-ring-coupling hop-table top-spare-trial saturation-proof saturation-proof-mutants
 SIGNOFF_LEVELS      := vsu_lane noyon_vsu
 
 .PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final

@@ -155,7 +155,7 @@ proc place_ring_stations {} {
         set x [station_slot halfway $middle $west $edge $width]
         set second [insert_station [get_nets [$output getName]] station_${name}_${bit}_half $x $middle]
         lappend stations $second
-        lappend nets $output
+        lappend nets [[$second findITerm A] getNet]
         set output [[$second findITerm Y] getNet]
       }
       lappend nets $output
