@@ -144,7 +144,7 @@ foreach name [lsort -unique $lead_nets] {
   lead_route $name [expr {$lead_route_stretch * $span + $lead_route_slack}]
   incr led
 }
-puts "route: $led lane tree and station nets of [join $lead_route_lanes {, }] routed first"
+puts "route: $led nets routed first, the lane tree's and the stations' of [llength $lead_route_lanes] hops"
 global_route -allow_congestion -congestion_report_file $reports/7_route_congestion.rpt
 
 # ---------------------------------------------------------------------------

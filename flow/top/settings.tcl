@@ -285,7 +285,7 @@ proc repair_electrical {args} {
 set lane_budget_bounds {
   to   rst_n      max 570
   to   ctl_*      max 570
-  to   scan_in*   max 620
+  to   scan_in*   max 570
   from sts_*      max 570
   from scan_out*  max 620
   from sts_*      min 10
