@@ -1204,26 +1204,194 @@ north band (run release_08).
 16 Release 3.1
 ==============
 
+Release 3.0 left two of the design's own checks open. Flat timing's ring
+hold guarantee allowed 14.8 ps at hop 3 to 4 at SS against the ring inputs'
+15 ps minimum, and the ring coupling estimate read 321.7 ps on hop 5 to 6
+with the coupling doubled against the 320 ps limit (run release_08).
+Release 3.1 closes both in the top's layout alone. The RTL (release 3.0's
+freeze), the lane master and its products, the outlines, the pins and their
+order, the partition budgets, the grid of section 15.2, the clocks, modes,
+level and port names, spares and revision cells are those of release 3.0,
+and the limits do not change. The lane's DEF, netlist, GDS, LEF and SS, TT
+and FF views rebuilt at this release have release 3.0's sums (build x6).
+
+Flat timing's ring hold guarantee now removes the clock pessimism of the
+two lane clock pins' common path (commit b6f0668). Each hop's two pins are
+traced up the top's tree to the last cell that both pass through, and the
+early to late spread of the clock at that point is taken off S in the
+condition of section 11.3, as the sign-off's timer does on real paths.
+
+The figures of this section come from build b31 at commit ec1e3cf, the
+commit from which the release run release_09 is built, unless another run
+is named.
+
 16.1 Lane clock distribution
 ----------------------------
 
-This section gives the matched tree that feeds the eight lane clock pins
-from the trunk's tap.
+Up to release 3.0 each lane clock pin took buffers of its own, chosen on
+that pin alone (section 9). Release_08's route stage left the eight pins
+16.8 ps apart at SS late, so two ring neighbours differed by that much
+before on-chip variation. From release 3.1 the pins are fed by a matched
+tree from the trunk's tap, built by the top's CTS stage
+(``flow/top/lane_tree.tcl``), and the per-pin buffers are gone.
+
+The tree's points are found from the lanes' clock pins. Each row point lies
+on the spine's centre line midway between the two pins of its row, each
+pair point midway between two row points, and the tap midway between the
+two pair points. The cells of the tree are listed below with their points
+in die coordinates and the cells that the CTS and route stages chose. All
+are ``_ASAP7_75t_L`` cells.
+
+=================================== ===== ================= ======= ======= =========
+Instance                            Level Point x, y (um)   CTS     Route   Feeds
+=================================== ===== ================= ======= ======= =========
+``clkbuf_lane_trim``                trim  tap row           BUFx4   BUFx4   root
+``clkbuf_lane_root``                root  tap row, 146.172  BUFx16f BUFx24  pairs
+``clkbuf_lane_north``               pair  139.131, 225.756  BUFx12f BUFx12f rows 0, 1
+``clkbuf_lane_south``               pair  139.131, 66.588   BUFx12f BUFx16f rows 2, 3
+``clkbuf_lane_u_lane0_u_lane7``     row   139.131, 257.532  BUFx12f BUFx12f lanes 0, 7
+``clkbuf_lane_u_lane1_u_lane6``     row   139.131, 193.980  BUFx12f BUFx12f lanes 1, 6
+``clkbuf_lane_u_lane2_u_lane5``     row   139.131, 98.364   BUFx12f BUFx12f lanes 2, 5
+``clkbuf_lane_u_lane3_u_lane4``     row   139.131, 34.812   BUFx12f BUFx12f lanes 3, 4
+=================================== ===== ================= ======= ======= =========
+
+The branches of a level match by geometry. Each pair point lies 79.584 um
+from the tap and 31.776 um from each of its row points, and each row point
+13.011 um from each of its pins. The trim buffer and the root stand in the
+tap's row beside the trunk's last cell. The trim buffer stays a ``BUFx4``
+whatever the root becomes, so the load on the tap net stays as the tree
+builder saw it. Every cell is centred on its point in the row that holds
+it, fixed there (FIRM) and dont_touch. The tree's nets are clock nets with
+the non-default rule ``lane_tree`` (double spacing, single width). The
+trunk of five ``BUFx16f`` keeps each of its cells 5 um from the height of
+any branch point, so ``clkbuf_trunk_3``, which fell about 1.4 um from row
+1's point, stands 5 um below it.
+
+The tree builder then builds the tree from the tap to the spine's flops and
+clock gates with the lane tree fixed. After it, the lanes' mean is matched
+to the spine's by choosing one cell for each level: the root from nine
+buffers (``BUFx2`` to ``BUFx24``), both pair points from seven (``BUFx4`` to
+``BUFx16f``) and the four row points from ``BUFx12f`` and ``BUFx16f``, which
+keep the pins' slew near that of the lane's timing view (32.7 to 40.4 ps
+over the combinations tried in build b31). A level's cell changes every lane alike, so the match stands.
+The measure is the lanes' mean late insertion at SS, the mean late arrival
+at the eight pins plus the lane's own mean insertion of 212.9 ps, which the
+lane's abstract step writes beside its SS view, against the mean late
+arrival at the spine's flops. Of the 126 combinations the one nearest is
+kept.
+
+At the route stage the lane tree's nets are routed first, each bounded to
+1.2 times its pins' span plus 5 um, so the signal nets route round the tree
+and its crossings of the ring hops come before the hops' own. On the
+extracted wires after detailed routing the choice of one cell a level is
+made again, since routing had moved the lanes' mean to 4.8 ps behind the
+spine's and spread the pins over 3.0 ps. A trim per branch follows. The
+north and south pair cells may then differ, where that narrows the pins'
+spread at SS late and FF early with the lanes' mean still within 2 ps of
+the spine's. The changed nets are routed again.
+
+The targets of the lane clock distribution are listed below with the
+figures of build b31 on extracted wires after routing, and those of release
+3.0 (run release_08) where they were read.
+
+=============================== ============= ======================== ========================
+Figure                          Target        Build b31                Release 3.0, release_08
+=============================== ============= ======================== ========================
+Pins' spread, SS late           3 ps or less  0.8 ps (304.2 to 305.0)  16.8 ps (263.3 to 280.1)
+Pins' spread, FF early          3 ps or less  0.5 ps (167.0 to 167.5)  7.5 ps (146.7 to 154.2)
+Lanes' mean less spine's, SS    within 2 ps   -0.8 ps (517.5, 518.3)   +5.6 ps (487.8, 482.2)
+Control and status budgets      every one     every one holds          not read here
+Ring hold spare, SS             2 ps or more  44.6 ps (hop 2 to 3)     -0.2 ps (hop 3 to 4)
+Ring hold spare, FF             2 ps or more  30.1 ps (hop 2 to 3)     not read here
+=============================== ============= ======================== ========================
+
+The pins and the means are the route stage's readings. The budgets and the
+ring hold guarantee are flat timing's, which passes at func SS, FF and TT
+and shift SS and FF. Release 3.0's ring hold row was read without the
+common path credit. Timed with the credit in run hC, release 3.0's top
+keeps 26.7 ps at SS (hop 0 to 1) and 24.0 ps at FF (hop 3 to 4), and hop 3
+to 4 allows 44.2 ps at SS. The credit thus gives most of the gain at hop 3
+to 4, and the matched pins the rest. The status hold budgets, which an
+offset between the means endangers first, keep 2.7 ps or more at FF in
+build b31.
+
+The common point of each hop follows from the tree. Hops 0 to 1 and 6 to 7
+meet at the north pair cell, hops 2 to 3 and 4 to 5 at the south pair cell,
+hops 3 to 4 and 7 to 0 at their row cell, and hops 1 to 2 and 5 to 6 divide
+at the root. The on-chip variation left below the common point is therefore
+largest on hops 1 to 2 and 5 to 6, 10.9 and 10.8 ps at SS and 7.5 ps at FF,
+against 5.5 to 5.6 ps and 3.8 ps on the pair hops and 1.6 ps on the row
+hops. Flat timing's ring hold CSV gives every hop's terms.
+
+Build b31's hop table reads the pins at their first clock cell inside the
+lane, 307.8 to 308.6 ps at SS late. That reading includes the lane's wire
+from its clock port, which the view's 212.9 ps counts too, and it puts the
+lanes' mean 2.8 ps above the spine's. Flat timing reads the mean late
+arrival at the lanes' registers as 527.8 ps against the spine's 518.3 ps,
+9.5 ps later, so the lane's own insertion in flat timing lies about 10 ps
+above the view's mean. The measure of this section follows the view and
+does not see that difference, which is not explained here and is a listed
+weakness. Every budget still holds in flat timing.
 
 16.2 Ring repeater stations
 ---------------------------
 
 Every bit of the four hops longer than 60 um pin to pin (1 to 2, 4 to 5, 5
-to 6 and 6 to 7) has a pin station, a ``BUFx12f_ASAP7_75t_L`` placed within
-a few um of the sending lane's ``ring_out_*`` pin, in the spine column beside
-the lane's pin edge and in bit order. It takes the place of the repair's
-first buffer. Hop 5 to 6 has a second ``BUFx12f_ASAP7_75t_L`` on the 117
-bits where it lowers the bit's delay, 24 to 60% of the way along the route
-by wire resistance (40% on the median bit). The station nets are kept out of
-the repair's 60 um split, and no bit carries more buffers than in release
-3.0. Each station drives its whole segment, whose slew with coupling doubled
-must stay under 280 ps in layout timing to leave room under the 320 ps limit
-for the sign-off's own reading.
+to 6 and 6 to 7) carries repeater stations of ``BUFx12f_ASAP7_75t_L`` and
+no other cell (``flow/top/stations.tcl``). The stations are inserted at
+placement, after the spare cells. The placer's timing buffers and inverter
+pairs on those bits are removed first (308 cells in build b31), and each bit
+gets a pin station beside the sending lane's pin edge in the spine column.
+The stations stand 3 um in from the inner side of the lane's 2 um channel
+(``station_edge_gap``), in the row of the bit's pin, and the stations of one
+row take sites from there inward in bit order, so the bits keep their order
+along the edge and no two nets of a hop cross.
+
+On hop 5 to 6 a bit whose pins lie more than 114 um apart gets a second
+station halfway along the hop, in the same column and order, in the rows
+of the output field moved up by half the hop's mean rise. The length is
+chosen because every bit of hop 5 to 6 that carried a single repair buffer
+in release 3.0 lay 113.7 um or less pin to pin. A bit with two stations
+therefore had at least two repair cells in release 3.0, and no bit carries
+more buffers than it did then. Build b31 holds 1,413 stations, 312 on each
+of the four hops and 165 second stations on hop 5 to 6.
+
+The stations are FIRM, and the stations and every net of their bits are
+dont_touch, so the repairs' 60 um split and their timing and hold repairs
+leave the hops as placed. Before commit ec1e3cf the net between a bit's two
+stations was left out, and ten bits took a ``BUFx2`` there. The top's cell
+area at the route stage rises from 1,721.7 um2 (release_08) to 2,040.2 um2.
+
+The station variants tried before the final placement are listed below,
+each on a full build of the top. The slew is the ring coupling estimate's
+worst connection with the coupling doubled.
+
+================== ======================================= ========== ======== ===========================
+Build              Stations                                Worst slew Over     Flat timing budgets
+                                                           (ps)       320 ps
+================== ======================================= ========== ======== ===========================
+b31, first pass    ``BUFx6f``, one a bit                   384.5      19       ring hold at lane 4 (16.5),
+                                                                               ``rst_n`` to lane 3
+x1                 ``BUFx12f``, no gap, one a bit          394.0      12       3 misses at SS
+x2                 ``BUFx12f``, 3 um gap, one a bit        354.7      1        every one holds
+x3                 x2 with the second station and the      347.5      2        1 miss
+                   placer's buffers removed
+================== ======================================= ========== ======== ===========================
+
+The rest of the gain came from the order of routing (section 16.3) and the
+layout bounds (section 16.4).
+
+The stations were derived before the build from run release_08's routed
+top, as follows. A pin station within a few um of the sending lane's
+``ring_out_*`` pin takes the place of the repair's first buffer. The
+derivation gave hop 5 to 6 a second ``BUFx12f_ASAP7_75t_L`` on the 117 bits
+where it lowers the bit's delay, 24 to 60% of the way along the route by
+wire resistance (40% on the median bit). The build replaced that choice by
+the pin-distance rule above, which gives 165 bits. The station nets are kept
+out of the repair's 60 um split, and no bit carries more buffers than in
+release 3.0. Each station drives its whole segment, whose slew with coupling
+doubled must stay under 280 ps in layout timing to leave room under the
+320 ps limit for the sign-off's own reading.
 
 In run release_08 hop 1 to 2 spans 62.3 to 92.0 um pin to pin, hops 4 to 5
 and 6 to 7 span 67.8 to 98.2 um and hop 5 to 6 spans 99.8 to 130.3 um. The
@@ -1281,30 +1449,149 @@ Hops 1 to 2, 4 to 5 and 6 to 7 keep 34.0 ps or more above the floor. Hop 5
 to 6 ends 0.2 ps under it on release 3.0's routes. Its sum is set by the 76
 bits routed over 176 um, up to 245 um against 125 um pin to pin. Among the
 bits routed within 200 um the slowest reads 139.5 ps, which gives a sum of
-155.5 ps and a margin of 55.5 ps, 6.6 ps over the floor. The track plan of
-section 16.3 must therefore keep every route of hop 5 to 6 within 200 um.
+155.5 ps and a margin of 55.5 ps, 6.6 ps over the floor. The derivation
+therefore asked the track plan of section 16.3 to keep every route of hop 5
+to 6 within 200 um. The build does not, and hop 5 to 6 still keeps 63.6 ps,
+14.7 ps over the floor.
 
-With coupling doubled the slowest segment reads 175, 216 and 264 ps on hops
-1 to 2, 4 to 5 and 6 to 7, and 248 ps on the bits of hop 5 to 6 that carry
-two or more repair cells in release 3.0. Five bits of hop 5 to 6 with one
-repair buffer in release 3.0 (``ring_out_data[19]``, ``[22]``, ``[61]``,
-``[78]`` and ``[82]``, routed 142 to 167 um) read 282 to 297 ps with one
-station. That is under the 320 ps limit but above the 280 ps target, and a
-larger cell does not help (286 ps with ``BUFx24_ASAP7_75t_L``). A second
-station would bring them to 96 to 136 ps and lower their delay by 3.6 to
-6.2 ps, but it would exceed their release 3.0 buffer count, so they stay an
-open item of this section.
+With coupling doubled the derivation's slowest segment reads 175, 216 and
+264 ps on hops 1 to 2, 4 to 5 and 6 to 7, and 248 ps on the bits of hop 5
+to 6 that carry two or more repair cells in release 3.0. Five bits of hop 5
+to 6 with one repair buffer in release 3.0 (``ring_out_data[19]``,
+``[22]``, ``[61]``, ``[78]`` and ``[82]``, routed 142 to 167 um) read 282 to
+297 ps with one station. A larger cell does not help (286 ps with
+``BUFx24_ASAP7_75t_L``), and a second station would exceed their release
+3.0 buffer count, so they keep one station.
+
+The built long hops are listed below. Distances and routed wire are those
+of build b31's hop table, the setup margin is the least of either side at
+any ring input of the receiving lane in flat timing at SS, and the slew is
+the ring coupling estimate's worst connection with the coupling doubled.
+
+====== =============== ======== ============== ================================= ========================
+Hop    Pin to pin (um) Stations Routed wire    Worst slew, coupling doubled (ps) Setup margin at SS (ps)
+                       a bit    (um)
+====== =============== ======== ============== ================================= ========================
+1 to 2 61.7 to 91.6    1        71.7 to 146.1  184.3 (``ring_out_tag[6]``)       70.0 (``ring_in_tag[10]``)
+4 to 5 67.6 to 97.4    1        79.8 to 138.9  164.5 (``ring_out_data[210]``)    79.3 (``ring_in_tag[10]``)
+5 to 6 99.6 to 129.5   1 or 2   114.8 to 257.6 310.5 (``ring_out_data[81]``)     63.6 (``ring_in_tag[10]``)
+6 to 7 67.6 to 97.4    1        78.8 to 197.8  221.9 (``ring_out_data[250]``)    82.4 (``ring_in_tag[10]``)
+====== =============== ======== ============== ================================= ========================
+
+Every margin lies on the lane's side of its port and keeps 14.7 ps or more
+above the floor. Hop 5 to 6 misses the 280 ps slew target on three
+connections, ``u_lane5/ring_out_data[81]`` at 310.5 ps, ``[64]`` at
+303.7 ps and ``[33]`` at 280.4 ps. Each is a single-station bit whose pins
+lie under 114 um apart. All three stay under the estimate's 320 ps limit,
+the worst by 9.5 ps, and the estimate passes (release 3.0: 321.7 ps, a
+fail). The 280 ps target stays a listed miss of this release. Every other
+hop keeps its worst connection at 221.9 ps or less.
 
 The stations do not endanger hold. A station is faster than the repair's
 ``BUFx2``, ``INVx1`` and ``INVx2`` cells, so the least wire delay w of
 section 11.3 falls on these hops from 30.4 to 44.0 ps to 20.1 to 30.4 ps at
-FF, and from 56.5 to 78.1 ps to 30.4 to 42.1 ps at SS. With release 3.0's
-other terms the ring hold guarantee then allows 41.9 ps or more at FF and
-53.9 ps or more at SS, against the ring inputs' 15 ps minimum delay. The
-matched tree of section 16.1 changes D and S.
+FF, and from 56.5 to 78.1 ps to 30.4 to 42.1 ps at SS, by the derivation's
+estimate. With release 3.0's other terms the ring hold guarantee then
+allows 41.9 ps or more at FF and 53.9 ps or more at SS, against the ring
+inputs' 15 ps minimum. In build b31, with the matched tree and the common
+path credit, flat timing reads w as 18.7 to 32.8 ps at FF on these hops and
+allows 57.4 to 71.2 ps at FF and 81.5 to 94.9 ps at SS.
 
 16.3 Top routing
 ----------------
 
-This section gives the track plan of the spine column and of row 1, by hop,
-with the crossings of the lane clock tree.
+The top's global route of build b31 ends with 41 edges over capacity,
+against 19 in release_08, and detailed routing ends with no violation. The
+stations set the column and the bit order of each long hop beside its
+sending lane (section 16.2), and the route stage routes the lane tree's nets
+first (section 16.1). It assigns no tracks or sides to the hops beyond that.
+
+Three track plans were tried, each as a choice of the nets that the router
+takes first, as listed below. The last four builds carry the layout bounds
+of section 16.4.
+
+================== ===================================== ========== ================ =========
+Build              Routed first                          Worst slew Budgets missed   Global
+                                                         (ps)                        route
+                                                                                     edges
+================== ===================================== ========== ================ =========
+x3                 station nets of all four hops         313.1      2                78
+x3                 hop 5 to 6 station nets and the tree  325.2      3                75
+b31, earlier pass  station nets of all four hops         336.3      not read here    422
+x4                 hop 5 to 6 station nets               310.3      0                149
+x5                 the lane tree alone                   270.9      0                26
+b31, commit        the lane tree alone                   310.5      0                41
+ec1e3cf
+================== ===================================== ========== ================ =========
+
+Routing station nets first raised the edges over capacity in every build,
+so only the lane tree is routed first. Commit ec1e3cf then kept the net
+between the two stations of a hop 5 to 6 bit dont_touch (section 16.2), and
+build b31 read 15 edges more than build x5 and a worst slew 39.6 ps higher.
+The cause of the 41 edges is known no further. The congestion report that
+build b31 leaves was rewritten by the route stage's later incremental
+session, so it does not list the edges counted. No track plan of the three
+reached zero edges, so the 41 edges stay listed with build b31's figure.
+No target of the requirements is set on them.
+
+16.4 Layout bounds on lane ports
+--------------------------------
+
+The lane's timing view asks less of some lane ports than their budgets of
+section 11.2. ``rst_n`` needs 71 ps before the clock at SS in the view,
+where its budget leaves the top 600 ps, and a status output that the view
+gives late still owes the top its budget's hold. The layout's repairs time
+the top against the view, so they let such paths run past the budget edges
+that flat timing checks. In an early pass of build b31, ``rst_n`` to lane 3
+missed its budget by 21.4 ps. Release 3.0 met it only because a global
+sizing pass had upsized the reset chain. Builds x3 and x4 missed a status
+hold budget by 0.5 to 3.0 ps and a scan output setup budget by 15.8 to
+25.1 ps (lane 4 ``scan_out[3]``).
+
+The CTS and route stages therefore bound these paths themselves, after
+every read of the constraints (``time_lane_budgets`` in
+``flow/top/settings.tcl``). The bounds are listed below. Each maximum is a
+``set_max_delay -ignore_clock_latency`` and leaves 30 ps of the budget for
+the skew of the spine's flops against their mean. The minimum of 10 ps on
+the status outputs covers their -20 ps hold budget against the skew of the
+capturing flops.
+
+============== ========= ================= ========== ===========
+Lane pins      Paths     Bound             Value (ps) Budget (ps)
+============== ========= ================= ========== ===========
+``rst_n``      into      ``set_max_delay`` 570        600
+``ctl_*``      into      ``set_max_delay`` 570        600
+``scan_in*``   into      ``set_max_delay`` 620        600
+``sts_*``      out of    ``set_max_delay`` 570        600
+``scan_out*``  out of    ``set_max_delay`` 620        650
+``sts_*``      out of    ``set_min_delay`` 10         -20 (hold)
+============== ========= ================= ========== ===========
+
+The bounds are the layout's own. The sign-off's constraints hold none of
+them, and flat timing checks the budgets themselves. With the bounds every
+budget holds in flat timing of builds x4, x5 and b31. In build b31
+``rst_n`` keeps 117.8 ps at SS (lane 3) and every scan budget 29.1 ps or
+more. The bound on the scan inputs is 20 ps above their 600 ps budget, not
+30 ps below it, so it does not hold them to their budget edge. That is a
+listed weakness of the settings.
+
+16.5 Lane ring output load
+--------------------------
+
+The lane's constraints load every ``ring_out_*`` port with 45 fF for both
+the longest and the shortest paths (section 15.4). That is safe for setup
+and slew, but not for hold. A pin station puts a light load on the lane's
+output, so the output switches sooner than the lane's own timing assumed
+when it closed the 20 ps hold guarantee of section 11.3 on it. The first
+pass of build b31, with a ``BUFx6f`` pin station on every bit, showed this. The lane's
+side of the ring output hold budget at FF kept 0.5, -0.3, 0.1 and 0.4 ps at
+lanes 1, 4, 5 and 6, which drive stations, against 2.6 to 5.1 ps at the
+lanes without, and lane 4 missed by 0.3 ps.
+
+The 3 um gap of section 16.2 puts more wire on the first net. In build b31
+the lane's side keeps 1.2 to 2.0 ps at the station lanes against 3.5 to
+4.8 ps at the others. The built top thereby stays within the lane's
+assumption, but narrowly and only through its own layout. This is a listed
+weakness of the lane's constraints. A later lane release should set a
+minimum load on the ring outputs, as small as any top may put there, and
+close the hold guarantee against it.
