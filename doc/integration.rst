@@ -101,11 +101,17 @@ with the guarantee H = 20 ps, the hold uncertainty u = 8 ps, the least ring
 wire delay w, the spread D between the reference register's late and early
 arrival behind a lane's clock pin, and the largest difference S between a
 receiving lane's late and its sender's early clock pin arrival, all at FF.
-The figures of each release are listed in section 2.4. The control and reset
+From release 3.1 flat timing checks the condition at SS and FF with the
+clock reconvergence pessimism removed. The two lanes' clock pins are traced
+up the top's tree to their common point, the last cell that both pass
+through, and the early to late spread of the clock at that point is taken
+off S, as the sign-off's timer takes it off real paths. Up to release 3.0 S
+was taken whole. The figures of each release are listed in section 2.4. The control and reset
 inputs are driven by spine registers, which state no minimum delay, so they
 take none. The top counts its own ports from the spine's registers, which can
-lead a lane's by the variation of its tree and by up to half the step of the
-buffers that set each lane's clock pin (section 4.3), so the operand, result
+lead a lane's by the variation of its tree and, up to release 3.0, by up to
+half the step of the buffers that set each lane's clock pin (section 4.3),
+so the operand, result
 and scan inputs, which come from the top's ports, may change 30 ps before the
 lane's reference clock. The status outputs feed spine registers that the
 tree can clock behind the lane's, so they hold 20 ps. Release 2.0 raised
@@ -164,17 +170,24 @@ from the release_01 build by the same script, with that release's budgets.
 The 1.2 and 2.1 rows are the changed tops', timed flat by the change's own
 target at each release's commit, which later commits no longer hold.
 Release 2.0 raised the guarantee H to 20 ps. Its candidate (release_05),
-with H = 15 ps, allowed only 10.0 ps at hop 2.
+with H = 15 ps, allowed only 10.0 ps at hop 2. The 3.1 row is build b31 at
+commit ec1e3cf, the candidate of release run release_09, with the common
+point's credit C taken off S (section 2.2). Earlier rows take no credit.
 
-======= ========== ==== ====== ====== ====== ====== ============ ==========
-Release Run        Hop  H (ps) D (ps) S (ps) w (ps) Allowed (ps) Taken (ps)
-======= ========== ==== ====== ====== ====== ====== ============ ==========
-1.0     release_01 2    0      18.9   27.6   3.7    3.0          0
-1.1     release_02 2    15     19.5   27.7   2.9    17.7         15
-1.2     release_04 2    15     19.5   27.8   3.0    17.7         15
-2.0     release_06 7    20     17.5   25.0   2.3    22.8         15
-2.1     release_07 7    20     17.5   25.0   2.3    22.8         15
-======= ========== ==== ====== ====== ====== ====== ============ ==========
+======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
+Release Run        Hop  H (ps) D (ps) S (ps) C (ps) w (ps) Allowed (ps) Taken (ps)
+======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
+1.0     release_01 2    0      18.9   27.6   0      3.7    3.0          0
+1.1     release_02 2    15     19.5   27.7   0      2.9    17.7         15
+1.2     release_04 2    15     19.5   27.8   0      3.0    17.7         15
+2.0     release_06 7    20     17.5   25.0   0      2.3    22.8         15
+2.1     release_07 7    20     17.5   25.0   0      2.3    22.8         15
+3.1     build b31  2    20     18.1   25.0   21.5   2.6    45.1         15
+======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
+
+In build b31 the least spare over the 15 ps minimum is 44.6 ps at SS and
+30.1 ps at FF, both at hop 2, whose two clock pins meet at the south pair
+cell of the lane tree (section 4.3).
 
 3 Lane pin placement
 ====================
@@ -323,25 +336,50 @@ Hop    Shortest (um) Longest (um)
 
 .. END generated ring_hops
 
+The table above measures between the pins' placement points in the lane's
+DEF. Build b31's hop table (commit ec1e3cf) measures between the pins' stubs
+on the lane outlines, which gives 29.7 to 60.0 um for the four short hops,
+61.7 to 91.6 um for hop 1 to 2, 67.6 to 97.4 um for hops 4 to 5 and 6 to 7,
+and 99.6 to 129.5 um for hop 5 to 6.
+
+From release 3.1 every bit of the four hops longer than 60 um (1 to 2, 4 to
+5, 5 to 6 and 6 to 7) is driven by repeater stations of
+``BUFx12f_ASAP7_75t_L`` and no other cell. A pin station stands in the spine
+column beside the sending lane's pin edge, 3 um in from the lane channel, in
+the row of its pin and in bit order. A bit of hop 5 to 6 whose pins lie more
+than 114 um apart takes a second station halfway along the hop. The
+stations and their nets are fixed against the layout's repairs, so a pin
+station is the whole load on a lane's ring output apart from the wire to it.
+Up to release 3.0 the layout's repairs buffered the hops and split every
+net longer than 60 um. The specification, section 16.2, gives the stations'
+derivation and the built figures of each hop, and section 16.5 the hold
+margin that a light station leaves at the lane's ring outputs.
+
 4.3 Lane clock pins
 -------------------
 
-The top's tree balances the spine's registers against the latest insertion
-that the lane's timing view gives, and that insertion can lie well behind the
-mean arrival at the lane's registers. Every port budget between a lane and
-the spine counts from these two means, so after the tree is built each
-lane's clock pin gets up to three buffers of its own (``BUFx2`` to ``BUFx8``),
-chosen on that pin alone, until the mean late arrival at the lane's registers
-at SS (the pin's arrival plus the lane's mean insertion, which the lane's
-abstract step writes beside its SS view) is nearest the mean late arrival at
-the spine's registers. The pin's early arrival at FF counts as well, scaled
-to SS. The tree itself leaves the pins up to 28 ps apart at SS, and the
-ring's hold guarantee takes the spread between two neighbouring pins as
-skew, so a buffer count shared by all lanes is not enough. A lane whose pin
-already lies near its target takes no buffer. Routing moves the pins again
-by up to 7 ps, most where a pin hangs on one of the tree's own nets, so after
-detailed routing the buffers are chosen once more on the extracted wires,
-and the routes of the nets they touch are updated.
+From release 3.1 the eight lane clock pins are fed by a matched tree of the
+top's own from the trunk's tap (Noyon-VSU specification, section 16.1). One
+pair cell on the spine's centre line feeds the two north rows and one the
+two south rows, and one row cell on the centre line at each row's pin height
+feeds the row's two lanes, so the branches of each level are equal in
+length. The same cell serves every point of a level. After the top's tree
+builder has balanced the spine's registers, the cell of each level is chosen
+so that the lanes' mean late arrival at SS (the pins' mean late arrival plus
+the lane's mean insertion, which the lane's abstract step writes beside its
+SS view) lies nearest the mean late arrival at the spine's registers. The
+choice is made again on the extracted wires after detailed routing, and
+the two pair cells may then differ where that narrows the pins' spread. In
+build b31 (commit ec1e3cf) the pins lie within 0.8 ps of each other at SS
+late and 0.5 ps at FF early, and the lanes' mean lies 0.8 ps ahead of the
+spine's at SS.
+
+Up to release 3.0 the tree balanced the spine's registers against the
+latest insertion that the lane's timing view gives, and each lane's clock
+pin then took up to three buffers of its own (``BUFx2`` to ``BUFx8``),
+chosen on that pin alone and again on the extracted wires. That left the
+pins 16.8 ps apart at SS late in release_08, and the ring's hold guarantee
+takes the spread between two neighbouring pins as skew.
 
 5 Top pin placement
 ===================
