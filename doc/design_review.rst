@@ -265,3 +265,76 @@ of the top's timing views against the integration notes, section 6. It
 found that the specification's section 10 gave the lane's M6 pitch as
 5.4 um where the lane's settings used 10.8 um. Section 10 now gives both
 releases' pitches.
+
+7 Review of release 3.1
+=======================
+
+Release 3.1, the flat closure of the top (Noyon-VSU specification, section
+16), was reviewed against the requirements, the built release 3.0, its run
+records, the top's clock scripts and constraints, and the kit's SS and FF
+buffer tables. A second reading of the same change found U1, U2 and U4 again
+and added U5 and U6. The fixes are part of the specification and of the
+top's layout scripts. Each row names the check or run of release 3.1 that
+covers it: the lane clock record lane_tree_01 and the release's clean
+``make signoff`` run release_09. Their outcomes belong to those runs'
+records, and this table claims none of them. The findings are listed below.
+
+==== ======== ================================================ ================================================ ==============================================
+Id   Severity Failing case                                     Fix                                              Covered by
+==== ======== ================================================ ================================================ ==============================================
+U1   serious  Stations at a fixed step make the long hops      Stations derived from delay. One pin station in  The hop table's setup column and flat timing's
+              slower. The top's share of a hop is about 211 ps place of the placer's buffers, a second on hop 5 ring budgets in release_09.
+              at SS, a 176 um bit of hop 5 to 6 carried two    to 6 only where the pins lie over 114 um apart,
+              repair buffers in release 3.0, and a pin station so no bit has more buffers than in release 3.0.
+              plus the 60 um split gives three, as in the      Stations and their nets are dont_touch, out of
+              build that missed a ring budget at lane 6 by     the repair's split. Each long hop's sum at SS
+              15.6 ps. A station costs 25 to 90 ps and saves   was written against the allowance before the
+              about 14 ps of wire per 60 um.                   build (spec 16.2).
+U2   serious  Once the lane clock step goes, nothing aligns    One cell a level of the lane tree is chosen for  The lane clock record lane_tree_01 (both
+              the lanes' mean clock arrival with the spine's.  the lanes' mean within 2 ps of the spine's at    means) and flat timing's control and status
+              The tree builder balances the spine against the  SS, after the tree builder and again on the      budgets in release_09.
+              lane view's latest insertion, not its mean       extracted wires (spec 16.1).
+              (200.6 ps at SS). With the means 1.2 ps apart
+              the status hold budgets of lanes 1 and 6 had
+              missed by 1.8 and 1.6 ps, so an offset of about
+              6 ps fails them. The lane view cannot carry the
+              mean, since its sums must equal release 3.0's.
+U3   serious  Nothing holds the 3 ps pin spread after routing. The matched tree is placed before the tree       The pins' arrivals on sign-off parasitics: the
+              Routing moved the pins by -7.2 to +5.0 ps in     builder, fixed, on double spacing and routed     route stage's extracted wires and flat timing
+              release 2.0's candidate. In rows 1 and 2 the     first. Trunk cells keep 5 um off its branch      in release_09.
+              right-hand branch crosses 624 hop wires and the  points. The pair cells are trimmed per branch on
+              left-hand one none, lane 6's pin lies in the     the extracted wires only (spec 16.1).
+              recorded overflow window, and the trunk's third
+              buffer sits about 1 um from row 1's branch
+              point.
+U4   minor    Hop lengths were misquoted and hop 1 to 2 was    Hop 1 to 2 gets stations under the same rule,    The ring coupling estimate and the top's
+              left out. The integration notes gave hop 1 to 2  and the hop lengths are quoted from the hop      global route in release_09.
+              as 63.0 to 92.9 um pin to pin and the right      table (spec 16.2, integration notes 4.2).
+              column's hops as 66.3 to 128.2 um. Hop 1 to 2
+              also divides at the tap, and its stations share
+              row 1's output field with hop 6 to 7's while hop
+              5 to 6 passes.
+U5   minor    The plan's budget section still gave the ring    The 211 ps is the allowance of the per-hop sums  Spec 11.2, which states the 211 ps already.
+              wire 0.29 ns. With the ring inputs' 520 ps       (spec 16.2).                                     The per-hop sums of spec 16.2 and flat
+              maximum input delay against the 600 ps output                                                     timing's ring budgets in release_09.
+              delay the top's share of a hop is 520 + 600 -
+              909 = 211 ps at SS, and a derivation from
+              0.29 ns overstates it by 79 ps.
+U6   minor    Read field by field, the track rule makes the    The stations fix each hop's column and bit order The top's global route in release_09, listed
+              right column's hops swap sides in 2.7 um. At     along the whole column, and the lane tree is     open (41 edges in build b31, spec 16.3).
+              lane 6 hop 6 to 7 leaves the output field on the routed first. No track plan of three reached
+              lane side and would move to the centre side at   zero edges, so the edges stay listed (spec
+              the input field while hop 5 to 6 moves the other 16.3).
+              way, about 312 jogs against 57 M4 and 42 M6
+              tracks, through which lane 6's clock branch
+              runs. The same gap lies at lanes 4, 5 and 7.
+==== ======== ================================================ ================================================ ==============================================
+
+The review also checked the following and found them sound: the tree's
+symmetry (rows 47.808 and 111.360 um either side of the tap, each row's pins
+13.011 um either side of the centre line), the ring hold guarantee at every
+hop with a matched tree (about 52 ps allowed at SS and 38 ps at FF on the
+hops that divide at the tap, against 17 ps needed), 280 ps against the
+320 ps limit with the layout timer's slew ratio of at most 1.09, the
+stations' area (about 410 um2 against about 6,250 um2 of spine column), and
+scan shift and the fabric clock, which the change does not touch.
