@@ -105,8 +105,8 @@ those 131 bits, and it fails on a missing netlist and on a copy of b31's netlist
 
    hop_buffers: hop 6 to 7 data[221]: 2 cells against 1 in the reference (max_length5945, max_length6670)
    hop_buffers: FAIL 131 of 2496 bits carry more buffers or inverters than the reference
-   hop_buffers: FAIL /tmp/hF/none.v is missing
-   hop_buffers: FAIL /tmp/hF/unparsed.v, line 41: unparsed text '= y;
+   hop_buffers: FAIL /tmp/hop_buffers/none.v is missing
+   hop_buffers: FAIL /tmp/hop_buffers/unparsed.v, line 41: unparsed text '= y;
 
 4 Hold on the hops
 ==================
