@@ -321,7 +321,7 @@ U5   minor    The plan's budget section still gave the ring    The 211 ps is the
               909 = 211 ps at SS, and a derivation from
               0.29 ns overstates it by 79 ps.
 U6   minor    Read field by field, the track rule makes the    The stations fix each hop's column and bit order The top's global route in release_09, listed
-              right column's hops swap sides in 2.7 um. At     along the whole column, and the lane tree is     open (41 edges in build b31, spec 16.3).
+              right column's hops swap sides in 2.7 um. At     along the whole column, and the lane tree is     open (52 edges in release_09, spec 16.3).
               lane 6 hop 6 to 7 leaves the output field on the routed first. No track plan of three reached
               lane side and would move to the centre side at   zero edges, so the edges stay listed (spec
               the input field while hop 5 to 6 moves the other 16.3).
