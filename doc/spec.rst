@@ -1213,7 +1213,8 @@ freeze), the lane master and its products, the outlines, the pins and their
 order, the partition budgets, the grid of section 15.2, the clocks, modes,
 level and port names, spares and revision cells are those of release 3.0,
 and the limits do not change. The lane's DEF, netlist, GDS, LEF and SS, TT
-and FF views rebuilt at this release have release 3.0's sums (build x6).
+and FF views rebuilt at this release have release 3.0's sums (build x6 and
+the release run release_09).
 
 Flat timing's ring hold guarantee now removes the clock pessimism of the
 two lane clock pins' common path (commit b6f0668). Each hop's two pins are
@@ -1221,9 +1222,15 @@ traced up the top's tree to the last cell that both pass through, and the
 early to late spread of the clock at that point is taken off S in the
 condition of section 11.3, as the sign-off's timer does on real paths.
 
-The figures of this section come from build b31 at commit ec1e3cf, the
-commit from which the release run release_09 is built, unless another run
-is named.
+The figures of this section come from the release run release_09, a clean
+``make signoff`` of commit ecc1938, unless another run is named. Where
+builds are compared, build b31 at commit ec1e3cf keeps its own figures.
+Commit ecc1938 changes only the scan inputs' layout bound (section 16.4).
+Release_09's route stage figures are its own. Its flat timing, ring
+coupling estimate and hop table had not been written when this section was
+brought up to date, so those figures were read from build b31 rebuilt at
+commit ecc1938, whose top DEF (SHA-256 52cccf1b6ce7c2d7...), netlist and
+SPEF equal release_09's.
 
 16.1 Lane clock distribution
 ----------------------------
@@ -1272,8 +1279,9 @@ clock gates with the lane tree fixed. After it, the lanes' mean is matched
 to the spine's by choosing one cell for each level: the root from nine
 buffers (``BUFx2`` to ``BUFx24``), both pair points from seven (``BUFx4`` to
 ``BUFx16f``) and the four row points from ``BUFx12f`` and ``BUFx16f``, which
-keep the pins' slew near that of the lane's timing view (32.7 to 40.4 ps
-over the combinations tried in build b31). A level's cell changes every lane alike, so the match stands.
+keep the pins' slew near that of the lane's timing view (32.6 to 40.4 ps
+over the combinations tried in release_09). A level's cell changes every
+lane alike, so the match stands.
 The measure is the lanes' mean late insertion at SS, the mean late arrival
 at the eight pins plus the lane's own mean insertion of 212.9 ps, which the
 lane's abstract step writes beside its SS view, against the mean late
@@ -1284,24 +1292,24 @@ At the route stage the lane tree's nets are routed first, each bounded to
 1.2 times its pins' span plus 5 um, so the signal nets route round the tree
 and its crossings of the ring hops come before the hops' own. On the
 extracted wires after detailed routing the choice of one cell a level is
-made again, since routing had moved the lanes' mean to 4.8 ps behind the
-spine's and spread the pins over 3.0 ps. A trim per branch follows. The
+made again, since routing had moved the lanes' mean to 4.4 ps behind the
+spine's and spread the pins over 2.8 ps. A trim per branch follows. The
 north and south pair cells may then differ, where that narrows the pins'
 spread at SS late and FF early with the lanes' mean still within 2 ps of
 the spine's. The changed nets are routed again.
 
 The targets of the lane clock distribution are listed below with the
-figures of build b31 on extracted wires after routing, and those of release
+figures of release_09 on extracted wires after routing, and those of release
 3.0 (run release_08) where they were read.
 
 =============================== ============= ======================== ========================
-Figure                          Target        Build b31                Release 3.0, release_08
+Figure                          Target        Release 3.1, release_09  Release 3.0, release_08
 =============================== ============= ======================== ========================
-Pins' spread, SS late           3 ps or less  0.8 ps (304.2 to 305.0)  16.8 ps (263.3 to 280.1)
-Pins' spread, FF early          3 ps or less  0.5 ps (167.0 to 167.5)  7.5 ps (146.7 to 154.2)
-Lanes' mean less spine's, SS    within 2 ps   -0.8 ps (517.5, 518.3)   +5.6 ps (487.8, 482.2)
+Pins' spread, SS late           3 ps or less  0.6 ps (305.5 to 306.1)  16.8 ps (263.3 to 280.1)
+Pins' spread, FF early          3 ps or less  0.5 ps (167.7 to 168.2)  7.5 ps (146.7 to 154.2)
+Lanes' mean less spine's, SS    within 2 ps   -0.4 ps (518.7, 519.1)   +5.6 ps (487.8, 482.2)
 Control and status budgets      every one     every one holds          not read here
-Ring hold spare, SS             2 ps or more  44.6 ps (hop 2 to 3)     -0.2 ps (hop 3 to 4)
+Ring hold spare, SS             2 ps or more  44.4 ps (hop 0 to 1)     -0.2 ps (hop 3 to 4)
 Ring hold spare, FF             2 ps or more  30.1 ps (hop 2 to 3)     not read here
 =============================== ============= ======================== ========================
 
@@ -1312,23 +1320,23 @@ common path credit. Timed with the credit in run hC, release 3.0's top
 keeps 26.7 ps at SS (hop 0 to 1) and 24.0 ps at FF (hop 3 to 4), and hop 3
 to 4 allows 44.2 ps at SS. The credit thus gives most of the gain at hop 3
 to 4, and the matched pins the rest. The status hold budgets, which an
-offset between the means endangers first, keep 2.7 ps or more at FF in
-build b31.
+offset between the means endangers first, keep 3.0 ps or more at FF in
+release_09.
 
 The common point of each hop follows from the tree. Hops 0 to 1 and 6 to 7
 meet at the north pair cell, hops 2 to 3 and 4 to 5 at the south pair cell,
 hops 3 to 4 and 7 to 0 at their row cell, and hops 1 to 2 and 5 to 6 divide
 at the root. The on-chip variation left below the common point is therefore
-largest on hops 1 to 2 and 5 to 6, 10.9 and 10.8 ps at SS and 7.5 ps at FF,
-against 5.5 to 5.6 ps and 3.8 ps on the pair hops and 1.6 ps on the row
+largest on hops 1 to 2 and 5 to 6, 10.8 ps at SS and 7.5 ps at FF, against
+5.5 to 5.6 ps and 3.8 ps on the pair hops and 1.6 to 1.7 ps on the row
 hops. Flat timing's ring hold CSV gives every hop's terms.
 
-Build b31's hop table reads the pins at their first clock cell inside the
-lane, 307.8 to 308.6 ps at SS late. That reading includes the lane's wire
+Release_09's hop table reads the pins at their first clock cell inside the
+lane, 309.2 to 309.8 ps at SS late. That reading includes the lane's wire
 from its clock port, which the view's 212.9 ps counts too, and it puts the
-lanes' mean 2.8 ps above the spine's. Flat timing reads the mean late
-arrival at the lanes' registers as 527.8 ps against the spine's 518.3 ps,
-9.5 ps later, so the lane's own insertion in flat timing lies about 10 ps
+lanes' mean 3.2 ps above the spine's. Flat timing reads the mean late
+arrival at the lanes' registers as 529.0 ps against the spine's 519.1 ps,
+9.9 ps later, so the lane's own insertion in flat timing lies about 10 ps
 above the view's mean. The measure of this section follows the view and
 does not see that difference, which is not explained here and is a listed
 weakness. Every budget still holds in flat timing.
@@ -1340,7 +1348,7 @@ Every bit of the four hops longer than 60 um pin to pin (1 to 2, 4 to 5, 5
 to 6 and 6 to 7) carries repeater stations of ``BUFx12f_ASAP7_75t_L`` and
 no other cell (``flow/top/stations.tcl``). The stations are inserted at
 placement, after the spare cells. The placer's timing buffers and inverter
-pairs on those bits are removed first (308 cells in build b31), and each bit
+pairs on those bits are removed first (308 cells in release_09), and each bit
 gets a pin station beside the sending lane's pin edge in the spine column.
 The stations stand 3 um in from the inner side of the lane's 2 um channel
 (``station_edge_gap``), in the row of the bit's pin, and the stations of one
@@ -1353,14 +1361,15 @@ of the output field moved up by half the hop's mean rise. The length is
 chosen because every bit of hop 5 to 6 that carried a single repair buffer
 in release 3.0 lay 113.7 um or less pin to pin. A bit with two stations
 therefore had at least two repair cells in release 3.0, and no bit carries
-more buffers than it did then. Build b31 holds 1,413 stations, 312 on each
+more buffers than it did then. Release_09 holds 1,413 stations, 312 on each
 of the four hops and 165 second stations on hop 5 to 6.
 
 The stations are FIRM, and the stations and every net of their bits are
 dont_touch, so the repairs' 60 um split and their timing and hold repairs
 leave the hops as placed. Before commit ec1e3cf the net between a bit's two
 stations was left out, and ten bits took a ``BUFx2`` there. The top's cell
-area at the route stage rises from 1,721.7 um2 (release_08) to 2,040.2 um2.
+area at the route stage rises from 1,721.7 um2 (release_08) to 2,041.4 um2
+(release_09).
 
 The station variants tried before the final placement are listed below,
 each on a full build of the top. The slew is the ring coupling estimate's
@@ -1451,8 +1460,8 @@ bits routed over 176 um, up to 245 um against 125 um pin to pin. Among the
 bits routed within 200 um the slowest reads 139.5 ps, which gives a sum of
 155.5 ps and a margin of 55.5 ps, 6.6 ps over the floor. The derivation
 therefore asked the track plan of section 16.3 to keep every route of hop 5
-to 6 within 200 um. The build does not, and hop 5 to 6 still keeps 63.6 ps,
-14.7 ps over the floor.
+to 6 within 200 um. Release_09 does not, and hop 5 to 6 still keeps
+64.8 ps, 15.9 ps over the floor.
 
 With coupling doubled the derivation's slowest segment reads 175, 216 and
 264 ps on hops 1 to 2, 4 to 5 and 6 to 7, and 248 ps on the bits of hop 5
@@ -1464,7 +1473,7 @@ to 6 with one repair buffer in release 3.0 (``ring_out_data[19]``,
 3.0 buffer count, so they keep one station.
 
 The built long hops are listed below. Distances and routed wire are those
-of build b31's hop table, the setup margin is the least of either side at
+of release_09's hop table, the setup margin is the least of either side at
 any ring input of the receiving lane in flat timing at SS, and the slew is
 the ring coupling estimate's worst connection with the coupling doubled.
 
@@ -1472,20 +1481,20 @@ the ring coupling estimate's worst connection with the coupling doubled.
 Hop    Pin to pin (um) Stations Routed wire    Worst slew, coupling doubled (ps) Setup margin at SS (ps)
                        a bit    (um)
 ====== =============== ======== ============== ================================= ========================
-1 to 2 61.7 to 91.6    1        71.7 to 146.1  184.3 (``ring_out_tag[6]``)       70.0 (``ring_in_tag[10]``)
-4 to 5 67.6 to 97.4    1        79.8 to 138.9  164.5 (``ring_out_data[210]``)    79.3 (``ring_in_tag[10]``)
-5 to 6 99.6 to 129.5   1 or 2   114.8 to 257.6 310.5 (``ring_out_data[81]``)     63.6 (``ring_in_tag[10]``)
-6 to 7 67.6 to 97.4    1        78.8 to 197.8  221.9 (``ring_out_data[250]``)    82.4 (``ring_in_tag[10]``)
+1 to 2 61.7 to 91.6    1        72.6 to 150.8  210.8 (``ring_out_tag[11]``)      69.5 (``ring_in_tag[21]``)
+4 to 5 67.6 to 97.4    1        80.8 to 141.7  181.5 (``ring_out_data[250]``)    80.3 (``ring_in_tag[10]``)
+5 to 6 99.6 to 129.5   1 or 2   115.1 to 248.0 301.7 (``ring_out_data[84]``)     64.8 (``ring_in_tag[10]``)
+6 to 7 67.6 to 97.4    1        78.4 to 194.9  232.3 (``ring_out_data[239]``)    82.8 (``ring_in_tag[10]``)
 ====== =============== ======== ============== ================================= ========================
 
-Every margin lies on the lane's side of its port and keeps 14.7 ps or more
-above the floor. Hop 5 to 6 misses the 280 ps slew target on three
-connections, ``u_lane5/ring_out_data[81]`` at 310.5 ps, ``[64]`` at
-303.7 ps and ``[33]`` at 280.4 ps. Each is a single-station bit whose pins
-lie under 114 um apart. All three stay under the estimate's 320 ps limit,
-the worst by 9.5 ps, and the estimate passes (release 3.0: 321.7 ps, a
-fail). The 280 ps target stays a listed miss of this release. Every other
-hop keeps its worst connection at 221.9 ps or less.
+Every margin lies on the lane's side of its port and keeps 15.9 ps or more
+above the floor. Hop 5 to 6 misses the 280 ps slew target on two
+connections, ``u_lane5/ring_out_data[84]`` at 301.7 ps and ``[47]`` at
+288.1 ps. Each is a single-station bit whose pins lie under 114 um apart.
+Both stay under the estimate's 320 ps limit, the worst by 18.3 ps, and the
+estimate passes (release 3.0: 321.7 ps, a fail). The 280 ps target stays a
+listed miss of this release. Every other hop keeps its worst connection at
+232.3 ps or less.
 
 The stations do not endanger hold. A station is faster than the repair's
 ``BUFx2``, ``INVx1`` and ``INVx2`` cells, so the least wire delay w of
@@ -1493,14 +1502,14 @@ section 11.3 falls on these hops from 30.4 to 44.0 ps to 20.1 to 30.4 ps at
 FF, and from 56.5 to 78.1 ps to 30.4 to 42.1 ps at SS, by the derivation's
 estimate. With release 3.0's other terms the ring hold guarantee then
 allows 41.9 ps or more at FF and 53.9 ps or more at SS, against the ring
-inputs' 15 ps minimum. In build b31, with the matched tree and the common
-path credit, flat timing reads w as 18.7 to 32.8 ps at FF on these hops and
-allows 57.4 to 71.2 ps at FF and 81.5 to 94.9 ps at SS.
+inputs' 15 ps minimum. In release_09, with the matched tree and the common
+path credit, flat timing reads w as 19.7 to 30.5 ps at FF on these hops and
+allows 58.3 to 68.9 ps at FF and 82.1 to 93.2 ps at SS.
 
 16.3 Top routing
 ----------------
 
-The top's global route of build b31 ends with 41 edges over capacity,
+The top's global route of release_09 ends with 52 edges over capacity,
 against 19 in release_08, and detailed routing ends with no violation. The
 stations set the column and the bit order of each long hop beside its
 sending lane (section 16.2), and the route stage routes the lane tree's nets
@@ -1508,7 +1517,8 @@ first (section 16.1). It assigns no tracks or sides to the hops beyond that.
 
 Three track plans were tried, each as a choice of the nets that the router
 takes first, as listed below. The last four builds carry the layout bounds
-of section 16.4.
+of section 16.4. Build x7 is commit ecc1938's change on build b31's
+placement, and release_09 is the same commit built from a clean checkout.
 
 ================== ===================================== ========== ================ =========
 Build              Routed first                          Worst slew Budgets missed   Global
@@ -1522,17 +1532,22 @@ x4                 hop 5 to 6 station nets               310.3      0           
 x5                 the lane tree alone                   270.9      0                26
 b31, commit        the lane tree alone                   310.5      0                41
 ec1e3cf
+x7                 the lane tree alone                   301.7      0                52
+release_09,        the lane tree alone                   301.7      0                52
+commit ecc1938
 ================== ===================================== ========== ================ =========
 
 Routing station nets first raised the edges over capacity in every build,
 so only the lane tree is routed first. Commit ec1e3cf then kept the net
 between the two stations of a hop 5 to 6 bit dont_touch (section 16.2), and
 build b31 read 15 edges more than build x5 and a worst slew 39.6 ps higher.
-The cause of the 41 edges is known no further. The congestion report that
-build b31 leaves was rewritten by the route stage's later incremental
-session, so it does not list the edges counted. No track plan of the three
-reached zero edges, so the 41 edges stay listed with build b31's figure.
-No target of the requirements is set on them.
+The scan inputs' lower bound of commit ecc1938 changed the repairs, and
+build x7 and release_09 read 52 edges and a worst slew of 301.7 ps. Their
+top DEFs are equal. The cause of the 52 edges is known no further. The
+congestion report that release_09 leaves was rewritten by the route stage's
+later incremental session, so it does not list the edges counted. No track
+plan of the three reached zero edges, so the 52 edges stay listed with
+release_09's figure. No target of the requirements is set on them.
 
 16.4 Layout bounds on lane ports
 --------------------------------
@@ -1561,7 +1576,7 @@ Lane pins      Paths     Bound             Value (ps) Budget (ps)
 ============== ========= ================= ========== ===========
 ``rst_n``      into      ``set_max_delay`` 570        600
 ``ctl_*``      into      ``set_max_delay`` 570        600
-``scan_in*``   into      ``set_max_delay`` 620        600
+``scan_in*``   into      ``set_max_delay`` 570        600
 ``sts_*``      out of    ``set_max_delay`` 570        600
 ``scan_out*``  out of    ``set_max_delay`` 620        650
 ``sts_*``      out of    ``set_min_delay`` 10         -20 (hold)
@@ -1569,11 +1584,12 @@ Lane pins      Paths     Bound             Value (ps) Budget (ps)
 
 The bounds are the layout's own. The sign-off's constraints hold none of
 them, and flat timing checks the budgets themselves. With the bounds every
-budget holds in flat timing of builds x4, x5 and b31. In build b31
-``rst_n`` keeps 117.8 ps at SS (lane 3) and every scan budget 29.1 ps or
-more. The bound on the scan inputs is 20 ps above their 600 ps budget, not
-30 ps below it, so it does not hold them to their budget edge. That is a
-listed weakness of the settings.
+budget holds in flat timing of builds x4, x5, b31 (commit ec1e3cf) and x7
+and of release_09.
+In release_09 ``rst_n`` keeps 133.7 ps at SS (lane 3) and every scan
+budget 30.2 ps or more (lane 4 ``scan_out[3]``, hold at FF). Up to commit
+ec1e3cf the scan inputs' bound stood at 620 ps, 20 ps above their budget,
+and commit ecc1938 set it 30 ps below like the others.
 
 16.5 Lane ring output load
 --------------------------
@@ -1588,9 +1604,9 @@ side of the ring output hold budget at FF kept 0.5, -0.3, 0.1 and 0.4 ps at
 lanes 1, 4, 5 and 6, which drive stations, against 2.6 to 5.1 ps at the
 lanes without, and lane 4 missed by 0.3 ps.
 
-The 3 um gap of section 16.2 puts more wire on the first net. In build b31
-the lane's side keeps 1.2 to 2.0 ps at the station lanes against 3.5 to
-4.8 ps at the others. The built top thereby stays within the lane's
+The 3 um gap of section 16.2 puts more wire on the first net. In release_09
+the lane's side keeps 1.2 to 1.9 ps at the station lanes against 3.3 to
+5.3 ps at the others. The built top thereby stays within the lane's
 assumption, but narrowly and only through its own layout. This is a listed
 weakness of the lane's constraints. A later lane release should set a
 minimum load on the ring outputs, as small as any top may put there, and
