@@ -170,9 +170,12 @@ from the release_01 build by the same script, with that release's budgets.
 The 1.2 and 2.1 rows are the changed tops', timed flat by the change's own
 target at each release's commit, which later commits no longer hold.
 Release 2.0 raised the guarantee H to 20 ps. Its candidate (release_05),
-with H = 15 ps, allowed only 10.0 ps at hop 2. The 3.1 row is build b31 at
-commit ec1e3cf, the candidate of release run release_09, with the common
-point's credit C taken off S (section 2.2). Earlier rows take no credit.
+with H = 15 ps, allowed only 10.0 ps at hop 2. The 3.1 row is the release
+run release_09 (commit ecc1938), with the common point's credit C taken off
+S (section 2.2). Its figures were read from build b31 rebuilt at that
+commit, whose top DEF, netlist and SPEF equal release_09's, because
+release_09's flat timing had not been written yet. Earlier rows take no
+credit.
 
 ======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
 Release Run        Hop  H (ps) D (ps) S (ps) C (ps) w (ps) Allowed (ps) Taken (ps)
@@ -182,12 +185,13 @@ Release Run        Hop  H (ps) D (ps) S (ps) C (ps) w (ps) Allowed (ps) Taken (p
 1.2     release_04 2    15     19.5   27.8   0      3.0    17.7         15
 2.0     release_06 7    20     17.5   25.0   0      2.3    22.8         15
 2.1     release_07 7    20     17.5   25.0   0      2.3    22.8         15
-3.1     build b31  2    20     18.1   25.0   21.5   2.6    45.1         15
+3.1     release_09 2    20     17.9   25.5   21.6   3.0    45.1         15
 ======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
 
-In build b31 the least spare over the 15 ps minimum is 44.6 ps at SS and
-30.1 ps at FF, both at hop 2, whose two clock pins meet at the south pair
-cell of the lane tree (section 4.3).
+In release_09 the least spare over the 15 ps minimum is 44.4 ps at SS, at
+hop 0, whose two clock pins meet at the north pair cell of the lane tree,
+and 30.1 ps at FF, at hop 2, whose pins meet at the south pair cell
+(section 4.3).
 
 3 Lane pin placement
 ====================
@@ -337,8 +341,8 @@ Hop    Shortest (um) Longest (um)
 .. END generated ring_hops
 
 The table above measures between the pins' placement points in the lane's
-DEF. Build b31's hop table (commit ec1e3cf) measures between the pins' stubs
-on the lane outlines, which gives 29.7 to 60.0 um for the four short hops,
+DEF. Release_09's hop table measures between the pins' stubs on the lane
+outlines, which gives 29.7 to 60.0 um for the four short hops,
 61.7 to 91.6 um for hop 1 to 2, 67.6 to 97.4 um for hops 4 to 5 and 6 to 7,
 and 99.6 to 129.5 um for hop 5 to 6.
 
@@ -370,9 +374,8 @@ the lane's mean insertion, which the lane's abstract step writes beside its
 SS view) lies nearest the mean late arrival at the spine's registers. The
 choice is made again on the extracted wires after detailed routing, and
 the two pair cells may then differ where that narrows the pins' spread. In
-build b31 (commit ec1e3cf) the pins lie within 0.8 ps of each other at SS
-late and 0.5 ps at FF early, and the lanes' mean lies 0.8 ps ahead of the
-spine's at SS.
+release_09 the pins lie within 0.6 ps of each other at SS late and 0.5 ps
+at FF early, and the lanes' mean lies 0.4 ps ahead of the spine's at SS.
 
 Up to release 3.0 the tree balanced the spine's registers against the
 latest insertion that the lane's timing view gives, and each lane's clock
