@@ -64,6 +64,6 @@ release_08,both,signoff,0.0868,0.0,0.0022,19,0,92937,157810,"release 3.0, make s
 lane_hold_02,vsu_lane,signoff,,,0.0025,,,,,"re-timing of release_08's routed lane: the sign-off's worst hold end point (ring_in_data[67] into u_wcb.gen_land[0].data_q[67], SS) reads +6.10 ps at the route stage and +2.48 ps at sign-off: reference register -2.32, parasitics -1.36, timer +0.07 ps; FF scan input +5.88 against +2.72 ps; a later release sets the route stage's hold margin from the sign-off's figure (7.6 ps for 4 ps at sign-off); nothing changed"
 slew_correlation_02,both,route,,,,,,,,"slew correlation on release_08's layouts with spare tie nets left out (no timed path through them in either timer at SS): lane PASS on 364 nets, 0.977 to 1.054, 19 left out (FAIL before: spare_11_low at 0.824, 1 of 383); top PASS on 86 nets, 0.948 to 1.061, 11 left out (97 before); the fault case fails on exactly its two nets"
 repeat_01,both,gds,,,,,,,,"top GDS step run twice on release_08's inputs: c3d900a944dd1af1 both times, equal to release_08's, so the step repeats and is unchanged; g5's differing GDS was g4's, left by the copy and never rebuilt; every other product of both levels equal between release_08 and g5, and the lane's with b30"
-lane_tree_01,noyon_vsu,route,0.0774,0.0,0.0041,41,0,2040.2,,"build b31 (commit ec1e3cf) against release_08, route stage on extracted wires: lane pins 304.2 to 305.0 ps at SS late (spread 0.8, 16.8 before) and 167.0 to 167.5 ps at FF early (0.5, 7.5 before); lanes' mean 517.5 against the spine's 518.3 ps (-0.8, +5.6 before); ring hold guarantee least spare 44.6 ps at SS and 30.1 ps at FF; flat timing reads the lanes' registers at 527.8 ps"
-stations_01,noyon_vsu,route,0.0774,0.0,0.0041,41,0,2040.2,,"build b31 (commit ec1e3cf) against release_08: one BUFx12f station a bit on hops 1-2, 4-5, 6-7 and one or two on 5-6 (1,413), no bit with more cells than release_08 (hop_buffers PASS, 131 fewer), least ring setup margin 63.6 ps (48.9), worst slew with coupling doubled 310.5 ps (321.7, PASS), no hold cell on a hop bit"
-route_grt_03,noyon_vsu,route,0.0774,0.0,0.0041,41,0,2040.2,,"top global route edges per build: release_08 19, x1 40, x2 22, x3 38/78/75, b31 with bounds 422, x4 149, x5 26, b31 (commit ec1e3cf) 41; kept report of b31 is a later incremental session's (200 edges, 381 tracks) in the spine column beside lanes 1, 6, 2 and 5; three track plans missed zero, edges listed; lane 0; detailed route clean"
+lane_tree_01,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"release_09 (commit ecc1938, top DEF equal to build b31's rebuild) against release_08, route stage on extracted wires: lane pins 305.5 to 306.1 ps at SS late (spread 0.6, 16.8 before) and 167.7 to 168.2 ps at FF early (0.5, 7.5 before); lanes' mean 518.7 against the spine's 519.1 ps (-0.4, +5.6 before); ring hold guarantee least spare 44.4 ps at SS and 30.1 ps at FF; flat timing reads the lanes' registers at 529.0 ps; build b31 at ec1e3cf kept as the earlier candidate (0.8 ps, -0.8 ps)"
+stations_01,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"release_09 (commit ecc1938) against release_08: one BUFx12f station a bit on hops 1-2, 4-5, 6-7 and one or two on 5-6 (1,413), no bit with more cells than release_08 (hop_buffers PASS on release_09's netlist, 131 fewer), least ring setup margin 64.8 ps (48.9), worst slew with coupling doubled 301.7 ps (321.7, PASS), no hold cell on a hop bit; builds x7 and release_09 added to the builds tried"
+route_grt_03,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"top global route edges per build: release_08 19, x1 40, x2 22, x3 38/78/75, b31 with bounds 422, x4 149, x5 26, b31 (commit ec1e3cf) 41, x7 52, release_09 (commit ecc1938) 52; kept report of release_09 is a later incremental session's (203 edges, 365 tracks) in the spine column beside lanes 1, 6, 2 and 5; three track plans missed zero, edges listed; lane 0; detailed route clean"
