@@ -172,10 +172,8 @@ target at each release's commit, which later commits no longer hold.
 Release 2.0 raised the guarantee H to 20 ps. Its candidate (release_05),
 with H = 15 ps, allowed only 10.0 ps at hop 2. The 3.1 row is the release
 run release_09 (commit ecc1938), with the common point's credit C taken off
-S (section 2.2). Its figures were read from build b31 rebuilt at that
-commit, whose top DEF, netlist and SPEF equal release_09's, because
-release_09's flat timing had not been written yet. Earlier rows take no
-credit.
+S (section 2.2). Release_09's ring hold tables are byte-equal to those of
+build b31 rebuilt at that commit. Earlier rows take no credit.
 
 ======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
 Release Run        Hop  H (ps) D (ps) S (ps) C (ps) w (ps) Allowed (ps) Taken (ps)

@@ -1226,11 +1226,10 @@ The figures of this section come from the release run release_09, a clean
 ``make signoff`` of commit ecc1938, unless another run is named. Where
 builds are compared, build b31 at commit ec1e3cf keeps its own figures.
 Commit ecc1938 changes only the scan inputs' layout bound (section 16.4).
-Release_09's route stage figures are its own. Its flat timing, ring
-coupling estimate and hop table had not been written when this section was
-brought up to date, so those figures were read from build b31 rebuilt at
-commit ecc1938, whose top DEF (SHA-256 52cccf1b6ce7c2d7...), netlist and
-SPEF equal release_09's.
+Release_09's flat timing, ring coupling estimate and hop table were first
+read from build b31 rebuilt at commit ecc1938, whose top DEF (SHA-256
+52cccf1b6ce7c2d7...), netlist and SPEF equal release_09's, and release_09's
+own reports, written later, are byte-equal to that rebuild's.
 
 16.1 Lane clock distribution
 ----------------------------

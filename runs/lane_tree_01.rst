@@ -22,9 +22,9 @@ or timed again for this record.
 Release_09's top DEF has the SHA-256 sum 52cccf1b6ce7c2d7... of build b31
 rebuilt at the same commit with the same thread counts, and its netlist and
 SPEF equal b31's too. The route stage's figures below were read from
-release_09's own folder. Its flat timing and hop table had not been written
-when this record was made, so the ring hold and flat figures below are those
-of b31's rebuild, from the same DEF, netlist and SPEF.
+release_09's own folder. The ring hold and flat figures were first read from
+b31's rebuild, and release_09's own flat timing outputs and hop table,
+written later, are byte-equal to it.
 
 The lanes' mean is the mean late arrival at the eight lane clock pins plus
 the lane's own mean late insertion at SS, 212.9 ps

@@ -24,9 +24,9 @@ This record sets the release run release_09 (commit ecc1938, build folder
 ``rel31``) against release 3.0 as run release_08 built it. Release_09's top
 DEF has the SHA-256 sum 52cccf1b6ce7c2d7... of build b31 rebuilt at the
 same commit, and its netlist and SPEF equal b31's too. Release_09's flat
-timing, ring coupling estimate and hop table had not been written when this
-record was made, so those figures were read from b31's rebuild, from the
-same DEF, netlist and SPEF. The per-hop figures come from
+timing, ring coupling estimate and hop table were first read from b31's
+rebuild, and release_09's own outputs, written later, are byte-equal to
+it. The per-hop figures come from
 ``scripts/hop_table.py``, which for release_09 is that rebuild's
 ``top/hop_table.rst``. For release_08 it was
 run with output in a scratch folder on release_08's top DEF, netlist, lane
