@@ -67,3 +67,4 @@ repeat_01,both,gds,,,,,,,,"top GDS step run twice on release_08's inputs: c3d900
 lane_tree_01,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"release_09 (commit ecc1938, top DEF equal to build b31's rebuild) against release_08, route stage on extracted wires: lane pins 305.5 to 306.1 ps at SS late (spread 0.6, 16.8 before) and 167.7 to 168.2 ps at FF early (0.5, 7.5 before); lanes' mean 518.7 against the spine's 519.1 ps (-0.4, +5.6 before); ring hold guarantee least spare 44.4 ps at SS and 30.1 ps at FF; flat timing reads the lanes' registers at 529.0 ps; build b31 at ec1e3cf kept as the earlier candidate (0.8 ps, -0.8 ps)"
 stations_01,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"release_09 (commit ecc1938) against release_08: one BUFx12f station a bit on hops 1-2, 4-5, 6-7 and one or two on 5-6 (1,413), no bit with more cells than release_08 (hop_buffers PASS on release_09's netlist, 131 fewer), least ring setup margin 64.8 ps (48.9), worst slew with coupling doubled 301.7 ps (321.7, PASS), no hold cell on a hop bit; builds x7 and release_09 added to the builds tried"
 route_grt_03,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"top global route edges per build: release_08 19, x1 40, x2 22, x3 38/78/75, b31 with bounds 422, x4 149, x5 26, b31 (commit ec1e3cf) 41, x7 52, release_09 (commit ecc1938) 52; kept report of release_09 is a later incremental session's (203 edges, 365 tracks) in the spine column beside lanes 1, 6, 2 and 5; three track plans missed zero, edges listed; lane 0; detailed route clean"
+release_09,both,signoff,0.0766,0.0,0.0020,52,0,92937,157845,"release 3.1, make signoff from a clean clone of ecc1938 with --record: lane and top SIGNOFF PASS (drop check 0.951 / 1.062 %), every own check passes (flat timing with every budget and the ring hold guarantee, ring coupling worst 301.7 ps); lane products equal release_08; a second build (rep31) repeats every product; figures are the top's (wns, hold, overflow) and all levels' cells"
