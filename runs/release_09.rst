@@ -124,7 +124,7 @@ stations in place of 308 placer buffers.
 
 Commit e61dbf4 was pulled into the run's clone, and each level was run
 once more with ``signoff run ... -j 8 --release``, one after the other,
-from 17:35 to 18:30 UTC.
+from 17:35 to 18:28 UTC.
 
 .. code-block:: text
 
