@@ -30,9 +30,18 @@ module csr_fabric (
   localparam logic [2:0] WordSize  = 3'b010;
 
   // ---------------------------------------------------------------------------
-  // Resets and acknowledge synchronizer
+  // Resets and synchronizers
   // ---------------------------------------------------------------------------
+  // core_reset_n falls with core_rst_n at any moment against hclk and rises on
+  // the second hclk edge after it. It is used only as a reset: it clears the
+  // request towards the core side, and it enters a two-flop synchronizer.
+  // core_running is that synchronizer's output, so both its edges fall on hclk
+  // edges, and it is the only form of the core reset that hclk logic reads.
   logic fabric_reset_n;
+  // Asynchronous clear of the request, and the synchronizer's input
+  // verilator lint_off SYNCASYNCNET
+  logic core_reset_n;
+  // verilator lint_on SYNCASYNCNET
   logic core_running;
   logic acknowledge_sync;
 
@@ -47,7 +56,13 @@ module csr_fabric (
     .clk       (hclk),
     .rst_n_in  (core_rst_n),
     .scan_mode (scan_mode),
-    .rst_n_out (core_running)
+    .rst_n_out (core_reset_n)
+  );
+
+  sync_2ff u_core_running_sync (
+    .clk (hclk),
+    .d   (core_reset_n),
+    .q   (core_running)
   );
 
   sync_2ff u_acknowledge_sync (
@@ -93,8 +108,11 @@ module csr_fabric (
   logic access_done;
   logic access_abort;
   logic access_start;
+  logic request_state;
+  logic request_next;
+  logic request_qn;
 
-  assign request_settled = (request == acknowledge_sync);
+  assign request_settled = (request_state == acknowledge_sync);
   assign load_held       = open_pending & request_settled;
   assign toggle_request  = request_loaded & fabric_reset_n;
   assign access_done     = request_waiting & request_settled & core_running;
@@ -153,13 +171,30 @@ module csr_fabric (
     end
   end
 
+  // request_state is the fabric side's own copy of the toggle, and the data
+  // phase compares it with the synchronized acknowledge. The request to the
+  // core side is a second register loaded with the same next state, and
+  // cleared asynchronously by core_reset_n, so that a request level cleared by
+  // a core reset has passed the core side's synchronizer before that side ends
+  // its settling time. The two registers differ only while core_reset_n is
+  // low: core_running is then 0, or falls within two edges, and clears
+  // request_state; and core_running is still 0 at the first edge after
+  // core_reset_n rises.
+  assign request_next = core_running & (request_state ^ toggle_request);
+
   always_ff @(posedge hclk) begin
-    if (!core_running) begin
-      request <= 1'b0;
-    end else if (toggle_request) begin
-      request <= ~request;
-    end
+    request_state <= request_next;
   end
+
+  DFFASRHQNx1_ASAP7_75t_R u_request (
+    .QN     (request_qn),
+    .D      (request_next),
+    .RESETN (core_reset_n),
+    .SETN   (1'b1),
+    .CLK    (hclk)
+  );
+
+  assign request = ~request_qn;
 
   // ---------------------------------------------------------------------------
   // Read data
