@@ -1,0 +1,110 @@
+# ===========================================================================
+# split.mk : core reset falling inside an AHB read, gate level
+# ===========================================================================
+
+GATESYN       ?= gatesyn
+POPPY         ?= poppy
+SPLIT_BUILD   := $(BUILD)/split
+SPLIT_THREADS ?= 4
+SPLIT_SEED    ?= 1
+SPLIT_PATCH   := tests/cases/core_reset_read_as_data.patch
+
+# ---------------------------------------------------------------------------
+# Synthesis of csr_ahb alone
+# ---------------------------------------------------------------------------
+SPLIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SPLIT_LIBS    := $(wildcard $(SPLIT_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_2*.lib.gz) \
+                 $(wildcard $(SPLIT_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_2*.lib.gz) \
+                 $(wildcard $(SPLIT_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_2*.lib.gz) \
+                 $(wildcard $(SPLIT_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_2*.lib.gz) \
+                 $(SPLIT_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+                 $(SPLIT_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+# The synthesis script's cell choice: DFFHQN flops only, RVT cells only where the RTL instantiates them
+SPLIT_DONT_USE := '*x1p*_ASAP7*' '*xp*_ASAP7*' 'SDF*' 'ICG*' 'DFFHQx4*' 'DFFL*' 'DFFASRHQN*' 'DHL*' 'DLL*' \
+                  '*_ASAP7_75t_R'
+
+# Files below an RTL folder
+SPLIT_RTL := common/reset_sync.sv common/sync_2ff.sv spine/revision_cell.sv \
+             spine/csr_fabric.sv spine/csr_core.sv spine/csr_ahb.sv
+
+# ---------------------------------------------------------------------------
+# Cell models
+# ---------------------------------------------------------------------------
+# The kit's flip-flops are taken out of the generated models and replaced by
+# the bench's own, which resolve a late change of D at random.
+SPLIT_MODELS := $(SPLIT_BUILD)/models
+SPLIT_FLOPS  := tb/crossing/kit_flops.sv
+SPLIT_BENCH  := tb/crossing/aperture_pkg.sv tb/crossing/aperture_flop.sv tb/crossing/core_reset_split_tb.sv
+
+$(SPLIT_MODELS)/cells.v: scripts/scan_shift.py
+	@mkdir -p $(@D)
+	@python3 scripts/scan_shift.py models --kit $(PLATFORM_DIR)/verilog/stdcell --out $(@D)/asap7_cells.v > /dev/null
+	@awk '/^module (DFF|SDF)[A-Za-z0-9_]*_ASAP7_75t_/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' \
+	  $(@D)/asap7_cells.v > $@.new
+	@kit=$$(grep -c -E '^module (DFF|SDF)' $(@D)/asap7_cells.v); left=$$(grep -c -E '^module (DFF|SDF)' $@.new); \
+	if [ $$kit -eq 0 ] || [ $$left -ne 0 ]; then \
+	  echo "core-reset-split: the kit's flops were not taken out of the models ($$kit found, $$left left)"; exit 1; \
+	fi
+	@mv $@.new $@
+
+$(SPLIT_MODELS)/kit_flops.sv: $(SPLIT_FLOPS)
+	@mkdir -p $(@D)
+	@{ cat $<; for suffix in L SL; do sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$suffix/g" $<; done; } > $@
+
+# ---------------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------------
+# $(1) run folder, $(2) RTL folder
+define split_run
+	@rm -rf $(1) && mkdir -p $(1)
+	@$(GATESYN) --top csr_ahb $(foreach library,$(SPLIT_LIBS),--lib $(library)) \
+	  $(foreach pattern,$(SPLIT_DONT_USE),--dont-use $(pattern)) --same-polarity --threads $(SPLIT_THREADS) \
+	  -o $(1)/csr_ahb.v $(addprefix $(2)/,$(SPLIT_RTL)) > $(1)/synth.log 2>&1 \
+	  || { tail -n 20 $(1)/synth.log; echo "$@: FAIL, synthesis stopped (log $(1)/synth.log)"; exit 1; }
+	@grep -E 'FLOW-040' $(1)/synth.log | sed 's/^/  /'
+	@$(POPPY) sim $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(1)/csr_ahb.v $(SPLIT_BENCH) \
+	  --top core_reset_split_tb -nospecify --timescale 1ns/1ps --seed $(SPLIT_SEED) --threads $(SPLIT_THREADS) \
+	  +seed=$(SPLIT_SEED) > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+	@grep -E '^MISS' $(1)/sim.log | head -n 5 | sed 's/^/  /'
+	@grep -E '^SPLIT' $(1)/sim.log | sed 's/^/  /'
+endef
+
+# Pass: exit 0, no error line, and PASS as the last line
+.PHONY: core-reset-split
+core-reset-split: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(SPLIT_BENCH) $(addprefix rtl/,$(SPLIT_RTL))
+	@mkdir -p $(SPLIT_BUILD) && date +%s.%N > $(SPLIT_BUILD)/$@.start
+	@echo "core-reset-split: rtl"
+	$(call split_run,$(SPLIT_BUILD)/rtl,rtl)
+	@log=$(SPLIT_BUILD)/rtl/sim.log; status=$$(cat $(SPLIT_BUILD)/rtl/status); start=$$(cat $(SPLIT_BUILD)/$@.start); \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
+	if [ "$$status" = 0 ] && ! grep -q -E '^(ERROR|FATAL|%Error|error)' $$log && [ "$$(tail -n 1 $$log)" = "SPLIT PASS" ]; then \
+	  echo "core-reset-split: PASS in $$seconds s"; \
+	else \
+	  tail -n 5 $$log | sed 's/^/  /'; \
+	  echo "core-reset-split: FAIL in $$seconds s (exit $$status, log $$log)"; exit 1; \
+	fi
+
+# Release 3.1's slave on a copy of the RTL. Passes only when the bench runs to
+# its end and fails on misses of the protocol checks.
+SPLIT_FAULT_SRC := $(SPLIT_BUILD)/faults/src
+
+.PHONY: core-reset-split-faults
+core-reset-split-faults: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(SPLIT_BENCH) $(SPLIT_PATCH) \
+                         $(addprefix rtl/,$(SPLIT_RTL))
+	@mkdir -p $(SPLIT_BUILD) && date +%s.%N > $(SPLIT_BUILD)/$@.start
+	@echo "core-reset-split-faults: rtl with $(SPLIT_PATCH)"
+	@rm -rf $(SPLIT_FAULT_SRC) && mkdir -p $(SPLIT_FAULT_SRC) && cp -r rtl $(SPLIT_FAULT_SRC)/
+	@patch -d $(SPLIT_FAULT_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $(SPLIT_PATCH) \
+	  || { echo "core-reset-split-faults: FAIL $(SPLIT_PATCH) does not apply"; exit 1; }
+	$(call split_run,$(SPLIT_BUILD)/faults/run,$(SPLIT_FAULT_SRC)/rtl)
+	@log=$(SPLIT_BUILD)/faults/run/sim.log; status=$$(cat $(SPLIT_BUILD)/faults/run/status); \
+	start=$$(cat $(SPLIT_BUILD)/$@.start); seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
+	misses=$$(sed -n 's/^SPLIT figure: .*, \([0-9]*\) misses$$/\1/p' $$log); \
+	if [ "$$(tail -n 1 $$log)" = "SPLIT FAIL" ] && [ -n "$$misses" ] && [ "$$misses" -gt 0 ] && [ "$$status" != 0 ]; then \
+	  echo "core-reset-split-faults: the test failed as it must, on $$misses missed trials, in $$seconds s"; \
+	else \
+	  tail -n 5 $$log | sed 's/^/  /'; \
+	  echo "core-reset-split-faults: FAIL, the test did not fail on protocol misses (exit $$status, misses '$$misses', log $$log)"; \
+	  exit 1; \
+	fi
