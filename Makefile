@@ -16,6 +16,7 @@ all: lane-place top-place
 .PHONY: help
 help:
 	@echo "simulation:  sim sim-four-state reset-x lane-scan-sim"
+	@echo "crossing:    core-reset-split core-reset-split-faults"
 	@echo "layout:      lane-synth lane-place lane-route top-synth top-place top-route"
 	@echo "checks:      lane-check-floorplan top-check-floorplan lane-equiv hold-cells"
 	@echo "proofs:      saturation-proof saturation-proof-mutants slide-tag-proof"
