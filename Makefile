@@ -148,7 +148,8 @@ SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 SIGNOFF_BUILD_STEPS := lane-final top-final top-power
 SIGNOFF_LEVEL_STEPS := signoff-lane signoff-top
 SIGNOFF_OWN_STEPS   := lane-check-final top-check-final lane-scan-final top-scan-final reset-x top-flat top-flat-drop \
-                       latency-table top-ring-coupling hop-table top-spare-trial saturation-proof saturation-proof-mutants
+                       latency-table top-ring-coupling hop-table top-spare-trial saturation-proof saturation-proof-mutants \
+                       core-reset-split core-reset-split-faults top-reset-reads reset-reads-split reset-reads-faults
 SIGNOFF_LEVELS      := vsu_lane noyon_vsu
 
 .PHONY: signoff-lane signoff-top lane-check-final top-check-final lane-scan-final top-scan-final
@@ -177,6 +178,32 @@ top-check-final: $(BUILD)/top/6_final.def
 	  CHECK_EXTRA_LEFS="$(BUILD)/lane/abstract/vsu_lane.lef" \
 	  $(LAYOUT_SHELL) scripts/check_floorplan.tcl > $(BUILD)/top/logs/check_final.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_final.log; exit $$status
+
+# ---------------------------------------------------------------------------
+# Core reset read as data
+# ---------------------------------------------------------------------------
+# The core reset enters the AHB slave through a reset synchronizer on hclk. Its output may reach only
+# asynchronous reset pins and a synchronizer's first stage. The faults case runs on release 3.1's slave,
+# synthesized by core-reset-split-faults, where the data phase read it as data.
+RESET_READS       := python3 scripts/reset_reads.py --first-stage '*_sync.stage1*'
+RESET_READS_SPLIT := u_fabric.u_core_reset_sync.u_stage2
+
+.PHONY: top-reset-reads reset-reads-split reset-reads-faults
+top-reset-reads: $(BUILD)/top/6_final.v scripts/reset_reads.py
+	@$(RESET_READS) --source u_csr_ahb.$(RESET_READS_SPLIT) $< > $(BUILD)/top/logs/reset_reads.log; \
+	  status=$$?; grep -E "(synchronizer|reset|data)$$" $(BUILD)/top/logs/reset_reads.log; \
+	  tail -n 1 $(BUILD)/top/logs/reset_reads.log; exit $$status
+
+reset-reads-split: core-reset-split scripts/reset_reads.py
+	@$(RESET_READS) --source $(RESET_READS_SPLIT) $(BUILD)/split/rtl/csr_ahb.v > $(BUILD)/split/reset_reads.log; \
+	  status=$$?; tail -n 1 $(BUILD)/split/reset_reads.log; exit $$status
+
+reset-reads-faults: core-reset-split-faults scripts/reset_reads.py
+	@$(RESET_READS) --source $(RESET_READS_SPLIT) $(BUILD)/split/faults/run/csr_ahb.v > $(BUILD)/split/reset_reads_faults.log; \
+	  status=$$?; line=$$(tail -n 1 $(BUILD)/split/reset_reads_faults.log); echo "  $$line"; \
+	  if [ $$status -eq 1 ] && echo "$$line" | grep -q -E "FAIL, [0-9]+ register pins read"; then \
+	    echo "reset-reads-faults: the check failed on release 3.1's slave, as it must"; \
+	  else echo "reset-reads-faults: FAIL, the check did not find the reads (exit $$status)"; exit 1; fi
 
 # The next change's mapping trial reads the routed top of this build.
 .PHONY: top-spare-trial
@@ -312,6 +339,7 @@ ci-flow:
 	$(MAKE) slide-tag-proof
 	$(MAKE) saturation-proof
 	$(MAKE) saturation-proof-mutants
+	$(MAKE) core-reset-split core-reset-split-faults reset-reads-split reset-reads-faults
 
 # ---------------------------------------------------------------------------
 # Hand-off views

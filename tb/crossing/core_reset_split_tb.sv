@@ -15,7 +15,7 @@ module core_reset_split_tb;
   localparam time HclkPeriod = 2500;
 
   // Sweep of the fall against the read's data phase
-  // A read waits 6 to 8 cycles, so its data phase ends at edge 7 to 9. The
+  // A read waits 5 to 7 cycles, so its data phase ends by edge 8 at the latest. The
   // resolutions are counted from 1 ps after the fall, so offsets start at 2 ps.
   localparam int DataEdges   = 9;
   localparam int OffsetFirst = 2;
