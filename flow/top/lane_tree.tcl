@@ -181,6 +181,23 @@ proc lane_mean_gap {} {
 # row points. The three that put the lanes' mean late insertion nearest the spine's at SS are kept.
 # Each level changes every lane alike, so the match stands, and the buffer ahead of the root keeps
 # the tap's load as the tree builder left it.
+# A resized cell keeps its origin and grows to the right, where a fixed cell (a station) may stand.
+proc tree_cell_room {inst} {
+  set box  [$inst getBBox]
+  set room 1000000000
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax] || [$other_box xMax] <= [$box xMin]} continue
+    set room [expr {min($room, [$other_box xMin] - [$box xMin])}]
+  }
+  return $room
+}
+
+proc cell_fits {cell room} {
+  expr {[[[ord::get_db] findMaster $cell] getWidth] <= $room}
+}
+
 proc match_lane_mean {estimate} {
   set block [ord::get_db_block]
   set levels [list [list [$block findInst clkbuf_lane_root]] \
@@ -192,12 +209,18 @@ proc match_lane_mean {estimate} {
       lappend names [$inst getName]
     }
   }
+  set rooms [lmap level $levels { tcl::mathfunc::min {*}[lmap inst $level { tree_cell_room $inst }] }]
   unset_dont_touch $names
   eval $estimate
   set best [concat [lmap level $levels { [[lindex $level 0] getMaster] getName }] [lane_mean_gap]]
   foreach root_cell $::lane_root_cells {
     foreach pair_cell $::lane_pair_cells {
       foreach row_cell $::lane_row_cells {
+        if {![cell_fits $root_cell [lindex $rooms 0]] || ![cell_fits $pair_cell [lindex $rooms 1]] ||
+            ![cell_fits $row_cell [lindex $rooms 2]]} {
+          puts "lane tree: $root_cell, $pair_cell, $row_cell would reach a fixed cell"
+          continue
+        }
         foreach level $levels cell [list $root_cell $pair_cell $row_cell] {
           foreach inst $level {
             replace_cell [$inst getName] $cell
@@ -237,10 +260,12 @@ proc trim_lane_branches {} {
   set block [ord::get_db_block]
   set pairs [list [$block findInst clkbuf_lane_north] [$block findInst clkbuf_lane_south]]
   set names [lmap inst $pairs { $inst getName }]
+  set rooms [lmap inst $pairs { tree_cell_room $inst }]
   unset_dont_touch $names
   set best [concat [lmap inst $pairs { [$inst getMaster] getName }] [tcl::mathfunc::max {*}[lane_spread]]]
   foreach north $::lane_pair_cells {
     foreach south $::lane_pair_cells {
+      if {![cell_fits $north [lindex $rooms 0]] || ![cell_fits $south [lindex $rooms 1]]} continue
       replace_cell [lindex $names 0] $north
       replace_cell [lindex $names 1] $south
       set spread [tcl::mathfunc::max {*}[lane_spread]]
