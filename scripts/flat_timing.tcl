@@ -623,7 +623,7 @@ foreach interface $interfaces {
 # ---------------------------------------------------------------------------
 # The register crossing of the spine, as sign-off's crossing list names its registers
 set crossings {
-  request     hclk clk  {u_csr_ahb.u_fabric.request*}
+  request     hclk clk  {u_csr_ahb.u_fabric.u_request}
   acknowledge clk  hclk {u_csr_ahb.u_core.acknowledge*}
   held_words  hclk clk  {u_csr_ahb.u_fabric.held_data* u_csr_ahb.u_fabric.held_index* u_csr_ahb.u_fabric.held_write*}
   read_data   clk  hclk {u_csr_ahb.u_core.read_data*}

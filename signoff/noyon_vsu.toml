@@ -59,7 +59,7 @@ reason = "the register slave decodes the low address byte only, treats SEQ as NO
 # ---------------------------------------------------------------------------
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_csr_ahb.u_core.acknowledge", "u_csr_ahb.u_fabric.request"]
+from   = ["u_csr_ahb.u_core.acknowledge", "u_csr_ahb.u_fabric.u_request"]
 modes  = ["func"]
 reason = "request and acknowledge toggles of the register crossing, each through a two-flop synchronizer"
 
@@ -90,8 +90,9 @@ reason = "fabric reset, asserted asynchronously by its reset synchronizer and re
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.spine_rst_n"]
+to     = ["u_csr_ahb.u_fabric.u_core_reset_sync.u_stage1", "u_csr_ahb.u_fabric.u_core_reset_sync.u_stage2"]
 modes  = ["func"]
-reason = "the core domain's reset enters the fabric side through a reset synchronizer on hclk, which clears the request toggle"
+reason = "the core domain's reset asserts the two stages of the AHB slave's reset synchronizer on hclk; their output only clears the request register towards the core side and enters the two-flop synchronizer u_core_running_sync, whose output is the only form of the core reset that the slave reads"
 
 # ---------------------------------------------------------------------------
 # Scan
