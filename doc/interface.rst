@@ -116,6 +116,12 @@ Words of one vector op come in order: the 8 rows of ``vs1``, then the 8 rows
 of ``vs2``. A vector op without reads sends one marker word, with data 0 and
 all byte-valid bits 0. Vector ops are served in the order of acceptance.
 
+The receiver returns a credit when it has stored a word, not when it has used
+it, so pairing ``vs1`` with ``vs2`` needs room for the 8 rows of ``vs1``. At
+a core reset the receiver drops the credits that it owes. The lane holds 4
+again from E4, and credits are returned from R6 on only for words sent after
+the release.
+
 3.4 Result input
 ----------------
 
@@ -175,9 +181,14 @@ reads 0xFFFF_FFFF (release 2.1 and 3.0)                credit is handled as usua
 Core reset with a counter at 0xFFFF_FFFF (release      ``UOP_COUNT`` and ``CREDIT_COUNT`` are 0 from edge E4
 2.1 and 3.0)                                           and count again from the release. A fabric reset alone
                                                        leaves them.
-AHB access while the core domain is in reset           ERROR response after one wait state.
-AHB access open when the core reset asserts            ERROR response. A write may or may not have taken
-                                                       effect.
+AHB access while the core domain is in reset           ERROR response after one wait state, up to the edge
+                                                       after the release that section 5 gives.
+AHB access open when the core reset asserts            An access whose OKAY has not begun (``ahb_hreadyout``
+                                                       low) at the third ``hclk`` edge after ``core_rst_n``
+                                                       falls (E3), or the fourth when a synchronizer resolves
+                                                       late, ends with ERROR from that edge. One whose OKAY
+                                                       began at an earlier edge completes, and a write that it
+                                                       made is cleared at E4.
 AHB write open when the fabric reset asserts           No response (the bus is in reset). A write whose
                                                        request had opened takes effect exactly once; one
                                                        still waiting to open is dropped.
@@ -202,14 +213,21 @@ Port                      Value in core reset
 ``laneN_opnd_valid``      0
 ``laneN_rslt_ready``      0
 ``laneN_opnd_data``       undefined
-``ahb_hreadyout``         as normal; every access ends with ERROR
+``ahb_hreadyout``         as normal, and every access ends with ERROR
 ========================= ===============================================
 
+The AHB slave sees the release later than the core domain. An address phase
+at the fourth ``hclk`` edge after R5 or later is served, and one at an
+earlier edge ends with ERROR. When a synchronizer resolves late, the first
+address phase served is one edge later.
+
 In a fabric reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
-``ahb_hrdata`` is 0, and all core ports behave as normal. The first access
-that counts after a fabric reset has its address phase in the cycle after the
-second ``hclk`` edge following the rise of ``hresetn``. An address phase
-before that gets OKAY with no wait state and is ignored.
+``ahb_hrdata`` is 0 from the first ``hclk`` edge after ``hresetn`` falls, or
+from the second when the fall meets that edge. Until then ``ahb_hrdata`` can
+still show the last read data. All core ports behave as normal. The first
+access that counts after a fabric reset has its address phase in the cycle
+after the second ``hclk`` edge following the rise of ``hresetn``. An address
+phase before that gets OKAY with no wait state and is ignored.
 
 6 Registers
 ===========
@@ -217,12 +235,16 @@ before that gets OKAY with no wait state and is ignored.
 The registers sit in the core domain behind the AHB-Lite slave. Accesses
 must be words (``ahb_hsize`` of 2) at word addresses. The slave decodes
 ``ahb_haddr[7:0]``, treats SEQ as NONSEQ and gives IDLE and BUSY transfers
-OKAY with no wait state. An access to an unlisted address, of another size,
-or while the core domain is in reset, ends with the two-cycle ERROR response.
-Every other access ends with OKAY after 6 to 8 ``hclk`` wait states, since
-the request and the acknowledge each pass a two-flop synchronizer. Writes to
+OKAY with no wait state. An access to an unlisted address or of another size
+ends with the two-cycle ERROR response with no wait state before it. An access
+while the core domain is in reset ends with it after one wait state. Every
+other access ends with OKAY after 5 or 6 ``hclk`` wait states (7 when a
+synchronizer resolves late), since the request and the acknowledge each pass
+a two-flop synchronizer. Writes to
 read-only registers end with OKAY and change nothing, and unused bits read 0.
 ``ahb_hrdata`` keeps the last read data through writes and errors.
+``ahb_hreadyout`` is 1 and ``ahb_hresp`` 0 whenever the slave has no data
+phase of its own.
 
 In release 1.2 the listed offsets run from 0x00 to 0x18 (word indices 0 to
 6), so 0x1C to 0xFC end with ERROR. Release 1.1 listed 0x00 to 0x14 and
@@ -292,23 +314,26 @@ started at the same ``hclk`` phase against ``clk`` reach their access edges
 equally late. After a write of 0 to ``ISSUE_EN``, ``issue_ready`` is 0 from
 the edge that follows the access edge (section 4).
 
-Each error bit is set a fixed number of edges after the event at the ports
-that causes it, as listed below. The figures hold when no earlier micro-op is
-queued or waiting for dispatch, and when the result does not wait in the
-lane's skid buffer. Any such wait delays the bit by as many edges.
+Each error bit is set, and each counter steps, a fixed number of edges after
+the event at the ports that causes it, as listed below. The figures for error
+bits hold when no earlier micro-op is queued or waiting for dispatch, and
+when the result does not wait in the lane's skid buffer. Any such wait delays
+the bit by as many edges.
 
 ========================= ============================================== ===========
-Bit                       Event at the ports                             Set at edge
+Bit or counter            Event at the ports                             Set at edge
 ========================= ============================================== ===========
 ``ILLEGAL``, ``OVERLAP``  rejected micro-op accepted at edge A           A + 3
 ``RESULT_ERR``            result that sets it (section 4) transferred    R + 4
                           at edge R, on any lane
 ``ERR_INFO`` (release     first result that sets ``RESULT_ERR`` while    R + 4
 1.2)                      ``VALID`` is 0, transferred at edge R
+``UOP_COUNT``             micro-op accepted at edge A                    A + 1
+``CREDIT_COUNT``          credit sent on ``credit_return`` at edge C     C
 ========================= ============================================== ===========
 
-A bit set at edge E is returned by every read whose access edge is E + 1 or
-later. A write of 1 clears it only if the write's access edge is later than
+A bit set or a count stepped at edge E is returned by every read whose access
+edge is E + 1 or later. A write of 1 clears it only if the write's access edge is later than
 E. When the access edge is E itself, the set wins and the bit stays set, so
 an error that meets its clear is never lost. Software can therefore read a
 bit as 1 straight after clearing it, which reports an error that came at or

@@ -31,7 +31,8 @@ Parameter                Value      Meaning
 ``OPND_CREDITS``         4          operand credits of each lane after reset
 ``WRITER_SLOTS``         4          writing micro-ops open at once
 ``READER_SLOTS``         4          reading micro-ops open at once
-``ISSUE_QUEUE``          4          micro-ops queued behind ``issue_ready``
+``ISSUE_QUEUE``          4          micro-ops queued behind ``issue_ready``,
+                                    besides the one that waits for dispatch
 ``LANE_SCAN_CHAINS``     4          scan chains of one lane
 ======================== ========== =============================================
 
@@ -76,6 +77,9 @@ Bits      Field       Meaning
 95:48     reserved    must be zero
 ========= =========== =======================================================
 
+Fields that a micro-op's kind and flags do not use are ignored. ``vl`` is
+checked for every kind.
+
 A micro-op is rejected when ``kind`` is 3, a reserved bit is set, ``vl`` is
 over 1024, a vector op has none of ``rd1``, ``rd2`` and ``wr``, or a slide
 has ``vs1`` equal to ``vd``. A rejected micro-op is consumed, does nothing,
@@ -89,7 +93,8 @@ they are read.
 A vector op with ``rd1`` sends, from every lane, the 8 rows of ``vs1`` in
 row order, and then with ``rd2`` the 8 rows of ``vs2``. Each operand word
 holds 128 data bits and 16 byte-valid bits. Byte b of row m in lane L is
-valid when 128 m + 16 L + b is less than ``vl``.
+valid when 128 m + 16 L + b is less than ``vl``. Bytes that are not valid
+carry the register's contents.
 
 A vector op with neither ``rd1`` nor ``rd2`` sends instead one marker word
 from every lane after it is dispatched, with data 0 and all byte-valid bits
@@ -217,13 +222,13 @@ micro-op that opened the register. Results are accepted whenever the lane's
 skid buffer has room. The writer slot reserved at dispatch covers every
 result row, so acceptance never depends on credit room.
 
-The lane writes a result into its bank at once, unless a slide writes that
-bank in the same cycle. A result for a register with no open vector-op writer,
-or with another tag, is still written but is not counted, and sets
-``RESULT_ERR``. In release 1.2 the first such result while ``ERR_INFO.VALID``
-is 0 also loads ``ERR_INFO`` with its lane, register, row and tag (section
-13). A second result for a row that a lane has already written is
-written and not counted again.
+A result transferred at edge R is written into its bank at edge R + 1, or as
+many edges later as slide rows and unchanged-row reports take that bank. A
+result for a register with no open vector-op writer, or with another tag, is
+still written but is not counted, and sets ``RESULT_ERR``. In release 1.2
+the first such result while ``ERR_INFO.VALID`` is 0 also loads ``ERR_INFO``
+with its lane, register, row and tag (section 13). A second result for a row
+that a lane has already written is written and not counted again.
 
 A row is complete when all eight lanes have written it. Any number of rows
 can complete in one cycle. Each complete row keeps a flag until it is sent,
@@ -424,11 +429,16 @@ open. The core side performs the access when its synchronized request differs
 from its acknowledge, and then toggles the acknowledge. Read data is held in
 the core domain until the fabric side sees the acknowledge.
 
-* A core reset clears the acknowledge and the core side's synchronizer, and
-  reaches the fabric side through a reset synchronizer on ``hclk``, which
-  clears the request toggle. Both levels are then 0. The fabric side ends an
-  open access with ERROR, and answers every access with ERROR while the core
-  domain is in reset.
+* A core reset clears the acknowledge and the core side's synchronizer. On
+  the fabric side ``core_rst_n`` enters a reset synchronizer on ``hclk``,
+  whose output is used only as a reset. It clears the request register
+  towards the core side at once, so that the core side's synchronizer sees
+  the request at 0 from E3 on, and it enters a two-flop synchronizer. The
+  AHB slave reads the core reset only as that synchronizer's output, whose
+  edges are ``hclk`` edges. When the output falls, the slave ends an open
+  access with ERROR and clears its own copy of the request toggle, and it
+  answers every access with ERROR until the output rises. Both toggle levels
+  are then 0.
 * A fabric reset alone clears neither toggle nor the held address and data.
   After it, the fabric side opens no request until its synchronized
   acknowledge equals its request. A write that was open at the fabric reset
@@ -442,12 +452,14 @@ them while the core side loads them.
 
 The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop
-apart from the reset synchronizers, which use ``DFFASRHQNx1``. From release
-2.0 the spare flops (instance names beginning ``spare_``, section 14) are scan
-flops outside the chains, and they and the reset synchronizers are the only
-flops outside the chains. ``scan_mode`` bypasses each reset synchronizer with
-its raw reset. Clock gates are ICG cells whose test enable is ``scan_en``.
-Chains never mix clock domains and never end on a synchronizer's first stage.
+apart from the reset synchronizers and the AHB slave's request register
+towards the core side, which use ``DFFASRHQNx1``. From release 2.0 the spare
+flops (instance names beginning ``spare_``, section 14) are scan flops outside
+the chains, and they, the reset synchronizers and the request register are the
+only flops outside the chains. ``scan_mode`` bypasses each reset synchronizer
+with its raw reset. Clock gates are ICG cells whose test enable is
+``scan_en``. Chains never mix clock domains and never end on a synchronizer's
+first stage.
 
 Each lane has 4 chains on its scan pins. The top has 33 chains: chain j (0 to
 31) runs through a spine segment of core-domain flops and then chain j mod 4
