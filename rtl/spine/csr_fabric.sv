@@ -4,7 +4,10 @@
 module csr_fabric (
   input  logic        hclk,
   input  logic        hresetn,
+  // Reset synchronizer input, and a two-flop synchronizer's input
+  // verilator lint_off SYNCASYNCNET
   input  logic        core_rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic        scan_mode,
 
   input  logic        ahb_hsel,
@@ -32,16 +35,22 @@ module csr_fabric (
   // ---------------------------------------------------------------------------
   // Resets and synchronizers
   // ---------------------------------------------------------------------------
-  // core_reset_n falls with core_rst_n at any moment against hclk and rises on
-  // the second hclk edge after it. It is used only as a reset: it clears the
-  // request towards the core side, and it enters a two-flop synchronizer.
-  // core_running is that synchronizer's output, so both its edges fall on hclk
-  // edges, and it is the only form of the core reset that hclk logic reads.
+  // The AHB slave reads the core reset only as core_running, whose edges are
+  // hclk edges. core_rst_n itself passes a two-flop synchronizer, so that the
+  // slave sees the release as early as the reset synchronizer's output rises.
+  // A core reset can be shorter than an hclk period, and that synchronizer can
+  // miss it. The reset synchronizer's output core_reset_n holds every fall
+  // until the second hclk edge after the release, and passes a second two-flop
+  // synchronizer; a fall seen by it alone keeps core_running low until it has
+  // passed. core_reset_n is otherwise used only as the asynchronous clear of
+  // the request towards the core side.
   logic fabric_reset_n;
-  // Asynchronous clear of the request, and the synchronizer's input
   // verilator lint_off SYNCASYNCNET
   logic core_reset_n;
   // verilator lint_on SYNCASYNCNET
+  logic core_level;
+  logic core_caught;
+  logic core_seen;
   logic core_running;
   logic acknowledge_sync;
 
@@ -59,11 +68,25 @@ module csr_fabric (
     .rst_n_out (core_reset_n)
   );
 
-  sync_2ff u_core_running_sync (
+  sync_2ff u_core_level_sync (
+    .clk (hclk),
+    .d   (core_rst_n),
+    .q   (core_level)
+  );
+
+  sync_2ff u_core_caught_sync (
     .clk (hclk),
     .d   (core_reset_n),
-    .q   (core_running)
+    .q   (core_caught)
   );
+
+  // core_seen holds a fall that the direct synchronizer has shown, until the
+  // caught one has shown the release too
+  always_ff @(posedge hclk) begin
+    core_seen <= ~core_level | (core_seen & ~core_caught);
+  end
+
+  assign core_running = core_level & (core_caught | core_seen);
 
   sync_2ff u_acknowledge_sync (
     .clk (hclk),
@@ -177,9 +200,8 @@ module csr_fabric (
   // cleared asynchronously by core_reset_n, so that a request level cleared by
   // a core reset has passed the core side's synchronizer before that side ends
   // its settling time. The two registers differ only while core_reset_n is
-  // low: core_running is then 0, or falls within two edges, and clears
-  // request_state; and core_running is still 0 at the first edge after
-  // core_reset_n rises.
+  // low: core_running then falls within two edges and clears request_state,
+  // and no request is loaded to toggle at the edge at which core_reset_n rises.
   assign request_next = core_running & (request_state ^ toggle_request);
 
   always_ff @(posedge hclk) begin
