@@ -217,9 +217,11 @@ Port                      Value in core reset
 ========================= ===============================================
 
 The AHB slave sees the release later than the core domain. An address phase
-at the fourth ``hclk`` edge after R5 or later is served, and one at an
+at the second ``hclk`` edge after R5 or later is served, and one at an
 earlier edge ends with ERROR. When a synchronizer resolves late, the first
-address phase served is one edge later.
+address phase served is one edge later. After a core reset so short that no
+``hclk`` edge samples it, the first address phase served is at the fourth
+edge after R5.
 
 In a fabric reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
 ``ahb_hrdata`` is 0 from the first ``hclk`` edge after ``hresetn`` falls, or

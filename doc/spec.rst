@@ -431,14 +431,16 @@ the core domain until the fabric side sees the acknowledge.
 
 * A core reset clears the acknowledge and the core side's synchronizer. On
   the fabric side ``core_rst_n`` enters a reset synchronizer on ``hclk``,
-  whose output is used only as a reset. It clears the request register
-  towards the core side at once, so that the core side's synchronizer sees
-  the request at 0 from E3 on, and it enters a two-flop synchronizer. The
-  AHB slave reads the core reset only as that synchronizer's output, whose
-  edges are ``hclk`` edges. When the output falls, the slave ends an open
-  access with ERROR and clears its own copy of the request toggle, and it
-  answers every access with ERROR until the output rises. Both toggle levels
-  are then 0.
+  which catches every fall and is used only as a reset. It clears the
+  request register towards the core side at once, so that the core side's
+  synchronizer sees the request at 0 from E3 on. The AHB slave reads the core
+  reset only as a level whose edges are ``hclk`` edges. It is low while a
+  two-flop synchronizer of ``core_rst_n`` shows the reset, and also, after a
+  reset too short for that synchronizer to see, while a second two-flop
+  synchronizer of the reset synchronizer's output shows it. When the level
+  falls, the slave ends an open access with ERROR and clears its own copy of
+  the request toggle, and it answers every access with ERROR until the level
+  rises. Both toggle levels are then 0.
 * A fabric reset alone clears neither toggle nor the held address and data.
   After it, the fabric side opens no request until its synchronized
   acknowledge equals its request. A write that was open at the fabric reset
