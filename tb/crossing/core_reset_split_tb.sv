@@ -26,6 +26,17 @@ module core_reset_split_tb;
   localparam int SettleCycles = 16;
   localparam int InsideEdges  = 6;
 
+  // Short core resets, 2 and 3 clk cycles low, with edges counted from the
+  // fall or the release. An open read's ERROR is driven from the third hclk
+  // edge after the fall, and an address phase at the fourth edge after the
+  // release is served, each one edge later when that change lies inside an
+  // aperture.
+  localparam int ShortFirst  = 2;
+  localparam int ShortLast   = 3;
+  localparam int ErrorEdge   = 3;
+  localparam int ServedEdge  = 4;
+  localparam int ShortGroups = 2 * (ShortLast - ShortFirst + 1);
+
   localparam int PrintLimit = 20;
 
   localparam logic [7:0]  IdOffset      = 8'h00;
@@ -40,6 +51,7 @@ module core_reset_split_tb;
   logic clk  = 1'b0;
   logic hclk = 1'b0;
   time  hclk_stretch = 0;
+  int   hclk_edges;
 
   always begin
     #(ClkFirst) clk = 1'b1;
@@ -50,6 +62,7 @@ module core_reset_split_tb;
   always begin
     #(HclkPeriod / 2 + hclk_stretch);
     hclk_stretch = 0;
+    hclk_edges++;
     hclk = 1'b1;
     #(HclkPeriod / 2);
     hclk = 1'b0;
@@ -117,13 +130,14 @@ module core_reset_split_tb;
   // ---------------------------------------------------------------------------
   // Misses
   // ---------------------------------------------------------------------------
-  int trial;
-  int edge_index;
-  int offset;
-  int trial_misses;
-  int printed;
-  int kinds[string];
-  bit trial_kinds[string];
+  int    trial;
+  int    edge_index;
+  int    offset;
+  string trial_label;
+  int    trial_misses;
+  int    printed;
+  int    kinds[string];
+  bit    trial_kinds[string];
 
   // Each kind is counted and printed once a trial.
   function automatic void miss(string kind, string detail);
@@ -134,8 +148,7 @@ module core_reset_split_tb;
     trial_misses++;
     kinds[kind]++;
     if (printed < PrintLimit) begin
-      $display("MISS trial %0d, fall %0d ps before data phase edge %0d: %s%s",
-               trial, offset, edge_index, kind, detail);
+      $display("MISS trial %0d, %s: %s%s", trial, trial_label, kind, detail);
       printed++;
     end
   endfunction
@@ -190,6 +203,10 @@ module core_reset_split_tb;
   // ---------------------------------------------------------------------------
   // Master
   // ---------------------------------------------------------------------------
+  int  address_edge;
+  time address_time;
+  int  end_edge;
+
   // Called at a rising edge of hclk with the bus idle. Returns at the edge at
   // which the data phase ends, or Bound + 1 edges after the address edge.
   task automatic transfer(input logic write, input logic [7:0] address, input logic [31:0] write_data,
@@ -201,6 +218,8 @@ module core_reset_split_tb;
     ahb_haddr  <= {24'd0, address};
     ahb_hwrite <= write;
     @(posedge hclk);
+    address_edge = hclk_edges;
+    address_time = $time;
 
     ahb_hsel   <= 1'b0;
     ahb_htrans <= 2'b00;
@@ -210,6 +229,7 @@ module core_reset_split_tb;
       @(posedge hclk);
       cycles++;
     end while (ahb_hreadyout !== 1'b1 && cycles <= Bound);
+    end_edge = hclk_edges;
 
     read_data = ahb_hrdata;
     if (ahb_hreadyout !== 1'b1 || $isunknown(ahb_hresp)) begin
@@ -349,6 +369,167 @@ module core_reset_split_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Short core reset
+  // ---------------------------------------------------------------------------
+  int  long_trials;
+  int  short_trials;
+  int  short_inside;
+  int  short_missed;
+  int  short_resolutions;
+  int  pulse_cycles;
+  bit  release_placed;
+  int  fall_edges;
+  int  rise_edges;
+  int  pulse_edges[3];
+  int  open_okay;
+  int  open_error;
+  int  served_first = Bound;
+  int  error_last;
+
+  // The fall, or the release when release_placed is set, lies offset ps
+  // before a data phase edge. A placed release puts the fall between data
+  // phase edges edge_index - 1 and edge_index.
+  task automatic run_short_trial();
+    response_t   response;
+    logic [31:0] data;
+    logic [31:0] scratch_value;
+    time         fall_time;
+    time         rise_time;
+    int          raced_edge;
+    int          fall_late;
+    int          rise_late;
+    int          answer_edge;
+
+    raced_edge  = edge_index + (release_placed ? pulse_cycles * ClkPeriod / HclkPeriod : 0);
+    fall_late   = release_placed ? 0 : 1;
+    rise_late   = release_placed ? 1 : 0;
+    trial_label = $sformatf("%0d clk cycles low, %s %0d ps before data phase edge %0d", pulse_cycles,
+                            release_placed ? "release" : "fall", offset, raced_edge);
+
+    trial_misses  = 0;
+    trial_kinds.delete();
+    scratch_value = 32'h5A00_0000 | trial;
+    reset_both();
+
+    // SCRATCH loaded, another value in the read data
+    transfer(1'b1, ScratchOffset, scratch_value, response, data);
+    if (response != Okay) begin
+      miss({"write of SCRATCH before the fall ended with ", response_name(response)}, "");
+    end
+    expect_read(IdOffset, IdValue, "read of ID before the fall", response);
+
+    // Pulse placed against the next data phase
+    if (release_placed) begin
+      rise_time = align(raced_edge + 2, offset);
+      fall_time = rise_time - pulse_cycles * ClkPeriod;
+    end else begin
+      fall_time = align(raced_edge + 2, offset);
+      rise_time = fall_time + pulse_cycles * ClkPeriod;
+    end
+
+    fork
+      begin
+        int unsigned counted;
+
+        #(fall_time - ClkPeriod / 2 - $time);
+        core_reset_request = 1'b1;
+        #(fall_time + 1 - $time);
+        fall_edges = hclk_edges;
+        counted    = resolutions;
+        if (!release_placed) begin
+          #(fall_time + offset + 1 - $time);
+          if (resolutions > counted) begin
+            short_inside++;
+          end
+        end
+
+        #(rise_time - ClkPeriod / 2 - $time);
+        core_reset_request = 1'b0;
+        #(rise_time + 1 - $time);
+        rise_edges = hclk_edges;
+        counted    = resolutions;
+        pulse_edges[rise_edges - fall_edges]++;
+        if (release_placed) begin
+          #(rise_time + offset + 1 - $time);
+          if (resolutions > counted) begin
+            short_inside++;
+          end
+        end
+      end
+    join_none
+
+    // Read open at the fall
+    @(posedge hclk);
+    transfer(1'b0, ScratchOffset, '0, response, data);
+    if (response == Okay && data !== scratch_value) begin
+      miss("read open at the fall ended OKAY with wrong data",
+           $sformatf(" (0x%08h, SCRATCH held 0x%08h)", data, scratch_value));
+    end
+    if (response == Open) begin
+      return;
+    end
+
+    // Edge at which its response was driven
+    if ($time > fall_time) begin
+      if (response == Okay) begin
+        open_okay++;
+        answer_edge = end_edge - 1 - fall_edges;
+        if (answer_edge >= ErrorEdge + fall_late) begin
+          miss("read open at the fall began its OKAY too late",
+               $sformatf(" (hclk edge %0d after the fall)", answer_edge));
+        end
+      end else begin
+        open_error++;
+        answer_edge = end_edge - 2 - fall_edges;
+        if (answer_edge < ErrorEdge || answer_edge > ErrorEdge + fall_late) begin
+          miss("read open at the fall began its ERROR at the wrong edge",
+               $sformatf(" (hclk edge %0d after the fall)", answer_edge));
+        end
+      end
+    end
+
+    // Reads of ID, the first at once and the second at the served edge
+    // An address edge before the release counts as 0.
+    while ($time <= rise_time + Aperture) begin
+      @(posedge hclk);
+    end
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      int after_release;
+
+      if (attempt == 1) begin
+        while (hclk_edges < rise_edges + ServedEdge + rise_late - 1) begin
+          @(posedge hclk);
+        end
+      end
+      transfer(1'b0, IdOffset, '0, response, data);
+      after_release = address_time > rise_time ? address_edge - rise_edges : 0;
+      if (response == Open) begin
+        return;
+      end
+      if (response == Okay && data !== IdValue) begin
+        miss("read of ID after the fall returned wrong data", $sformatf(" (0x%08h)", data));
+      end
+      if (after_release > 0 && attempt == 0) begin
+        if (response == Okay && after_release < served_first) begin
+          served_first = after_release;
+        end else if (response == Error && after_release > error_last) begin
+          error_last = after_release;
+        end
+      end
+      if (response == Error && after_release >= ServedEdge + rise_late) begin
+        miss("read of ID not served after the release",
+             $sformatf(" (ERROR, address at hclk edge %0d after the release)", after_release));
+        return;
+      end
+      if (response == Okay && after_release > 0) begin
+        break;
+      end
+    end
+
+    expect_read(ScratchOffset, 32'd0, "read of SCRATCH after the release", response);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sweep
   // ---------------------------------------------------------------------------
   initial begin
@@ -358,6 +539,7 @@ module core_reset_split_tb;
 
     for (offset = OffsetFirst; offset < Aperture; offset += OffsetStep) begin
       for (edge_index = 1; edge_index <= DataEdges; edge_index++) begin
+        trial_label = $sformatf("fall %0d ps before data phase edge %0d", offset, edge_index);
         run_trial();
         if (trial_misses) begin
           missed_trials++;
@@ -374,15 +556,57 @@ module core_reset_split_tb;
     end
     $display("SPLIT figure: %0d trials, %0d with the fall inside an aperture, %0d random resolutions, %0d misses",
              trial, fell_inside, resolutions, missed_trials);
-    if (missed_trials == 0 && fell_inside == trial) begin
+    if (fell_inside != trial) begin
+      $error("%0d trials put no fall inside an aperture", trial - fell_inside);
+    end
+    if (missed_trials) begin
+      $error("%0d of %0d trials missed", missed_trials, trial);
+    end
+
+    // Short core resets
+    long_trials = trial;
+    kinds.delete();
+    printed           = 0;
+    short_resolutions = resolutions;
+    for (pulse_cycles = ShortFirst; pulse_cycles <= ShortLast; pulse_cycles++) begin
+      for (int placement = 0; placement < 2; placement++) begin
+        release_placed = placement[0];
+        for (offset = OffsetFirst; offset < Aperture; offset += OffsetStep) begin
+          for (edge_index = 1; edge_index <= DataEdges; edge_index++) begin
+            run_short_trial();
+            if (trial_misses) begin
+              short_missed++;
+            end
+            short_trials++;
+            trial++;
+          end
+        end
+      end
+    end
+    repeat (2) @(posedge hclk);
+    short_resolutions = resolutions - short_resolutions;
+
+    foreach (kinds[kind]) begin
+      $display("SPLIT short miss: %0d x %s", kinds[kind], kind);
+    end
+    $display("SPLIT short pulses: %0d with no hclk edge inside, %0d with one, %0d with two",
+             pulse_edges[0], pulse_edges[1], pulse_edges[2]);
+    $display("SPLIT short reads: %0d open at the fall ended OKAY, %0d ERROR; %s %0d, %s %0d",
+             open_okay, open_error, "first reads of ID after the release served from hclk edge", served_first,
+             "ERROR up to edge", error_last);
+    $display("SPLIT short figure: %0d trials, %s, %0d with the fall or release inside an aperture, %s, %0d misses",
+             short_trials, $sformatf("%0d or %0d clk cycles low", ShortFirst, ShortLast), short_inside,
+             $sformatf("%0d random resolutions", short_resolutions), short_missed);
+    if (short_inside != short_trials) begin
+      $error("%0d short trials put no fall or release inside an aperture", short_trials - short_inside);
+    end
+    if (short_missed) begin
+      $error("%0d of %0d short trials missed", short_missed, short_trials);
+    end
+
+    if (missed_trials == 0 && fell_inside == long_trials && short_missed == 0 && short_inside == short_trials) begin
       $display("SPLIT PASS");
     end else begin
-      if (fell_inside != trial) begin
-        $error("%0d trials put no fall inside an aperture", trial - fell_inside);
-      end
-      if (missed_trials) begin
-        $error("%0d of %0d trials missed", missed_trials, trial);
-      end
       $display("SPLIT FAIL");
     end
     $finish;
@@ -390,7 +614,7 @@ module core_reset_split_tb;
 
   // A bench fault that stops the sweep ends the run.
   initial begin
-    #(time'(DataEdges * (Aperture / OffsetStep + 1)) * 300 * HclkPeriod);
+    #(time'(DataEdges * (Aperture / OffsetStep + 1) * (1 + ShortGroups)) * 300 * HclkPeriod);
     $error("the sweep did not end in time, at trial %0d", trial);
     $display("SPLIT FAIL");
     $finish;
