@@ -85,26 +85,50 @@ core-reset-split: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(SPLIT_B
 	  echo "core-reset-split: FAIL in $$seconds s (exit $$status, log $$log)"; exit 1; \
 	fi
 
-# Release 3.1's slave on a copy of the RTL. Passes only when the bench runs to
-# its end and fails on misses of the protocol checks.
-SPLIT_FAULT_SRC := $(SPLIT_BUILD)/faults/src
+# Fault cases on copies of the RTL. Each passes only when the bench runs to
+# its end and fails on misses of the protocol checks. Release 3.1's slave
+# reads the core reset as data. The direct synchronizer alone misses a core
+# reset that no hclk edge catches, which only the short trials can show.
+SPLIT_FAULTS      := $(SPLIT_BUILD)/faults
+SPLIT_FAULT_SRC   := $(SPLIT_FAULTS)/src
+SPLIT_LEVEL_PATCH := tests/cases/core_reset_level_only.patch
+SPLIT_LEVEL       := $(SPLIT_FAULTS)/level_only
+
+# $(1) RTL copy, $(2) patch
+define split_patch
+	@rm -rf $(1) && mkdir -p $(1) && cp -r rtl $(1)/
+	@patch -d $(1) -p1 -s --fuzz=0 --no-backup-if-mismatch < $(2) \
+	  || { echo "core-reset-split-faults: FAIL $(2) does not apply"; exit 1; }
+endef
+
+# $(1) run folder, $(2) case, $(3) figure lines whose misses must add up to
+# more than 0
+define split_fault_verdict
+	@log=$(1)/sim.log; status=$$(cat $(1)/status); \
+	long=$$(sed -n 's/^SPLIT figure: .*, \([0-9]*\) misses$$/\1/p' $$log); \
+	short=$$(sed -n 's/^SPLIT short figure: .*, \([0-9]*\) misses$$/\1/p' $$log); \
+	case "$(3)" in all) counted=$$(( $${long:-0} + $${short:-0} ));; *) counted=$${short:-0};; esac; \
+	if [ "$$(tail -n 1 $$log)" = "SPLIT FAIL" ] && [ -n "$$long" ] && [ -n "$$short" ] && [ "$$counted" -gt 0 ] \
+	   && [ "$$status" != 0 ]; then \
+	  echo "core-reset-split-faults: $(2) failed as it must, on $$long missed trials and $$short missed short trials"; \
+	else \
+	  tail -n 5 $$log | sed 's/^/  /'; \
+	  echo "core-reset-split-faults: FAIL, the test did not fail on protocol misses with $(2) (exit $$status, misses '$$long' and '$$short', log $$log)"; \
+	  exit 1; \
+	fi
+endef
 
 .PHONY: core-reset-split-faults
 core-reset-split-faults: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(SPLIT_BENCH) $(SPLIT_PATCH) \
-                         $(addprefix rtl/,$(SPLIT_RTL))
+                         $(SPLIT_LEVEL_PATCH) $(addprefix rtl/,$(SPLIT_RTL))
 	@mkdir -p $(SPLIT_BUILD) && date +%s.%N > $(SPLIT_BUILD)/$@.start
 	@echo "core-reset-split-faults: rtl with $(SPLIT_PATCH)"
-	@rm -rf $(SPLIT_FAULT_SRC) && mkdir -p $(SPLIT_FAULT_SRC) && cp -r rtl $(SPLIT_FAULT_SRC)/
-	@patch -d $(SPLIT_FAULT_SRC) -p1 -s --fuzz=0 --no-backup-if-mismatch < $(SPLIT_PATCH) \
-	  || { echo "core-reset-split-faults: FAIL $(SPLIT_PATCH) does not apply"; exit 1; }
-	$(call split_run,$(SPLIT_BUILD)/faults/run,$(SPLIT_FAULT_SRC)/rtl)
-	@log=$(SPLIT_BUILD)/faults/run/sim.log; status=$$(cat $(SPLIT_BUILD)/faults/run/status); \
-	start=$$(cat $(SPLIT_BUILD)/$@.start); seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
-	misses=$$(sed -n 's/^SPLIT figure: .*, \([0-9]*\) misses$$/\1/p' $$log); \
-	if [ "$$(tail -n 1 $$log)" = "SPLIT FAIL" ] && [ -n "$$misses" ] && [ "$$misses" -gt 0 ] && [ "$$status" != 0 ]; then \
-	  echo "core-reset-split-faults: the test failed as it must, on $$misses missed trials, in $$seconds s"; \
-	else \
-	  tail -n 5 $$log | sed 's/^/  /'; \
-	  echo "core-reset-split-faults: FAIL, the test did not fail on protocol misses (exit $$status, misses '$$misses', log $$log)"; \
-	  exit 1; \
-	fi
+	$(call split_patch,$(SPLIT_FAULT_SRC),$(SPLIT_PATCH))
+	$(call split_run,$(SPLIT_FAULTS)/run,$(SPLIT_FAULT_SRC)/rtl)
+	$(call split_fault_verdict,$(SPLIT_FAULTS)/run,release 3.1's slave,all)
+	@echo "core-reset-split-faults: rtl with $(SPLIT_LEVEL_PATCH)"
+	$(call split_patch,$(SPLIT_LEVEL)/src,$(SPLIT_LEVEL_PATCH))
+	$(call split_run,$(SPLIT_LEVEL)/run,$(SPLIT_LEVEL)/src/rtl)
+	$(call split_fault_verdict,$(SPLIT_LEVEL)/run,the direct synchronizer alone,short)
+	@start=$$(cat $(SPLIT_BUILD)/$@.start); seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
+	echo "core-reset-split-faults: PASS in $$seconds s"
