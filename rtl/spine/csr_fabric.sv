@@ -37,18 +37,21 @@ module csr_fabric (
   // ---------------------------------------------------------------------------
   // The AHB slave reads the core reset only as core_running, whose edges are
   // hclk edges. core_rst_n itself passes a two-flop synchronizer, so that the
-  // slave sees the release as early as the reset synchronizer's output rises.
+  // slave sees a release as early as the reset synchronizer's output rises.
   // A core reset can be shorter than an hclk period, and that synchronizer can
-  // miss it. The reset synchronizer's output core_reset_n holds every fall
-  // until the second hclk edge after the release, and passes a second two-flop
-  // synchronizer; a fall seen by it alone keeps core_running low until it has
-  // passed. core_reset_n is otherwise used only as the asynchronous clear of
-  // the request towards the core side.
+  // miss it. u_core_catch falls with every fall of core_rst_n and rises at the
+  // first hclk edge after its release, and a second two-flop synchronizer
+  // shows it; core_seen bridges the edge or two by which that one shows a
+  // release after the direct one. A new fall after the first edge of a
+  // release shows as a fresh fall of core_caught. core_reset_n, the reset
+  // synchronizer's output, is used only as the asynchronous clear of the
+  // request towards the core side.
   logic fabric_reset_n;
   // verilator lint_off SYNCASYNCNET
   logic core_reset_n;
   // verilator lint_on SYNCASYNCNET
   logic core_level;
+  logic core_catch_qn;
   logic core_caught;
   logic core_seen;
   logic core_running;
@@ -74,9 +77,17 @@ module csr_fabric (
     .q   (core_level)
   );
 
+  DFFASRHQNx1_ASAP7_75t_R u_core_catch (
+    .QN     (core_catch_qn),
+    .D      (1'b1),
+    .RESETN (core_rst_n),
+    .SETN   (1'b1),
+    .CLK    (hclk)
+  );
+
   sync_2ff u_core_caught_sync (
     .clk (hclk),
-    .d   (core_reset_n),
+    .d   (~core_catch_qn),
     .q   (core_caught)
   );
 
