@@ -186,22 +186,23 @@ top-check-final: $(BUILD)/top/6_final.def
 # asynchronous reset pins and a synchronizer's first stage. The faults case runs on release 3.1's slave,
 # synthesized by core-reset-split-faults, where the data phase read it as data.
 RESET_READS       := python3 scripts/reset_reads.py --first-stage '*_sync.stage1*'
-RESET_READS_SPLIT := u_fabric.u_core_reset_sync.u_stage2
+RESET_READS_SPLIT := --source u_fabric.u_core_reset_sync.u_stage2 --source u_fabric.u_core_catch
+RESET_READS_TOP   := --source u_csr_ahb.u_fabric.u_core_reset_sync.u_stage2 --source u_csr_ahb.u_fabric.u_core_catch
 
 .PHONY: top-reset-reads reset-reads-split reset-reads-faults
 top-reset-reads: $(BUILD)/top/6_final.v scripts/reset_reads.py
-	@$(RESET_READS) --source u_csr_ahb.$(RESET_READS_SPLIT) $< > $(BUILD)/top/logs/reset_reads.log; \
+	@$(RESET_READS) $(RESET_READS_TOP) $< > $(BUILD)/top/logs/reset_reads.log; \
 	  status=$$?; grep -E "(synchronizer|reset|data)$$" $(BUILD)/top/logs/reset_reads.log; \
 	  tail -n 1 $(BUILD)/top/logs/reset_reads.log; exit $$status
 
 reset-reads-split: core-reset-split scripts/reset_reads.py
-	@$(RESET_READS) --source $(RESET_READS_SPLIT) $(BUILD)/split/rtl/csr_ahb.v > $(BUILD)/split/reset_reads.log; \
+	@$(RESET_READS) $(RESET_READS_SPLIT) $(BUILD)/split/rtl/csr_ahb.v > $(BUILD)/split/reset_reads.log; \
 	  status=$$?; tail -n 1 $(BUILD)/split/reset_reads.log; exit $$status
 
 reset-reads-faults: core-reset-split-faults scripts/reset_reads.py
-	@$(RESET_READS) --source $(RESET_READS_SPLIT) $(BUILD)/split/faults/run/csr_ahb.v > $(BUILD)/split/reset_reads_faults.log; \
+	@$(RESET_READS) --source u_fabric.u_core_reset_sync.u_stage2 $(BUILD)/split/faults/run/csr_ahb.v > $(BUILD)/split/reset_reads_faults.log; \
 	  status=$$?; line=$$(tail -n 1 $(BUILD)/split/reset_reads_faults.log); echo "  $$line"; \
-	  if [ $$status -eq 1 ] && echo "$$line" | grep -q -E "FAIL, [0-9]+ register pins read"; then \
+	  if [ $$status -eq 1 ] && echo "$$line" | grep -q -E "FAIL, [0-9]+ register pins read an asynchronously"; then \
 	    echo "reset-reads-faults: the check failed on release 3.1's slave, as it must"; \
 	  else echo "reset-reads-faults: FAIL, the check did not find the reads (exit $$status)"; exit 1; fi
 

@@ -2,11 +2,11 @@
 # ===========================================================================
 # reset_reads.py : registers that read a reset as data
 # ===========================================================================
-"""Follow a reset synchronizer's output through logic to the registers it reaches.
+"""Follow asynchronously asserted resets through logic to the registers they reach.
 
-The output may reach only asynchronous reset and set pins, and the D pin of a
-synchronizer's first stage. Any other register pin reached reads the
-asynchronously asserted reset as data, and the check fails.
+Each source register's output may reach only asynchronous reset and set pins,
+and the D pin of a synchronizer's first stage. Any other register pin reached
+reads the asynchronously asserted reset as data, and the check fails.
 """
 
 import argparse
@@ -50,19 +50,34 @@ def read_netlist(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
-    parser.add_argument("--source", required=True, help="reset synchronizer's last stage")
+    parser.add_argument("--source", required=True, action="append",
+                        help="register whose output is an asynchronously asserted reset (repeatable)")
     parser.add_argument("--first-stage", required=True, help="pattern of synchronizers' first stages")
     args = parser.parse_args()
 
     instances, loads, aliases = read_netlist(args.netlist)
     if not instances:
         sys.exit(f"reset_reads: FAIL, no instance read from {args.netlist}")
-    if args.source not in instances:
-        sys.exit(f"reset_reads: FAIL, no instance {args.source} in {args.netlist}")
-    cell, pins = instances[args.source]
+    bad = 0
+    total = 0
+    for source in args.source:
+        bad_here, reached = follow(source, instances, loads, aliases, args.first_stage)
+        bad += bad_here
+        total += reached
+    if bad:
+        print(f"reset_reads: FAIL, {bad} register pins read an asynchronously asserted reset as data")
+        sys.exit(1)
+    print(f"reset_reads: PASS, {total} register pins reached from {len(args.source)} sources, "
+          "each as a reset or a synchronizer's input")
+
+
+def follow(source, instances, loads, aliases, first_stage):
+    if source not in instances:
+        sys.exit(f"reset_reads: FAIL, no instance {source}")
+    cell, pins = instances[source]
     outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
     if not outputs:
-        sys.exit(f"reset_reads: FAIL, {args.source} ({cell}) drives no net")
+        sys.exit(f"reset_reads: FAIL, {source} ({cell}) drives no net")
 
     # Through combinational cells to register pins
     seen = set()
@@ -84,21 +99,18 @@ def main():
                 reached.append((name, pin, cell))
 
     if not reached:
-        sys.exit(f"reset_reads: FAIL, the output of {args.source} reaches no register")
-    bad = []
+        sys.exit(f"reset_reads: FAIL, the output of {source} reaches no register")
+    bad = 0
     for name, pin, cell in sorted(reached):
         if pin in ASYNC_PINS:
             kind = "reset"
-        elif pin == "D" and fnmatch.fnmatch(name, args.first_stage):
+        elif pin == "D" and fnmatch.fnmatch(name, first_stage):
             kind = "synchronizer"
         else:
             kind = "data"
-            bad.append(name)
-        print(f"reset_reads: {name}/{pin} ({cell}) {kind}")
-    if bad:
-        print(f"reset_reads: FAIL, {len(bad)} register pins read the output of {args.source} as data")
-        sys.exit(1)
-    print(f"reset_reads: PASS, {len(reached)} register pins reached, each as a reset or a synchronizer's input")
+            bad += 1
+        print(f"reset_reads: {source} to {name}/{pin} ({cell}) {kind}")
+    return bad, len(reached)
 
 
 if __name__ == "__main__":

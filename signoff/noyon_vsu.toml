@@ -90,9 +90,17 @@ reason = "fabric reset, asserted asynchronously by its reset synchronizer and re
 [[crossing]]
 scheme = "reset"
 from   = ["u_core_reset.spine_rst_n"]
-to     = ["u_csr_ahb.u_fabric.u_core_reset_sync.u_stage1", "u_csr_ahb.u_fabric.u_core_reset_sync.u_stage2"]
+to     = ["u_csr_ahb.u_fabric.u_core_reset_sync.u_stage1", "u_csr_ahb.u_fabric.u_core_reset_sync.u_stage2",
+          "u_csr_ahb.u_fabric.u_core_catch"]
 modes  = ["func"]
-reason = "the core domain's reset asserts the two stages of the AHB slave's reset synchronizer on hclk; their output only clears the request register towards the core side and enters the two-flop synchronizer u_core_running_sync, whose output is the only form of the core reset that the slave reads"
+reason = "the core domain's reset asserts the AHB slave's reset synchronizer on hclk, whose output only clears the request register towards the core side, and u_core_catch, whose output enters the two-flop synchronizer u_core_caught_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.spine_rst_n"]
+to     = ["u_csr_ahb.u_fabric.u_core_level_sync.stage1"]
+modes  = ["func"]
+reason = "the core domain's reset enters the AHB slave as a level through the two-flop synchronizer u_core_level_sync"
 
 # ---------------------------------------------------------------------------
 # Scan
