@@ -220,7 +220,7 @@ The AHB slave sees the release later than the core domain. An address phase
 at the second ``hclk`` edge after R5 or later is served, and one at an
 earlier edge ends with ERROR. When a synchronizer resolves late, the first
 address phase served is one edge later. After a core reset so short that no
-``hclk`` edge samples it, the first address phase served is at the fourth
+``hclk`` edge samples it, the first address phase served is at the third
 edge after R5.
 
 In a fabric reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
@@ -258,7 +258,7 @@ The registers are listed below.
 Offset  Name             Access Reset        Meaning
 ======= ================ ====== ============ ==============================================
 0x00    ``ID``           RO     0x5653_5530  bits 31:8 design identifier 0x56_53_55,
-                                             bits 7:0 revision (release 3.0: 0x30;
+                                             bits 7:0 revision (releases 3.0 to 3.2: 0x30;
                                              0x5653_5521 in 2.1, 0x5653_5520 in 2.0,
                                              0x5653_5502 in 1.2, 0x5653_5501 in 1.1)
 0x04    ``CTRL``         RW     0x0000_0001  bit 0 ``ISSUE_EN``: when 0, ``issue_ready`` is 0
@@ -288,7 +288,9 @@ pairs in the layout, one a bit, and is raised by a metal change that
 exchanges a bit's two tie nets (Noyon-VSU specification, section 14).
 Release 2.1 raises it from 0x20 to 0x21 by bit 0 alone. Release 3.0 is a new
 base whose revision cells give 0x30 (specification, section 15.1), so
-software tells the releases apart by ``ID`` bits 7:0 alone.
+software tells the releases up to 3.0 apart by ``ID`` bits 7:0 alone.
+Releases 3.1 and 3.2 leave the revision cells as they are and also read
+0x30.
 
 The fields of ``ERR_INFO`` (release 1.2) are listed below. The other bits
 read 0, and the whole register reads 0 while ``VALID`` is 0. Section 6.1

@@ -435,12 +435,14 @@ the core domain until the fabric side sees the acknowledge.
   request register towards the core side at once, so that the core side's
   synchronizer sees the request at 0 from E3 on. The AHB slave reads the core
   reset only as a level whose edges are ``hclk`` edges. It is low while a
-  two-flop synchronizer of ``core_rst_n`` shows the reset, and also, after a
-  reset too short for that synchronizer to see, while a second two-flop
-  synchronizer of the reset synchronizer's output shows it. When the level
-  falls, the slave ends an open access with ERROR and clears its own copy of
-  the request toggle, and it answers every access with ERROR until the level
-  rises. Both toggle levels are then 0.
+  two-flop synchronizer of ``core_rst_n`` shows the reset. A catch register,
+  cleared by every fall of ``core_rst_n`` and set again at the first ``hclk``
+  edge after the release, passes a second two-flop synchronizer. The level is
+  also low while that one shows a reset that the first did not, such as a
+  reset shorter than an ``hclk`` period. When the level falls, the slave
+  ends an open access with ERROR and clears its own copy of the request
+  toggle, and it answers every access with ERROR until the level rises. Both
+  toggle levels are then 0.
 * A fabric reset alone clears neither toggle nor the held address and data.
   After it, the fabric side opens no request until its synchronized
   acknowledge equals its request. A write that was open at the fabric reset
@@ -455,10 +457,10 @@ them while the core side loads them.
 The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop
 apart from the reset synchronizers and the AHB slave's request register
-towards the core side, which use ``DFFASRHQNx1``. From release 2.0 the spare
-flops (instance names beginning ``spare_``, section 14) are scan flops outside
-the chains, and they, the reset synchronizers and the request register are the
-only flops outside the chains. ``scan_mode`` bypasses each reset synchronizer
+towards the core side and its core reset catch register, which use
+``DFFASRHQNx1``. From release 2.0 the spare flops (instance names beginning
+``spare_``, section 14) are scan flops outside the chains, and they and the
+``DFFASRHQNx1`` registers are the only flops outside the chains. ``scan_mode`` bypasses each reset synchronizer
 with its raw reset. Clock gates are ICG cells whose test enable is
 ``scan_en``. Chains never mix clock domains and never end on a synchronizer's
 first stage.
