@@ -96,6 +96,13 @@ modes  = ["func"]
 reason = "the core domain's reset asserts the AHB slave's reset synchronizer on hclk, whose output only clears the request register towards the core side, and u_core_catch, whose output enters the two-flop synchronizer u_core_caught_sync"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_core_reset.spine_rst_n"]
+to     = ["u_csr_ahb.u_fabric.u_request"]
+modes  = ["func"]
+reason = "the core reset clears the request register towards the core side asynchronously, through the output of the AHB slave's reset synchronizer, so that the core side sees the request at 0 from E3; the register leaves reset on that synchronizer's release, an hclk edge, and the output reaches no other register (make top-reset-reads)"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset.spine_rst_n"]
 to     = ["u_csr_ahb.u_fabric.u_core_level_sync.stage1"]
