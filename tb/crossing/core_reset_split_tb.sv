@@ -530,81 +530,403 @@ module core_reset_split_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Sweep
+  // Two core resets close together
   // ---------------------------------------------------------------------------
-  initial begin
-    void'($value$plusargs("seed=%d", seed));
-    reset_both();
-    resolutions = 0;
+  // A first core reset, a write of SCRATCH whose address phase lies at hclk
+  // edge 2 or 3 after its release, and a second reset of 2 clk cycles whose
+  // fall lies offset ps from that address edge (negative before it). Every
+  // hclk period from the first release on is 2,500 ps, so the first release
+  // takes the lead that the clk grid leaves it, 150 to 1,086 ps before an
+  // edge. Offsets run across the period on either side of the address edge,
+  // with more of them where the second fall or its release lies inside the
+  // aperture of an hclk edge.
+  localparam int FirstCount              = 3;
+  localparam int FirstCycles[FirstCount] = '{2, 3, 16};
+  localparam int AddressFirst            = 2;
+  localparam int AddressLast             = 3;
+  localparam int SecondCycles            = 2;
+  localparam int ReleaseLead             = 150;
+  localparam int SweepFirst              = -2495;
+  localparam int SweepStep               = 50;
+  localparam int SweepCount              = 100;
+  localparam int InsideFirst             = 2;
+  localparam int InsideStep              = 7;
+  localparam int InsideCount             = 9;
+  localparam int DoublePlacements        = SweepCount + 5 * InsideCount;
+  localparam int DoubleTrials            = FirstCount * (AddressLast - AddressFirst + 1) * DoublePlacements;
 
-    for (offset = OffsetFirst; offset < Aperture; offset += OffsetStep) begin
-      for (edge_index = 1; edge_index <= DataEdges; edge_index++) begin
-        trial_label = $sformatf("fall %0d ps before data phase edge %0d", offset, edge_index);
-        run_trial();
-        if (trial_misses) begin
-          missed_trials++;
+  // Wait states of an OKAY
+  localparam int OkayWaitFirst = 5;
+  localparam int OkayWaitLast  = 7;
+
+  // Times in ps as signed numbers, since offsets can be negative
+  localparam longint HclkPs = HclkPeriod;
+  localparam longint ClkPs  = ClkPeriod;
+
+  int double_trials;
+  int double_missed;
+  int double_placed;
+  int double_inside;
+  int double_resolutions;
+  int double_okay;
+  int double_error;
+  int double_error_first = Bound;
+  int double_error_last  = -Bound;
+  int double_after_release;
+  int double_missed_after;
+  int second_fall_edges;
+  int second_rise_edges;
+
+  // The first edge after a time that lies offset ps from the address edge
+  function automatic longint next_edge(longint address, longint offset);
+    return address + HclkPs * ((offset + 2 * HclkPs) / HclkPs - 1);
+  endfunction
+
+  // Offsets across the period, then inside the apertures of the edges before,
+  // at and after the address edge, then with the release inside the
+  // apertures of the address edge and the edge after it
+  function automatic int double_offset(int placement);
+    int aperture_index;
+    int lead;
+
+    if (placement < SweepCount) begin
+      return SweepFirst + placement * SweepStep;
+    end
+    aperture_index = placement - SweepCount;
+    lead           = InsideFirst + (aperture_index % InsideCount) * InsideStep;
+    case (aperture_index / InsideCount)
+      0:       return -int'(HclkPs) - lead;
+      1:       return -lead;
+      2:       return int'(HclkPs) - lead;
+      3:       return -lead - SecondCycles * int'(ClkPs);
+      default: return int'(HclkPs) - lead - SecondCycles * int'(ClkPs);
+    endcase
+  endfunction
+
+  task automatic run_double_trial(input int first_cycles, input int address_after, input int offset);
+    response_t   response;
+    response_t   write_response;
+    logic [31:0] data;
+    logic [31:0] write_value;
+    int          edges_ahead;
+    int          address_count;
+    int          first_rise_edges;
+    int          cycles_between;
+    int          fall_late;
+    int          rise_late;
+    int          answer_edge;
+    int          wait_states;
+    longint      address_planned;
+    longint      fall_next;
+    longint      rise_next;
+    time         fall_time;
+    time         rise_time;
+    time         first_fall;
+    time         first_rise;
+
+    trial_label = $sformatf("first reset %0d clk cycles, write at hclk edge %0d after its release, %s %0d ps %s",
+                            first_cycles, address_after, "second fall", offset, "from the address edge");
+    trial_misses = 0;
+    trial_kinds.delete();
+    write_value = 32'hC0DE_0000 | trial;
+    reset_both();
+
+    // Both resets placed from the second fall
+    // align takes a lead before an hclk edge, so the fall is given against the
+    // edge after the address edge, HclkPeriod - offset ps before it.
+    edges_ahead     = address_after - 1 + ((first_cycles + 2) * ClkPs) / HclkPs + 1;
+    address_count   = hclk_edges + edges_ahead;
+    fall_time       = align(edges_ahead + 1, HclkPs - offset);
+    rise_time       = fall_time + SecondCycles * ClkPeriod;
+    address_planned = longint'(fall_time) - offset;
+
+    cycles_between = (ReleaseLead + offset + (address_after - 1) * HclkPs + ClkPs - 1) / ClkPs;
+    if (cycles_between < 1) begin
+      cycles_between = 1;
+    end
+    first_rise = fall_time - cycles_between * ClkPeriod;
+    first_fall = first_rise - first_cycles * ClkPeriod;
+
+    fall_next = next_edge(address_planned, offset);
+    rise_next = next_edge(address_planned, offset + SecondCycles * ClkPs);
+    fall_late = fall_next - longint'(fall_time) < longint'(Aperture);
+    rise_late = rise_next - longint'(rise_time) < longint'(Aperture);
+    if (fall_late || rise_late) begin
+      double_placed++;
+    end
+
+    fork
+      begin
+        int unsigned counted;
+        bit          resolved;
+
+        #(first_fall - ClkPeriod / 2 - $time);
+        core_reset_request = 1'b1;
+        #(first_rise - ClkPeriod / 2 - $time);
+        core_reset_request = 1'b0;
+        #(first_rise + 1 - $time);
+        first_rise_edges = hclk_edges;
+
+        #(fall_time - ClkPeriod / 2 - $time);
+        core_reset_request = 1'b1;
+        #(fall_time + 1 - $time);
+        second_fall_edges = hclk_edges;
+        counted           = resolutions;
+        if (fall_late) begin
+          #(time'(fall_next) + 1 - $time);
+          resolved = resolutions > counted;
         end
-        trial++;
+
+        #(rise_time - ClkPeriod / 2 - $time);
+        core_reset_request = 1'b0;
+        #(rise_time + 1 - $time);
+        second_rise_edges = hclk_edges;
+        counted           = resolutions;
+        if (rise_late) begin
+          #(time'(rise_next) + 1 - $time);
+          resolved |= resolutions > counted;
+        end
+        if (resolved) begin
+          double_inside++;
+        end
+      end
+    join_none
+
+    // Write of SCRATCH with its address phase at the planned edge
+    while (hclk_edges < address_count - 1) begin
+      @(posedge hclk);
+    end
+    transfer(1'b1, ScratchOffset, write_value, write_response, data);
+    if (address_edge != address_count || longint'(address_time) != address_planned
+        || address_edge - first_rise_edges != address_after) begin
+      $error("double reset trial %0d: address phase at hclk edge %0d after the first release, at %0t",
+             trial, address_edge - first_rise_edges, address_time);
+    end
+    if (write_response == Open) begin
+      return;
+    end
+
+    // Response edge against the second fall
+    // A second reset that has ended before the address edge leaves that edge
+    // the first after its release, which must end with ERROR too.
+    if (rise_time < address_time) begin
+      double_after_release++;
+    end
+    if (write_response == Okay) begin
+      double_okay++;
+      answer_edge = end_edge - 1 - second_fall_edges;
+      wait_states = end_edge - address_edge - 1;
+      if (wait_states < OkayWaitFirst || wait_states > OkayWaitLast) begin
+        miss("write ended OKAY after too few or too many wait states", $sformatf(" (%0d)", wait_states));
+      end
+      if (rise_time < address_time) begin
+        miss("write at the first hclk edge after the second release ended OKAY",
+             $sformatf(" (OKAY from hclk edge %0d after the fall)", answer_edge));
+      end else if (answer_edge >= ErrorEdge + fall_late) begin
+        miss("write open at the second fall began its OKAY too late",
+             $sformatf(" (hclk edge %0d after the fall)", answer_edge));
+      end
+    end else begin
+      double_error++;
+      answer_edge = end_edge - 2 - second_fall_edges;
+      if (answer_edge < double_error_first) begin
+        double_error_first = answer_edge;
+      end
+      if (answer_edge > double_error_last) begin
+        double_error_last = answer_edge;
+      end
+      if (answer_edge > ErrorEdge + fall_late) begin
+        miss("write began its ERROR too late", $sformatf(" (hclk edge %0d after the second fall)", answer_edge));
       end
     end
 
-    // Let the last trial's counting end
-    repeat (2) @(posedge hclk);
+    // ID served again, then SCRATCH cleared by the resets
+    while ($time <= rise_time) begin
+      @(posedge hclk);
+    end
+    while (hclk_edges < second_rise_edges + ServedEdge - 1) begin
+      @(posedge hclk);
+    end
+    expect_read(IdOffset, IdValue, "read of ID after the second release", response);
+    if (response == Open) begin
+      return;
+    end
+    transfer(1'b0, ScratchOffset, '0, response, data);
+    if (response != Okay) begin
+      miss({"read of SCRATCH after the second release ended with ", response_name(response)}, "");
+    end else if (data !== 32'd0) begin
+      miss({"write that ended ", response_name(write_response), " took effect after the second reset"},
+           $sformatf(" (SCRATCH 0x%08h)", data));
+    end
+  endtask
 
-    foreach (kinds[kind]) begin
-      $display("SPLIT miss: %0d x %s", kinds[kind], kind);
+  // ---------------------------------------------------------------------------
+  // Sweep
+  // ---------------------------------------------------------------------------
+  // +groups=NAME,... runs some of the groups long, short and double; all run
+  // by default.
+  localparam string GroupNames = "long,short,double";
+
+  string groups = GroupNames;
+  bit    run_long;
+  bit    run_short;
+  bit    run_double;
+  bit    groups_known;
+
+  // Every name of the list must be a group, and one at least
+  function automatic void read_groups();
+    string name;
+
+    groups_known = groups.len() > 0;
+    name         = "";
+    for (int index = 0; index <= groups.len(); index++) begin
+      if (index == groups.len() || groups[index] == ",") begin
+        case (name)
+          "long":   run_long   = 1'b1;
+          "short":  run_short  = 1'b1;
+          "double": run_double = 1'b1;
+          default:  groups_known = 1'b0;
+        endcase
+        name = "";
+      end else begin
+        name = {name, groups.substr(index, index)};
+      end
     end
-    $display("SPLIT figure: %0d trials, %0d with the fall inside an aperture, %0d random resolutions, %0d misses",
-             trial, fell_inside, resolutions, missed_trials);
-    if (fell_inside != trial) begin
-      $error("%0d trials put no fall inside an aperture", trial - fell_inside);
+  endfunction
+
+  initial begin
+    bit passed;
+
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("groups=%s", groups));
+    read_groups();
+    $display("SPLIT groups: %s", groups);
+    if (!groups_known) begin
+      $error("+groups=%s names no group or one that is not %s", groups, GroupNames);
+      $display("SPLIT FAIL");
+      $finish;
     end
-    if (missed_trials) begin
-      $error("%0d of %0d trials missed", missed_trials, trial);
+    reset_both();
+    resolutions = 0;
+    passed      = 1'b1;
+
+    // Long core resets
+    if (run_long) begin
+      for (offset = OffsetFirst; offset < Aperture; offset += OffsetStep) begin
+        for (edge_index = 1; edge_index <= DataEdges; edge_index++) begin
+          trial_label = $sformatf("fall %0d ps before data phase edge %0d", offset, edge_index);
+          run_trial();
+          if (trial_misses) begin
+            missed_trials++;
+          end
+          trial++;
+        end
+      end
+
+      // Let the last trial's counting end
+      repeat (2) @(posedge hclk);
+
+      foreach (kinds[kind]) begin
+        $display("SPLIT miss: %0d x %s", kinds[kind], kind);
+      end
+      $display("SPLIT figure: %0d trials, %0d with the fall inside an aperture, %0d random resolutions, %0d misses",
+               trial, fell_inside, resolutions, missed_trials);
+      if (fell_inside != trial) begin
+        $error("%0d trials put no fall inside an aperture", trial - fell_inside);
+      end
+      if (missed_trials) begin
+        $error("%0d of %0d trials missed", missed_trials, trial);
+      end
+      long_trials = trial;
+      passed &= missed_trials == 0 && fell_inside == long_trials;
     end
 
     // Short core resets
-    long_trials = trial;
-    kinds.delete();
-    printed           = 0;
-    short_resolutions = resolutions;
-    for (pulse_cycles = ShortFirst; pulse_cycles <= ShortLast; pulse_cycles++) begin
-      for (int placement = 0; placement < 2; placement++) begin
-        release_placed = placement[0];
-        for (offset = OffsetFirst; offset < Aperture; offset += OffsetStep) begin
-          for (edge_index = 1; edge_index <= DataEdges; edge_index++) begin
-            run_short_trial();
-            if (trial_misses) begin
-              short_missed++;
+    if (run_short) begin
+      kinds.delete();
+      printed           = 0;
+      short_resolutions = resolutions;
+      for (pulse_cycles = ShortFirst; pulse_cycles <= ShortLast; pulse_cycles++) begin
+        for (int placement = 0; placement < 2; placement++) begin
+          release_placed = placement[0];
+          for (offset = OffsetFirst; offset < Aperture; offset += OffsetStep) begin
+            for (edge_index = 1; edge_index <= DataEdges; edge_index++) begin
+              run_short_trial();
+              if (trial_misses) begin
+                short_missed++;
+              end
+              short_trials++;
+              trial++;
             end
-            short_trials++;
+          end
+        end
+      end
+      repeat (2) @(posedge hclk);
+      short_resolutions = resolutions - short_resolutions;
+
+      foreach (kinds[kind]) begin
+        $display("SPLIT short miss: %0d x %s", kinds[kind], kind);
+      end
+      $display("SPLIT short pulses: %0d with no hclk edge inside, %0d with one, %0d with two",
+               pulse_edges[0], pulse_edges[1], pulse_edges[2]);
+      $display("SPLIT short reads: %0d open at the fall ended OKAY, %0d ERROR; %s %0d, %s %0d",
+               open_okay, open_error, "first reads of ID after the release served from hclk edge", served_first,
+               "ERROR up to edge", error_last);
+      $display("SPLIT short figure: %0d trials, %s, %0d with the fall or release inside an aperture, %s, %0d misses",
+               short_trials, $sformatf("%0d or %0d clk cycles low", ShortFirst, ShortLast), short_inside,
+               $sformatf("%0d random resolutions", short_resolutions), short_missed);
+      if (short_inside != short_trials) begin
+        $error("%0d short trials put no fall or release inside an aperture", short_trials - short_inside);
+      end
+      if (short_missed) begin
+        $error("%0d of %0d short trials missed", short_missed, short_trials);
+      end
+      passed &= short_missed == 0 && short_inside == short_trials;
+    end
+
+    // Two core resets close together
+    if (run_double) begin
+      kinds.delete();
+      printed            = 0;
+      double_resolutions = resolutions;
+      foreach (FirstCycles[first]) begin
+        for (int address_after = AddressFirst; address_after <= AddressLast; address_after++) begin
+          for (int placement = 0; placement < DoublePlacements; placement++) begin
+            run_double_trial(FirstCycles[first], address_after, double_offset(placement));
+            if (trial_misses) begin
+              double_missed++;
+              double_missed_after += double_offset(placement) > 0;
+            end
+            double_trials++;
             trial++;
           end
         end
       end
-    end
-    repeat (2) @(posedge hclk);
-    short_resolutions = resolutions - short_resolutions;
+      repeat (2) @(posedge hclk);
+      double_resolutions = resolutions - double_resolutions;
 
-    foreach (kinds[kind]) begin
-      $display("SPLIT short miss: %0d x %s", kinds[kind], kind);
-    end
-    $display("SPLIT short pulses: %0d with no hclk edge inside, %0d with one, %0d with two",
-             pulse_edges[0], pulse_edges[1], pulse_edges[2]);
-    $display("SPLIT short reads: %0d open at the fall ended OKAY, %0d ERROR; %s %0d, %s %0d",
-             open_okay, open_error, "first reads of ID after the release served from hclk edge", served_first,
-             "ERROR up to edge", error_last);
-    $display("SPLIT short figure: %0d trials, %s, %0d with the fall or release inside an aperture, %s, %0d misses",
-             short_trials, $sformatf("%0d or %0d clk cycles low", ShortFirst, ShortLast), short_inside,
-             $sformatf("%0d random resolutions", short_resolutions), short_missed);
-    if (short_inside != short_trials) begin
-      $error("%0d short trials put no fall or release inside an aperture", short_trials - short_inside);
-    end
-    if (short_missed) begin
-      $error("%0d of %0d short trials missed", short_missed, short_trials);
+      foreach (kinds[kind]) begin
+        $display("SPLIT double miss: %0d x %s", kinds[kind], kind);
+      end
+      $display("SPLIT double writes: %0d OKAY, %0d ERROR begun from hclk edge %0d to %0d after the second fall; %s",
+               double_okay, double_error, double_error_first, double_error_last,
+               $sformatf("%0d with the second reset over before the address edge", double_after_release));
+      $display("SPLIT double figure: %0d trials, %s, %0d %s (%0d placed there), %s, %0d misses (%0d %s)",
+               double_trials, "first resets of 2, 3 or 16 clk cycles and a second of 2", double_inside,
+               "with the second fall or release inside an aperture", double_placed,
+               $sformatf("%0d random resolutions", double_resolutions), double_missed, double_missed_after,
+               "with the second fall after the address edge");
+      if (double_trials != DoubleTrials || double_inside == 0) begin
+        $error("%0d double reset trials of %0d, %0d of them resolved at random inside an aperture",
+               double_trials, DoubleTrials, double_inside);
+      end
+      if (double_missed) begin
+        $error("%0d of %0d double reset trials missed", double_missed, double_trials);
+      end
+      passed &= double_missed == 0 && double_trials == DoubleTrials && double_inside > 0;
     end
 
-    if (missed_trials == 0 && fell_inside == long_trials && short_missed == 0 && short_inside == short_trials) begin
+    if (passed) begin
       $display("SPLIT PASS");
     end else begin
       $display("SPLIT FAIL");
@@ -614,7 +936,7 @@ module core_reset_split_tb;
 
   // A bench fault that stops the sweep ends the run.
   initial begin
-    #(time'(DataEdges * (Aperture / OffsetStep + 1) * (1 + ShortGroups)) * 300 * HclkPeriod);
+    #((time'(DataEdges * (Aperture / OffsetStep + 1) * (1 + ShortGroups)) + DoubleTrials) * 300 * HclkPeriod);
     $error("the sweep did not end in time, at trial %0d", trial);
     $display("SPLIT FAIL");
     $finish;
