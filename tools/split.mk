@@ -55,7 +55,7 @@ $(SPLIT_MODELS)/kit_flops.sv: $(SPLIT_FLOPS)
 # ---------------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------------
-# $(1) run folder, $(2) RTL folder
+# $(1) run folder, $(2) RTL folder, $(3) the bench's groups (all when empty)
 define split_run
 	@rm -rf $(1) && mkdir -p $(1)
 	@$(GATESYN) --top csr_ahb $(foreach library,$(SPLIT_LIBS),--lib $(library)) \
@@ -65,7 +65,7 @@ define split_run
 	@grep -E 'FLOW-040' $(1)/synth.log | sed 's/^/  /'
 	@$(POPPY) sim $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(1)/csr_ahb.v $(SPLIT_BENCH) \
 	  --top core_reset_split_tb -nospecify --timescale 1ns/1ps --seed $(SPLIT_SEED) --threads $(SPLIT_THREADS) \
-	  +seed=$(SPLIT_SEED) > $(1)/sim.log 2>&1; echo $$? > $(1)/status
+	  +seed=$(SPLIT_SEED) $(if $(3),+groups=$(3)) > $(1)/sim.log 2>&1; echo $$? > $(1)/status
 	@grep -E '^MISS' $(1)/sim.log | head -n 5 | sed 's/^/  /'
 	@grep -E '^SPLIT' $(1)/sim.log | sed 's/^/  /'
 endef
@@ -89,10 +89,19 @@ core-reset-split: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(SPLIT_B
 # its end and fails on misses of the protocol checks. Release 3.1's slave
 # reads the core reset as data. The direct synchronizer alone misses a core
 # reset that no hclk edge catches, which only the short trials can show.
-SPLIT_FAULTS      := $(SPLIT_BUILD)/faults
-SPLIT_FAULT_SRC   := $(SPLIT_FAULTS)/src
-SPLIT_LEVEL_PATCH := tests/cases/core_reset_level_only.patch
-SPLIT_LEVEL       := $(SPLIT_FAULTS)/level_only
+# Both run the long and short groups. The caught synchronizer fed from the
+# reset synchronizer hides a second short reset falling after the second
+# hclk edge of a release, which only the double reset group shows, in trials
+# with the second fall after the address edge. The slave in rtl/ misses
+# double reset trials too, but only with the fall before the address edge,
+# so the verdict counts those after it.
+SPLIT_FAULTS       := $(SPLIT_BUILD)/faults
+SPLIT_FAULT_SRC    := $(SPLIT_FAULTS)/src
+SPLIT_LEVEL_PATCH  := tests/cases/core_reset_level_only.patch
+SPLIT_LEVEL        := $(SPLIT_FAULTS)/level_only
+SPLIT_CAUGHT_PATCH := tests/cases/core_reset_caught_late.patch
+SPLIT_CAUGHT       := $(SPLIT_FAULTS)/caught_late
+SPLIT_FAULT_GROUPS := long,short
 
 # $(1) RTL copy, $(2) patch
 define split_patch
@@ -101,34 +110,48 @@ define split_patch
 	  || { echo "core-reset-split-faults: FAIL $(2) does not apply"; exit 1; }
 endef
 
-# $(1) run folder, $(2) case, $(3) figure lines whose misses must add up to
-# more than 0
+# $(1) run folder, $(2) case, $(3) misses that must add up to more than 0:
+# all (long and short trials), short, or late (double reset trials with the
+# second fall after the address edge)
 define split_fault_verdict
 	@log=$(1)/sim.log; status=$$(cat $(1)/status); \
 	long=$$(sed -n 's/^SPLIT figure: .*, \([0-9]*\) misses$$/\1/p' $$log); \
 	short=$$(sed -n 's/^SPLIT short figure: .*, \([0-9]*\) misses$$/\1/p' $$log); \
-	case "$(3)" in all) counted=$$(( $${long:-0} + $${short:-0} ));; *) counted=$${short:-0};; esac; \
-	if [ "$$(tail -n 1 $$log)" = "SPLIT FAIL" ] && [ -n "$$long" ] && [ -n "$$short" ] && [ "$$counted" -gt 0 ] \
+	double=$$(sed -n 's/^SPLIT double figure: .*, \([0-9]*\) misses (\([0-9]*\) with .*)$$/\1/p' $$log); \
+	late=$$(sed -n 's/^SPLIT double figure: .*, \([0-9]*\) misses (\([0-9]*\) with .*)$$/\2/p' $$log); \
+	case "$(3)" in \
+	  all)   figures="$$long $$short"; counted=$$(( $${long:-0} + $${short:-0} )); \
+	         found="$$long missed trials and $$short missed short trials";; \
+	  short) figures="$$long $$short"; counted=$${short:-0}; \
+	         found="$$long missed trials and $$short missed short trials";; \
+	  *)     figures="$$double $$late"; counted=$${late:-0}; \
+	         found="$$double missed double reset trials, $$late with the second fall after the address edge";; \
+	esac; \
+	if [ "$$(tail -n 1 $$log)" = "SPLIT FAIL" ] && [ $$(echo $$figures | wc -w) -eq 2 ] && [ "$$counted" -gt 0 ] \
 	   && [ "$$status" != 0 ]; then \
-	  echo "core-reset-split-faults: $(2) failed as it must, on $$long missed trials and $$short missed short trials"; \
+	  echo "core-reset-split-faults: $(2) failed as it must, on $$found"; \
 	else \
 	  tail -n 5 $$log | sed 's/^/  /'; \
-	  echo "core-reset-split-faults: FAIL, the test did not fail on protocol misses with $(2) (exit $$status, misses '$$long' and '$$short', log $$log)"; \
+	  echo "core-reset-split-faults: FAIL, the test did not fail on protocol misses with $(2) (exit $$status, misses '$$figures', log $$log)"; \
 	  exit 1; \
 	fi
 endef
 
 .PHONY: core-reset-split-faults
 core-reset-split-faults: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(SPLIT_BENCH) $(SPLIT_PATCH) \
-                         $(SPLIT_LEVEL_PATCH) $(addprefix rtl/,$(SPLIT_RTL))
+                         $(SPLIT_LEVEL_PATCH) $(SPLIT_CAUGHT_PATCH) $(addprefix rtl/,$(SPLIT_RTL))
 	@mkdir -p $(SPLIT_BUILD) && date +%s.%N > $(SPLIT_BUILD)/$@.start
 	@echo "core-reset-split-faults: rtl with $(SPLIT_PATCH)"
 	$(call split_patch,$(SPLIT_FAULT_SRC),$(SPLIT_PATCH))
-	$(call split_run,$(SPLIT_FAULTS)/run,$(SPLIT_FAULT_SRC)/rtl)
+	$(call split_run,$(SPLIT_FAULTS)/run,$(SPLIT_FAULT_SRC)/rtl,$(SPLIT_FAULT_GROUPS))
 	$(call split_fault_verdict,$(SPLIT_FAULTS)/run,release 3.1's slave,all)
 	@echo "core-reset-split-faults: rtl with $(SPLIT_LEVEL_PATCH)"
 	$(call split_patch,$(SPLIT_LEVEL)/src,$(SPLIT_LEVEL_PATCH))
-	$(call split_run,$(SPLIT_LEVEL)/run,$(SPLIT_LEVEL)/src/rtl)
+	$(call split_run,$(SPLIT_LEVEL)/run,$(SPLIT_LEVEL)/src/rtl,$(SPLIT_FAULT_GROUPS))
 	$(call split_fault_verdict,$(SPLIT_LEVEL)/run,the direct synchronizer alone,short)
+	@echo "core-reset-split-faults: rtl with $(SPLIT_CAUGHT_PATCH)"
+	$(call split_patch,$(SPLIT_CAUGHT)/src,$(SPLIT_CAUGHT_PATCH))
+	$(call split_run,$(SPLIT_CAUGHT)/run,$(SPLIT_CAUGHT)/src/rtl,double)
+	$(call split_fault_verdict,$(SPLIT_CAUGHT)/run,the caught synchronizer fed from the reset synchronizer,late)
 	@start=$$(cat $(SPLIT_BUILD)/$@.start); seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
 	echo "core-reset-split-faults: PASS in $$seconds s"
