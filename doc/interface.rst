@@ -219,7 +219,7 @@ Port                      Value in core reset
 The AHB slave sees the release later than the core domain. An address phase
 at the second ``hclk`` edge after R5 or later is served, and one at an
 earlier edge ends with ERROR. When a synchronizer resolves late, the first
-address phase served is one edge later. After a core reset so short that no
+address phase served is one or two edges later. After a core reset so short that no
 ``hclk`` edge samples it, the first address phase served is at the third
 edge after R5.
 

@@ -437,9 +437,10 @@ the core domain until the fabric side sees the acknowledge.
   reset only as a level whose edges are ``hclk`` edges. It is low while a
   two-flop synchronizer of ``core_rst_n`` shows the reset. A catch register,
   cleared by every fall of ``core_rst_n`` and set again at the first ``hclk``
-  edge after the release, passes a second two-flop synchronizer. The level is
-  also low while that one shows a reset that the first did not, such as a
-  reset shorter than an ``hclk`` period. When the level falls, the slave
+  edge after the release, passes a second two-flop synchronizer, which also
+  shows a reset shorter than an ``hclk`` period. The level is low while the
+  second shows a reset too, apart from the one edge by which it shows a
+  release after the first. When the level falls, the slave
   ends an open access with ERROR and clears its own copy of the request
   toggle, and it answers every access with ERROR until the level rises. Both
   toggle levels are then 0.

@@ -41,11 +41,8 @@ module csr_fabric (
   // A core reset can be shorter than an hclk period, and that synchronizer can
   // miss it. u_core_catch falls with every fall of core_rst_n and rises at the
   // first hclk edge after its release, and a second two-flop synchronizer
-  // shows it; core_seen bridges the edge or two by which that one shows a
-  // release after the direct one. A new fall after the first edge of a
-  // release shows as a fresh fall of core_caught. core_reset_n, the reset
-  // synchronizer's output, is used only as the asynchronous clear of the
-  // request towards the core side.
+  // shows it. core_reset_n, the reset synchronizer's output, is used only as
+  // the asynchronous clear of the request towards the core side.
   logic fabric_reset_n;
   // verilator lint_off SYNCASYNCNET
   logic core_reset_n;
@@ -53,7 +50,7 @@ module csr_fabric (
   logic core_level;
   logic core_catch_qn;
   logic core_caught;
-  logic core_seen;
+  logic core_level_q;
   logic core_running;
   logic acknowledge_sync;
 
@@ -91,13 +88,14 @@ module csr_fabric (
     .q   (core_caught)
   );
 
-  // core_seen holds a fall that the direct synchronizer has shown, until the
-  // caught one has shown the release too
+  // The caught synchronizer shows a release one edge after the direct one,
+  // and that edge alone is bridged. A caught path still low after it shows a
+  // second reset, or its own late release.
   always_ff @(posedge hclk) begin
-    core_seen <= ~core_level | (core_seen & ~core_caught);
+    core_level_q <= core_level;
   end
 
-  assign core_running = core_level & (core_caught | core_seen);
+  assign core_running = core_level & (core_caught | ~core_level_q);
 
   sync_2ff u_acknowledge_sync (
     .clk (hclk),
