@@ -181,8 +181,9 @@ reads 0xFFFF_FFFF (release 2.1 and 3.0)                credit is handled as usua
 Core reset with a counter at 0xFFFF_FFFF (release      ``UOP_COUNT`` and ``CREDIT_COUNT`` are 0 from edge E4
 2.1 and 3.0)                                           and count again from the release. A fabric reset alone
                                                        leaves them.
-AHB access while the core domain is in reset           ERROR response after one wait state, up to the edge
-                                                       after the release that section 5 gives.
+AHB access while the core domain is in reset           ERROR response after one wait state, for an address
+                                                       phase from the second ``hclk`` edge after E3 up to the
+                                                       edge after the release that section 5 gives.
 AHB access open when the core reset asserts            An access whose OKAY has not begun (``ahb_hreadyout``
                                                        low) at the third ``hclk`` edge after ``core_rst_n``
                                                        falls (E3), or the fourth when a synchronizer resolves
