@@ -194,8 +194,62 @@ regroup
 align_edge_buffers
 detailed_placement
 
-# Once legal, the gates that read the revision bits stay beside their tie pairs.
+# Legalization and repair can move a gate a few um from the pair placed beside it before the gate is
+# held (6.4 um on release 3.2's first top). Once the gates are held, each pair is placed again beside its
+# own gate, clear of every fixed cell but itself.
+proc reseat_revision_pairs {} {
+  set pairs [dict create]
+  foreach inst [$::block getInsts] {
+    if {[string match $::revision_pattern [$inst getName]]} {
+      dict lappend pairs [regsub {\.[^.]*$} [$inst getName] ""] $inst
+    }
+  }
+  set moved 0
+  dict for {pair members} $pairs {
+    set anchor ""
+    foreach inst $members {
+      foreach iterm [[[tie_output $inst] getNet] getITerms] {
+        if {[$iterm getInst] ni $members} {
+          set anchor [$iterm getInst]
+        }
+      }
+    }
+    if {$anchor eq ""} {
+      error "spares: revision cell $pair drives no load"
+    }
+    set taken {}
+    foreach inst [$::block getInsts] {
+      if {$inst in $members || [$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+      set box [$inst getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set pad [expr {$::revision_padding * $::site_width}]
+    set width [expr {2 * $pad}]
+    foreach inst $members {
+      incr width [[$inst getMaster] getWidth]
+    }
+    lassign [$anchor getLocation] x y
+    lassign [pair_site [expr {$x + [[$anchor getMaster] getWidth]}] $y $width $taken] x y
+    incr x $pad
+    foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $members] {
+      if {[lindex [$inst getLocation] 0] != $x || [lindex [$inst getLocation] 1] != $y} {
+        incr moved
+      }
+      $inst setPlacementStatus PLACED
+      $inst setOrient [row_orient $y]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr x [[$inst getMaster] getWidth]
+    }
+  }
+  pad_revision_cells
+  return $moved
+}
+
+# Once legal, the gates that read the revision bits are held, and their tie pairs placed beside them again.
 puts "place: [hold_revision_loads] revision bit loads held"
+puts "place: [reseat_revision_pairs] revision cells placed again beside their gates"
+detailed_placement
 
 # ---------------------------------------------------------------------------
 # Timing repair
