@@ -68,3 +68,5 @@ lane_tree_01,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"release_09 (commit 
 stations_01,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"release_09 (commit ecc1938) against release_08: one BUFx12f station a bit on hops 1-2, 4-5, 6-7 and one or two on 5-6 (1,413), no bit with more cells than release_08 (hop_buffers PASS on release_09's netlist, 131 fewer), least ring setup margin 64.8 ps (48.9), worst slew with coupling doubled 301.7 ps (321.7, PASS), no hold cell on a hop bit; builds x7 and release_09 added to the builds tried"
 route_grt_03,noyon_vsu,route,0.0719,0.0,0.0047,52,0,2041.4,,"top global route edges per build: release_08 19, x1 40, x2 22, x3 38/78/75, b31 with bounds 422, x4 149, x5 26, b31 (commit ec1e3cf) 41, x7 52, release_09 (commit ecc1938) 52; kept report of release_09 is a later incremental session's (203 edges, 365 tracks) in the spine column beside lanes 1, 6, 2 and 5; three track plans missed zero, edges listed; lane 0; detailed route clean"
 release_09,both,signoff,0.0766,0.0,0.0020,52,0,92937,157845,"release 3.1, make signoff from a clean clone of ecc1938 with --record: lane and top SIGNOFF PASS (drop check 0.951 / 1.062 %), every own check passes (flat timing with every budget and the ring hold guarantee, ring coupling worst 301.7 ps); lane products equal release_08; a second build (rep31) repeats every product; figures are the top's (wns, hold, overflow) and all levels' cells"
+core_reset_01,noyon_vsu,rtl,,,,,,,,"AHB slave's core reset crossing: split test 0 misses on 54cc34f (522 long, 2,088 short, 870 double trials, seeds 1-3); fault cases fail (release 3.1 265 + 1,279 misses, direct synchronizer alone 250, 92b0bb5 216); reset_reads fails on release 3.1's top (39 pins) and passes on the repair; narrowed crossing waiver passes on release 3.1 as well (reset-domain crossings not judged)"
+release_10,both,signoff,0.0715,0.0,0.0024,19,0,92937,157827,"candidate of the AHB slave's repair, make signoff from a clean clone of 54cc34f with --record: lane and top SIGNOFF PASS (crossings 10 of 10), lane products equal release_09; own checks top-check-final (revision pair 6.4 um from its gate) and top-ring-coupling (hop 5-6 bit 61 323.5 ps) FAIL; not a release"
