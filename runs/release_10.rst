@@ -21,6 +21,12 @@ The lane's products carry release 3.0's and 3.1's SHA-256 sums file for file
 and the three views). The top's are new (DEF c1f54109ce199451, netlist
 62b923810b548976, SPEF 02a96fc0bb6ffab2, GDS 273b9a6be58d8af4).
 
+The routed top of the candidate, drawn by ``make pictures`` in that build,
+is shown below.
+
+.. image:: release_10_top_routed.png
+   :width: 480
+
 2 Outcome
 =========
 
