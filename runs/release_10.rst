@@ -79,6 +79,7 @@ pairs placed again, hop 5 to 6's station  56.2     44    passes         322.8 ps
 nets routed first
 pairs placed again, hop 5 to 6's station  43.6     8     not run        387.0 ps (tag 7), hop
 nets at double spacing                                                  1 to 2 at 356.5 ps
+pairs placed again (HEAD, 8bb219a)        54.7     17    passes         319.1 ps (bit 85)
 ========================================= ======== ===== ============== =====================
 
 Routing the hop's station nets first left its four worst bits at 300.8 to
@@ -86,4 +87,13 @@ Routing the hop's station nets first left its four worst bits at 300.8 to
 edges to 8, but the detailed router took longer ways around them, and seven
 connections of hops 1 to 2 and 5 to 6 went over the limit, as spacing did
 before the stations (run coupling_02). Both were dropped. The place stage's
-mend of the revision pairs is kept.
+mend of the revision pairs is kept. With it alone, the route differs from the
+candidate's and every ring connection holds the limit, the worst by 0.9 ps
+(``make top-ring-coupling`` in build ``fix``). That margin is thin: the
+hop's single-station bits sit within a few ps of the limit, and a route that
+wanders off its column can cross it.
+
+A ``make signoff`` of these products in build ``fix`` (not a clean clone,
+and without ``--record``) was started at 06:24 UTC to judge HEAD before a
+release run. The release run of HEAD from a clean clone is still to be
+made.
