@@ -93,7 +93,24 @@ candidate's and every ring connection holds the limit, the worst by 0.9 ps
 hop's single-station bits sit within a few ps of the limit, and a route that
 wanders off its column can cross it.
 
-A ``make signoff`` of these products in build ``fix`` (not a clean clone,
-and without ``--record``) was started at 06:24 UTC to judge HEAD before a
-release run. The release run of HEAD from a clean clone is still to be
-made.
+These products (build ``fix``, not a clean clone, top stages rerun in
+turn) were then judged without a release run. ``make signoff-top
+THREADS=10``, from 06:24 to 07:34 UTC, passed every check of the design,
+routing, DRC, LVS, mutants, crossings (10 of 10) and slack among them, with
+setup +54.6 ps at SS and hold +6.2 ps at FF. It failed two checks of the
+project only: ``levels``, since no run of the lane's own had judged the lane
+in that folder, and ``record``, since ``runs/signoff.csv`` still holds
+release 3.1's figures and the top's power then counted the spine alone.
+
+.. code-block:: text
+
+   SIGNOFF FAIL noyon_vsu (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+   fail vsu_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+The own checks passed in the same folder: ``top-check-final`` (20 of 20),
+``top-ring-coupling`` (worst 319.1 ps), ``top-scan-final``, ``reset-x``,
+``top-flat`` (func SS setup +44.5 ps, FF hold +3.8 ps, least ring hold spare
+30.3 ps), ``top-flat-drop`` (with the lane's power of run release_10, whose
+lane products are the same), ``hop-table``, ``top-spare-trial``,
+``top-reset-reads`` and ``latency-table``. The release run of HEAD from a
+clean clone, with ``--record``, is still to be made.
