@@ -1627,3 +1627,39 @@ assumption, but narrowly and only through its own layout. This is a listed
 weakness of the lane's constraints. A later lane release should set a
 minimum load on the ring outputs, as small as any top may put there, and
 close the hold guarantee against it.
+
+17 Release 3.2
+==============
+
+Release 3.2 changes the AHB slave's crossing of the core reset (section
+6.3) and nothing else of the function. Its RTL differs from release 3.1's
+in ``rtl/spine/csr_fabric.sv`` alone, and the register map, the revision
+(0x30) and ``ID`` stay as they are. The lane master and its products, the
+outlines, pins, grid, budgets, clocks and modes are release 3.1's, and the
+limits do not change.
+
+The top is a new run of section 16's scripts from synthesis, with two mends.
+The lane tree's cell choice skips a cell that would reach a fixed cell of
+its row, since a ``BUFx24`` root had overlapped a station and stopped
+legalization. The place stage places each revision tie pair again beside its
+gate once the gates are held, since legalization and repair had moved one
+gate 6.4 um from its pair, against the floorplan check's 5 um bound, which
+keeps the metal change of section 14.1 short.
+
+The top's crossing check lists the core reset's paths into the AHB slave one
+by one: the reset synchronizer's two stages and the catch register as a
+reset, the asynchronous clear of the request register towards the core side
+as a path of its own, and the direct synchronizer's first stage as a
+synchroniser. No register of the slave reads the core reset synchronizer or
+the catch register except at a reset pin or a synchronizer's first stage,
+which ``make top-reset-reads`` checks on the routed top.
+
+In the release run release_11 the top keeps +54.6 ps of setup at SS and
++6.2 ps of hold at FF, flat timing holds every budget of section 16, and the
+ring hold guarantee keeps at least 44.7 ps at SS and 30.3 ps at FF over the
+lanes' 15 ps minimum. Hop 5 to 6's worst connection reads 319.1 ps with its
+coupling doubled, 0.9 ps inside the estimate's limit, and four of its
+connections miss the 280 ps target of section 16.2, against two in
+release 3.1. The top's global route ends with 17 edges over capacity
+(section 16.3: 52), and detailed routing ends with no violation. Sections
+16.1 to 16.5 keep release_09's figures where no other run is named.
