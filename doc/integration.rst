@@ -173,7 +173,8 @@ Release 2.0 raised the guarantee H to 20 ps. Its candidate (release_05),
 with H = 15 ps, allowed only 10.0 ps at hop 2. The 3.1 row is the release
 run release_09 (commit ecc1938), with the common point's credit C taken off
 S (section 2.2). Release_09's ring hold tables are byte-equal to those of
-build b31 rebuilt at that commit. Earlier rows take no credit.
+build b31 rebuilt at that commit. The 3.2 row is the release run release_11
+(commit ed36d1c), with the same credit. Earlier rows take no credit.
 
 ======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
 Release Run        Hop  H (ps) D (ps) S (ps) C (ps) w (ps) Allowed (ps) Taken (ps)
@@ -184,12 +185,14 @@ Release Run        Hop  H (ps) D (ps) S (ps) C (ps) w (ps) Allowed (ps) Taken (p
 2.0     release_06 7    20     17.5   25.0   0      2.3    22.8         15
 2.1     release_07 7    20     17.5   25.0   0      2.3    22.8         15
 3.1     release_09 2    20     17.9   25.5   21.6   3.0    45.1         15
+3.2     release_11 0    20     18.0   24.6   20.9   3.1    45.3         15
 ======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
 
 In release_09 the least spare over the 15 ps minimum is 44.4 ps at SS, at
 hop 0, whose two clock pins meet at the north pair cell of the lane tree,
 and 30.1 ps at FF, at hop 2, whose pins meet at the south pair cell
-(section 4.3).
+(section 4.3). In release_11 it is 44.7 ps at SS and 30.3 ps at FF, both at
+hop 0.
 
 3 Lane pin placement
 ====================
@@ -218,16 +221,16 @@ interleave.
 =========== ========================================================================= ==== ==== ================ ================ ================ =============== =================================
 Interface   Ports                                                                     Pins Edge Layers           Stretch (um)     Placed (um)      Pitch           Order
 =========== ========================================================================= ==== ==== ================ ================ ================ =============== =================================
-operand     ``opnd_*``                                                                146  west M4 (82), M6 (64) 37.180 to 61.560 37.200 to 59.472 1 track or more free
-result      ``rslt_*``                                                                162  west M4 (97), M6 (65) 37.180 to 61.560 40.716 to 55.020 1 track or more free
-ring input  ``ring_in_valid*`` ``ring_in_tag*`` ``ring_in_be*`` ``ring_in_data*``     312  east M4               30.780 to 61.560 30.780 to 45.708 0.048 um        valid tag be data, south to north
-ring output ``ring_out_valid*`` ``ring_out_tag*`` ``ring_out_be*`` ``ring_out_data*`` 312  east M4               0.000 to 30.780  13.116 to 28.044 0.048 um        valid tag be data, north to south
-control     ``ctl_*`` ``lane_id*``                                                    54   east M4 (27), M6 (27) 30.780 to 61.560 30.800 to 58.576 1 track or more free
-reset       ``rst_n``                                                                 1    east M4               30.780 to 61.560 56.124 to 56.124 1 track or more free
-scan input  ``scan_en`` ``scan_in*``                                                  5    east M4 (3), M6 (2)   30.780 to 61.560 41.232 to 60.828 1 track or more free
-status      ``sts_*``                                                                 40   east M4 (19), M6 (21) 0.000 to 30.780  11.024 to 30.736 1 track or more free
-scan output ``scan_out*``                                                             4    east M4 (3), M6 (1)   0.000 to 30.780  4.816 to 5.196   1 track or more free
-clock       ``clk``                                                                   1    east M6               29.780 to 31.780 30.160 to 30.160 1 track or more free
+operand     ``opnd_*``                                                                146  west M4 (84), M6 (62) 37.180 to 61.560 37.200 to 59.148 1 track or more free
+result      ``rslt_*``                                                                162  west M4 (94), M6 (68) 37.180 to 61.560 40.656 to 52.880 1 track or more free
+ring input  ``ring_in_valid*`` ``ring_in_tag*`` ``ring_in_be*`` ``ring_in_data*``     312  east M4               30.780 to 61.560 33.564 to 48.492 0.048 um        valid tag be data, south to north
+ring output ``ring_out_valid*`` ``ring_out_tag*`` ``ring_out_be*`` ``ring_out_data*`` 312  east M4               0.000 to 30.780  14.604 to 29.532 0.048 um        valid tag be data, north to south
+control     ``ctl_*`` ``lane_id*``                                                    54   east M4 (27), M6 (27) 30.780 to 61.560 30.780 to 58.128 1 track or more free
+reset       ``rst_n``                                                                 1    east M6               30.780 to 61.560 55.888 to 55.888 1 track or more free
+scan input  ``scan_en`` ``scan_in*``                                                  5    east M4 (3), M6 (2)   30.780 to 61.560 41.680 to 60.828 1 track or more free
+status      ``sts_*``                                                                 40   east M4 (27), M6 (13) 0.000 to 30.780  5.776 to 30.736  1 track or more free
+scan output ``scan_out*``                                                             4    east M4 (2), M6 (2)   0.000 to 30.780  5.244 to 5.456   1 track or more free
+clock       ``clk``                                                                   1    east M4               29.780 to 31.780 31.740 to 31.740 1 track or more free
 =========== ========================================================================= ==== ==== ================ ================ ================ =============== =================================
 
 .. END generated lane_pins
@@ -248,10 +251,10 @@ listed below.
 ========= ==== ========= ================================== ===================================
 Field     Bits Bit range Ring input, first to last bit (um) Ring output, first to last bit (um)
 ========= ==== ========= ================================== ===================================
-``valid`` 2    0 to 1    30.780 to 30.828                   28.044 to 27.996
-``tag``   22   0 to 21   30.876 to 31.884                   27.948 to 26.940
-``be``    32   0 to 31   31.932 to 33.420                   26.892 to 25.404
-``data``  256  0 to 255  33.468 to 45.708                   25.356 to 13.116
+``valid`` 2    0 to 1    33.564 to 33.612                   29.532 to 29.484
+``tag``   22   0 to 21   33.660 to 34.668                   29.436 to 28.428
+``be``    32   0 to 31   34.716 to 36.204                   28.380 to 26.892
+``data``  256  0 to 255  36.252 to 48.492                   26.844 to 14.604
 ========= ==== ========= ================================== ===================================
 
 .. END generated ring_order
@@ -298,14 +301,14 @@ lane instances are placed as listed below, in die coordinates.
 =========== ====== =========== ================ ================= ================== ==================
 Instance    Column Orientation Origin (um)      Inner edge x (um) Ring input y (um)  Ring output y (um)
 =========== ====== =========== ================ ================= ================== ==================
-``u_lane0`` left   R0          3.000, 225.792   126.120           256.572 to 271.500 238.908 to 253.836
-``u_lane1`` left   R0          3.000, 162.240   126.120           193.020 to 207.948 175.356 to 190.284
-``u_lane2`` left   R0          3.000, 66.624    126.120           97.404 to 112.332  79.740 to 94.668
-``u_lane3`` left   R0          3.000, 3.072     126.120           33.852 to 48.780   16.188 to 31.116
-``u_lane4`` right  MY          152.142, 3.072   152.142           33.852 to 48.780   16.188 to 31.116
-``u_lane5`` right  MY          152.142, 66.624  152.142           97.404 to 112.332  79.740 to 94.668
-``u_lane6`` right  MY          152.142, 162.240 152.142           193.020 to 207.948 175.356 to 190.284
-``u_lane7`` right  MY          152.142, 225.792 152.142           256.572 to 271.500 238.908 to 253.836
+``u_lane0`` left   R0          3.000, 225.792   126.120           259.356 to 274.284 240.396 to 255.324
+``u_lane1`` left   R0          3.000, 162.240   126.120           195.804 to 210.732 176.844 to 191.772
+``u_lane2`` left   R0          3.000, 66.624    126.120           100.188 to 115.116 81.228 to 96.156
+``u_lane3`` left   R0          3.000, 3.072     126.120           36.636 to 51.564   17.676 to 32.604
+``u_lane4`` right  MY          152.142, 3.072   152.142           36.636 to 51.564   17.676 to 32.604
+``u_lane5`` right  MY          152.142, 66.624  152.142           100.188 to 115.116 81.228 to 96.156
+``u_lane6`` right  MY          152.142, 162.240 152.142           195.804 to 210.732 176.844 to 191.772
+``u_lane7`` right  MY          152.142, 225.792 152.142           259.356 to 274.284 240.396 to 255.324
 =========== ====== =========== ================ ================= ================== ==================
 
 .. END generated lane_instances
@@ -326,23 +329,25 @@ monitor row.
 ====== ============= ============
 Hop    Shortest (um) Longest (um)
 ====== ============= ============
-0 to 1 31.0          60.8
-1 to 2 63.0          92.9
-2 to 3 31.0          60.8
-3 to 4 28.8          58.7
-4 to 5 66.3          96.1
-5 to 6 98.4          128.2
-6 to 7 66.3          96.1
-7 to 0 28.8          58.7
+0 to 1 29.7          59.5
+1 to 2 61.7          91.6
+2 to 3 29.7          59.5
+3 to 4 30.1          60.0
+4 to 5 67.6          97.4
+5 to 6 99.6          129.5
+6 to 7 67.6          97.4
+7 to 0 30.1          60.0
 ====== ============= ============
 
 .. END generated ring_hops
 
-The table above measures between the pins' placement points in the lane's
-DEF. Release_09's hop table measures between the pins' stubs on the lane
-outlines, which gives 29.7 to 60.0 um for the four short hops,
-61.7 to 91.6 um for hop 1 to 2, 67.6 to 97.4 um for hops 4 to 5 and 6 to 7,
-and 99.6 to 129.5 um for hop 5 to 6.
+The table above is generated from release 3.2's final DEFs (run
+release_11), and the hop table of that run, which measures between the pins'
+stubs on the lane outlines, gives the same lengths. The tables of sections 3
+to 5 had last been generated at commit f68d53d, and the lane's pins had
+moved along their edges since then; ``make handoff``, which compares them,
+failed on them until they were generated again from release_11's DEFs. The
+lane's final DEF of releases 3.0 to 3.2 is one file, by its sums.
 
 From release 3.1 every bit of the four hops longer than 60 um (1 to 2, 4 to
 5, 5 to 6 and 6 to 7) is driven by repeater stations of
@@ -373,7 +378,9 @@ SS view) lies nearest the mean late arrival at the spine's registers. The
 choice is made again on the extracted wires after detailed routing, and
 the two pair cells may then differ where that narrows the pins' spread. In
 release_09 the pins lie within 0.6 ps of each other at SS late and 0.5 ps
-at FF early, and the lanes' mean lies 0.4 ps ahead of the spine's at SS.
+at FF early, and the lanes' mean lies 0.4 ps ahead of the spine's at SS. In
+release_11 (release 3.2) they lie within 1.0 and 0.7 ps, and the mean 0.7 ps
+ahead.
 
 Up to release 3.0 the tree balanced the spine's registers against the
 latest insertion that the lane's timing view gives, and each lane's clock
@@ -404,12 +411,12 @@ end of the edge.
 Interface              Ports                                                Pins Edge  Layers Stretch (um)       Placed (um)        Pitch          Order
 ====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
 core clock             ``clk``                                              1    north M5     139.120 to 139.120 139.116 to 139.116 single pin     fixed
-core reset             ``rst_n``                                            1    north M5     3.000 to 275.262   150.444 to 150.444 placer default free
-fabric clock and reset ``hclk`` ``hresetn``                                 2    north M5     3.000 to 275.262   150.156 to 150.828 placer default free
-micro-op issue         ``issue_*``                                          98   north M5     3.000 to 275.262   128.748 to 142.092 placer default free
-credit return          ``credit_return*``                                   16   north M5     3.000 to 275.262   141.516 to 143.340 placer default free
+core reset             ``rst_n``                                            1    north M5     3.000 to 275.262   150.636 to 150.636 placer default free
+fabric clock and reset ``hclk`` ``hresetn``                                 2    north M5     3.000 to 275.262   142.284 to 150.252 placer default free
+micro-op issue         ``issue_*``                                          98   north M5     3.000 to 275.262   126.636 to 138.924 placer default free
+credit return          ``credit_return*``                                   16   north M5     3.000 to 275.262   139.788 to 143.340 placer default free
 AHB-Lite slave         ``ahb_*``                                            114  north M5     3.000 to 275.262   3.180 to 275.244   placer default free
-scan                   ``scan_en`` ``scan_mode`` ``scan_in*`` ``scan_out*`` 68   north M5     3.000 to 275.262   3.084 to 153.900   placer default free
+scan                   ``scan_en`` ``scan_mode`` ``scan_in*`` ``scan_out*`` 68   north M5     3.000 to 275.262   3.084 to 153.708   placer default free
 ====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
 
 .. END generated top_north
@@ -436,22 +443,22 @@ own height on the die edge. The ports are placed as listed below.
 ============== ================ ==== ==== ================ ================== ================== =========== ============
 Interface      Ports            Pins Edge Layers           Stretch (um)       Placed (um)        Pitch       Order
 ============== ================ ==== ==== ================ ================== ================== =========== ============
-operand lane 0 ``lane0_opnd_*`` 146  west M4 (82), M6 (64) 225.792 to 287.352 262.992 to 285.264 as lane pin as lane pins
-result lane 0  ``lane0_rslt_*`` 162  west M4 (97), M6 (65) 225.792 to 287.352 266.508 to 280.812 as lane pin as lane pins
-operand lane 1 ``lane1_opnd_*`` 146  west M4 (82), M6 (64) 162.240 to 223.800 199.440 to 221.712 as lane pin as lane pins
-result lane 1  ``lane1_rslt_*`` 162  west M4 (97), M6 (65) 162.240 to 223.800 202.956 to 217.260 as lane pin as lane pins
-operand lane 2 ``lane2_opnd_*`` 146  west M4 (82), M6 (64) 66.624 to 128.184  103.824 to 126.096 as lane pin as lane pins
-result lane 2  ``lane2_rslt_*`` 162  west M4 (97), M6 (65) 66.624 to 128.184  107.340 to 121.644 as lane pin as lane pins
-operand lane 3 ``lane3_opnd_*`` 146  west M4 (82), M6 (64) 3.072 to 64.632    40.272 to 62.544   as lane pin as lane pins
-result lane 3  ``lane3_rslt_*`` 162  west M4 (97), M6 (65) 3.072 to 64.632    43.788 to 58.092   as lane pin as lane pins
-operand lane 4 ``lane4_opnd_*`` 146  east M4 (82), M6 (64) 3.072 to 64.632    40.272 to 62.544   as lane pin as lane pins
-result lane 4  ``lane4_rslt_*`` 162  east M4 (97), M6 (65) 3.072 to 64.632    43.788 to 58.092   as lane pin as lane pins
-operand lane 5 ``lane5_opnd_*`` 146  east M4 (82), M6 (64) 66.624 to 128.184  103.824 to 126.096 as lane pin as lane pins
-result lane 5  ``lane5_rslt_*`` 162  east M4 (97), M6 (65) 66.624 to 128.184  107.340 to 121.644 as lane pin as lane pins
-operand lane 6 ``lane6_opnd_*`` 146  east M4 (82), M6 (64) 162.240 to 223.800 199.440 to 221.712 as lane pin as lane pins
-result lane 6  ``lane6_rslt_*`` 162  east M4 (97), M6 (65) 162.240 to 223.800 202.956 to 217.260 as lane pin as lane pins
-operand lane 7 ``lane7_opnd_*`` 146  east M4 (82), M6 (64) 225.792 to 287.352 262.992 to 285.264 as lane pin as lane pins
-result lane 7  ``lane7_rslt_*`` 162  east M4 (97), M6 (65) 225.792 to 287.352 266.508 to 280.812 as lane pin as lane pins
+operand lane 0 ``lane0_opnd_*`` 146  west M4 (84), M6 (62) 225.792 to 287.352 262.992 to 284.940 as lane pin as lane pins
+result lane 0  ``lane0_rslt_*`` 162  west M4 (94), M6 (68) 225.792 to 287.352 266.448 to 278.672 as lane pin as lane pins
+operand lane 1 ``lane1_opnd_*`` 146  west M4 (84), M6 (62) 162.240 to 223.800 199.440 to 221.388 as lane pin as lane pins
+result lane 1  ``lane1_rslt_*`` 162  west M4 (94), M6 (68) 162.240 to 223.800 202.896 to 215.120 as lane pin as lane pins
+operand lane 2 ``lane2_opnd_*`` 146  west M4 (84), M6 (62) 66.624 to 128.184  103.824 to 125.772 as lane pin as lane pins
+result lane 2  ``lane2_rslt_*`` 162  west M4 (94), M6 (68) 66.624 to 128.184  107.280 to 119.504 as lane pin as lane pins
+operand lane 3 ``lane3_opnd_*`` 146  west M4 (84), M6 (62) 3.072 to 64.632    40.272 to 62.220   as lane pin as lane pins
+result lane 3  ``lane3_rslt_*`` 162  west M4 (94), M6 (68) 3.072 to 64.632    43.728 to 55.952   as lane pin as lane pins
+operand lane 4 ``lane4_opnd_*`` 146  east M4 (84), M6 (62) 3.072 to 64.632    40.272 to 62.220   as lane pin as lane pins
+result lane 4  ``lane4_rslt_*`` 162  east M4 (94), M6 (68) 3.072 to 64.632    43.728 to 55.952   as lane pin as lane pins
+operand lane 5 ``lane5_opnd_*`` 146  east M4 (84), M6 (62) 66.624 to 128.184  103.824 to 125.772 as lane pin as lane pins
+result lane 5  ``lane5_rslt_*`` 162  east M4 (94), M6 (68) 66.624 to 128.184  107.280 to 119.504 as lane pin as lane pins
+operand lane 6 ``lane6_opnd_*`` 146  east M4 (84), M6 (62) 162.240 to 223.800 199.440 to 221.388 as lane pin as lane pins
+result lane 6  ``lane6_rslt_*`` 162  east M4 (94), M6 (68) 162.240 to 223.800 202.896 to 215.120 as lane pin as lane pins
+operand lane 7 ``lane7_opnd_*`` 146  east M4 (84), M6 (62) 225.792 to 287.352 262.992 to 284.940 as lane pin as lane pins
+result lane 7  ``lane7_rslt_*`` 162  east M4 (94), M6 (68) 225.792 to 287.352 266.448 to 278.672 as lane pin as lane pins
 ============== ================ ==== ==== ================ ================== ================== =========== ============
 
 .. END generated top_outer
@@ -587,8 +594,8 @@ Flat timing times every lane copy with its own routed netlist and parasitics
 inside the routed top, so each port's arrival and required time can be held
 against the lane's budget at each instance. The tables below are generated
 by ``scripts/budget_table.py`` from the flat timing of the release run
-(``make top-flat``) and copied by ``make doc-tables``. Section 11 names the
-run of those included here. A negative margin means that the named side uses
+(``make top-flat``) and copied by ``make doc-tables``. Those included here
+are release 3.2's (run release_11). A negative margin means that the named side uses
 more than its share of the period, even where the path as a whole meets
 timing.
 
@@ -598,8 +605,10 @@ timing.
 Every path meets timing at both corners in both modes, and every budget
 holds on both sides at every port of all eight instances, at SS and FF, in
 functional and shift mode (release_02 for release 1.1's top, release_04 for
-release 1.2's changed top, release_06 for release 2.0's top and release_07
-for release 2.1's changed top). The lane's sides are read as the
+release 1.2's changed top, release_06 for release 2.0's top, release_07
+for release 2.1's changed top, release_09 for release 3.1's top and
+release_11 for release 3.2's top). Release 3.0's flat timing (release_08)
+missed the ring's hold guarantee at hop 3 by 0.2 ps. The lane's sides are read as the
 lane's own timing reads them, from its reference register with the clock
 path it shares with each port's register credited; the top's sides carry
 the skew and variation of its tree (section 2.1). The ring's hold guarantee
@@ -672,14 +681,11 @@ the flat timing of the release run and the views written from its routed top
 .. include:: generated/top_views.rst
    :start-line: 1
 
-Outside the resets the views agree with the layout to within a few
-picoseconds on every arc. The comparison above, of release 2.1's changed top
-(section 11), was made before the views gave the reset inputs their recovery
-and removal arcs, so its reset table still lists the setup arc that the
-bound made then, with its optimism. The views now carry recovery and removal
-arcs against ``clk`` and ``hclk``, and the comparison times the reset inputs
-in that frame, with the limit of section 6. Release 3.0's comparison, with
-those arcs, will come from its release run, release_08.
+Outside the resets the views agree with the layout to within 4.2 ps on
+every arc of release 3.2's top (run release_11). The views carry recovery and
+removal arcs against ``clk`` and ``hclk`` for the reset inputs, and the
+comparison times the reset inputs in that frame, with the limit of section
+6; they agree within 0.2 ps.
 
 11 Release 2.1 at the ports and registers
 =========================================
@@ -688,10 +694,8 @@ Release 2.1 is a change of the top on the metal and via layers alone
 (Noyon-VSU specification, section 14.5). No port is added, removed or moved,
 and the lane is not changed, so the pin placement of sections 3 to 5, the
 lane's hand-off views and the handshakes and reset behaviour at the ports are
-those of release 2.0. The generated tables of sections 7 to 10 are those of
-release 2.1's changed top (run release_07), whose port margins differ from
-release 2.0's by 0.2 ps at most; the figures given in their text name the
-runs that made them.
+those of release 2.0. Release 2.1's changed top (run release_07) kept the
+port margins of release 2.0 within 0.2 ps.
 
 The registers that differ from release 2.0 are listed below.
 
@@ -736,7 +740,25 @@ Register         Release 2.0                  Release 2.1                  Relea
 ================ ============================ ============================ ============================
 
 The counters behave as in release 2.1 (section 11), and every other
-register and every reset value is unchanged. Release 3.0 rebuilds both
-levels, so the hold row of section 2.4 and the generated tables of sections
-7 to 10, which are release 2.1's (section 11), will be replaced by those of
-release 3.0's release run, release_08.
+register and every reset value is unchanged.
+
+13 Releases 3.1 and 3.2 at the ports and registers
+==================================================
+
+Release 3.1 changes the top's layout alone (Noyon-VSU specification, section
+16): the lane clock pins' matched tree of section 4.3 and the ring hops'
+repeater stations of section 4.2. Its ports, registers and outcomes are
+release 3.0's.
+
+Release 3.2 changes the AHB slave's crossing of the core reset (Noyon-VSU
+specification, sections 6.3 and 17). No port is added, removed or moved,
+the lane and its views are release 3.0's, and ``ID`` still reads
+0x5653_5530, so software cannot tell releases 3.0 to 3.2 apart by a
+register. At the AHB-Lite port, the core reset's outcomes are given in the
+interface, sections 4 and 5: an access whose OKAY has not begun at the third
+``hclk`` edge after E3, or the fourth when a synchronizer resolves late, ends
+with the two-cycle ERROR; accesses during the reset end with ERROR after one
+wait state; and an address phase from the second ``hclk`` edge after the
+release is served, as in release 3.1. The top's timing views are those of
+its new layout, and the generated tables of sections 7 to 10 and the 3.2
+row of section 2.4 are release_11's.

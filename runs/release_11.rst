@@ -101,7 +101,10 @@ miss the 280 ps target that the specification sets for the estimate's
 headroom (section 16.2); release 3.1 had two.
 
 The top's hold cells are 395 against release 3.1's 287: 61 behind input
-ports and 334 between registers. Their growth was not looked into.
+ports and 334 between registers. By end point, 222 protect registers of
+``u_lane_fanout`` that the lanes' outputs feed and 104 the issue port's
+registers (``build/top/hold_cells/hold_cells.csv``). The growth against
+release 3.1 was not looked into.
 
 3 Not run or not judged
 =======================
