@@ -106,10 +106,25 @@ ports and 334 between registers. By end point, 222 protect registers of
 registers (``build/top/hold_cells/hold_cells.csv``). The growth against
 release 3.1 was not looked into.
 
-3 Not run or not judged
+3 Release runs
+==============
+
+Commit 5042bfc was pulled into the run's clone, and each level was run once
+more with ``signoff run ... -j 8 --release``, one after the other, from
+09:36 to 11:21 UTC (lane to 09:55).
+
+.. code-block:: text
+
+   SIGNOFF PASS vsu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS noyon_vsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's record check passed 63 of 63 items and the top's 64 of 64, and
+the top's levels check passed against the lane's run. The top's crossing
+check passed 10 of 10 items again.
+
+4 Not run or not judged
 =======================
 
-- The ``signoff run --release`` runs at the record commit are section 4.
 - The top's global route ends with 17 edges over capacity; detailed routing
   is clean at both levels.
 - No ECO stage was needed: the release is the top's new run as built.

@@ -71,4 +71,4 @@ release_09,both,signoff,0.0766,0.0,0.0020,52,0,92937,157845,"release 3.1, make s
 core_reset_01,noyon_vsu,rtl,,,,,,,,"AHB slave's core reset crossing: split test 0 misses on 54cc34f (522 long, 2,088 short, 870 double trials, seeds 1-3); fault cases fail (release 3.1 265 + 1,279 misses, direct synchronizer alone 250, 92b0bb5 216); reset_reads fails on release 3.1's top (39 pins) and passes on the repair; narrowed crossing waiver passes on release 3.1 as well (reset-domain crossings not judged)"
 release_10,both,signoff,0.0715,0.0,0.0024,19,0,92937,157827,"candidate of the AHB slave's repair, make signoff from a clean clone of 54cc34f with --record: lane and top SIGNOFF PASS (crossings 10 of 10), lane products equal release_09; own checks top-check-final (revision pair 6.4 um from its gate) and top-ring-coupling (hop 5-6 bit 61 323.5 ps) FAIL; not a release"
 top_21_route,noyon_vsu,signoff,0.0546,0.0,0.0062,17,0,2029.1,13938,"HEAD 8bb219a's top (revision pairs placed again) in build fix: make signoff-top passes every design check (routing, drc, lvs, mutants, crossings 10/10, slack), fails levels and record only (no lane run in that folder, runs/signoff.csv of release 3.1); own checks pass, ring coupling worst 319.1 ps; not a release run"
-release_11,both,signoff,0.0546,0.0,0.0062,17,0,92937,157827,"release 3.2, make signoff from a clean clone of ed36d1c with --record: lane and top SIGNOFF PASS (crossings 10 of 10, drop check 0.951 / 1.062 %), every own check passes (flat timing with every budget, ring coupling worst 319.1 ps, top-reset-reads, core-reset-split); lane products equal release_09, top products equal build fix; figures are the top's (wns, hold, overflow) and all levels' cells"
+release_11,both,signoff,0.0546,0.0,0.0062,17,0,92937,157827,"release 3.2, make signoff from a clean clone of ed36d1c with --record: lane and top SIGNOFF PASS (crossings 10 of 10, drop check 0.951 / 1.062 %), every own check passes (flat timing with every budget, ring coupling worst 319.1 ps, top-reset-reads, core-reset-split); --release at 5042bfc: lane 29 and top 30 passed, records 63/63 and 64/64; lane products equal release_09, top products equal build fix; figures are the top's (wns, hold, overflow) and all levels' cells"
