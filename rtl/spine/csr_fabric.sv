@@ -44,6 +44,8 @@ module csr_fabric (
   // shows it. core_reset_n, the reset synchronizer's output, is used only as
   // the asynchronous clear of the request towards the core side.
   logic fabric_reset_n;
+  logic fabric_running;
+  logic fabric_sample_qn;
   // verilator lint_off SYNCASYNCNET
   logic core_reset_n;
   // verilator lint_on SYNCASYNCNET
@@ -60,6 +62,18 @@ module csr_fabric (
     .scan_mode (scan_mode),
     .rst_n_out (fabric_reset_n)
   );
+
+  // The request toggle reads the fabric reset only through u_fabric_sample,
+  // which samples the reset synchronizer's output at each falling hclk edge.
+  // Its output changes half a period before the rising edge at which the
+  // request registers read it, so both of them take one decision.
+  DFFLQNx1_ASAP7_75t_R u_fabric_sample (
+    .QN  (fabric_sample_qn),
+    .D   (fabric_reset_n),
+    .CLK (hclk)
+  );
+
+  assign fabric_running = ~fabric_sample_qn;
 
   reset_sync u_core_reset_sync (
     .clk       (hclk),
@@ -146,7 +160,7 @@ module csr_fabric (
 
   assign request_settled = (request_state == acknowledge_sync);
   assign load_held       = open_pending & request_settled;
-  assign toggle_request  = request_loaded & fabric_reset_n;
+  assign toggle_request  = request_loaded & fabric_running;
   assign access_done     = request_waiting & request_settled & core_running;
   assign access_abort    = (open_pending | request_loaded | request_waiting) & ~core_running;
   assign access_start    = address_valid & hreadyout_q;
@@ -192,9 +206,9 @@ module csr_fabric (
   // Held transfer and request toggle
   // ---------------------------------------------------------------------------
   // The request toggles one edge after the held bits load, and not when the
-  // fabric reset is seen at that edge. A master reset asserted just before
-  // the loading edge can corrupt the write data, and is then seen cleanly at
-  // the toggling edge.
+  // fabric reset was seen at the falling edge between them. A master reset
+  // asserted just before the loading edge can corrupt the write data, and is
+  // seen cleanly half a period later.
   always_ff @(posedge hclk) begin
     if (load_held) begin
       held_write <= phase_write;

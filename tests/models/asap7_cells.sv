@@ -26,6 +26,22 @@ module DFFASRHQNx1_ASAP7_75t_R (
 
 endmodule
 
+module DFFLQNx1_ASAP7_75t_R (
+  output logic QN,
+  input  logic D,
+  input  logic CLK
+);
+
+  logic state;
+
+  always_ff @(negedge CLK) begin
+    state <= D;
+  end
+
+  assign QN = ~state;
+
+endmodule
+
 module ICGx1_ASAP7_75t_R (
   output logic GCLK,
   input  logic ENA,
