@@ -35,7 +35,7 @@ $(NETSIM_CELLS): scripts/scan_shift.py
 # Scan shift through every chain
 # ---------------------------------------------------------------------------
 # $(1) run name, $(2) top module, $(3) netlists, $(4) tracing options
-SCAN_OUTSIDE := --allow-outside 'DFFASRHQNx1_ASAP7_75t_*'
+SCAN_OUTSIDE := --allow-outside 'DFFASRHQNx1_ASAP7_75t_*' --allow-outside 'DFFLQNx1_ASAP7_75t_*'
 
 define scan_sim
 	@rm -rf $(NETSIM_BUILD)/$(1) && mkdir -p $(NETSIM_BUILD)/$(1)
