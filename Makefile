@@ -180,19 +180,37 @@ top-check-final: $(BUILD)/top/6_final.def
 	  status=$$?; grep -E "^(PASS|FAIL|[0-9]+ passed)" $(BUILD)/top/logs/check_final.log; exit $$status
 
 # ---------------------------------------------------------------------------
-# Core reset read as data
+# Resets read as data
 # ---------------------------------------------------------------------------
-# The core reset enters the AHB slave through a reset synchronizer on hclk. Its output may reach only
-# asynchronous reset pins and a synchronizer's first stage. The faults case runs on release 3.1's slave,
-# synthesized by core-reset-split-faults, where the data phase read it as data.
+# The core and fabric resets enter the AHB slave through reset synchronizers on hclk, which assert
+# asynchronously. The core reset's synchronizer output and catch register may reach only asynchronous
+# reset pins and a synchronizer's first stage. The fabric reset's synchronizer output also reaches the
+# registers named below, each of which the specification (section 6.3) names with the reason the read
+# does no harm. The faults cases run on release 3.1's slave, where the data phase read the core reset as
+# data, and on release 3.2's, where both request registers read the fabric reset at one edge.
 RESET_READS       := python3 scripts/reset_reads.py --first-stage '*_sync.stage1*'
-RESET_READS_SPLIT := --source u_fabric.u_core_reset_sync.u_stage2 --source u_fabric.u_core_catch
-RESET_READS_TOP   := --source u_csr_ahb.u_fabric.u_core_reset_sync.u_stage2 --source u_csr_ahb.u_fabric.u_core_catch
+RESET_READS_NAMED := u_fabric_sample open_pending request_loaded request_waiting error_first hreadyout_q hresp_q \
+                     hrdata_q
+reset_reads_args   = --source $(1)u_fabric.u_core_reset_sync.u_stage2 --source $(1)u_fabric.u_core_catch \
+                     --source $(1)u_fabric.u_fabric_reset_sync.u_stage2 \
+                     $(foreach name,$(RESET_READS_NAMED),--named '$(1)u_fabric.$(name)*')
+RESET_READS_SPLIT := $(call reset_reads_args,)
+RESET_READS_TOP   := $(call reset_reads_args,u_csr_ahb.)
+RESET_READS_3_2   := $(BUILD)/split/faults/fabric_toggle/run/csr_ahb.v
+
+# $(1) log, $(2) what must have failed, $(3) the line that the failure must print
+define reset_reads_fault
+	@status=$$(cat $(1).status); line=$$(tail -n 1 $(1)); echo "  $$line"; \
+	  if [ $$status -eq 1 ] && echo "$$line" | grep -q -E "$(3)"; then \
+	    echo "reset-reads-faults: the check failed on $(2), as it must"; \
+	  else echo "reset-reads-faults: FAIL, the check did not find the reads on $(2) (exit $$status)"; exit 1; fi
+endef
 
 .PHONY: top-reset-reads reset-reads-split reset-reads-faults
 top-reset-reads: $(BUILD)/top/6_final.v scripts/reset_reads.py
 	@$(RESET_READS) $(RESET_READS_TOP) $< > $(BUILD)/top/logs/reset_reads.log; \
 	  status=$$?; grep -E "(synchronizer|reset|data)$$" $(BUILD)/top/logs/reset_reads.log; \
+	  grep -c -E " named$$" $(BUILD)/top/logs/reset_reads.log | sed 's/^/  named reads: /'; \
 	  tail -n 1 $(BUILD)/top/logs/reset_reads.log; exit $$status
 
 reset-reads-split: core-reset-split scripts/reset_reads.py
@@ -200,11 +218,15 @@ reset-reads-split: core-reset-split scripts/reset_reads.py
 	  status=$$?; tail -n 1 $(BUILD)/split/reset_reads.log; exit $$status
 
 reset-reads-faults: core-reset-split-faults scripts/reset_reads.py
-	@$(RESET_READS) --source u_fabric.u_core_reset_sync.u_stage2 $(BUILD)/split/faults/run/csr_ahb.v > $(BUILD)/split/reset_reads_faults.log; \
-	  status=$$?; line=$$(tail -n 1 $(BUILD)/split/reset_reads_faults.log); echo "  $$line"; \
-	  if [ $$status -eq 1 ] && echo "$$line" | grep -q -E "FAIL, [0-9]+ register pins read an asynchronously"; then \
-	    echo "reset-reads-faults: the check failed on release 3.1's slave, as it must"; \
-	  else echo "reset-reads-faults: FAIL, the check did not find the reads (exit $$status)"; exit 1; fi
+	@$(RESET_READS) --source u_fabric.u_core_reset_sync.u_stage2 $(BUILD)/split/faults/run/csr_ahb.v \
+	  > $(BUILD)/split/reset_reads_faults.log; echo $$? > $(BUILD)/split/reset_reads_faults.log.status
+	$(call reset_reads_fault,$(BUILD)/split/reset_reads_faults.log,release 3.1's slave,FAIL, [0-9]+ register pins read an asynchronously)
+	@$(RESET_READS) $(RESET_READS_SPLIT) $(RESET_READS_3_2) > $(BUILD)/split/reset_reads_faults_3_2.log; \
+	  echo $$? > $(BUILD)/split/reset_reads_faults_3_2.log.status
+	$(call reset_reads_fault,$(BUILD)/split/reset_reads_faults_3_2.log,release 3.2's slave,FAIL, [0-9]+ register pins read an asynchronously)
+	@grep -q -E "request_state.* data$$" $(BUILD)/split/reset_reads_faults_3_2.log \
+	  && grep -q -E "u_request/D .* data$$" $(BUILD)/split/reset_reads_faults_3_2.log \
+	  || { echo "reset-reads-faults: FAIL, the request registers' reads of the fabric reset were not among those found"; exit 1; }
 
 # The next change's mapping trial reads the routed top of this build.
 .PHONY: top-spare-trial

@@ -192,7 +192,12 @@ AHB access open when the core reset asserts            An access whose OKAY has 
                                                        made is cleared at E4.
 AHB write open when the fabric reset asserts           No response (the bus is in reset). A write whose
                                                        request had opened takes effect exactly once; one
-                                                       still waiting to open is dropped.
+                                                       still waiting to open is dropped. The slave loads
+                                                       the write data at the end of the data phase's first
+                                                       cycle (later only while a request opened before a
+                                                       fabric reset is still open) and opens the request at
+                                                       the next ``hclk`` edge, unless ``hresetn`` has fallen
+                                                       before the falling edge between the two.
 AHB read open when the fabric reset asserts            No response. The read has no side effect.
 ``CTRL.ISSUE_EN`` cleared while ``issue_valid`` is 1   Micro-ops accepted up to the ``clk`` edge after the
                                                        core loads ``CTRL`` are processed; ``issue_ready`` is 0
@@ -227,7 +232,9 @@ edge after R5.
 In a fabric reset, ``ahb_hreadyout`` is 1, ``ahb_hresp`` is 0 and
 ``ahb_hrdata`` is 0 from the first ``hclk`` edge after ``hresetn`` falls, or
 from the second when the fall meets that edge. Until then ``ahb_hrdata`` can
-still show the last read data. All core ports behave as normal. The first
+still show the last read data, and after a fall that meets the edge each of
+its bits can show 0, the last read data or that of a read ending at the
+edge. All core ports behave as normal. The first
 access that counts after a fabric reset has its address phase in the cycle
 after the second ``hclk`` edge following the rise of ``hresetn``. An address
 phase before that gets OKAY with no wait state and is ignored.

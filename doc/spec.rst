@@ -445,12 +445,42 @@ the core domain until the fabric side sees the acknowledge.
   toggle, and it answers every access with ERROR until the level rises. Both
   toggle levels are then 0.
 * A fabric reset alone clears neither toggle nor the held address and data.
-  After it, the fabric side opens no request until its synchronized
-  acknowledge equals its request. A write that was open at the fabric reset
-  therefore takes effect exactly once, and a read's data is dropped.
+  The request toggles at the ``hclk`` edge after the held bits load, and the
+  slave decides at the falling edge between the two whether it toggles. A
+  falling-edge register samples the fabric reset synchronizer's output there,
+  and both request registers read the fabric reset only through it, so they
+  toggle together or not at all. A fall of ``hresetn`` before that falling
+  edge drops the write. This covers a fall just before the loading edge,
+  which can corrupt the write data and is seen cleanly half a period later.
+  A later fall finds the request opened, and the write takes effect exactly
+  once. After the reset, the fabric side opens no request until its
+  synchronized acknowledge equals its request, and a read's data is dropped.
 
 Held address and data are never cleared, so a fabric reset can never change
 them while the core side loads them.
+
+The data phase registers and the read data register take the fabric reset
+synchronizer's output as a synchronous reset. A fall of ``hresetn`` inside an
+edge's capture window can leave them apart for that edge, and the
+synchronizer's output then stays low at the next two edges, which clear them
+all. Nothing that outlasts the reset is loaded from them in that one cycle.
+The request registers see no toggle, since the falling-edge sample already
+shows the reset, and the held bits load only while no request is open. The
+reads are listed below. ``make top-reset-reads`` fails on any other register
+that reads the fabric or the core reset as data.
+
+====================================== ==============================================
+Registers of ``u_csr_ahb.u_fabric``    Read of the fabric reset
+====================================== ==============================================
+``u_fabric_sample``                    falling-edge sample for the request toggle,
+                                       read half a period later
+``open_pending``, ``request_loaded``,  synchronous reset of the data phase, cleared
+``request_waiting``, ``error_first``   again at the next edge
+``hreadyout_q``, ``hresp_q``           synchronous reset of the response, which the
+                                       bus in reset does not sample
+``hrdata_q``                           synchronous reset of the read data, which can
+                                       show a mix of old, new and 0 bits for one cycle
+====================================== ==============================================
 
 6.4 Modes
 ---------
@@ -459,9 +489,11 @@ The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 100 MHz. Every flop is a scan flop
 apart from the reset synchronizers and the AHB slave's request register
 towards the core side and its core reset catch register, which use
-``DFFASRHQNx1``. From release 2.0 the spare flops (instance names beginning
-``spare_``, section 14) are scan flops outside the chains, and they and the
-``DFFASRHQNx1`` registers are the only flops outside the chains. ``scan_mode`` bypasses each reset synchronizer
+``DFFASRHQNx1``, and the AHB slave's falling-edge sample of the fabric reset
+(``DFFLQNx1``, section 6.3). From release 2.0 the spare flops (instance names
+beginning ``spare_``, section 14) are scan flops outside the chains, and they,
+the ``DFFASRHQNx1`` registers and the falling-edge sample are the only flops
+outside the chains. ``scan_mode`` bypasses each reset synchronizer
 with its raw reset. Clock gates are ICG cells whose test enable is
 ``scan_en``. Chains never mix clock domains and never end on a synchronizer's
 first stage.

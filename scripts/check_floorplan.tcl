@@ -324,7 +324,8 @@ proc check_scan {chains balanced_chains spread_max} {
     if {![[$inst getMaster] isSequential]} {
       continue
     }
-    if {[string match ICG* $master] || [string match DFFASRHQN* $master]} {
+    # Reset synchronizer flops and the fabric reset's falling-edge sample have no scan twin.
+    if {[string match ICG* $master] || [string match DFFASRHQN* $master] || [string match DFFLQN* $master]} {
       continue
     }
     # Spare flops join no chain.

@@ -6,7 +6,9 @@
 
 Each source register's output may reach only asynchronous reset and set pins,
 and the D pin of a synchronizer's first stage. Any other register pin reached
-reads the asynchronously asserted reset as data, and the check fails.
+reads the asynchronously asserted reset as data, and the check fails, unless
+the register is named as a known read. A known read pattern that matches no
+register fails the check as well.
 """
 
 import argparse
@@ -53,6 +55,8 @@ def main():
     parser.add_argument("--source", required=True, action="append",
                         help="register whose output is an asynchronously asserted reset (repeatable)")
     parser.add_argument("--first-stage", required=True, help="pattern of synchronizers' first stages")
+    parser.add_argument("--named", action="append", default=[],
+                        help="pattern of registers whose reads are named in the specification (repeatable)")
     args = parser.parse_args()
 
     instances, loads, aliases = read_netlist(args.netlist)
@@ -60,18 +64,27 @@ def main():
         sys.exit(f"reset_reads: FAIL, no instance read from {args.netlist}")
     bad = 0
     total = 0
+    named = 0
+    used = set()
     for source in args.source:
-        bad_here, reached = follow(source, instances, loads, aliases, args.first_stage)
+        bad_here, reached, named_here = follow(source, instances, loads, aliases, args.first_stage, args.named, used)
         bad += bad_here
         total += reached
+        named += named_here
+    unused = [pattern for pattern in args.named if pattern not in used]
+    if unused:
+        print(f"reset_reads: named reads that match no register reached: {' '.join(unused)}")
     if bad:
         print(f"reset_reads: FAIL, {bad} register pins read an asynchronously asserted reset as data")
         sys.exit(1)
+    if unused:
+        print(f"reset_reads: FAIL, {len(unused)} named reads match no register reached")
+        sys.exit(1)
     print(f"reset_reads: PASS, {total} register pins reached from {len(args.source)} sources, "
-          "each as a reset or a synchronizer's input")
+          f"each as a reset, a synchronizer's input or one of {named} named reads")
 
 
-def follow(source, instances, loads, aliases, first_stage):
+def follow(source, instances, loads, aliases, first_stage, named_patterns, used):
     if source not in instances:
         sys.exit(f"reset_reads: FAIL, no instance {source}")
     cell, pins = instances[source]
@@ -101,16 +114,22 @@ def follow(source, instances, loads, aliases, first_stage):
     if not reached:
         sys.exit(f"reset_reads: FAIL, the output of {source} reaches no register")
     bad = 0
+    named = 0
     for name, pin, cell in sorted(reached):
+        matches = [pattern for pattern in named_patterns if fnmatch.fnmatch(name, pattern)]
         if pin in ASYNC_PINS:
             kind = "reset"
         elif pin == "D" and fnmatch.fnmatch(name, first_stage):
             kind = "synchronizer"
+        elif matches:
+            kind = "named"
+            named += 1
+            used.update(matches)
         else:
             kind = "data"
             bad += 1
         print(f"reset_reads: {source} to {name}/{pin} ({cell}) {kind}")
-    return bad, len(reached)
+    return bad, len(reached), named
 
 
 if __name__ == "__main__":

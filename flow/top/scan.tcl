@@ -13,7 +13,8 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Swap
 # ---------------------------------------------------------------------------
 # Each plain flop is replaced by its scan twin under the same name and in the same region, with SE
-# on scan_en. The reset synchronizers' DFFASRHQNx1 have no twin and stay out of the chains. SI is
+# on scan_en. The reset synchronizers' DFFASRHQNx1 and the fabric reset's falling-edge sample (a
+# DFFLQNx1) have no twin in the table and stay out of the chains. SI is
 # joined when the chains are stitched after the first placement.
 set swapped 0
 set kept    0
