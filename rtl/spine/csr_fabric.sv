@@ -43,6 +43,8 @@ module csr_fabric (
   // first hclk edge after its release, and a second two-flop synchronizer
   // shows it. core_reset_n, the reset synchronizer's output, is used only as
   // the asynchronous clear of the request towards the core side.
+  logic fabric_synced_n;
+  logic scan_mode_n;
   logic fabric_reset_n;
   logic fabric_running;
   logic fabric_sample_qn;
@@ -56,11 +58,25 @@ module csr_fabric (
   logic core_running;
   logic acknowledge_sync;
 
+  // The fabric reset's scan bypass is a kit cell rather than the one inside
+  // reset_sync, so that hresetn meets scan_mode at its first gate. Synthesis
+  // can build the synchronizer's own multiplexer with a redundant term through
+  // which the raw reset would still reach the data phase in functional mode.
   reset_sync u_fabric_reset_sync (
     .clk       (hclk),
     .rst_n_in  (hresetn),
-    .scan_mode (scan_mode),
-    .rst_n_out (fabric_reset_n)
+    .scan_mode (1'b0),
+    .rst_n_out (fabric_synced_n)
+  );
+
+  assign scan_mode_n = ~scan_mode;
+
+  AO22x1_ASAP7_75t_L u_fabric_bypass (
+    .Y  (fabric_reset_n),
+    .A1 (scan_mode),
+    .A2 (hresetn),
+    .B1 (scan_mode_n),
+    .B2 (fabric_synced_n)
   );
 
   // The request toggle reads the fabric reset only through u_fabric_sample,
