@@ -128,8 +128,9 @@ proc area_points {area power} {
 # Cluster sites
 # ---------------------------------------------------------------------------
 # Weighted k-means over the bins: the first centres are taken one by one where the registers lie
-# farthest from any centre chosen, then each centre moves to the weighted mean of its bins.
-proc cluster_centres {points count} {
+# farthest from any centre chosen, then each centre moves to the weighted mean of its bins. For the
+# objective reach, the centres then move on to shorten the largest distance from a bin to its centre.
+proc cluster_centres {points count objective} {
   if {![llength $points] || $count < 1} {
     return {}
   }
@@ -174,6 +175,53 @@ proc cluster_centres {points count} {
       lassign [lindex $sums $c] sx sy sw
       if {$sw == 0} continue
       set next [list [expr {round($sx / $sw)}] [expr {round($sy / $sw)}]]
+      if {$next ne [lindex $centres $c]} {
+        set moved 1
+      }
+      lset centres $c $next
+    }
+    if {!$moved} break
+  }
+  if {$objective eq "mean"} {
+    return $centres
+  }
+
+  # Reach: each centre moves to the point that is nearest, along the routing axes, to its farthest bin.
+  # In coordinates u = x + y and v = x - y that point lies midway between the extremes, and the largest
+  # distance never grows from one round to the next.
+  for {set round 0} {$round < 40} {incr round} {
+    set spans [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set nearest 1e30
+      set index 0
+      for {set c 0} {$c < $count} {incr c} {
+        set centre [lindex $centres $c]
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set index $c
+        }
+      }
+      set u [expr {$x + $y}]
+      set v [expr {$x - $y}]
+      set span [lindex $spans $index]
+      if {$span eq ""} {
+        set span [list $u $u $v $v]
+      } else {
+        lassign $span u0 u1 v0 v1
+        set span [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
+      }
+      lset spans $index $span
+    }
+    set moved 0
+    for {set c 0} {$c < $count} {incr c} {
+      set span [lindex $spans $c]
+      if {$span eq ""} continue
+      lassign $span u0 u1 v0 v1
+      set u [expr {($u0 + $u1) / 2.0}]
+      set v [expr {($v0 + $v1) / 2.0}]
+      set next [list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]]
       if {$next ne [lindex $centres $c]} {
         set moved 1
       }
@@ -241,20 +289,22 @@ if {[llength $areas] > 1 && $spare_first_area_clusters > 0} {
   foreach area $others {
     lappend rest_points {*}[area_points $area [lindex $spare_weight_power 1]]
   }
-  lappend shares [list [area_points $first [lindex $spare_weight_power 0]] $spare_first_area_clusters [list $first]]
-  lappend shares [list $rest_points [expr {$spare_clusters - $spare_first_area_clusters}] $others]
+  lappend shares [list [area_points $first [lindex $spare_weight_power 0]] $spare_first_area_clusters [list $first] \
+    [lindex $spare_objective 0]]
+  lappend shares [list $rest_points [expr {$spare_clusters - $spare_first_area_clusters}] $others \
+    [lindex $spare_objective 1]]
 } else {
   set points {}
   foreach area $areas {
     lappend points {*}[area_points $area [lindex $spare_weight_power 0]]
   }
-  lappend shares [list $points $spare_clusters $areas]
+  lappend shares [list $points $spare_clusters $areas [lindex $spare_objective 0]]
 }
 
 set sites {}
 foreach share $shares {
-  lassign $share points count share_areas
-  foreach centre [cluster_centres $points $count] {
+  lassign $share points count share_areas objective
+  foreach centre [cluster_centres $points $count $objective] {
     # The centre's own area, or the nearest one
     set chosen {}
     set chosen_distance 1e30

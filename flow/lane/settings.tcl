@@ -153,6 +153,7 @@ set spare_clock_port clk
 set spare_rows       2
 set spare_bin        5.0      ;# um, grid of the register count
 set spare_weight_power 1.0      ;# bin weight is the register count to this power
+set spare_objective    mean     ;# centres at the weighted mean of their bins
 set spare_macro_halo $macro_halo
 set spare_region     ""
 set spare_first_area_clusters 0
