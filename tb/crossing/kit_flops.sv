@@ -70,3 +70,17 @@ module DFFASRHQNx1_ASAP7_75t_R (
   assign QN = ~state;
 
 endmodule
+
+module DFFLQNx1_ASAP7_75t_R (
+  output logic QN,
+  input  logic D,
+  input  logic CLK
+);
+
+  logic state;
+
+  aperture_flop u_flop (.clock(~CLK), .d(D), .reset_n(1'b1), .set_n(1'b1), .q(state));
+
+  assign QN = ~state;
+
+endmodule
