@@ -13,21 +13,29 @@ module aperture_flop (
 
   import aperture_pkg::*;
 
-  time  change_time  = 0;
+  time  change_times[$];
+  logic values_before[$];
   time  release_time = 0;
   logic previous_d;
-  logic before_change;
+  logic window_d;
+  logic captured;
   bit   seeded;
 
-  // Last change of D
+  // Changes of D
   // Changes within one time step count as one, so a zero-delay glitch that
-  // returns to the old value is no change.
+  // returns to the old value is no change. Each step keeps the value that D
+  // held before it, and steps older than the window are dropped.
   always @(d) begin
-    if ($time != change_time) begin
-      before_change = previous_d;
-      change_time   = $time;
+    if (change_times.size() == 0 || change_times[$] != $time) begin
+      change_times.push_back($time);
+      values_before.push_back(previous_d);
     end
     previous_d = d;
+
+    while ($time - change_times[0] >= Aperture) begin
+      void'(change_times.pop_front());
+      void'(values_before.pop_front());
+    end
   end
 
   // Last release of the asynchronous inputs
@@ -36,25 +44,38 @@ module aperture_flop (
   end
 
   // Capture
-  // After a change of D or a release inside the window, the flop keeps its
-  // old state or takes D, at random. Each instance draws from a stream of its
-  // own, seeded from its path.
+  // A change of D inside the window leaves the flop with the value that D
+  // held at the start of the window or with D, since a late change back to
+  // the flop's state can still lose against the value held before it. After
+  // a release inside the window the flop keeps its old state or takes that
+  // value. Each instance draws from a stream of its own, seeded from its path.
   always @(posedge clock or negedge reset_n or negedge set_n) begin
     if (!seeded) begin
       process::self().srandom(name_hash($sformatf("%m")) ^ seed);
       seeded = 1'b1;
     end
 
+    while (change_times.size() > 0 && $time - change_times[0] >= Aperture) begin
+      void'(change_times.pop_front());
+      void'(values_before.pop_front());
+    end
+    window_d = change_times.size() > 0 ? values_before[0] : d;
+
     if (!reset_n) begin
       q <= 1'b0;
     end else if (!set_n) begin
       q <= 1'b1;
-    end else if (d !== q && (($time - change_time < Aperture && d !== before_change)
-                             || $time - release_time < Aperture)) begin
-      resolutions++;
-      q <= $urandom_range(1) ? d : q;
     end else begin
-      q <= d;
+      captured = d;
+      if (window_d !== d) begin
+        resolutions++;
+        captured = $urandom_range(1) ? d : window_d;
+      end
+      if ($time - release_time < Aperture && captured !== q) begin
+        resolutions++;
+        captured = $urandom_range(1) ? captured : q;
+      end
+      q <= captured;
     end
   end
 
