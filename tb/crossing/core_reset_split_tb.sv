@@ -1,5 +1,5 @@
 // ===========================================================================
-// core_reset_split_tb.sv : core reset falling inside an AHB-Lite read
+// core_reset_split_tb.sv : resets falling inside AHB-Lite accesses
 // ===========================================================================
 `timescale 1ps/1ps
 
@@ -40,6 +40,7 @@ module core_reset_split_tb;
   localparam int PrintLimit = 20;
 
   localparam logic [7:0]  IdOffset      = 8'h00;
+  localparam logic [7:0]  StatusOffset  = 8'h08;
   localparam logic [7:0]  ScratchOffset = 8'h14;
   localparam logic [31:0] IdValue       = 32'h5653_5530;
 
@@ -93,6 +94,7 @@ module core_reset_split_tb;
   logic        ahb_hreadyout;
   logic [31:0] ahb_hrdata;
   logic        ahb_hresp;
+  logic        err_illegal_set = 1'b0;
 
   // One slave on the bus
   assign ahb_hready = ahb_hreadyout;
@@ -118,7 +120,7 @@ module core_reset_split_tb;
     .ahb_hrdata      (ahb_hrdata),
     .ahb_hresp       (ahb_hresp),
     .issue_en        (),
-    .err_illegal_set (1'b0),
+    .err_illegal_set (err_illegal_set),
     .err_overlap_set (1'b0),
     .err_result_set  (1'b0),
     .err_result_info (19'd0),
@@ -761,16 +763,231 @@ module core_reset_split_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Fabric reset inside a write
+  // ---------------------------------------------------------------------------
+  // hresetn falls offset ps before a rising or a falling hclk edge of a
+  // write's data phase while the core domain runs, and rises again at a
+  // falling edge a few cycles later. The master is reset with the bus, so it
+  // drops its write data at the fall. One write is of SCRATCH, which must then
+  // hold its old or its written value. The other writes 1 to STATUS with
+  // ILLEGAL already set, and an ILLEGAL event comes at the clk edge after the
+  // write's first performance, so ILLEGAL must read 1 afterwards.
+  localparam int FabricEdges      = 8;
+  localparam int FabricOffsetStep = 2;
+  localparam int FabricOffsets    = (Aperture - OffsetFirst + FabricOffsetStep - 1) / FabricOffsetStep;
+  localparam int FabricLowCycles  = 4;
+  localparam int FabricTrials     = 4 * FabricEdges * FabricOffsets;
+
+  // ILLEGAL set at the next clk edge
+  task automatic raise_illegal();
+    @(negedge clk);
+    err_illegal_set = 1'b1;
+    @(negedge clk);
+    err_illegal_set = 1'b0;
+  endtask
+
+  // Performances of the core side, seen as changes of its acknowledge
+  // register, which the bench finds by its name in the synthesized netlist
+  logic core_acknowledge_qn;
+  bit   performances_counted;
+  bit   event_after_first;
+  int   performances;
+
+  assign core_acknowledge_qn = u_dut.\u_core.acknowledge$_SDFFE_PP0P_ .QN;
+
+  always @(core_acknowledge_qn) begin
+    if (performances_counted) begin
+      performances++;
+      if (performances == 1 && event_after_first) begin
+        fork
+          raise_illegal();
+        join_none
+      end
+    end
+  end
+
+  int fabric_trials;
+  int fabric_missed;
+  int fabric_resolutions;
+  int fabric_inside[2];
+  int fabric_edge_trials[2];
+  int fabric_once;
+  int fabric_dropped;
+  int fabric_doubles;
+  int fabric_lost;
+  int fabric_okay;
+
+  task automatic run_fabric_trial(input bit status_write, input bit falling);
+    response_t   response;
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] write_value;
+    logic [31:0] later_value;
+    logic [7:0]  address;
+    string       name;
+    time         start_time;
+    time         edge_time;
+    time         fall_time;
+    bit          ended_okay;
+
+    name        = status_write ? "STATUS" : "SCRATCH";
+    trial_label = $sformatf("write of %s, fall %0d ps before %s edge %0d of the data phase", name, offset,
+                            falling ? "falling" : "rising", edge_index);
+    trial_misses = 0;
+    trial_kinds.delete();
+    old_value   = 32'h5A00_0000 | trial;
+    write_value = status_write ? 32'd1 : ~old_value;
+    later_value = 32'h0F0F_0000 | trial;
+    address     = status_write ? StatusOffset : ScratchOffset;
+    reset_both();
+
+    // Register set up, ID in the read data
+    if (status_write) begin
+      raise_illegal();
+      @(posedge hclk);
+      expect_read(StatusOffset, 32'd1, "read of STATUS before the fall", response);
+    end else begin
+      transfer(1'b1, ScratchOffset, old_value, response, data);
+      if (response != Okay) begin
+        miss({"write of SCRATCH before the fall ended with ", response_name(response)}, "");
+      end
+    end
+    if (response == Open) begin
+      return;
+    end
+    expect_read(IdOffset, IdValue, "read of ID before the fall", response);
+    if (response == Open) begin
+      return;
+    end
+
+    // Fall placed against the data phase, whose address edge lies two
+    // rising edges ahead
+    start_time = $time;
+    edge_time  = start_time + (edge_index + 2) * HclkPeriod - (falling ? HclkPeriod / 2 : 0);
+    fall_time  = edge_time - offset;
+
+    fork
+      begin
+        int unsigned counted;
+
+        #(fall_time - $time);
+        hresetn    = 1'b0;
+        ahb_hwdata = '0;
+        #1;
+        counted = resolutions;
+        #(edge_time + 1 - $time);
+        if (resolutions > counted) begin
+          fabric_inside[falling]++;
+        end
+
+        repeat (FabricLowCycles) @(posedge hclk);
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+    join_none
+
+    // Write open at the fall
+    // Its response counts only when it ended before the fall.
+    performances         = 0;
+    performances_counted = 1'b1;
+    event_after_first    = status_write;
+    @(posedge hclk);
+    transfer(1'b1, address, write_value, response, data);
+    if (address_time != start_time + 2 * HclkPeriod) begin
+      $error("fabric reset trial %0d: address phase at %0t, planned at %0t", trial, address_time,
+             start_time + 2 * HclkPeriod);
+    end
+    if (response == Open) begin
+      miss("write open at the fall never ended", "");
+      return;
+    end
+    ended_okay = 1'b0;
+    if ($time < fall_time) begin
+      if (response == Error) begin
+        miss("write ended with ERROR before the fall", "");
+      end else begin
+        ended_okay = 1'b1;
+        fabric_okay++;
+      end
+    end
+
+    // Release, then the core side's performances of the write
+    while ($time <= fall_time) begin
+      @(posedge hclk);
+    end
+    wait (hresetn === 1'b1);
+    @(posedge hclk);
+    repeat (SettleCycles) @(posedge hclk);
+    performances_counted = 1'b0;
+    event_after_first    = 1'b0;
+    if (performances > 1) begin
+      fabric_doubles++;
+      miss("write performed more than once", $sformatf(" (%0d performances)", performances));
+    end else if (performances == 1) begin
+      fabric_once++;
+    end else begin
+      fabric_dropped++;
+    end
+    if (ended_okay && performances == 0) begin
+      miss("write that ended OKAY before the fall was never performed", "");
+    end
+
+    // Register after the reset
+    transfer(1'b0, address, '0, response, data);
+    if (response != Okay) begin
+      miss({"read of ", name, " after the fabric reset ended with ", response_name(response)}, "");
+      if (response == Open) begin
+        return;
+      end
+    end else if (status_write) begin
+      if (data[0] !== 1'b1) begin
+        fabric_lost++;
+        miss("ILLEGAL read 0 after the fabric reset", $sformatf(" (STATUS 0x%08h, %0d performances)", data,
+                                                               performances));
+      end else if (data !== 32'd1) begin
+        miss("read of STATUS after the fabric reset returned wrong data", $sformatf(" (0x%08h)", data));
+      end
+    end else begin
+      if (data !== old_value && data !== write_value) begin
+        miss("SCRATCH held neither its old nor the written value",
+             $sformatf(" (0x%08h, old 0x%08h, written 0x%08h)", data, old_value, write_value));
+      end else if ((data === write_value) != (performances > 0)) begin
+        miss("SCRATCH did not follow the core side's performances",
+             $sformatf(" (0x%08h after %0d performances)", data, performances));
+      end
+    end
+
+    // Later accesses served as usual
+    transfer(1'b1, ScratchOffset, later_value, response, data);
+    if (response != Okay) begin
+      miss({"write of SCRATCH after the fabric reset ended with ", response_name(response)}, "");
+    end
+    if (response == Open) begin
+      return;
+    end
+    expect_read(ScratchOffset, later_value, "read of SCRATCH after the fabric reset", response);
+    if (response == Open) begin
+      miss("read of SCRATCH after the fabric reset never ended", "");
+      return;
+    end
+    expect_read(IdOffset, IdValue, "read of ID after the fabric reset", response);
+    if (response == Open) begin
+      miss("read of ID after the fabric reset never ended", "");
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sweep
   // ---------------------------------------------------------------------------
-  // +groups=NAME,... runs some of the groups long, short and double; all run
-  // by default.
-  localparam string GroupNames = "long,short,double";
+  // +groups=NAME,... runs some of the groups long, short, double and fabric;
+  // all run by default.
+  localparam string GroupNames = "long,short,double,fabric";
 
   string groups = GroupNames;
   bit    run_long;
   bit    run_short;
   bit    run_double;
+  bit    run_fabric;
   bit    groups_known;
 
   // Every name of the list must be a group, and one at least
@@ -785,6 +1002,7 @@ module core_reset_split_tb;
           "long":   run_long   = 1'b1;
           "short":  run_short  = 1'b1;
           "double": run_double = 1'b1;
+          "fabric": run_fabric = 1'b1;
           default:  groups_known = 1'b0;
         endcase
         name = "";
@@ -926,6 +1144,53 @@ module core_reset_split_tb;
       passed &= double_missed == 0 && double_trials == DoubleTrials && double_inside > 0;
     end
 
+    // Fabric resets inside a write
+    if (run_fabric) begin
+      kinds.delete();
+      printed            = 0;
+      fabric_resolutions = resolutions;
+      for (int write_kind = 0; write_kind < 2; write_kind++) begin
+        for (int edge_kind = 0; edge_kind < 2; edge_kind++) begin
+          for (offset = OffsetFirst; offset < Aperture; offset += FabricOffsetStep) begin
+            for (edge_index = 1; edge_index <= FabricEdges; edge_index++) begin
+              run_fabric_trial(write_kind[0], edge_kind[0]);
+              if (trial_misses) begin
+                fabric_missed++;
+              end
+              fabric_edge_trials[edge_kind]++;
+              fabric_trials++;
+              trial++;
+            end
+          end
+        end
+      end
+      repeat (2) @(posedge hclk);
+      fabric_resolutions = resolutions - fabric_resolutions;
+
+      foreach (kinds[kind]) begin
+        $display("SPLIT fabric miss: %0d x %s", kinds[kind], kind);
+      end
+      $display("SPLIT fabric writes: %0d performed once, %0d dropped, %0d performed more than once; %s",
+               fabric_once, fabric_dropped, fabric_doubles,
+               $sformatf("%0d ended OKAY before the fall", fabric_okay));
+      $display("SPLIT fabric falls: %0d of %0d before a rising edge and %0d of %0d before a falling edge %s",
+               fabric_inside[0], fabric_edge_trials[0], fabric_inside[1], fabric_edge_trials[1],
+               "inside an aperture");
+      $display("SPLIT fabric figure: %0d trials, %0d with the fall inside an aperture, %s, %s, %s, %0d misses",
+               fabric_trials, fabric_inside[0] + fabric_inside[1],
+               $sformatf("%0d random resolutions", fabric_resolutions),
+               $sformatf("%0d double performances", fabric_doubles),
+               $sformatf("%0d lost events", fabric_lost), fabric_missed);
+      if (fabric_trials != FabricTrials || fabric_inside[0] != fabric_edge_trials[0]) begin
+        $error("%0d fabric reset trials of %0d, %0d of %0d falls before a rising edge inside an aperture",
+               fabric_trials, FabricTrials, fabric_inside[0], fabric_edge_trials[0]);
+      end
+      if (fabric_missed) begin
+        $error("%0d of %0d fabric reset trials missed", fabric_missed, fabric_trials);
+      end
+      passed &= fabric_missed == 0 && fabric_trials == FabricTrials && fabric_inside[0] == fabric_edge_trials[0];
+    end
+
     if (passed) begin
       $display("SPLIT PASS");
     end else begin
@@ -936,7 +1201,8 @@ module core_reset_split_tb;
 
   // A bench fault that stops the sweep ends the run.
   initial begin
-    #((time'(DataEdges * (Aperture / OffsetStep + 1) * (1 + ShortGroups)) + DoubleTrials) * 300 * HclkPeriod);
+    #((time'(DataEdges * (Aperture / OffsetStep + 1) * (1 + ShortGroups)) + DoubleTrials + FabricTrials)
+      * 300 * HclkPeriod);
     $error("the sweep did not end in time, at trial %0d", trial);
     $display("SPLIT FAIL");
     $finish;
