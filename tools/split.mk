@@ -1,5 +1,5 @@
 # ===========================================================================
-# split.mk : core reset falling inside an AHB read, gate level
+# split.mk : resets falling inside AHB accesses, gate level
 # ===========================================================================
 
 GATESYN       ?= gatesyn
@@ -94,13 +94,17 @@ core-reset-split: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(SPLIT_B
 # hclk edge of a release, which only the double reset group shows, in trials
 # with the second fall after the address edge. The slave in rtl/ misses
 # double reset trials too, but only with the fall before the address edge,
-# so the verdict counts those after it.
+# so the verdict counts those after it. Release 3.2's slave toggles the
+# request from the fabric reset synchronizer's output, which only the fabric
+# group shows.
 SPLIT_FAULTS       := $(SPLIT_BUILD)/faults
 SPLIT_FAULT_SRC    := $(SPLIT_FAULTS)/src
 SPLIT_LEVEL_PATCH  := tests/cases/core_reset_level_only.patch
 SPLIT_LEVEL        := $(SPLIT_FAULTS)/level_only
 SPLIT_CAUGHT_PATCH := tests/cases/core_reset_caught_late.patch
 SPLIT_CAUGHT       := $(SPLIT_FAULTS)/caught_late
+SPLIT_TOGGLE_PATCH := tests/cases/fabric_reset_toggle_split.patch
+SPLIT_TOGGLE       := $(SPLIT_FAULTS)/fabric_toggle
 SPLIT_FAULT_GROUPS := long,short
 
 # $(1) RTL copy, $(2) patch
@@ -111,21 +115,24 @@ define split_patch
 endef
 
 # $(1) run folder, $(2) case, $(3) misses that must add up to more than 0:
-# all (long and short trials), short, or late (double reset trials with the
-# second fall after the address edge)
+# all (long and short trials), short, late (double reset trials with the
+# second fall after the address edge) or fabric
 define split_fault_verdict
 	@log=$(1)/sim.log; status=$$(cat $(1)/status); \
 	long=$$(sed -n 's/^SPLIT figure: .*, \([0-9]*\) misses$$/\1/p' $$log); \
 	short=$$(sed -n 's/^SPLIT short figure: .*, \([0-9]*\) misses$$/\1/p' $$log); \
 	double=$$(sed -n 's/^SPLIT double figure: .*, \([0-9]*\) misses (\([0-9]*\) with .*)$$/\1/p' $$log); \
 	late=$$(sed -n 's/^SPLIT double figure: .*, \([0-9]*\) misses (\([0-9]*\) with .*)$$/\2/p' $$log); \
+	fabric=$$(sed -n 's/^SPLIT fabric figure: .*, \([0-9]*\) double performances, \([0-9]*\) lost events, \([0-9]*\) misses$$/\3 \1 \2/p' $$log); \
 	case "$(3)" in \
-	  all)   figures="$$long $$short"; counted=$$(( $${long:-0} + $${short:-0} )); \
-	         found="$$long missed trials and $$short missed short trials";; \
-	  short) figures="$$long $$short"; counted=$${short:-0}; \
-	         found="$$long missed trials and $$short missed short trials";; \
-	  *)     figures="$$double $$late"; counted=$${late:-0}; \
-	         found="$$double missed double reset trials, $$late with the second fall after the address edge";; \
+	  all)    figures="$$long $$short"; counted=$$(( $${long:-0} + $${short:-0} )); \
+	          found="$$long missed trials and $$short missed short trials";; \
+	  short)  figures="$$long $$short"; counted=$${short:-0}; \
+	          found="$$long missed trials and $$short missed short trials";; \
+	  fabric) set -- $$fabric; figures="$$1 $$2"; counted=$${1:-0}; \
+	          found="$$1 missed fabric reset trials, $$2 double performances and $$3 lost events";; \
+	  *)      figures="$$double $$late"; counted=$${late:-0}; \
+	          found="$$double missed double reset trials, $$late with the second fall after the address edge";; \
 	esac; \
 	if [ "$$(tail -n 1 $$log)" = "SPLIT FAIL" ] && [ $$(echo $$figures | wc -w) -eq 2 ] && [ "$$counted" -gt 0 ] \
 	   && [ "$$status" != 0 ]; then \
@@ -139,7 +146,7 @@ endef
 
 .PHONY: core-reset-split-faults
 core-reset-split-faults: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(SPLIT_BENCH) $(SPLIT_PATCH) \
-                         $(SPLIT_LEVEL_PATCH) $(SPLIT_CAUGHT_PATCH) $(addprefix rtl/,$(SPLIT_RTL))
+                         $(SPLIT_LEVEL_PATCH) $(SPLIT_CAUGHT_PATCH) $(SPLIT_TOGGLE_PATCH) $(addprefix rtl/,$(SPLIT_RTL))
 	@mkdir -p $(SPLIT_BUILD) && date +%s.%N > $(SPLIT_BUILD)/$@.start
 	@echo "core-reset-split-faults: rtl with $(SPLIT_PATCH)"
 	$(call split_patch,$(SPLIT_FAULT_SRC),$(SPLIT_PATCH))
@@ -153,5 +160,9 @@ core-reset-split-faults: $(SPLIT_MODELS)/cells.v $(SPLIT_MODELS)/kit_flops.sv $(
 	$(call split_patch,$(SPLIT_CAUGHT)/src,$(SPLIT_CAUGHT_PATCH))
 	$(call split_run,$(SPLIT_CAUGHT)/run,$(SPLIT_CAUGHT)/src/rtl,double)
 	$(call split_fault_verdict,$(SPLIT_CAUGHT)/run,the caught synchronizer fed from the reset synchronizer,late)
+	@echo "core-reset-split-faults: rtl with $(SPLIT_TOGGLE_PATCH)"
+	$(call split_patch,$(SPLIT_TOGGLE)/src,$(SPLIT_TOGGLE_PATCH))
+	$(call split_run,$(SPLIT_TOGGLE)/run,$(SPLIT_TOGGLE)/src/rtl,fabric)
+	$(call split_fault_verdict,$(SPLIT_TOGGLE)/run,release 3.2's slave,fabric)
 	@start=$$(cat $(SPLIT_BUILD)/$@.start); seconds=$$(echo "$$(date +%s.%N) - $$start" | bc | xargs printf '%.1f'); \
 	echo "core-reset-split-faults: PASS in $$seconds s"
