@@ -129,11 +129,33 @@ proc area_points {area power} {
 # ---------------------------------------------------------------------------
 # Weighted k-means over the bins: the first centres are taken one by one where the registers lie
 # farthest from any centre chosen, then each centre moves to the weighted mean of its bins. For the
-# objective reach, the centres then move on to shorten the largest distance from a bin to its centre.
+# objective reach, the centres are set on an even grid instead.
 proc cluster_centres {points count objective} {
   if {![llength $points] || $count < 1} {
     return {}
   }
+  if {$objective eq "reach"} {
+    # Reach: the centres stand evenly along the longer side of the bins' bounding box, in the middle of
+    # its shorter side, so that no bin lies farther from a centre than half a step along the box and half
+    # its width across it.
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set grid {}
+    for {set c 0} {$c < $count} {incr c} {
+      set share [expr {($c + 0.5) / $count}]
+      if {$y1 - $y0 >= $x1 - $x0} {
+        lappend grid [list [expr {round(($x0 + $x1) / 2.0)}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+      } else {
+        lappend grid [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round(($y0 + $y1) / 2.0)}]]
+      }
+    }
+    return $grid
+  }
+
   set heaviest [lindex [lsort -real -index 2 -decreasing $points] 0]
   set centres [list [lrange $heaviest 0 1]]
   while {[llength $centres] < $count} {
@@ -175,53 +197,6 @@ proc cluster_centres {points count objective} {
       lassign [lindex $sums $c] sx sy sw
       if {$sw == 0} continue
       set next [list [expr {round($sx / $sw)}] [expr {round($sy / $sw)}]]
-      if {$next ne [lindex $centres $c]} {
-        set moved 1
-      }
-      lset centres $c $next
-    }
-    if {!$moved} break
-  }
-  if {$objective eq "mean"} {
-    return $centres
-  }
-
-  # Reach: each centre moves to the point that is nearest, along the routing axes, to its farthest bin.
-  # In coordinates u = x + y and v = x - y that point lies midway between the extremes, and the largest
-  # distance never grows from one round to the next.
-  for {set round 0} {$round < 40} {incr round} {
-    set spans [lrepeat $count {}]
-    foreach point $points {
-      lassign $point x y
-      set nearest 1e30
-      set index 0
-      for {set c 0} {$c < $count} {incr c} {
-        set centre [lindex $centres $c]
-        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-        if {$distance < $nearest} {
-          set nearest $distance
-          set index $c
-        }
-      }
-      set u [expr {$x + $y}]
-      set v [expr {$x - $y}]
-      set span [lindex $spans $index]
-      if {$span eq ""} {
-        set span [list $u $u $v $v]
-      } else {
-        lassign $span u0 u1 v0 v1
-        set span [list [expr {min($u0, $u)}] [expr {max($u1, $u)}] [expr {min($v0, $v)}] [expr {max($v1, $v)}]]
-      }
-      lset spans $index $span
-    }
-    set moved 0
-    for {set c 0} {$c < $count} {incr c} {
-      set span [lindex $spans $c]
-      if {$span eq ""} continue
-      lassign $span u0 u1 v0 v1
-      set u [expr {($u0 + $u1) / 2.0}]
-      set v [expr {($v0 + $v1) / 2.0}]
-      set next [list [expr {round(($u + $v) / 2)}] [expr {round(($u - $v) / 2)}]]
       if {$next ne [lindex $centres $c]} {
         set moved 1
       }

@@ -158,7 +158,7 @@ set spare_bin        5.0      ;# um, grid of the register count
 # In the spine column the registers crowd its middle, and clusters weighted by their count left the
 # column's ends 64 um from a spare; every occupied bin alike spreads them along it.
 set spare_weight_power {1.0 0.0}   ;# north band, rest; bin weight is the register count to this power
-set spare_objective {mean reach}   ;# north band, rest; reach moves centres to shorten the farthest register's way
+set spare_objective {mean reach}   ;# north band, rest; reach sets the centres on an even grid
 set spare_macro_halo $lane_halo
 set spare_region     spine
 set spare_focus      {u_csr_ahb.u_core.* u_uop_seq.* u_credit_track.*}
