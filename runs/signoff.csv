@@ -48,19 +48,19 @@ noyon_vsu,bench_slide_stream_up_h4,13
 noyon_vsu,bench_slide_stream_up_h5,17
 noyon_vsu,bench_slide_stream_up_h6,19
 noyon_vsu,bench_slide_stream_up_h7,23
-noyon_vsu,cell_area_um2,2029.11
+noyon_vsu,cell_area_um2,2045.46
 noyon_vsu,core_area_um2,92786.5
 noyon_vsu,die_area_um2,92936.7
-noyon_vsu,excepted_endpoints,610
+noyon_vsu,excepted_endpoints,606
 noyon_vsu,exceptions,16
-noyon_vsu,hold_slack_ns,0.006246
+noyon_vsu,hold_slack_ns,0.002819
 noyon_vsu,max_delays_ns,10.937
 noyon_vsu,period_ns,0.937
-noyon_vsu,power_mw,370.541
-noyon_vsu,setup_slack_ns,0.054574
-noyon_vsu,synth_cells,7390
-noyon_vsu,timed_endpoints,18945
-noyon_vsu,wire_length_um,333676
+noyon_vsu,power_mw,370.64
+noyon_vsu,setup_slack_ns,0.077169
+noyon_vsu,synth_cells,7375
+noyon_vsu,timed_endpoints,18946
+noyon_vsu,wire_length_um,340435
 vsu_lane,bench_cycles,3021
 vsu_lane,bench_slide_first_down_h0,9
 vsu_lane,bench_slide_first_down_h1,10
