@@ -494,7 +494,10 @@ towards the core side and its core reset catch register, which use
 beginning ``spare_``, section 14) are scan flops outside the chains, and they,
 the ``DFFASRHQNx1`` registers and the falling-edge sample are the only flops
 outside the chains. ``scan_mode`` bypasses each reset synchronizer
-with its raw reset. Clock gates are ICG cells whose test enable is
+with its raw reset. For the fabric reset the bypass is an ``AO22x1`` cell
+behind the synchronizer, so that ``hresetn`` meets ``scan_mode`` at its
+first gate and in functional mode reaches the synchronizer alone. Clock
+gates are ICG cells whose test enable is
 ``scan_en``. Chains never mix clock domains and never end on a synchronizer's
 first stage.
 
