@@ -174,7 +174,8 @@ with H = 15 ps, allowed only 10.0 ps at hop 2. The 3.1 row is the release
 run release_09 (commit ecc1938), with the common point's credit C taken off
 S (section 2.2). Release_09's ring hold tables are byte-equal to those of
 build b31 rebuilt at that commit. The 3.2 row is the release run release_11
-(commit ed36d1c), with the same credit. Earlier rows take no credit.
+(commit ed36d1c) and the 3.3 row the release run release_12 (commit
+e0b2b41), with the same credit. Earlier rows take no credit.
 
 ======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
 Release Run        Hop  H (ps) D (ps) S (ps) C (ps) w (ps) Allowed (ps) Taken (ps)
@@ -186,12 +187,14 @@ Release Run        Hop  H (ps) D (ps) S (ps) C (ps) w (ps) Allowed (ps) Taken (p
 2.1     release_07 7    20     17.5   25.0   0      2.3    22.8         15
 3.1     release_09 2    20     17.9   25.5   21.6   3.0    45.1         15
 3.2     release_11 0    20     18.0   24.6   20.9   3.1    45.3         15
+3.3     release_12 0    20     17.9   26.1   21.5   3.0    44.4         15
 ======= ========== ==== ====== ====== ====== ====== ====== ============ ==========
 
 In release_09 the least spare over the 15 ps minimum is 44.4 ps at SS, at
 hop 0, whose two clock pins meet at the north pair cell of the lane tree,
 and 30.1 ps at FF, at hop 2, whose pins meet at the south pair cell
 (section 4.3). In release_11 it is 44.7 ps at SS and 30.3 ps at FF, both at
+hop 0, and in release_12 43.7 ps at SS, at hop 2, and 29.4 ps at FF, at
 hop 0.
 
 3 Lane pin placement
@@ -341,13 +344,15 @@ Hop    Shortest (um) Longest (um)
 
 .. END generated ring_hops
 
-The table above is generated from release 3.2's final DEFs (run
-release_11), and the hop table of that run, which measures between the pins'
-stubs on the lane outlines, gives the same lengths. The tables of sections 3
+The table above is generated from release 3.3's final DEFs (run
+release_12), and the hop table of that run, which measures between the pins'
+stubs on the lane outlines, gives the same lengths. The top's pins that the
+placer places moved with release 3.3's new run, and ``make handoff`` failed
+on section 5's table until it was generated again. The tables of sections 3
 to 5 had last been generated at commit f68d53d, and the lane's pins had
 moved along their edges since then; ``make handoff``, which compares them,
 failed on them until they were generated again from release_11's DEFs. The
-lane's final DEF of releases 3.0 to 3.2 is one file, by its sums.
+lane's final DEF of releases 3.0 to 3.3 is one file, by its sums.
 
 From release 3.1 every bit of the four hops longer than 60 um (1 to 2, 4 to
 5, 5 to 6 and 6 to 7) is driven by repeater stations of
@@ -380,7 +385,9 @@ the two pair cells may then differ where that narrows the pins' spread. In
 release_09 the pins lie within 0.6 ps of each other at SS late and 0.5 ps
 at FF early, and the lanes' mean lies 0.4 ps ahead of the spine's at SS. In
 release_11 (release 3.2) they lie within 1.0 and 0.7 ps, and the mean 0.7 ps
-ahead.
+ahead. In release_12 (release 3.3) they lie within 2.0 ps at SS late and
+3.2 ps at FF early, 0.2 ps over the specification's target, and the mean
+0.3 ps ahead.
 
 Up to release 3.0 the tree balanced the spine's registers against the
 latest insertion that the lane's timing view gives, and each lane's clock
@@ -411,10 +418,10 @@ end of the edge.
 Interface              Ports                                                Pins Edge  Layers Stretch (um)       Placed (um)        Pitch          Order
 ====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
 core clock             ``clk``                                              1    north M5     139.120 to 139.120 139.116 to 139.116 single pin     fixed
-core reset             ``rst_n``                                            1    north M5     3.000 to 275.262   150.636 to 150.636 placer default free
-fabric clock and reset ``hclk`` ``hresetn``                                 2    north M5     3.000 to 275.262   142.284 to 150.252 placer default free
-micro-op issue         ``issue_*``                                          98   north M5     3.000 to 275.262   126.636 to 138.924 placer default free
-credit return          ``credit_return*``                                   16   north M5     3.000 to 275.262   139.788 to 143.340 placer default free
+core reset             ``rst_n``                                            1    north M5     3.000 to 275.262   133.452 to 133.452 placer default free
+fabric clock and reset ``hclk`` ``hresetn``                                 2    north M5     3.000 to 275.262   133.356 to 144.492 placer default free
+micro-op issue         ``issue_*``                                          98   north M5     3.000 to 275.262   127.404 to 141.324 placer default free
+credit return          ``credit_return*``                                   16   north M5     3.000 to 275.262   142.092 to 144.396 placer default free
 AHB-Lite slave         ``ahb_*``                                            114  north M5     3.000 to 275.262   3.180 to 275.244   placer default free
 scan                   ``scan_en`` ``scan_mode`` ``scan_in*`` ``scan_out*`` 68   north M5     3.000 to 275.262   3.084 to 153.708   placer default free
 ====================== ==================================================== ==== ===== ====== ================== ================== ============== =====
@@ -595,7 +602,7 @@ inside the routed top, so each port's arrival and required time can be held
 against the lane's budget at each instance. The tables below are generated
 by ``scripts/budget_table.py`` from the flat timing of the release run
 (``make top-flat``) and copied by ``make doc-tables``. Those included here
-are release 3.2's (run release_11). A negative margin means that the named side uses
+are release 3.3's (run release_12). A negative margin means that the named side uses
 more than its share of the period, even where the path as a whole meets
 timing.
 
@@ -606,8 +613,8 @@ Every path meets timing at both corners in both modes, and every budget
 holds on both sides at every port of all eight instances, at SS and FF, in
 functional and shift mode (release_02 for release 1.1's top, release_04 for
 release 1.2's changed top, release_06 for release 2.0's top, release_07
-for release 2.1's changed top, release_09 for release 3.1's top and
-release_11 for release 3.2's top). Release 3.0's flat timing (release_08)
+for release 2.1's changed top, release_09 for release 3.1's top,
+release_11 for release 3.2's top and release_12 for release 3.3's top). Release 3.0's flat timing (release_08)
 missed the ring's hold guarantee at hop 3 by 0.2 ps. The lane's sides are read as the
 lane's own timing reads them, from its reference register with the clock
 path it shares with each port's register credited; the top's sides carry
@@ -681,11 +688,11 @@ the flat timing of the release run and the views written from its routed top
 .. include:: generated/top_views.rst
    :start-line: 1
 
-Outside the resets the views agree with the layout to within 4.2 ps on
-every arc of release 3.2's top (run release_11). The views carry recovery and
+Outside the resets the views agree with the layout to within 4.3 ps on
+every arc of release 3.3's top (run release_12). The views carry recovery and
 removal arcs against ``clk`` and ``hclk`` for the reset inputs, and the
 comparison times the reset inputs in that frame, with the limit of section
-6; they agree within 0.2 ps.
+6; they agree within 0.1 ps.
 
 11 Release 2.1 at the ports and registers
 =========================================
@@ -742,8 +749,8 @@ Register         Release 2.0                  Release 2.1                  Relea
 The counters behave as in release 2.1 (section 11), and every other
 register and every reset value is unchanged.
 
-13 Releases 3.1 and 3.2 at the ports and registers
-==================================================
+13 Releases 3.1 to 3.3 at the ports and registers
+=================================================
 
 Release 3.1 changes the top's layout alone (Noyon-VSU specification, section
 16): the lane clock pins' matched tree of section 4.3 and the ring hops'
@@ -759,6 +766,16 @@ interface, sections 4 and 5: an access whose OKAY has not begun at the third
 ``hclk`` edge after E3, or the fourth when a synchronizer resolves late, ends
 with the two-cycle ERROR; accesses during the reset end with ERROR after one
 wait state; and an address phase from the second ``hclk`` edge after the
-release is served, as in release 3.1. The top's timing views are those of
-its new layout, and the generated tables of sections 7 to 10 and the 3.2
-row of section 2.4 are release_11's.
+release is served, as in release 3.1.
+
+Release 3.3 changes the AHB slave's crossing of the fabric reset (Noyon-VSU
+specification, sections 6.3 and 18). No port is added, removed or moved,
+the lane and its views are release 3.0's, and ``ID`` still reads
+0x5653_5530. At the AHB-Lite port, a write open at a fabric reset takes
+effect exactly once if its request had opened and is dropped if it was
+still waiting. The slave decides at the falling ``hclk`` edge before the
+request's toggling edge, and a fall of ``hresetn`` before that edge drops
+the write (interface, section 4). The wait states and the core reset's
+outcomes are release 3.2's. The top's timing views are those of its new
+layout, and the generated tables of sections 7 to 10, the top pin table of
+section 5 and the 3.3 row of section 2.4 are release_12's.

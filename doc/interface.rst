@@ -266,7 +266,7 @@ The registers are listed below.
 Offset  Name             Access Reset        Meaning
 ======= ================ ====== ============ ==============================================
 0x00    ``ID``           RO     0x5653_5530  bits 31:8 design identifier 0x56_53_55,
-                                             bits 7:0 revision (releases 3.0 to 3.2: 0x30;
+                                             bits 7:0 revision (releases 3.0 to 3.3: 0x30;
                                              0x5653_5521 in 2.1, 0x5653_5520 in 2.0,
                                              0x5653_5502 in 1.2, 0x5653_5501 in 1.1)
 0x04    ``CTRL``         RW     0x0000_0001  bit 0 ``ISSUE_EN``: when 0, ``issue_ready`` is 0
@@ -297,7 +297,7 @@ exchanges a bit's two tie nets (Noyon-VSU specification, section 14).
 Release 2.1 raises it from 0x20 to 0x21 by bit 0 alone. Release 3.0 is a new
 base whose revision cells give 0x30 (specification, section 15.1), so
 software tells the releases up to 3.0 apart by ``ID`` bits 7:0 alone.
-Releases 3.1 and 3.2 leave the revision cells as they are and also read
+Releases 3.1 to 3.3 leave the revision cells as they are and also read
 0x30.
 
 The fields of ``ERR_INFO`` (release 1.2) are listed below. The other bits

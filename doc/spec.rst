@@ -924,9 +924,11 @@ means of as many groups as there are clusters, so the clusters stand denser
 where registers are dense. No site lies over a macro or hardened lane with
 its halo, in a channel, under a blockage or in the keep-out. In the spine, 7
 clusters cover the north band around ``csr_core``, ``uop_seq`` and
-``credit_track``, whose registers weigh four times, and the other 4 cover the
-spine column and the middle of the monitor row. The sides of the monitor row
-hold no registers and get no cluster. The cells of a cluster stand in two
+``credit_track``, whose registers weigh four times. The other 4 stand on an
+even grid along the span of the registers in the spine column and the
+middle of the monitor row, at the middle of its width, since the reach rule
+below bounds the farthest register rather than the mean. The sides of the
+monitor row hold no registers and get no cluster. The cells of a cluster stand in two
 rows at their site.
 
 The reach rule bounds the distance from every register to the nearest
@@ -1698,3 +1700,29 @@ connections miss the 280 ps target of section 16.2, against two in
 release 3.1. The top's global route ends with 17 edges over capacity
 (section 16.3: 52), and detailed routing ends with no violation. Sections
 16.1 to 16.5 keep release_09's figures where no other run is named.
+
+18 Release 3.3
+==============
+
+Release 3.3 changes the AHB slave's crossing of the fabric reset (sections
+6.3 and 6.4) and nothing else of the function. Its RTL differs from release
+3.2's in ``rtl/spine/csr_fabric.sv`` alone, and the register map, the
+revision (0x30), ``ID`` and the wait states stay as they are. The lane master
+and its products, the outlines, pins, grid, budgets, clocks and modes are
+release 3.2's, and the limits do not change.
+
+The top is a new run of section 16's scripts from synthesis. Outside the
+north band the four spare clusters now stand on an even grid (section 14.2),
+since the register-weighted means had left a register 51.4 um from a
+cluster against the reach rule's 46.5 um. In release_12 the farthest
+register lies 44.3 um from one.
+
+In the release run release_12 the top keeps +77.2 ps of setup at SS and
++2.8 ps of hold at FF, flat timing holds every budget of section 16, and the
+ring hold guarantee keeps at least 43.7 ps at SS and 29.4 ps at FF over the
+lanes' 15 ps minimum. The lane clock pins lie within 2.0 ps at SS late and
+3.2 ps at FF early, 0.2 ps over the target of section 16.1, with the lanes'
+mean 0.3 ps before the spine's. Hop 5 to 6's worst connection reads 290.1
+ps with its coupling doubled, and two of its connections miss the 280 ps
+target of section 16.2. The top's global route ends with 56 edges over
+capacity, and detailed routing ends with no violation.

@@ -127,7 +127,7 @@ with the rest.
 The top is a new run of the layout scripts from synthesis. The lane is
 unchanged. The first placement of 32bbd7c left a register 51.4 um from the
 nearest spare cluster (floorplan check ``top_spare_reach``, limit 46.5 um),
-where release 3.2's placement had left 42.3 um: the clusters outside the north
+where release 3.2's final top had left 42.1 um: the clusters outside the north
 band stood where the register mean put them, 87 um apart at the column's
 foot. They now stand on an even grid along the bins' span (91fa1a4, e0b2b41).
 The first form of that change moved them towards their farthest bins and
