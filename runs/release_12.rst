@@ -109,7 +109,25 @@ lanes' ring outputs and the lane tree's nets.
 The top's hold cells are 345 against release 3.2's 395: 55 behind input
 ports and 290 between registers (``build/top/hold_cells/hold_cells.rst``).
 
-3 Not run or not judged
+3 Release runs
+==============
+
+The record commit 395832b was made in the run's clone, and each level was
+run once more with ``signoff run ... -j 8 --release``, one after the other,
+from 14:37 to 16:02 UTC (lane to 14:53). The clone then also held the
+integration notes' tables written again after the record (section 4), which
+no check of the sign-off reads.
+
+.. code-block:: text
+
+   SIGNOFF PASS vsu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS noyon_vsu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's record check passed 63 of 63 items and the top's 64 of 64, and
+the top's levels check passed against the lane's run. The top's crossing
+check passed 10 of 10 items again.
+
+4 Not run or not judged
 =======================
 
 - No ECO stage was needed: the release is the top's new run as built, and

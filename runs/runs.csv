@@ -73,4 +73,4 @@ release_10,both,signoff,0.0715,0.0,0.0024,19,0,92937,157827,"candidate of the AH
 top_21_route,noyon_vsu,signoff,0.0546,0.0,0.0062,17,0,2029.1,13938,"HEAD 8bb219a's top (revision pairs placed again) in build fix: make signoff-top passes every design check (routing, drc, lvs, mutants, crossings 10/10, slack), fails levels and record only (no lane run in that folder, runs/signoff.csv of release 3.1); own checks pass, ring coupling worst 319.1 ps; not a release run"
 release_11,both,signoff,0.0546,0.0,0.0062,17,0,92937,157827,"release 3.2, make signoff from a clean clone of ed36d1c with --record: lane and top SIGNOFF PASS (crossings 10 of 10, drop check 0.951 / 1.062 %), every own check passes (flat timing with every budget, ring coupling worst 319.1 ps, top-reset-reads, core-reset-split); --release at 5042bfc: lane 29 and top 30 passed, records 63/63 and 64/64; lane products equal release_09, top products equal build fix; figures are the top's (wns, hold, overflow) and all levels' cells"
 top_22_route,noyon_vsu,route,0.0804,0.0,0.0042,56,0,2042.5,13856,"top of f2742c5 with spares on an even grid (e0b2b41) in build b40, route-stage figures; top-check-final, top-reset-reads (41 pins, 39 named), top-scan-final, reset-x, top-flat (func SS +44.5, FF hold +3.2) and top-ring-coupling (worst 290.1 ps) pass; signoff run of the top stopped after crossings 10 of 10, bench, rtl, equiv, design, structure passed; 32bbd7c's top before it failed crossings reset/hresetn on 41 pins and top_spare_reach at 51.4 um"
-release_12,both,signoff,0.0772,0.0,0.0028,56,0,92937,157812,"release 3.3, make signoff from a clean clone of e0b2b41 with --record: lane and top SIGNOFF PASS (crossings 10 of 10, reset/hresetn 2 crossings, drop check 0.951 / 1.062 %), every own check passes (flat timing with every budget, ring coupling worst 290.1 ps, top-reset-reads with the fabric reset, core-reset-split with the fabric group and its release 3.2 fault case); lane products equal release_09 and release_11, top products equal build b40; lane clock pins 3.2 ps apart at FF early against the 3 ps target; figures are the top's (wns, hold, overflow) and all levels' cells"
+release_12,both,signoff,0.0772,0.0,0.0028,56,0,92937,157812,"release 3.3, make signoff from a clean clone of e0b2b41 with --record: lane and top SIGNOFF PASS (crossings 10 of 10, reset/hresetn 2 crossings, drop check 0.951 / 1.062 %), every own check passes (flat timing with every budget, ring coupling worst 290.1 ps, top-reset-reads with the fabric reset, core-reset-split with the fabric group and its release 3.2 fault case); lane products equal release_09 and release_11, top products equal build b40; lane clock pins 3.2 ps apart at FF early against the 3 ps target; --release at 395832b: lane 29 and top 30 passed, records 63/63 and 64/64; figures are the top's (wns, hold, overflow) and all levels' cells"
